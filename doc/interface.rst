@@ -1,0 +1,517 @@
+Altamaha-XBAR quad: ports and registers
+=======================================
+
+The quad receives four 256-bit link ports, buffers each port's two virtual
+channels (VCs), chooses a fabric plane for every packet and forwards up to
+four flits a cycle to four plane outputs. This document gives what is seen at
+the quad's pins and registers, in enough detail to verify the quad from its
+pins alone. Cycle numbers below count rising edges of ``clk``.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Used by
+   * - ``clk``
+     - pin
+     - 1.111 ns (900 MHz) in ``func``, 10 ns in ``shift``
+     - every port except ``s_axi_*``
+   * - ``axi_clk``
+     - ``clk`` divided by two inside the quad
+     - 2.222 ns
+     - the ``s_axi_*`` ports
+
+``axi_clk`` is not a pin. Its rising edges coincide with every second rising
+edge of ``clk``. ``axi_phase`` is a registered output on ``clk`` that is high
+in each ``clk`` cycle that ends with a rising edge of ``axi_clk``. An AXI
+master therefore samples ``axi_phase`` just before a ``clk`` edge and treats
+that edge as an AXI edge when the sampled value is 1. The AXI master drives
+and samples ``s_axi_*`` only at AXI edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset pin
+     - Active
+     - Scope
+   * - ``rst_n``
+     - low
+     - the core domain: link receive, buffers, flow tables, crossbar, plane
+       outputs, health table, configuration registers and counters
+   * - ``axi_rst_n``
+     - low
+     - the AXI4-Lite channel logic only
+
+Both resets are asserted asynchronously and released through two-stage
+synchronizers, so a reset must be held low for at least four ``clk`` cycles.
+The ``axi_clk`` divider keeps running unless both resets are low together.
+
+Modes: ``func`` has ``test_mode`` = 0 and ``scan_en`` = 0. ``shift`` has
+``test_mode`` = 1 and ``scan_en`` = 1, at 100 MHz, and shifts the 24 scan
+chains from ``scan_in[23:0]`` to ``scan_out[23:0]``. In ``shift`` the AXI
+logic is clocked by ``clk``. Functional behaviour below applies to ``func``.
+
+Ports
+-----
+
+``n`` is the link port (0 to 3) and ``p`` the plane (0 to 3). All ports
+except ``s_axi_*`` are sampled or launched on ``clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - ``lnk{n}_vld``
+     - in
+     - 1
+     - flit valid
+   * - ``lnk{n}_vc``
+     - in
+     - 1
+     - VC of the flit, 0 adaptive, 1 escape
+   * - ``lnk{n}_data``
+     - in
+     - 256
+     - flit data
+   * - ``lnk{n}_sb``
+     - in
+     - 16
+     - flit sideband
+   * - ``lnk{n}_crd``
+     - out
+     - 2
+     - credit pulses, bit 0 adaptive, bit 1 escape
+   * - ``lnk{n}_rdy``
+     - out
+     - 1
+     - receiver ready
+   * - ``pln{p}_vld``
+     - out
+     - 1
+     - flit valid
+   * - ``pln{p}_vc``
+     - out
+     - 1
+     - VC of the flit
+   * - ``pln{p}_data``
+     - out
+     - 256
+     - flit data
+   * - ``pln{p}_sb``
+     - out
+     - 16
+     - flit sideband
+   * - ``pln{p}_rdy``
+     - out
+     - 1
+     - sender ready, low while the quad's core is in reset
+   * - ``pln{p}_crd``
+     - in
+     - 2
+     - credit pulses from the plane, bit 0 adaptive, bit 1 escape
+   * - ``pln{p}_qdepth``
+     - in
+     - 6
+     - queue depth reported by the plane, sampled every cycle
+   * - ``hlth_vld``
+     - in
+     - 1
+     - health update valid
+   * - ``hlth_plane``
+     - in
+     - 2
+     - plane of the update
+   * - ``hlth_group``
+     - in
+     - 6
+     - destination group of the update
+   * - ``hlth_up``
+     - in
+     - 1
+     - new state, 1 up, 0 down
+   * - ``hlth_rdy``
+     - out
+     - 1
+     - health table ready
+   * - ``s_axi_aw*``, ``s_axi_w*``, ``s_axi_b*``, ``s_axi_ar*``, ``s_axi_r*``
+     - 
+     - 
+     - AXI4-Lite slave: ``awvalid``, ``awready``, ``awaddr[11:0]``,
+       ``wvalid``, ``wready``, ``wdata[31:0]``, ``wstrb[3:0]``, ``bvalid``,
+       ``bready``, ``bresp[1:0]``, ``arvalid``, ``arready``,
+       ``araddr[11:0]``, ``rvalid``, ``rready``, ``rdata[31:0]``,
+       ``rresp[1:0]``
+   * - ``axi_phase``
+     - out
+     - 1
+     - high in a ``clk`` cycle that ends with an ``axi_clk`` edge
+   * - ``clk``, ``rst_n``, ``axi_rst_n``
+     - in
+     - 1
+     - clock and resets
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1
+     - scan shift enable and test mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 24
+     - scan chain ends
+
+Flit format
+-----------
+
+A packet is 2 to 16 flits sent in consecutive cycles on one VC. The head
+flit's data bits [63:0] are the flow label. The sideband is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 0
+     - head
+     - first flit of a packet
+   * - 1
+     - tail
+     - last flit of a packet
+   * - 6:2
+     - length
+     - packet length in flits (head flit only), legal values 2 to 16
+   * - 12:7
+     - group
+     - destination group (head flit only)
+   * - 13
+     - poison
+     - the flit's data is not to be trusted
+   * - 15:14
+     - user
+     - carried unchanged
+
+On the plane side the quad forwards data and sideband unchanged, except that
+the head and tail bits always give the packet's real framing and the poison
+bit is set on a flit that the quad could not correct or did not receive (see
+`Link errors`_ and `Buffer errors and error injection`_).
+
+Link credit protocol
+--------------------
+
+Each link port has 64 buffer slots per VC. The quad advertises 64 credits on
+the adaptive VC and 48 on the escape VC, and holds 16 escape slots back so
+that an escape packet is admitted only with room for itself and one more
+packet of the maximum length.
+
+- ``lnk{n}_rdy`` is low while the core is in reset and during the flow-table
+  clear that follows it (256 cycles). It rises within 300 cycles of
+  ``rst_n`` rising.
+- Each high bit of ``lnk{n}_crd`` in a cycle is one credit for that VC. In
+  the cycles after ``lnk{n}_rdy`` rises, the quad first returns the initial
+  64 adaptive and 48 escape credits, then one credit for each slot that it
+  frees. At most one credit per VC is returned per cycle, so returns can
+  trail the freed slots.
+- A sender uses one credit per flit. It starts a packet only when it holds
+  credits for all the packet's flits, then sends them in consecutive cycles
+  on one VC.
+- A sender that sees ``lnk{n}_rdy`` low clears its credit counts and abandons
+  the packet in progress. While ``lnk{n}_rdy`` is low the quad ignores
+  ``lnk{n}_vld`` and returns no credits.
+
+Link errors
+-----------
+
+The receive stage checks every flit before it reaches a buffer or the flow
+table. The next expected flit of a packet in progress is on the same VC, has
+the head bit clear, and has the tail bit set exactly when it is the packet's
+last flit by length. A flit is *without credit* if the credits returned on its
+VC in earlier cycles do not exceed the flits accepted on that VC in earlier
+cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - A head with a length outside 2 to 16, without credit, or (escape) with
+       fewer free escape slots than its length plus 16
+     - The head is discarded, and so is every following flit up to the next
+       head flit.
+   * - A head while no packet is in progress, passing the checks above
+     - The packet is accepted.
+   * - A flit that is not the expected next flit of the packet in progress
+       (other VC, head bit set, wrong tail bit, or without credit)
+     - The packet in progress is *cut*. The flit is then judged again as if
+       no packet were in progress.
+   * - A body flit while no packet is in progress
+     - The flit is discarded.
+
+A cut packet still leaves the quad at its full length, because its head may
+already have been granted to a plane under cut-through. Flits after the cut
+are replaced by fill flits with zero data, the poison bit set and correct head
+and tail bits. The counter ``LINK_ERR`` of the port counts one for each
+discarded flit and one for each cut packet. A credit is returned for every
+flit that arrived with a credit, whether it was stored or discarded, and none
+for a flit without credit. A fill flit uses no slot and no credit.
+
+Plane outputs
+-------------
+
+- Each plane output carries at most one flit per cycle. The flits of a packet
+  leave on consecutive cycles on one plane, with ``pln{p}_vc`` equal to the
+  packet's VC on the link.
+- The quad sends a packet on VC v of plane p only when it holds credits for
+  all its flits. It counts the pulses on ``pln{p}_crd[v]`` (at most 127
+  outstanding per VC) and spends one per flit.
+- ``pln{p}_rdy`` is low while the core is in reset and during the flow-table
+  clear, and it rises within 2 cycles of ``lnk{n}_rdy``. The quad ignores
+  ``pln{p}_crd`` while ``pln{p}_rdy`` is low and starts from zero credits,
+  so a plane sends its initial credits after ``pln{p}_rdy`` rises.
+- ``pln{p}_qdepth`` is ranked in plane choice only (see below).
+
+Plane choice
+------------
+
+Escape packets go to plane ``group mod 4``. Adaptive packets are spread by
+flow. Each port hashes the flow label into its own 256-entry flow table,
+which stores the plane, a tag and a last-seen time for each entry. The hash
+of a label ``L`` with seed ``S`` (register ``HASH_SEED``) is:
+
+- ``x = L ^ {S, S}`` (64 bits), ``y = x[63:32] ^ x[31:0]``
+- index ``= y[7:0] ^ y[15:8] ^ y[23:16] ^ y[31:24]``, tag ``= y[31:16]``
+
+Time is counted in ticks of ``TIMER_DIV`` + 1 cycles on a 13-bit timer.
+For an adaptive head whose entry is valid with a matching tag, the packet
+keeps the stored plane unless the entry has *expired*, which needs all of:
+the entry was last seen at least ``IDLE_GAP`` ticks ago, the port's adaptive
+VC holds no packet for the stored plane, and the last packet from that VC to
+the stored plane left at least ``IDLE_GAP`` ticks ago. An empty or expired
+entry is given the healthy plane of lowest load. The load ranks first the
+number of the quad's read paths that hold or queue the plane and then the
+plane's reported ``pln{p}_qdepth``. Ties are broken in an order that differs
+by port and rotates. Ages are taken modulo the 13-bit timer, so an entry idle
+for more than 8,192 ticks can look recent and keep its plane.
+
+The following rules are observable at the pins:
+
+- Flow order. Packets of one flow (same port, label and VC) leave in the
+  order they arrived. A flow's first departure on a new plane comes at least
+  ``IDLE_GAP`` ticks after its last departure on the old plane, unless the old
+  plane went down for the flow's group.
+- Health. A packet leaves only on a plane marked up for its group, apart from
+  the window given under `Health table`_.
+- Collisions. A head whose entry is valid, unexpired and holds another tag
+  collides. It follows the stored plane and refreshes only the last-seen
+  time, so the stored flow keeps its plane. If the stored plane is down for
+  the colliding head's group, the head takes the next healthy plane after it
+  in the order 0, 1, 2, 3, 0 and leaves the entry unchanged. ``COLLISION``
+  counts each colliding head.
+- Down plane. A flow whose stored plane goes down for its group is moved at
+  once to a healthy plane. A packet that is waiting in a buffer is checked
+  again when it reaches the front, and a waiting request whose plane goes
+  down is withdrawn and checked again in the same way.
+- No plane. A packet with no healthy plane for its group (for escape, its
+  fixed plane down) is dropped and counted in ``DROP``. Its slots are freed
+  and credited as they are read.
+
+Health table
+------------
+
+The health table holds one bit for each of 4 planes and 64 groups, 1 for up.
+Core reset sets every bit to 1. While ``hlth_rdy`` is high, a cycle with
+``hlth_vld`` high writes ``hlth_up`` into the bit of ``hlth_plane`` and
+``hlth_group``. ``hlth_rdy`` is low while the core is in reset and during the
+flow-table clear, and updates are then ignored. The health source replays its
+table when ``hlth_rdy`` rises. The table is also readable and writable through
+the ``HEALTH`` registers.
+
+An update in cycle t is used by every plane decision and front check whose
+head or packet reaches the quad's link pins at cycle t + 4 or later. A packet
+whose request was granted before the update still leaves on its plane, and a
+packet decided between cycle t and t + 4 may use either value.
+
+Buffer errors and error injection
+---------------------------------
+
+Every flit written into a VC buffer carries a SEC-DED code over each 64-bit
+data lane and over the sideband. A single-bit error in a lane, the sideband
+or their check bits is corrected. A double-bit error sets the poison bit of
+that flit only. Framing never depends on buffer contents, so packet lengths,
+head and tail bits and the plane choice are unaffected. ``ECC_CORR`` counts
+flits with a corrected error and no uncorrectable one, and ``ECC_UNCORR``
+counts poisoned flits. A flit that bypasses the buffer carries no error.
+
+``ERR_INJ`` flips one or two bits of a flit as it is written into one VC
+buffer. While it is armed, that VC bypasses nothing, so the next flits of that
+VC are written to the buffer. The register skips ``skip`` written flits and
+then corrupts the next one, after which ``arm`` clears.
+
+Reset behaviour
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Outcome
+   * - ``rst_n`` low
+     - Within 3 cycles every ready output is low, every plane output is idle
+       (``pln{p}_vld`` low), no credits are returned and all inputs except
+       ``s_axi_*`` are ignored. Packets held in the quad are lost.
+       Configuration, counters and the health table return to their reset
+       values.
+   * - ``rst_n`` high again
+     - The flow tables are cleared (256 cycles). Then the ready outputs rise
+       and the initial link credits follow.
+   * - AXI access while the core is in reset
+     - Completes with SLVERR and has no effect.
+   * - AXI access in the first cycles after ``rst_n`` rises
+     - An access whose address arrives within 4 ``clk`` cycles of ``rst_n``
+       rising either completes with SLVERR and no effect, or completes
+       normally. Later accesses complete normally.
+   * - ``axi_rst_n`` low
+     - The AXI handshake in flight is abandoned. ``s_axi_awready``,
+       ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and
+       ``s_axi_rvalid`` are low within 2 AXI cycles and stay low while the
+       reset lasts. A write whose address and data were both accepted may or
+       may not have taken effect. Traffic, configuration and counters are
+       unaffected.
+   * - ``axi_rst_n`` high again
+     - Accesses complete normally from the first AXI cycle in which the slave
+       shows ready.
+
+AXI4-Lite registers
+-------------------
+
+The slave handles one access at a time. When a read and a write are both
+waiting, the order is free. A write with ``wstrb`` other than ``4'hF`` returns
+SLVERR and has no effect. An address outside the map returns DECERR; a read
+of it returns 0. A write to a read-only register returns OKAY and has no
+effect. Every register below is in the core domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x414C5851
+     - identification
+   * - 0x004
+     - ``STATUS``
+     - RO
+     - 0
+     - bit 0 ready (flow-table clear done)
+   * - 0x008
+     - ``HASH_SEED``
+     - RW
+     - 0
+     - seed of the flow hash
+   * - 0x00C
+     - ``IDLE_GAP``
+     - RW
+     - 64
+     - bits 11:0, idle gap in timer ticks
+   * - 0x010
+     - ``TIMER_DIV``
+     - RW
+     - 255
+     - bits 15:0, a tick is ``TIMER_DIV`` + 1 cycles
+   * - 0x014
+     - ``ERR_INJ``
+     - RW
+     - 0
+     - 1:0 port, 2 VC, 5:3 word (0 to 3 data lane, 4 check word), 11:6 first
+       bit, 17:12 second bit, 18 double, 22:19 skip, 31 arm
+   * - 0x100 + 0x20 n
+     - ``PKT_IN``
+     - RW
+     - 0
+     - packets accepted on port n
+   * - 0x104 + 0x20 n
+     - ``LINK_ERR``
+     - RW
+     - 0
+     - link errors on port n
+   * - 0x108 + 0x20 n
+     - ``DROP``
+     - RW
+     - 0
+     - packets dropped for no healthy plane on port n
+   * - 0x10C + 0x20 n
+     - ``COLLISION``
+     - RW
+     - 0
+     - colliding heads on port n
+   * - 0x110 + 0x20 n
+     - ``ECC_CORR``
+     - RW
+     - 0
+     - corrected flits on port n
+   * - 0x114 + 0x20 n
+     - ``ECC_UNCORR``
+     - RW
+     - 0
+     - poisoned flits on port n
+   * - 0x200 + 0x10 p
+     - ``PKT_OUT``
+     - RW
+     - 0
+     - packets sent on plane p
+   * - 0x300 + 8 p + 4 w
+     - ``HEALTH``
+     - RW
+     - 0xFFFFFFFF
+     - bit i is group 32 w + i of plane p (w = 0, 1)
+
+Counters are 32 bits and wrap. Any write to a counter clears it. Data bits of
+the check word in ``ERR_INJ`` are laid out as lane check bits 8 l + 7 : 8 l
+for lane l, sideband 47:32 and sideband check bits 53:48.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Two read paths request one plane
+     - The allocator grants one. An escape request wins over an adaptive one.
+       Among equals the priority rotates once per granting cycle, so
+       requesters that contend at every packet boundary take turns.
+   * - AXI write to ``HEALTH`` and a health update on a bit of that word in
+       the same cycle
+     - The health update wins for its bit; the other bits take the AXI data.
+   * - AXI write to a counter and an event in the same cycle
+     - The counter is cleared and the event is lost.
+   * - AXI read of a counter as it counts
+     - Returns the value before or after the event (order free).
+   * - AXI access during a core reset
+     - SLVERR, no effect (see `Reset behaviour`_).
+   * - Two flows on one flow-table entry
+     - See Collisions under `Plane choice`_.
+   * - Two heads of one port in successive flit cycles
+     - Impossible: packets are at least two flits long.
+
+Performance
+-----------
+
+- A head flit that reaches the link pins in cycle 0, with its VC's buffer
+  empty and its plane free with credits, is driven on the plane pins after
+  clock edge 8 (8 cycles).
+- With all four ports loaded and planes returning credits at once, each port
+  delivers one flit per cycle, 256 bits at 900 MHz, 230.4 Gb/s. Back-to-back
+  two-flit packets on one port reach the same rate.

@@ -1,0 +1,32 @@
+kind = "block"
+kit = "asap7"
+cells = 38000
+
+[timing]
+max_slew_ns = 0.120
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 1.111
+uncertainty_ns = [0.005, 0.035]
+
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.005, 0.035]
+
+[limits]
+ir_drop_pct = 1.0
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[power]
+macro_mw = { fakeregfile_64x64 = 1.5, fakeram7_256x32 = 1.0 }
+
+[[goal]]
+figure = "macro_area_um2"
+min = 2690.0
