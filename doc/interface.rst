@@ -250,6 +250,8 @@ cycles.
        (other VC, head bit set, wrong tail bit, or without credit)
      - The packet in progress is *cut*. The flit is then judged again as if
        no packet were in progress.
+   * - A cycle without a flit while a packet is in progress
+     - The packet in progress is cut.
    * - A body flit while no packet is in progress
      - The flit is discarded.
 
@@ -284,8 +286,11 @@ flow. Each port hashes the flow label into its own 256-entry flow table,
 which stores the plane, a tag and a last-seen time for each entry. The hash
 of a label ``L`` with seed ``S`` (register ``HASH_SEED``) is:
 
-- ``x = L ^ {S, S}`` (64 bits), ``y = x[63:32] ^ x[31:0]``
+- ``y = (L[63:32] ^ S) + L[31:0]``, a 32-bit sum that drops its carry out
 - index ``= y[7:0] ^ y[15:8] ^ y[23:16] ^ y[31:24]``, tag ``= y[31:16]``
+
+The carries of the sum make the seed change which flows share an entry, not
+only where they land.
 
 Time is counted in ticks of ``TIMER_DIV`` + 1 cycles on a 13-bit timer.
 For an adaptive head whose entry is valid with a matching tag, the packet

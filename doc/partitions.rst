@@ -169,7 +169,10 @@ Request, grant and launch
   so the crossbar's two-entry queue per requester never overflows.
 - The allocator looks at the head of every queue in each cycle. A head whose
   plane is down for its group (``health``) is popped and answered with
-  ``xb_reject``. Otherwise it may be granted when its plane is free or frees
+  ``xb_reject``. The requester's second queued entry, if any, is popped with
+  it and answered with a second ``xb_reject`` in the next cycle, so that the
+  ingress requests both packets again in order and a later packet never
+  overtakes a rejected one. Otherwise it may be granted when its plane is free or frees
   in this cycle, and the plane's credit counter for its VC holds at least its
   length. An escape head beats an adaptive head on the same plane, and the
   rotating wavefront priority picks among equals. A requester holds at most

@@ -1,0 +1,692 @@
+#!/usr/bin/env python3
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from quad_model import (  # noqa: E402
+    DECERR, ID_VALUE, MODE_GAP, MODE_INTERLEAVE, MODE_ORPHAN, MODE_TARGET, MODE_WRONG_TAIL,
+    REG_ERR_INJ, REG_HASH_SEED, REG_ID, REG_IDLE_GAP, REG_STATUS, REG_TIMER_DIV, SLVERR, Case,
+    FlowTable, colliding_label, err_inj_value, flow_hash, health_addr, label_with_new_index,
+    plane_counter, port_counter, COUNTER_KINDS,
+)
+
+GENERATOR = "model/gen_cases.py"
+LINE_RATE_GBPS = 230.0
+
+
+def label64(rng):
+    return rng.getrandbits(64)
+
+
+# SUSTAINED WORKLOAD
+
+def workload():
+    rng = random.Random(11)
+    c = Case("workload", 12000)
+    c.wait_ready()
+    start = c.event()
+    for port in range(4):
+        label = label64(rng)
+        group = rng.randrange(64)
+        for i in range(300):
+            c.pkt(port, 0, rng.randint(2, 16), group, label, user=rng.randrange(4),
+                  sync_event=start if i == 0 else 0)
+    c.signal(start)
+    c.wait(500)
+    c.measure_start()
+    c.wait(1500)
+    c.measure_stop(figure=True, min_gbps=LINE_RATE_GBPS)
+    c.drain()
+    c.check_counters()
+    c.check_credits()
+    return c
+
+
+# ZERO-LOAD LATENCY
+
+def latency():
+    rng = random.Random(12)
+    c = Case("latency", 8000)
+    c.wait_ready()
+    shots = []
+    for port in range(4):
+        for vc in range(2):
+            for length in (2, 5, 16):
+                shots.append((port, vc, length))
+    rng.shuffle(shots)
+    for port, vc, length in shots:
+        e = c.event()
+        c.pkt(port, vc, length, rng.randrange(64), label64(rng), sync_event=e)
+        c.signal(e)
+        c.wait(60)
+    c.drain()
+    c.latency(8, 9)
+    c.check_counters()
+    return c
+
+
+# BACK-TO-BACK TWO-FLIT PACKETS (DR-01)
+
+def b2b():
+    rng = random.Random(13)
+    c = Case("b2b", 8000)
+    c.wait_ready()
+    for port, vc, group in ((0, 0, 21), (2, 1, 6)):
+        e = c.event()
+        label = label64(rng)
+        for i in range(900):
+            c.pkt(port, vc, 2, group, label, user=i & 3, sync_event=e if i == 0 else 0)
+        c.signal(e)
+        c.wait(300)
+        c.measure_start()
+        c.wait(1000)
+        c.measure_stop(ports=1 << port, min_gbps=LINE_RATE_GBPS)
+        c.drain()
+    c.check_counters()
+    c.check_credits()
+    return c
+
+
+# FAIRNESS ON ONE PLANE (DR-03)
+
+def fairness():
+    rng = random.Random(14)
+    c = Case("fairness", 12000)
+    c.wait_ready()
+    half = LINE_RATE_GBPS / 2
+
+    # escape packets of ports 1 and 2 meet on plane 2
+    e = c.event()
+    for port, group in ((1, 6), (2, 10)):
+        label = label64(rng)
+        for i in range(80):
+            c.pkt(port, 1, 16, group, label, sync_event=e if i == 0 else 0)
+    c.signal(e)
+    c.wait(200)
+    c.measure_start()
+    c.wait(1600)
+    c.measure_stop(ports=0b0110, min_gbps=half * 0.97, max_head_gap=48)
+    c.drain()
+
+    # adaptive flows of ports 0 and 3 whose groups are up on plane 3 only
+    for group in (33, 34):
+        for plane in range(3):
+            c.health(plane, group, False)
+    c.wait(20)
+    e = c.event()
+    for port, group in ((0, 33), (3, 34)):
+        label = label64(rng)
+        for i in range(80):
+            c.pkt(port, 0, 16, group, label, exp_plane=3, sync_event=e if i == 0 else 0)
+    c.signal(e)
+    c.wait(200)
+    c.measure_start()
+    c.wait(1600)
+    c.measure_stop(ports=0b1001, min_gbps=half * 0.97, max_head_gap=48)
+    c.drain()
+    for group in (33, 34):
+        for plane in range(3):
+            c.health(plane, group, True)
+    c.check_counters()
+    c.check_credits()
+    return c
+
+
+# FOUR LONG FLOWS ON STAGGERED CYCLES (DR-05)
+
+def flows4():
+    rng = random.Random(15)
+    c = Case("flows4", 16000)
+    c.wait_ready()
+    rounds = [
+        ((0, 1, 2, 3), 1),
+        ((3, 2, 1, 0), 2),
+        ((1, 3, 0, 2), 5),
+        ((2, 0, 3, 1), 40),
+    ]
+    for order, spacing in rounds:
+        events = {}
+        for port in range(4):
+            events[port] = c.event()
+            label = label64(rng)
+            group = rng.randrange(64)
+            for i in range(70):
+                c.pkt(port, 0, 16, group, label, sync_event=events[port] if i == 0 else 0)
+        for k, port in enumerate(order):
+            c.signal(events[port])
+            if k < 3:
+                c.wait(spacing)
+        c.wait(350)
+        c.measure_start()
+        c.wait(500)
+        c.measure_stop(min_gbps=LINE_RATE_GBPS)
+        c.drain()
+    c.check_counters()
+    c.check_credits()
+    return c
+
+
+# RESETS IN MID-TRAFFIC (DR-06)
+
+def resets():
+    rng = random.Random(16)
+    c = Case("resets", 12000)
+    c.wait_ready()
+    c.health(2, 9, False)
+    c.health(0, 40, False)
+    c.wait(10)
+    start = c.event()
+    for port in range(4):
+        label = label64(rng)
+        group = (3, 17, 50, 61)[port]
+        for i in range(330):
+            c.pkt(port, 0, rng.randint(2, 16), group, label, user=rng.randrange(4),
+                  sync_event=start if i == 0 else 0)
+    c.signal(start)
+    c.wait(600)
+
+    # core reset alone
+    c.reset_assert(core=True)
+    c.wait(6)
+    c.axi_wr(REG_HASH_SEED, 0x1111_0000, resp=SLVERR)
+    c.reset_release(core=True)
+    c.axi_wr(REG_HASH_SEED, 0x0000_2222, either=True)
+    c.axi_rd(REG_HASH_SEED, 0x0000_2222, or_zero=True, after_write=True)
+    c.wait_ready()
+    c.planes_mark()
+    c.wait(40)
+    c.axi_rd(health_addr(2, 0), 0xFFFF_FFFF & ~(1 << 9))
+    c.axi_rd(health_addr(0, 1), 0xFFFF_FFFF & ~(1 << 8))
+    c.wait(260)
+
+    # AXI reset alone, with a read in flight
+    c.measure_start()
+    c.wait(100)
+    c.fork_read(REG_STATUS)
+    c.wait(3)
+    c.reset_assert(axi=True)
+    c.wait(12)
+    c.reset_release(axi=True)
+    c.axi_rd(REG_ID, ID_VALUE)
+    c.axi_rd(REG_HASH_SEED, 0x0000_2222, or_zero=True)
+    c.axi_wr(REG_IDLE_GAP, 40)
+    c.axi_rd(REG_IDLE_GAP, 40, mask=0xFFF)
+    c.wait(300)
+    # Credit returns trail the freed slots by up to one a cycle after the reset, so the
+    # senders lose an occasional cycle at a packet start until they get ahead again.
+    c.measure_stop(min_gbps=LINE_RATE_GBPS * 0.95)
+    c.planes_check()
+    c.drain()
+    c.check_counters()
+    c.check_credits()
+    return c
+
+
+# BUFFER ERROR INJECTION (DR-08)
+
+def err_inj():
+    rng = random.Random(17)
+    c = Case("err_inj", 20000)
+    c.wait_ready()
+    shots = []
+    kinds = ("head", "body", "tail")
+    for bit in range(54):
+        shots.append((4, bit, 0, False, kinds[bit % 3]))
+    for lane in range(4):
+        for j, bit in enumerate((0, 17, 38, 63)):
+            shots.append((lane, bit, 0, False, kinds[(lane + j) % 3]))
+    for j, bit in enumerate(range(0, 54, 2)):
+        shots.append((4, bit, bit + 1, True, kinds[j % 3]))
+    for j, (a, b) in enumerate(((7, 8), (31, 32), (47, 48), (5, 50), (12, 40))):
+        shots.append((4, a, b, True, kinds[j % 3]))
+    for lane in range(4):
+        for j, kind in enumerate(kinds):
+            a = rng.randrange(64)
+            b = (a + 1 + rng.randrange(63)) % 64
+            shots.append((lane, a, b, True, kind))
+    assert len(shots) <= 120
+    for i, (word, bit_a, bit_b, double, kind) in enumerate(shots):
+        port = i % 4
+        vc = (i // 4) % 2
+        length = rng.randint(3, 16)
+        flit = {"head": 0, "tail": length - 1}.get(kind, rng.randint(1, length - 2))
+        go = c.event()
+        done = c.event()
+        p = c.pkt(port, vc, length, rng.randrange(64), label64(rng), user=rng.randrange(4),
+                  sync_event=go, post_event=done)
+        p.injection = (flit, word, bit_a, bit_b, double)
+        c.axi_wr(REG_ERR_INJ, err_inj_value(port, vc, word, bit_a, bit_b, double, flit))
+        c.signal(go)
+        c.wait_event(done, 2000)
+        c.wait(24)
+        c.axi_rd(REG_ERR_INJ, 0, mask=1 << 31)
+    c.drain()
+    c.check_counters()
+    c.check_credits()
+    return c
+
+
+# LINK PROTOCOL ERRORS AND ESCAPE ADMISSION (DR-02, DR-09)
+
+def link_errors():
+    rng = random.Random(18)
+    c = Case("link_errors", 16000)
+    c.wait_ready()
+    phase_a = c.event()
+
+    def normal(port, vc, length=None, **kw):
+        if length is None:
+            length = rng.randint(2, 16)
+        return c.pkt(port, vc, length, rng.randrange(64), label64(rng),
+                     user=rng.randrange(4), **kw)
+
+    # port 0: VCs interleaved inside packets
+    normal(0, 0, sync_event=phase_a)
+    normal(0, 0, 6, mode=MODE_INTERLEAVE)
+    normal(0, 1, 5)
+    normal(0, 0, wait_cycles=5)
+    normal(0, 1)
+    normal(0, 1, 16, mode=MODE_INTERLEAVE)
+    normal(0, 0, 16)
+    normal(0, 0)
+
+    # port 1: bad lengths, a one-flit packet followed at once by a head
+    normal(1, 0, sync_event=phase_a)
+    normal(1, 0, 1, chain=True)
+    normal(1, 0, 4)
+    normal(1, 0, 0, nflits=3)
+    normal(1, 0, 17)
+    normal(1, 1, 31, nflits=4)
+    normal(1, 1, 1, chain=True)
+    normal(1, 1, 3)
+    normal(1, 0)
+
+    # port 2: head before tail, wrong tail bits
+    normal(2, 0, sync_event=phase_a)
+    normal(2, 0, 8, nflits=4, chain=True)
+    normal(2, 0, 5)
+    normal(2, 0, 6, mode=MODE_WRONG_TAIL, mode_arg=3)
+    normal(2, 1, 4, mode=MODE_WRONG_TAIL, mode_arg=9)
+    normal(2, 0)
+    normal(2, 1, 10, nflits=3, chain=True)
+    normal(2, 0, 7)
+    normal(2, 0, 8, mode=MODE_GAP, mode_arg=3)
+    normal(2, 0)
+
+    # port 3: body flits without a head, more interleaving
+    normal(3, 0, 3, mode=MODE_ORPHAN, sync_event=phase_a)
+    normal(3, 0)
+    normal(3, 1, 2, mode=MODE_ORPHAN)
+    normal(3, 1, 9, mode=MODE_INTERLEAVE)
+    normal(3, 0, 4)
+    normal(3, 1, 16, nflits=15, chain=True)
+    normal(3, 1, 2)
+    normal(3, 1, 5, mode=MODE_GAP, mode_arg=0)
+    normal(3, 0)
+
+    c.signal(phase_a)
+    c.drain()
+    c.check_credits()
+    c.check_counters()
+
+    # port 0 on a stalled plane 3: credit overrun and escape admission
+    c.plane_cfg(3, "withhold", 1)
+    c.qdepth([40, 40, 40, 0])
+    c.wait(10)
+    phase_b = c.event()
+    label = label64(rng)
+    group = 12
+    for i, length in enumerate((16, 16, 16, 16, 16, 16, 16, 12)):
+        c.pkt(0, 0, length, group, label, exp_plane=3, sync_event=phase_b if i == 0 else 0)
+    # 60 flits stuck, so 4 credits left for a 6-flit packet
+    c.pkt(0, 0, 6, group, label, mode=MODE_TARGET, held_target=4, exp_plane=3)
+    escape_group = 15
+    elabel = label64(rng)
+    for length in (16, 16, 16, 16, 16, 16, 12):
+        c.pkt(0, 1, length, escape_group, elabel)
+    # 44 escape flits stuck: 4 credits and 20 free slots
+    c.pkt(0, 1, 8, escape_group, elabel, mode=MODE_TARGET, held_target=4)
+    c.pkt(0, 1, 4, escape_group, elabel, mode=MODE_TARGET, held_target=4)
+    c.signal(phase_b)
+    c.drain(quiet=200)
+    c.wait(100)
+    c.plane_cfg(3, "withhold", 0)
+    c.qdepth([None] * 4)
+    c.drain()
+    c.check_credits()
+    c.check_counters()
+    return c
+
+
+# FAILED PLANE AND HEALTH CHANGES (DR-07)
+
+def plane_fail():
+    rng = random.Random(19)
+    c = Case("plane_fail", 16000)
+    c.wait_ready()
+    failed = 1
+    lost_group = 20
+    phases = [c.event() for _ in range(4)]
+
+    def traffic(port, phase, cycles, flow_groups, escape_groups, fate_of=None):
+        flows = [(c.flow_label(rng, port), group) for group in flow_groups]
+        used = 0
+        first = True
+        while used < cycles:
+            length = rng.randint(2, 16)
+            if rng.random() < 0.25:
+                vc = 1
+                group = rng.choice(escape_groups)
+                label = 0xE5C0_0000 + 64 * port + group
+            else:
+                vc = 0
+                label, group = rng.choice(flows)
+            fate = fate_of(vc, group) if fate_of else None
+            c.pkt(port, vc, length, group, label, user=rng.randrange(4), wait_cycles=length,
+                  sync_event=phases[phase] if first else 0, no_plane=fate)
+            first = False
+            used += 2 * length
+
+    normal_groups = [g for g in range(64) if g != lost_group]
+    safe_escape = [g for g in normal_groups if g % 4 != failed]
+    for port in range(4):
+        traffic(port, 0, 900, rng.sample(normal_groups, 2), normal_groups,
+                lambda vc, g: "either" if vc and g % 4 == failed else None)
+        traffic(port, 1, 700, rng.sample(normal_groups, 2), safe_escape)
+        traffic(port, 2, 300, [lost_group, rng.choice(normal_groups)], normal_groups + [lost_group] * 4,
+                lambda vc, g: "drop" if g == lost_group or (vc and g % 4 == failed) else None)
+        traffic(port, 3, 600, rng.sample(range(64), 2), list(range(64)),
+                lambda vc, g: "either" if vc and g == 6 else None)
+
+    c.signal(phases[0])
+    c.wait(400)
+    # plane 1 fails: no more credits, then marked down for every group
+    c.plane_cfg(failed, "withhold", 1)
+    c.wait(20)
+    c.axi_wr(health_addr(failed, 0), 0)
+    c.axi_wr(health_addr(failed, 1), 0)
+    for plane in (0, 2, 3):
+        c.health(plane, lost_group, False)
+    c.wait(600)
+    c.signal(phases[1])
+    c.wait(200)
+    c.measure_start()
+    c.wait(400)
+    c.measure_stop(min_gbps=LINE_RATE_GBPS / 2 * 0.87)
+    c.wait(200)
+    c.signal(phases[2])
+    c.wait(500)
+    c.drain()
+    # plane 1 comes back
+    c.plane_cfg(failed, "withhold", 0)
+    c.axi_wr(health_addr(failed, 0), 0xFFFF_FFFF)
+    c.axi_wr(health_addr(failed, 1), 0xFFFF_FFFF)
+    for plane in (0, 2, 3):
+        c.health(plane, lost_group, True)
+    c.wait(20)
+    c.signal(phases[3])
+    c.wait(100)
+    c.health(2, 6, False)
+    c.wait(200)
+    c.health(2, 6, True)
+    c.drain()
+    c.check_counters()
+    c.check_credits()
+    return c
+
+
+# FLOW TABLE: COLLISIONS AND IDLE EXPIRY (DR-04, DR-10)
+
+def collisions():
+    rng = random.Random(20)
+    c = Case("collisions", 40000)
+    c.auto_collisions = False
+    seed = 0x5EED_1234
+    idle_gap = 32
+    timer_div = 3
+    c.wait_ready()
+    c.axi_wr(REG_HASH_SEED, seed)
+    c.axi_wr(REG_IDLE_GAP, idle_gap)
+    c.axi_wr(REG_TIMER_DIV, timer_div)
+    c.axi_rd(REG_HASH_SEED, seed)
+    c.wait(20)
+
+    health = {}
+
+    def healthy(plane, group):
+        return health.get((plane, group), True)
+
+    def set_health(plane, group, up):
+        health[(plane, group)] = up
+        c.health(plane, group, up)
+
+    now = [0]
+
+    def wait(cycles):
+        c.wait(cycles)
+        now[0] += cycles
+
+    def steer(plane):
+        depths = [40] * 4
+        depths[plane] = 0
+        c.qdepth(depths)
+        wait(10)
+        return [plane] + [p for p in range(4) if p != plane]
+
+    for port in (0, 3):
+        table = FlowTable(seed, idle_gap, timer_div)
+        lx = label64(rng)
+        ly = colliding_label(lx, seed, label64(rng))
+        used = {flow_hash(lx, seed)[0]}
+        lz = label_with_new_index(seed, used, label64(rng))
+        used.add(flow_hash(lz, seed)[0])
+        lw = label_with_new_index(seed, used, label64(rng))
+        gx, gy, gz = 5, 6, 11
+
+        def send(label, group, length, ranking, hold=False, depart_delay=12):
+            plane, collided = table.decide(label, group, now[0], healthy, ranking)
+            e = c.event()
+            c.pkt(port, 0, length, group, label, sync_event=e, exp_plane=plane).collision = int(collided)
+            c.signal(e)
+            if not hold:
+                table.departed(plane, now[0] + depart_delay)
+            return plane
+
+        ranking = steer(0)
+        send(lx, gx, 4, ranking)
+        wait(30)
+        ranking = steer(2)
+        send(ly, gy, 4, ranking)                 # collides, follows plane 0
+        wait(20)
+        set_health(0, gy, False)
+        wait(20)
+        send(ly, gy, 4, ranking)                 # collides, plane 0 down for its group: plane 1
+        wait(20)
+        send(lx, gx, 4, ranking)                 # owner keeps plane 0
+        wait(20)
+        set_health(1, gy, False)
+        wait(20)
+        send(ly, gy, 4, ranking)                 # collides: plane 2
+        wait(300)
+        ranking = steer(3)
+        send(lx, gx, 4, ranking)                 # expired: plane 3
+        wait(20)
+        send(ly, gy, 4, ranking)                 # collides: follows plane 3
+        wait(30)
+        set_health(0, gy, True)
+        set_health(1, gy, True)
+        wait(30)
+
+        # a queued packet keeps its flow on the stalled plane past the gap
+        c.plane_cfg(1, "withhold", 1)
+        ranking = steer(1)
+        plane, _ = table.decide(lz, gz, now[0], healthy, ranking)
+        e = c.event()
+        for i, length in enumerate((16, 16, 16, 16, 8)):
+            c.pkt(port, 0, length, gz, lz, sync_event=e if i == 0 else 0, exp_plane=plane)
+        c.signal(e)
+        table.holding[plane] = 1
+        wait(250)
+        ranking = steer(2)
+        send(lz, gz, 4, ranking, hold=True)       # not expired: the VC still holds a packet for plane 1
+        wait(20)
+        c.plane_cfg(1, "withhold", 0)
+        table.holding[plane] = 0
+        table.departed(plane, now[0] + 30)
+        wait(300)
+
+        # a recent departure to the stored plane keeps the entry
+        ranking = steer(1)
+        send(lw, gz, 4, ranking)
+        wait(30)
+        ranking = steer(2)
+        send(lz, gz, 4, ranking)                  # same plane as w, gap not passed since w left
+        wait(300)
+        ranking = steer(2)
+        send(lz, gz, 4, ranking)                  # expired now
+        wait(30)
+        c.qdepth([None] * 4)
+        c.drain()
+
+    # ages wrap at 8,192 ticks, so an entry idle just past the wrap looks recent
+    port = 1
+    timer_div = 0
+    idle_gap = 64
+    c.axi_wr(REG_TIMER_DIV, timer_div)
+    c.axi_wr(REG_IDLE_GAP, idle_gap)
+    wait(100)
+    table = FlowTable(seed, idle_gap, timer_div)
+    lv = label64(rng)
+    for plane, pause in ((0, 8192 + 12), (2, 400), (3, 30)):
+        ranking = steer(plane)
+        wanted, collided = table.decide(lv, 9, now[0], healthy, ranking)
+        e = c.event()
+        c.pkt(port, 0, 4, 9, lv, sync_event=e, exp_plane=wanted).collision = int(collided)
+        c.signal(e)
+        table.departed(wanted, now[0] + 12)
+        wait(pause)
+    assert [p.exp_plane for p in c.packets[-3:]] == [0, 0, 3]
+    c.qdepth([None] * 4)
+    c.drain()
+
+    c.check_counters()
+    c.check_credits()
+    return c
+
+
+# REGISTERS
+
+def registers():
+    rng = random.Random(21)
+    c = Case("registers", 16000)
+    c.wait_ready()
+
+    # reset values
+    c.axi_rd(REG_ID, ID_VALUE)
+    c.axi_rd(REG_STATUS, 1, mask=1)
+    c.axi_rd(REG_HASH_SEED, 0)
+    c.axi_rd(REG_IDLE_GAP, 64, mask=0xFFF)
+    c.axi_rd(REG_TIMER_DIV, 255, mask=0xFFFF)
+    c.axi_rd(REG_ERR_INJ, 0, mask=0x807F_FFFF)
+    for port in range(4):
+        for kind in COUNTER_KINDS:
+            c.axi_rd(port_counter(kind, port), 0)
+    for plane in range(4):
+        c.axi_rd(plane_counter(plane), 0)
+        for word in range(2):
+            c.axi_rd(health_addr(plane, word), 0xFFFF_FFFF)
+
+    # read and write
+    c.axi_wr(REG_HASH_SEED, 0xA5A5_5A5A)
+    c.axi_rd(REG_HASH_SEED, 0xA5A5_5A5A)
+    c.axi_wr(REG_IDLE_GAP, 0xFFFF_FABC)
+    c.axi_rd(REG_IDLE_GAP, 0xABC, mask=0xFFF)
+    c.axi_wr(REG_TIMER_DIV, 0x1234)
+    c.axi_rd(REG_TIMER_DIV, 0x1234, mask=0xFFFF)
+    inj = err_inj_value(2, 1, 4, 33, 40, True, 5, arm=False)
+    c.axi_wr(REG_ERR_INJ, inj)
+    c.axi_rd(REG_ERR_INJ, inj, mask=0x807F_FFFF)
+    c.axi_wr(REG_ERR_INJ, 0)
+    c.axi_wr(health_addr(2, 1), 0xFFFF_0000)
+    c.axi_rd(health_addr(2, 1), 0xFFFF_0000)
+    c.axi_wr(health_addr(2, 1), 0xFFFF_FFFF)
+
+    # read-only registers ignore writes
+    c.axi_wr(REG_ID, 0)
+    c.axi_rd(REG_ID, ID_VALUE)
+    c.axi_wr(REG_STATUS, 0)
+    c.axi_rd(REG_STATUS, 1, mask=1)
+
+    # partial strobes
+    for strb in (0x0, 0x1, 0x3, 0x7, 0x8, 0xE):
+        c.axi_wr(REG_HASH_SEED, 0x1234_5678, strb=strb, resp=SLVERR)
+    c.axi_rd(REG_HASH_SEED, 0xA5A5_5A5A)
+    c.axi_wr(health_addr(1, 0), 0, strb=0x7, resp=SLVERR)
+    c.axi_rd(health_addr(1, 0), 0xFFFF_FFFF)
+
+    # unmapped addresses
+    for addr in (0x018, 0x01C, 0x0FC, 0x118, 0x11C, 0x180, 0x1FC, 0x204, 0x20C, 0x240, 0x2FC,
+                 0x320, 0x3FC, 0x400, 0x800, 0xFFC):
+        c.axi_rd(addr, resp=DECERR)
+    for addr in (0x018, 0x204, 0x320, 0xFFC):
+        c.axi_wr(addr, 0xDEAD_BEEF, resp=DECERR)
+    c.axi_rd(REG_HASH_SEED, 0xA5A5_5A5A)
+    c.axi_wr(REG_HASH_SEED, 0)
+    c.axi_wr(REG_IDLE_GAP, 64)
+    c.axi_wr(REG_TIMER_DIV, 255)
+
+    # counters count, read and clear
+    e = c.event()
+    for port in range(4):
+        for i in range(3 + port):
+            c.pkt(port, i & 1, rng.randint(2, 16), rng.randrange(64), label64(rng), sync_event=e)
+    c.signal(e)
+    c.drain()
+    c.check_counters()
+    c.clear_counters()
+    c.check_counters()
+    e = c.event()
+    for port in range(4):
+        c.pkt(port, 0, 4, rng.randrange(64), label64(rng), sync_event=e)
+    c.signal(e)
+    c.drain()
+    c.check_counters()
+
+    # AXI write against a health update on one bit of the same word
+    for offset in range(16):
+        c.health_scan(2, 37, False, offset, 0xFFFF_FFFF)
+    c.health_scan_check(1)
+    for offset in range(16):
+        c.health_scan(3, 12, True, offset, 0)
+    c.health_scan_check(0)
+    c.axi_wr(health_addr(2, 1), 0xFFFF_FFFF)
+    c.axi_wr(health_addr(3, 0), 0xFFFF_FFFF)
+    c.health(2, 37, True)
+    c.health(3, 12, True)
+    c.wait(20)
+    c.axi_rd(health_addr(2, 1), 0xFFFF_FFFF)
+    c.axi_rd(health_addr(3, 0), 0xFFFF_FFFF)
+    return c
+
+
+CASES = [workload, latency, b2b, fairness, flows4, resets, err_inj, link_errors, plane_fail,
+         collisions, registers]
+
+
+def main():
+    root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+    folder = os.path.join(root, "tests", "cases")
+    os.makedirs(folder, exist_ok=True)
+    wanted = sys.argv[1:]
+    for make in CASES:
+        if wanted and make.__name__ not in wanted:
+            continue
+        case = make()
+        case.write(folder, GENERATOR)
+        print("%-12s %5d packets %5d commands" % (case.name, len(case.packets), len(case.cmds)))
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,501 @@
+TIMER_BITS = 13
+
+MODE_NORMAL = 0
+MODE_INTERLEAVE = 1
+MODE_TARGET = 2
+MODE_WRONG_TAIL = 3
+MODE_ORPHAN = 4
+MODE_GAP = 5
+
+FATE_DELIVER = 0
+FATE_DISCARD = 1
+FATE_DROP = 2
+FATE_EITHER = 3
+
+ANY_PLANE = 4
+
+# register map
+REG_ID = 0x000
+REG_STATUS = 0x004
+REG_HASH_SEED = 0x008
+REG_IDLE_GAP = 0x00C
+REG_TIMER_DIV = 0x010
+REG_ERR_INJ = 0x014
+ID_VALUE = 0x414C5851
+
+COUNTER_KINDS = ["PKT_IN", "LINK_ERR", "DROP", "COLLISION", "ECC_CORR", "ECC_UNCORR"]
+
+
+def port_counter(kind, port):
+    return 0x100 + 0x20 * port + 4 * COUNTER_KINDS.index(kind)
+
+
+def plane_counter(plane):
+    return 0x200 + 0x10 * plane
+
+
+def health_addr(plane, word):
+    return 0x300 + 8 * plane + 4 * word
+
+
+# FLOW HASH
+
+def flow_hash(label, seed):
+    y = (((label >> 32) ^ seed) + label) & 0xFFFFFFFF
+    index = (y ^ (y >> 8) ^ (y >> 16) ^ (y >> 24)) & 0xFF
+    tag = (y >> 16) & 0xFFFF
+    return index, tag
+
+
+def colliding_label(label, seed, start):
+    """First label from start on with the same index as label and another tag."""
+    index, tag = flow_hash(label, seed)
+    candidate = start
+    while True:
+        i, t = flow_hash(candidate, seed)
+        if i == index and t != tag:
+            return candidate
+        candidate += 1
+
+
+def label_with_new_index(seed, used_indices, start):
+    candidate = start
+    while True:
+        i, _ = flow_hash(candidate, seed)
+        if i not in used_indices:
+            return candidate
+        candidate += 1
+
+
+# BUFFER ECC
+
+def ecc_code_of(word, bit):
+    """SEC-DED code that owns a bit of a buffer word (None for unused bits)."""
+    if word < 4:
+        return ("lane", word)
+    if bit < 32:
+        return ("lane", bit // 8)
+    if bit < 54:
+        return ("sideband",)
+    return None
+
+
+def injection_effect(word, bit_a, bit_b, double):
+    """'corrected', 'poisoned' or None for one ERR_INJ shot."""
+    bits = [bit_a, bit_b] if double else [bit_a]
+    if double and bit_a == bit_b:
+        raise ValueError("a double injection needs two different bits")
+    flips = {}
+    for b in bits:
+        code = ecc_code_of(word, b)
+        if code is None:
+            raise ValueError("bit %d of the check word is not stored" % b)
+        flips[code] = flips.get(code, 0) + 1
+    if any(n >= 2 for n in flips.values()):
+        return "poisoned"
+    return "corrected"
+
+
+def err_inj_value(port, vc, word, bit_a, bit_b, double, skip, arm=True):
+    return (port & 3) | (vc & 1) << 2 | (word & 7) << 3 | (bit_a & 63) << 6 | (bit_b & 63) << 12 \
+        | int(double) << 18 | (skip & 15) << 19 | int(arm) << 31
+
+
+# PACKETS
+
+class Packet:
+    FIELDS = [  # name, width, from the least significant bit
+        ("label", 64), ("serial", 16), ("port", 2), ("vc", 1), ("len_field", 5), ("nflits", 5),
+        ("group", 6), ("user", 2), ("mode", 4), ("wait_cycles", 16), ("sync_event", 8), ("fate", 2),
+        ("exp_plane", 3), ("fill_from", 5), ("poison_mask", 16), ("accepted", 1), ("link_err", 5),
+        ("collision", 1), ("ecc_corr", 5), ("ecc_uncorr", 5), ("flow_id", 10), ("flow_seq", 10),
+        ("held_target", 8), ("mode_arg", 5), ("post_event", 8), ("chain", 1), ("spare", 42),
+    ]
+
+    def __init__(self, serial, port, vc, length, group, label, user=0, mode=MODE_NORMAL, nflits=None,
+                 wait_cycles=0, sync_event=0, post_event=0, chain=False, held_target=255, mode_arg=0,
+                 exp_plane=ANY_PLANE, no_plane=None):
+        self.serial = serial
+        self.port = port
+        self.vc = vc
+        self.len_field = length
+        self.nflits = length if nflits is None else nflits
+        self.group = group
+        self.label = label
+        self.user = user
+        self.mode = mode
+        self.wait_cycles = wait_cycles
+        self.sync_event = sync_event
+        self.post_event = post_event
+        self.chain = int(chain)
+        self.held_target = held_target
+        self.mode_arg = mode_arg
+        self.exp_plane = exp_plane
+        self.no_plane = no_plane      # None, "drop" or "either"
+        self.injection = None         # (flit, word, bit_a, bit_b, double)
+        # predictions
+        self.fate = FATE_DELIVER
+        self.fill_from = length & 31
+        self.poison_mask = 0
+        self.accepted = 0
+        self.link_err = 0
+        self.collision = 0
+        self.ecc_corr = 0
+        self.ecc_uncorr = 0
+        self.flow_id = 0
+        self.flow_seq = 0
+        self.spare = 0
+
+    def pack(self):
+        word = 0
+        shift = 0
+        for name, width in self.FIELDS:
+            value = int(getattr(self, name))
+            if value < 0 or value >= (1 << width):
+                raise ValueError("packet %d: %s = %d does not fit %d bits" % (self.serial, name, value, width))
+            word |= value << shift
+            shift += width
+        assert shift == 256
+        return word
+
+    def sideband(self, index):
+        head = index == 0 and self.mode != MODE_ORPHAN
+        if self.mode == MODE_WRONG_TAIL:
+            tail = index == self.mode_arg
+        else:
+            tail = index == self.len_field - 1
+        return head, tail
+
+
+# LINK RECEIVE
+
+def emission_order(packets):
+    """Flits of one port as its sender emits them: (packet, index, with_credit, room)."""
+    order = []
+    i = 0
+    while i < len(packets):
+        if packets[i].mode == MODE_INTERLEAVE and i + 1 < len(packets):
+            a, b = packets[i], packets[i + 1]
+            group = [a, b]
+            flits = []
+            for k in range(max(a.nflits, b.nflits)):
+                if k < a.nflits:
+                    flits.append((a, k))
+                if k < b.nflits:
+                    flits.append((b, k))
+        else:
+            group = [packets[i]]
+            while group[-1].chain and i + len(group) < len(packets) and len(group) < 8:
+                group.append(packets[i + len(group)])
+            flits = [(p, k) for p in group for k in range(p.nflits)]
+        # credits: a target-mode packet starts with exactly held_target credits on its VC
+        budget = {}
+        for p in group:
+            if p.mode == MODE_TARGET:
+                budget[p.vc] = p.held_target
+        for p, k in flits:
+            if p.vc in budget:
+                with_credit = budget[p.vc] > 0
+                if with_credit:
+                    budget[p.vc] -= 1
+            else:
+                with_credit = True
+            if p.mode == MODE_TARGET:
+                room = p.held_target >= p.len_field
+            else:
+                room = True
+            order.append((p, k, with_credit, room))
+            if p.mode == MODE_GAP and k == p.mode_arg:
+                order.append(None)
+        i += len(group)
+    return order
+
+
+def link_receive(flits):
+    """Apply the receive-stage rules of one port to its flits in arrival order."""
+    current = None      # [packet, next index]
+    for flit in flits:
+        if flit is None:
+            if current is not None:
+                current[0].fill_from = current[1]
+                current[0].link_err += 1
+                current = None
+            continue
+        p, k, with_credit, room = flit
+        head, tail = p.sideband(k)
+        if current is not None:
+            q, nxt = current
+            last = nxt == q.len_field - 1
+            if p.vc == q.vc and not head and tail == last and with_credit:
+                current[1] += 1
+                if last:
+                    current = None
+                continue
+            q.fill_from = nxt
+            q.link_err += 1
+            current = None
+        if head:
+            bad_length = not 2 <= p.len_field <= 16
+            if bad_length or not with_credit or (p.vc == 1 and not room):
+                p.link_err += 1
+                p.fate = FATE_DISCARD
+            else:
+                p.accepted = 1
+                p.fill_from = p.len_field
+                current = [p, 1]
+        else:
+            p.link_err += 1
+            if not p.accepted:
+                p.fate = FATE_DISCARD
+
+
+# FLOW TABLE
+
+class FlowTable:
+    """Flow table of one port for directed cases with generous timing margins."""
+
+    def __init__(self, seed, idle_gap, timer_div):
+        self.seed = seed
+        self.idle_gap = idle_gap
+        self.timer_div = timer_div
+        self.entries = {}
+        self.last_depart = {}       # plane -> cycle of the last adaptive departure
+        self.holding = {}           # plane -> packets waiting in the adaptive VC
+
+    def tick(self, cycle):
+        return (cycle // (self.timer_div + 1)) % (1 << TIMER_BITS)
+
+    def age(self, now, then):
+        return (self.tick(now) - self.tick(then)) % (1 << TIMER_BITS)
+
+    def expired(self, entry, now):
+        plane = entry["plane"]
+        if self.age(now, entry["seen"]) < self.idle_gap:
+            return False
+        if self.holding.get(plane, 0) > 0:
+            return False
+        if plane in self.last_depart and self.age(now, self.last_depart[plane]) < self.idle_gap:
+            return False
+        return True
+
+    def decide(self, label, group, now, healthy, ranking):
+        """Plane and collision flag of an adaptive head at cycle now."""
+        index, tag = flow_hash(label, self.seed)
+        entry = self.entries.get(index)
+        choices = [p for p in ranking if healthy(p, group)]
+        if entry is None or self.expired(entry, now):
+            plane = choices[0]
+            self.entries[index] = {"plane": plane, "tag": tag, "seen": now}
+            return plane, False
+        if entry["tag"] == tag:
+            if not healthy(entry["plane"], group):
+                entry["plane"] = choices[0]
+            entry["seen"] = now
+            return entry["plane"], False
+        if healthy(entry["plane"], group):
+            entry["seen"] = now
+            return entry["plane"], True
+        for step in range(1, 4):
+            plane = (entry["plane"] + step) % 4
+            if healthy(plane, group):
+                return plane, True
+        raise ValueError("no healthy plane for group %d" % group)
+
+    def departed(self, plane, cycle):
+        self.last_depart[plane] = cycle
+
+
+# CASE
+
+OKAY, SLVERR, DECERR = 0, 2, 3
+
+
+class Case:
+    """Stimulus and predictions of one bench run."""
+
+    def __init__(self, name, watchdog):
+        self.name = name
+        self.packets = []
+        self.cmds = []
+        self.flows = {}
+        self.flow_count = {}
+        self.next_event = 1
+        self.seed = 0
+        self.auto_collisions = True   # directed flow-table cases set their own
+        self.cmd(0x17, 0, watchdog)
+
+    # packets
+    def pkt(self, port, vc, length, group, label, **kw):
+        p = Packet(len(self.packets), port, vc, length, group, label, **kw)
+        self.packets.append(p)
+        return p
+
+    def flow_label(self, rng, port):
+        """Random label whose flow-table index no other flow of the port uses."""
+        used = self.__dict__.setdefault("indices", {}).setdefault(port, set())
+        while True:
+            label = rng.getrandbits(64)
+            index, _ = flow_hash(label, self.seed)
+            if index not in used:
+                used.add(index)
+                return label
+
+    def event(self):
+        e = self.next_event
+        self.next_event += 1
+        assert e < 256
+        return e
+
+    # commands
+    def cmd(self, op, a=0, b=0):
+        assert 0 <= a < (1 << 24) and 0 <= b < (1 << 32)
+        self.cmds.append((op << 56) | (a << 32) | b)
+
+    def wait(self, cycles):
+        self.cmd(0x01, 0, cycles)
+
+    def axi_wr(self, addr, data, strb=0xF, resp=OKAY, either=False):
+        self.cmd(0x02, addr | (strb & 15) << 12 | resp << 16 | int(either) << 18 | 1 << 19, data & 0xFFFFFFFF)
+
+    def axi_rd(self, addr, data=None, mask=0xFFFFFFFF, resp=OKAY, either=False, or_zero=False,
+               after_write=False):
+        if data is not None:
+            self.cmd(0x04, 0, mask)
+        a = addr | resp << 16 | int(either) << 18 | int(data is not None) << 19 | int(or_zero) << 20 \
+            | int(after_write) << 21
+        self.cmd(0x03, a, (data or 0) & 0xFFFFFFFF)
+
+    def health(self, plane, group, up):
+        self.cmd(0x05, group | plane << 6 | int(up) << 8)
+
+    def plane_cfg(self, plane, field, value):
+        fields = {"delay": 0, "withhold": 1, "qdepth": 2, "init_adaptive": 3, "init_escape": 4}
+        a = (4 if plane is None else plane) | fields[field] << 4
+        self.cmd(0x06, a, value)
+
+    def qdepth(self, depths):
+        for plane, depth in enumerate(depths):
+            self.plane_cfg(plane, "qdepth", 64 if depth is None else depth)
+
+    def signal(self, e):
+        self.cmd(0x07, e)
+
+    def wait_event(self, e, timeout=20000):
+        self.cmd(0x08, e, timeout)
+
+    def reset_assert(self, core=False, axi=False):
+        self.cmd(0x09, int(core) | int(axi) << 1)
+
+    def reset_release(self, core=False, axi=False):
+        self.cmd(0x0A, int(core) | int(axi) << 1)
+
+    def fork_read(self, addr):
+        self.cmd(0x0B, addr)
+
+    def wait_ready(self, timeout=400):
+        self.cmd(0x0C, 0, timeout)
+
+    def drain(self, quiet=60, timeout=20000):
+        self.cmd(0x0D, quiet, timeout)
+
+    def check_counters(self):
+        self.cmd(0x0E)
+
+    def measure_start(self):
+        self.cmd(0x0F)
+
+    def measure_stop(self, ports=0xF, figure=False, min_gbps=0.0, max_head_gap=None):
+        a = ports | int(figure) << 8
+        if max_head_gap is not None:
+            a |= 1 << 9 | max_head_gap << 12
+        self.cmd(0x10, a, int(round(min_gbps * 10)))
+
+    def latency(self, spec, limit):
+        self.cmd(0x11, spec, limit)
+
+    def clear_counters(self):
+        self.cmd(0x12)
+
+    def health_scan(self, plane, group, up, offset, data):
+        self.cmd(0x13, group | plane << 6 | int(up) << 8 | offset << 13, data)
+
+    def health_scan_check(self, axi_bit):
+        self.cmd(0x14, axi_bit)
+
+    def check_credits(self):
+        self.cmd(0x15)
+
+    def planes_mark(self):
+        self.cmd(0x16, 1)
+
+    def planes_check(self):
+        self.cmd(0x16, 0)
+
+    # predictions
+    def predict(self):
+        for port in range(4):
+            mine = [p for p in self.packets if p.port == port]
+            link_receive(emission_order(mine))
+        for p in self.packets:
+            key = (p.port, p.vc, p.label)
+            if key not in self.flows:
+                self.flows[key] = len(self.flows)
+                self.flow_count[key] = 0
+            p.flow_id = self.flows[key]
+            p.flow_seq = self.flow_count[key]
+            self.flow_count[key] += 1
+            if p.accepted and p.no_plane is not None:
+                p.fate = FATE_DROP if p.no_plane == "drop" else FATE_EITHER
+            if p.injection is not None:
+                flit, word, bit_a, bit_b, double = p.injection
+                effect = injection_effect(word, bit_a, bit_b, double)
+                if effect == "poisoned":
+                    p.poison_mask |= 1 << flit
+                    p.ecc_uncorr += 1
+                else:
+                    p.ecc_corr += 1
+        assert len(self.flows) <= 1024
+        # With the reset IDLE_GAP (64 ticks of 256 cycles) no entry expires within a run, so a
+        # head collides whenever an earlier adaptive flow of its port holds its index.
+        if self.auto_collisions:
+            for port in range(4):
+                owner = {}
+                for p in self.packets:
+                    if p.port != port or p.vc != 0 or not p.accepted:
+                        continue
+                    index, tag = flow_hash(p.label, self.seed)
+                    owner.setdefault(index, tag)
+                    p.collision = int(owner[index] != tag)
+
+    def totals(self):
+        result = {}
+        for kind in COUNTER_KINDS:
+            for port in range(4):
+                result[(kind, port)] = 0
+        for p in self.packets:
+            result[("PKT_IN", p.port)] += p.accepted
+            result[("LINK_ERR", p.port)] += p.link_err
+            result[("DROP", p.port)] += int(p.fate == FATE_DROP)
+            result[("COLLISION", p.port)] += p.collision
+            result[("ECC_CORR", p.port)] += p.ecc_corr
+            result[("ECC_UNCORR", p.port)] += p.ecc_uncorr
+        return result
+
+    def write(self, folder, generator):
+        self.predict()
+        self.cmds.insert(0, (0x18 << 56) | len(self.packets))
+        self.cmds.append(0)
+        totals = self.totals()
+        head = "// Generated by %s, do not edit.\n" % generator
+        with open("%s/%s_cmd.hex" % (folder, self.name), "w") as f:
+            f.write(head)
+            for c in self.cmds:
+                f.write("%016x\n" % c)
+        with open("%s/%s_pkt.hex" % (folder, self.name), "w") as f:
+            f.write(head)
+            either = sum(1 for p in self.packets if p.fate == FATE_EITHER)
+            f.write("// %d packets, %d may be dropped\n" % (len(self.packets), either))
+            for kind in COUNTER_KINDS:
+                f.write("// %-10s %s\n" % (kind, " ".join("%6d" % totals[(kind, n)] for n in range(4))))
+            for p in self.packets:
+                f.write("%064x\n" % p.pack())

@@ -1,0 +1,243 @@
+// Head pipeline: flow hash, flow-table lookup and write-back, plane decision.
+module ing_head
+  import altamaha_pkg::*;
+(
+  input  logic                         clk,
+  input  logic                         rst_n,
+  input  logic [1:0]                   port_id,
+  input  logic [31:0]                  cfg_hash_seed,
+  input  logic [GAP_W-1:0]             cfg_idle_gap,
+  input  logic [15:0]                  cfg_timer_div,
+  input  logic                         head_vld,
+  input  logic                         head_vc,
+  input  logic [4:0]                   head_index,
+  input  logic [GROUP_W-1:0]           head_group,
+  input  logic [63:0]                  head_label,
+  output logic [GROUP_W-1:0]           hl_group,
+  input  logic [NUM_PLANES-1:0]        hl_up,
+  input  logic [NUM_PLANES*LOAD_W-1:0] plane_load,
+  input  logic [NUM_PLANES-1:0]        queue_empty,  // adaptive VC holds no packet for the plane
+  input  logic [NUM_PLANES*TS_W-1:0]   last_depart,
+  input  logic                         front_pick,
+  output logic                         dec_vld,
+  output logic                         dec_vc,
+  output logic [4:0]                   dec_index,
+  output logic [PLANE_W-1:0]           dec_plane,
+  output logic                         dec_drop,
+  output logic                         collision,
+  output logic [TS_W-1:0]              now,
+  output logic [PLANE_W-1:0]           pick_offset,
+  output logic                         ready
+);
+
+  logic [31:0]          hash_mix;
+  logic [FT_AW-1:0]     hash_index;
+  logic                 h2_vld;
+  logic                 h2_vc;
+  logic [4:0]           h2_index;
+  logic [PLANE_W-1:0]   h2_esc_plane;
+  logic [FT_AW-1:0]     h2_ft;
+  logic [TAG_W-1:0]     h2_tag;
+  logic                 h3_vld;
+  logic                 h3_vc;
+  logic [4:0]           h3_index;
+  logic [PLANE_W-1:0]   h3_esc_plane;
+  logic [FT_AW-1:0]     h3_ft;
+  logic [TAG_W-1:0]     h3_tag;
+  logic [FT_AW-1:0]     walk_addr;
+  logic [15:0]          prescale;
+  logic [PLANE_W-1:0]   rotate;
+  logic                 ram_en;
+  logic                 ram_wr;
+  logic [FT_AW-1:0]     ram_addr;
+  logic [31:0]          ram_wdata;
+  logic [31:0]          ram_rdata;
+  logic                 rd_req;
+  logic                 wb_req;
+  logic                 wb_need;
+  logic [31:0]          wb_word;
+
+  // FLOW HASH
+  // The seed enters ahead of a sum, so its carries change which labels share an entry.
+  assign hash_mix   = (head_label[63:32] ^ cfg_hash_seed) + head_label[31:0];
+  assign hash_index = hash_mix[7:0] ^ hash_mix[15:8] ^ hash_mix[23:16] ^ hash_mix[31:24];
+
+  // HEAD PIPELINE
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      h2_vld <= 1'b0;
+      h3_vld <= 1'b0;
+    end else begin
+      h2_vld <= head_vld;
+      h3_vld <= h2_vld;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_vld) begin
+      h2_vc    <= head_vc;
+      h2_index <= head_index;
+      h2_esc_plane <= head_group[PLANE_W-1:0];
+      h2_ft    <= hash_index;
+      h2_tag   <= hash_mix[31:16];
+      hl_group <= head_group;
+    end
+    h3_vc    <= h2_vc;
+    h3_index <= h2_index;
+    h3_esc_plane <= h2_esc_plane;
+    h3_ft    <= h2_ft;
+    h3_tag   <= h2_tag;
+  end
+
+  // TABLE WALK
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      walk_addr <= '0;
+      ready     <= 1'b0;
+    end else if (!ready) begin
+      walk_addr <= walk_addr + FT_AW'(1);
+      ready     <= walk_addr == FT_AW'(FT_DEPTH - 1);
+    end
+  end
+
+  // TICK TIMER
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      prescale <= '0;
+      now      <= '0;
+    end else if (prescale >= cfg_timer_div) begin
+      prescale <= '0;
+      now      <= now + TS_W'(1);
+    end else begin
+      prescale <= prescale + 16'd1;
+    end
+  end
+
+  // FLOW TABLE PORT
+  // A head accepted right after another head (the first one cut after one
+  // flit) reads in the cycle of the first one's write-back. The read wins and
+  // the write-back is skipped, so the port never sees two operations.
+  assign rd_req = h2_vld && !h2_vc;
+  assign wb_req = h3_vld && !h3_vc && wb_need && !rd_req;
+
+  assign ram_en    = !ready || rd_req || wb_req;
+  assign ram_wr    = !ready || wb_req;
+  assign ram_addr  = !ready ? walk_addr : (rd_req ? h2_ft : h3_ft);
+  assign ram_wdata = wb_word & {32{ready}};
+
+  flow_ram u_flow_ram (
+    .clk  (clk),
+    .en   (ram_en),
+    .wr   (ram_wr),
+    .addr (ram_addr),
+    .wdata(ram_wdata),
+    .rdata(ram_rdata)
+  );
+
+  // PLANE DECISION
+  logic                 e_valid;
+  logic [PLANE_W-1:0]   e_plane;
+  logic [TS_W-1:0]      e_time;
+  logic [TAG_W-1:0]     e_tag;
+  logic [TS_W-1:0]      e_age;
+  logic [TS_W-1:0]      d_age;
+  logic                 expired;
+  logic                 hit;
+  logic                 stored_up;
+  logic [PLANE_W-1:0]   pick_plane;
+  logic                 pick_found;
+  logic [PLANE_W-1:0]   next_plane;
+  logic                 next_found;
+  logic                 pick_used;
+  logic [PLANE_W-1:0]   esc_plane;
+  logic [TS_W-1:0]      gap;
+
+  assign e_valid = ram_rdata[31];
+  assign e_plane = ram_rdata[30:29];
+  assign e_time  = ram_rdata[28:16];
+  assign e_tag   = ram_rdata[15:0];
+  assign gap     = TS_W'(cfg_idle_gap);
+
+  assign e_age     = now - e_time;
+  assign d_age     = now - last_depart[e_plane*TS_W +: TS_W];
+  assign expired   = e_age >= gap && queue_empty[e_plane] && d_age >= gap;
+  assign hit       = e_valid && !expired;
+  assign stored_up = hl_up[e_plane];
+  assign esc_plane = h3_esc_plane;
+
+  assign pick_offset = port_id + rotate;
+
+  ing_plane_pick u_pick (
+    .up    (hl_up),
+    .load  (plane_load),
+    .offset(pick_offset),
+    .plane (pick_plane),
+    .found (pick_found)
+  );
+
+  // next healthy plane after the stored one, for a colliding head
+  always_comb begin
+    next_plane = e_plane;
+    next_found = 1'b0;
+    for (int k = NUM_PLANES - 1; k >= 1; k--) begin
+      if (hl_up[e_plane + PLANE_W'(k)]) begin
+        next_plane = e_plane + PLANE_W'(k);
+        next_found = 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    dec_plane = pick_plane;
+    dec_drop  = 1'b0;
+    wb_need   = 1'b0;
+    wb_word   = {1'b1, pick_plane, now, h3_tag};
+    pick_used = 1'b0;
+    collision = 1'b0;
+    if (h3_vc) begin
+      dec_plane = esc_plane;
+      dec_drop  = !hl_up[esc_plane];
+    end else if (!hit || (e_tag == h3_tag && !stored_up)) begin
+      dec_drop  = !pick_found;
+      wb_need   = pick_found;
+      pick_used = pick_found;
+    end else if (e_tag == h3_tag) begin
+      dec_plane = e_plane;
+      wb_need   = 1'b1;
+      wb_word   = {1'b1, e_plane, now, h3_tag};
+    end else begin
+      collision = 1'b1;
+      if (stored_up) begin
+        dec_plane = e_plane;
+        wb_need   = 1'b1;
+        wb_word   = {1'b1, e_plane, now, e_tag};
+      end else begin
+        dec_plane = next_plane;
+        dec_drop  = !next_found;
+      end
+    end
+    collision = collision && h3_vld;
+  end
+
+  assign dec_vld   = h3_vld;
+  assign dec_vc    = h3_vc;
+  assign dec_index = h3_index;
+
+  // TIE-BREAK ROTATION
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rotate <= '0;
+    end else if ((h3_vld && pick_used) || front_pick) begin
+      rotate <= rotate + PLANE_W'(1);
+    end
+  end
+
+  // CHECKS
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(rd_req && wb_req));
+      assert (!(head_vld && !ready));
+    end
+  end
+
+endmodule

@@ -1,0 +1,342 @@
+// Ingress of one link port: receive, buffer, plane choice and launch.
+module ingress
+  import altamaha_pkg::*;
+(
+  input  logic                           clk,
+  input  logic                           rst_n,
+  input  logic                           scan_en,
+  input  logic [CHAINS-1:0]              scan_in,
+  output logic [CHAINS-1:0]              scan_out,
+  input  logic [1:0]                     port_id,
+  input  logic                           lnk_vld,
+  input  logic                           lnk_vc,
+  input  logic [DATA_W-1:0]              lnk_data,
+  input  logic [SB_W-1:0]                lnk_sb,
+  output logic [NUM_VCS-1:0]             lnk_crd,
+  output logic                           lnk_rdy,
+  input  logic [31:0]                    cfg_hash_seed,
+  input  logic [GAP_W-1:0]               cfg_idle_gap,
+  input  logic [15:0]                    cfg_timer_div,
+  input  logic                           inj_arm,
+  input  logic                           inj_vc,
+  input  logic [2:0]                     inj_word,
+  input  logic [5:0]                     inj_bit_a,
+  input  logic [5:0]                     inj_bit_b,
+  input  logic                           inj_double,
+  input  logic [3:0]                     inj_skip,
+  output logic                           inj_done,
+  output logic [LOOKUPS*GROUP_W-1:0]     hl_group,
+  input  logic [LOOKUPS*NUM_PLANES-1:0]  hl_up,
+  input  logic [NUM_PLANES*LOAD_W-1:0]   plane_load,
+  output logic [READ_PATHS-1:0]          req_push,
+  output logic [READ_PATHS*PLANE_W-1:0]  req_plane,
+  output logic [READ_PATHS*LEN_W-1:0]    req_len,
+  output logic [READ_PATHS-1:0]          req_esc,
+  output logic [READ_PATHS*GROUP_W-1:0]  req_group,
+  input  logic [READ_PATHS-1:0]          xb_grant,
+  input  logic [READ_PATHS-1:0]          xb_reject,
+  input  logic [READ_PATHS-1:0]          xb_take,
+  output logic [READ_PATHS*DATA_W-1:0]   launch_data,
+  output logic [READ_PATHS*SB_W-1:0]     launch_sb,
+  output logic                           evt_pkt_in,
+  output logic                           evt_collision,
+  output logic [1:0]                     evt_link_err,
+  output logic [1:0]                     evt_drop,
+  output logic [1:0]                     evt_ecc_corr,
+  output logic [1:0]                     evt_ecc_uncorr
+);
+
+  // The scan ports are stitched by the flow.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic scan_unused;
+  assign scan_unused = scan_en ^ (^scan_in);
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign scan_out = '0;
+
+  logic                          ready;
+  logic [DATA_W-1:0]             rx_data;
+  logic [SB_W-1:0]               rx_sb;
+  logic                          rx_vc;
+  logic                          acc_vld;
+  logic                          acc_head;
+  logic                          cut_vld;
+  logic                          cut_vc;
+  logic [LEN_W-1:0]              cut_count;
+  logic                          disc_credit;
+  logic [1:0]                    link_err;
+  logic [5*LANE_W-1:0]           wr_words;
+  logic [NUM_VCS-1:0]            ram_write;
+  logic [NUM_VCS*5-1:0]          head_index;
+  logic [NUM_VCS-1:0]            desc_full;
+  logic [BUF_AW:0]               held [NUM_VCS];
+  logic                          dec_vld;
+  logic                          dec_vc;
+  logic [4:0]                    dec_index;
+  logic [PLANE_W-1:0]            dec_plane;
+  logic                          dec_drop;
+  logic                          collision;
+  logic [TS_W-1:0]               now;
+  logic [PLANE_W-1:0]            pick_offset;
+  logic [NUM_VCS-1:0]            front_pick;
+  logic [NUM_PLANES-1:0]         queue_empty;
+  logic [NUM_PLANES*TS_W-1:0]    last_depart;
+  logic [NUM_VCS-1:0]            chk_want;
+  logic [NUM_VCS-1:0]            chk_ok;
+  logic [NUM_VCS*GROUP_W-1:0]    chk_group;
+  logic [NUM_VCS*NUM_PLANES-1:0] chk_up;
+  logic [NUM_VCS-1:0]            push_want;
+  logic [NUM_VCS-1:0]            push_ok;
+  logic [NUM_VCS-1:0]            vc_push;
+  logic [NUM_VCS*PLANE_W-1:0]    vc_plane;
+  logic [NUM_VCS*LEN_W-1:0]      vc_len;
+  logic [NUM_VCS*GROUP_W-1:0]    vc_group;
+  logic [NUM_VCS-1:0]            vc_grant;
+  logic [NUM_VCS-1:0]            vc_reject;
+  logic [NUM_VCS-1:0]            vc_take;
+  logic [NUM_VCS*DATA_W-1:0]     vc_launch_data;
+  logic [NUM_VCS*SB_W-1:0]       vc_launch_sb;
+  logic [NUM_VCS-1:0]            crd_free;
+  logic [NUM_VCS-1:0]            drop_front;
+  logic [NUM_VCS-1:0]            ecc_corr;
+  logic [NUM_VCS-1:0]            ecc_uncorr;
+
+  assign lnk_rdy = ready;
+
+  // RECEIVE
+  ing_rx u_rx (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .ready      (ready),
+    .lnk_vld    (lnk_vld),
+    .lnk_vc     (lnk_vc),
+    .lnk_data   (lnk_data),
+    .lnk_sb     (lnk_sb),
+    .lnk_crd    (lnk_crd),
+    .esc_held   (held[1]),
+    .desc_full  (desc_full),
+    .rx_data    (rx_data),
+    .rx_sb      (rx_sb),
+    .rx_vc      (rx_vc),
+    .acc_vld    (acc_vld),
+    .acc_head   (acc_head),
+    .cut_vld    (cut_vld),
+    .cut_vc     (cut_vc),
+    .cut_count  (cut_count),
+    .disc_credit(disc_credit),
+    .link_err   (link_err)
+  );
+
+  ing_credit u_credit (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .ready    (ready),
+    .freed    (crd_free),
+    .discarded({disc_credit && rx_vc, disc_credit && !rx_vc}),
+    .lnk_crd  (lnk_crd)
+  );
+
+  ing_wrdata u_wrdata (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .rx_data   (rx_data),
+    .rx_sb     (rx_sb),
+    .ram_write (ram_write),
+    .inj_arm   (inj_arm),
+    .inj_vc    (inj_vc),
+    .inj_word  (inj_word),
+    .inj_bit_a (inj_bit_a),
+    .inj_bit_b (inj_bit_b),
+    .inj_double(inj_double),
+    .inj_skip  (inj_skip),
+    .wr_words  (wr_words),
+    .inj_done  (inj_done)
+  );
+
+  // HEAD DECISION
+  ing_head u_head (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .port_id      (port_id),
+    .cfg_hash_seed(cfg_hash_seed),
+    .cfg_idle_gap (cfg_idle_gap),
+    .cfg_timer_div(cfg_timer_div),
+    .head_vld     (acc_vld && acc_head),
+    .head_vc      (rx_vc),
+    .head_index   (head_index[rx_vc*5 +: 5]),
+    .head_group   (rx_sb[SB_GRP_HI:SB_GRP_LO]),
+    .head_label   (rx_data[63:0]),
+    .hl_group     (hl_group[0 +: GROUP_W]),
+    .hl_up        (hl_up[0 +: NUM_PLANES]),
+    .plane_load   (plane_load),
+    .queue_empty  (queue_empty),
+    .last_depart  (last_depart),
+    .front_pick   (|front_pick),
+    .dec_vld      (dec_vld),
+    .dec_vc       (dec_vc),
+    .dec_index    (dec_index),
+    .dec_plane    (dec_plane),
+    .dec_drop     (dec_drop),
+    .collision    (collision),
+    .now          (now),
+    .pick_offset  (pick_offset),
+    .ready        (ready)
+  );
+
+  // VIRTUAL CHANNELS
+  for (genvar v = 0; v < NUM_VCS; v++) begin : g_vc
+    logic [NUM_PLANES*TS_W-1:0] vc_last_depart;
+    logic [NUM_PLANES-1:0]      vc_queue_empty;
+
+    ing_vc #(
+      .ESCAPE(v == 1)
+    ) u_vc (
+      .clk        (clk),
+      .rst_n      (rst_n),
+      .acc_vld    (acc_vld && rx_vc == v),
+      .acc_head   (acc_head),
+      .rx_data    (rx_data),
+      .rx_sb      (rx_sb),
+      .wr_words   (wr_words),
+      .cut_vld    (cut_vld && cut_vc == v),
+      .cut_count  (cut_count),
+      .bypass_off (inj_arm && inj_vc == v),
+      .ram_write  (ram_write[v]),
+      .head_index (head_index[v*5 +: 5]),
+      .desc_full  (desc_full[v]),
+      .held       (held[v]),
+      .dec_vld    (dec_vld && dec_vc == v),
+      .dec_index  (dec_index),
+      .dec_plane  (dec_plane),
+      .dec_drop   (dec_drop),
+      .plane_load (plane_load),
+      .pick_offset(pick_offset),
+      .now        (now),
+      .front_pick (front_pick[v]),
+      .queue_empty(vc_queue_empty),
+      .last_depart(vc_last_depart),
+      .chk_want   (chk_want[v]),
+      .chk_ok     (chk_ok[v]),
+      .chk_group  (chk_group[v*GROUP_W +: GROUP_W]),
+      .chk_up     (chk_up[v*NUM_PLANES +: NUM_PLANES]),
+      .push_want  (push_want[v]),
+      .push_ok    (push_ok[v]),
+      .req_push   (vc_push[v]),
+      .req_plane  (vc_plane[v*PLANE_W +: PLANE_W]),
+      .req_len    (vc_len[v*LEN_W +: LEN_W]),
+      .req_group  (vc_group[v*GROUP_W +: GROUP_W]),
+      .xb_grant   (vc_grant[v]),
+      .xb_reject  (vc_reject[v]),
+      .xb_take    (vc_take[v]),
+      .launch_data(vc_launch_data[v*DATA_W +: DATA_W]),
+      .launch_sb  (vc_launch_sb[v*SB_W +: SB_W]),
+      .crd_free   (crd_free[v]),
+      .drop_front (drop_front[v]),
+      .ecc_corr   (ecc_corr[v]),
+      .ecc_uncorr (ecc_uncorr[v])
+    );
+
+    // only the adaptive VC keeps per-plane state for flow expiry
+    if (v == 0) begin : g_plane_state
+      assign queue_empty = vc_queue_empty;
+      assign last_depart = vc_last_depart;
+    end else begin : g_no_plane_state
+      /* verilator lint_off UNUSEDSIGNAL */
+      logic unused_state;
+      assign unused_state = ^{vc_queue_empty, vc_last_depart};
+      /* verilator lint_on UNUSEDSIGNAL */
+    end
+  end
+
+  // READ PATHS
+  if (READ_PATHS == 2) begin : g_two_paths
+    assign chk_ok      = '1;
+    assign push_ok     = '1;
+    assign chk_up      = hl_up[NUM_PLANES +: 2*NUM_PLANES];
+    assign hl_group[GROUP_W +: 2*GROUP_W] = chk_group;
+    assign req_push    = vc_push;
+    assign req_plane   = vc_plane;
+    assign req_len     = vc_len;
+    assign req_esc     = 2'b10;
+    assign req_group   = vc_group;
+    assign vc_grant    = xb_grant;
+    assign vc_reject   = xb_reject;
+    assign vc_take     = xb_take;
+    assign launch_data = vc_launch_data;
+    assign launch_sb   = vc_launch_sb;
+
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic unused_want;
+    assign unused_want = ^{chk_want, push_want};
+    /* verilator lint_on UNUSEDSIGNAL */
+  end else begin : g_one_path
+    assign chk_up = {2{hl_up[NUM_PLANES +: NUM_PLANES]}};
+    assign hl_group[2*GROUP_W +: GROUP_W] = '0;
+
+    ing_merge u_merge (
+      .clk           (clk),
+      .rst_n         (rst_n),
+      .esc_push_want (push_want[1]),
+      .push_ok       (push_ok),
+      .vc_push       (vc_push),
+      .vc_plane      (vc_plane),
+      .vc_len        (vc_len),
+      .vc_group      (vc_group),
+      .chk_want      (chk_want),
+      .chk_ok        (chk_ok),
+      .vc_chk_group  (chk_group),
+      .vc_launch_data(vc_launch_data),
+      .vc_launch_sb  (vc_launch_sb),
+      .xb_grant      (xb_grant[0]),
+      .xb_reject     (xb_reject[0]),
+      .xb_take       (xb_take[0]),
+      .vc_grant      (vc_grant),
+      .vc_reject     (vc_reject),
+      .vc_take       (vc_take),
+      .req_push      (req_push[0]),
+      .req_plane     (req_plane),
+      .req_len       (req_len),
+      .req_esc       (req_esc[0]),
+      .req_group     (req_group),
+      .chk_group     (hl_group[GROUP_W +: GROUP_W]),
+      .launch_data   (launch_data),
+      .launch_sb     (launch_sb)
+    );
+
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic unused_lookup;
+    assign unused_lookup = ^{hl_up[2*NUM_PLANES +: NUM_PLANES], push_want[0]};
+    /* verilator lint_on UNUSEDSIGNAL */
+  end
+
+  // EVENTS
+  // Drops can come from the head decision and both front checks in one cycle.
+  // The counter output carries at most two, so the rest waits a cycle.
+  logic [2:0] drop_sum;
+  logic [1:0] drop_left;
+  logic [1:0] drop_out;
+
+  assign drop_sum = 3'(dec_vld && dec_drop) + 3'(drop_front[0]) + 3'(drop_front[1]) + 3'(drop_left);
+  assign drop_out = drop_sum > 3'd2 ? 2'd2 : drop_sum[1:0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      evt_pkt_in     <= 1'b0;
+      evt_collision  <= 1'b0;
+      evt_link_err   <= '0;
+      evt_drop       <= '0;
+      evt_ecc_corr   <= '0;
+      evt_ecc_uncorr <= '0;
+      drop_left      <= '0;
+    end else begin
+      evt_pkt_in     <= acc_vld && acc_head;
+      evt_collision  <= collision;
+      evt_link_err   <= link_err;
+      evt_drop       <= drop_out;
+      evt_ecc_corr   <= 2'(ecc_corr[0]) + 2'(ecc_corr[1]);
+      evt_ecc_uncorr <= 2'(ecc_uncorr[0]) + 2'(ecc_uncorr[1]);
+      drop_left      <= 2'(drop_sum - 3'(drop_out));
+    end
+  end
+
+endmodule

@@ -1,0 +1,115 @@
+// Two-entry request queue of one requester, with the health check of its head.
+module xbar_queue
+  import altamaha_pkg::*;
+#(
+  parameter bit VC_FIXED = 1'b1,  // the read path carries one VC, so esc is not stored
+  parameter bit VC_VALUE = 1'b0
+) (
+  input  logic                              clk,
+  input  logic                              rst_n,
+  input  logic [NUM_PLANES-1:0][GROUPS-1:0] health,
+  input  logic                              push,
+  input  logic [PLANE_W-1:0]                push_plane,
+  input  logic [LEN_W-1:0]                  push_len,
+  input  logic                              push_esc,
+  input  logic [GROUP_W-1:0]                push_group,
+  input  logic                              pop,
+  output logic                              head_vld,
+  output logic                              head_ok,
+  output logic [PLANE_W-1:0]                head_plane,
+  output logic [LEN_W-1:0]                  head_len,
+  output logic                              head_esc,
+  output logic                              next_vld,
+  output logic [PLANE_W-1:0]                next_plane
+);
+
+  typedef struct packed {
+    logic [PLANE_W-1:0] plane;
+    logic [LEN_W-1:0]   len;
+    logic [GROUP_W-1:0] group;
+  } entry_t;
+
+  entry_t head_q;
+  entry_t next_q;
+  entry_t push_entry;
+  entry_t spare;       // becomes the head when the head leaves
+  logic   head_vld_q;
+  logic   next_vld_q;
+  logic   head_ok_q;
+  logic   load_head;
+  logic   load_next;
+  logic   head_up;
+  logic   spare_up;
+
+  assign push_entry = '{plane: push_plane, len: push_len, group: push_group};
+  assign spare      = next_vld_q ? next_q : push_entry;
+  assign load_head  = pop | ~head_vld_q;
+  assign load_next  = push & head_vld_q & ~pop;
+
+  // HEALTH CHECK
+  // Both the present head and its successor are looked up every cycle, so the
+  // registered head_ok is current whichever entry is at the head next cycle.
+  assign head_up  = health[head_q.plane][head_q.group];
+  assign spare_up = health[spare.plane][spare.group];
+
+  // QUEUE
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_vld_q <= 1'b0;
+      next_vld_q <= 1'b0;
+      head_ok_q  <= 1'b0;
+      head_q     <= '0;
+      next_q     <= '0;
+    end else begin
+      head_vld_q <= load_head ? (next_vld_q | push) : 1'b1;
+      next_vld_q <= ~pop & (next_vld_q | (head_vld_q & push));
+      head_ok_q  <= load_head ? spare_up : head_up;
+      if (load_head) begin
+        head_q <= spare;
+      end
+      if (load_next) begin
+        next_q <= push_entry;
+      end
+    end
+  end
+
+  assign head_vld   = head_vld_q;
+  assign head_ok    = head_ok_q;
+  assign head_plane = head_q.plane;
+  assign head_len   = head_q.len;
+  assign next_vld   = next_vld_q;
+  assign next_plane = next_q.plane;
+
+  // ESCAPE BIT
+  if (VC_FIXED) begin : g_fixed_vc
+    assign head_esc = VC_VALUE;
+
+    assert property (@(posedge clk) disable iff (!rst_n) !push || push_esc == VC_VALUE);
+  end else begin : g_stored_vc
+    logic head_esc_q;
+    logic next_esc_q;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        head_esc_q <= 1'b0;
+        next_esc_q <= 1'b0;
+      end else begin
+        if (load_head) begin
+          head_esc_q <= next_vld_q ? next_esc_q : push_esc;
+        end
+        if (load_next) begin
+          next_esc_q <= push_esc;
+        end
+      end
+    end
+
+    assign head_esc = head_esc_q;
+  end
+
+  // CHECKS
+  // The ingress keeps at most two open requests, and every grant or reject
+  // removes a live entry, so no request is answered twice.
+  assert property (@(posedge clk) disable iff (!rst_n) !(push && next_vld_q));
+  assert property (@(posedge clk) disable iff (!rst_n) !pop || head_vld_q);
+
+endmodule

@@ -1,0 +1,32 @@
+include = "signoff/ingress.limits.toml"
+design = "designs/ingress.json"
+patience = 2
+
+[files]
+synth = "build/flow/ingress/results/asap7/ingress/base/1_2_yosys.v"
+odb = "build/flow/ingress/results/asap7/ingress/base/6_final.odb"
+gds = "build/flow/ingress/results/asap7/ingress/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ingress.sdc"]
+vars = { SIGNOFF_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ingress.sdc"]
+vars = { SIGNOFF_MODE = "shift" }
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped and stitched by the flow after synthesis"
