@@ -25,9 +25,11 @@ module xbar_alloc
   logic [NUM_PLANES-1:0]                           vc_q;
   logic [REQ_W-1:0]                                diag_q;
   logic [NUM_REQ-1:0][REQ_W-1:0]                   age_q;    // boundaries lost by the head
-  logic [NUM_PLANES-1:0]                           free;
+  logic [NUM_PLANES-1:0]                           free_q;   // no take after this cycle
+  logic [NUM_REQ-1:0]                              busy_q;   // holds a take after this cycle
   logic [NUM_PLANES-1:0]                           last;
-  logic [NUM_REQ-1:0]                              busy;
+  logic [NUM_PLANES-1:0]                           free_d;
+  logic [NUM_REQ-1:0]                              busy_d;
   logic [NUM_REQ-1:0]                              ready;
   logic [NUM_PLANES-1:0][NUM_REQ-1:0]              request;
   logic [NUM_PLANES-1:0][REQ_W-1:0]                start;
@@ -37,43 +39,52 @@ module xbar_alloc
   logic [NUM_PLANES-1:0]                           vc_pick;
   logic [NUM_REQ-1:0]                              granted;
   logic [NUM_REQ-1:0]                              reject;
+  logic [NUM_REQ-1:0]                              reject_old; // rejected two cycles ago
+  logic [NUM_REQ-1:0]                              flush;
   logic [NUM_REQ-1:0]                              lost;
   logic [NUM_REQ-1:0]                              take_d;
 
   // PLANE AND REQUESTER STATE
   // A plane in its last take cycle is free, and so is a requester whose grant
-  // ends in this cycle, so back-to-back packets leave no gap.
+  // ends in this cycle, so back-to-back packets leave no gap. Both flags are
+  // registered to keep the length compare off the allocation path.
   always_comb begin
     for (int p = 0; p < NUM_PLANES; p++) begin
-      free[p] = left_q[p] <= LEN_W'(1);
-      last[p] = left_q[p] == LEN_W'(1);
+      last[p]   = left_q[p] == LEN_W'(1);
+      free_d[p] = ~taken[p] & (left_q[p] <= LEN_W'(2));
     end
     for (int r = 0; r < NUM_REQ; r++) begin
-      busy[r] = 1'b0;
+      busy_d[r] = granted[r];
       for (int p = 0; p < NUM_PLANES; p++) begin
-        busy[r] = busy[r] | (sel_q[p][r] & ~free[p]);
+        busy_d[r] = busy_d[r] | (sel_q[p][r] & (left_q[p] > LEN_W'(2)));
       end
     end
   end
 
   // REQUESTS
+  // For two cycles after a reject, the requester's remaining entry and one
+  // pushed before the ingress saw the reject are rejected too, so a younger
+  // packet never overtakes a rejected one.
+  assign flush = xb_reject | reject_old;
+
   always_comb begin
     for (int r = 0; r < NUM_REQ; r++) begin
-      ready[r]  = head_vld[r] & head_ok[r] & ~busy[r];
-      reject[r] = head_vld[r] & ~head_ok[r];
+      ready[r]  = head_vld[r] & head_ok[r] & ~flush[r] & ~busy_q[r];
+      reject[r] = head_vld[r] & (~head_ok[r] | flush[r]);
       for (int p = 0; p < NUM_PLANES; p++) begin
-        request[p][r] = ready[r] & (head_plane[r] == PLANE_W'(p)) & free[p] & crd_ok[p][r];
+        request[p][r] = ready[r] & (head_plane[r] == PLANE_W'(p)) & free_q[p] & crd_ok[p][r];
       end
     end
   end
 
   // PRIORITY
   // Escape heads rank first, then heads that have lost more boundaries, then
-  // the wavefront order. Without the age a pair that meets at every boundary
-  // splits the plane by its distance along the diagonal, not in turns. Every row carries a single request, so
-  // the wavefront reduces to one chain per plane column that starts at the row
-  // where the priority diagonal crosses it. The ranks depend on registers only
-  // and settle while the requests are still being formed.
+  // the wavefront order. The age is needed because a pair that meets at every
+  // boundary would otherwise split the plane by its distance along the
+  // diagonal rather than take turns. Each row carries a single request, so the
+  // wavefront reduces to one chain per plane column starting at the row where
+  // the diagonal crosses it. The ranks depend on registers only and settle
+  // while the requests are still being formed.
   always_comb begin
     for (int p = 0; p < NUM_PLANES; p++) begin
       start[p] = diag_q + REQ_W'(p);
@@ -132,12 +143,15 @@ module xbar_alloc
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       left_q    <= '0;
+      free_q    <= '1;
+      busy_q    <= '0;
       vc_q      <= '0;
       sel_q     <= '0;
       diag_q    <= '0;
       age_q     <= '0;
       xb_grant  <= '0;
       xb_reject <= '0;
+      reject_old <= '0;
       xb_take   <= '0;
       out_vld   <= '0;
       out_vc    <= '0;
@@ -151,6 +165,8 @@ module xbar_alloc
         end
         out_vld[p] <= left_q[p] != '0;
       end
+      free_q    <= free_d;
+      busy_q    <= busy_d;
       sel_q     <= sel_d;
       diag_q    <= diag_q + REQ_W'(|taken);
       for (int r = 0; r < NUM_REQ; r++) begin
@@ -162,6 +178,7 @@ module xbar_alloc
       end
       xb_grant  <= granted;
       xb_reject <= reject;
+      reject_old <= xb_reject;
       xb_take   <= take_d;
       out_vc    <= vc_q;
     end
@@ -178,7 +195,7 @@ module xbar_alloc
       assign held[p] = sel_q[p][r];
     end
     assert property (@(posedge clk) disable iff (!rst_n) (held & (held - 1'b1)) == '0);
-    assert property (@(posedge clk) disable iff (!rst_n) !(granted[r] && busy[r]));
+    assert property (@(posedge clk) disable iff (!rst_n) !(granted[r] && busy_q[r]));
   end
 
 endmodule
