@@ -51,10 +51,14 @@ module top_health
 
   // TABLE
   // The pin update is applied after the register write and wins for its bit.
+  // The word is decoded onto constant slices because Yosys turns a variable
+  // base into a negative shift that Verilator misreads in the mutant netlist.
   always_comb begin
     table_next = table_bits;
-    if (write) begin
-      table_next[32*write_word +: 32] = write_data;
+    for (int w = 0; w < NUM_PLANES*GROUPS/32; w++) begin
+      if (write && write_word == 3'(w)) begin
+        table_next[32*w +: 32] = write_data;
+      end
     end
     if (update_valid) begin
       table_next[update_index] = update_up;
