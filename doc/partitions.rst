@@ -6,9 +6,13 @@ The quad is built from four copies of ``ingress`` (``u_ingress0`` to
 Every partition port is driven from a register on one side or captured into a
 register on the other, so that the port budgets of the hardened blocks stay
 simple. All partition ports are on ``clk``. Widths use the names of
-``altamaha_pkg``. Requester ``r`` of the crossbar is read path ``r mod
-READ_PATHS`` of ingress ``r / READ_PATHS``. With ``READ_PATHS`` = 2 the path
-index equals the VC.
+``altamaha_pkg``.
+
+The quad is built with ``READ_PATHS`` = 1, so both VCs of a port share one
+read path. Requester ``r`` of the crossbar is then ingress ``r``, and
+``NUM_REQ`` is 4. With ``READ_PATHS`` = 2, requester ``r`` is read path ``r mod
+2`` of ingress ``r / 2`` and the path index equals the VC. ``LOOKUPS`` is
+``1 + READ_PATHS``.
 
 Common ports
 ------------
@@ -79,7 +83,7 @@ Ingress
    * - ``hl_group``
      - out
      - ``LOOKUPS`` x 6
-     - registered lookup group: 0 head, 1 adaptive front, 2 escape front
+     - registered lookup group: 0 head, 1 front check of the shared path
    * - ``hl_up``
      - in
      - ``LOOKUPS`` x 4
@@ -97,7 +101,7 @@ Ingress
    * - ``req_plane``, ``req_len``, ``req_esc``, ``req_group``
      - out
      - ``READ_PATHS`` x (2, 5, 1, 6)
-     - request fields, valid with ``req_push``
+     - request fields, registered, valid with ``req_push``
    * - ``xb_grant``, ``xb_reject``, ``xb_take``
      - in
      - ``READ_PATHS`` each
@@ -105,7 +109,7 @@ Ingress
    * - ``launch_data``, ``launch_sb``
      - out
      - ``READ_PATHS`` x (256, 16)
-     - launch registers
+     - launch register of the path
    * - ``evt_pkt_in``, ``evt_collision``
      - out
      - 1 each
@@ -166,7 +170,14 @@ Request, grant and launch
 - An ingress pushes a request for the packet at the front of a read path and
   may push the next packet's request while the first is waiting or leaving.
   It never has more than two requests that are neither granted nor rejected,
-  so the crossbar's two-entry queue per requester never overflows.
+  so the crossbar's two-entry queue per requester never overflows. On a
+  shared path the second request of the same VC needs a two-flit packet
+  ahead of it, while a request of the other VC may always be the second.
+- On a shared path an escape request that arrives while the queue head is an
+  adaptive request not granted in that cycle is placed ahead of it. An
+  adaptive packet that waits for plane credits therefore never holds up the
+  escape VC. The ingress keeps a copy of the queue, one cycle late, to route
+  each grant and reject to its VC.
 - The allocator looks at the head of every queue in each cycle. A head whose
   plane is down for its group (``health``) is popped and answered with
   ``xb_reject``. The requester's second queued entry, if any, is popped with
@@ -183,7 +194,9 @@ Request, grant and launch
   captures ``in_data`` and ``in_sb`` of that requester into its output
   register for the plane, so the ingress launch register must show the
   packet's k-th flit in the k-th take cycle and the next flit in the cycle
-  after.
+  after. A shared path loads its launch register from the launch stage of
+  one VC: the VC of the packet being taken while it continues, otherwise the
+  VC at the head of the crossbar queue.
 - A grant to a requester whose previous grant ends in the same cycle
   continues ``xb_take`` without a gap, so back-to-back packets leave no idle
   cycle.
@@ -196,6 +209,14 @@ Health lookups
 The ingress registers a group on ``hl_group`` at edge t. The top looks it up
 in the health table and registers the four plane bits on ``hl_up`` at edge
 t + 1, and the ingress uses them in cycle t + 1. Lookup 0 is the head's
-(group registered at E2, decision at E4). Lookups 1 and 2 are the front
-checks of the adaptive and escape VCs. With ``READ_PATHS`` = 1, lookup 2 is
-unused and the ingress drives it with zero.
+(group registered at E2, decision at E4). The other lookups are the front
+checks, one per read path. With ``READ_PATHS`` = 1 both VCs share lookup 1
+and the escape VC starts its check first when both are ready. With
+``READ_PATHS`` = 2, lookups 1 and 2 belong to the adaptive and escape VCs.
+
+A front check that finds an adaptive packet's plane down moves the packet to
+the next healthy plane after it in the order 0, 1, 2, 3. A head whose stored
+plane is down for its group, with a matching tag, takes the same plane and
+writes it into its entry. Both places use one rule, so the packets of a flow
+that were queued before the plane went down and those that arrive after it
+leave on the same plane.

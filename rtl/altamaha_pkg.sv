@@ -3,7 +3,7 @@ package altamaha_pkg;
 
   // SIZING
   // Read paths from each ingress port into the crossbar (2: one per VC, 1: both VCs share one).
-  localparam int READ_PATHS = 2;
+  localparam int READ_PATHS = 1;
 
   localparam int NUM_PORTS  = 4;
   localparam int NUM_PLANES = 4;
@@ -57,8 +57,8 @@ package altamaha_pkg;
   localparam int HOLD_W = 4;
   localparam int LOAD_W = HOLD_W + QDEPTH_W;
 
-  // Health lookup ports of one ingress: head, adaptive front, escape front
-  localparam int LOOKUPS = 3;
+  // Health lookup ports of one ingress: the head, then one front check per read path
+  localparam int LOOKUPS = 1 + READ_PATHS;
 
   // Scan chains owned by each partition and by the top's own logic
   localparam int CHAINS = 4;

@@ -118,6 +118,9 @@ module crossbar
   );
 
   // DATA LANES
+  // The per-lane select registers and the band copies of the load figure are
+  // duplicates by design. Synthesis must keep them, because a flattened
+  // netlist otherwise merges each set back into one register.
   for (genvar g = 0; g < LANES; g++) begin : g_lane
     logic [NUM_REQ-1:0][LANE_W-1:0]    lane_in;
     logic [NUM_PLANES-1:0][LANE_W-1:0] lane_out;

@@ -18,7 +18,6 @@ module ing_head
   input  logic [NUM_PLANES*LOAD_W-1:0] plane_load,
   input  logic [NUM_PLANES-1:0]        queue_empty,  // adaptive VC holds no packet for the plane
   input  logic [NUM_PLANES*TS_W-1:0]   last_depart,
-  input  logic                         front_pick,
   output logic                         dec_vld,
   output logic                         dec_vc,
   output logic [4:0]                   dec_index,
@@ -26,7 +25,6 @@ module ing_head
   output logic                         dec_drop,
   output logic                         collision,
   output logic [TS_W-1:0]              now,
-  output logic [PLANE_W-1:0]           pick_offset,
   output logic                         ready
 );
 
@@ -151,6 +149,7 @@ module ing_head
   logic                 pick_used;
   logic [PLANE_W-1:0]   esc_plane;
   logic [TS_W-1:0]      gap;
+  logic [PLANE_W-1:0]   pick_offset;
 
   assign e_valid = ram_rdata[31];
   assign e_plane = ram_rdata[30:29];
@@ -175,7 +174,7 @@ module ing_head
     .found (pick_found)
   );
 
-  // next healthy plane after the stored one, for a colliding head
+  // next healthy plane after the stored one
   always_comb begin
     next_plane = e_plane;
     next_found = 1'b0;
@@ -197,10 +196,17 @@ module ing_head
     if (h3_vc) begin
       dec_plane = esc_plane;
       dec_drop  = !hl_up[esc_plane];
-    end else if (!hit || (e_tag == h3_tag && !stored_up)) begin
+    end else if (!hit) begin
       dec_drop  = !pick_found;
       wb_need   = pick_found;
       pick_used = pick_found;
+    end else if (e_tag == h3_tag && !stored_up) begin
+      // Packets of the flow still queued for the stored plane are moved by
+      // their front check with the same rule, so the flow stays together.
+      dec_plane = next_plane;
+      dec_drop  = !next_found;
+      wb_need   = next_found;
+      wb_word   = {1'b1, next_plane, now, h3_tag};
     end else if (e_tag == h3_tag) begin
       dec_plane = e_plane;
       wb_need   = 1'b1;
@@ -227,7 +233,7 @@ module ing_head
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rotate <= '0;
-    end else if ((h3_vld && pick_used) || front_pick) begin
+    end else if (h3_vld && pick_used) begin
       rotate <= rotate + PLANE_W'(1);
     end
   end

@@ -30,31 +30,30 @@ module ing_vc
   input  logic                         dec_drop,
 
   // PLANE STATE
-  input  logic [NUM_PLANES*LOAD_W-1:0] plane_load,
-  input  logic [PLANE_W-1:0]           pick_offset,
   input  logic [TS_W-1:0]              now,
-  output logic                         front_pick,
   output logic [NUM_PLANES-1:0]        queue_empty,
   output logic [NUM_PLANES*TS_W-1:0]   last_depart,
 
   // FRONT CHECK
   output logic                         chk_want,
   input  logic                         chk_ok,
-  output logic [GROUP_W-1:0]           chk_group,
+  output logic [GROUP_W-1:0]           chk_group,   // group of the check starting now
   input  logic [NUM_PLANES-1:0]        chk_up,
 
   // REQUEST AND LAUNCH
   output logic                         push_want,
   input  logic                         push_ok,
-  output logic                         req_push,
-  output logic [PLANE_W-1:0]           req_plane,
-  output logic [LEN_W-1:0]             req_len,
-  output logic [GROUP_W-1:0]           req_group,
+  output logic                         push,
+  output logic [PLANE_W-1:0]           push_plane,
+  output logic [LEN_W-1:0]             push_len,
+  output logic [GROUP_W-1:0]           push_group,
   input  logic                         xb_grant,
   input  logic                         xb_reject,
   input  logic                         xb_take,
   output logic [DATA_W-1:0]            launch_data,
   output logic [SB_W-1:0]              launch_sb,
+  output logic [DATA_W-1:0]            stage_data,  // launch register contents after this edge
+  output logic [SB_W-1:0]              stage_sb,
 
   // CREDITS AND EVENTS
   output logic                         crd_free,
@@ -159,13 +158,11 @@ module ing_vc
   logic                chk_done;
   logic [PLANE_W-1:0]  chk_plane;
   logic                chk_drop;
-  logic                repick;
   logic                r_checked;
   logic                r_skip;
   logic                r_gone;
   logic                direct_want;
   logic                normal_want;
-  logic                push;
   logic                flush;
   logic [1:0]          ug;            // requests neither granted nor rejected
   logic [PTR_W-1:0]    ug_ptr   [2];
@@ -340,16 +337,27 @@ module ing_vc
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     if (pop && s_vld[1]) begin
-      s_data[0] <= s_data[1];
-      s_sb[0]   <= s_sb[1];
+      stage_data = s_data[1];
+      stage_sb   = s_sb[1];
+    end else if (!keep0 && land) begin
+      stage_data = new_data;
+      stage_sb   = new_sb;
+    end else begin
+      stage_data = s_data[0];
+      stage_sb   = s_sb[0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s_data[0] <= stage_data;
+    s_sb[0]   <= stage_sb;
+    if (pop && s_vld[1]) begin
       s_cred[0] <= s_cred[1];
       s_corr[0] <= s_corr[1];
       s_unc[0]  <= s_unc[1];
     end else if (!keep0 && land) begin
-      s_data[0] <= new_data;
-      s_sb[0]   <= new_sb;
       s_cred[0] <= !i_fill || bypass;
       s_corr[0] <= new_corr;
       s_unc[0]  <= new_unc;
@@ -404,10 +412,11 @@ module ing_vc
     end
   end
 
+  assign chk_group = d_group[cp[DESC_AW-1:0]];
+
   always_ff @(posedge clk) begin
     if (chk_start) begin
-      c1_index  <= cp[DESC_AW-1:0];
-      chk_group <= d_group[cp[DESC_AW-1:0]];
+      c1_index <= cp[DESC_AW-1:0];
     end
     c2_index <= c1_index;
   end
@@ -418,34 +427,36 @@ module ing_vc
   if (ESCAPE) begin : g_escape
     assign chk_plane   = s_plane;
     assign chk_drop    = !chk_up[s_plane];
-    assign repick      = 1'b0;
-    assign front_pick  = 1'b0;
     assign queue_empty = '1;
     assign last_depart = '0;
 
     /* verilator lint_off UNUSEDSIGNAL */
     logic unused_plane_state;
-    assign unused_plane_state = ^{plane_load, pick_offset, now, depart, repick};
+    assign unused_plane_state = ^{now, depart};
     /* verilator lint_on UNUSEDSIGNAL */
   end else begin : g_adaptive
-    logic [PLANE_W-1:0]     pick_plane;
-    logic                   pick_found;
+    logic [PLANE_W-1:0]     next_plane;
+    logic                   repick;
     logic [QDEPTH_W-1:0]    queued [NUM_PLANES];
     logic [PLANE_W-1:0]     dep_plane;
 
-    ing_plane_pick u_pick (
-      .up    (chk_up),
-      .load  (plane_load),
-      .offset(pick_offset),
-      .plane (pick_plane),
-      .found (pick_found)
-    );
+    // NEXT HEALTHY PLANE
+    // A packet whose plane went down takes the next healthy plane after it,
+    // the same rule as a head whose stored plane is down. A lowest-load pick
+    // here could send the packet to another plane than its flow's later heads.
+    always_comb begin
+      next_plane = s_plane;
+      for (int k = NUM_PLANES - 1; k >= 1; k--) begin
+        if (chk_up[s_plane + PLANE_W'(k)]) begin
+          next_plane = s_plane + PLANE_W'(k);
+        end
+      end
+    end
 
-    assign chk_plane  = chk_up[s_plane] ? s_plane : pick_plane;
-    assign chk_drop   = !pick_found;
-    assign repick     = chk_done && !chk_up[s_plane] && pick_found;
-    assign front_pick = repick;
-    assign dep_plane  = d_plane[lp[DESC_AW-1:0]];
+    assign chk_plane = chk_up[s_plane] ? s_plane : next_plane;
+    assign chk_drop  = !(|chk_up);
+    assign repick    = chk_done && !chk_up[s_plane] && !chk_drop;
+    assign dep_plane = d_plane[lp[DESC_AW-1:0]];
 
     // QUEUED PACKETS AND LAST DEPARTURE PER PLANE
     always_ff @(posedge clk) begin
@@ -494,22 +505,9 @@ module ing_vc
   assign direct_want = dec_vld && !dec_drop && rq == cp && rq[DESC_AW-1:0] == dec_index && !c1_vld && !c2_vld && allowed;
   assign push_want   = normal_want || direct_want;
   assign push        = push_want && push_ok;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      req_push <= 1'b0;
-    end else begin
-      req_push <= push;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (push) begin
-      req_plane <= direct_want ? dec_plane : d_plane[rq[DESC_AW-1:0]];
-      req_len   <= d_len[rq[DESC_AW-1:0]];
-      req_group <= d_group[rq[DESC_AW-1:0]];
-    end
-  end
+  assign push_plane  = direct_want ? dec_plane : d_plane[rq[DESC_AW-1:0]];
+  assign push_len    = d_len[rq[DESC_AW-1:0]];
+  assign push_group  = d_group[rq[DESC_AW-1:0]];
 
   // OUTSTANDING REQUESTS
   always_ff @(posedge clk) begin

@@ -77,13 +77,11 @@ module ingress
   logic                          dec_drop;
   logic                          collision;
   logic [TS_W-1:0]               now;
-  logic [PLANE_W-1:0]            pick_offset;
-  logic [NUM_VCS-1:0]            front_pick;
   logic [NUM_PLANES-1:0]         queue_empty;
   logic [NUM_PLANES*TS_W-1:0]    last_depart;
   logic [NUM_VCS-1:0]            chk_want;
   logic [NUM_VCS-1:0]            chk_ok;
-  logic [NUM_VCS*GROUP_W-1:0]    chk_group;
+  logic [NUM_VCS*GROUP_W-1:0]    vc_chk_group;
   logic [NUM_VCS*NUM_PLANES-1:0] chk_up;
   logic [NUM_VCS-1:0]            push_want;
   logic [NUM_VCS-1:0]            push_ok;
@@ -96,6 +94,8 @@ module ingress
   logic [NUM_VCS-1:0]            vc_take;
   logic [NUM_VCS*DATA_W-1:0]     vc_launch_data;
   logic [NUM_VCS*SB_W-1:0]       vc_launch_sb;
+  logic [NUM_VCS*DATA_W-1:0]     vc_stage_data;
+  logic [NUM_VCS*SB_W-1:0]       vc_stage_sb;
   logic [NUM_VCS-1:0]            crd_free;
   logic [NUM_VCS-1:0]            drop_front;
   logic [NUM_VCS-1:0]            ecc_corr;
@@ -171,7 +171,6 @@ module ingress
     .plane_load   (plane_load),
     .queue_empty  (queue_empty),
     .last_depart  (last_depart),
-    .front_pick   (|front_pick),
     .dec_vld      (dec_vld),
     .dec_vc       (dec_vc),
     .dec_index    (dec_index),
@@ -179,7 +178,6 @@ module ingress
     .dec_drop     (dec_drop),
     .collision    (collision),
     .now          (now),
-    .pick_offset  (pick_offset),
     .ready        (ready)
   );
 
@@ -209,27 +207,26 @@ module ingress
       .dec_index  (dec_index),
       .dec_plane  (dec_plane),
       .dec_drop   (dec_drop),
-      .plane_load (plane_load),
-      .pick_offset(pick_offset),
       .now        (now),
-      .front_pick (front_pick[v]),
       .queue_empty(vc_queue_empty),
       .last_depart(vc_last_depart),
       .chk_want   (chk_want[v]),
       .chk_ok     (chk_ok[v]),
-      .chk_group  (chk_group[v*GROUP_W +: GROUP_W]),
+      .chk_group  (vc_chk_group[v*GROUP_W +: GROUP_W]),
       .chk_up     (chk_up[v*NUM_PLANES +: NUM_PLANES]),
       .push_want  (push_want[v]),
       .push_ok    (push_ok[v]),
-      .req_push   (vc_push[v]),
-      .req_plane  (vc_plane[v*PLANE_W +: PLANE_W]),
-      .req_len    (vc_len[v*LEN_W +: LEN_W]),
-      .req_group  (vc_group[v*GROUP_W +: GROUP_W]),
+      .push       (vc_push[v]),
+      .push_plane (vc_plane[v*PLANE_W +: PLANE_W]),
+      .push_len   (vc_len[v*LEN_W +: LEN_W]),
+      .push_group (vc_group[v*GROUP_W +: GROUP_W]),
       .xb_grant   (vc_grant[v]),
       .xb_reject  (vc_reject[v]),
       .xb_take    (vc_take[v]),
       .launch_data(vc_launch_data[v*DATA_W +: DATA_W]),
       .launch_sb  (vc_launch_sb[v*SB_W +: SB_W]),
+      .stage_data (vc_stage_data[v*DATA_W +: DATA_W]),
+      .stage_sb   (vc_stage_sb[v*SB_W +: SB_W]),
       .crd_free   (crd_free[v]),
       .drop_front (drop_front[v]),
       .ecc_corr   (ecc_corr[v]),
@@ -250,62 +247,80 @@ module ingress
 
   // READ PATHS
   if (READ_PATHS == 2) begin : g_two_paths
+    logic [NUM_VCS*GROUP_W-1:0] chk_group;
+
     assign chk_ok      = '1;
     assign push_ok     = '1;
     assign chk_up      = hl_up[NUM_PLANES +: 2*NUM_PLANES];
     assign hl_group[GROUP_W +: 2*GROUP_W] = chk_group;
-    assign req_push    = vc_push;
-    assign req_plane   = vc_plane;
-    assign req_len     = vc_len;
     assign req_esc     = 2'b10;
-    assign req_group   = vc_group;
     assign vc_grant    = xb_grant;
     assign vc_reject   = xb_reject;
     assign vc_take     = xb_take;
     assign launch_data = vc_launch_data;
     assign launch_sb   = vc_launch_sb;
 
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        req_push <= '0;
+      end else begin
+        req_push <= vc_push;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      for (int i = 0; i < NUM_VCS; i++) begin
+        if (vc_push[i]) begin
+          req_plane[i*PLANE_W +: PLANE_W] <= vc_plane[i*PLANE_W +: PLANE_W];
+          req_len[i*LEN_W +: LEN_W]       <= vc_len[i*LEN_W +: LEN_W];
+          req_group[i*GROUP_W +: GROUP_W] <= vc_group[i*GROUP_W +: GROUP_W];
+        end
+        if (chk_want[i]) begin
+          chk_group[i*GROUP_W +: GROUP_W] <= vc_chk_group[i*GROUP_W +: GROUP_W];
+        end
+      end
+    end
+
     /* verilator lint_off UNUSEDSIGNAL */
-    logic unused_want;
-    assign unused_want = ^{chk_want, push_want};
+    logic unused_path;
+    assign unused_path = ^{push_want, vc_stage_data, vc_stage_sb};
     /* verilator lint_on UNUSEDSIGNAL */
   end else begin : g_one_path
     assign chk_up = {2{hl_up[NUM_PLANES +: NUM_PLANES]}};
-    assign hl_group[2*GROUP_W +: GROUP_W] = '0;
 
     ing_merge u_merge (
-      .clk           (clk),
-      .rst_n         (rst_n),
-      .esc_push_want (push_want[1]),
-      .push_ok       (push_ok),
-      .vc_push       (vc_push),
-      .vc_plane      (vc_plane),
-      .vc_len        (vc_len),
-      .vc_group      (vc_group),
-      .chk_want      (chk_want),
-      .chk_ok        (chk_ok),
-      .vc_chk_group  (chk_group),
-      .vc_launch_data(vc_launch_data),
-      .vc_launch_sb  (vc_launch_sb),
-      .xb_grant      (xb_grant[0]),
-      .xb_reject     (xb_reject[0]),
-      .xb_take       (xb_take[0]),
-      .vc_grant      (vc_grant),
-      .vc_reject     (vc_reject),
-      .vc_take       (vc_take),
-      .req_push      (req_push[0]),
-      .req_plane     (req_plane),
-      .req_len       (req_len),
-      .req_esc       (req_esc[0]),
-      .req_group     (req_group),
-      .chk_group     (hl_group[GROUP_W +: GROUP_W]),
-      .launch_data   (launch_data),
-      .launch_sb     (launch_sb)
+      .clk          (clk),
+      .rst_n        (rst_n),
+      .chk_want     (chk_want),
+      .chk_ok       (chk_ok),
+      .vc_chk_group (vc_chk_group),
+      .chk_group    (hl_group[GROUP_W +: GROUP_W]),
+      .esc_push_want(push_want[1]),
+      .push_ok      (push_ok),
+      .vc_push      (vc_push),
+      .vc_plane     (vc_plane),
+      .vc_len       (vc_len),
+      .vc_group     (vc_group),
+      .req_push     (req_push[0]),
+      .req_plane    (req_plane),
+      .req_len      (req_len),
+      .req_esc      (req_esc[0]),
+      .req_group    (req_group),
+      .xb_grant     (xb_grant[0]),
+      .xb_reject    (xb_reject[0]),
+      .xb_take      (xb_take[0]),
+      .vc_grant     (vc_grant),
+      .vc_reject    (vc_reject),
+      .vc_take      (vc_take),
+      .vc_stage_data(vc_stage_data),
+      .vc_stage_sb  (vc_stage_sb),
+      .launch_data  (launch_data),
+      .launch_sb    (launch_sb)
     );
 
     /* verilator lint_off UNUSEDSIGNAL */
-    logic unused_lookup;
-    assign unused_lookup = ^{hl_up[2*NUM_PLANES +: NUM_PLANES], push_want[0]};
+    logic unused_path;
+    assign unused_path = ^{vc_launch_data, vc_launch_sb, push_want[0]};
     /* verilator lint_on UNUSEDSIGNAL */
   end
 

@@ -2,15 +2,15 @@
 module xbar_load
   import altamaha_pkg::*;
 (
-  input  logic                                          clk,
-  input  logic                                          rst_n,
-  input  logic [NUM_PLANES-1:0][NUM_REQ-1:0]            sel,
-  input  logic [NUM_REQ-1:0]                            head_vld,
-  input  logic [NUM_REQ-1:0][PLANE_W-1:0]               head_plane,
-  input  logic [NUM_REQ-1:0]                            next_vld,
-  input  logic [NUM_REQ-1:0][PLANE_W-1:0]               next_plane,
-  input  logic [NUM_PLANES-1:0][QDEPTH_W-1:0]           pln_qdepth,
-  output logic [LANES-1:0][NUM_PLANES-1:0][LOAD_W-1:0]  plane_load
+  input  logic                                         clk,
+  input  logic                                         rst_n,
+  input  logic [NUM_PLANES-1:0][NUM_REQ-1:0]           sel,
+  input  logic [NUM_REQ-1:0]                           head_vld,
+  input  logic [NUM_REQ-1:0][PLANE_W-1:0]              head_plane,
+  input  logic [NUM_REQ-1:0]                           next_vld,
+  input  logic [NUM_REQ-1:0][PLANE_W-1:0]              next_plane,
+  input  logic [NUM_PLANES-1:0][QDEPTH_W-1:0]          pln_qdepth,
+  output logic [LANES-1:0][NUM_PLANES-1:0][LOAD_W-1:0] plane_load
 );
 
   logic [NUM_PLANES-1:0][NUM_REQ-1:0] holds;

@@ -40,10 +40,11 @@ module xbar_queue
   logic   load_next;
   logic   head_up;
   logic   spare_up;
+  logic   jump;        // an escape push overtakes a waiting adaptive head
 
   assign push_entry = '{plane: push_plane, len: push_len, group: push_group};
   assign spare      = next_vld_q ? next_q : push_entry;
-  assign load_head  = pop | ~head_vld_q;
+  assign load_head  = pop | ~head_vld_q | jump;
   assign load_next  = push & head_vld_q & ~pop;
 
   // HEALTH CHECK
@@ -68,7 +69,7 @@ module xbar_queue
         head_q <= spare;
       end
       if (load_next) begin
-        next_q <= push_entry;
+        next_q <= jump ? head_q : push_entry;
       end
     end
   end
@@ -81,8 +82,12 @@ module xbar_queue
   assign next_plane = next_q.plane;
 
   // ESCAPE BIT
+  // A shared read path carries both VCs. An escape request is placed ahead of
+  // an adaptive head that is not leaving, because an adaptive packet stalled
+  // on plane credits must not hold up the escape VC.
   if (VC_FIXED) begin : g_fixed_vc
     assign head_esc = VC_VALUE;
+    assign jump     = 1'b0;
 
     assert property (@(posedge clk) disable iff (!rst_n) !push || push_esc == VC_VALUE);
   end else begin : g_stored_vc
@@ -98,12 +103,13 @@ module xbar_queue
           head_esc_q <= next_vld_q ? next_esc_q : push_esc;
         end
         if (load_next) begin
-          next_esc_q <= push_esc;
+          next_esc_q <= jump ? head_esc_q : push_esc;
         end
       end
     end
 
     assign head_esc = head_esc_q;
+    assign jump     = push & push_esc & head_vld_q & ~head_esc_q & ~pop;
   end
 
   // CHECKS
