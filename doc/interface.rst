@@ -213,10 +213,12 @@ packet of the maximum length.
 - ``lnk{n}_rdy`` is low while the core is in reset and during the flow-table
   clear that follows it (256 cycles). It rises within 300 cycles of
   ``rst_n`` rising.
-- Each high bit of ``lnk{n}_crd`` in a cycle is one credit for that VC. In
-  the cycles after ``lnk{n}_rdy`` rises, the quad first returns the initial
-  64 adaptive and 48 escape credits, then one credit for each slot that it
-  frees. At most one credit per VC is returned per cycle, so returns can
+- Each high bit of ``lnk{n}_crd`` in a cycle is one credit for that VC.
+  ``lnk{n}_crd`` is zero whenever ``lnk{n}_rdy`` is low, and a sender counts
+  every pulse it sees with ``lnk{n}_rdy`` high. Starting in the cycle in
+  which ``lnk{n}_rdy`` rises or later, the quad first returns the initial 64
+  adaptive and 48 escape credits, then one credit for each flit that it frees
+  or discards. At most one credit per VC is returned per cycle, so returns can
   trail the freed slots.
 - A sender uses one credit per flit. It starts a packet only when it holds
   credits for all the packet's flits, then sends them in consecutive cycles
@@ -232,8 +234,8 @@ The receive stage checks every flit before it reaches a buffer or the flow
 table. The next expected flit of a packet in progress is on the same VC, has
 the head bit clear, and has the tail bit set exactly when it is the packet's
 last flit by length. A flit is *without credit* if the credits returned on its
-VC in earlier cycles do not exceed the flits accepted on that VC in earlier
-cycles.
+VC in earlier cycles do not exceed the flits received with credit on that VC
+in earlier cycles, whether they were stored or discarded.
 
 .. list-table::
    :header-rows: 1
@@ -296,8 +298,11 @@ Time is counted in ticks of ``TIMER_DIV`` + 1 cycles on a 13-bit timer.
 For an adaptive head whose entry is valid with a matching tag, the packet
 keeps the stored plane unless the entry has *expired*, which needs all of:
 the entry was last seen at least ``IDLE_GAP`` ticks ago, the port's adaptive
-VC holds no packet for the stored plane, and the last packet from that VC to
-the stored plane left at least ``IDLE_GAP`` ticks ago. An empty or expired
+VC holds no packet for the stored plane, the last packet from that VC to the
+stored plane left at least ``IDLE_GAP`` ticks ago, the VC holds no detoured
+packet, and the last detoured packet left at least ``IDLE_GAP`` ticks ago. A
+detoured packet is one that took another plane because its entry's plane was
+down for its group (see below). An empty or expired
 entry is given the healthy plane of lowest load. The load ranks first the
 number of the quad's read paths that hold or queue the plane and then the
 plane's reported ``pln{p}_qdepth``. Ties are broken in an order that differs
@@ -308,8 +313,8 @@ The following rules are observable at the pins:
 
 - Flow order. Packets of one flow (same port, label and VC) leave in the
   order they arrived. A flow's first departure on a new plane comes at least
-  ``IDLE_GAP`` ticks after its last departure on the old plane, unless the old
-  plane went down for the flow's group.
+  ``IDLE_GAP`` ticks after its last departure on the old plane, unless the
+  health of the flow's group changed on one of the two planes in between.
 - Health. A packet leaves only on a plane marked up for its group, apart from
   the window given under `Health table`_.
 - Collisions. A head whose entry is valid, unexpired and holds another tag
@@ -318,10 +323,14 @@ The following rules are observable at the pins:
   the colliding head's group, the head takes the next healthy plane after it
   in the order 0, 1, 2, 3, 0 and leaves the entry unchanged. ``COLLISION``
   counts each colliding head.
-- Down plane. A flow whose stored plane goes down for its group is moved at
-  once to a healthy plane. A packet that is waiting in a buffer is checked
-  again when it reaches the front, and a waiting request whose plane goes
-  down is withdrawn and checked again in the same way.
+- Down plane. A head whose entry is valid and unexpired, and whose stored
+  plane is down for its group, is detoured to the next healthy plane after
+  the stored one in the order 0, 1, 2, 3, 0 and leaves the entry unchanged,
+  whether it owns the entry or collides with it. A packet that is waiting in
+  a buffer is checked again when it reaches the front, and a waiting request
+  whose plane goes down is withdrawn and checked again. Such a packet moves to
+  the next healthy plane in the same order, so a flow's waiting and later
+  packets keep one plane.
 - No plane. A packet with no healthy plane for its group (for escape, its
   fixed plane down) is dropped and counted in ``DROP``. Its slots are freed
   and credited as they are read.
@@ -508,8 +517,9 @@ Where requests meet
      - SLVERR, no effect (see `Reset behaviour`_).
    * - Two flows on one flow-table entry
      - See Collisions under `Plane choice`_.
-   * - Two heads of one port in successive flit cycles
-     - Impossible: packets are at least two flits long.
+   * - A head in the cycle after a head that was cut after one flit
+     - The second head is accepted and reads the flow table. The first head's
+       write-back is dropped, so its entry keeps its old value.
 
 Performance
 -----------

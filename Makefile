@@ -1,0 +1,44 @@
+SHELL  := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+export TMPDIR := /tmp
+
+LEVELS  := ingress crossbar quad
+SIGNOFF ?= signoff
+
+.PHONY: all ci ci-lock ci-bench ci-mutants ci-early ci-flow model cases cases-check bench
+
+all: ci
+
+include $(wildcard flow/*.mk)
+
+# REFERENCE MODEL CASES
+cases:
+	python3 model/gen_cases.py --out tests/cases
+
+cases-check:
+	rm -rf build/cases
+	python3 model/gen_cases.py --out build/cases
+	diff -r tests/cases build/cases
+
+# MODEL CHECKING (outside CI)
+model:
+	$(MAKE) -C model/murphi
+
+# SIGN-OFF IN CI
+ci-lock:
+	$(SIGNOFF) lock
+
+ci-bench:
+	for level in $(LEVELS); do \
+	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench --out build/signoff-ci/$$level-bench; \
+	done
+
+ci-mutants:
+	$(SIGNOFF) run signoff/quad.toml --only mutants -j 8 --out build/signoff-ci/quad-mutants
+
+ci-early: ingress-ci crossbar-synth quad-synth
+	$(SIGNOFF) run signoff/ingress.toml --early $(INGRESS_RESULTS)/3_3_place_gp.odb --out build/signoff-ci/ingress-early
+	$(SIGNOFF) run signoff/crossbar.toml --early $(CROSSBAR_RESULTS)/1_2_yosys.v --out build/signoff-ci/crossbar-early
+	$(SIGNOFF) run signoff/quad.toml --early $(QUAD_RESULTS)/1_2_yosys.v --out build/signoff-ci/quad-early
+
+ci: ci-lock cases-check ci-bench ci-mutants ci-early

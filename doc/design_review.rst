@@ -1,0 +1,168 @@
+Altamaha-XBAR quad: design review
+=================================
+
+The architecture plan was checked against the targets before design work, by
+working concrete cases through it: areas and pin counts against the
+floorplan, timing budgets across boundaries and corners, the clock and power
+plans, and the design's own hazards. Each row below is a fault that such a
+case showed, with the fix now in the design and the run that checks it.
+
+Bench runs are selected with ``+test=NAME``. Flow runs are named by what they
+report. The table names runs and records no results. A run marked "not yet
+run" has no script or result so far.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix in the design
+     - Run
+   * - DR-01
+     - One port sends back-to-back two-flit packets. With one request
+       register per VC, packet B is requested only after A's grant returns,
+       so the plane idles one cycle in three (153.6 Gb/s), and a held request
+       could be granted twice.
+     - high
+     - Packet descriptors in flops and a two-entry request queue per
+       requester in the crossbar, filled ahead of the grant and popped on a
+       grant or a reject.
+     - ``test=b2b``, with the allocator's assertions (one grant per plane, no
+       grant to a busy requester) and the queue's assertion on a push into a
+       full queue.
+   * - DR-02
+     - A sender alternates VCs every cycle with 16-flit packets. After the
+       grant, flits 5 to 15 reach the launch stage too late and the crossbar
+       sends stale entries.
+     - high
+     - A packet's flits come in consecutive cycles on one VC. The receive
+       stage cuts an interrupted packet, completes it with poisoned fill
+       flits and counts it.
+     - ``test=link_errors`` (VCs interleaved inside packets on ports 0
+       and 3).
+   * - DR-03
+     - Two ports send 16-flit escape packets to one plane. Allocation comes
+       every 16 cycles, and a counter whose period divides 16 shows the same
+       diagonal each time, so one port never moves.
+     - high
+     - The priority counter advances once in every cycle that makes a grant.
+       A request that lost its plane ranks ahead of fresh ones.
+     - ``test=fairness`` (two escape streams on plane 2 and two adaptive
+       streams held to plane 3, each port at 97% of 115 Gb/s or more, no
+       head waiting over 48 cycles).
+   * - DR-04
+     - Packet A of flow F waits for plane 0 credits past the idle gap. F's
+       next packet B expires the entry, goes to the shallower plane 1 and
+       arrives first.
+     - high
+     - An entry expires only when its gap has passed, its VC holds no packet
+       for the stored plane, and that VC's last departure to the stored
+       plane is at least one gap old.
+     - ``test=collisions`` (plane 1 credits withheld past the gap while the
+       flow's next packet arrives, and a recent departure that keeps the
+       entry). Murphi flow-table model: not yet run.
+   * - DR-05
+     - Two long flows on ports 0 and 1 both pick plane 0 while the reported
+       depths are equal. Neither goes idle, so each gets half rate while a
+       plane stays unused.
+     - medium
+     - The crossbar forms a plane load figure (requesters holding or queueing
+       the plane, then the reported depth) and registers a copy for each lane
+       band. Plane choice ranks by it.
+     - ``test=flows4`` (four 16-flit flows started 1, 2, 5 and 40 cycles
+       apart, each port at 230 Gb/s or more).
+   * - DR-06
+     - ``rst_n`` alone at line rate. Link senders keep their old credits and
+       then receive 64 more, so they overrun the buffer. The planes never
+       resend initial credits, so the quad stops.
+     - high
+     - Ready outputs ``lnk{n}_rdy``, ``pln{p}_rdy`` and ``hlth_rdy`` are low
+       from reset until the flow-table clear ends. Partners clear their
+       credits and partial packets on ready low.
+     - ``test=resets`` (core reset alone and AXI reset alone in mid-traffic,
+       with an access right after each release), with the ingress credit
+       assertions. Murphi link credit model with a one-sided core reset,
+       under ``make model``.
+   * - DR-07
+     - Plane 1 stops returning credits and is marked down. An escape packet
+       for group 5 waits at the front of its buffer for ever, adaptive
+       packets bound to plane 1 block the adaptive VC, and the old rule for
+       "all planes down" chose a plane that was also down.
+     - high
+     - A packet is checked again against the health table at the front of
+       its buffer. Adaptive packets are re-picked. A packet with no healthy
+       plane, escape included, is dropped and counted. A queued request for a
+       plane that went down is rejected.
+     - ``test=plane_fail`` (plane 1 withholds credits and is marked down in
+       mid-traffic while group 20 is down on every plane, then returns).
+   * - DR-08
+     - Head, tail and length were stored only in the check-bit SRAM. A
+       double error on a tail flag lets the grant overrun into the next
+       packet, which streams onto the wrong plane and overruns that plane's
+       buffer.
+     - high
+     - Head and tail marks per slot and a descriptor per packet are kept in
+       flops. An uncorrectable error only poisons its flit.
+     - ``test=err_inj`` (single errors at every check-word bit and at sample
+       lane bits, double errors across the check word and the lanes, on
+       head, body and tail flits).
+   * - DR-09
+     - A sender sends a one-flit packet and then a head, so the single-port
+       flow table sees a write and a read in one cycle. A 65th flit without
+       credit overwrites an unread slot.
+     - medium
+     - The receive stage checks framing, length and credit before the buffer
+       and the flow table, drops or cuts the offending packet, counts it and
+       returns a credit only for a flit that arrived with one.
+     - ``test=link_errors``, with assertions on a flow-table read and
+       write-back in one cycle and on a write to a full buffer. Four-state
+       run: not yet run.
+   * - DR-10
+     - Flow Y collides with flow X on one entry inside the gap. Y's stored
+       plane is down for Y's group only, so Y is re-picked and writes its new
+       plane. X's next head follows it and can arrive out of order.
+     - medium
+     - A colliding head writes back only the last-seen time. If the stored
+       plane is down for its own group, it takes the next healthy plane in
+       the order 0, 1, 2, 3 without writing the entry.
+     - ``test=collisions`` (colliding flows of different groups with
+       per-group health changes). Murphi flow-table model: not yet run.
+   * - DR-11
+     - M7 is vertical and the top has no horizontal layer of its own over a
+       partition. A 12 um channel offers 770 vertical tracks, and the middle
+       cut needs 1,024 data wires plus control.
+     - high
+     - A top spine about 30 um wide between the ingress column and the
+       crossbar holds the top's own logic and repeater rows and carries the
+       transposition on 1,926 vertical tracks. The outline grows to about
+       186 x 360 um.
+     - Global route of the top with the partitions' abstracts and placed
+       pins, overflow in the spine and at the middle cut: not yet run.
+   * - DR-12
+     - A 260 um M7 run from a strong buffer at SS has a far-end slew of 125
+       to 160 ps, above 120 ps (base) and 90 ps (ECO), and the ECO could not
+       add a buffer under it.
+     - high
+     - The spine gives the top repeater rows beside every ingress. No top net
+       runs more than about 90 um without a repeater.
+     - Top slew report after global route at 120 ps and at 90 ps: not yet
+       run.
+   * - DR-13
+     - No top layer crosses the crossbar strip from east to west, so the
+       depth registers reach ingress 0 only around the south end (470 to
+       660 um), and the decision cycle overflows.
+     - medium
+     - Depths enter the crossbar's east edge. The crossbar forms the load
+       figure and registers a copy for each lane band on its west edge.
+     - Flat timing at SS after placement, from the depth registers to the
+       request register and the flow-table write pins: not yet run.
+   * - DR-14
+     - With the platform's 2 um row halo, a 4 um gap between regfiles keeps
+       no rows, so hold and ECO cells have no sites and short rows miss taps.
+     - low
+     - Pin-side gaps of about 6 um, row halos of 0.5 um and a tap in every
+       short row.
+     - Floorplan check on the placed ingress, with the sites of each gap
+       counted: not yet run.

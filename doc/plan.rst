@@ -1,0 +1,982 @@
+Altamaha-XBAR quad: specification
+=================================
+
+The quad is the ingress and crossbar stage of a 128-port fabric switch, which
+holds 32 of them. It takes four 256-bit link ports on its west edge, buffers
+the two virtual channels (VCs) of each port, picks one of four fabric planes
+for every packet and switches up to four flits a cycle through an 8x4
+crossbar to the four plane outputs on its east edge. Everything runs on one
+900 MHz core clock (``clk``, 1.111 ns) except the AXI4-Lite slave, which runs
+on a 450 MHz clock divided from it inside the quad. The design is built in
+ASAP7 with the kit's fakeram macros, about 110,000 cells and 44 macros as
+placed.
+
+What is seen at the pins and registers is specified in "Altamaha-XBAR quad:
+ports and registers". The ports between the levels are listed in "Partition
+interfaces". These notes give the design behind both. Fault identifiers
+DR-01 to DR-14 refer to "Altamaha-XBAR quad: design review".
+
+Levels
+------
+
+We harden the quad bottom up in three levels. The ingress is one block placed
+four times.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Instances
+     - Planned cells
+     - Macros
+     - Contents
+   * - ``ingress``
+     - ``u_ingress0`` to ``u_ingress3``
+     - 19,000 each
+     - 10 ``fakeregfile_64x64``, 1 ``fakeram7_256x32``
+     - link receive and checks, credit return, flow hash and flow table,
+       plane decision, two VC buffers with SEC-DED and bypass, front check,
+       request registers, launch stage
+   * - ``crossbar``
+     - ``u_crossbar``
+     - 20,000
+     - none
+     - request queues, wavefront allocator, plane credit counters, plane
+       load figures, bit-sliced 8x4 data switch, output registers
+   * - ``quad`` (own logic)
+     - top
+     - 14,000
+     - the five partitions
+     - port buffers, plane output stages, credit and queue-depth registers,
+       health table (4 planes by 64 groups), AXI4-Lite slave and register
+       file, clock divider, reset synchronizers, repeaters
+
+The cell counts are planning estimates. The measured counts of the first
+synthesis go in the table under `Sizing`_.
+
+Pipeline
+--------
+
+Edges are numbered from the cycle in which a head flit is at the link pins
+(cycle 0). Edge En closes cycle n - 1. With an empty buffer and a free plane
+holding credits, the head is at the plane pins after E8, so the zero-load
+latency is 8 cycles against the limit of 9.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Level
+     - Registered at this edge
+   * - E1
+     - ingress
+     - receive register (flit, sideband, VC)
+   * - E2
+     - ingress
+     - hash index and tag, lookup group to the top, flit into the VC buffer
+       or through the bypass into the launch stage
+   * - E3
+     - ingress, top
+     - flow-table read (the SRAM samples the address), health bits of the
+       group registered in the top
+   * - E4
+     - ingress
+     - plane decision into the request register, flow-table write-back
+   * - E5
+     - crossbar
+     - request queue entry
+   * - E6
+     - crossbar
+     - grant registers and the output's busy state, one copy of the selects
+       per 64-bit lane
+   * - E7
+     - crossbar
+     - output registers, taken from the ingress launch register
+   * - E8
+     - top
+     - plane output stage registers beside the east pins
+
+The head's data enters the launch stage at E2 and waits there while its
+plane decision and grant are formed. The crossbar and the plane output stage
+take it at E7 and E8, so the data path adds no cycle to the control path.
+
+Flits and credits
+-----------------
+
+A flit is 256 data bits and a 16-bit sideband, sent with a valid bit and a VC
+bit (0 adaptive, 1 escape). Packets are 2 to 16 flits long and their flits go
+out in consecutive cycles on one VC. The head's sideband carries head and tail
+flags, the length and a 6-bit destination group, and data bits [63:0] of the
+head are the flow label. The quad sets the poison bit of a flit that it could
+not correct or did not receive.
+
+The links and the plane outputs use the same credit protocol. A sender starts
+a packet only when it holds credits for all of its flits, so flow control is
+virtual cut-through and the VCs are multiplexed at packet boundaries. The
+escape VC admits a packet only when there is room for it and one more packet
+of maximum length, which is bubble flow control. Both choices follow the
+two-VC router of the thesis chapter "Efectos de la Implementación: un Mecanismo
+Simple de Arbitraje Distribuido" (Section 4.3). The ingress holds back 16 of
+the 64 escape slots, so it advertises 64 adaptive and 48 escape credits.
+
+The quad drives a ready output toward every partner (``lnk{n}_rdy``,
+``pln{p}_rdy``, ``hlth_rdy``). Ready is low from reset until the flow tables
+are cleared and rises together with the initial credits. A partner that sees
+ready low clears its credit counts and drops the packet in progress, so both
+sides start again from a known state after a core reset of the quad.
+
+The receive stage checks every flit before it reaches the buffer or the flow
+table. The checks protect two resources. A one-flit packet followed by a head
+would give the single-port flow table a read and a write in one cycle, and a
+flit without a credit would overwrite an unread slot (DR-09). Framing,
+length, VC and credit are therefore checked on the receive register, and an
+offending packet is discarded or cut before E2.
+
+The pin-level rules (timing of ready, the order of credit returns, the
+outcome of each link error, fill flits after a cut, credit limits toward the
+planes) are given in "Altamaha-XBAR quad: ports and registers", sections
+"Flit format", "Link credit protocol", "Link errors" and "Plane outputs".
+
+Flow table and plane choice
+---------------------------
+
+Each ingress keeps its flows in one single-port ``fakeram7_256x32``. The hash
+of the flow label and seed gives an 8-bit index and a 16-bit tag, as specified
+under "Plane choice" in "Altamaha-XBAR quad: ports and registers".
+
+.. list-table:: Flow-table word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31
+     - valid
+   * - 30:29
+     - plane
+   * - 28:16
+     - last-seen time, in ticks of the 13-bit timer
+   * - 15:0
+     - tag
+
+A head needs one read and one write. The read is at E3 and the write-back at
+E4. Packets are at least two flits long and shorter ones are dropped at
+receive, so the next head of the port reads at E5 at the earliest. The RAM
+never sees two operations in one cycle, and a later head of the same flow
+always reads the entry after it was written, so no bypass is needed. An
+assertion in the head pipeline fires on a read and a write-back in the same
+cycle.
+
+An adaptive head is decided at E4 from the entry, the four health bits of its
+group and the plane load figures:
+
+- A valid entry with a matching tag keeps its plane, and the write-back
+  refreshes the last-seen time.
+- An empty or expired entry is given the healthy plane of lowest load, and
+  the entry is written with the new plane, time and tag.
+- An entry whose plane is now down for the head's group is re-picked at once,
+  as if it had expired.
+- A head whose entry is valid, unexpired and holds another tag collides. It
+  follows the stored plane and writes back only the last-seen time, with the
+  stored tag. If the stored plane is down for the head's own group, the head
+  takes the next healthy plane in the order 0, 1, 2, 3, 0 and the entry is not
+  written. Collisions are counted.
+- A head with no healthy plane for its group is dropped and counted.
+
+Escape heads skip the table. Their plane is the destination group modulo 4,
+and they are dropped when that plane is down for their group.
+
+Expiry (DR-04)
+~~~~~~~~~~~~~~
+
+An entry expires only when all three conditions hold:
+
+- its last-seen time is at least ``IDLE_GAP`` ticks old,
+- the adaptive VC of the port holds no packet for the stored plane,
+- the last packet from that VC to the stored plane left at least
+  ``IDLE_GAP`` ticks ago.
+
+A gap measured on arrivals alone is not enough. A packet can wait for plane
+credits past the gap, and the next packet of its flow would then move to a
+shallower plane and overtake it. The second and third conditions close that
+case, because the flow can only move once its old plane has drained and stayed
+idle for a gap. To evaluate them, each ingress keeps a count of queued
+packets and a last-departure time for every plane of the adaptive VC. Ages are
+taken modulo the 13-bit timer.
+
+Collisions (DR-10)
+~~~~~~~~~~~~~~~~~~
+
+The colliding head never writes a new plane into the entry. If it did, a
+flow whose own group had lost the stored plane would move the entry, and the
+owner's next head would follow it to another plane and could arrive ahead of
+its own queued packets. The cost is that a colliding flow whose group is down
+on the stored plane gets a fixed fallback plane rather than the least loaded
+one.
+
+Clearing
+~~~~~~~~
+
+After a core reset each ingress clears all 256 entries, one per cycle,
+before it raises ready and returns its initial link credits.
+
+VC buffers
+----------
+
+Each VC buffers 64 flits in five two-port ``fakeregfile_64x64``, with one
+write and one read per cycle. Four macros hold the data lanes. The fifth holds
+the check word.
+
+.. list-table:: Check word
+   :header-rows: 1
+
+   * - Bits
+     - Contents
+   * - 8 l + 7 : 8 l
+     - check bits of data lane l (l = 0 to 3)
+   * - 47:32
+     - sideband
+   * - 53:48
+     - sideband check bits
+   * - 63:54
+     - zero
+
+Each 64-bit lane has its own SEC-DED(72,64) code and the sideband has a
+SEC-DED(22,16) code. Both use odd-weight columns (weight 3 first, then 5), so
+a double error never decodes as a single one. A code per lane keeps the
+decoder to a 72-input syndrome and a 64-bit correction, which fits the read
+path beside the SRAM access. The encoders sit between the receive register and
+the SRAM write port. ``ERR_INJ`` flips one or two bits of the written word and,
+while it is armed, turns off that VC's bypass so the target flit goes
+through the buffer.
+
+Framing never depends on SRAM contents. Head and tail marks for each slot and
+a descriptor for each packet (plane, length, group) are kept in flops beside
+the buffer. The length and group of a head read from the buffer are taken from
+its descriptor. An uncorrectable error can therefore only poison its flit.
+Packet lengths, grant lengths and plane credits stay correct (DR-08).
+
+The read path is SRAM read, lane correction and the launch register. An empty
+buffer is bypassed, and the flit goes from the receive register straight into
+the launch stage while the flits behind it are written to the buffer. The
+launch stage has two entries per read path. It holds the head and the next
+flit while the grant makes its round trip, so a granted packet streams one
+flit per cycle with no gap.
+
+Front check (DR-07)
+~~~~~~~~~~~~~~~~~~~
+
+When a packet reaches the front of its buffer, its stored plane is checked
+again against the health table, through a second registered lookup made while
+the packet ahead is still leaving. An adaptive packet whose plane is down is
+re-picked by the lowest-load rule. A packet with no healthy plane, escape
+included, is dropped and counted, and its slots are freed and credited as they
+are read. Without this check a plane that stops returning credits would hold
+the whole VC behind one packet.
+
+Each ingress has three health lookup ports: the head, the adaptive front and
+the escape front.
+
+Allocator
+---------
+
+Requests
+~~~~~~~~
+
+Each requester (one read path of one ingress) has a two-entry request queue in
+the crossbar. The ingress pushes the request of the packet at the front after
+its front check, and may push the next packet's request while the first waits
+or leaves. A request is popped when it is granted or rejected. An ingress
+never has more than two requests that are neither granted nor rejected, so the
+queue never overflows. Without the queue, the request for packet B would go out
+only after A's grant came back, and back-to-back two-flit packets would leave
+the plane idle one cycle in three (DR-01).
+
+A queued request whose plane has gone down for its group is popped and
+answered with ``xb_reject``. The ingress takes the packet back to its front
+check, and any younger request of that read path still queued is rejected
+too before the checks resume.
+
+Wavefront
+~~~~~~~~~
+
+The allocator sees the registered queue heads of all eight requesters and
+registers the grants and each output's busy state in the same cycle (E5 to
+E6). It is a wavefront array of eight requester rows by four plane columns,
+after the wave front arbiter in Section 4.2.3 of the thesis chapter cited
+above. Every row carries at most one request, because a packet has one plane,
+so the wave reduces to one priority chain per column. The chain of plane p
+starts at the row where the priority diagonal crosses column p.
+
+A request may be granted when:
+
+- its plane is free, or frees in this cycle because its last flit is taken,
+- the plane's credit counter for the request's VC holds at least the
+  packet's length,
+- its requester holds no other grant, or its grant ends in this cycle.
+
+Among the requests for one plane, the order is:
+
+1. an escape request wins over an adaptive one,
+2. a request that lost the plane in an earlier cycle wins over a fresh one,
+3. the rotating diagonal decides among the rest.
+
+The priority counter advances once in every cycle in which the allocator makes
+a grant. The thesis chapter moves its counter independently of the traffic.
+We do not, because with 16-flit packets a free-running counter whose period
+divides 16 shows the same diagonal at every allocation, and one of two
+contending requesters never wins (DR-03). Counting granting cycles makes two
+requesters that meet at every packet boundary take turns.
+
+Grants and credits
+~~~~~~~~~~~~~~~~~~
+
+A grant is held until the tail flit passes. ``xb_take`` is high for the
+packet's length in consecutive cycles, and the crossbar captures the launch
+register in each of them. An output freed by a tail can be granted again in
+the same cycle, so back-to-back packets leave no idle cycle on a plane.
+
+The crossbar keeps one 7-bit credit counter per plane and VC, next to the
+allocator. A grant takes the packet's length at once, and ``pln_crd`` pulses
+return credits one at a time. While the planes' ready is low the top holds the
+credit pulses at zero.
+
+Plane load figures (DR-05, DR-13)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lowest-load rule ranks planes by a 10-bit figure. The upper 4 bits count
+the requesters that hold, or have queued, a request for the plane. The lower 6
+bits are the plane's reported queue depth. Ranking on the reported depth alone
+lets two long flows that start together pick the same plane while the depths
+are still equal, because neither flow ever goes idle to correct it.
+
+The crossbar forms the figure from its own request state and the queue depths,
+which the top registers in the east column and feeds into the crossbar's east
+edge. It registers one copy for each lane band on its west edge, so each
+ingress reads a copy beside it. The top has no horizontal layer across the
+crossbar, and a depth path around the south end of the strip would run 470 to
+660 um to ingress 0. The figure is one cycle old when the ingress uses it.
+Ties are broken by an order that starts at an offset of port number plus a
+2-bit count, which advances whenever the ingress uses the rule.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Domain
+   * - ``clk``
+     - pin ``clk``
+     - 1.111 ns in ``func``, 10 ns in ``shift``
+     - everything except the AXI slave
+   * - ``axi_clk``
+     - clock gate on ``clk`` in the top, enabled by the divider's phase
+       register, generated clock at the gate output
+     - 2.222 ns (``func`` only)
+     - AXI4-Lite front end
+
+``axi_clk`` is divided from ``clk`` and synchronous to it, so the crossings
+between the two domains are timed by STA and need no synchronizers. The quad
+drives the phase register out as ``axi_phase``, which tells the AXI master
+which core edges are AXI edges. In ``shift`` the gate is held open by
+``test_mode`` and the AXI logic runs on ``clk``.
+
+Timing targets
+~~~~~~~~~~~~~~
+
+Setup is closed at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV on
+cells and nets. A macro that has only a typical timing view, which is the case
+for both fakeram macros, gets a 10% derate, and figures that rest on it are
+estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Base revision
+     - ECO revision
+   * - setup uncertainty
+     - 35 ps
+     - 35 ps
+   * - hold uncertainty
+     - 5 ps
+     - 10 ps
+   * - max transition on data nets
+     - 120 ps
+     - 90 ps
+   * - clock
+     - 900 MHz
+     - 900 MHz
+
+.. list-table:: Port budgets at the quad pins (``func``)
+   :header-rows: 1
+
+   * - Ports
+     - Input delay
+     - Output delay
+   * - ``lnk*``
+     - 450 ps
+     - 610 ps
+   * - ``pln*``
+     - 560 ps
+     - 610 ps
+   * - ``hlth_*``
+     - 500 ps
+     - 610 ps
+   * - ``s_axi_*`` on ``axi_clk``
+     - 0.9 ns
+     - 0.9 ns
+   * - other ports
+     - 560 ps
+     - 610 ps
+
+The link credit and ready outputs have no figure in the targets. We budget
+them like a plane output, because both drive a link receiver. Minimum delays
+are 0 ns. In ``shift`` every port has 2.5 ns in and out. Ports are driven by
+``BUFx4_ASAP7_75t_R`` and loaded with 5 fF.
+
+Resets
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Pin
+     - Scope
+   * - core
+     - ``rst_n``
+     - all core-domain logic, including the configuration and status
+       registers, the counters and the health table
+   * - AXI
+     - ``axi_rst_n``
+     - the AXI4-Lite channel logic only
+
+Both resets are asserted asynchronously at the pin and released through
+two-stage synchronizers built from the kit's asynchronous set/reset flop.
+There are three: ``rst_n`` on ``clk``, ``axi_rst_n`` on ``axi_clk``, and
+``axi_rst_n`` on ``clk`` for the divider. ASAP7 scan flops have no reset pin,
+so every other register has a synchronous reset from a synchronizer output.
+
+A core reset alone does the following:
+
+- Every ready output falls, no credits are returned, link flits and plane
+  credits are ignored and the plane outputs go idle.
+- Packets held in the quad are lost. Configuration, counters and the health
+  table return to their reset values.
+- After release the flow tables are cleared, then ready rises and the initial
+  link credits follow. The planes send their initial credits again when
+  ``pln{p}_rdy`` rises.
+- The AXI front end stays up and answers an access to the core registers with
+  SLVERR, with no effect.
+
+An AXI reset alone abandons the AXI handshake in flight. It changes no
+configuration, no counter and no traffic. Configuration is kept in the core
+domain so that an AXI reset cannot touch it. A hash seed or idle gap that
+returned to its reset value in mid-traffic would move flows and reorder them.
+
+No port accepts a transfer while the logic behind it is in reset:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Logic behind it
+     - While that logic is in reset
+   * - ``lnk{n}_*``
+     - ingress n (core)
+     - ``lnk{n}_rdy`` low, valid ignored, no credits
+   * - ``pln{p}_crd``, ``pln{p}_qdepth``
+     - crossbar and east column (core)
+     - ``pln{p}_rdy`` low, credits ignored, counters at zero
+   * - ``hlth_*``
+     - health table (core)
+     - ``hlth_rdy`` low, updates ignored
+   * - ``s_axi_*``
+     - AXI front end (AXI)
+     - ``awready``, ``wready``, ``arready``, ``bvalid`` and ``rvalid`` low
+   * - ``s_axi_*`` to a core register
+     - register file (core)
+     - SLVERR from the front end, nothing passed to the core
+
+The divider runs whenever ``clk`` runs and is held only while both resets are
+asserted. The hold takes effect one edge late, so that the AXI logic sees at
+least one ``axi_clk`` edge in reset and clears its outputs before its clock
+stops.
+
+The cycle counts at the pins (ready low within 3 cycles, ready up within 300
+cycles of release, the SLVERR window of 4 cycles after release) are given
+under "Reset behaviour" in "Altamaha-XBAR quad: ports and registers".
+
+Modes and scan
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Clock
+   * - ``func``
+     - 0
+     - 0
+     - ``clk`` at 900 MHz, ``axi_clk`` at 450 MHz
+   * - ``shift``
+     - 1
+     - 1
+     - ``clk`` at 100 MHz for every register
+
+Full scan uses 24 chains between ``scan_in[23:0]`` and ``scan_out[23:0]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Owner
+   * - 0 to 3
+     - ``u_ingress0``
+   * - 4 to 7
+     - ``u_ingress1``
+   * - 8 to 11
+     - ``u_ingress2``
+   * - 12 to 15
+     - ``u_ingress3``
+   * - 16 to 19
+     - ``u_crossbar``
+   * - 20 to 23
+     - top's own logic
+
+Partitions declare their four chain ends in RTL with ``scan_out`` tied low,
+and the flow stitches them. Chains of one owner are balanced in length.
+Clock gates use the kit's ICG cell with its test enable on ``scan_en``, so
+every gated register shifts. The reset synchronizer flops have no scan input
+and stay out of the chains. No chain may end on a synchronizer's first stage,
+which would time ``scan_out`` from a flop that samples an asynchronous pin.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The outline is about 186 um wide and 360 um tall, close to 2:1. The long
+edges carry the wide interfaces, with 1,108 link pins on the west and 1,132
+plane pins on the east. From west to east:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Width
+     - Contents
+   * - west strip (top)
+     - 4 um
+     - link port buffers
+   * - ingress column
+     - 120 um
+     - ``u_ingress0`` (north) to ``u_ingress3`` (south), 80.19 um tall
+       each (297 rows), with plain channels of 6.21 um between them
+   * - spine (top)
+     - 30 um
+     - health table and lookup ports, configuration and status registers,
+       reset distribution, repeater rows, and the transposition of the
+       ingress outputs into lane order
+   * - crossbar
+     - 14 um
+     - ``u_crossbar``, the height of the ingress column
+   * - plain channel
+     - 4 um
+     - none
+   * - east column (top)
+     - 14 um
+     - plane output stages, credit and queue-depth registers
+   * - total
+     - 186 um
+     -
+
+The ingress copies are 86.4 um apart, so the column is 3 x 86.4 + 80.19 =
+339.4 um tall. A south strip of the top, 17.28 um tall, runs under the spine,
+crossbar and east column and holds the AXI front end, the clock divider and
+the reset synchronizers. The clock enters at the middle of the south edge.
+With about 3 um left at the north edge the outline is 360 um tall.
+
+The ingress width is the one free size. It is set after the first synthesis
+(see `Ingress`_), and the quad width is then 66 um plus the ingress width.
+Any ingress width from 98 to 134 um keeps the outline within 10% of 2:1.
+
+Partition origins are placed on a grid of 1.728 um in x and 8.64 um in y.
+These are the smallest steps that are whole multiples of the site width
+(0.054 um), the row height (0.270 um) and the pitches of M3 to M7, so the
+rows and tracks of every partition line up with the top's. The ingress
+spacing of 86.4 um is ten steps of the y grid.
+
+Ingress
+~~~~~~~
+
+The adaptive VC's five regfiles stand in a row along the north edge and the
+escape VC's along the south edge. All signal pins of ``fakeregfile_64x64`` are
+on M4 along one 28 um edge, and every macro of a level has the same
+orientation, so each pin edge faces a gap of 6 um to its neighbour. A row of
+five is 5 x (8.36 + 6) = 71.8 um long. The flow-table RAM, whose pins are also
+on one edge, stands at the west near the hash logic. Receive and encode logic
+sits west, correction and launch east, and the 24 um band between the two
+macro rows holds the descriptors and control.
+
+Macro halos are 0.5 um, so each gap keeps a 5 um strip of 103 short rows of
+92 sites each. Every short row has its own tap. These sites take pin access
+buffers, hold cells and ECO cells next to the macro inputs (DR-14).
+
+We size the ingress from its row area, meaning the core area left after
+macros and their halos. Sizes are from the kit LEFs.
+
+.. list-table:: Ingress area (planning estimate)
+   :header-rows: 1
+
+   * - Item
+     - Area
+   * - 10 ``fakeregfile_64x64`` at 8.36 x 28.00 um
+     - 2,340.8 um²
+   * - 1 ``fakeram7_256x32`` at 8.36 x 42.00 um
+     - 351.1 um²
+   * - macros with 0.5 um halos
+     - 3,117 um²
+   * - cells, 19,000 at a mean of 0.14 um²
+     - 2,660 um²
+   * - rows at 52% utilization
+     - 5,115 um²
+   * - total, about 103 x 80 um
+     - 8,232 um²
+
+The mean cell area is an assumption. A scan flop (``SDFHx1``) is 0.36 um²,
+the common two-input gates are 0.07 to 0.18 um², and about 15% of the ingress
+cells are flops. The planned 120 x 80 um outline holds the ingress at 41% row
+utilization with these figures (56% if the macros are counted as placed
+area). We keep 120 um as the ceiling and set the width from the measured cell
+area A of the first synthesis, as (3,117 um² + A / 0.52) / 80.19 um.
+
+Crossbar
+~~~~~~~~
+
+At 50% utilization and a mean of 0.12 um² per cell (fewer flops and no parity
+trees), 20,000 cells need 4,800 um², which is 14 um over the 339 um column.
+The strip is bit-sliced into four 64-bit lanes, and lane g lies beside ingress
+g. In each lane the west pins are in bit-major order (bit k of all eight
+requesters side by side), so every 8:1 select and its output register are
+local. East pins leave in the same lane order, and sideband and control sit in
+the middle band. The allocator, credit counters and load figures sit at the
+middle of the strip. Each band's select copy comes from its own grant
+register.
+
+Routing layers
+~~~~~~~~~~~~~~
+
+Partitions route signals on M2 to M6 and the top on M2 to M7. M1 carries only
+cell pins and rails. M8 and M9 carry power.
+
+A third of the M6 tracks is reserved for the top's pass-over buses to
+neighbouring quads. The reservation is made as horizontal routing blockages
+14.4 um tall on a 43.2 um period, which is 225 of every 675 M6 tracks. The
+period divides the 86.4 um ingress spacing, so the bands fall at the same
+local offsets in all four ingress copies and continue across the spine, the
+crossbar and the east column. Our own top nets, partition pins and partition
+M6 straps stay out of the bands.
+
+Track counts
+~~~~~~~~~~~~
+
+Pitches are read from the ASAP7 technology LEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Pitch
+   * - M1, M3
+     - vertical
+     - 0.036 um
+   * - M2
+     - horizontal
+     - 0.036 um
+   * - M4
+     - horizontal
+     - 0.048 um
+   * - M5
+     - vertical
+     - 0.048 um
+   * - M6
+     - horizontal
+     - 0.064 um
+   * - M7
+     - vertical
+     - 0.064 um
+   * - M8, M9
+     - horizontal, vertical
+     - 0.080 um
+
+The transposition is the main load on the top (DR-11). Ingress g sends its
+two 256-bit launch words into the spine, and lane l of each word goes to the
+crossbar band beside ingress l. Over a partition the top has only vertical M7
+and the reserved M6 bands, so it cannot jog onto M7 above the ingress column,
+and the vertical runs must stay in the spine.
+
+.. list-table:: Vertical tracks
+   :header-rows: 1
+
+   * - Width
+     - M3
+     - M5
+     - M7
+     - Total
+   * - 12 um channel
+     - 333
+     - 250
+     - 187
+     - 770
+   * - 30 um spine
+     - 833
+     - 625
+     - 468
+     - 1,926
+
+The busiest place is the middle cut, the line between ingress 1 and ingress 2.
+Each of the four ingresses sends two lanes of both read paths across it (2 x 2
+x 64 bits), so 1,024 data wires cross. The control estimate assumes that the
+allocator, the health table and the register file sit at the middle of the
+column, so about half of each ingress's control crosses.
+
+.. list-table:: Middle cut (planning estimate)
+   :header-rows: 1
+
+   * - Signals
+     - Wires
+   * - launch data to the far lane bands
+     - 1,024
+   * - launch sideband to the middle band
+     - 64
+   * - requests, grants, rejects and takes
+     - 72
+   * - health lookups
+     - 60
+   * - configuration, error injection and counter events
+     - 104
+   * - total, 69% of the spine's 1,926 tracks
+     - 1,324
+
+A 12 um channel would need 133% of its tracks for the data wires alone. The
+spine holds the cut at 69% of its raw tracks. M3 also serves the local wiring
+of the spine's own cells, and M5 straps and M7 via stacks take some tracks, so
+the cut is tighter than the figure suggests. The global route of the top is
+the check, with overflow reported for the spine and the middle cut.
+
+Pins are not the limit. The quad's west edge has 7,041 M4 tracks along the
+ingress column for 1,108 pins, an ingress east edge has 1,666 M4 and 833 free
+M6 tracks for about 750 pins, and the crossbar's west edge has 7,041 M4 and
+3,520 free M6 tracks for about 2,750 pins.
+
+Repeaters (DR-12)
+~~~~~~~~~~~~~~~~~
+
+No top net runs more than 90 um without a repeater, and none runs over a
+partition for longer than that, since a partition has no rows for the top.
+Long runs go through the spine, east column or south strip, which have repeater
+rows over their whole length.
+
+We estimated the far-end slew of an M7 run at SS from the SS Liberty of the
+drivers (output transition at 40 ps input slew) and the platform's M7 wire
+values (12.5 ohm/um, 0.147 fF/um), adding the wire's own ln 9 times Elmore
+term in root-sum-square.
+
+.. list-table:: Far-end slew on M7 at SS (planning estimate)
+   :header-rows: 1
+
+   * - Driver
+     - 60 um
+     - 90 um
+     - 120 um
+     - 150 um
+     - 260 um
+   * - ``BUFx4_ASAP7_75t_R``
+     - 43 ps
+     - 61 ps
+     - 81 ps
+     - 103 ps
+     - 206 ps
+   * - ``BUFx12f_ASAP7_75t_R``
+     - 20 ps
+     - 30 ps
+     - 43 ps
+     - 61 ps
+     - 154 ps
+
+A 90 um span with ``BUFx4`` leaves about 29 ps under the ECO's 90 ps for
+coupling, input slew and derate. A stage of 90 um costs about 90 ps at SS, so
+a 300 um spine run takes about 360 ps of the 600 ps budget from the launch
+register to the crossbar output register.
+
+Clock distribution
+------------------
+
+Each partition builds its own clock tree. The top builds its tree for its own
+sinks and balances them against the partitions' clock latencies taken from
+their timing views.
+
+SRAM clock pins are hung about 50 ps ahead of the register sinks. The macros
+need 50 ps of hold, which the early clock meets without buffer chains, and
+the read and correction path gets the same 50 ps back. Writes into a macro
+lose it, so the flow-table write data and every buffer write are set up 100 ps
+before the register edge (50 ps offset and 50 ps macro setup). Hold buffers
+must stay under 8% of each partition's cell area, and the early clock is what
+keeps the macro inputs within that.
+
+Cell flavours:
+
+- RVT for flops, clock tree cells and port drivers,
+- LVT and then SLVT only in timing repair,
+- SLVT at most 25% of cells at every level.
+
+The base layout leaves free sites next to macro inputs and port registers for
+the ECO revision. Base repair works to the base figures only.
+
+Power
+-----
+
+Partitions have M1 and M2 rails, M5 and M6 straps, and their supply pins on
+M6. The top has an M8 and M9 mesh, which drops through M7 vias onto the
+partitions' M6 straps and onto its own rows. The top is fed at bump sites on
+M9.
+
+The static drops of the levels add, so the 3% limit is shared out:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - At 0.70 V
+   * - each partition, from its M6 pins
+     - 1.0%
+     - 7 mV
+   * - top, from the bumps to the partition pins
+     - 2.0%
+     - 14 mV
+
+IR is taken at the typical corner with the workload's power. Macros are
+counted at 1.5 mW per ``fakeregfile_64x64`` and 1.0 mW per
+``fakeram7_256x32``.
+
+.. list-table:: Power for the IR estimate (planning estimate)
+   :header-rows: 1
+
+   * - Item
+     - Power
+   * - 40 ``fakeregfile_64x64`` at 1.5 mW
+     - 60 mW
+   * - 4 ``fakeram7_256x32`` at 1.0 mW
+     - 4 mW
+   * - clock of about 17,000 flops (1.75 fJ per flop and cycle)
+     - 27 mW
+   * - other cells
+     - 17 mW
+   * - long data wires in the spine and at the ports
+     - 20 mW
+   * - cells carried for IR, about 1.5 times the 64 mW above
+     - 100 mW
+   * - total, 234 mA at 0.70 V
+     - 164 mW
+
+Bump pitch
+~~~~~~~~~~
+
+The top mesh has M8 and M9 straps 2.0 um wide with one VDD and one VSS strap
+in every 8 um, so each net holds a quarter of each layer. The platform gives
+no resistance for M8 and M9, so we take 0.40 ohm/sq, the sheet value of the
+M7 wire figure. Over the 186 x 360 um outline the load is 3.5 uA/um².
+
+We solved the strap network of one bump cell with a uniform load, for a bump
+fed at a single crossing and for a bump fed over a 16 x 16 um patch of
+crossings.
+
+.. list-table:: Top drop per net (planning estimate)
+   :header-rows: 1
+
+   * - Bump pitch per net
+     - Single feed
+     - 16 um feed
+   * - 48 um
+     - 5.1 mV
+     - 1.8 mV
+   * - 64 um
+     - 10.1 mV
+     - 4.2 mV
+   * - 80 um
+     - 17.0 mV
+     - 7.9 mV
+   * - 96 um
+     - 26.0 mV
+     - 12.9 mV
+
+We plan bumps on a 64 um pitch for each net, with the VSS sites offset by half
+a pitch in x and y from the VDD sites. That gives about 16 sites per net on
+the outline and 4 to 10 mV of drop against 14 mV, which leaves room for the
+via stacks down to M6 and for the higher density of the spine and crossbar. The
+sign-off IR run on the routed top replaces these figures.
+
+Port budgets between levels
+---------------------------
+
+The port budgets of the partitions are given in "Altamaha-XBAR quad: partition
+port budgets".
+
+Sizing
+------
+
+``READ_PATHS`` is the number of read paths from each ingress port into the
+crossbar. It is defined once in ``altamaha_pkg``, and a hardened block takes
+no parameter override.
+
+- With 2, one path per VC, there are eight requesters, 2,048 crossbar input
+  wires and an input speedup of two per port. This is the planned value.
+- With 1, both VCs of a port share one path, the crossbar is 4x4 with 1,024
+  input wires, and each ingress has one launch stage and one correction path.
+
+The value is set after the first synthesis to whichever brings the total
+nearest 110,000 cells. Memories, buffer depths, the flit width and the table
+sizes do not change with it.
+
+.. list-table:: Cell counts
+   :header-rows: 1
+
+   * - Level
+     - Planning estimate
+     - First synthesis
+   * - ``ingress`` (each)
+     - 19,000
+     -
+   * - ``ingress`` (four)
+     - 76,000
+     -
+   * - ``crossbar``
+     - 20,000
+     -
+   * - ``quad`` own logic
+     - 14,000
+     -
+   * - total
+     - 110,000
+     -
+
+The planning column is the estimate from the architecture. The first-synthesis
+column is filled from the first synthesis run with ``READ_PATHS`` = 2, and the
+ingress width under `Ingress`_ is then recomputed from its measured cell area.
+
+Protocol models
+---------------
+
+The credit protocol and the flow-table pipeline are model-checked in Murphi.
+The models, their sizes and their findings are given in "Altamaha-XBAR quad:
+protocol models".
