@@ -518,8 +518,10 @@ Where requests meet
    * - Two flows on one flow-table entry
      - See Collisions under `Plane choice`_.
    * - A head in the cycle after a head that was cut after one flit
-     - The second head is accepted and reads the flow table. The first head's
-       write-back is dropped, so its entry keeps its old value.
+     - The second head is accepted. If it is adaptive, it reads the flow
+       table in that cycle and the first head's write-back is dropped, so the
+       first flow's entry keeps its old value. An escape head does not read
+       the table, so the write-back is kept.
 
 Performance
 -----------

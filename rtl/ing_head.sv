@@ -18,13 +18,16 @@ module ing_head
   input  logic [NUM_PLANES*LOAD_W-1:0] plane_load,
   input  logic [NUM_PLANES-1:0]        queue_empty,  // adaptive VC holds no packet for the plane
   input  logic [NUM_PLANES*TS_W-1:0]   last_depart,
+  input  logic                         detour_idle,  // no detoured packet queued, last one left a gap ago
   output logic                         dec_vld,
   output logic                         dec_vc,
   output logic [4:0]                   dec_index,
   output logic [PLANE_W-1:0]           dec_plane,
   output logic                         dec_drop,
+  output logic                         dec_detour,
   output logic                         collision,
   output logic [TS_W-1:0]              now,
+  output logic [TS_W-1:0]              now_next,
   output logic                         ready
 );
 
@@ -44,6 +47,7 @@ module ing_head
   logic [TAG_W-1:0]     h3_tag;
   logic [FT_AW-1:0]     walk_addr;
   logic [15:0]          prescale;
+  logic                 tick;
   logic [PLANE_W-1:0]   rotate;
   logic                 ram_en;
   logic                 ram_wr;
@@ -99,15 +103,16 @@ module ing_head
   end
 
   // TICK TIMER
+  assign tick     = prescale >= cfg_timer_div;
+  assign now_next = now + TS_W'(tick);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       prescale <= '0;
       now      <= '0;
-    end else if (prescale >= cfg_timer_div) begin
-      prescale <= '0;
-      now      <= now + TS_W'(1);
     end else begin
-      prescale <= prescale + 16'd1;
+      prescale <= tick ? 16'd0 : prescale + 16'd1;
+      now      <= now_next;
     end
   end
 
@@ -149,6 +154,7 @@ module ing_head
   logic                 pick_used;
   logic [PLANE_W-1:0]   esc_plane;
   logic [TS_W-1:0]      gap;
+  logic [NUM_PLANES-1:0] plane_quiet;
   logic [PLANE_W-1:0]   pick_offset;
 
   assign e_valid = ram_rdata[31];
@@ -157,9 +163,13 @@ module ing_head
   assign e_tag   = ram_rdata[15:0];
   assign gap     = TS_W'(cfg_idle_gap);
 
+  // The detour flag joins the per-plane flags ahead of the stored-plane
+  // select, so it adds no gate behind the table read.
+  assign plane_quiet = queue_empty & {NUM_PLANES{detour_idle}};
+
   assign e_age     = now - e_time;
   assign d_age     = now - last_depart[e_plane*TS_W +: TS_W];
-  assign expired   = e_age >= gap && queue_empty[e_plane] && d_age >= gap;
+  assign expired   = e_age >= gap && plane_quiet[e_plane] && d_age >= gap;
   assign hit       = e_valid && !expired;
   assign stored_up = hl_up[e_plane];
   assign esc_plane = h3_esc_plane;
@@ -187,12 +197,12 @@ module ing_head
   end
 
   always_comb begin
-    dec_plane = pick_plane;
-    dec_drop  = 1'b0;
-    wb_need   = 1'b0;
-    wb_word   = {1'b1, pick_plane, now, h3_tag};
-    pick_used = 1'b0;
-    collision = 1'b0;
+    dec_plane  = pick_plane;
+    dec_drop   = 1'b0;
+    dec_detour = 1'b0;
+    wb_need    = 1'b0;
+    pick_used  = 1'b0;
+    collision  = 1'b0;
     if (h3_vc) begin
       dec_plane = esc_plane;
       dec_drop  = !hl_up[esc_plane];
@@ -200,30 +210,27 @@ module ing_head
       dec_drop  = !pick_found;
       wb_need   = pick_found;
       pick_used = pick_found;
-    end else if (e_tag == h3_tag && !stored_up) begin
-      // Packets of the flow still queued for the stored plane are moved by
-      // their front check with the same rule, so the flow stays together.
-      dec_plane = next_plane;
-      dec_drop  = !next_found;
-      wb_need   = next_found;
-      wb_word   = {1'b1, next_plane, now, h3_tag};
-    end else if (e_tag == h3_tag) begin
+    end else if (!stored_up) begin
+      // Owner or not, the head leaves the entry alone. A new plane written
+      // here would pull a colliding flow of another group onto it within its
+      // gap. Queued packets of the flow are moved by their front check with
+      // the same next-plane rule.
+      dec_plane  = next_plane;
+      dec_drop   = !next_found;
+      dec_detour = 1'b1;
+      collision  = e_tag != h3_tag;
+    end else begin
       dec_plane = e_plane;
       wb_need   = 1'b1;
-      wb_word   = {1'b1, e_plane, now, h3_tag};
-    end else begin
-      collision = 1'b1;
-      if (stored_up) begin
-        dec_plane = e_plane;
-        wb_need   = 1'b1;
-        wb_word   = {1'b1, e_plane, now, e_tag};
-      end else begin
-        dec_plane = next_plane;
-        dec_drop  = !next_found;
-      end
+      collision = e_tag != h3_tag;
     end
     collision = collision && h3_vld;
   end
+
+  // WRITE-BACK WORD
+  // Selected on hit alone. A detoured hit writes nothing, so the stored
+  // plane's health stays out of the write-data select.
+  assign wb_word = hit ? {1'b1, e_plane, now, e_tag} : {1'b1, pick_plane, now, h3_tag};
 
   assign dec_vld   = h3_vld;
   assign dec_vc    = h3_vc;

@@ -28,11 +28,15 @@ module ing_vc
   input  logic [4:0]                   dec_index,
   input  logic [PLANE_W-1:0]           dec_plane,
   input  logic                         dec_drop,
+  input  logic                         dec_detour,
 
   // PLANE STATE
   input  logic [TS_W-1:0]              now,
+  input  logic [TS_W-1:0]              now_next,
+  input  logic [GAP_W-1:0]             idle_gap,
   output logic [NUM_PLANES-1:0]        queue_empty,
   output logic [NUM_PLANES*TS_W-1:0]   last_depart,
+  output logic                         detour_idle,
 
   // FRONT CHECK
   output logic                         chk_want,
@@ -429,16 +433,25 @@ module ing_vc
     assign chk_drop    = !chk_up[s_plane];
     assign queue_empty = '1;
     assign last_depart = '0;
+    assign detour_idle = 1'b1;
 
     /* verilator lint_off UNUSEDSIGNAL */
     logic unused_plane_state;
-    assign unused_plane_state = ^{now, depart};
+    assign unused_plane_state = ^{now, now_next, idle_gap, dec_detour, depart};
     /* verilator lint_on UNUSEDSIGNAL */
   end else begin : g_adaptive
     logic [PLANE_W-1:0]     next_plane;
     logic                   repick;
     logic [QDEPTH_W-1:0]    queued [NUM_PLANES];
     logic [PLANE_W-1:0]     dep_plane;
+    logic [DESC_N-1:0]      d_detour;
+    logic [PTR_W-1:0]       detours;          // queued detoured packets
+    logic [TS_W-1:0]        last_detour;
+    logic [TS_W-1:0]        last_detour_next;
+    logic                   head_detour;
+    logic                   front_detour;
+    logic                   detour_left;
+    logic                   detour_dropped;
 
     // NEXT HEALTHY PLANE
     // A packet whose plane went down takes the next healthy plane after it,
@@ -479,6 +492,59 @@ module ing_vc
 
     for (genvar p = 0; p < NUM_PLANES; p++) begin : g_empty
       assign queue_empty[p] = queued[p] == '0;
+    end
+
+    // DETOURED PACKETS
+    assign head_detour      = dec_vld && !dec_drop && dec_detour;
+    assign front_detour     = repick && !d_detour[c2_index];
+    assign detour_left      = depart && d_detour[lp[DESC_AW-1:0]];
+    assign detour_dropped   = drop_front && d_detour[c2_index];
+    assign last_detour_next = detour_left ? now : last_detour;
+
+    always_ff @(posedge clk) begin
+      for (int i = 0; i < DESC_N; i++) begin
+        if (dec_vld && dec_index == DESC_AW'(i)) begin
+          d_detour[i] <= dec_detour;
+        end
+        if (repick && c2_index == DESC_AW'(i)) begin
+          d_detour[i] <= 1'b1;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        detours     <= '0;
+        last_detour <= '0;
+      end else begin
+        detours <= detours
+                   + PTR_W'(head_detour)
+                   + PTR_W'(front_detour)
+                   - PTR_W'(detour_left)
+                   - PTR_W'(detour_dropped);
+        if (detour_left) begin
+          last_detour <= now;
+        end
+      end
+    end
+
+    // Registered from next-cycle values so that the expiry sees the current
+    // state without adding depth behind the flow-table read data.
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        detour_idle <= 1'b0;
+      end else begin
+        detour_idle <= !head_detour
+                       && !front_detour
+                       && detours == PTR_W'(detour_left) + PTR_W'(detour_dropped)
+                       && TS_W'(now_next - last_detour_next) >= TS_W'(idle_gap);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst_n) begin
+        assert (detours <= PTR_W'(DESC_N));
+      end
     end
   end
 

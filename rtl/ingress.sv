@@ -75,10 +75,13 @@ module ingress
   logic [4:0]                    dec_index;
   logic [PLANE_W-1:0]            dec_plane;
   logic                          dec_drop;
+  logic                          dec_detour;
   logic                          collision;
   logic [TS_W-1:0]               now;
+  logic [TS_W-1:0]               now_next;
   logic [NUM_PLANES-1:0]         queue_empty;
   logic [NUM_PLANES*TS_W-1:0]    last_depart;
+  logic                          detour_idle;
   logic [NUM_VCS-1:0]            chk_want;
   logic [NUM_VCS-1:0]            chk_ok;
   logic [NUM_VCS*GROUP_W-1:0]    vc_chk_group;
@@ -171,13 +174,16 @@ module ingress
     .plane_load   (plane_load),
     .queue_empty  (queue_empty),
     .last_depart  (last_depart),
+    .detour_idle  (detour_idle),
     .dec_vld      (dec_vld),
     .dec_vc       (dec_vc),
     .dec_index    (dec_index),
     .dec_plane    (dec_plane),
     .dec_drop     (dec_drop),
+    .dec_detour   (dec_detour),
     .collision    (collision),
     .now          (now),
+    .now_next     (now_next),
     .ready        (ready)
   );
 
@@ -185,6 +191,7 @@ module ingress
   for (genvar v = 0; v < NUM_VCS; v++) begin : g_vc
     logic [NUM_PLANES*TS_W-1:0] vc_last_depart;
     logic [NUM_PLANES-1:0]      vc_queue_empty;
+    logic                       vc_detour_idle;
 
     ing_vc #(
       .ESCAPE(v == 1)
@@ -207,9 +214,13 @@ module ingress
       .dec_index  (dec_index),
       .dec_plane  (dec_plane),
       .dec_drop   (dec_drop),
+      .dec_detour (dec_detour),
       .now        (now),
+      .now_next   (now_next),
+      .idle_gap   (cfg_idle_gap),
       .queue_empty(vc_queue_empty),
       .last_depart(vc_last_depart),
+      .detour_idle(vc_detour_idle),
       .chk_want   (chk_want[v]),
       .chk_ok     (chk_ok[v]),
       .chk_group  (vc_chk_group[v*GROUP_W +: GROUP_W]),
@@ -237,10 +248,11 @@ module ingress
     if (v == 0) begin : g_plane_state
       assign queue_empty = vc_queue_empty;
       assign last_depart = vc_last_depart;
+      assign detour_idle = vc_detour_idle;
     end else begin : g_no_plane_state
       /* verilator lint_off UNUSEDSIGNAL */
       logic unused_state;
-      assign unused_state = ^{vc_queue_empty, vc_last_depart};
+      assign unused_state = ^{vc_queue_empty, vc_last_depart, vc_detour_idle};
       /* verilator lint_on UNUSEDSIGNAL */
     end
   end
