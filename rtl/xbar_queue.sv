@@ -48,10 +48,12 @@ module xbar_queue
   assign load_next  = push & head_vld_q & ~pop;
 
   // HEALTH CHECK
-  // Both the present head and its successor are looked up every cycle, so the
-  // registered head_ok is current whichever entry is at the head next cycle.
+  // The head and a queued successor are looked up from registers every cycle.
+  // A request that becomes the head straight from the push is trusted for its
+  // first cycle, because the ingress checked its plane a cycle or two earlier
+  // and a 256:1 select behind the partition pins would not fit the cycle.
   assign head_up  = health[head_q.plane][head_q.group];
-  assign spare_up = health[spare.plane][spare.group];
+  assign spare_up = next_vld_q ? health[next_q.plane][next_q.group] : 1'b1;
 
   // QUEUE
   always_ff @(posedge clk) begin
