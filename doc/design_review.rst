@@ -8,8 +8,9 @@ plans, and the design's own hazards. Each row below is a fault that such a
 case showed, with the fix now in the design and the run that checks it.
 
 Bench runs are selected with ``+test=NAME``. Flow runs are named by what they
-report. The table names runs and records no results. A run marked "not yet
-run" has no script or result so far.
+report, and the Murphi models are run with ``make model``. The table names
+runs and records no results. A run marked "not yet run" has no script or
+result so far.
 
 .. list-table::
    :header-rows: 1
@@ -28,10 +29,13 @@ run" has no script or result so far.
      - high
      - Packet descriptors in flops and a two-entry request queue per
        requester in the crossbar, filled ahead of the grant and popped on a
-       grant or a reject.
-     - ``test=b2b``, with the allocator's assertions (one grant per plane, no
-       grant to a busy requester) and the queue's assertion on a push into a
-       full queue.
+       grant or a reject. With one read path per port, the second request
+       may be of either VC, and a second request of the same VC needs a
+       two-flit packet ahead of it.
+     - ``test=b2b`` (two-flit packets on one VC, and both VCs of a port
+       taking turns), with the allocator's assertions (one grant per plane,
+       no grant to a busy requester) and the queue's assertion on a push into
+       a full queue.
    * - DR-02
      - A sender alternates VCs every cycle with 16-flit packets. After the
        grant, flits 5 to 15 reach the launch stage too late and the crossbar
@@ -50,19 +54,22 @@ run" has no script or result so far.
      - The priority counter advances once in every cycle that makes a grant.
        A request that lost its plane ranks ahead of fresh ones.
      - ``test=fairness`` (two escape streams on plane 2 and two adaptive
-       streams held to plane 3, each port at 97% of 115 Gb/s or more, no
-       head waiting over 48 cycles).
+       streams held to plane 3, each port at 97% of half the line rate or
+       more, no head waiting over 48 cycles, then packets that wait for
+       plane credits).
    * - DR-04
      - Packet A of flow F waits for plane 0 credits past the idle gap. F's
        next packet B expires the entry, goes to the shallower plane 1 and
        arrives first.
      - high
      - An entry expires only when its gap has passed, its VC holds no packet
-       for the stored plane, and that VC's last departure to the stored
-       plane is at least one gap old.
+       for the stored plane, that VC's last departure to the stored plane is
+       at least one gap old, the VC holds no detoured packet and its last
+       detoured departure is at least one gap old.
      - ``test=collisions`` (plane 1 credits withheld past the gap while the
-       flow's next packet arrives, and a recent departure that keeps the
-       entry). Murphi flow-table model: not yet run.
+       flow's next packet arrives, a recent departure that keeps the entry,
+       and a detour that keeps it). Murphi flow-table model under ``make
+       model``, with variant ``flow_table_detour``.
    * - DR-05
      - Two long flows on ports 0 and 1 both pick plane 0 while the reported
        depths are equal. Neither goes idle, so each gets half rate while a
@@ -92,11 +99,17 @@ run" has no script or result so far.
        "all planes down" chose a plane that was also down.
      - high
      - A packet is checked again against the health table at the front of
-       its buffer. Adaptive packets are re-picked. A packet with no healthy
+       its buffer. An adaptive packet whose plane is down moves to the next
+       healthy plane in the order 0, 1, 2, 3, 0. A packet with no healthy
        plane, escape included, is dropped and counted. A queued request for a
-       plane that went down is rejected.
+       plane that went down is rejected, with the requester's other queued
+       request, and checked again. An escape request passes a waiting
+       adaptive one in the crossbar queue, so a stalled plane never holds up
+       the escape VC on the shared read path.
      - ``test=plane_fail`` (plane 1 withholds credits and is marked down in
-       mid-traffic while group 20 is down on every plane, then returns).
+       mid-traffic while group 20 is down on every plane, then returns, and
+       the detour order) and ``test=link_errors`` (escape admission behind an
+       adaptive VC stalled on plane 3).
    * - DR-08
      - Head, tail and length were stored only in the check-bit SRAM. A
        double error on a tail flag lets the grant overrun into the next
@@ -115,29 +128,39 @@ run" has no script or result so far.
      - medium
      - The receive stage checks framing, length and credit before the buffer
        and the flow table, drops or cuts the offending packet, counts it and
-       returns a credit only for a flit that arrived with one.
-     - ``test=link_errors``, with assertions on a flow-table read and
-       write-back in one cycle and on a write to a full buffer. Four-state
-       run: not yet run.
+       returns a credit for every flit that arrived with one, stored or
+       discarded. A head in the cycle after a head cut after one flit is
+       accepted. If it is adaptive its table read wins and the first head's
+       write-back is dropped.
+     - ``test=link_errors`` (including a head one cycle after a head, on
+       either VC), with assertions on a flow-table read and write-back in one
+       cycle and on a write to a full buffer. Murphi models under ``make
+       model``, with variants ``link_credit_refund`` and ``flow_table_wb``.
+       Four-state run: not yet run.
    * - DR-10
      - Flow Y collides with flow X on one entry inside the gap. Y's stored
        plane is down for Y's group only, so Y is re-picked and writes its new
        plane. X's next head follows it and can arrive out of order.
      - medium
-     - A colliding head writes back only the last-seen time. If the stored
-       plane is down for its own group, it takes the next healthy plane in
-       the order 0, 1, 2, 3 without writing the entry.
+     - A colliding head writes back only the last-seen time. A head whose
+       stored plane is down for its own group, owner or collider, takes the
+       next healthy plane in the order 0, 1, 2, 3, 0 without writing the
+       entry.
      - ``test=collisions`` (colliding flows of different groups with
-       per-group health changes). Murphi flow-table model: not yet run.
+       per-group health changes, and an owner whose plane goes down). Murphi
+       flow-table model under ``make model``, with variant
+       ``flow_table_owner``.
    * - DR-11
      - M7 is vertical and the top has no horizontal layer of its own over a
        partition. A 12 um channel offers 770 vertical tracks, and the middle
-       cut needs 1,024 data wires plus control.
+       cut needs 1,024 data wires plus control with two read paths per port.
+       With one read path it needs 512 plus about 212 (planning estimate),
+       94% of the channel before local wiring.
      - high
      - A top spine about 30 um wide between the ingress column and the
        crossbar holds the top's own logic and repeater rows and carries the
-       transposition on 1,926 vertical tracks. The outline grows to about
-       186 x 360 um.
+       transposition on 1,926 vertical tracks, 38% of them used at the
+       middle cut. The outline is about 171 x 360 um.
      - Global route of the top with the partitions' abstracts and placed
        pins, overflow in the spine and at the middle cut: not yet run.
    * - DR-12

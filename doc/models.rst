@@ -148,11 +148,14 @@ What the model contains:
   saturate at the gap.
 - The adaptive buffer as a queue of two packets, each with flow, plane and a
   detour mark. The front packet leaves whenever its plane serves it, after
-  the front check against the health table. A plane pick (head or front) may
-  take any healthy plane, which stands for every outcome of the load ranking.
-- A last-departure age per plane and one for detour packets.
-- The expiry rule with all three conditions, the collision rule and the
-  down-plane rule.
+  the front check against the health table. A front check that finds the
+  plane down moves the packet to the next healthy plane and counts it as a
+  detour. A head's pick of an empty or expired entry may take any healthy
+  plane, which stands for every outcome of the load ranking.
+- A last-departure age per plane and one for detoured packets.
+- The expiry rule with all five conditions, the collision rule, the
+  down-plane rule and the table port rule for a head that follows a head cut
+  after one flit.
 
 .. list-table::
    :header-rows: 1
@@ -171,44 +174,61 @@ What the model contains:
      - assertion
 
 A flow is active from its first head until it holds no packet in the
-pipeline or the buffer and its last departure is a gap old.
+pipeline or the buffer and its last departure is a gap old. The interface
+document excuses only a health change on one of the two planes in between,
+so the model's exception is looser in two ways. It accepts a change on the
+third plane, because a check per plane did not finish within five minutes.
+It also accepts a change that came before the last departure on the old
+plane. The design needs the second. With the excuse limited to changes on
+the two planes after that departure, the model fails on a plane that goes
+down and comes back up while a flow has one packet queued on it. The flow's
+next head is detoured during the down time, the queued packet leaves on the
+plane that is up again, and the detoured one follows it on the next plane.
 
 To stay under five minutes the model leaves out a second table entry with a
 flow of its own, the escape VC (its heads do not use the table), more than
 one down bit in the health table at a time, the four-cycle skew between a
 health update and its use (the decision reads the health of its own cycle,
 one of the values that the specification allows), and the load ranking
-itself. When a head decision and a front check pick a plane in the same
-cycle, they take the same one. The 13-bit wrap of the timer is left out
-because a wrapped age can only look younger, so the entry is kept.
+itself. Escape heads are left out because they neither read nor write the
+table, so for the table an escape head after a cut head is an idle cycle and
+the write-back is kept. The 13-bit wrap of the timer is left out because a
+wrapped age can only look younger, so the entry is kept.
 
 Decisions taken while writing it:
 
-- A head in the cycle after an accepted head is discarded, with every flit up
-  to the next head, and the packet in progress is cut. Under the written
-  rules the cut makes room for the new head, which reads the table at the
-  edge where the first head writes (variant ``flow_table_cut``).
-- An entry expires only if, besides the three written conditions, the
-  adaptive VC holds no detour packet and its last detour packet left at least
-  ``IDLE_GAP`` ticks ago. A detour packet is one that took the next healthy
-  plane past a stored plane that was down for its group. Without this a
-  colliding flow that detoured can expire the entry and move again within
-  the gap (variant ``flow_table_detour``).
+- A head in the cycle after a head cut after one flit is accepted and reads
+  the table at the edge where the first head writes back. The read takes the
+  port and the write-back is dropped, as in the design. If the write-back
+  were kept, the table would see two operations in one cycle (variant
+  ``flow_table_wb``).
+- With the write-back dropped, the first head's plane is recorded nowhere.
+  When that head picked a new plane, the next head of its flow finds the old
+  entry and may pick another plane, and the flow changes plane within the
+  gap with no health change. The model excuses a flow whose pick was not
+  written, and variant ``flow_table_lost_pick`` removes the excuse and shows
+  the counterexample after 6 or 7 cycles. The interface document has no such
+  exception, so this case is open.
+- An entry expires only if, besides the three conditions on the stored
+  plane, the adaptive VC holds no detoured packet and its last detoured
+  packet left at least ``IDLE_GAP`` ticks ago. A detoured packet is one that
+  took the next healthy plane past a stored plane that was down for its
+  group. Without this a colliding flow that detoured can expire the entry and
+  move again within the gap (variant ``flow_table_detour``).
 - A head whose stored plane is down for its own group takes the next healthy
   plane after it and leaves the entry unchanged, whether or not it owns the
   entry. The entry is re-picked only when it expires. If the owner rewrites
   the entry instead, a colliding flow of another group follows the new plane
   within the gap (variant ``flow_table_owner``).
-- The exception to the flow order rule is any change of health for the
-  flow's group while the flow is active. A front re-pick may send a queued
-  packet to a plane other than the one that the flow's next head takes, and a
-  plane that comes back up sends a detouring flow back. Both change plane
-  within the gap although no plane of the flow went down at that moment. We
-  found these cases while writing the check and did not run them as separate
-  variants.
+- A packet that the front check moves takes the next healthy plane after
+  its own, as a detoured head does. With a pick of any healthy plane there,
+  a queued packet and the next head of its flow take different planes within
+  the gap.
 
 Results
 -------
+
+The figures below come from one run of ``make model``.
 
 .. list-table::
    :header-rows: 1
@@ -221,20 +241,21 @@ Results
    * - Link credit
      - 287,134
      - 9,028,016
-     - 107 s
+     - 103 s
      - no error, liveness proved
    * - Flow-table pipeline
-     - 1,149,691
-     - 15,354,594
-     - 170 s
+     - 964,715
+     - 11,360,042
+     - 134 s
      - no error
 
 Broken variants
 ---------------
 
-Each variant changes one rule. The first four are the written rules of the
-specification, and the last one (``link_credit_refund``) is a deliberate
-error in the credit count. Every one is caught.
+Each variant changes one rule. Four of them drop a rule of the design,
+``link_credit_refund`` is a deliberate error in the credit count, and
+``flow_table_lost_pick`` removes the model's excuse for the open case above.
+Every one is caught.
 
 .. list-table::
    :header-rows: 1
@@ -248,15 +269,18 @@ error in the credit count. Every one is caught.
    * - ``link_credit_refund``
      - a discarded flit with credit is not counted as received
      - sender and receiver disagree on credits, after 5 cycles
-   * - ``flow_table_cut``
-     - a head one cycle after a head is accepted
+   * - ``flow_table_wb``
+     - the first head's write-back is kept when the next head reads
      - two table operations in one cycle, after 4 or 5 cycles
    * - ``flow_table_detour``
-     - expiry ignores detour packets
-     - flow changed plane within the gap, after 10 cycles
+     - expiry ignores detoured packets
+     - flow changed plane within the gap, after 11 cycles
    * - ``flow_table_owner``
      - the owner rewrites the entry when its plane is down
-     - flow changed plane within the gap, after 12 cycles
+     - flow changed plane within the gap, after 12 or 13 cycles
+   * - ``flow_table_lost_pick``
+     - a flow whose pick was not written is not excused
+     - flow changed plane within the gap, after 6 or 7 cycles
 
 The trace length varies by a cycle between runs because the search is
 shared by two threads.
@@ -264,43 +288,46 @@ shared by two threads.
 Specification changes
 ---------------------
 
-The findings above call for these changes to *Altamaha-XBAR quad: ports and
+The findings above were adopted into *Altamaha-XBAR quad: ports and
 registers*:
 
-- Link credit protocol. Replace "In the cycles after ``lnk{n}_rdy`` rises"
-  with "From the cycle in which ``lnk{n}_rdy`` rises", and add that
-  ``lnk{n}_crd`` is zero in every cycle with ``lnk{n}_rdy`` low and that a
-  sender counts every pulse seen with ``lnk{n}_rdy`` high.
-- Link errors. In the definition of *without credit*, replace "the flits
-  accepted on that VC" with "the flits received with credit on that VC,
-  stored or discarded".
-- Link errors. Add two rows. A cycle with ``lnk{n}_vld`` low while a packet
-  is in progress cuts the packet. A head in the cycle after an accepted head
-  cuts the packet in progress and is itself discarded, together with every
-  following flit up to the next head.
-- Where requests meet. The row "Two heads of one port in successive flit
-  cycles" is wrong as written, because a cut lets the second head in. Its
-  outcome becomes "The second head is discarded (see Link errors)".
-- Plane choice, expiry. Add a fourth condition: the port's adaptive VC holds
-  no detour packet, and its last detour packet left at least ``IDLE_GAP``
-  ticks ago.
-- Plane choice, down plane. Replace "A flow whose stored plane goes down for
-  its group is moved at once to a healthy plane" with "A head whose stored
-  plane is down for its group takes the next healthy plane after it in the
-  order 0, 1, 2, 3, 0 and leaves the entry unchanged, whether or not it owns
-  the entry".
-- Plane choice, flow order. Replace "unless the old plane went down for the
-  flow's group" with "unless the health of the flow's group changed on any
-  plane after the flow last had no packet in the quad and no departure for
-  ``IDLE_GAP`` ticks".
+- Link credit protocol. Credits may start in the cycle in which
+  ``lnk{n}_rdy`` rises, ``lnk{n}_crd`` is zero while ``lnk{n}_rdy`` is low,
+  and a sender counts every pulse that it sees with ``lnk{n}_rdy`` high.
+- Link errors. A flit is *without credit* when the credits returned on its VC
+  do not exceed the flits received with credit on that VC, stored or
+  discarded. A cycle without a flit while a packet is in progress cuts the
+  packet.
+- Plane choice, expiry. An entry also needs the adaptive VC to hold no
+  detoured packet and its last detoured packet to have left at least
+  ``IDLE_GAP`` ticks ago.
+- Plane choice, down plane. A head whose stored plane is down for its group
+  takes the next healthy plane after it in the order 0, 1, 2, 3, 0 and leaves
+  the entry unchanged, whether it owns the entry or collides with it. A
+  waiting packet whose plane goes down, at the front check or through a
+  withdrawn request, moves to the next healthy plane in the same order.
+- Plane choice, flow order. The exception is a change in the health of the
+  flow's group on one of the two planes in between.
+- Where requests meet. A head in the cycle after a head cut after one flit is
+  accepted. If it is adaptive, it reads the table in that cycle and the first
+  head's write-back is dropped, so the first flow's entry keeps its old
+  value. An escape head reads no table, so the write-back is kept.
+
+The last row differs from what the model first proposed, which was to
+discard the second head. The design keeps the head and gives the table port
+to its read, and the model now follows the design. Two points remain open.
+The flow order rule has no exception for a flow whose pick was not written
+(variant ``flow_table_lost_pick``). The words "in between" should say whether
+a health change seen by a waiting packet before the last departure on the old
+plane counts, which the design needs.
 
 Bench tests
 -----------
 
-Each counterexample becomes a directed test. The tests use port 0,
-``TIMER_DIV`` = 0 so that a tick is one cycle, and ``IDLE_GAP`` = 32. Labels
-X and Y are two flow labels that give the same table index and different tags
-under ``HASH_SEED`` = 0, with destination groups 1 and 2. Plane choice is
+Each counterexample of a design rule becomes a directed test. The tests use
+port 0, ``TIMER_DIV`` = 0 so that a tick is one cycle, and an ``IDLE_GAP`` of
+32 or more. Labels X and Y are two flow labels that give the same table index
+and different tags under ``HASH_SEED`` = 0, with destination groups 1 and 2. Plane choice is
 steered with ``pln{p}_qdepth``, and a plane is held back by withholding its
 credits. Each test starts after reset, once the initial credits are in.
 
@@ -326,15 +353,22 @@ Discarded head with credit (``link_credit_refund``)
    ``lnk0_crd`` equal 64 plus every flit sent. No flit is sent without
    credit, so ``LINK_ERR`` stays at 2 and no buffer write finds a full buffer.
 
-Head after one flit (``flow_table_cut``)
-   Stimulus: an adaptive head of label X with length 2, then in the next
-   cycle an adaptive head of label Y with length 2, then Y's tail. Repeat with
-   Y's head on the escape VC.
+Head after one flit (``flow_table_wb``)
+   Stimulus: with plane 0 the least loaded and planes 0, 1 and 3 down for
+   group 2, an adaptive head of label X for group 1 with length 2 and no
+   second flit, then in the next cycle an adaptive head of label Y for group
+   2 with length 2 and its tail. Repeat with a fresh label X2 whose head is
+   followed in the next cycle by an escape head, then send a head of a label
+   Z that collides with X2. After the gap, send X again.
 
-   Expected: X leaves as its head and one fill flit with the tail set. Y's
-   head and tail are discarded, ``LINK_ERR`` counts 3 and three credits come
-   back. The flow-table port assertion never sees a read and a write in one
-   cycle, and ``COLLISION`` stays at 0.
+   Expected: X leaves plane 0 as its head and one fill flit with the tail
+   set, and ``LINK_ERR`` counts one for the cut. Y is accepted, reads the
+   empty entry and takes plane 2, and X's write-back is dropped, so the entry
+   holds Y. After the escape head X2's write-back is kept, and Z collides and
+   follows plane 0. The last X collides with Y's entry and follows plane 2,
+   so ``COLLISION`` counts 2. A credit comes back for every flit sent, and the
+   flow-table port assertion never sees a read and a write-back in one
+   cycle.
 
 Detour and expiry (``flow_table_detour``)
    Stimulus: with plane 0 down for group 2 only and plane 0 the least loaded,
@@ -345,11 +379,11 @@ Detour and expiry (``flow_table_detour``)
    that the first Y packet has left less than a gap before.
 
    Expected: both Y packets collide (``COLLISION`` counts 2), take plane 1 and
-   leave in order. Under the written expiry rule the second Y packet takes
-   plane 2 and leaves right after the first one on plane 1. The reference
-   model flags a flow whose first departure on a new plane comes less than
-   ``IDLE_GAP`` ticks after its last on the old plane with no health change
-   for its group.
+   leave in order. Without the detour conditions of the expiry rule the
+   second Y packet takes plane 2 and leaves right after the first one on
+   plane 1. The bench flags a flow whose first departure on a new plane comes
+   less than ``IDLE_GAP`` ticks after its last on the old plane with no health
+   change for its group on either plane.
 
 Owner's plane goes down (``flow_table_owner``)
    Stimulus: with every plane up and plane 0 the least loaded, send X (plane
@@ -358,6 +392,6 @@ Owner's plane goes down (``flow_table_owner``)
 
    Expected: the second X packet takes plane 1, the next healthy plane after
    0, and the entry still holds X on plane 0. The second Y packet follows
-   plane 0, and ``COLLISION`` counts 2. Under the written down-plane rule the
-   entry moves to X's new plane and Y follows it within the gap although
+   plane 0, and ``COLLISION`` counts 2. If the owner rewrote the entry, it
+   would move to X's new plane and Y would follow it within the gap although
    plane 0 is still up for group 2.

@@ -180,14 +180,16 @@ Request, grant and launch
   each grant and reject to its VC.
 - The allocator looks at the head of every queue in each cycle. A head whose
   plane is down for its group (``health``) is popped and answered with
-  ``xb_reject``. The requester's second queued entry, if any, is popped with
-  it and answered with a second ``xb_reject`` in the next cycle, so that the
-  ingress requests both packets again in order and a later packet never
-  overtakes a rejected one. Otherwise it may be granted when its plane is free or frees
-  in this cycle, and the plane's credit counter for its VC holds at least its
-  length. An escape head beats an adaptive head on the same plane, and the
-  rotating wavefront priority picks among equals. A requester holds at most
-  one grant at a time.
+  ``xb_reject``. In the cycle in which ``xb_reject`` is high and in the next
+  one, every head of that requester is rejected too. This catches the
+  remaining queued entry and a request pushed before the ingress saw the
+  reject, so the ingress requests the packets again in order and a later
+  packet never overtakes a rejected one. Otherwise a head may be granted when
+  its plane is free or frees in this cycle and the plane's credit counter for
+  its VC holds at least its length. An escape head beats an adaptive head on
+  the same plane, a head that lost the plane in an earlier cycle beats a fresh
+  one, and the rotating wavefront priority picks among the rest. A requester
+  holds at most one grant at a time.
 - The grant pops the queue and is registered. ``xb_grant`` is high for one
   cycle and ``xb_take`` is high for ``len`` consecutive cycles starting in
   the same cycle. At the end of each cycle with ``xb_take`` high the crossbar
@@ -215,8 +217,10 @@ and the escape VC starts its check first when both are ready. With
 ``READ_PATHS`` = 2, lookups 1 and 2 belong to the adaptive and escape VCs.
 
 A front check that finds an adaptive packet's plane down moves the packet to
-the next healthy plane after it in the order 0, 1, 2, 3. A head whose stored
-plane is down for its group, with a matching tag, takes the same plane and
-writes it into its entry. Both places use one rule, so the packets of a flow
-that were queued before the plane went down and those that arrive after it
-leave on the same plane.
+the next healthy plane after it in the order 0, 1, 2, 3, 0 and marks it as
+detoured. An escape packet whose plane is down, and an adaptive packet with no
+healthy plane, is dropped. A head whose stored plane is down for its group
+takes the next healthy plane in the same order and leaves its entry
+unchanged, whether it owns the entry or collides with it. Both places use one
+rule, so the packets of a flow that were queued before the plane went down
+and those that arrive after it leave on the same plane.

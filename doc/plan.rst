@@ -4,12 +4,13 @@ Altamaha-XBAR quad: specification
 The quad is the ingress and crossbar stage of a 128-port fabric switch, which
 holds 32 of them. It takes four 256-bit link ports on its west edge, buffers
 the two virtual channels (VCs) of each port, picks one of four fabric planes
-for every packet and switches up to four flits a cycle through an 8x4
-crossbar to the four plane outputs on its east edge. Everything runs on one
+for every packet and switches up to four flits a cycle through a 4x4
+crossbar to the four plane outputs on its east edge. Both VCs of a port share
+one read path into the crossbar. Everything runs on one
 900 MHz core clock (``clk``, 1.111 ns) except the AXI4-Lite slave, which runs
 on a 450 MHz clock divided from it inside the quad. The design is built in
-ASAP7 with the kit's fakeram macros, about 110,000 cells and 44 macros as
-placed.
+ASAP7 with the kit's fakeram macros. The first synthesis counted 113,893
+cells, and the quad has 44 macros.
 
 What is seen at the pins and registers is specified in "Altamaha-XBAR quad:
 ports and registers". The ports between the levels are listed in "Partition
@@ -35,14 +36,15 @@ four times.
      - 19,000 each
      - 10 ``fakeregfile_64x64``, 1 ``fakeram7_256x32``
      - link receive and checks, credit return, flow hash and flow table,
-       plane decision, two VC buffers with SEC-DED and bypass, front check,
-       request registers, launch stage
+       plane decision, two VC buffers with SEC-DED, bypass and launch stage,
+       the shared read path with its front check, request register and
+       launch register
    * - ``crossbar``
      - ``u_crossbar``
      - 20,000
      - none
      - request queues, wavefront allocator, plane credit counters, plane
-       load figures, bit-sliced 8x4 data switch, output registers
+       load figures, bit-sliced 4x4 data switch, output registers
    * - ``quad`` (own logic)
      - top
      - 14,000
@@ -52,7 +54,7 @@ four times.
        file, clock divider, reset synchronizers, repeaters
 
 The cell counts are planning estimates. The measured counts of the first
-synthesis go in the table under `Sizing`_.
+synthesis are given under `Sizing`_.
 
 Pipeline
 --------
@@ -81,7 +83,8 @@ latency is 8 cycles against the limit of 9.
        group registered in the top
    * - E4
      - ingress
-     - plane decision into the request register, flow-table write-back
+     - plane decision into the shared request register, flow-table
+       write-back
    * - E5
      - crossbar
      - request queue entry
@@ -96,9 +99,14 @@ latency is 8 cycles against the limit of 9.
      - top
      - plane output stage registers beside the east pins
 
-The head's data enters the launch stage at E2 and waits there while its
-plane decision and grant are formed. The crossbar and the plane output stage
-take it at E7 and E8, so the data path adds no cycle to the control path.
+The head's data enters its VC's launch stage at E2 and waits there while its
+plane decision and grant are formed. The shared launch register copies the
+front of one VC's launch stage. While a packet is taken it follows that
+packet's VC, and otherwise it follows the VC whose request is at the head of
+the crossbar queue. The ingress knows that VC at E5, so the launch register
+holds the head from E6, in time for the first take. The crossbar and the
+plane output stage take the flit at E7 and E8, so the data path adds no cycle
+to the control path and sharing the path costs no latency.
 
 Flits and credits
 -----------------
@@ -126,11 +134,14 @@ ready low clears its credit counts and drops the packet in progress, so both
 sides start again from a known state after a core reset of the quad.
 
 The receive stage checks every flit before it reaches the buffer or the flow
-table. The checks protect two resources. A one-flit packet followed by a head
-would give the single-port flow table a read and a write in one cycle, and a
-flit without a credit would overwrite an unread slot (DR-09). Framing,
-length, VC and credit are therefore checked on the receive register, and an
-offending packet is discarded or cut before E2.
+table. Framing, length, VC and credit are checked on the receive register,
+and an offending packet is discarded or cut before E2. A flit without a
+credit would otherwise overwrite an unread slot (DR-09). The receiver counts
+a flit as received with credit whether it is stored or discarded, and it
+holds ``lnk{n}_crd`` at zero while ``lnk{n}_rdy`` is low, so its count and
+the sender's agree across a discard and a reset. An idle cycle inside a
+packet cuts the packet, because a head granted under cut-through would
+otherwise run out of flits on the plane.
 
 The pin-level rules (timing of ready, the order of credit returns, the
 outcome of each link error, fill flits after a cut, credit limits toward the
@@ -142,7 +153,9 @@ Flow table and plane choice
 
 Each ingress keeps its flows in one single-port ``fakeram7_256x32``. The hash
 of the flow label and seed gives an 8-bit index and a 16-bit tag, as specified
-under "Plane choice" in "Altamaha-XBAR quad: ports and registers".
+under "Plane choice" in "Altamaha-XBAR quad: ports and registers". The seed is
+XORed into the upper half of the label before the two halves are added, so
+the carries of the sum make the seed change which flows share an entry.
 
 .. list-table:: Flow-table word
    :header-rows: 1
@@ -159,27 +172,35 @@ under "Plane choice" in "Altamaha-XBAR quad: ports and registers".
      - tag
 
 A head needs one read and one write. The read is at E3 and the write-back at
-E4. Packets are at least two flits long and shorter ones are dropped at
-receive, so the next head of the port reads at E5 at the earliest. The RAM
-never sees two operations in one cycle, and a later head of the same flow
-always reads the entry after it was written, so no bypass is needed. An
-assertion in the head pipeline fires on a read and a write-back in the same
-cycle.
+E4. Packets are at least two flits long, so the next head of the port
+normally reads at E5 at the earliest and a later head of the same flow reads
+the entry after it was written. The exception is a head cut after its first
+flit by a head in the next cycle. The second head is accepted and reads at
+the edge of the first head's write-back. The read takes the port and the
+write-back is dropped, so the first flow's entry keeps its old value. An
+escape head reads no table, so after it the write-back is kept. An assertion
+in the head pipeline fires on a read and a write-back in the same cycle.
+
+The dropped write-back has a cost. When the cut head was given a new plane,
+its packet leaves on that plane but no entry records it, so the next head of
+its flow can take another plane within the idle gap. The flow-order rule in
+"Altamaha-XBAR quad: ports and registers" does not list this case, and the
+flow-table model under "Protocol models" shows it.
 
 An adaptive head is decided at E4 from the entry, the four health bits of its
 group and the plane load figures:
 
-- A valid entry with a matching tag keeps its plane, and the write-back
-  refreshes the last-seen time.
+- A valid, unexpired entry with a matching tag keeps its plane, and the
+  write-back refreshes the last-seen time.
 - An empty or expired entry is given the healthy plane of lowest load, and
   the entry is written with the new plane, time and tag.
-- An entry whose plane is now down for the head's group is re-picked at once,
-  as if it had expired.
 - A head whose entry is valid, unexpired and holds another tag collides. It
   follows the stored plane and writes back only the last-seen time, with the
-  stored tag. If the stored plane is down for the head's own group, the head
-  takes the next healthy plane in the order 0, 1, 2, 3, 0 and the entry is not
-  written. Collisions are counted.
+  stored tag. Collisions are counted.
+- A head whose valid, unexpired entry holds a plane that is down for the
+  head's group is detoured to the next healthy plane after the stored one in
+  the order 0, 1, 2, 3, 0. The entry is not written, whether the head owns it
+  or collides with it, and the packet is marked as detoured.
 - A head with no healthy plane for its group is dropped and counted.
 
 Escape heads skip the table. Their plane is the destination group modulo 4,
@@ -188,30 +209,40 @@ and they are dropped when that plane is down for their group.
 Expiry (DR-04)
 ~~~~~~~~~~~~~~
 
-An entry expires only when all three conditions hold:
+An entry expires only when all five conditions hold:
 
 - its last-seen time is at least ``IDLE_GAP`` ticks old,
 - the adaptive VC of the port holds no packet for the stored plane,
 - the last packet from that VC to the stored plane left at least
-  ``IDLE_GAP`` ticks ago.
+  ``IDLE_GAP`` ticks ago,
+- the adaptive VC holds no detoured packet,
+- the last detoured packet from that VC left at least ``IDLE_GAP`` ticks ago.
 
 A gap measured on arrivals alone is not enough. A packet can wait for plane
 credits past the gap, and the next packet of its flow would then move to a
 shallower plane and overtake it. The second and third conditions close that
 case, because the flow can only move once its old plane has drained and stayed
-idle for a gap. To evaluate them, each ingress keeps a count of queued
-packets and a last-departure time for every plane of the adaptive VC. Ages are
-taken modulo the 13-bit timer.
+idle for a gap. A detoured packet waits on a plane that the entry does not
+hold, so the last two conditions do the same for detours. Without them a
+flow that detoured could expire the entry and move again within the gap. To
+evaluate the conditions, each ingress keeps a count of queued packets and a
+last-departure time for every plane of the adaptive VC, and a count of queued
+detoured packets with the time of the last detoured departure. The detour
+flag is registered from next-cycle values so that it adds no logic behind the
+table read. Ages are taken modulo the 13-bit timer.
 
 Collisions (DR-10)
 ~~~~~~~~~~~~~~~~~~
 
-The colliding head never writes a new plane into the entry. If it did, a
-flow whose own group had lost the stored plane would move the entry, and the
+A colliding head never writes a new plane into the entry. If it did, a flow
+whose own group had lost the stored plane would move the entry, and the
 owner's next head would follow it to another plane and could arrive ahead of
-its own queued packets. The cost is that a colliding flow whose group is down
-on the stored plane gets a fixed fallback plane rather than the least loaded
-one.
+its own queued packets. The owner does not rewrite the entry either when its
+stored plane is down for its group. A new plane written there would pull a
+colliding flow of another group, whose stored plane is still up, onto it
+within that flow's gap. The cost is that a head whose group is down on the
+stored plane gets a fixed fallback plane rather than the least loaded one,
+until the entry expires.
 
 Clearing
 ~~~~~~~~
@@ -255,26 +286,38 @@ the buffer. The length and group of a head read from the buffer are taken from
 its descriptor. An uncorrectable error can therefore only poison its flit.
 Packet lengths, grant lengths and plane credits stay correct (DR-08).
 
-The read path is SRAM read, lane correction and the launch register. An empty
-buffer is bypassed, and the flit goes from the receive register straight into
-the launch stage while the flits behind it are written to the buffer. The
-launch stage has two entries per read path. It holds the head and the next
-flit while the grant makes its round trip, so a granted packet streams one
-flit per cycle with no gap.
+Each VC keeps its own read side: SRAM read, lane correction and a launch
+stage of two entries. An empty buffer is bypassed, and the flit goes from the
+receive register straight into the launch stage while the flits behind it are
+written to the buffer. The launch stage holds the head and the next flit
+while the grant makes its round trip, so a granted packet streams one flit
+per cycle with no gap.
+
+The two launch stages feed one shared launch register, which drives
+``launch_data`` and ``launch_sb`` to the crossbar from a register. The shared
+request register is loaded from whichever VC pushes, and the escape VC wins
+when both want to push or to start a front check in the same cycle. The
+ingress rebuilds the crossbar's queue for its requester one cycle late from
+its own pushes and the crossbar's answers, and routes each grant, reject and
+take to the VC at the head of that copy.
 
 Front check (DR-07)
 ~~~~~~~~~~~~~~~~~~~
 
 When a packet reaches the front of its buffer, its stored plane is checked
 again against the health table, through a second registered lookup made while
-the packet ahead is still leaving. An adaptive packet whose plane is down is
-re-picked by the lowest-load rule. A packet with no healthy plane, escape
-included, is dropped and counted, and its slots are freed and credited as they
-are read. Without this check a plane that stops returning credits would hold
-the whole VC behind one packet.
+the packet ahead is still leaving. An adaptive packet whose plane is down
+moves to the next healthy plane after it in the order 0, 1, 2, 3, 0 and is
+marked as detoured. This is the rule of a head whose stored plane is down, so
+the queued and the later packets of a flow keep one plane. A lowest-load pick
+here could send a queued packet to another plane than its flow's next head.
+A packet with no healthy plane, escape included, is dropped and counted, and
+its slots are freed and credited as they are read. Without this check a plane
+that stops returning credits would hold the whole VC behind one packet.
 
-Each ingress has three health lookup ports: the head, the adaptive front and
-the escape front.
+Each ingress has ``LOOKUPS`` = 1 + ``READ_PATHS`` = 2 health lookup ports:
+the head's and the front check of the shared path. Both VCs use the second
+one, and the escape VC starts its check first when both are ready.
 
 Allocator
 ---------
@@ -282,26 +325,37 @@ Allocator
 Requests
 ~~~~~~~~
 
-Each requester (one read path of one ingress) has a two-entry request queue in
-the crossbar. The ingress pushes the request of the packet at the front after
-its front check, and may push the next packet's request while the first waits
-or leaves. A request is popped when it is granted or rejected. An ingress
-never has more than two requests that are neither granted nor rejected, so the
-queue never overflows. Without the queue, the request for packet B would go out
-only after A's grant came back, and back-to-back two-flit packets would leave
-the plane idle one cycle in three (DR-01).
+Each requester is the shared read path of one ingress and has a two-entry
+request queue in the crossbar. The ingress pushes the request of the packet
+at the front after its front check, and may push the next packet's request
+while the first waits or leaves. A request is popped when it is granted or
+rejected. An ingress never has more than two requests that are neither
+granted nor rejected, so the queue never overflows. A second request of the
+same VC needs a two-flit packet ahead of it, while a request of the other VC
+may always be the second. Without the queue, the request for packet B would
+go out only after A's grant came back, and back-to-back two-flit packets
+would leave the plane idle one cycle in three (DR-01).
+
+An escape request that arrives while the queue head is an adaptive request
+not granted in that cycle is placed ahead of it. An adaptive packet that
+waits for plane credits therefore never holds up the escape VC, which the
+bubble rule needs. The order within each VC is kept.
 
 A queued request whose plane has gone down for its group is popped and
-answered with ``xb_reject``. The ingress takes the packet back to its front
-check, and any younger request of that read path still queued is rejected
-too before the checks resume.
+answered with ``xb_reject``. In the cycle in which ``xb_reject`` is high and
+in the next one, the allocator rejects every head of that requester. This
+flushes the remaining queued entry and any request pushed before the ingress
+saw the reject, so a younger packet never leaves ahead of the rejected one.
+The ingress takes the rejected packet back to its front check, which moves it
+to the next healthy plane, and requests it and the packets behind it again in
+order.
 
 Wavefront
 ~~~~~~~~~
 
-The allocator sees the registered queue heads of all eight requesters and
+The allocator sees the registered queue heads of all four requesters and
 registers the grants and each output's busy state in the same cycle (E5 to
-E6). It is a wavefront array of eight requester rows by four plane columns,
+E6). It is a wavefront array of four requester rows by four plane columns,
 after the wave front arbiter in Section 4.2.3 of the thesis chapter cited
 above. Every row carries at most one request, because a packet has one plane,
 so the wave reduces to one priority chain per column. The chain of plane p
@@ -312,7 +366,8 @@ A request may be granted when:
 - its plane is free, or frees in this cycle because its last flit is taken,
 - the plane's credit counter for the request's VC holds at least the
   packet's length,
-- its requester holds no other grant, or its grant ends in this cycle.
+- its requester holds no other grant, or its grant ends in this cycle,
+- its requester is not in the two cycles that follow a reject.
 
 Among the requests for one plane, the order is:
 
@@ -563,7 +618,7 @@ Floorplan
 Outline
 ~~~~~~~
 
-The outline is about 186 um wide and 360 um tall, close to 2:1. The long
+The outline is about 171 um wide and 360 um tall, close to 2:1. The long
 edges carry the wide interfaces, with 1,108 link pins on the west and 1,132
 plane pins on the east. From west to east:
 
@@ -577,7 +632,7 @@ plane pins on the east. From west to east:
      - 4 um
      - link port buffers
    * - ingress column
-     - 120 um
+     - 110 um
      - ``u_ingress0`` (north) to ``u_ingress3`` (south), 80.19 um tall
        each (297 rows), with plain channels of 6.21 um between them
    * - spine (top)
@@ -586,7 +641,7 @@ plane pins on the east. From west to east:
        reset distribution, repeater rows, and the transposition of the
        ingress outputs into lane order
    * - crossbar
-     - 14 um
+     - 9 um
      - ``u_crossbar``, the height of the ingress column
    * - plain channel
      - 4 um
@@ -595,7 +650,7 @@ plane pins on the east. From west to east:
      - 14 um
      - plane output stages, credit and queue-depth registers
    * - total
-     - 186 um
+     - 171 um
      -
 
 The ingress copies are 86.4 um apart, so the column is 3 x 86.4 + 80.19 =
@@ -604,9 +659,10 @@ crossbar and east column and holds the AXI front end, the clock divider and
 the reset synchronizers. The clock enters at the middle of the south edge.
 With about 3 um left at the north edge the outline is 360 um tall.
 
-The ingress width is the one free size. It is set after the first synthesis
-(see `Ingress`_), and the quad width is then 66 um plus the ingress width.
-Any ingress width from 98 to 134 um keeps the outline within 10% of 2:1.
+The ingress and crossbar widths follow from the first synthesis (see
+`Ingress`_ and `Crossbar`_) and are planning estimates until placement. The
+quad width is 61 um plus the ingress width, and any ingress width from 103 to
+139 um keeps the outline within 10% of 2:1.
 
 Partition origins are placed on a grid of 1.728 um in x and 8.64 um in y.
 These are the smallest steps that are whole multiples of the site width
@@ -633,7 +689,7 @@ buffers, hold cells and ECO cells next to the macro inputs (DR-14).
 We size the ingress from its row area, meaning the core area left after
 macros and their halos. Sizes are from the kit LEFs.
 
-.. list-table:: Ingress area (planning estimate)
+.. list-table:: Ingress area (planning estimate on the first-synthesis count)
    :header-rows: 1
 
    * - Item
@@ -644,29 +700,32 @@ macros and their halos. Sizes are from the kit LEFs.
      - 351.1 um²
    * - macros with 0.5 um halos
      - 3,117 um²
-   * - cells, 19,000 at a mean of 0.14 um²
-     - 2,660 um²
+   * - cells, 21,063 at a mean of 0.14 um²
+     - 2,949 um²
    * - rows at 52% utilization
-     - 5,115 um²
-   * - total, about 103 x 80 um
-     - 8,232 um²
+     - 5,671 um²
+   * - total, about 110 x 80 um
+     - 8,788 um²
 
-The mean cell area is an assumption. A scan flop (``SDFHx1``) is 0.36 um²,
-the common two-input gates are 0.07 to 0.18 um², and about 15% of the ingress
-cells are flops. The planned 120 x 80 um outline holds the ingress at 41% row
-utilization with these figures (56% if the macros are counted as placed
-area). We keep 120 um as the ceiling and set the width from the measured cell
-area A of the first synthesis, as (3,117 um² + A / 0.52) / 80.19 um.
+The cell count is from the first synthesis at ``READ_PATHS`` = 1 and the mean
+cell area is an assumption. A scan flop (``SDFHx1``) is 0.36 um², the common
+two-input gates are 0.07 to 0.18 um², and about 15% of the ingress cells are
+flops. The width is (3,117 um² + A / 0.52) / 80.19 um for a cell area A, and
+we keep 120 um as the ceiling. A 120 um ingress would hold these cells at 45%
+row utilization (59% with the macros counted as placed area).
 
 Crossbar
 ~~~~~~~~
 
-At 50% utilization and a mean of 0.12 um² per cell (fewer flops and no parity
-trees), 20,000 cells need 4,800 um², which is 14 um over the 339 um column.
-The strip is bit-sliced into four 64-bit lanes, and lane g lies beside ingress
-g. In each lane the west pins are in bit-major order (bit k of all eight
-requesters side by side), so every 8:1 select and its output register are
-local. East pins leave in the same lane order, and sideband and control sit in
+With ``READ_PATHS`` = 1 the crossbar has four requesters and 1,024 data
+input wires instead of eight and 2,048, and the first synthesis counted
+12,100 cells against 21,385 at ``READ_PATHS`` = 2. At 50% utilization and a
+mean of 0.12 um² per cell (fewer flops and no parity trees), 12,100 cells
+need 2,904 um², which is 8.6 um over the 339.4 um column. We plan 9 um
+(planning estimate). The strip is bit-sliced into four 64-bit lanes, and lane
+g lies beside ingress g. In each lane the west pins are in bit-major order
+(bit k of all four requesters side by side), so every 4:1 select and its
+output register are local. East pins leave in the same lane order, and sideband and control sit in
 the middle band. The allocator, credit counters and load figures sit at the
 middle of the strip. Each band's select copy comes from its own grant
 register.
@@ -719,8 +778,8 @@ Pitches are read from the ASAP7 technology LEF.
      - 0.080 um
 
 The transposition is the main load on the top (DR-11). Ingress g sends its
-two 256-bit launch words into the spine, and lane l of each word goes to the
-crossbar band beside ingress l. Over a partition the top has only vertical M7
+256-bit launch word into the spine, and lane l of it goes to the crossbar
+band beside ingress l. Over a partition the top has only vertical M7
 and the reserved M6 bands, so it cannot jog onto M7 above the ingress column,
 and the vertical runs must stay in the spine.
 
@@ -744,39 +803,43 @@ and the vertical runs must stay in the spine.
      - 1,926
 
 The busiest place is the middle cut, the line between ingress 1 and ingress 2.
-Each of the four ingresses sends two lanes of both read paths across it (2 x 2
-x 64 bits), so 1,024 data wires cross. The control estimate assumes that the
-allocator, the health table and the register file sit at the middle of the
-column, so about half of each ingress's control crosses.
+Each of the four ingresses sends two lanes of its one read path across it
+(2 x 64 bits), so 512 data wires cross, half of the 1,024 that two read paths
+would need. The control estimate assumes that the allocator, the health table
+and the register file sit at the middle of the column, so about half of each
+ingress's control crosses. Each requester has 18 request and answer wires and
+each ingress two lookups of 10 wires.
 
-.. list-table:: Middle cut (planning estimate)
+.. list-table:: Middle cut at ``READ_PATHS`` = 1 (planning estimate)
    :header-rows: 1
 
    * - Signals
      - Wires
    * - launch data to the far lane bands
-     - 1,024
+     - 512
    * - launch sideband to the middle band
-     - 64
+     - 32
    * - requests, grants, rejects and takes
-     - 72
+     - 36
    * - health lookups
-     - 60
+     - 40
    * - configuration, error injection and counter events
      - 104
-   * - total, 69% of the spine's 1,926 tracks
-     - 1,324
+   * - total, 38% of the spine's 1,926 tracks
+     - 724
 
-A 12 um channel would need 133% of its tracks for the data wires alone. The
-spine holds the cut at 69% of its raw tracks. M3 also serves the local wiring
-of the spine's own cells, and M5 straps and M7 via stacks take some tracks, so
-the cut is tighter than the figure suggests. The global route of the top is
-the check, with overflow reported for the spine and the middle cut.
+The data wires alone would take 66% of the 770 tracks of a 12 um channel and
+the whole cut 94%. M3 also serves the local wiring of the cells beside it,
+and M5 straps and M7 via stacks take some tracks, so a channel would still
+be too tight. We keep the 30 um spine, which also holds the top's own logic
+and repeater rows (DR-12), and it now carries the cut at 38% of its raw
+tracks. The global route of the top is the check, with overflow reported for
+the spine and the middle cut.
 
 Pins are not the limit. The quad's west edge has 7,041 M4 tracks along the
 ingress column for 1,108 pins, an ingress east edge has 1,666 M4 and 833 free
-M6 tracks for about 750 pins, and the crossbar's west edge has 7,041 M4 and
-3,520 free M6 tracks for about 2,750 pins.
+M6 tracks for about 450 pins, and the crossbar's west edge has 7,041 M4 and
+3,520 free M6 tracks for about 1,580 pins.
 
 Repeaters (DR-12)
 ~~~~~~~~~~~~~~~~~
@@ -895,11 +958,12 @@ Bump pitch
 The top mesh has M8 and M9 straps 2.0 um wide with one VDD and one VSS strap
 in every 8 um, so each net holds a quarter of each layer. The platform gives
 no resistance for M8 and M9, so we take 0.40 ohm/sq, the sheet value of the
-M7 wire figure. Over the 186 x 360 um outline the load is 3.5 uA/um².
+M7 wire figure. Over the 171 x 360 um outline the load is 3.8 uA/um².
 
 We solved the strap network of one bump cell with a uniform load, for a bump
 fed at a single crossing and for a bump fed over a 16 x 16 um patch of
-crossings.
+crossings. The solution was made at 3.5 uA/um² for a 186 um outline, and the
+table scales it to 3.8 uA/um², since the drop is linear in the load.
 
 .. list-table:: Top drop per net (planning estimate)
    :header-rows: 1
@@ -908,75 +972,84 @@ crossings.
      - Single feed
      - 16 um feed
    * - 48 um
-     - 5.1 mV
-     - 1.8 mV
+     - 5.5 mV
+     - 2.0 mV
    * - 64 um
-     - 10.1 mV
-     - 4.2 mV
+     - 11.0 mV
+     - 4.6 mV
    * - 80 um
-     - 17.0 mV
-     - 7.9 mV
+     - 18.5 mV
+     - 8.6 mV
    * - 96 um
-     - 26.0 mV
-     - 12.9 mV
+     - 28.3 mV
+     - 14.0 mV
 
 We plan bumps on a 64 um pitch for each net, with the VSS sites offset by half
-a pitch in x and y from the VDD sites. That gives about 16 sites per net on
-the outline and 4 to 10 mV of drop against 14 mV, which leaves room for the
+a pitch in x and y from the VDD sites. That gives about 15 sites per net on
+the outline and 5 to 11 mV of drop against 14 mV, which leaves room for the
 via stacks down to M6 and for the higher density of the spine and crossbar. The
 sign-off IR run on the routed top replaces these figures.
-
-Port budgets between levels
----------------------------
-
-The port budgets of the partitions are given in "Altamaha-XBAR quad: partition
-port budgets".
 
 Sizing
 ------
 
 ``READ_PATHS`` is the number of read paths from each ingress port into the
 crossbar. It is defined once in ``altamaha_pkg``, and a hardened block takes
-no parameter override.
+no parameter override. With 2 there is one path per VC, eight requesters,
+2,048 crossbar data input wires and an input speedup of two per port. With 1
+both VCs of a port share one path, the crossbar is 4x4 with 1,024 data input
+wires, and ``LOOKUPS`` drops from three to two. Memories, buffer depths, the
+flit width and the table sizes do not change with it.
 
-- With 2, one path per VC, there are eight requesters, 2,048 crossbar input
-  wires and an input speedup of two per port. This is the planned value.
-- With 1, both VCs of a port share one path, the crossbar is 4x4 with 1,024
-  input wires, and each ingress has one launch stage and one correction path.
-
-The value is set after the first synthesis to whichever brings the total
-nearest 110,000 cells. Memories, buffer depths, the flit width and the table
-sizes do not change with it.
+The value was to be set after the first synthesis to whichever brings the
+total nearest 110,000 cells. The first synthesis ran every level at both
+values, with the top's partitions as black boxes.
 
 .. list-table:: Cell counts
    :header-rows: 1
 
    * - Level
      - Planning estimate
-     - First synthesis
+     - First synthesis, ``READ_PATHS`` = 2
+     - First synthesis, ``READ_PATHS`` = 1
    * - ``ingress`` (each)
      - 19,000
-     -
+     - 21,578
+     - 21,063
    * - ``ingress`` (four)
      - 76,000
-     -
+     - 86,312
+     - 84,252
    * - ``crossbar``
      - 20,000
-     -
+     - 21,385
+     - 12,100
    * - ``quad`` own logic
      - 14,000
-     -
+     - 17,541
+     - 17,541
    * - total
      - 110,000
-     -
+     - 125,238
+     - 113,893
 
-The planning column is the estimate from the architecture. The first-synthesis
-column is filled from the first synthesis run with ``READ_PATHS`` = 2, and the
-ingress width under `Ingress`_ is then recomputed from its measured cell area.
+``READ_PATHS`` is therefore 1. At 2 the total is 13.9% over the plan, and the
+crossbar accounts for most of the difference. Sharing the path removes little
+from the ingress, because each VC keeps its buffer, correction and launch
+stage. The counts come from the RTL before the shared path was reworked to
+drive the partition ports from registers and before the top's lookups were cut
+to two per ingress, so the committed design has not been counted at this
+stage. The record of the run is "First synthesis and the choice of
+READ_PATHS".
 
-Protocol models
----------------
+At ``READ_PATHS`` = 1 the bench still reached 230.42 Gb/s per port. It also
+showed two faults that the shared path brought, and both are fixed in the
+design. An adaptive request that waited on a stalled plane held up the escape
+VC behind it in the crossbar queue, which the escape pass under `Requests`_
+removes. A packet moved at the front check and the next head of its flow
+chose different planes, which the next-healthy-plane rule under `Front check
+(DR-07)`_ removes.
 
-The credit protocol and the flow-table pipeline are model-checked in Murphi.
-The models, their sizes and their findings are given in "Altamaha-XBAR quad:
-protocol models".
+.. include:: budgets.rst
+
+.. include:: models.rst

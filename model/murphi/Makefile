@@ -9,10 +9,11 @@ LIMIT   := 300
 
 MODELS  := link_credit flow_table
 
-# Each broken variant is one rule changed back to the written text or one
-# deliberate error. Every one of them must fail.
+# Each broken variant drops one rule of the design, adds one deliberate error
+# or removes the excuse for a known break of the flow order. Every one of
+# them must fail.
 BROKEN  := link_credit_gap link_credit_refund \
-           flow_table_cut flow_table_detour flow_table_owner
+           flow_table_wb flow_table_detour flow_table_owner flow_table_lost_pick
 
 .PHONY: all broken clean
 .SECONDARY:
@@ -28,14 +29,17 @@ $(BUILD)/link_credit_gap.m: link_credit.m | $(BUILD)
 $(BUILD)/link_credit_refund.m: link_credit.m | $(BUILD)
 	sed 's/^  if has_credit then$$/  if has_credit \& stored then/' $< > $@
 
-$(BUILD)/flow_table_cut.m: flow_table.m | $(BUILD)
-	sed 's/^  CUT_HEAD_DISCARD     : true;/  CUT_HEAD_DISCARD     : false;/' $< > $@
+$(BUILD)/flow_table_wb.m: flow_table.m | $(BUILD)
+	sed 's/^  READ_DROPS_WB        : true;/  READ_DROPS_WB        : false;/' $< > $@
 
 $(BUILD)/flow_table_detour.m: flow_table.m | $(BUILD)
 	sed 's/^  DETOUR_BLOCKS_EXPIRY : true;/  DETOUR_BLOCKS_EXPIRY : false;/' $< > $@
 
 $(BUILD)/flow_table_owner.m: flow_table.m | $(BUILD)
 	sed 's/^  OWNER_DETOURS        : true;/  OWNER_DETOURS        : false;/' $< > $@
+
+$(BUILD)/flow_table_lost_pick.m: flow_table.m | $(BUILD)
+	sed 's/^  EXCUSE_LOST_PICK     : true;/  EXCUSE_LOST_PICK     : false;/' $< > $@
 
 $(BUILD)/%.m: %.m | $(BUILD)
 	cp $< $@

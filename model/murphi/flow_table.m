@@ -9,11 +9,15 @@ const
   GAP      : 1;                         -- IDLE_GAP in ticks, ages saturate here
   QUEUE    : 2;                         -- adaptive packets the buffer can hold
 
-  -- Rules added to the receive stage and the plane decision. Each one set to
-  -- false gives a counterexample.
-  CUT_HEAD_DISCARD     : true;          -- a head one cycle after an accepted head is discarded
+  -- Rules of the table port and the plane decision. Each one set to false
+  -- gives a counterexample.
+  READ_DROPS_WB        : true;          -- a read in the write-back cycle drops the write-back
   DETOUR_BLOCKS_EXPIRY : true;          -- queued or recent detours keep an entry from expiring
   OWNER_DETOURS        : true;          -- an owner whose plane is down detours without a write
+
+  -- The design breaks the flow order rule when a picked plane is never
+  -- written. Set to false for that counterexample.
+  EXCUSE_LOST_PICK     : true;
 
 type
   flow_t  : 0..FLOWS - 1;
@@ -46,7 +50,6 @@ type
   end;
 
 var
-  since_head  : 1..2;                   -- cycles since the last accepted head
   stage       : array [1..3] of stage_t;
   table       : array [entry_t] of table_entry_t;
   health      : array [group_t] of mask_t;
@@ -59,7 +62,7 @@ var
   has_left    : array [flow_t] of boolean;
   last_plane  : array [flow_t] of plane_t;
   left_age    : array [flow_t] of age_t;
-  excused     : array [flow_t] of boolean;
+  excused     : array [flow_t] of boolean;  -- health changed or a pick was lost while active
 
 -- HELPERS
 function entry_of(f : flow_t) : entry_t;
@@ -134,13 +137,6 @@ begin
   return DETOUR;
 end;
 
--- FRONT CHECK
-function front_needs_pick() : boolean;
-begin
-  return queued > 0 & !health[group_of(queue[0].flow)][queue[0].plane]
-         & any_up(health[group_of(queue[0].flow)]);
-end;
-
 function in_flight(f : flow_t) : boolean;
 begin
   return (exists s : 1..3 do stage[s].valid & stage[s].flow = f endexists)
@@ -179,7 +175,6 @@ end;
 -- START
 startstate "after the table walk"
 begin
-  since_head := 2;
   for s : 1..3 do
     clear_stage(stage[s]);
   endfor;
@@ -224,10 +219,8 @@ end;
 -- ONE CLOCK CYCLE
 -- head 0 is an idle link, head f + 1 a head of flow f. flip 0 leaves the
 -- health table alone, flip 1 + PLANES g + p toggles group g on plane p.
--- pick stands for the load ranking wherever a plane is picked. A head decision
--- and a front check that pick in the same cycle take the same plane, and at
--- most one bit of the health table is down at a time, to keep the run time
--- down.
+-- pick stands for the load ranking of a head decision. At most one bit of
+-- the health table is down at a time, to keep the run time down.
 ruleset head : 0..FLOWS; tick : boolean; flip : 0..GROUPS * PLANES; serve : boolean;
         pick : plane_t do
 rule "cycle"
@@ -235,12 +228,12 @@ rule "cycle"
   & (head > 0 -> occupancy() < QUEUE)
   & (serve -> queued > 0)
   & (decision() = PICK -> health[group_of(stage[3].flow)][pick])
-  & ((serve & front_needs_pick()) -> health[group_of(queue[0].flow)][pick])
-  & ((decision() != PICK & !(serve & front_needs_pick())) -> pick = 0)
+  & (decision() != PICK -> pick = 0)
 ==>
 var
   kind     : kind_t;
   ram_ops  : 0..2;
+  write    : boolean;
   f        : flow_t;
   e        : entry_t;
   chosen   : plane_t;
@@ -250,13 +243,15 @@ var
   enqueue  : boolean;
   g        : group_t;
   p        : plane_t;
-  accepted : boolean;
 begin
   ram_ops := 0;
   enqueue := false;
 
   -- E4 decision and write-back
+  -- A head accepted one cycle after this one (this one cut after one flit)
+  -- reads at this edge, and its read takes the port.
   kind := decision();
+  write := !(READ_DROPS_WB & stage[2].valid);
   if kind != NO_HEAD then
     f := stage[3].flow;
     e := entry_of(f);
@@ -264,17 +259,23 @@ begin
     switch kind
     case FOLLOW:
       chosen := stage[3].entry.plane;
-      table[e].age := 0;
-      ram_ops := ram_ops + 1;
+      if write then
+        table[e].age := 0;
+        ram_ops := ram_ops + 1;
+      endif;
     case DETOUR:
       chosen := next_up(health[group_of(f)], stage[3].entry.plane);
     case PICK:
       chosen := pick;
-      table[e].valid := true;
-      table[e].tag := f;
-      table[e].plane := pick;
-      table[e].age := 0;
-      ram_ops := ram_ops + 1;
+      if write then
+        table[e].valid := true;
+        table[e].tag := f;
+        table[e].plane := pick;
+        table[e].age := 0;
+        ram_ops := ram_ops + 1;
+      elsif EXCUSE_LOST_PICK then
+        excused[f] := true;
+      endif;
     else
     endswitch;
     if kind != DROP then
@@ -290,16 +291,19 @@ begin
     endif;
   endif;
 
-  -- front of the adaptive buffer
+  -- front check and departure
+  -- A packet whose plane went down moves on like a detoured head and counts
+  -- as a detour.
   if serve then
     front := queue[0];
     g := group_of(front.flow);
     if health[g][front.plane] then
       depart(front.flow, front.plane);
+      if front.detour then
+        last_detour := 0;
+      endif;
     elsif any_up(health[g]) then
-      depart(front.flow, pick);
-    endif;
-    if front.detour & any_up(health[g]) then
+      depart(front.flow, next_up(health[g], front.plane));
       last_detour := 0;
     endif;
     for i : 0..QUEUE - 2 do
@@ -324,15 +328,12 @@ begin
   stage[2] := stage[1];
 
   -- receive stage
-  accepted := head > 0 & (since_head = 2 | !CUT_HEAD_DISCARD);
-  if accepted then
+  if head > 0 then
     stage[1].valid := true;
     stage[1].flow := head - 1;
     undefine stage[1].entry;
-    since_head := 1;
   else
     clear_stage(stage[1]);
-    since_head := 2;
   endif;
 
   -- health update
@@ -366,7 +367,7 @@ begin
     endfor;
   endif;
 
-  -- the excuse lapses once a flow has been idle for a gap
+  -- excuses lapse once a flow has been idle for a gap
   for x : flow_t do
     if !in_flight(x) & left_age[x] >= GAP then
       excused[x] := false;
