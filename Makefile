@@ -5,7 +5,7 @@ export TMPDIR := /tmp
 LEVELS  := ingress crossbar quad
 SIGNOFF ?= signoff
 
-.PHONY: all ci ci-lock ci-bench ci-mutants ci-early ci-flow model cases cases-check bench
+.PHONY: all ci ci-lock ci-bench ci-mutants ci-early ci-floorplan model cases cases-check
 
 all: ci
 
@@ -18,7 +18,7 @@ cases:
 cases-check:
 	rm -rf build/cases
 	python3 model/gen_cases.py --out build/cases
-	diff -r tests/cases build/cases
+	diff -r -x "floorplan_*" tests/cases build/cases
 
 # MODEL CHECKING (outside CI)
 model:
@@ -41,4 +41,7 @@ ci-early: ingress-ci crossbar-synth quad-synth
 	$(SIGNOFF) run signoff/crossbar.toml --early $(CROSSBAR_RESULTS)/1_2_yosys.v --out build/signoff-ci/crossbar-early
 	$(SIGNOFF) run signoff/quad.toml --early $(QUAD_RESULTS)/1_2_yosys.v --out build/signoff-ci/quad-early
 
-ci: ci-lock cases-check ci-bench ci-mutants ci-early
+ci-floorplan: ingress-ci
+	$(MAKE) --no-print-directory ingress-check-bad INGRESS_ODB=$(INGRESS_RESULTS)/3_3_place_gp.odb
+
+ci: ci-lock cases-check ci-bench ci-mutants ci-early ci-floorplan

@@ -1,0 +1,113 @@
+# MODE
+# Without SIGNOFF_MODE the flow gets the functional period with scan_en left free, so that repair
+# also sees the shift paths.
+set mode flow
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+}
+if {$mode ni {flow func shift}} {
+  error "ingress.sdc: unknown mode $mode"
+}
+
+# CLOCK
+set period 1111
+if {$mode eq "shift"} {
+  set period 10000
+}
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 35 [get_clocks clk]
+set_clock_uncertainty -hold 5 [get_clocks clk]
+
+# CASE ANALYSIS
+if {$mode eq "func"} {
+  # In functional mode the scan enable is held low.
+  set_case_analysis 0 [get_ports scan_en]
+} elseif {$mode eq "shift"} {
+  # In shift mode the scan enable is held high, so every flop takes SI and every clock gate is open.
+  set_case_analysis 1 [get_ports scan_en]
+}
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The regfiles and the flow-table RAM have only a typical view, so they take twice the derate.
+set macro_cells [get_lib_cells {*/fakeregfile_64x64 */fakeram7_256x32}]
+set_timing_derate -early 0.90 -cell_delay $macro_cells
+set_timing_derate -late 1.10 -cell_delay $macro_cells
+
+# ELECTRICAL
+set_max_transition 120 [current_design]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# PORT GROUPS
+set link_in     [get_ports {lnk_vld lnk_vc lnk_data* lnk_sb*}]
+set link_out    [get_ports {lnk_crd* lnk_rdy}]
+set launch_out  [get_ports {launch_data* launch_sb*}]
+set request_out [get_ports {req_push* req_plane* req_len* req_esc* req_group*}]
+set grant_in    [get_ports {xb_grant* xb_reject* xb_take*}]
+set lookup_out  [get_ports {hl_group*}]
+set lookup_in   [get_ports {hl_up*}]
+set load_in     [get_ports {plane_load*}]
+set port_id     [get_ports {port_id*}]
+set config_in   [get_ports {cfg_hash_seed* cfg_idle_gap* cfg_timer_div* inj_arm inj_vc inj_word* inj_bit_a* inj_bit_b* inj_double inj_skip*}]
+set event_out   [get_ports {evt_* inj_done}]
+set control_in  [get_ports {rst_n scan_en scan_in*}]
+set scan_out    [get_ports {scan_out*}]
+
+# PORT BUDGETS
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# In shift mode every port gets the scan tester's 2.5 ns.
+if {$mode eq "shift"} {
+  set inputs [concat $link_in $grant_in $lookup_in $load_in $port_id $config_in $control_in]
+  set outputs [concat $link_out $launch_out $request_out $lookup_out $event_out $scan_out]
+  set_input_delay {*}$outside -max 2500 $inputs
+  set_input_delay {*}$outside -min 0 $inputs
+  set_output_delay {*}$outside -max 2500 $outputs
+  set_output_delay {*}$outside -min 0 $outputs
+} else {
+  # Link
+  set_input_delay {*}$outside -max 480 $link_in
+  set_input_delay {*}$outside -min 0 $link_in
+  set_output_delay {*}$outside -max 640 $link_out
+  set_output_delay {*}$outside -min 0 $link_out
+
+  # Launch into the crossbar
+  set_output_delay {*}$outside -max 500 $launch_out
+  set_output_delay {*}$outside -min 0 $launch_out
+
+  # Request and grant
+  set_output_delay {*}$outside -max 400 $request_out
+  set_output_delay {*}$outside -min 0 $request_out
+  set_input_delay {*}$outside -max 300 $grant_in
+  set_input_delay {*}$outside -min 0 $grant_in
+
+  # Health lookup and plane load
+  set_output_delay {*}$outside -max 500 $lookup_out
+  set_output_delay {*}$outside -min 0 $lookup_out
+  set_input_delay {*}$outside -max 150 $lookup_in
+  set_input_delay {*}$outside -min 0 $lookup_in
+  set_input_delay {*}$outside -max 150 $load_in
+  set_input_delay {*}$outside -min 0 $load_in
+
+  # Configuration and events
+  set_input_delay {*}$outside -max 300 $config_in
+  set_input_delay {*}$outside -min 0 $config_in
+  set_output_delay {*}$outside -max 610 $event_out
+  set_output_delay {*}$outside -min 0 $event_out
+
+  # The top ties port_id to the copy's number, so it is budgeted like configuration.
+  set_input_delay {*}$outside -max 300 $port_id
+  set_input_delay {*}$outside -min 0 $port_id
+
+  # Reset and scan
+  set_input_delay {*}$outside -max 560 $control_in
+  set_input_delay {*}$outside -min 0 $control_in
+  set_output_delay {*}$outside -max 610 $scan_out
+  set_output_delay {*}$outside -min 0 $scan_out
+}

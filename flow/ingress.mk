@@ -1,0 +1,55 @@
+# INGRESS PARTITION
+INGRESS_CONFIG   = flow/ingress/config.mk
+INGRESS_RESULTS  = build/flow/ingress/results/asap7/ingress/base
+INGRESS_LOGS     = build/flow/ingress/logs/asap7/ingress/base
+
+# The platform overwrites DONT_USE_CELLS, so the list must come from make's command line.
+# DFFHQx4 and DFFLQx4 have no scan twin.
+INGRESS_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
+
+INGRESS_FLOW = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile \
+               DESIGN_CONFIG=$(INGRESS_CONFIG) NUM_CORES=4 DONT_USE_CELLS="$(INGRESS_DONT_USE)"
+
+.PHONY: ingress-synth ingress-place ingress-ci ingress-check ingress-check-bad
+
+ingress-synth:
+	$(INGRESS_FLOW) synth
+
+ingress-place: ingress-synth
+	$(INGRESS_FLOW) place
+
+ingress-ci: ingress-synth
+	$(INGRESS_FLOW) 3_3_place_gp
+	python3 scripts/check_floorplan.py --config $(INGRESS_CONFIG) \
+	  --odb $(INGRESS_RESULTS)/3_3_place_gp.odb --logs $(INGRESS_LOGS)
+
+# On the detail-placed database every cell must pass check_placement.
+INGRESS_ODB ?= $(INGRESS_RESULTS)/3_5_place_dp.odb
+
+ingress-check:
+	python3 scripts/check_floorplan.py --config $(INGRESS_CONFIG) \
+	  --odb $(INGRESS_ODB) --logs $(INGRESS_LOGS) --legal
+
+# Each bad input must fail the check, for its own reason.
+INGRESS_CASES = build/ingress/check_cases
+
+ingress-check-bad:
+	mkdir -p $(INGRESS_CASES)
+	if python3 scripts/check_floorplan.py --config tests/cases/floorplan_wrong_layer/config.mk \
+	  --odb $(INGRESS_ODB) --logs $(INGRESS_LOGS) > $(INGRESS_CASES)/wrong_layer.log; then \
+	  echo "wrong layer passed the check"; exit 1; fi
+	grep -q "^FAIL routing layers M2..M7" $(INGRESS_CASES)/wrong_layer.log
+	if python3 scripts/check_floorplan.py --config tests/cases/floorplan_bad_sdc/config.mk \
+	  --odb $(INGRESS_ODB) --logs $(INGRESS_LOGS) > $(INGRESS_CASES)/bad_sdc.log; then \
+	  echo "bad constraints passed the check"; exit 1; fi
+	grep -q "^FAIL STA: .*'lnk_valid' not found" $(INGRESS_CASES)/bad_sdc.log
+	grep -q "^FAIL unconstrained endpoints, e.g. \['launch_sb" $(INGRESS_CASES)/bad_sdc.log
+	cp $(INGRESS_RESULTS)/2_1_floorplan.odb $(INGRESS_CASES)/2_1_floorplan.odb
+	PLACED_ODB=$(INGRESS_ODB) MOVED_ODB=$(INGRESS_CASES)/moved_macro.odb \
+	  openroad -no_init -exit tests/cases/floorplan_moved_macro.tcl > $(INGRESS_CASES)/move.log 2>&1
+	test -s $(INGRESS_CASES)/moved_macro.odb
+	if python3 scripts/check_floorplan.py --config $(INGRESS_CONFIG) \
+	  --odb $(INGRESS_CASES)/moved_macro.odb --logs $(INGRESS_LOGS) > $(INGRESS_CASES)/moved_macro.log; then \
+	  echo "moved macro passed the check"; exit 1; fi
+	grep -q "^FAIL macro .*in front of its pins" $(INGRESS_CASES)/moved_macro.log
+	@echo "every bad input was caught"

@@ -1,0 +1,69 @@
+# DESIGN
+export PLATFORM        = asap7
+export DESIGN_NAME     = ingress
+export DESIGN_NICKNAME = ingress
+export FLOW_VARIANT    = base
+export WORK_HOME       = build/flow/ingress
+export NUM_CORES       = 4
+
+export VERILOG_FILES = rtl/altamaha_pkg.sv rtl/ingress.sv rtl/ing_rx.sv rtl/ing_credit.sv \
+                      rtl/ing_wrdata.sv rtl/ing_head.sv rtl/ing_plane_pick.sv rtl/flow_ram.sv \
+                      rtl/ing_vc.sv rtl/vc_regfile.sv rtl/secded_enc.sv rtl/secded_dec.sv \
+                      rtl/ing_merge.sv
+export SDC_FILE       = constraints/ingress.sdc
+
+# MACROS
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef \
+                         $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# CORNERS
+export CORNER         = WC
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export ASAP7_USE_VT   = RVT LVT SLVT
+
+# SYNTHESIS
+export SYNTH_HDL_FRONTEND     = slang
+export SYNTH_SCRIPT           = flow/common/synth.tcl
+export ABC_CLOCK_PERIOD_IN_PS = 1111
+export ADDER_MAP_FILE         =
+export CLOCK_GATE_CELL        = ICGx1_ASAP7_75t_R
+export CLOCK_GATE_MIN_FLOPS   = 4
+export SCAN_ENABLE_PORT       = scan_en
+
+# Synthesis maps to RVT only, so that LVT and SLVT are left to timing repair.
+export SYNTH_DONT_USE_CELLS   = *_ASAP7_75t_L *_ASAP7_75t_SL
+
+# FLOORPLAN
+export DIE_AREA            = 0 0 119.232 80.19
+export CORE_AREA           = 0.54 0.54 118.692 79.65
+export MIN_ROUTING_LAYER   = M2
+export MAX_ROUTING_LAYER   = M6
+export MACRO_PLACEMENT_TCL = flow/ingress/macros.tcl
+export MACRO_ROWS_HALO_X   = 0.5
+export MACRO_ROWS_HALO_Y   = 0.5
+export PDN_TCL             = flow/ingress/pdn.tcl
+export POST_FLOORPLAN_TCL  = flow/common/scan_swap.tcl
+
+# The bands follow u_ingress3's origin in the quad. The other copies stand 86.4 um apart,
+# two band periods, so they share its bands.
+export M6_BAND_ORIGIN_Y = 17.28
+
+# SCAN
+# rst_n arrives already synchronized from the top, so no chain end needs to be kept clear.
+export SCAN_CHAINS           = 4
+export SCAN_SYNC_FIRST_STAGE =
+
+# PLACEMENT
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/common/scan_stitch.tcl
+export PRE_IO_PLACEMENT_TCL          = flow/ingress/pins.tcl
+export POST_GLOBAL_PLACE_TCL         = flow/common/connect_supplies.tcl
+export POST_RESIZE_TCL               = flow/common/place_repair.tcl
+export POST_DETAIL_PLACE_TCL         = flow/common/connect_supplies.tcl
+export PLACE_DENSITY                 = 0.60
+export HOLD_SLACK_MARGIN             = 10
+export TNS_END_PERCENT               = 100

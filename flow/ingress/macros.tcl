@@ -1,0 +1,73 @@
+# MACRO QUERIES
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set regfiles {}
+set rams {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master eq "fakeregfile_64x64"} {
+    if {![regexp {g_vc\\?\[(\d+)\\?\].*g_word\\?\[(\d+)\\?\]} [$inst getName] -> vc word]} {
+      error "macros.tcl: regfile [$inst getName] names no VC and word"
+    }
+    dict set regfiles $vc $word $inst
+  } elseif {$master eq "fakeram7_256x32"} {
+    lappend rams $inst
+  }
+}
+if {[dict size $regfiles] != 2 || [dict size [dict get $regfiles 0]] != 5 \
+    || [dict size [dict get $regfiles 1]] != 5 || [llength $rams] != 1} {
+  error "macros.tcl: expected 2 x 5 regfiles and one flow-table RAM"
+}
+
+# GEOMETRY
+set core [$block getCoreArea]
+set core_left   [expr {double([$core xMin]) / $dbu}]
+set core_bottom [expr {double([$core yMin]) / $dbu}]
+set core_top    [expr {double([$core yMax]) / $dbu}]
+
+set ram [lindex $rams 0]
+set ram_width   [expr {double([[$ram getMaster] getWidth]) / $dbu}]
+set ram_height  [expr {double([[$ram getMaster] getHeight]) / $dbu}]
+set some_rf     [dict get $regfiles 0 0]
+set rf_width    [expr {double([[$some_rf getMaster] getWidth]) / $dbu}]
+set rf_height   [expr {double([[$some_rf getMaster] getHeight]) / $dbu}]
+
+set west_strip 7.02
+set pin_gap    6.0
+
+# x on the site grid of the rows, y on the M4 pitch so that the macro pins sit on tracks
+proc snap_x {x left} {
+  expr {$left + round(($x - $left) / 0.054) * 0.054}
+}
+proc snap_y_down {y} {
+  expr {floor($y / 0.048 + 1e-6) * 0.048}
+}
+proc snap_y_up {y} {
+  expr {ceil($y / 0.048 - 1e-6) * 0.048}
+}
+
+# All macros stand in MY, pins to the east. The read, correction and launch path is the critical
+# one, so read data leaves toward the east logic, and write data crosses the macros on M6.
+proc put_macro {inst x y} {
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation MY -exact
+  $inst setPlacementStatus LOCKED
+  puts [format "%-40s %8.3f %8.3f MY" [$inst getName] $x $y]
+}
+
+# FLOW-TABLE RAM
+# Its pins face east into the hash and flow-table logic, with the receive register west of it.
+set ram_x [snap_x [expr {$core_left + $west_strip}] $core_left]
+set ram_y [snap_y_down [expr {($core_bottom + $core_top - $ram_height) / 2}]]
+put_macro $ram $ram_x $ram_y
+
+# REGFILE ROWS
+# Adaptive VC (0) along the north edge, escape VC (1) along the south edge, data words 0 to 3
+# west to east and the check and sideband word at the east end beside the correction logic.
+# Every pin edge faces a gap, so the correction sits next to the read data it takes.
+set north_y [snap_y_down [expr {$core_top - $rf_height}]]
+set south_y [snap_y_up $core_bottom]
+for {set word 0} {$word < 5} {incr word} {
+  set x [snap_x [expr {$ram_x + $ram_width + $pin_gap + $word * ($rf_width + $pin_gap)}] $core_left]
+  put_macro [dict get $regfiles 0 $word] $x $north_y
+  put_macro [dict get $regfiles 1 $word] $x $south_y
+}

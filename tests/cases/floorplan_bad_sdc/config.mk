@@ -1,0 +1,3 @@
+include flow/ingress/config.mk
+
+export SDC_FILE = tests/cases/floorplan_bad_sdc/ingress.sdc
