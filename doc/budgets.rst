@@ -78,9 +78,9 @@ Budgets
      - spine register clock-to-output (100) and up to 45 um of wire (50)
    * - ``plane_load``
      - in
-     - 150
-     - crossbar band register clock-to-output (100) and up to 45 um across
-       the spine (50)
+     - 500
+     - registered on arrival, so the figure only has to reach a flop; the
+       crossbar keeps 376 ps for its band register and output buffer
    * - ``cfg_*``, ``inj_*`` inputs
      - in
      - 300

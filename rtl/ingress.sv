@@ -55,6 +55,7 @@ module ingress
   assign scan_out = '0;
 
   logic                          ready;
+  logic [NUM_PLANES*LOAD_W-1:0]  plane_load_q;   // load figure, one more cycle of age
   logic [DATA_W-1:0]             rx_data;
   logic [SB_W-1:0]               rx_sb;
   logic                          rx_vc;
@@ -157,6 +158,18 @@ module ingress
   );
 
   // HEAD DECISION
+  // PLANE LOAD
+  // The band copy is registered again on arrival. The figure is a ranking
+  // hint, so the extra cycle of age costs nothing, and it keeps the spine
+  // wire out of the plane decision.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      plane_load_q <= '0;
+    end else begin
+      plane_load_q <= plane_load;
+    end
+  end
+
   ing_head u_head (
     .clk          (clk),
     .rst_n        (rst_n),
@@ -171,7 +184,7 @@ module ingress
     .head_label   (rx_data[63:0]),
     .hl_group     (hl_group[0 +: GROUP_W]),
     .hl_up        (hl_up[0 +: NUM_PLANES]),
-    .plane_load   (plane_load),
+    .plane_load   (plane_load_q),
     .queue_empty  (queue_empty),
     .last_depart  (last_depart),
     .detour_idle  (detour_idle),

@@ -102,7 +102,7 @@ input_ns = [0.0, 0.15]
 [[timing.port]]
 name = "plane_load*"
 modes = ["func"]
-input_ns = [0.0, 0.15]
+input_ns = [0.0, 0.5]
 
 [[timing.port]]
 name = "cfg_*"

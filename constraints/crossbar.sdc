@@ -1,0 +1,90 @@
+set mode func
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+}
+
+# CORE CLOCK
+if {$mode eq "shift"} {
+  create_clock -name clk -period 10000 [get_ports clk]
+} else {
+  create_clock -name clk -period 1111 [get_ports clk]
+}
+set_clock_uncertainty -setup 35 [get_clocks clk]
+set_clock_uncertainty -hold 5 [get_clocks clk]
+
+# DERATES
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# MODE
+# The flow leaves scan_en free, so that repair sees shift and capture paths
+# together. Sign-off holds it in each mode.
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]
+}
+
+# ELECTRICAL
+set_max_transition 120 [current_design]
+
+# Timing views are written without the port drivers, because
+# write_timing_model would fold the clock driver into every arc.
+if {![info exists ::env(SDC_NO_DRIVERS)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 5 [all_outputs]
+
+# PORT BUDGETS
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+set launch_ports [get_ports {in_data[*] in_sb[*]}]
+set request_ports [get_ports {req_push[*] req_plane[*] req_len[*] req_esc[*] req_group[*]}]
+set health_ports [get_ports {health[*]}]
+set plane_ports [get_ports {pln_crd[*] pln_qdepth[*]}]
+set control_ports [get_ports {rst_n scan_en scan_in[*]}]
+set output_ports [get_ports {out_vld[*] out_vc[*] out_data[*] out_sb[*]}]
+set grant_ports [get_ports {xb_grant[*] xb_reject[*] xb_take[*]}]
+set load_ports [get_ports {plane_load[*]}]
+set scan_out_ports [get_ports {scan_out[*]}]
+
+if {$mode eq "shift"} {
+  set_input_delay {*}$outside -max 2500 [all_inputs -no_clocks]
+  set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
+  set_output_delay {*}$outside -max 2500 [all_outputs]
+  set_output_delay {*}$outside -min 0 [all_outputs]
+} else {
+  # Launch data, after the ingress's 500 ps outside budget less 250 ps of spine wiring
+  set_input_delay {*}$outside -max 861 $launch_ports
+  set_input_delay {*}$outside -min 0 $launch_ports
+
+  # Requests and grants. A pushed request has its health looked up in the cycle
+  # it arrives (a 256:1 select), so the strip keeps about 600 ps of that cycle.
+  # The grant registers also feed the allocator, so their outputs are not free.
+  set_input_delay {*}$outside -max 450 $request_ports
+  set_input_delay {*}$outside -min 0 $request_ports
+  set_output_delay {*}$outside -max 850 $grant_ports
+  set_output_delay {*}$outside -min 0 $grant_ports
+
+  # Plane load, registered at the band pins with 100 ps of clock-to-output
+  set_output_delay {*}$outside -max 700 $load_ports
+  set_output_delay {*}$outside -min 0 $load_ports
+
+  # Health copy from the spine, 100 ps of clock-to-output and up to 45 um
+  set_input_delay {*}$outside -max 300 $health_ports
+  set_input_delay {*}$outside -min 0 $health_ports
+
+  # Credits and depths from the east column registers across the 4 um channel.
+  # Credits go through the counters into the allocator in the same cycle.
+  set_input_delay {*}$outside -max 200 $plane_ports
+  set_input_delay {*}$outside -min 0 $plane_ports
+
+  # Plane flits into the east column output stages
+  set_output_delay {*}$outside -max 900 $output_ports
+  set_output_delay {*}$outside -min 0 $output_ports
+
+  # Reset and scan
+  set_input_delay {*}$outside -max 560 $control_ports
+  set_input_delay {*}$outside -min 0 $control_ports
+  set_output_delay {*}$outside -max 610 $scan_out_ports
+  set_output_delay {*}$outside -min 0 $scan_out_ports
+}
