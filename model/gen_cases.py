@@ -1,4 +1,5 @@
 #!/usr/bin/env python3
+import argparse
 import os
 import random
 import sys
@@ -71,7 +72,7 @@ def latency():
 
 def b2b():
     rng = random.Random(13)
-    c = Case("b2b", 8000)
+    c = Case("b2b", 16000)
     c.wait_ready()
     for port, vc, group in ((0, 0, 21), (2, 1, 6)):
         e = c.event()
@@ -84,6 +85,20 @@ def b2b():
         c.wait(1000)
         c.measure_stop(ports=1 << port, min_gbps=LINE_RATE_GBPS)
         c.drain()
+
+    # the two VCs of a port take turns packet by packet
+    for port in range(4):
+        e = c.event()
+        labels = (label64(rng), label64(rng))
+        for i in range(360):
+            vc = i & 1
+            c.pkt(port, vc, 2, 4 * port + 1, labels[vc], user=i & 3, sync_event=e if i == 0 else 0)
+        c.signal(e)
+        c.wait(200)
+        c.measure_start()
+        c.wait(400)
+        c.measure_stop(ports=1 << port, min_gbps=LINE_RATE_GBPS)
+        c.drain()
     c.check_counters()
     c.check_credits()
     return c
@@ -93,7 +108,7 @@ def b2b():
 
 def fairness():
     rng = random.Random(14)
-    c = Case("fairness", 12000)
+    c = Case("fairness", 24000)
     c.wait_ready()
     half = LINE_RATE_GBPS / 2
 
@@ -129,6 +144,46 @@ def fairness():
     for group in (33, 34):
         for plane in range(3):
             c.health(plane, group, True)
+    c.check_counters()
+    c.check_credits()
+
+    # PLANE CREDITS RUN OUT
+    # With no credit returns, four packets leave 11 of 64 credits on the plane, so the fifth,
+    # 12 flits long, must wait for the release. Each port drives its own plane in each round,
+    # and adaptive flows are held to that plane by the health of their group.
+    lengths = (13, 12, 12, 16, 12)
+    for vc in range(2):
+        for shift in range(4):
+            c.plane_cfg(None, "withhold", 1)
+            start = c.event()
+            done = []
+            for port in range(4):
+                target = (port + shift) % 4
+                if vc:
+                    group = 4 * (port + 1) + target
+                    label = label64(rng)
+                else:
+                    group = 56 + port
+                    c.health(target, group, True)
+                    for plane in range(4):
+                        if plane != target:
+                            c.health(plane, group, False)
+                    label = c.flow_label(rng, port)
+                done.append(c.event())
+                for i, length in enumerate(lengths):
+                    c.pkt(port, vc, length, group, label, exp_plane=target, sync_event=start if i == 0 else 0,
+                          post_event=done[-1] if i == len(lengths) - 1 else 0)
+            c.wait(30)
+            c.signal(start)
+            for e in done:
+                c.wait_event(e, 2000)
+            c.wait(60)
+            c.plane_cfg(None, "withhold", 0)
+            c.drain()
+            c.wait(80)
+    for port in range(4):
+        for plane in range(4):
+            c.health(plane, 56 + port, True)
     c.check_counters()
     c.check_credits()
     return c
@@ -357,6 +412,184 @@ def link_errors():
     c.drain()
     c.check_credits()
     c.check_counters()
+
+    used = {flow_hash(p.label, 0)[0] for p in c.packets if p.port == 0}
+
+    def fresh_label():
+        label = label_with_new_index(0, used, label64(rng))
+        used.add(flow_hash(label, 0)[0])
+        return label
+
+    # IDLE CYCLE INSIDE A PACKET
+    for gap_after in (0, 1, 2):
+        e = c.event()
+        c.pkt(0, 1, 4, 3, label64(rng), mode=MODE_GAP, mode_arg=gap_after, sync_event=e)
+        c.signal(e)
+        c.wait(40)
+    e = c.event()
+    c.pkt(0, 0, 16, 3, fresh_label(), mode=MODE_GAP, mode_arg=9, sync_event=e)
+    c.signal(e)
+    c.drain()
+    c.check_credits()
+    c.check_counters()
+
+    # DISCARDED HEAD WITH CREDIT
+    # Plane 2 takes 64 flits on its initial credits and the other 64 fill the VC buffer, so the
+    # sender ends with no credit and its last head must be refused.
+    c.plane_cfg(None, "withhold", 1)
+    c.qdepth([40, 40, 0, 40])
+    c.wait(10)
+    start = c.event()
+    refused = c.event()
+    c.pkt(0, 0, 1, 4, label64(rng), nflits=2, sync_event=start)
+    label = fresh_label()
+    for _ in range(8):
+        c.pkt(0, 0, 16, 4, label, exp_plane=2)
+    c.pkt(0, 0, 4, 4, label, mode=MODE_TARGET, held_target=0, post_event=refused)
+    c.signal(start)
+    c.wait_event(refused, 3000)
+    c.wait(20)
+    c.plane_cfg(None, "withhold", 0)
+    c.qdepth([None] * 4)
+    c.drain()
+    c.check_credits()
+    c.check_counters()
+
+    # HEAD AFTER ONE FLIT
+    # X is cut by Y's head one cycle later. Y reads the table and X's write-back is dropped.
+    c.axi_wr(REG_TIMER_DIV, 0)
+    c.axi_wr(REG_IDLE_GAP, 64)
+    table = FlowTable(0, 64, 0)
+    health = {}
+    now = [0]
+
+    def healthy(plane, group):
+        return health.get((plane, group), True)
+
+    def wait(cycles):
+        c.wait(cycles)
+        now[0] += cycles
+
+    def steer(plane):
+        depths = [40] * 4
+        depths[plane] = 0
+        c.qdepth(depths)
+        wait(10)
+        return [plane] + [q for q in range(4) if q != plane]
+
+    def head(label, group, ranking, at, write_back=True, **kw):
+        plane, collided, _ = table.decide(label, group, now[0] + at, healthy, ranking, write_back)
+        p = c.pkt(0, 0, 2, group, label, exp_plane=plane, **kw)
+        p.collision = int(collided)
+        p.directed = True
+        return p
+
+    for plane in (0, 1, 3):
+        health[(plane, 2)] = False
+        c.health(plane, 2, False)
+    ranking = steer(0)
+    lx = fresh_label()
+    ly = colliding_label(lx, 0, label64(rng))
+    used.add(flow_hash(ly, 0)[0])
+    e = c.event()
+    head(lx, 1, ranking, 0, write_back=False, nflits=1, chain=True, sync_event=e)
+    head(ly, 2, ranking, 1)
+    c.signal(e)
+    wait(30)
+
+    # An escape head reads no table, so the cut head keeps its write-back and a collider finds it.
+    lx2 = fresh_label()
+    lz = colliding_label(lx2, 0, label64(rng))
+    e = c.event()
+    head(lx2, 1, ranking, 0, nflits=1, chain=True, sync_event=e)
+    c.pkt(0, 1, 2, 2, label64(rng))
+    c.signal(e)
+    wait(10)
+    e = c.event()
+    head(ly, 2, ranking, 0, sync_event=e)
+    c.signal(e)
+    ranking = steer(3)
+    e = c.event()
+    head(lz, 5, ranking, 0, sync_event=e)
+    c.signal(e)
+    wait(33)
+
+    # X now collides with Y's entry, past the gap since its own packet left
+    e = c.event()
+    head(lx, 1, ranking, 0, sync_event=e)
+    c.signal(e)
+    wait(30)
+    assert [p.exp_plane for p in c.packets[-7:]] == [0, 2, 0, 4, 2, 0, 2]
+    assert [p.collision for p in c.packets[-7:]] == [0, 0, 0, 0, 0, 1, 1]
+    for plane in (0, 1, 3):
+        c.health(plane, 2, True)
+    c.axi_wr(REG_TIMER_DIV, 255)
+    c.qdepth([None] * 4)
+    c.drain()
+    c.check_credits()
+    c.check_counters()
+
+    # VC INTERLEAVING AND LENGTH BOUNDS ON EVERY PORT
+    # Entries aged quickly while TIMER_DIV was 0, so each packet here takes an index of its own.
+    taken = {port: {flow_hash(p.label, 0)[0] for p in c.packets if p.port == port} for port in range(4)}
+
+    def single(port, vc, length, **kw):
+        label = label_with_new_index(0, taken[port], label64(rng))
+        taken[port].add(flow_hash(label, 0)[0])
+        return c.pkt(port, vc, length, rng.randrange(64), label, user=rng.randrange(4), **kw)
+
+    phase_c = c.event()
+    for port in range(4):
+        single(port, 0, 6, mode=MODE_INTERLEAVE, sync_event=phase_c)
+        single(port, 1, 5)
+        single(port, 1, 4, mode=MODE_INTERLEAVE)
+        single(port, 0, 7)
+        for vc in range(2):
+            for length in (0, 1, 17, 31):
+                single(port, vc, length, nflits=3)
+            single(port, vc, 2)
+            single(port, vc, 16)
+    c.signal(phase_c)
+    c.drain()
+    c.check_credits()
+    c.check_counters()
+
+    # WAITING ESCAPE PACKETS
+    # Plane 3 has spent its escape credits, so a port's escape packet for plane 3 waits at the front
+    # with more packets queued behind it. Once plane 3 goes down for their group, the packets for it
+    # are dropped at the front and the others must keep their own planes. The queue length changes
+    # from round to round so that the stalled packets fall on different descriptor slots.
+    for port in range(4):
+        c.plane_cfg(3, "withhold", 1)
+        e = c.event()
+        sent = c.event()
+        for i in range(4):
+            c.pkt((port + 1) % 4, 1, 16, 3, label64(rng), sync_event=e if i == 0 else 0,
+                  post_event=sent if i == 3 else 0)
+        c.signal(e)
+        c.wait_event(sent, 2000)
+        c.wait(60)
+        for k in range(8):
+            group = 4 * (k + 1) + 3
+            e = c.event()
+            c.pkt(port, 1, 2, group, label64(rng), sync_event=e, no_plane="drop")
+            for j in range(3 + k):
+                if j % 3 == 2:
+                    c.pkt(port, 1, 2, group, label64(rng), no_plane="drop")
+                else:
+                    c.pkt(port, 1, 2, 4 * rng.randrange(16) + (j + k) % 3, label64(rng))
+            c.signal(e)
+            c.wait(40)
+            c.health(3, group, False)
+            c.wait(40)
+        c.plane_cfg(3, "withhold", 0)
+        for k in range(8):
+            c.health(3, 4 * (k + 1) + 3, True)
+        c.drain()
+        c.wait(100)
+
+    c.check_credits()
+    c.check_counters()
     return c
 
 
@@ -364,7 +597,7 @@ def link_errors():
 
 def plane_fail():
     rng = random.Random(19)
-    c = Case("plane_fail", 16000)
+    c = Case("plane_fail", 24000)
     c.wait_ready()
     failed = 1
     lost_group = 20
@@ -434,6 +667,91 @@ def plane_fail():
     c.drain()
     c.check_counters()
     c.check_credits()
+
+    def fresh(port, group, wait=20, **kw):
+        e = c.event()
+        p = c.pkt(port, 0, 2, group, c.flow_label(rng, port), sync_event=e, **kw)
+        c.signal(e)
+        c.wait(wait)
+        return p
+
+    def depths(low, second):
+        d = [40] * 4
+        d[low] = 0
+        d[second] = 10
+        c.qdepth(d)
+        c.wait(10)
+
+    # HEALTH IN THE LOAD PICK
+    # Every port picks the least loaded plane when it is up for the group and the second least
+    # loaded when not, for each ordered pair of planes.
+    for plane in range(4):
+        down_group = 48 + plane
+        c.health(plane, down_group, False)
+        c.wait(10)
+        for second in range(4):
+            if second == plane:
+                continue
+            depths(plane, second)
+            for port in range(4):
+                fresh(port, 44, exp_plane=plane)
+                fresh(port, down_group, exp_plane=second)
+        c.health(plane, down_group, True)
+    c.qdepth([None] * 4)
+    c.drain()
+
+    # READ PATHS IN THE LOAD
+    # A port streaming escape packets to the plane of lowest depth holds it, so another port's
+    # fresh head takes the next plane.
+    for plane in range(4):
+        depths(plane, (plane + 1) % 4)
+        for holder in range(4):
+            e = c.event()
+            for i in range(2):
+                c.pkt(holder, 1, 16, 4 * (i + 1) + plane, label64(rng), sync_event=e if i == 0 else 0)
+            c.signal(e)
+            c.wait(8)
+            fresh((holder + 1) % 4, 44, wait=60, exp_plane=(plane + 1) % 4)
+    c.qdepth([None] * 4)
+    c.drain()
+
+    # DETOUR ORDER
+    # A flow whose plane goes down for its group moves to the next plane up in the order 0, 1, 2, 3, 0.
+    # The plane before the stored one is the second least loaded, so a load pick would differ.
+    for port in range(4):
+        for plane in range(4):
+            depths(plane, (plane + 3) % 4)
+            label = c.flow_label(rng, port)
+            group = 52 + plane
+            for step in range(3):
+                e = c.event()
+                c.pkt(port, 0, 2, group, label, sync_event=e, exp_plane=(plane + step) % 4)
+                c.signal(e)
+                c.wait(20)
+                if step < 2:
+                    c.health((plane + step) % 4, group, False)
+                    c.wait(10)
+            c.health(plane, group, True)
+            c.health((plane + 1) % 4, group, True)
+            c.wait(10)
+    c.qdepth([None] * 4)
+    c.drain()
+
+    # TIES
+    # With every plane equally loaded the tie order rotates, so each port reaches every plane. The
+    # spacing of 37 cycles walks through every phase of a rotation that steps each cycle.
+    c.qdepth([20] * 4)
+    c.wait(10)
+    for port in range(4):
+        c.planes_mark()
+        for _ in range(16):
+            fresh(port, 44, wait=37)
+        c.drain(quiet=20)
+        c.planes_check()
+    c.qdepth([None] * 4)
+    c.drain()
+    c.check_counters()
+    c.check_credits()
     return c
 
 
@@ -475,7 +793,7 @@ def collisions():
         wait(10)
         return [plane] + [p for p in range(4) if p != plane]
 
-    for port in (0, 3):
+    for port in range(4):
         table = FlowTable(seed, idle_gap, timer_div)
         lx = label64(rng)
         ly = colliding_label(lx, seed, label64(rng))
@@ -486,12 +804,12 @@ def collisions():
         gx, gy, gz = 5, 6, 11
 
         def send(label, group, length, ranking, hold=False, depart_delay=12):
-            plane, collided = table.decide(label, group, now[0], healthy, ranking)
+            plane, collided, detoured = table.decide(label, group, now[0], healthy, ranking)
             e = c.event()
             c.pkt(port, 0, length, group, label, sync_event=e, exp_plane=plane).collision = int(collided)
             c.signal(e)
             if not hold:
-                table.departed(plane, now[0] + depart_delay)
+                table.departed(plane, now[0] + depart_delay, detoured)
             return plane
 
         ranking = steer(0)
@@ -522,7 +840,7 @@ def collisions():
         # a queued packet keeps its flow on the stalled plane past the gap
         c.plane_cfg(1, "withhold", 1)
         ranking = steer(1)
-        plane, _ = table.decide(lz, gz, now[0], healthy, ranking)
+        plane, _, _ = table.decide(lz, gz, now[0], healthy, ranking)
         e = c.event()
         for i, length in enumerate((16, 16, 16, 16, 8)):
             c.pkt(port, 0, length, gz, lz, sync_event=e if i == 0 else 0, exp_plane=plane)
@@ -558,10 +876,11 @@ def collisions():
     c.axi_wr(REG_IDLE_GAP, idle_gap)
     wait(100)
     table = FlowTable(seed, idle_gap, timer_div)
-    lv = label64(rng)
+    lv = label_with_new_index(seed, {flow_hash(p.label, seed)[0] for p in c.packets if p.port == port},
+                              label64(rng))
     for plane, pause in ((0, 8192 + 12), (2, 400), (3, 30)):
         ranking = steer(plane)
-        wanted, collided = table.decide(lv, 9, now[0], healthy, ranking)
+        wanted, collided, _ = table.decide(lv, 9, now[0], healthy, ranking)
         e = c.event()
         c.pkt(port, 0, 4, 9, lv, sync_event=e, exp_plane=wanted).collision = int(collided)
         c.signal(e)
@@ -570,6 +889,161 @@ def collisions():
     assert [p.exp_plane for p in c.packets[-3:]] == [0, 0, 3]
     c.qdepth([None] * 4)
     c.drain()
+
+    # DETOURS WITH SEED 0 AND A GAP OF 32 CYCLES
+    old_seed = seed
+    seed = 0
+    idle_gap = 32
+    c.axi_wr(REG_HASH_SEED, seed)
+    c.axi_wr(REG_IDLE_GAP, idle_gap)
+    wait(100)
+    tables = {port: FlowTable(seed, idle_gap, timer_div) for port in range(4)}
+    used = {port: {flow_hash(p.label, old_seed)[0] for p in c.packets if p.port == port} for port in range(4)}
+
+    def fresh_label(port):
+        label = label_with_new_index(seed, used[port], label64(rng))
+        used[port].add(flow_hash(label, seed)[0])
+        return label
+
+    def pair():
+        lx = fresh_label(0)
+        ly = colliding_label(lx, seed, label64(rng))
+        used[0].add(flow_hash(ly, seed)[0])
+        return lx, ly
+
+    def head(port, label, group, ranking, length=4, **kw):
+        plane, collided, detoured = tables[port].decide(label, group, now[0], healthy, ranking)
+        p = c.pkt(port, 0, length, group, label, exp_plane=plane, **kw)
+        p.collision = int(collided)
+        p.directed = True
+        return p, detoured
+
+    def launch(port, label, group, ranking, depart_delay=12, **kw):
+        e = c.event()
+        p, detoured = head(port, label, group, ranking, sync_event=e, **kw)
+        c.signal(e)
+        if depart_delay is not None:
+            tables[port].departed(p.exp_plane, now[0] + depart_delay, detoured)
+        return p
+
+    # Port 2 spends the 64 adaptive credits of plane 1 while plane 1 returns none. The wait lets
+    # plane 1 return what it still owes from the last stall, one credit a cycle.
+    def stall_plane1(port=2):
+        wait(120)
+        c.plane_cfg(1, "withhold", 1)
+        ranking = steer(1)
+        label = fresh_label(port)
+        start = c.event()
+        sent = c.event()
+        for i in range(4):
+            head(port, label, 40, ranking, length=16, sync_event=start if i == 0 else 0,
+                 post_event=sent if i == 3 else 0)
+        c.signal(start)
+        c.wait_event(sent, 2000)
+        wait(60)
+
+    def hold(port, p):
+        tables[port].holding[p.exp_plane] = tables[port].holding.get(p.exp_plane, 0) + 1
+        tables[port].detours_held += 1
+
+    def release(port, depart_delay):
+        for plane in tables[port].holding:
+            if tables[port].holding[plane]:
+                tables[port].departed(plane, now[0] + depart_delay, True)
+        tables[port].holding = {}
+        tables[port].detours_held = 0
+
+    # Detour and expiry: Y waits on plane 1 as a detour, so X's entry cannot expire under it.
+    lx, ly = pair()
+    stall_plane1()
+    set_health(0, 2, False)
+    ranking = steer(0)
+    launch(0, lx, 1, ranking)
+    wait(10)
+    hold(0, launch(0, ly, 2, ranking, depart_delay=None))
+    wait(40)
+    c.qdepth([40, 63, 0, 40])
+    wait(10)
+    hold(0, launch(0, ly, 2, ranking, depart_delay=None))
+    wait(10)
+    c.plane_cfg(1, "withhold", 0)
+    release(0, 15)
+    wait(60)
+    assert [(p.exp_plane, p.collision) for p in c.packets[-3:]] == [(0, 0), (1, 1), (1, 1)]
+
+    # The same with the first Y packet gone less than a gap before the second Y head.
+    lx, ly = pair()
+    stall_plane1()
+    ranking = steer(0)
+    launch(0, lx, 1, ranking)
+    wait(10)
+    hold(0, launch(0, ly, 2, ranking, depart_delay=None))
+    wait(40)
+    c.qdepth([40, 63, 0, 40])
+    c.plane_cfg(1, "withhold", 0)
+    release(0, 8)
+    wait(20)
+    launch(0, ly, 2, ranking)
+    wait(60)
+    assert [(p.exp_plane, p.collision) for p in c.packets[-3:]] == [(0, 0), (1, 1), (1, 1)]
+    set_health(0, 2, True)
+    c.drain()
+
+    # Owner's plane goes down: X detours to the next plane and Y keeps following plane 0.
+    lx, ly = pair()
+    ranking = steer(0)
+    launch(0, lx, 1, ranking)
+    wait(8)
+    launch(0, ly, 2, ranking)
+    wait(8)
+    set_health(0, 1, False)
+    ranking = steer(3)
+    launch(0, lx, 1, ranking)
+    wait(4)
+    launch(0, ly, 2, ranking)
+    wait(12)
+    set_health(0, 1, True)
+    wait(10)
+    launch(0, lx, 1, ranking)
+    wait(30)
+    assert [(p.exp_plane, p.collision) for p in c.packets[-5:]] == [(0, 0), (0, 1), (1, 0), (0, 1), (0, 0)]
+    c.drain()
+
+    # Expiry per plane: a departure to another plane does not keep the entry of this one.
+    for port in range(4):
+        for plane in range(4):
+            first = fresh_label(port)
+            launch(port, first, 9, steer(plane))
+            wait(45)
+            launch(port, fresh_label(port), 9, steer((plane + 1) % 4))
+            wait(15)
+            launch(port, first, 9, steer((plane + 2) % 4))
+            wait(20)
+            assert [p.exp_plane for p in c.packets[-3:]] == [plane, (plane + 1) % 4, (plane + 2) % 4]
+    c.qdepth([None] * 4)
+    c.drain()
+
+    # Waiting packets whose plane goes down move to the next healthy plane, not the least loaded.
+    for port in range(4):
+        lz = fresh_label(port)
+        stall_plane1(0 if port == 2 else 2)
+        ranking = steer(1)
+        e = c.event()
+        for i in range(3):
+            p, _ = head(port, lz, 7, ranking, length=8, sync_event=e if i == 0 else 0)
+            p.exp_plane = tables[port].next_healthy(p.exp_plane, 7, lambda plane, group: plane != 1)
+        c.signal(e)
+        wait(20)
+        c.qdepth([40, 40, 40, 0])
+        set_health(1, 7, False)
+        wait(10)
+        launch(port, lz, 7, [3, 0, 1, 2])
+        wait(40)
+        assert [p.exp_plane for p in c.packets[-4:]] == [2, 2, 2, 2]
+        c.plane_cfg(1, "withhold", 0)
+        set_health(1, 7, True)
+        c.qdepth([None] * 4)
+        c.drain()
 
     c.check_counters()
     c.check_credits()
@@ -677,14 +1151,16 @@ CASES = [workload, latency, b2b, fairness, flows4, resets, err_inj, link_errors,
 
 def main():
     root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-    folder = os.path.join(root, "tests", "cases")
-    os.makedirs(folder, exist_ok=True)
-    wanted = sys.argv[1:]
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", default=os.path.join(root, "tests", "cases"))
+    parser.add_argument("cases", nargs="*")
+    args = parser.parse_args()
+    os.makedirs(args.out, exist_ok=True)
     for make in CASES:
-        if wanted and make.__name__ not in wanted:
+        if args.cases and make.__name__ not in args.cases:
             continue
         case = make()
-        case.write(folder, GENERATOR)
+        case.write(args.out, GENERATOR)
         print("%-12s %5d packets %5d commands" % (case.name, len(case.packets), len(case.cmds)))
 
 

@@ -133,6 +133,7 @@ class Packet:
         self.exp_plane = exp_plane
         self.no_plane = no_plane      # None, "drop" or "either"
         self.injection = None         # (flit, word, bit_a, bit_b, double)
+        self.directed = False         # plane and collision set by the case itself
         # predictions
         self.fate = FATE_DELIVER
         self.fill_from = length & 31
@@ -261,6 +262,8 @@ class FlowTable:
         self.entries = {}
         self.last_depart = {}       # plane -> cycle of the last adaptive departure
         self.holding = {}           # plane -> packets waiting in the adaptive VC
+        self.detours_held = 0       # detoured packets waiting in the adaptive VC
+        self.last_detour = None     # cycle of the last detoured departure
 
     def tick(self, cycle):
         return (cycle // (self.timer_div + 1)) % (1 << TIMER_BITS)
@@ -276,33 +279,42 @@ class FlowTable:
             return False
         if plane in self.last_depart and self.age(now, self.last_depart[plane]) < self.idle_gap:
             return False
+        if self.detours_held > 0:
+            return False
+        if self.last_detour is not None and self.age(now, self.last_detour) < self.idle_gap:
+            return False
         return True
 
-    def decide(self, label, group, now, healthy, ranking):
-        """Plane and collision flag of an adaptive head at cycle now."""
-        index, tag = flow_hash(label, self.seed)
-        entry = self.entries.get(index)
-        choices = [p for p in ranking if healthy(p, group)]
-        if entry is None or self.expired(entry, now):
-            plane = choices[0]
-            self.entries[index] = {"plane": plane, "tag": tag, "seen": now}
-            return plane, False
-        if entry["tag"] == tag:
-            if not healthy(entry["plane"], group):
-                entry["plane"] = choices[0]
-            entry["seen"] = now
-            return entry["plane"], False
-        if healthy(entry["plane"], group):
-            entry["seen"] = now
-            return entry["plane"], True
+    @staticmethod
+    def next_healthy(plane, group, healthy):
         for step in range(1, 4):
-            plane = (entry["plane"] + step) % 4
-            if healthy(plane, group):
-                return plane, True
+            candidate = (plane + step) % 4
+            if healthy(candidate, group):
+                return candidate
         raise ValueError("no healthy plane for group %d" % group)
 
-    def departed(self, plane, cycle):
+    def decide(self, label, group, now, healthy, ranking, write_back=True):
+        """Plane, collision flag and detour flag of an adaptive head at cycle now."""
+        index, tag = flow_hash(label, self.seed)
+        entry = self.entries.get(index)
+        if entry is None or self.expired(entry, now):
+            plane = [p for p in ranking if healthy(p, group)][0]
+            if write_back:
+                self.entries[index] = {"plane": plane, "tag": tag, "seen": now}
+            return plane, False, False
+        collided = entry["tag"] != tag
+
+        # A down stored plane detours the head and leaves the entry as it was.
+        if not healthy(entry["plane"], group):
+            return self.next_healthy(entry["plane"], group, healthy), collided, True
+        if write_back:
+            entry["seen"] = now
+        return entry["plane"], collided, False
+
+    def departed(self, plane, cycle, detoured=False):
         self.last_depart[plane] = cycle
+        if detoured:
+            self.last_detour = cycle
 
 
 # CASE
@@ -461,7 +473,7 @@ class Case:
             for port in range(4):
                 owner = {}
                 for p in self.packets:
-                    if p.port != port or p.vc != 0 or not p.accepted:
+                    if p.port != port or p.vc != 0 or not p.accepted or p.directed:
                         continue
                     index, tag = flow_hash(p.label, self.seed)
                     owner.setdefault(index, tag)

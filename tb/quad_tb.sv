@@ -143,6 +143,42 @@ module quad_tb;
     pln_rdy_prev = pln_rdy_all;
   end
 
+  // AXI OUTPUT TIMING
+  // Slave outputs come from axi_clk flops, so they may change only across a clk edge that axi_phase
+  // marked. axi_rst_n clears them at any time, so the check pauses around it.
+  logic [38:0] axi_out_now, axi_out_prev;
+  logic        phase_prev;
+  int          axi_settle_left;
+
+  function automatic logic [38:0] axi_outputs();
+    return {s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid,
+            s_axi_bvalid ? s_axi_bresp : 2'b00, s_axi_rvalid ? s_axi_rresp : 2'b00,
+            s_axi_rvalid ? s_axi_rdata : 32'h0};
+  endfunction
+
+  initial begin
+    phase_prev = 1'bx;
+    axi_settle_left = 4;
+    forever begin
+      @(posedge clk);
+      #(period_ns / 4.0);
+      axi_out_now = axi_outputs();
+      if (!armed || axi_rst_n !== 1'b1) begin
+        axi_settle_left = 4;
+      end else if (axi_settle_left > 0) begin
+        axi_settle_left--;
+      end else begin
+        if (axi_phase !== ~phase_prev)
+          fail($sformatf("axi_phase is %b in two clk cycles in a row", axi_phase));
+        if (phase_prev === 1'b0 && axi_out_now !== axi_out_prev)
+          fail($sformatf("AXI outputs changed on a clk edge that axi_phase did not mark (%h to %h)",
+                         axi_out_prev, axi_out_now));
+      end
+      axi_out_prev = axi_out_now;
+      phase_prev = axi_phase;
+    end
+  end
+
   // AXI4-LITE MASTER
   localparam logic [1:0] RESP_OKAY = 2'b00, RESP_SLVERR = 2'b10, RESP_DECERR = 2'b11;
   localparam int AXI_TIMEOUT = 400;

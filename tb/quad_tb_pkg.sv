@@ -83,6 +83,7 @@ package quad_tb_pkg;
   // health shadow
   bit       health_up [4][64];
   longint   health_down_at [4][64];
+  longint   health_change_at [4][64];
 
   // health source
   bit         source_table [4][64];
@@ -195,6 +196,8 @@ package quad_tb_pkg;
   function automatic void health_set(int plane, int group, bit up, longint at);
     if (health_up[plane][group] && !up)
       health_down_at[plane][group] = at;
+    if (health_up[plane][group] != up)
+      health_change_at[plane][group] = at;
     health_up[plane][group] = up;
   endfunction
 
@@ -203,12 +206,16 @@ package quad_tb_pkg;
       for (int g = 0; g < 64; g++) begin
         health_up[p][g] = 1;
         health_down_at[p][g] = -1000000;
+        health_change_at[p][g] = -1000000;
       end
   endfunction
 
-  // A flow may move off a plane early when that plane went down for its group since it left.
-  function automatic bit went_down_since(int plane, int group, longint since);
-    return !health_up[plane][group] || health_down_at[plane][group] >= since;
+  // A flow may change plane early when its group's health changed on the old or the new plane since
+  // it last left the old one.
+  function automatic bit health_moved(int old_plane, int new_plane, int group, longint since);
+    return !health_up[old_plane][group] ||
+           health_change_at[old_plane][group] >= since ||
+           health_change_at[new_plane][group] >= since;
   endfunction
 
   function automatic void flows_reset();
@@ -260,7 +267,7 @@ package quad_tb_pkg;
                      plane, serial, f, r.flow_seq, flow_seq_last[f]));
     if (!r.vc && flow_plane[f] >= 0 && flow_plane[f] != plane) begin
       gap_cycles = longint'(idle_gap > 0 ? idle_gap - 1 : 0) * longint'(timer_div + 1);
-      if (!went_down_since(flow_plane[f], int'(r.group), flow_depart[f]) && at - flow_depart[f] < gap_cycles)
+      if (!health_moved(flow_plane[f], plane, int'(r.group), flow_depart[f]) && at - flow_depart[f] < gap_cycles)
         fail($sformatf("plane %0d: flow %0d moved from plane %0d after %0d cycles, idle gap is %0d cycles",
                        plane, f, flow_plane[f], at - flow_depart[f], gap_cycles));
     end
