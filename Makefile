@@ -5,7 +5,7 @@ export TMPDIR := /tmp
 LEVELS  := ingress crossbar quad
 SIGNOFF ?= signoff
 
-.PHONY: all ci ci-lock ci-bench ci-mutants ci-early ci-floorplan model cases cases-check
+.PHONY: all ci ci-bench ci-mutants ci-early ci-floorplan model cases cases-check
 
 all: ci
 
@@ -25,9 +25,6 @@ model:
 	$(MAKE) -C model/murphi
 
 # SIGN-OFF IN CI
-ci-lock:
-	$(SIGNOFF) lock
-
 ci-bench:
 	for level in $(LEVELS); do \
 	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench --out build/signoff-ci/$$level-bench; \
@@ -44,4 +41,4 @@ ci-early: ingress-ci crossbar-synth quad-synth
 ci-floorplan: ingress-ci
 	$(MAKE) --no-print-directory ingress-check-bad INGRESS_ODB=$(INGRESS_RESULTS)/3_3_place_gp.odb
 
-ci: ci-lock cases-check ci-bench ci-mutants ci-early ci-floorplan
+ci: cases-check ci-bench ci-mutants ci-early ci-floorplan
