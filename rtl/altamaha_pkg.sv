@@ -54,7 +54,7 @@ package altamaha_pkg;
   localparam int GAP_W    = 12;
 
   // Plane load figure: holders (requesters that hold or queue the plane), then reported depth
-  localparam int HOLD_W = 4;
+  localparam int HOLD_W = $clog2(NUM_REQ + 1);
   localparam int LOAD_W = HOLD_W + QDEPTH_W;
 
   // Health lookup ports of one ingress: the head, then one front check per read path

@@ -1,0 +1,2 @@
+source flow/crossbar/slices.tcl
+global_connect
