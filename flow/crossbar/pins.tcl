@@ -14,7 +14,15 @@ set lanes 4
 set planes 4
 set lane_width 64
 set sideband_width 16
-set load_width 10
+
+# Load-figure width per plane, from the ports (it follows the number of requesters).
+set load_ports 0
+foreach port [$block getBTerms] {
+  if {[string match {plane_load*} [$port getName]]} {
+    incr load_ports
+  }
+}
+set load_width [expr {$load_ports / ($lanes * $planes)}]
 
 # Every pin sits on every other M4 track (0.012 um offset, 0.048 um pitch).
 # Pins are 0.096 um long, so their centres lie 0.048 um inside the edge.

@@ -116,11 +116,20 @@ proc is_constant {net} {
   return [expr {$driver ne "NULL" && [string match {TIE*} [[$driver getMaster] getName]]}]
 }
 
+# Load-figure bits per lane band, from the ports.
+set band_bits 0
+foreach port [$block getBTerms] {
+  if {[string match {plane_load*} [$port getName]]} {
+    incr band_bits
+  }
+}
+set band_bits [expr {$band_bits / 4}]
+
 set west_start [expr {$core_left + $edge_keepout}]
 for {set g 0} {$g < 4} {incr g} {
-  for {set start 0} {$start < 40} {incr start 4} {
+  for {set start 0} {$start < $band_bits} {incr start 4} {
     set insts {}
-    for {set index [expr {$g * 40 + $start}]} {$index < $g * 40 + $start + 4} {incr index} {
+    for {set index [expr {$g * $band_bits + $start}]} {$index < $g * $band_bits + $start + 4} {incr index} {
       set inst [$block findInst "u_load.plane_load\\\[$index\\\]\$_SDFF_PN0_"]
       if {$inst ne "NULL"} {
         lappend insts $inst
@@ -128,7 +137,7 @@ for {set g 0} {$g < 4} {incr g} {
         error "slices.tcl: plane_load\[$index\] has no register of its own"
       }
     }
-    fix_in_row $insts [row_of [pin_y "plane_load\[[expr {$g * 40 + $start + 2}]\]"]] $west_start east
+    fix_in_row $insts [row_of [pin_y "plane_load\[[expr {$g * $band_bits + $start + 2}]\]"]] $west_start east
     incr fixed [llength $insts]
   }
 }
