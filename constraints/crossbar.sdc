@@ -57,9 +57,9 @@ if {$mode eq "shift"} {
   set_input_delay {*}$outside -max 861 $launch_ports
   set_input_delay {*}$outside -min 0 $launch_ports
 
-  # Requests and grants. A pushed request has its health looked up in the cycle
-  # it arrives (a 256:1 select), so the strip keeps about 600 ps of that cycle.
-  # The grant registers also feed the allocator, so their outputs are not free.
+  # Requests and grants. A pushed request only lands in its queue register, and
+  # its health is looked up from that register a cycle later. The grant
+  # registers also feed the allocator, so their outputs are not free.
   set_input_delay {*}$outside -max 450 $request_ports
   set_input_delay {*}$outside -min 0 $request_ports
   set_output_delay {*}$outside -max 850 $grant_ports
