@@ -64,7 +64,7 @@ var
   left_age    : array [flow_t] of age_t;
   excused     : array [flow_t] of boolean;  -- health changed or a pick was lost while active
 
--- HELPERS
+-- FUNCTIONS
 function entry_of(f : flow_t) : entry_t;
 begin
   return f / 2;

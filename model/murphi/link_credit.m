@@ -62,7 +62,7 @@ var
   sender_sent : len_t;
   clean       : boolean;                -- no bad flit sent since ready rose
 
--- HELPERS
+-- FUNCTIONS
 function advertised(v : vc_t) : count_t;
 begin
   if v = ESCAPE then return ESC_CRD; endif;

@@ -1,0 +1,123 @@
+Runs
+====
+
+Every run below is at the slow corner (SS, 0.63 V, 100 C) with ideal clocks,
+5% derates and 35 ps of setup uncertainty, scan flops swapped and stitched and
+clock gates in. No run has reached clock tree synthesis yet, so hold, global
+route overflow and DRC were not measured. Area is the placed design area that
+the flow reports (standard cells and macros). A record of each run that
+decided something is linked in the last column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - all levels
+     - 816da7b
+     - synthesis, both READ_PATHS values
+     - 
+     - 
+     - not run
+     - not run
+     - not run
+     - 
+     - `First synthesis <first_synthesis.rst>`_
+   * - ingress
+     - ecfdac3
+     - detailed placement, READ_PATHS = 2
+     - -5.3
+     - -72
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - `Placement <placement.rst>`_
+   * - ingress
+     - 1b0b272
+     - detailed placement
+     - -3.3
+     - -11
+     - not run
+     - not run
+     - not run
+     - 3,695 (cells only)
+     - `Placement <placement.rst>`_
+   * - crossbar
+     - 1b0b272
+     - detailed placement
+     - -100.3
+     - not recorded
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - `Placement <placement.rst>`_
+   * - crossbar
+     - d2391bc
+     - detailed placement
+     - -68.4
+     - -4,276
+     - not run
+     - not run
+     - not run
+     - 1,950
+     - `Placement <placement.rst>`_
+   * - ingress
+     - 86de5db
+     - detailed placement
+     - -31.7
+     - -68
+     - not run
+     - not run
+     - not run
+     - 6,514
+     - `Placement <placement.rst>`_
+   * - crossbar
+     - 86de5db
+     - placement repair after detailed placement
+     - +0.2
+     - 0
+     - not run
+     - not run
+     - not run
+     - 1,950
+     - `Placement <placement.rst>`_
+   * - quad
+     - 86de5db
+     - placement repair after detailed placement
+     - -123.9
+     - -1,059
+     - not run
+     - not run
+     - not run
+     - 2,795 (own cells)
+     - `Placement <placement.rst>`_
+   * - ingress
+     - f106e77
+     - detailed placement
+     - -109.2
+     - -21,579
+     - not run
+     - not run
+     - not run
+     - 6,560
+     - `Placement <placement.rst>`_
+   * - crossbar
+     - f106e77
+     - detailed placement
+     - 0.0
+     - 0
+     - not run
+     - not run
+     - not run
+     - 1,935
+     - `Placement <placement.rst>`_

@@ -1,0 +1,119 @@
+Placement of the partitions
+===========================
+
+Each partition was taken through the flow's detailed placement at the slow
+corner with ideal clocks, scan flops swapped and stitched, clock gates, 5%
+derates and 35 ps of setup uncertainty. These runs judged RTL structure and
+budgets while changes were still cheap. The target was a placed WNS no worse
+than -55 ps at every level.
+
+Ingress
+-------
+
+The first placement at ``READ_PATHS`` = 2 (RTL of commit ecfdac3) ended at
+WNS -5.3 ps. After the change to one read path (RTL as of commit 1b0b272) it
+ended at WNS -3.3 ps and TNS -11 ps over 5 endpoints, with 27,026 standard
+cells and 3,694.6 um2 of cells (58.9% of the rows). Before repair, the worst
+structural paths were:
+
+- regfile ``rdata_out`` through the lane syndrome and the poison and merge
+  select into the shared launch register (-237 ps, 21 levels);
+- ``xb_grant`` through the buffer write enable and the error-injection match
+  into the regfile write data (-150 ps, 19 levels);
+- the plane decision from the tie-break rotation into the queued-packet
+  counters (-154 ps, 27 levels).
+
+Repair closed all three to within a few picoseconds. The placer's congestion
+estimate ended at 1.50 against a target of 1.0, so global routing may
+overflow; it was not run.
+
+Crossbar
+--------
+
+The first placement at ``READ_PATHS`` = 1 missed by 100 ps::
+
+    Startpoint: req_plane[7] (input port clocked by clk)
+    Endpoint: g_queue[3].u_queue.head_ok$_SDFF_PN0_
+      -100.32   slack (VIOLATED)
+
+The queue looked up the health of a request in the cycle it was pushed,
+through a 256:1 select behind the partition pins and a 450 ps input budget.
+The queue now trusts a freshly pushed head for one cycle (the ingress checked
+its plane a cycle or two earlier) and checks every later cycle from
+registers (commit d2391bc).
+
+The next run ended at WNS -68 ps and TNS -4.3 ns, all on ``plane_load``
+outputs::
+
+    Startpoint: u_load.plane_load[97]$_SDFF_PN0_
+    Endpoint: plane_load[97] (output port clocked by clk)
+      -970.00  106.00   output external delay
+      -68.43   slack (VIOLATED)
+
+The budget gave the crossbar 106 ps for its band register and output buffer,
+and the ingress 150 ps of input budget for the same wire, so the two sides
+did not add up. The ingress now registers the figure on arrival, and the
+budgets are 700 ps out of the crossbar and 500 ps into the ingress (commit
+86de5db).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - WNS (ps)
+     - TNS (ps)
+     - Cause of the worst path
+   * - crossbar, commit 1b0b272
+     - -100.3
+     - not recorded
+     - health select on the pushed request
+   * - crossbar, commit d2391bc
+     - -68.4
+     - -4,276
+     - ``plane_load`` output budget
+
+With both fixes the crossbar placed at WNS -23.4 ps, and the flow's
+post-placement repair took it to +0.2 ps (commit 86de5db). At commit f106e77
+it placed at 0.0 ps before that repair. Its synthesis gives 12,324 cells and
+the placed design 15,284 cells (taps included) in 1,935 um2.
+
+Ingress spread
+--------------
+
+The ingress placed at WNS -31.7 ps at commit 86de5db and at -109.2 ps
+(TNS -21.6 ns) at commit f106e77. Between the two the ingress RTL lost only
+four flops of the load-figure register, so the difference is the placement
+itself. Repair started from -236 ps in the first run and from -376 ps in the
+second, on the plane decision (``u_head`` into ``d_plane`` and the queued
+counters), and in the second it stalled at -253 ps on the shared launch
+register::
+
+    398* | 6 | 74 | 5 | 0 | 7 | +0.0% | -252.917 | -23267.4 | ... | g_one_path.u_merge.launch_data[103]
+
+The ingress therefore has no margin on two budget lines: the regfile read
+and SEC-DED correction into the shared launch register, and the plane
+decision from the flow-table read. Both need RTL work before clock tree
+synthesis rather than more repair. The worst path at f106e77 is the read path
+(``u_rf`` of word 4 into ``s_unc``, -109 ps).
+
+Quad
+----
+
+The top was placed on the partitions' abstracts and slow and fast timing
+models, written from their placed databases one corner a session. Its first
+run missed by 225 ps on the 32-bit counters of the register file, which the
+stock adder map had built as ripple chains; with the adder map left empty the
+placed run ended at WNS -158.6 ps, and the post-placement repair at -123.9 ps
+and TNS -1,059 ps. Timed again in functional mode (``scan_en`` held at 0),
+only four endpoints fail, all on the crossbar's scan chains::
+
+    scan_out[16] (output)                 466.00  589.86 -123.86 (VIOLATED)
+    scan_out[19] (output)                 466.00  555.96  -89.96 (VIOLATED)
+    scan_out[18] (output)                 466.00  553.41  -87.41 (VIOLATED)
+    scan_out[17] (output)                 466.00  519.38  -53.38 (VIOLATED)
+    u_ingress0/inj_vc (ingress)           398.33  397.00    1.34 (MET)
+
+The stitch orders each crossbar chain from south to north, so every chain ends
+about 170 um from its ``scan_out`` pin in the middle of the strip. The chains
+need to end next to their pins. The top's own chains (20 to 23) are not
+stitched yet, because the stitch script only knows chains 0 to 3.
