@@ -121,3 +121,13 @@ decided something is linked in the last column.
      - not run
      - 1,935
      - `Placement <placement.rst>`_
+   * - quad
+     - f106e77
+     - placement repair after detailed placement
+     - -108.8
+     - -1,681
+     - not run
+     - not run
+     - not run
+     - 1,940 (own cells at synthesis)
+     - `Placement <placement.rst>`_

@@ -117,3 +117,19 @@ The stitch orders each crossbar chain from south to north, so every chain ends
 about 170 um from its ``scan_out`` pin in the middle of the strip. The chains
 need to end next to their pins. The top's own chains (20 to 23) are not
 stitched yet, because the stitch script only knows chains 0 to 3.
+
+At commit f106e77, on the views of that commit's partition runs, the top
+placed at WNS -230.9 ps and the post-placement repair took it to -108.8 ps
+(TNS -1,681 ps), stalled on ``scan_en`` into the partitions, which the flow
+leaves free at the functional period. Timed in functional mode the worst
+endpoints are again the crossbar's scan chains, and the next one, the error
+injection arm into ``u_ingress0``, is within the target::
+
+    scan_out[18] (output)                 466.00  574.59 -108.59 (VIOLATED)
+    scan_out[17] (output)                 466.00  572.45 -106.45 (VIOLATED)
+    scan_out[19] (output)                 466.00  568.26 -102.26 (VIOLATED)
+    scan_out[16] (output)                 466.00  555.84  -89.84 (VIOLATED)
+    u_ingress0/inj_arm (ingress)          289.14  335.33  -46.19 (VIOLATED)
+
+.. image:: quad_placed.png
+   :width: 200
