@@ -618,7 +618,8 @@ Floorplan
 Outline
 ~~~~~~~
 
-The outline is about 171 um wide and 360 um tall, close to 2:1. The long
+The outline is 179.118 um wide and 359.91 um tall (2.01:1), as placed at
+commit f106e77. The long
 edges carry the wide interfaces, with 1,108 link pins on the west and 1,132
 plane pins on the east. From west to east:
 
@@ -629,28 +630,28 @@ plane pins on the east. From west to east:
      - Width
      - Contents
    * - west strip (top)
-     - 4 um
+     - 3.456 um
      - link port buffers
    * - ingress column
-     - 110 um
+     - 119.232 um
      - ``u_ingress0`` (north) to ``u_ingress3`` (south), 80.19 um tall
        each (297 rows), with plain channels of 6.21 um between them
    * - spine (top)
-     - 30 um
+     - 29.376 um
      - health table and lookup ports, configuration and status registers,
        reset distribution, repeater rows, and the transposition of the
        ingress outputs into lane order
    * - crossbar
-     - 9 um
+     - 9.018 um
      - ``u_crossbar``, the height of the ingress column
    * - plain channel
-     - 4 um
+     - 4.032 um
      - none
    * - east column (top)
-     - 14 um
+     - 14.004 um
      - plane output stages, credit and queue-depth registers
    * - total
-     - 171 um
+     - 179.118 um
      -
 
 The ingress copies are 86.4 um apart, so the column is 3 x 86.4 + 80.19 =
@@ -659,8 +660,10 @@ crossbar and east column and holds the AXI front end, the clock divider and
 the reset synchronizers. The clock enters at the middle of the south edge.
 With about 3 um left at the north edge the outline is 360 um tall.
 
-The ingress and crossbar widths follow from the first synthesis (see
-`Ingress`_ and `Crossbar`_) and are planning estimates until placement. The
+The ingress and crossbar widths follow from the synthesized area with scan
+flops at 52% and 50% of the rows (see `Ingress`_ and `Crossbar`_). The
+ingress is 119.232 um wide rather than the planning estimate, because scan
+adds about 8% of area after synthesis. The
 quad width is 61 um plus the ingress width, and any ingress width from 103 to
 139 um keeps the outline within 10% of 2:1.
 
