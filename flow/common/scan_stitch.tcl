@@ -1,9 +1,15 @@
 # SCAN CHAIN STITCHING
 # Chains are cut from the globally placed flops: the die is split into as many vertical strips
 # as chains, with equal flop counts, and each strip is walked as a serpentine of 5.4 um rows.
+# Where the chain's ports are already placed, the strip is walked as a loop that leaves and
+# returns at the height of its ports, so the last flop sits beside scan_out.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set chains $::env(SCAN_CHAINS)
+set first_port 0
+if {[info exists ::env(SCAN_CHAIN_OFFSET)] && $::env(SCAN_CHAIN_OFFSET) ne ""} {
+  set first_port $::env(SCAN_CHAIN_OFFSET)
+}
 set sync_patterns {}
 if {[info exists ::env(SCAN_SYNC_FIRST_STAGE)]} {
   set sync_patterns $::env(SCAN_SYNC_FIRST_STAGE)
@@ -40,9 +46,68 @@ proc find_port {block name} {
   return $port
 }
 
+proc port_centre {port} {
+  if {[$port getFirstPinPlacementStatus] eq "NONE"} {
+    return {}
+  }
+  set box [[lindex [$port getBPins] 0] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc closest {flops x y} {
+  set distance inf
+  foreach flop $flops {
+    set distance [expr {min($distance, abs([lindex $flop 1] - $x) + abs([lindex $flop 2] - $y))}]
+  }
+  return $distance
+}
+
 for {set chain 0} {$chain < $chains} {incr chain} {
+  set port_index [expr {$first_port + $chain}]
+  set scan_in [find_port $block "scan_in\[$port_index\]"]
+  set scan_out [find_port $block "scan_out\[$port_index\]"]
   set strip [lrange $flops [expr {$chain * $total / $chains}] \
     [expr {($chain + 1) * $total / $chains - 1}]]
+
+  # Loop split
+  # The strip is halved by x rank, because global placement stacks many flops on the
+  # core edge. The chain leaves the ports' height along the near half, returns along the
+  # other half, and closes from the side with the nearer flop. Ports beside the strip face
+  # its near half. For ports below or above it, the near half holds the nearest flop.
+  set in_centre [port_centre $scan_in]
+  set out_centre [port_centre $scan_out]
+  set looped [expr {[llength $in_centre] && [llength $out_centre]}]
+  if {$looped} {
+    set port_x [expr {([lindex $in_centre 0] + [lindex $out_centre 0]) / 2}]
+    set port_y [expr {([lindex $in_centre 1] + [lindex $out_centre 1]) / 2}]
+    set by_x [lsort -integer -index 1 $strip]
+    set half [expr {[llength $by_x] / 2}]
+    set low_half [lrange $by_x 0 [expr {$half - 1}]]
+    set high_half [lrange $by_x $half end]
+    if {$port_x <= [lindex $by_x 0 1] || $port_x >= [lindex $by_x end 1]} {
+      set near_low [expr {$port_x <= [lindex $by_x 0 1]}]
+    } else {
+      set near_low [expr {[closest $low_half $port_x $port_y] <= [closest $high_half $port_x $port_y]}]
+    }
+    if {$near_low} {
+      set near_half $low_half
+    } else {
+      set near_half $high_half
+    }
+    set near {}
+    set gap_below inf
+    set gap_above inf
+    foreach flop $near_half {
+      set y [lindex $flop 2]
+      dict set near [lindex $flop 0] 1
+      if {$y < $port_y} {
+        set gap_below [expr {min($gap_below, $port_y - $y)}]
+      } else {
+        set gap_above [expr {min($gap_above, $y - $port_y)}]
+      }
+    }
+    set direction [expr {$gap_above < $gap_below ? -1 : 1}]
+  }
 
   # Serpentine order, with falling-edge flops last so that no lockup is needed
   set keyed {}
@@ -50,11 +115,26 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     lassign $flop inst x y edge
     set row [expr {$y / $row_height}]
     set along [expr {$row % 2 ? -$x : $x}]
-    lappend keyed [list [expr {$edge eq "L"}] $row $along $inst]
+    set leg 0
+    if {$looped} {
+      if {![dict exists $near $inst]} {
+        set leg 1
+        set row [expr {-$direction * $row}]
+      } else {
+        if {($y < $port_y) == ($direction > 0)} {
+          set leg 2
+        }
+        set row [expr {$direction * $row}]
+      }
+    }
+    lappend keyed [list [expr {$edge eq "L"}] $leg $row $along $inst]
   }
+  set keyed [lsort -integer -index 3 $keyed]
+  set keyed [lsort -integer -index 2 $keyed]
+  set keyed [lsort -integer -index 1 $keyed]
   set order {}
-  foreach item [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $keyed]]] {
-    lappend order [lindex $item 3]
+  foreach item [lsort -integer -index 0 $keyed] {
+    lappend order [lindex $item 4]
   }
 
   # A synchronizer's first stage must not drive scan_out directly.
@@ -69,10 +149,9 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   }
 
   # Scan input port to the first flop
-  set scan_in [find_port $block "scan_in\[$chain\]"]
   set net [$scan_in getNet]
   if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block "scan_in\[$chain\]"]
+    set net [odb::dbNet_create $block "scan_in\[$port_index\]"]
     $scan_in connect $net
   }
   [[lindex $order 0] findITerm SI] connect $net
@@ -83,19 +162,18 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set output [$previous findITerm QN]
     set net [$output getNet]
     if {$net eq "NULL"} {
-      set net [odb::dbNet_create $block "scan_chain${chain}_$index"]
+      set net [odb::dbNet_create $block "scan_chain${port_index}_$index"]
       $output connect $net
     }
     [[lindex $order $index] findITerm SI] connect $net
   }
 
   # Last flop to the scan output port, which the RTL ties low
-  set scan_out [find_port $block "scan_out\[$chain\]"]
   set old_net [$scan_out getNet]
   set last_output [[lindex $order end] findITerm QN]
   set net [$last_output getNet]
   if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block "scan_chain${chain}_end"]
+    set net [odb::dbNet_create $block "scan_chain${port_index}_end"]
     $last_output connect $net
   }
   $scan_out disconnect
@@ -112,5 +190,5 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       odb::dbNet_destroy $old_net
     }
   }
-  puts "Scan chain $chain: [llength $order] flops, [[lindex $order 0] getName] to [[lindex $order end] getName]"
+  puts "Scan chain $port_index: [llength $order] flops, [[lindex $order 0] getName] to [[lindex $order end] getName]"
 }

@@ -52,8 +52,16 @@ export MACRO_ROWS_HALO_Y   = 0.5
 export PDN_TCL             = flow/quad/pdn.tcl
 export POST_FLOORPLAN_TCL  = flow/common/scan_swap.tcl
 
+# SCAN
+# The partitions' chains pass straight through on scan_in/scan_out[19:0], so the
+# top's own flops take the next four ports.
+export SCAN_CHAINS           = 4
+export SCAN_CHAIN_OFFSET     = 20
+export SCAN_SYNC_FIRST_STAGE = u_clocks.*u_sync_stage1
+
 # PLACEMENT
-export PRE_IO_PLACEMENT_TCL = flow/quad/pins.tcl
-export PLACE_DENSITY        = 0.60
-export HOLD_SLACK_MARGIN    = 10
-export TNS_END_PERCENT      = 100
+export PRE_IO_PLACEMENT_TCL  = flow/quad/pins.tcl
+export POST_GLOBAL_PLACE_TCL = flow/common/scan_stitch.tcl
+export PLACE_DENSITY         = 0.60
+export HOLD_SLACK_MARGIN     = 10
+export TNS_END_PERCENT       = 100
