@@ -131,3 +131,23 @@ decided something is linked in the last column.
      - not run
      - 1,940 (own cells at synthesis)
      - `Placement <placement.rst>`_
+   * - crossbar
+     - def2ceb
+     - placement repair after detailed placement
+     - 0.0
+     - 0
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - `Placement <placement.rst>`_
+   * - quad
+     - def2ceb
+     - placement repair after detailed placement
+     - -110.3
+     - -3,830
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - `Placement <placement.rst>`_

@@ -131,5 +131,55 @@ injection arm into ``u_ingress0``, is within the target::
     scan_out[16] (output)                 466.00  555.84  -89.84 (VIOLATED)
     u_ingress0/inj_arm (ingress)          289.14  335.33  -46.19 (VIOLATED)
 
+Scan chain ends
+---------------
+
+The stitch now builds each chain as a loop from its ``scan_in`` pin and back
+to its ``scan_out`` pin when the pins are placed before stitching (the
+crossbar and the top), and the top stitches its own flops into chains 20 to
+23 (commit def2ceb). Runs in a separate work area at that commit gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossbar chain
+     - Flops
+     - End to ``scan_out`` before (um)
+     - After (um)
+   * - 0
+     - 389
+     - 139.5
+     - 2.3
+   * - 1
+     - 390
+     - 141.0
+     - 5.9
+   * - 2
+     - 389
+     - 142.6
+     - 6.7
+   * - 3
+     - 390
+     - 139.9
+     - 9.5
+
+- Crossbar: WNS -8.7 ps after detailed placement and 0 after the repair step
+  (worst slack +1.9 ps, against +5.7 ps before). The first flop now sits next
+  to ``scan_in[0]``, which missed hold by 8 ps until the repair added four
+  buffers.
+- Top: the four ``scan_out[16..19]`` paths pass with +122 ps or more. Timed in
+  functional mode the top now fails on five endpoints, led by the error
+  injection arm from ``u_regs`` into ``u_ingress0`` (-111.4 ps, 185 ps of it
+  wire). The same endpoint was the worst at the start of the earlier top's
+  repair, so the placement of ``u_regs`` against the ingress column is the
+  next thing to fix. The top's chains 21 to 23 lie in the east column and end
+  about 135 um from their south pins; their paths do not fail.
+- Ingress: the check after global placement passes with four chains of 897 or
+  898 flops, unchanged, because its pins are placed after stitching.
+
+The top was placed with the stitch script one edit before def2ceb. That edit
+moves only the end of the top's chain 20 (from 136 um to 32 um from its pin,
+by the ordering alone); the crossbar's chains are the same.
+
 .. image:: quad_placed.png
    :width: 200
