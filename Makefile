@@ -44,3 +44,28 @@ ci-floorplan: ingress-ci
 	$(MAKE) --no-print-directory ingress-check-bad INGRESS_ODB=$(INGRESS_RESULTS)/3_3_place_gp.odb
 
 ci: cases-check ci-bench ci-mutants ci-early ci-floorplan
+
+# HAND-OFF VIEWS
+# GDS, LEF, Liberty at each corner, netlist, SPEF and SDC of every level, in build/views.
+.PHONY: views signoff signoff-levels signoff-checks
+views: ingress-views crossbar-views quad-views
+
+# SIGN-OFF OUTSIDE CI
+# Every level is rebuilt to GDS and judged whole, the partitions first, since the top's
+# levels check reads their runs. The project's own checks then run on the final
+# databases. Each step runs even when one before it failed, and the target fails at
+# the end if any did.
+SIGNOFF_FLAGS ?=
+FINAL_CHECKS = CHECK_INGRESS_ODB=$(INGRESS_RESULTS)/6_final.odb CHECK_CROSSBAR_ODB=$(CROSSBAR_RESULTS)/6_final.odb \
+               CHECK_QUAD_ODB=$(QUAD_RESULTS)/6_final.odb
+
+signoff: views
+	failed=""; \
+	for level in $(LEVELS); do \
+	  $(SIGNOFF) run signoff/$$level.toml $(SIGNOFF_FLAGS) || failed="$$failed $$level"; \
+	done; \
+	for check in scan-shift-sim four-state-sim check-utilization check-outline check-hold-buffers \
+	             check-slvt check-ir-split flat-timing; do \
+	  $(MAKE) --no-print-directory $$check $(FINAL_CHECKS) || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi

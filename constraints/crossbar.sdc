@@ -39,7 +39,8 @@ set outside [at_mean_arrival clk]
 
 set launch_ports [get_ports {in_data[*] in_sb[*]}]
 set request_ports [get_ports {req_push[*] req_plane[*] req_len[*] req_esc[*] req_group[*]}]
-set health_ports [get_ports {health[*]}]
+set query_out [get_ports {hq_plane[*] hq_group[*]}]
+set query_in [get_ports {hq_up[*]}]
 set plane_ports [get_ports {pln_crd[*] pln_qdepth[*] pln_ready[*]}]
 set control_ports [get_ports {rst_n scan_en scan_in[*]}]
 set output_ports [get_ports {out_vld[*] out_vc[*] out_data[*] out_sb[*]}]
@@ -69,9 +70,13 @@ if {$mode eq "shift"} {
   set_output_delay {*}$outside -max 700 $load_ports
   set_output_delay {*}$outside -min 0 $load_ports
 
-  # Health copy from the spine, 100 ps of clock-to-output and up to 45 um
-  set_input_delay {*}$outside -max 300 $health_ports
-  set_input_delay {*}$outside -min 0 $health_ports
+  # Queue health checks. The queue registers drive the keys straight out, the
+  # spine selects each bit from its copy of the table, and the answer goes
+  # through the head's select into its check register in the same cycle.
+  set_output_delay {*}$outside -max 700 $query_out
+  set_output_delay {*}$outside -min 0 $query_out
+  set_input_delay {*}$outside -max 750 $query_in
+  set_input_delay {*}$outside -min 0 $query_in
 
   # Credits and depths from the east column registers across the 4 um channel.
   # Credits go through the counters into the allocator in the same cycle.

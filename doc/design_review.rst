@@ -309,3 +309,35 @@ the others changed both.
        plane 0 while the other planes grant in four staggered patterns, no
        port taking more than three grants of plane 0 in a row).
 
+
+Layout findings
+---------------
+
+The first routing runs changed the floorplan once more. The case below was
+worked through the plan in the same way as the rows above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix in the design
+     - Run
+   * - DR-21
+     - The 9 um crossbar strip at 52.5% starting utilization is placed and
+       routed. Almost all of its wiring runs along the strip on M3 and M5,
+       and up to 684 nets cross one height where those layers give 427
+       tracks. Global routing stops at about 35,000 units of overflow, and
+       at about 19,000 with the lane pins spread.
+     - high
+     - The strip is 13.5 um wide and the quad 183.6 um, and each lane's pins
+       are spread over its band. The eight queue health checks select from
+       the table in the spine instead of the crossbar, so the 256-bit table
+       no longer enters the strip (its selects kept 868 units of overflow at
+       the control group). The crossbar's starting utilization is then about
+       35%, below the specification's 50%, which stays open in the sign-off
+       list.
+     - The routing record (global routing of both strips; detailed routing
+       and sign-off of the 13.5 um strip), ``make check-utilization``.

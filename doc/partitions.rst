@@ -160,10 +160,16 @@ Crossbar
      - 4
      - planes' own ready, registered in the top; low clears the plane's
        credit counters and abandons the packet leaving on it
-   * - ``health``
+   * - ``hq_plane``, ``hq_group``
+     - out
+     - 4 x 2 x (2, 6)
+     - plane and group of each queue's head (entry 0) and queued successor
+       (entry 1), straight from the queue registers
+   * - ``hq_up``
      - in
-     - 4 x 64
-     - registered copy of the health table; bit 64 p + g is plane p, group g
+     - 4 x 2
+     - health of each entry's plane for its group, selected in the top from
+       a copy of the table one cycle behind it
    * - ``out_vld``, ``out_vc``, ``out_data``, ``out_sb``
      - out
      - 4 x (1, 1, 256, 16)
@@ -189,7 +195,7 @@ Request, grant and launch
   escape VC. The ingress keeps a copy of the queue, one cycle late, to route
   each grant and reject to its VC.
 - The allocator looks at the head of every queue in each cycle. A head whose
-  plane is down for its group (``health``) is popped and answered with
+  plane is down for its group (``hq_up``) is popped and answered with
   ``xb_reject``. In the cycle in which ``xb_reject`` is high and in the next
   one, every head of that requester is rejected too. This catches the
   remaining queued entry and a request pushed before the ingress saw the

@@ -388,6 +388,11 @@ not granted in that cycle is placed ahead of it. An adaptive packet that
 waits for plane credits therefore never holds up the escape VC, which the
 bubble rule needs. The order within each VC is kept.
 
+Each queue's head and queued successor are checked against the health table
+in every cycle. The crossbar sends their plane and group to the spine, which
+selects the bit from its copy of the table, and the answer returns in the
+same cycle. The selects stand in the spine beside the table, so only 72 wires
+cross the crossbar edge instead of the whole table.
 A queued request whose plane has gone down for its group is popped and
 answered with ``xb_reject``. In the cycle in which ``xb_reject`` is high and
 in the next one, the allocator rejects every head of that requester. This
@@ -683,8 +688,7 @@ Floorplan
 Outline
 ~~~~~~~
 
-The outline is 179.118 um wide and 359.91 um tall (2.01:1), as placed at
-commit f106e77. The long
+The outline is 183.6 um wide and 359.91 um tall (1.96:1), 66,079 um². The long
 edges carry the wide interfaces, with 1,108 link pins on the west and 1,132
 plane pins on the east. From west to east:
 
@@ -703,11 +707,12 @@ plane pins on the east. From west to east:
        each (297 rows), with plain channels of 6.21 um between them
    * - spine (top)
      - 29.376 um
-     - health table and lookup ports, configuration and status registers,
+     - health table, lookup ports and queue checks, configuration and
+       status registers,
        reset distribution, repeater rows, and the transposition of the
        ingress outputs into lane order
    * - crossbar
-     - 9.018 um
+     - 13.5 um
      - ``u_crossbar``, the height of the ingress column
    * - plain channel
      - 4.032 um
@@ -716,7 +721,7 @@ plane pins on the east. From west to east:
      - 14.004 um
      - plane output stages, credit and queue-depth registers
    * - total
-     - 179.118 um
+     - 183.6 um
      -
 
 The ingress copies are 86.4 um apart, so the column is 3 x 86.4 + 80.19 =
@@ -725,12 +730,12 @@ crossbar and east column and holds the AXI front end, the clock divider and
 the reset synchronizers. The clock enters at the middle of the south edge.
 With about 3 um left at the north edge the outline is 360 um tall.
 
-The ingress and crossbar widths follow from the synthesized area with scan
-flops at 52% and 50% of the rows (see `Ingress`_ and `Crossbar`_). The
-ingress is 119.232 um wide rather than the planning estimate, because scan
-adds about 8% of area after synthesis. The
-quad width is 61 um plus the ingress width, and any ingress width from 103 to
-139 um keeps the outline within 10% of 2:1.
+The ingress width follows from the synthesized area with scan flops at 52%
+of the rows (see `Ingress`_). It is 119.232 um rather than the planning
+estimate, because scan adds about 8% of area after synthesis. The crossbar
+width is set by its vertical wiring and not by its area (see `Crossbar`_).
+The quad width is 64.4 um plus the ingress width, and any ingress width from
+100 to 136 um keeps the outline within 10% of 2:1.
 
 Partition origins are placed on a grid of 1.728 um in x and 8.64 um in y.
 These are the smallest steps that are whole multiples of the site width
@@ -800,11 +805,16 @@ With ``READ_PATHS`` = 1 the crossbar has four requesters and 1,024 data
 input wires instead of eight and 2,048, and the first synthesis counted
 12,100 cells against 21,385 at ``READ_PATHS`` = 2. At 50% utilization and a
 mean of 0.12 um² per cell (fewer flops and no parity trees), 12,100 cells
-need 2,904 um², which is 8.6 um over the 339.4 um column. We plan 9 um
-(planning estimate). The strip is bit-sliced into four 64-bit lanes, and lane
+need 2,904 um², which is 8.6 um over the 339.4 um column. A 9 um strip (52.5%
+with scan flops) did not route, because nearly all of its wiring runs on M3
+and M5 and needed about 88% of their tracks (see the routing record). The
+strip is 13.5 um wide, which gives those layers half as many tracks again,
+and its starting utilization is about 35% rather than the 50% of the
+specification. The strip is bit-sliced into four 64-bit lanes, and lane
 g lies beside ingress g. In each lane the west pins are in bit-major order
 (bit k of all four requesters side by side), so every 4:1 select and its
-output register are local. East pins leave in the same lane order, and sideband and control sit in
+output register are local. The pins of each lane are spread over its band.
+East pins leave in the same lane order, and sideband and control sit in
 the middle band. The allocator, credit counters and load figures sit at the
 middle of the strip. Each band's select copy comes from its own grant
 register.

@@ -112,7 +112,7 @@ outline-bad:
 	  openroad -no_init -exit $(CASE_INPUTS)/outline_short_die.tcl > $(CHECK_CASES)/short_die_edit.log 2>&1
 	if python3 scripts/check_outline.py --odb $(CHECK_CASES)/short_die.odb > $(CHECK_CASES)/short_die.log; then \
 	  echo "a 1.67:1 outline passed"; exit 1; fi
-	grep -q "^FAIL outline 179.118 x 300.000 um, 1.67:1" $(CHECK_CASES)/short_die.log
+	grep -q "^FAIL outline 183.600 x 300.000 um, 1.63:1" $(CHECK_CASES)/short_die.log
 
 hold-buffers-bad:
 	mkdir -p $(CHECK_CASES)
@@ -156,9 +156,9 @@ ir-split-bad:
 
 # FLAT TIMING
 # Every level's final netlist and SPEF, at the slow and the fast corner, under the top's SDC.
-FLAT_INGRESS_DIR  ?= build/flow/ingress/views
-FLAT_CROSSBAR_DIR ?= build/flow/crossbar/views/$(CROSSBAR_VARIANT)
-FLAT_QUAD_DIR     ?= $(QUAD_RESULTS)
+FLAT_INGRESS_DIR  ?= $(VIEWS_DIR)/ingress
+FLAT_CROSSBAR_DIR ?= $(VIEWS_DIR)/crossbar
+FLAT_QUAD_DIR     ?= $(VIEWS_DIR)/quad
 
 .PHONY: flat-timing
 flat-timing:
@@ -166,7 +166,7 @@ flat-timing:
 	  FLAT_CORNER=$$corner FLAT_MODE=func FLAT_OUT=$(CHECKS)/flat FLAT_SDC=constraints/quad.sdc \
 	  FLAT_INGRESS=$(FLAT_INGRESS_DIR)/ingress.v FLAT_INGRESS_SPEF=$(FLAT_INGRESS_DIR)/ingress.spef \
 	  FLAT_CROSSBAR=$(FLAT_CROSSBAR_DIR)/crossbar.v FLAT_CROSSBAR_SPEF=$(FLAT_CROSSBAR_DIR)/crossbar.spef \
-	  FLAT_QUAD=$(FLAT_QUAD_DIR)/6_final.v FLAT_QUAD_SPEF=$(FLAT_QUAD_DIR)/6_final.spef \
+	  FLAT_QUAD=$(FLAT_QUAD_DIR)/quad.v FLAT_QUAD_SPEF=$(FLAT_QUAD_DIR)/quad.spef \
 	  sta -no_init -exit scripts/flat_timing.tcl > $(CHECKS)/flat_$$corner.log 2>&1 || \
 	  { tail -3 $(CHECKS)/flat_$$corner.log; exit 1; }; \
 	  grep "^FLAT " $(CHECKS)/flat_$$corner.log; \

@@ -1,5 +1,4 @@
 # CROSSBAR PARTITION
-# CROSSBAR_VARIANT=wide builds the strip 13.5 um wide (see flow/crossbar/config.mk).
 CROSSBAR_VARIANT ?= base
 CROSSBAR_CONFIG  = flow/crossbar/config.mk
 CROSSBAR_RESULTS = build/flow/crossbar/results/asap7/crossbar/$(CROSSBAR_VARIANT)
@@ -10,8 +9,11 @@ CROSSBAR_LOGS    = build/flow/crossbar/logs/asap7/crossbar/$(CROSSBAR_VARIANT)
 CROSSBAR_DONT_USE       = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 CROSSBAR_SYNTH_DONT_USE = *_ASAP7_75t_L *_ASAP7_75t_SL
 
+# Thread count is pinned, since runs repeat exactly only at a fixed count.
+CROSSBAR_THREADS ?= 8
+
 CROSSBAR_FLOW = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile \
-                DESIGN_CONFIG=$(CROSSBAR_CONFIG) FLOW_VARIANT=$(CROSSBAR_VARIANT) NUM_CORES=4
+                DESIGN_CONFIG=$(CROSSBAR_CONFIG) FLOW_VARIANT=$(CROSSBAR_VARIANT) NUM_CORES=$(CROSSBAR_THREADS)
 
 .PHONY: crossbar-synth crossbar-place crossbar-cts crossbar-grt crossbar-route crossbar-final crossbar-views
 
@@ -43,9 +45,7 @@ crossbar-final: crossbar-route
 # VIEWS
 include flow/common/views.mk
 
-CROSSBAR_VIEWS = build/flow/crossbar/views/$(CROSSBAR_VARIANT)
-
-$(eval $(call partition_views,crossbar,$(CROSSBAR_RESULTS),$(CROSSBAR_VIEWS),))
+$(eval $(call level_views,crossbar,$(CROSSBAR_RESULTS),))
 
 crossbar-views: crossbar-final
-	$(MAKE) --no-print-directory $(call partition_view_files,crossbar,$(CROSSBAR_VIEWS))
+	$(MAKE) --no-print-directory $(call level_view_files,crossbar)

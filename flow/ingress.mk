@@ -7,8 +7,11 @@ INGRESS_LOGS     = build/flow/ingress/logs/asap7/ingress/base
 # DFFHQx4 and DFFLQx4 have no scan twin.
 INGRESS_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 
+# Thread count is pinned, since runs repeat exactly only at a fixed count.
+INGRESS_THREADS ?= 4
+
 INGRESS_FLOW = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile \
-               DESIGN_CONFIG=$(INGRESS_CONFIG) NUM_CORES=4 DONT_USE_CELLS="$(INGRESS_DONT_USE)"
+               DESIGN_CONFIG=$(INGRESS_CONFIG) NUM_CORES=$(INGRESS_THREADS) DONT_USE_CELLS="$(INGRESS_DONT_USE)"
 
 .PHONY: ingress-synth ingress-place ingress-ci ingress-check ingress-check-bad
 .PHONY: ingress-cts ingress-grt ingress-route ingress-final ingress-views
@@ -36,12 +39,10 @@ ingress-final: ingress-route
 # VIEWS
 include flow/common/views.mk
 
-INGRESS_VIEWS = build/flow/ingress/views
-
-$(eval $(call partition_views,ingress,$(INGRESS_RESULTS),$(INGRESS_VIEWS),$(VIEW_MACRO_LIBS)))
+$(eval $(call level_views,ingress,$(INGRESS_RESULTS),$(VIEW_MACRO_LIBS)))
 
 ingress-views: ingress-final
-	$(MAKE) --no-print-directory $(call partition_view_files,ingress,$(INGRESS_VIEWS))
+	$(MAKE) --no-print-directory $(call level_view_files,ingress)
 
 ingress-ci: ingress-synth
 	$(INGRESS_FLOW) 3_3_place_gp

@@ -1,17 +1,26 @@
 # QUAD TOP
 QUAD_CONFIG  = flow/quad/config.mk
-QUAD_RESULTS = build/flow/quad/results/asap7/quad/base
+
+# QUAD_PARTITIONS=placed builds the top on views of the placed partitions, as the
+# variant "early", before the partitions are routed.
+QUAD_PARTITIONS ?= routed
+QUAD_VARIANT = $(if $(filter placed,$(QUAD_PARTITIONS)),early,base)
+QUAD_RESULTS = build/flow/quad/results/asap7/quad/$(QUAD_VARIANT)
 QUAD_VIEWS   = build/flow/quad/views
 
 QUAD_DONT_USE       = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 QUAD_SYNTH_DONT_USE = *_ASAP7_75t_L *_ASAP7_75t_SL
 
-QUAD_FLOW = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile \
-            DESIGN_CONFIG=$(QUAD_CONFIG) NUM_CORES=4
+# Thread count is pinned, since runs repeat exactly only at a fixed count.
+QUAD_THREADS ?= 4
 
-# PARTITION VIEWS
-# Abstracts and timing models come from the placed partitions, one openroad
-# session per corner, with the SDC read without port drivers.
+QUAD_FLOW = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile \
+            DESIGN_CONFIG=$(QUAD_CONFIG) NUM_CORES=$(QUAD_THREADS) \
+            FLOW_VARIANT=$(QUAD_VARIANT) QUAD_PARTITIONS=$(QUAD_PARTITIONS)
+
+# PLACED PARTITION VIEWS
+# Abstracts and timing models of the placed partitions, one openroad session
+# per corner, with the SDC read without port drivers.
 include flow/common/views.mk
 
 INGRESS_PLACED  ?= build/flow/ingress/results/asap7/ingress/base/3_place.odb
@@ -50,9 +59,13 @@ $(QUAD_VIEWS)/crossbar.lef: $(QUAD_VIEWS)/crossbar_slow.lib
 QUAD_VIEW_FILES = $(foreach block,ingress crossbar, \
                   $(QUAD_VIEWS)/$(block).lef $(QUAD_VIEWS)/$(block)_slow.lib $(QUAD_VIEWS)/$(block)_fast.lib)
 
-.PHONY: quad-views quad-synth quad-place
+.PHONY: quad-partition-views quad-synth quad-place
 
-quad-views: $(QUAD_VIEW_FILES)
+ifeq ($(QUAD_PARTITIONS),placed)
+quad-partition-views: $(QUAD_VIEW_FILES) quad-tree-views
+else
+quad-partition-views: ingress-views crossbar-views
+endif
 
 # The netlist alone needs no partition views: the partitions stay black boxes
 # of their RTL ports, so CI can check the top's constraints early.
@@ -60,7 +73,7 @@ quad-synth:
 	$(QUAD_FLOW) DONT_USE_CELLS="$(QUAD_DONT_USE) $(QUAD_SYNTH_DONT_USE)" $(QUAD_RESULTS)/1_2_yosys.v
 
 # Placement ends with a setup repair, which the stock place step leaves to CTS.
-quad-place: quad-views quad-synth
+quad-place: quad-partition-views quad-synth
 	$(QUAD_FLOW) DONT_USE_CELLS="$(QUAD_DONT_USE) $(QUAD_SYNTH_DONT_USE)" synth
 	$(QUAD_FLOW) DONT_USE_CELLS="$(QUAD_DONT_USE)" place
 	$(QUAD_FLOW) DONT_USE_CELLS="$(QUAD_DONT_USE)" $(QUAD_RESULTS)/3_6_place_repair_timing.odb
@@ -68,7 +81,7 @@ quad-place: quad-views quad-synth
 # CLOCK TREE, ROUTING AND FINISHING
 # The tree step reads 3_place.odb, so the repaired placement is copied over it.
 # Each step starts from the previous step's saved database when that is up to date.
-.PHONY: quad-cts quad-grt quad-route quad-final quad-handoff
+.PHONY: quad-cts quad-grt quad-route quad-final quad-views
 
 quad-cts: quad-place
 	if [ $(QUAD_RESULTS)/3_6_place_repair_timing.odb -nt $(QUAD_RESULTS)/3_place.odb ]; then \
@@ -85,33 +98,11 @@ quad-final: quad-route
 	$(QUAD_FLOW) DONT_USE_CELLS="$(QUAD_DONT_USE)" finish
 
 # HAND-OFF VIEWS
-# Abstract and timing models of the routed top, one session a corner, from the
-# final database and its SPEF, with the SDC read without port drivers. The FF
-# SIMPLE group also ships a later release, which the flow leaves out.
-QUAD_HANDOFF = build/flow/quad/handoff
-QUAD_KIT_CORNER_slow = SS
-QUAD_KIT_CORNER_fast = FF
+$(eval $(call level_views,quad,$(QUAD_RESULTS),$(VIEW_MACRO_LIBS) \
+  $(VIEWS_DIR)/ingress/ingress_CORNER.lib $(VIEWS_DIR)/crossbar/crossbar_CORNER.lib))
 
-$(QUAD_HANDOFF)/quad_views.sdc: constraints/quad.sdc
-	mkdir -p $(QUAD_HANDOFF)
-	sed '/set_driving_cell/d' $< > $@
-
-$(QUAD_HANDOFF)/quad_%.lib: $(QUAD_RESULTS)/6_final.odb $(QUAD_RESULTS)/6_final.spef $(QUAD_HANDOFF)/quad_views.sdc
-	VIEW_CORNER=$* VIEW_ODB=$(QUAD_RESULTS)/6_final.odb VIEW_SPEF=$(QUAD_RESULTS)/6_final.spef \
-	VIEW_SDC=$(QUAD_HANDOFF)/quad_views.sdc VIEW_DIR=$(QUAD_HANDOFF) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
-	VIEW_LIBS="$(filter-out %_250407.lib.gz,$(call VIEW_CELL_LIBS,$(QUAD_KIT_CORNER_$*))) $(VIEW_MACRO_LIBS) \
-	$(QUAD_VIEWS)/ingress_$*.lib $(QUAD_VIEWS)/crossbar_$*.lib" \
-	openroad -exit -no_init -threads 4 flow/quad/handoff_views.tcl > $(QUAD_HANDOFF)/quad_$*.log
-
-$(QUAD_HANDOFF)/quad.lef: $(QUAD_HANDOFF)/quad_slow.lib
-
-$(QUAD_HANDOFF)/quad.%: $(QUAD_RESULTS)/6_final.%
-	mkdir -p $(QUAD_HANDOFF)
-	cp $< $@
-
-quad-handoff: quad-final
-	$(MAKE) --no-print-directory $(foreach name,quad.lef quad_slow.lib quad_fast.lib quad.v quad.spef quad.sdc quad.gds, \
-	  $(QUAD_HANDOFF)/$(name))
+quad-views: quad-final
+	$(MAKE) --no-print-directory $(call level_view_files,quad)
 
 # CLOCK PIN OF PLACED VIEWS
 # Copies of the partitions' timing views with the clock pin at the input of a
@@ -130,7 +121,6 @@ $(QUAD_TREE_VIEWS)/%.lib: $(QUAD_VIEWS)/%.lib
 	     { print }' $< > $@
 
 .PHONY: quad-tree-views
-quad-place: quad-tree-views
 quad-tree-views: $(foreach block,ingress crossbar,$(foreach corner,slow fast,$(QUAD_TREE_VIEWS)/$(block)_$(corner).lib))
 
 # GLOBAL ROUTE WITH OVERFLOW

@@ -155,7 +155,9 @@ module quad
   logic                         health_write;
   logic [2:0]                   health_word;
   logic [NUM_PLANES*GROUPS-1:0] health_table;
-  logic [NUM_PLANES*GROUPS-1:0] health;
+  logic [NUM_REQ*2*PLANE_W-1:0] hq_plane;
+  logic [NUM_REQ*2*GROUP_W-1:0] hq_group;
+  logic [NUM_REQ*2-1:0]         hq_up;
   logic [NUM_PORTS*HL_W-1:0]    hl_group;
   logic [NUM_PORTS*UP_W-1:0]    hl_up;
 
@@ -303,7 +305,9 @@ module quad
     .table_bits   (health_table),
     .lookup_group (hl_group),
     .lookup_up    (hl_up),
-    .health       (health)
+    .query_plane  (hq_plane),
+    .query_group  (hq_group),
+    .query_up     (hq_up)
   );
 
   // INGRESS
@@ -511,7 +515,9 @@ module quad
     .pln_ready  (plane_ready),
     .pln_crd    (plane_crd),
     .pln_qdepth (plane_qdepth),
-    .health     (health),
+    .hq_plane   (hq_plane),
+    .hq_group   (hq_group),
+    .hq_up      (hq_up),
     .out_vld    (out_vld),
     .out_vc     (out_vc),
     .out_data   (out_data),

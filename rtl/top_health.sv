@@ -1,4 +1,4 @@
-// Link health table with its update port, lookup ports and crossbar copy.
+// Link health table with its update port, lookup ports and the crossbar queue checks.
 module top_health
   import altamaha_pkg::*;
 (
@@ -20,10 +20,14 @@ module top_health
   input  logic [31:0]                  write_data,
   output logic [NUM_PLANES*GROUPS-1:0] table_bits,
 
-  // LOOKUPS AND COPY
+  // LOOKUPS
   input  logic [NUM_PORTS*LOOKUPS*GROUP_W-1:0]    lookup_group,
   output logic [NUM_PORTS*LOOKUPS*NUM_PLANES-1:0] lookup_up,
-  output logic [NUM_PLANES*GROUPS-1:0]            health
+
+  // CROSSBAR QUEUE CHECKS
+  input  logic [NUM_REQ*2*PLANE_W-1:0]            query_plane,
+  input  logic [NUM_REQ*2*GROUP_W-1:0]            query_group,
+  output logic [NUM_REQ*2-1:0]                    query_up
 );
 
   localparam int NUM_LOOKUPS = NUM_PORTS * LOOKUPS;
@@ -82,9 +86,18 @@ module top_health
     end
   end
 
-  // CROSSBAR COPY
+  // CROSSBAR QUEUE CHECKS
+  // The queue entries are checked against a copy one cycle behind the table,
+  // as the lookup ports are. The selects stand here rather than in the
+  // crossbar, so that the table does not cross the partition edge.
+  logic [NUM_PLANES*GROUPS-1:0] copy;
+
   always_ff @(posedge clk) begin
-    health <= table_bits;
+    copy <= table_bits;
+  end
+
+  for (genvar q = 0; q < NUM_REQ*2; q++) begin : g_query
+    assign query_up[q] = copy[GROUPS*int'(query_plane[PLANE_W*q +: PLANE_W]) + int'(query_group[GROUP_W*q +: GROUP_W])];
   end
 
 endmodule

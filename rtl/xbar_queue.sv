@@ -7,7 +7,9 @@ module xbar_queue
 ) (
   input  logic                              clk,
   input  logic                              rst_n,
-  input  logic [NUM_PLANES-1:0][GROUPS-1:0] health,
+  output logic [1:0][PLANE_W-1:0]           check_plane,  // head, then successor
+  output logic [1:0][GROUP_W-1:0]           check_group,
+  input  logic [1:0]                        check_up,
   input  logic                              push,
   input  logic [PLANE_W-1:0]                push_plane,
   input  logic [LEN_W-1:0]                  push_len,
@@ -48,12 +50,15 @@ module xbar_queue
   assign load_next  = push & head_vld_q & ~pop;
 
   // HEALTH CHECK
-  // The head and a queued successor are looked up from registers every cycle.
-  // A request that becomes the head straight from the push is trusted for its
-  // first cycle, because the ingress checked its plane a cycle or two earlier
-  // and a 256:1 select behind the partition pins would not fit the cycle.
-  assign head_up  = health[head_q.plane][head_q.group];
-  assign spare_up = next_vld_q ? health[next_q.plane][next_q.group] : 1'b1;
+  // The head and a queued successor are looked up from registers every cycle,
+  // in the top beside its copy of the health table. A request that becomes the
+  // head straight from the push is trusted for its first cycle, because the
+  // ingress checked its plane a cycle or two earlier and the lookup behind the
+  // partition pins would not fit the cycle.
+  assign check_plane = {next_q.plane, head_q.plane};
+  assign check_group = {next_q.group, head_q.group};
+  assign head_up     = check_up[0];
+  assign spare_up    = next_vld_q ? check_up[1] : 1'b1;
 
   // QUEUE
   always_ff @(posedge clk) begin

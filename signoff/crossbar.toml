@@ -70,9 +70,19 @@ modes = ["func"]
 output_ns = [0.0, 0.7]
 
 [[timing.port]]
-name = "health*"
+name = "hq_plane*"
 modes = ["func"]
-input_ns = [0.0, 0.3]
+output_ns = [0.0, 0.7]
+
+[[timing.port]]
+name = "hq_group*"
+modes = ["func"]
+output_ns = [0.0, 0.7]
+
+[[timing.port]]
+name = "hq_up*"
+modes = ["func"]
+input_ns = [0.0, 0.75]
 
 [[timing.port]]
 name = "pln_crd*"

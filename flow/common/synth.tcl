@@ -7,7 +7,11 @@ rename dfflibmap stock_dfflibmap
 
 proc dfflibmap {args} {
   set cell $::env(CLOCK_GATE_CELL)
-  clockgate -pos $cell ENA:CLK:GCLK -min_net_size $::env(CLOCK_GATE_MIN_FLOPS)
+  set flops *
+  if {[info exists ::env(CLOCK_GATE_SKIP_CLOCK)]} {
+    set flops [list * w:$::env(CLOCK_GATE_SKIP_CLOCK) %co1:+\[C\] %d]
+  }
+  clockgate -pos $cell ENA:CLK:GCLK -min_net_size $::env(CLOCK_GATE_MIN_FLOPS) {*}$flops
 
   set gates [tee -q -s result.string select -list t:$cell]
   set count 0

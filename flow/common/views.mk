@@ -11,34 +11,32 @@ VIEW_KIT_CORNER_fast = FF
 
 BLOCK_VIEWS = openroad -exit -no_init -threads 4 flow/common/block_views.tcl
 
-# ROUTED PARTITION VIEWS
-# $(1) design, $(2) results folder, $(3) views folder, $(4) macro libraries.
-# Abstract and timing models come from the final database and its SPEF, one session a corner,
-# with the SDC read without port drivers. The netlist, SPEF and SDC are the final ones.
-define partition_views
-$(3)/$(1)_views.sdc: constraints/$(1).sdc
-	mkdir -p $(3)
+# HAND-OFF VIEWS
+# $(1) design, $(2) results folder, $(3) macro and partition libraries, with CORNER for the
+# corner's name. Abstract and timing models come from the final database and its SPEF, one
+# session a corner, with the SDC read without port drivers. GDS, netlist, SPEF and SDC are
+# the final ones.
+VIEWS_DIR = build/views
+VIEW_CORNERS = slow fast typical
+VIEW_KIT_CORNER_typical = TT
+
+define level_views
+$(VIEWS_DIR)/$(1)/$(1)_views.sdc: constraints/$(1).sdc
+	mkdir -p $(VIEWS_DIR)/$(1)
 	sed '/set_driving_cell/d' $$< > $$@
 
-$(3)/$(1)_%.lib: $(2)/6_final.odb $(2)/6_final.spef $(3)/$(1)_views.sdc
+$(VIEWS_DIR)/$(1)/$(1)_%.lib: $(2)/6_final.odb $(2)/6_final.spef $(VIEWS_DIR)/$(1)/$(1)_views.sdc
 	VIEW_DESIGN=$(1) VIEW_CORNER=$$* VIEW_ODB=$(2)/6_final.odb VIEW_SPEF=$(2)/6_final.spef \
-	VIEW_SDC=$(3)/$(1)_views.sdc VIEW_DIR=$(3) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
-	VIEW_LIBS="$$(call VIEW_CELL_LIBS,$$(VIEW_KIT_CORNER_$$*)) $(4)" \
-	$$(BLOCK_VIEWS) > $(3)/$(1)_$$*.log
+	VIEW_SDC=$(VIEWS_DIR)/$(1)/$(1)_views.sdc VIEW_DIR=$(VIEWS_DIR)/$(1) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	VIEW_LIBS="$$(call VIEW_CELL_LIBS,$$(VIEW_KIT_CORNER_$$*)) $$(subst CORNER,$$*,$(3))" \
+	$$(BLOCK_VIEWS) > $(VIEWS_DIR)/$(1)/$(1)_$$*.log
 
-$(3)/$(1).lef: $(3)/$(1)_slow.lib
+$(VIEWS_DIR)/$(1)/$(1).lef: $(VIEWS_DIR)/$(1)/$(1)_slow.lib
 
-$(3)/$(1).v: $(2)/6_final.v
-	mkdir -p $(3)
-	cp $$< $$@
-
-$(3)/$(1).spef: $(2)/6_final.spef
-	mkdir -p $(3)
-	cp $$< $$@
-
-$(3)/$(1).sdc: $(2)/6_final.sdc
-	mkdir -p $(3)
+$(VIEWS_DIR)/$(1)/$(1).%: $(2)/6_final.%
+	mkdir -p $(VIEWS_DIR)/$(1)
 	cp $$< $$@
 endef
 
-partition_view_files = $(foreach name,$(1).lef $(1)_slow.lib $(1)_fast.lib $(1).v $(1).spef $(1).sdc,$(2)/$(name))
+level_view_files = $(foreach name,$(1).gds $(1).lef $(1)_slow.lib $(1)_fast.lib $(1)_typical.lib \
+                   $(1).v $(1).spef $(1).sdc,$(VIEWS_DIR)/$(1)/$(name))

@@ -33,19 +33,13 @@ export CLOCK_GATE_MIN_FLOPS   = 4
 export SCAN_ENABLE_PORT       = scan_en
 
 # FLOORPLAN
-# The strip is as tall as the ingress column (3 x 86.4 + 80.19 um). 50% of the
-# synthesized area (1,488 um2) over its 1,255 rows needs 163 sites (8.80 um).
-export DIE_AREA           = 0 0 9.018 339.39
-export CORE_AREA          = 0.108 0.27 8.91 339.12
-
-# The 9 um strip does not route: its vertical wiring needs about 88% of the M3 and M5
-# tracks. The wide variant gives it half as many tracks again, and spreads each lane's
-# pins over its band (see pins.tcl).
-ifeq ($(FLOW_VARIANT),wide)
+# The strip is as tall as the ingress column (3 x 86.4 + 80.19 um). A 9 um strip, 50% of
+# the synthesized area, does not route: its vertical wiring needs about 88% of the M3 and
+# M5 tracks. At 13.5 um it has half as many tracks again, and each lane's pins are spread
+# over its band (see pins.tcl).
 export DIE_AREA           = 0 0 13.5 339.39
 export CORE_AREA          = 0.108 0.27 13.392 339.12
 export LANE_PIN_SPREAD    = 1
-endif
 
 export MIN_ROUTING_LAYER  = M2
 export MAX_ROUTING_LAYER  = M6

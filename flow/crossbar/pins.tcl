@@ -69,13 +69,19 @@ for {set r 0} {$r < $requesters} {incr r} {
     }
   }
   lappend middle_pins "xb_grant\[$r\]" "xb_reject\[$r\]" "xb_take\[$r\]"
+  for {set e 0} {$e < 2} {incr e} {
+    set q [expr {2 * $r + $e}]
+    foreach {port width} {hq_plane 2 hq_group 6} {
+      for {set i 0} {$i < $width} {incr i} {
+        lappend middle_pins "$port\[[expr {$q * $width + $i}]\]"
+      }
+    }
+    lappend middle_pins "hq_up\[$q\]"
+  }
 }
 lappend middle_pins clk rst_n scan_en
 for {set i 0} {$i < 4} {incr i} {
   lappend middle_pins "scan_in\[$i\]" "scan_out\[$i\]"
-}
-for {set i 0} {$i < $planes * 64} {incr i} {
-  lappend middle_pins "health\[$i\]"
 }
 
 set middle_span [expr {[llength $middle_pins] * $pin_pitch}]

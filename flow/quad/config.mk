@@ -11,26 +11,38 @@ export VERILOG_FILES = $(sort $(wildcard rtl/*.sv))
 export SDC_FILE      = constraints/quad.sdc
 
 # PARTITION VIEWS
-# Abstracts and timing models of the placed partitions, one Liberty file per
-# corner. Synthesis keeps the partitions as black boxes of their RTL, and
-# reads only the kit memories that the ingress RTL names.
-QUAD_VIEWS = build/flow/quad/views
-export ADDITIONAL_LEFS  = $(QUAD_VIEWS)/ingress.lef $(QUAD_VIEWS)/crossbar.lef
-export ADDITIONAL_LIBS  = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib \
-                          $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+# Synthesis keeps the partitions as black boxes of their RTL, and reads only the
+# kit memories that the ingress RTL names. The top is built on the routed
+# partitions' hand-off views. QUAD_PARTITIONS=placed starts it from views of the
+# placed partitions instead, before those are routed.
+QUAD_PARTITIONS ?= routed
 export SYNTH_BLACKBOXES = ingress crossbar
+MEMORY_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
 
+ifeq ($(QUAD_PARTITIONS),placed)
 # A placed partition has no clock tree, so the clock pin of its timing view
 # carries every register clock pin behind it (1.7 pF for an ingress), which no
-# top buffer can drive. Until routed views are in, the top times copies whose
-# clock pin has the input of the partitions' root buffer (see quad.mk).
-QUAD_TIMING_VIEWS ?= $(QUAD_VIEWS)/tree
+# top buffer can drive. The top then times copies whose clock pin has the input
+# of the partitions' root buffer (see quad.mk).
+QUAD_VIEWS = build/flow/quad/views
+export ADDITIONAL_LEFS = $(QUAD_VIEWS)/ingress.lef $(QUAD_VIEWS)/crossbar.lef
+PARTITION_LIBS = $(QUAD_VIEWS)/tree/ingress_CORNER.lib $(QUAD_VIEWS)/tree/crossbar_CORNER.lib
+QUAD_VIEW_LATENCY ?= 0
+export GDS_ALLOW_EMPTY = (ingress|crossbar)
+else
+QUAD_VIEWS = build/views
+export ADDITIONAL_LEFS = $(QUAD_VIEWS)/ingress/ingress.lef $(QUAD_VIEWS)/crossbar/crossbar.lef
+export ADDITIONAL_GDS  = $(QUAD_VIEWS)/ingress/ingress.gds $(QUAD_VIEWS)/crossbar/crossbar.gds
+PARTITION_LIBS = $(QUAD_VIEWS)/ingress/ingress_CORNER.lib $(QUAD_VIEWS)/crossbar/crossbar_CORNER.lib
+QUAD_VIEW_LATENCY ?= 1
+endif
+export ADDITIONAL_LIBS = $(MEMORY_LIBS)
 
 # CORNERS
 export CORNER         = WC
 export CORNERS        = slow fast
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(QUAD_TIMING_VIEWS)/ingress_slow.lib $(QUAD_TIMING_VIEWS)/crossbar_slow.lib
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(QUAD_TIMING_VIEWS)/ingress_fast.lib $(QUAD_TIMING_VIEWS)/crossbar_fast.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(subst CORNER,slow,$(PARTITION_LIBS))
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(subst CORNER,fast,$(PARTITION_LIBS))
 export ASAP7_USE_VT   = RVT LVT SLVT
 
 # SYNTHESIS
@@ -43,12 +55,17 @@ export CLOCK_GATE_CELL        = ICGx1_ASAP7_75t_R
 export CLOCK_GATE_MIN_FLOPS   = 4
 export SCAN_ENABLE_PORT       = scan_en
 
+# The AXI front end's enables come straight from its ports. A gate there is clocked
+# near the root of the axi_clk tree, so it would lose the tree's insertion delay from
+# the 900 ps port budget, which is measured at the registers.
+export CLOCK_GATE_SKIP_CLOCK  = axi_clk
+
 # FLOORPLAN
-# West strip 3.5, ingress 119.2, spine 29.4, crossbar 9.0, channel 4.0 and east
+# West strip 3.5, ingress 119.2, spine 29.4, crossbar 13.5, channel 4.0 and east
 # column 14.0 um wide. The 339.39 um column stands on the 17.28 um south strip
 # with 3.2 um left at the north edge.
-export DIE_AREA            = 0 0 179.118 359.91
-export CORE_AREA           = 0.216 0.27 178.902 359.64
+export DIE_AREA            = 0 0 183.6 359.91
+export CORE_AREA           = 0.216 0.27 183.384 359.64
 export MIN_ROUTING_LAYER   = M2
 export MAX_ROUTING_LAYER   = M7
 export MACRO_PLACEMENT_TCL = flow/quad/macros.tcl
@@ -89,7 +106,6 @@ export LAYER_PARASITICS_FILE = flow/quad/layer_rc.tcl
 # latencies come from their timing views (max_clock_tree_path). Views written
 # from placed partitions carry no tree, only the unbuffered clock net, so the
 # tree is built without them until routed views are in.
-QUAD_VIEW_LATENCY ?= 0
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
                   -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
                   -root_buf BUFx12_ASAP7_75t_R $(if $(filter 1,$(QUAD_VIEW_LATENCY)),,-no_insertion_delay)
@@ -117,7 +133,5 @@ export PRE_GLOBAL_ROUTE_TCL  = flow/quad/route_setup.tcl
 export POST_GLOBAL_ROUTE_TCL = flow/quad/route_report.tcl
 
 # FINISHING
-# The partitions' layouts are merged later, so their cells may stay empty.
-export GDS_ALLOW_EMPTY       = (ingress|crossbar)
 export PRE_FINAL_REPORT_TCL  = flow/quad/final_setup.tcl
 export POST_FINAL_REPORT_TCL = flow/quad/final_report.tcl
