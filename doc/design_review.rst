@@ -336,8 +336,8 @@ worked through the plan in the same way as the rows above.
        are spread over its band. The eight queue health checks select from
        the table in the spine instead of the crossbar, so the 256-bit table
        no longer enters the strip (its selects kept 868 units of overflow at
-       the control group). The crossbar's starting utilization is then about
-       35%, below the specification's 50%, which stays open in the sign-off
+       the control group). The crossbar's starting utilization is then 27%,
+       below the specification's 50%, which stays open in the sign-off
        list.
      - The routing record (global routing of both strips; detailed routing
        and sign-off of the 13.5 um strip), ``make check-utilization``.

@@ -809,8 +809,8 @@ need 2,904 um², which is 8.6 um over the 339.4 um column. A 9 um strip (52.5%
 with scan flops) did not route, because nearly all of its wiring runs on M3
 and M5 and needed about 88% of their tracks (see the routing record). The
 strip is 13.5 um wide, which gives those layers half as many tracks again,
-and its starting utilization is about 35% rather than the 50% of the
-specification. The strip is bit-sliced into four 64-bit lanes, and lane
+and its starting utilization is 27% rather than the 50% of the
+specification, with the queue health selects moved to the spine. The strip is bit-sliced into four 64-bit lanes, and lane
 g lies beside ingress g. In each lane the west pins are in bit-major order
 (bit k of all four requesters side by side), so every 4:1 select and its
 output register are local. The pins of each lane are spread over its band.

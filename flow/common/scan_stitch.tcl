@@ -210,8 +210,16 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set net [odb::dbNet_create $block "scan_chain${port_index}_end"]
     $last_output connect $net
   }
+  # The last flop's output may also feed logic, so the port gets a buffer of its own.
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "scan_out_buffer_$port_index"]
+  lassign [[lindex $order end] getLocation] flop_x flop_y
+  $buffer setLocation $flop_x $flop_y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  set port_net [odb::dbNet_create $block "scan_out_net_$port_index"]
+  [$buffer findITerm Y] connect $port_net
   $scan_out disconnect
-  $scan_out connect $net
+  $scan_out connect $port_net
   if {$old_net ne "NULL" && [llength [$old_net getBTerms]] == 0} {
     set pins [$old_net getITerms]
     if {[llength $pins] == 1} {

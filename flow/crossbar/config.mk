@@ -65,7 +65,6 @@ export PRE_RESIZE_TCL        = flow/crossbar/release_slices.tcl
 # pushed whole lanes along it, away from their pins.
 export GPL_ROUTABILITY_DRIVEN = 0
 export PLACE_DENSITY          = 0.65
-export HOLD_SLACK_MARGIN      = 10
 export TNS_END_PERCENT        = 100
 
 # ROUTING

@@ -65,11 +65,15 @@ export POST_GLOBAL_PLACE_TCL         = flow/common/connect_supplies.tcl
 export POST_RESIZE_TCL               = flow/common/place_repair.tcl
 export POST_DETAIL_PLACE_TCL         = flow/common/connect_supplies.tcl
 export PLACE_DENSITY                 = 0.60
-export HOLD_SLACK_MARGIN             = 10
 export TNS_END_PERCENT               = 100
 
 # ROUTING
 export ROUTE_LAYERS_TCL = flow/ingress/route_layers.tcl
+
+# Global routing ends with one clock leaf net over a gcell at a regfile's edge, where the
+# macro leaves M4 no track (3 units of overflow in all). The route goes on, and detailed
+# routing, which sees the pin's real shape, is left to clear it.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 
 # CLOCK TREE, ROUTING AND FINISHING
 include flow/common/partition.mk

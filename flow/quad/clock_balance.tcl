@@ -6,11 +6,29 @@
 # among them, are late for the same reason: each gate moves to the main tree's
 # net whose arrival brings its registers' mean nearest the main tree's.
 #
-# The partitions' clock pins move to the net that clocks them 30 ps ahead of
-# the top's registers. Their inputs come straight from ports, whose hold budget
-# counts from the top's mean arrival, and a partition clocked at a leaf of the
-# tree takes a hold buffer on every link input, which the 3.5 um west strip
-# cannot hold.
+# The partitions' clock pins move to the net that clocks their registers 30 ps
+# ahead of the top's, counting the partition's own tree from its slow timing
+# view. Their inputs come straight from ports, whose hold budget counts from
+# the top's mean arrival, and a partition clocked at a leaf of the tree takes a
+# hold buffer on every link input, which the 3.5 um west strip cannot hold.
+
+# Late clock tree path of a partition's timing view, in ps.
+proc partition_latency {master} {
+  foreach lib $::env(SLOW_LIB_FILES) {
+    if {[file tail $lib] ne "${master}_slow.lib"} continue
+    set text [read [set channel [open $lib]]]
+    close $channel
+    set scale 1000.0
+    if {[regexp {time_unit\s*:\s*"1ps"} $text]} {
+      set scale 1.0
+    }
+    if {![regexp {max_clock_tree_path.*?values\s*\(\s*"([-0-9.eE]+)} $text -> value]} {
+      error "clock_balance.tcl: $lib has no max_clock_tree_path"
+    }
+    return [expr {$value * $scale}]
+  }
+  error "clock_balance.tcl: no slow timing view of $master"
+}
 
 proc sink_mean {pins} {
   set total 0.0
@@ -156,11 +174,13 @@ proc clock_balance {} {
   estimate_parasitics -placement
 
   # Partition clock pins
-  set wanted [expr {[sink_mean $west] - 30.0}]
+  set main_mean [sink_mean $west]
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set pin [$inst findITerm clk]
     if {$pin eq "NULL" || [$pin getNet] eq "NULL"} continue
+    set latency [partition_latency [[$inst getMaster] getName]]
+    set wanted [expr {$main_mean - $latency - 30.0}]
     # A tap farther away costs the wire to it, about 0.002 ps per square um.
     lassign [pin_centre $pin] pin_x pin_y
     set best [$pin getNet]
@@ -191,7 +211,9 @@ proc clock_balance {} {
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
       set pin [sta::find_pin "[$inst getName]/clk"]
-      puts [format "Partition clock %s at %.1f ps" [$inst getName] [get_property $pin arrival_max_rise]]
+      set latency [partition_latency [[$inst getMaster] getName]]
+      puts [format "Partition clock %s at %.1f ps, registers at %.1f ps" [$inst getName] \
+        [get_property $pin arrival_max_rise] [expr {[get_property $pin arrival_max_rise] + $latency}]]
     }
   }
   puts [format "Clock balance: main mean %.1f ps, east mean %.1f ps" [sink_mean $west] [sink_mean $east]]

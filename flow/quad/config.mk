@@ -92,6 +92,9 @@ export PLACE_DENSITY         = 0.60
 export HOLD_SLACK_MARGIN     = 10
 export TNS_END_PERCENT       = 100
 
+# Slews over the 120 ps limit were left at sign-off with no margin, so repair aims 15% lower.
+export SLEW_MARGIN           = 15
+
 # Repair after the tree and at global routing keeps every buffer, so that no
 # south link is taken out of a net once it is routed.
 export SKIP_BUFFER_REMOVAL   = 1

@@ -89,4 +89,7 @@ puts "Port buffers held at their pins: $held"
 source flow/common/scan_stitch.tcl
 
 # LINKS UNDER THE CROSSBAR
+# The chains were stitched in odb after the placer's estimate, and insert_buffer
+# stops on the stale parasitics (EST-0104), so they are estimated again first.
+estimate_parasitics -placement
 link_crossing_nets
