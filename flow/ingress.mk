@@ -8,7 +8,7 @@ INGRESS_LOGS     = build/flow/ingress/logs/asap7/ingress/base
 INGRESS_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 
 # Thread count is pinned, since runs repeat exactly only at a fixed count.
-INGRESS_THREADS ?= 4
+INGRESS_THREADS ?= 8
 
 INGRESS_FLOW = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile \
                DESIGN_CONFIG=$(INGRESS_CONFIG) NUM_CORES=$(INGRESS_THREADS) DONT_USE_CELLS="$(INGRESS_DONT_USE)"
@@ -27,8 +27,12 @@ ingress-place: ingress-synth
 ingress-cts: ingress-place
 	$(INGRESS_FLOW) cts
 
+# Global routing keeps a little overflow for detailed routing to clear, which stops the stock
+# step's reroute after repair, so the route is made once by flow/common/global_route.tcl.
 ingress-grt: ingress-cts
-	$(INGRESS_FLOW) grt
+	if [ ! -e $(INGRESS_RESULTS)/5_1_grt.odb ] || [ $(INGRESS_RESULTS)/4_cts.odb -nt $(INGRESS_RESULTS)/5_1_grt.odb ]; then \
+	  $(INGRESS_FLOW) run RUN_SCRIPT=flow/common/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt; \
+	fi
 
 ingress-route: ingress-grt
 	$(INGRESS_FLOW) route

@@ -128,4 +128,4 @@ quad-tree-views: $(foreach block,ingress crossbar,$(foreach corner,slow fast,$(Q
 # the stock step would, so that detailed routing can start from it.
 .PHONY: quad-grt-once
 quad-grt-once:
-	$(QUAD_FLOW) DONT_USE_CELLS="$(QUAD_DONT_USE)" run RUN_SCRIPT=flow/quad/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
+	$(QUAD_FLOW) DONT_USE_CELLS="$(QUAD_DONT_USE)" run RUN_SCRIPT=flow/common/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt

@@ -232,3 +232,13 @@ something is linked in the last column.
      - not run
      - not recorded
      - `Clock tree and routing of the top <top_route.rst>`_
+   * - crossbar, 13.5 um
+     - 5ee4c11
+     - whole ``signoff run`` on the routed and filled strip
+     - -7.8
+     - -29
+     - -9.0 (SS)
+     - 0
+     - 0 (router and deck)
+     - 1,576 (cells)
+     - `Routing <routing.rst>`_

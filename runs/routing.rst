@@ -257,6 +257,106 @@ routing, and the kit's deck bars wires of twice the minimum width (M4.W.3 to
 M6.W.3) in short pieces. With double spacing alone they routed with no marker,
 so the flow uses that.
 
+Crossbar: the health selects move to the top
+--------------------------------------------
+
+The 13.5 um strip became the crossbar's outline (commit 5ee4c11), with the lane
+pins spread over their bands. A first try also spread the 256 ``health`` pins
+among the other control pins, which only moved the trouble: the flow's global
+route after the tree ended at 868 units of overflow, all on the vertical
+layers around the control group (y = 170 to 190 um), and a ``health`` net was
+named in nearly every overflowing gcell::
+
+    M3              182358         85401           46.83%             0 /  5 / 385
+    M5              129492         38162           29.47%             0 /  7 / 483
+    Total           570527        186932           32.76%             0 / 12 / 868
+
+    violation type: Vertical congestion
+        srcs: net:health[110] net:_01787_ net:_01975_ net:health[94] net:health[92] ...
+        comment: capacity:19 usage:21 overflow:2
+
+The cause is the eight 256:1 selects of the request queues, each fed by the
+whole table. They now stand in the spine beside the top's copy of the table:
+each queue sends the plane and group of its head and successor out (64 pins)
+and takes the answer back (8 pins) in the same cycle, so the crossbar behaves
+exactly as before and the bench passes unchanged. The same flow then routed
+the strip globally with no overflow from the first pass, at two thirds of the
+wiring, and detailed routing ended clean in 19 minutes on eight threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossbar, 13.5 um
+     - Global route demand
+     - Overflow
+     - Detailed route
+   * - 256 health pins, interleaved
+     - 186,932 (32.8%)
+     - 868
+     - not started
+   * - queue checks in the top (5ee4c11)
+     - 123,146 (21.6%)
+     - 0
+     - 6,846, 2,180, 2,256, 185, 49, 0 violations after passes 0 to 5
+
+The crossbar's cells shrank to 1,220 um² at the floorplan, so its starting
+utilization is 27.1%, against the specification's 50%. It is listed open.
+
+First whole sign-off of a routed level
+--------------------------------------
+
+``signoff run signoff/crossbar.toml`` on that layout (commit 5ee4c11) ended
+in ``SIGNOFF FAIL`` with 24 checks passed, DRC and LVS among them, and three
+failed::
+
+    FAIL  electrical   8 of 13 items passed, 228 s
+        fail slew/func/SS: 6 pins over; worst place4702/A 0.1296 ns (at most 0.12), _10157_/A 0.1295 ns (at most 0.12)
+        fail port_buffers: 1 ports meet logic with no buffer or pad between: scan_out[0]
+    FAIL  slack        22 of 30 items passed, 228 s
+        fail setup/func/SS: -0.007767 ns (at least 0), rst_n to g_lane[3].u_lane.sel_q[12]$_DFF_P_/D; 6 of 3124 endpoints miss, by 0.02867 ns in all
+        fail hold/func/FF: -0.008822 ns (at least 0), in_data[578] to g_lane[1].u_lane.out_bits[130]$_DFF_P_/D; 2 of 3124 endpoints miss, by 0.0145 ns in all
+    FAIL  record (runs/signoff.csv had no row for the crossbar yet)
+
+Other figures of that run: IR drop 0.42% (3.0 mV), power 4.73 mW on the
+workload, clock latency 250 ps with 29 ps of skew, 1,308 hold buffers (6.1%
+of cell area), 164 SLVT cells (1.3%).
+
+The flow repaired slews, setup and hold without margins at global routing,
+and routing added a few picoseconds and a few percent of slew. Repair now aims
+15% below the slew limit and keeps 10 ps of setup and 20 ps of hold slack
+(``flow/common/partition.mk``). Flop outputs that also feed logic reached
+``scan_out`` without a buffer whenever repair had not put one there, so the
+stitch now ends every chain on a buffer of its own. A repair on the routed
+database with an incremental detailed route was tried on this layout: the
+router lost the connectivity of 91 nets it had not been asked to touch and
+crashed, so that step is not in the flow.
+
+Ingress: global routing with three units of overflow
+-----------------------------------------------------
+
+With the RAM in the north-west corner, every global route of the ingress
+this session ended at the same three units, all on one clock leaf net at the
+edge of a regfile, over a gcell where the macro leaves M4 no track::
+
+    M4              203994         85233           41.78%             1 /  0 /  1
+    M5              201944         61821           30.61%             0 /  1 /  2
+    Total           931696        427747           45.91%             1 /  1 /  3
+
+    violation type: Horizontal congestion
+        srcs: net:clknet_1_0__leaf__20879_
+        comment: capacity:0 usage:1 overflow:1
+
+The stock step then stopped twice. Without ``-allow_congestion`` it stops at
+the first route (GRT-0116). With it, the reroute after repair stops after 36
+minutes (GRT-0232), and a repair made inside an incremental route of our own
+stopped with a usage underflow (GRT-0228, "usage=65532 limit=3300") after
+reporting -339 ps to -666 ps on the regfile write data, against -34.5 ps after
+the tree. The ingress is therefore routed once, as the top is
+(``flow/common/global_route.tcl``), and its timing repair ends with the tree.
+One run of that step was lost because it read the platform's layer
+adjustments after the partition's own, which left M4 and M6 at the platform's
+25% and 32% derates.
+
 Not run or not checked
 ----------------------
 

@@ -18,12 +18,12 @@ export MACRO_CLOCK_LEAD   = 50
 export MACRO_CLOCK_BUFFER = BUFx12_ASAP7_75t_R
 
 # REPAIR
-# The routed crossbar kept 6 slews up to 130 ps against the 120 ps limit, and setup and hold
-# misses of up to 8 and 9 ps, from repair without margins at global route. Repair now aims
-# 15% below the slew limit and leaves 10 ps of setup and 20 ps of hold slack.
-export SLEW_MARGIN        = 15
-export SETUP_SLACK_MARGIN = 10
-export HOLD_SLACK_MARGIN  = 20
+# The routed crossbar kept 6 slews up to 130 ps against the 120 ps limit, and hold misses of
+# up to 9 ps. Repair aims 15% below the slew limit and leaves 20 ps of hold slack. A setup
+# margin is left out: with 10 ps the hold repair could not buffer the crossbar's launch
+# inputs, whose 861 ps input budget leaves little setup slack, and 1,077 hold misses stayed.
+export SLEW_MARGIN       = 15
+export HOLD_SLACK_MARGIN = 20
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = flow/common/route_setup.tcl

@@ -110,11 +110,12 @@ proc clock_balance {} {
     }
   }
 
-  # Root buffer of the main tree, the one buffer left on the port's net
+  # Root buffer of the main tree, the one buffer left on the port's net besides the links.
+  # Repair at placement may have put one of its own there before the tree was built.
   set root ""
   foreach iterm [$port_net getITerms] {
     set inst [$iterm getInst]
-    if {[string match clkbuf_* [$inst getName]]} {
+    if {[string match BUF* [[$inst getMaster] getName]] && ![string match clock_link_* [$inst getName]]} {
       set root $inst
     }
   }

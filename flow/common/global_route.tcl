@@ -1,6 +1,8 @@
-# The stock step reroutes after repair and after power recovery, and either
-# reroute stops on the overflow that the first route was allowed to keep
-# (GRT-0116, GRT-0232). This step routes once and saves the result.
+# GLOBAL ROUTE WITH OVERFLOW
+# The stock step reroutes after repair and after power recovery, and either reroute stops on
+# the overflow that the first route was allowed to keep (GRT-0116, GRT-0232). Repair inside
+# an incremental route stopped on the ingress with a usage underflow (GRT-0228). This step
+# routes once and saves the result, so repair ends with the tree.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 4_cts.odb 4_cts.sdc
 
@@ -9,7 +11,6 @@ proc route_hooks {stage} {
 }
 route_hooks PRE
 
-source $::env(FASTROUTE_TCL)
 pin_access
 set ::global_route_congestion_report $::env(REPORTS_DIR)/congestion.rpt
 global_route -congestion_report_file $::global_route_congestion_report {*}$::env(GLOBAL_ROUTE_ARGS)
