@@ -54,12 +54,9 @@ if {$mode eq "shift"} {
   set_output_delay {*}$outside -max 2500 [all_outputs]
   set_output_delay {*}$outside -min 0 [all_outputs]
 } else {
-  # Launch data, after the ingress's 500 ps outside budget less 250 ps of spine wiring.
-  # It leaves the ingress's launch register and crosses the spine through at least one
-  # repeater, so it comes no earlier than 50 ps after the clock at the fast corner. With
-  # 0 ps, hold repair stalled on 1,041 lane inputs at -9 ps.
+  # Launch data, after the ingress's 500 ps outside budget less 250 ps of spine wiring
   set_input_delay {*}$outside -max 861 $launch_ports
-  set_input_delay {*}$outside -min 50 $launch_ports
+  set_input_delay {*}$outside -min 0 $launch_ports
 
   # Requests and grants. A pushed request only lands in its queue register, and
   # its health is looked up from that register a cycle later. The grant

@@ -12,7 +12,7 @@ QUAD_DONT_USE       = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 QUAD_SYNTH_DONT_USE = *_ASAP7_75t_L *_ASAP7_75t_SL
 
 # Thread count is pinned, since runs repeat exactly only at a fixed count.
-QUAD_THREADS ?= 4
+QUAD_THREADS ?= 8
 
 QUAD_FLOW = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile \
             DESIGN_CONFIG=$(QUAD_CONFIG) NUM_CORES=$(QUAD_THREADS) \

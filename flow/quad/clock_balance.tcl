@@ -22,7 +22,7 @@ proc partition_latency {master} {
     if {[regexp {time_unit\s*:\s*"1ps"} $text]} {
       set scale 1.0
     }
-    if {![regexp {max_clock_tree_path.*?values\s*\(\s*"([-0-9.eE]+)} $text -> value]} {
+    if {![regexp {max_clock_tree_path.*?values\s*\(\s*"([-0-9.eE]+)"} $text -> value]} {
       error "clock_balance.tcl: $lib has no max_clock_tree_path"
     }
     return [expr {$value * $scale}]
@@ -67,6 +67,33 @@ proc net_arrival {net} {
     }
   }
   return 0.0
+}
+
+# The main-tree net whose arrival plus the wire to the pin comes nearest the wanted arrival.
+# A tap farther away costs the wire to it, about 0.002 ps per square um.
+proc best_tap {pin wanted taps} {
+  set block [ord::get_db_block]
+  lassign [pin_centre $pin] pin_x pin_y
+  set best [$pin getNet]
+  set best_cost [expr {abs([get_property [sta::find_pin [$pin getName]] arrival_max_rise] - $wanted)}]
+  foreach tap $taps {
+    lassign $tap net arrival
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} continue
+    lassign [pin_centre $driver] x y
+    set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double([$block getDbUnitsPerMicron])}]
+    set cost [expr {abs($arrival + 0.002 * $distance * $distance - $wanted) + 0.1 * $distance}]
+    if {$cost < $best_cost - 10.0} {
+      set best $net
+      set best_cost $cost
+    }
+  }
+  return $best
 }
 
 proc clock_balance {} {
@@ -148,6 +175,25 @@ proc clock_balance {} {
       lappend taps [list $net [net_arrival $net]]
     }
   }
+  # With the partitions' tree latency counted, the main tree can end well after the east
+  # column's. Each link then moves to the main-tree net that brings the column to the
+  # main mean.
+  set east_mean [sink_mean $east]
+  if {$west_mean - $east_mean > 25.0} {
+    foreach link $links {
+      set input [[sta::sta_to_db_inst $link] findITerm A]
+      set delay [expr {$east_mean - [get_property [sta::find_pin [$input getName]] arrival_max_rise]}]
+      set tap [best_tap $input [expr {$west_mean - $delay}] $taps]
+      if {$tap ne [$input getNet]} {
+        $input disconnect
+        $input connect $tap
+      }
+    }
+    estimate_parasitics -placement
+    puts [format "Clock balance: east links moved, west mean %.1f ps, east mean %.1f ps" \
+      [sink_mean $west] [sink_mean $east]]
+  }
+
   foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} continue
     set input [$inst findITerm CLK]
@@ -181,28 +227,7 @@ proc clock_balance {} {
     set pin [$inst findITerm clk]
     if {$pin eq "NULL" || [$pin getNet] eq "NULL"} continue
     set latency [partition_latency [[$inst getMaster] getName]]
-    set wanted [expr {$main_mean - $latency - 30.0}]
-    # A tap farther away costs the wire to it, about 0.002 ps per square um.
-    lassign [pin_centre $pin] pin_x pin_y
-    set best [$pin getNet]
-    set best_cost [expr {abs([get_property [sta::find_pin [$pin getName]] arrival_max_rise] - $wanted)}]
-    foreach tap $taps {
-      lassign $tap net arrival
-      set driver ""
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-          set driver $iterm
-        }
-      }
-      if {$driver eq ""} continue
-      lassign [pin_centre $driver] x y
-      set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double([$block getDbUnitsPerMicron])}]
-      set cost [expr {abs($arrival + 0.002 * $distance * $distance - $wanted) + 0.1 * $distance}]
-      if {$cost < $best_cost - 10.0} {
-        set best $net
-        set best_cost $cost
-      }
-    }
+    set best [best_tap $pin [expr {$main_mean - $latency - 30.0}] $taps]
     if {$best ne [$pin getNet]} {
       $pin disconnect
       $pin connect $best

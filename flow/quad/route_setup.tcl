@@ -33,47 +33,9 @@ detailed_placement
 puts "Link buffers spread: $spread"
 
 # CLOCK TRUNKS
-# Nets that feed only clock buffers get double spacing. Leaf nets keep the
-# default rule so that every clock pin stays easy to reach. Double width is
-# left out because the kit's deck bars wires of twice the minimum width on M4
-# to M6.
-create_ndr -name CLOCK_TRUNK -spacing {M4 0.048 M5 0.048 M6 0.064 M7 0.064}
-set rule [$block findNonDefaultRule CLOCK_TRUNK]
-
-set queue {}
-foreach clock [all_clocks] {
-  foreach source [get_property $clock sources] {
-    set port [$block findBTerm [get_full_name $source]]
-    if {$port ne "NULL" && [$port getNet] ne "NULL"} {
-      lappend queue [$port getNet]
-    }
-  }
-}
-
-set trunks 0
-while {[llength $queue]} {
-  set net [lindex $queue 0]
-  set queue [lrange $queue 1 end]
-  set loads 0
-  set buffers 0
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    incr loads
-    set inst [$iterm getInst]
-    if {![string match BUF* [[$inst getMaster] getName]]} continue
-    incr buffers
-    foreach output [$inst getITerms] {
-      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-        lappend queue [$output getNet]
-      }
-    }
-  }
-  if {$loads > 0 && $loads == $buffers} {
-    $net setNonDefaultRule $rule
-    incr trunks
-  }
-}
-puts "Clock trunk nets on CLOCK_TRUNK: $trunks"
+# The top's trunks keep the default rule. While any overflow is left, global routing
+# drops the rule of one clock net a round and routes the whole top again (GRT-0273),
+# and with the 34 trunk nets of the tree that took about ten minutes a round.
 
 # CROSSINGS
 # Every net that joins the two sides of the crossbar should run through the
