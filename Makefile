@@ -69,3 +69,14 @@ signoff: views
 	  $(MAKE) --no-print-directory $$check $(FINAL_CHECKS) || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
+
+# LAYOUT PICTURE
+# Boxes of the die, partitions, macros and cells of a database, drawn for the README.
+PICTURE_ODB ?= $(QUAD_RESULTS)/6_final.odb
+PICTURE_PNG ?= runs/quad_layout.png
+
+.PHONY: picture
+picture:
+	mkdir -p build/picture
+	LAYOUT_ODB=$(PICTURE_ODB) LAYOUT_BOXES=build/picture/boxes.txt openroad -no_init -exit scripts/layout_boxes.tcl > build/picture/boxes.log
+	$(PYTHON_EXE) scripts/layout_png.py --boxes build/picture/boxes.txt --png $(PICTURE_PNG) --width 240 --height 470

@@ -105,3 +105,14 @@ if {$mode eq "shift"} {
 # the mode.
 set_false_path -hold -from $reset_in
 set_max_delay [get_property [get_clocks clk] period] -ignore_clock_latency -from $reset_in
+
+# SCAN PORTS IN FUNCTIONAL MODE
+# The chains carry data only while scan_en is high, and functional mode holds it low, so
+# every scan flop selects D and nothing launched at scan_in or captured from scan_out
+# matters there. Inside the top, case analysis already removes these paths; the
+# partitions' timing views keep their SI arcs, because one view serves both modes. The
+# chains are timed in shift mode.
+if {$mode eq "func"} {
+  set_false_path -from [get_ports {scan_in[*]}]
+  set_false_path -to [get_ports {scan_out[*]}]
+}

@@ -1139,6 +1139,18 @@ removes. A packet moved at the front check and the next head of its flow
 chose different planes, which the next-healthy-plane rule under `Front check
 (DR-07)`_ removes.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 5ee4c11, the last change called for by the first
+routing runs: the crossbar's queue health checks select their bits in the
+spine beside the health table (DR-21). From then on an RTL change needs a
+reason from a report, a review or a failing test, and is recorded with it.
+
+The die outline at freeze is 183.6 um wide and 359.91 um tall, 66,079 um²
+(1.96:1). The crossbar strip is 13.5 um wide and each ingress 119.232 by
+80.19 um.
+
 .. include:: budgets.rst
 
 .. include:: models.rst

@@ -242,3 +242,13 @@ something is linked in the last column.
      - 0 (router and deck)
      - 1,576 (cells)
      - `Routing <routing.rst>`_
+   * - crossbar, 13.5 um
+     - bc2fbe5 (flow of 1be961b)
+     - whole ``signoff run``, recorded in ``runs/signoff.csv``
+     - -16.2
+     - -344 (75 endpoints)
+     - -11.2 (SS)
+     - 0
+     - 0 (router and deck)
+     - 1,554 (cells)
+     - `Routing <routing.rst>`_

@@ -321,6 +321,59 @@ Other figures of that run: IR drop 0.42% (3.0 mV), power 4.73 mW on the
 workload, clock latency 250 ps with 29 ps of skew, 1,308 hold buffers (6.1%
 of cell area), 164 SLVT cells (1.3%).
 
+Two more runs of the same strip followed, with the run-1 slew and hold
+misses in mind:
+
+.. list-table:: Whole crossbar sign-off, figures at SS unless noted
+   :header-rows: 1
+
+   * - Run
+     - Repair margins
+     - Setup (ps)
+     - Hold (ps)
+     - Slews over 120 ps
+     - Hold buffers
+     - Verdict
+   * - 1, commit 5ee4c11
+     - hold 10 ps
+     - -7.8 (6 endpoints)
+     - -9.0 (2 endpoints)
+     - 6, up to 129.6 ps
+     - 1,308 (6.1%)
+     - FAIL: slack, electrical, record
+   * - 2
+     - setup 10 and hold 20 ps, slew 15%
+     - -9.2 (flow's own report)
+     - -13.6 (flow's own report, FF)
+     - not run
+     - 810 (3.8%)
+     - not signed off
+   * - 3, flow of 1be961b, signed off at bc2fbe5
+     - hold 20 ps, slew 15%
+     - -16.2 (75 endpoints)
+     - -11.2 (32 to 87 endpoints by corner)
+     - 5, up to 125.6 ps
+     - 1,004 (4.7%)
+     - FAIL: slack, electrical; 24 checks pass
+
+In runs 2 and 3, hold repair at global routing stopped on the lane inputs
+with no buffer added::
+
+    [INFO RSZ-0046] Found 1041 endpoints with hold violations.
+        final |       0 |       0 |            0 |    +0.6% |  -9.029 | -324.026 | g_lane[1].u_lane.out_bits[238]$_DFF_P_/D
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+
+We have not found why. A 50 ps minimum input delay on the launch data, which
+does leave a register in the ingress and cross the spine, was tried in the
+SDC; sign-off's ``sdc`` check wants every minimum input delay at most 0::
+
+    fail input_delay/func: in_data[0], in_data[1000], in_data[1001] and 1085 more: [0.05, 0.861] ns against the mean clock arrival at SS (min at most 0, max at least 0)
+
+so it was withdrawn, and the layout of run 3 is the crossbar's sign-off
+database (``runs/signoff.csv``). Its other figures: IR drop 0.42%, power
+4.63 mW on the workload, clock latency 250 ps with 31 ps of skew, 12,196
+cells, lines and branches 100%, mutants 86.7% and 95%.
+
 The flow repaired slews, setup and hold without margins at global routing,
 and routing added a few picoseconds and a few percent of slew. Repair now aims
 15% below the slew limit and keeps 10 ps of setup and 20 ps of hold slack
