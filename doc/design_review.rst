@@ -171,7 +171,12 @@ result so far.
        route of the placed top then had no overflow, and after the clock tree
        16 gcells on one scan-enable branch over the crossbar. The middle cut
        carries at most 1,145 nets on 1,887 vertical tracks (61%, against the
-       plan's 38%), with no overflow there (commit 3551c47).
+       plan's 38%), with no overflow there (commit 3551c47). With the
+       crossbar's queue health selects moved into the spine (DR-21) and the
+       tree built on routed crossbar views, the cut carries 1,270 nets (67%,
+       M3 at 76% and M7 at 48%), and global routing leaves 2,861 units of
+       overflow, most of it pushed over the crossbar strip (commit cceebac).
+       Open.
    * - DR-12
      - A 260 um M7 run from a strong buffer at SS has a far-end slew of 125
        to 160 ps, above 120 ps (base) and 90 ps (ECO), and the ECO could not
@@ -183,7 +188,9 @@ result so far.
        both corners in one session): 341 pins over 120 ps and 2,714 over
        90 ps. The worst (1.9 ns) are on the overflowing scan-enable net, and
        of the pins over 90 ps, 264 are on scan-enable buffers, 60 at ingress
-       pins and 25 at crossbar pins. Not yet clean.
+       pins and 25 at crossbar pins. At the global route of commit cceebac,
+       with 2,861 units of overflow: 654 pins over 120 ps and 3,455 over
+       90 ps. Not yet clean.
    * - DR-13
      - No top layer crosses the crossbar strip from east to west, so the
        depth registers reach ingress 0 only around the south end (470 to

@@ -252,3 +252,13 @@ something is linked in the last column.
      - 0 (router and deck)
      - 1,554 (cells)
      - `Routing <routing.rst>`_
+   * - quad, 183.6 um
+     - cceebac
+     - global route on routed crossbar and tree-stage ingress views, both corners in one session
+     - -762.5
+     - -531,285
+     - -268.5 (FF)
+     - 2,861
+     - not run
+     - 31,508 (cells)
+     - `Clock tree and routing of the top <top_route.rst>`_

@@ -363,7 +363,20 @@ with no buffer added::
         final |       0 |       0 |            0 |    +0.6% |  -9.029 | -324.026 | g_lane[1].u_lane.out_bits[238]$_DFF_P_/D
     [WARNING RSZ-0064] Unable to repair all hold checks within margin.
 
-We have not found why. A 50 ps minimum input delay on the launch data, which
+A scratch session on the run-3 global route shows why. The misses are at
+the slow corner, on lane-1 registers whose clock comes 42 ps after the mean
+arrival from which the port budgets count, so 49 ps of input path is 9 ps
+short of the 10 ps hold time and 5 ps of uncertainty, while the same path
+keeps only 21 ps of setup slack under the 861 ps input budget. The repair
+finds no buffer that fits both and stops::
+
+    clock network delay (propagated) 303.4   (capture, lane 1)
+    clock network delay (propagated) 260.9   (mean, the launch reference)
+    input617/Y (BUFx2_ASAP7_75t_SL) 20.9, _08548_/Y (AO221x1_ASAP7_75t_SL) 23.4
+    slack (VIOLATED) -9.0;  setup slack of the same endpoint 21.1
+
+The lane registers need their clock no later than the mean, which is work
+for the tree of the next run or the routed ECO. A 50 ps minimum input delay on the launch data, which
 does leave a register in the ingress and cross the spine, was tried in the
 SDC; sign-off's ``sdc`` check wants every minimum input delay at most 0::
 
@@ -413,12 +426,11 @@ adjustments after the partition's own, which left M4 and M6 at the platform's
 Not run or not checked
 ----------------------
 
-- Neither partition has a routed database, so neither has a GDS, views or
-  sign-off timing figures. ``signoff run --only timing`` fails at both for the
-  missing ``6_final.odb``.
-- The view writer and the final report script ran only in a placed test
-  (``crossbar_fast.lib`` from the wide variant's tree); their routed path,
-  with SPEF, has not run.
-- The wide variant passed ``signoff run --early`` on its global route
-  (placement taps, sdc, constrained and exceptions).
-- No scan shift simulation was run through the new hold buffers.
+- The crossbar's views were written from its routed database and SPEF, one
+  session a corner; the ingress views used by the top's last run came from
+  the ingress after its tree, with placement parasitics.
+- No scan shift simulation, utilization, hold-buffer or SLVT check was run on
+  the routed databases; the figures above come from the flow's final report
+  and from ``signoff run``.
+- The repair on the routed database (incremental detailed route) was tried
+  once on the crossbar outside the flow and crashed; it is not in the flow.

@@ -174,8 +174,92 @@ The worst hold misses are the AXI read data outputs (-199 ps) and the link
 inputs left unrepaired. 264 of the pins over 90 ps are on scan-enable
 buffers, 60 at ingress pins and 25 at crossbar pins.
 
+Top on routed partition views
+-----------------------------
+
+With the crossbar 13.5 um wide and its queue health selects in the spine
+(commit 5ee4c11), the top was taken through its tree and global route again,
+this time against views of the routed crossbar and of the ingress after its
+tree (the routed ingress was not ready; its latency from that stage is 280 ps
+at SS). The placement is the one made on placed-partition views; only the
+tree and what follows saw the new views.
+
+The tree builder now sees the partitions' latency, so the main tree ends at
+837 ps at SS while the east column's own tree ends at 480 ps. The balance
+step (``flow/quad/clock_balance.tcl``) moves the east links to the main-tree
+tap that brings the column to the main mean, and the partitions' clock pins
+to the taps that clock their registers about 30 ps ahead of it::
+
+    Clock balance 0: west mean 836.7 ps, east mean 480.3 ps
+    Clock balance: east links moved, west mean 799.7 ps, east mean 791.4 ps
+    Partition clock u_crossbar at 467.7 ps, registers at 726.2 ps
+    Partition clock u_ingress0 at 452.6 ps, registers at 732.5 ps
+    Partition clock u_ingress3 at 461.6 ps, registers at 741.5 ps
+    Clock balance: main mean 784.1 ps, east mean 791.4 ps
+
+Two faults of the flow showed on the way. A repair buffer on the clock port's
+net hid the tree's root from the balance step, and the partitions' latency was
+read as 2 ps because the expression took one digit of it; both are fixed. The
+flow's two-corner session also timed axi_clk with the slow latency up to its
+gate at the fast corner, and hold repair chased 440 ps misses on the AXI
+registers until hold on axi_clk was left to sign-off.
+
+Timed one corner a session after the tree, the worst functional setup paths
+went from ``scan_in`` into the north ingress (-268 ps) through the SI arcs of
+its timing view. They are false in functional mode now, with the reason in
+the SDC. The next are real: ``xb_reject`` into ``u_ingress0`` at -218 ps and
+the health lookup answers ``hl_up`` into ``u_ingress0`` at -200 ps, both
+across half the column from the middle of the spine.
+
+Global routing then ended far worse than on placed views, with most of the
+overflow over the crossbar strip, where the top has no track, on vertical
+nets of the spine's middle that the router pushed sideways::
+
+    Total          3291037        717769           21.81%             3 /  4 / 2861
+    middle cut total: 1270 nets on 1887 tracks (67.3%), spine 29.376 um wide at y 186.975 um
+    over u_crossbar, horizontal                2139
+    spine, vertical                             531
+
+The middle cut carries 1,270 nets against 1,157 in the previous run, and M3
+is 76% full there while M7 is at 48%. The queue health selects and the table
+copy that moved into the spine's middle add to it. Detailed routing was not
+started, so the top has no routed database, no GDS and no whole sign-off run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS / TNS at SS (ps)
+     - Hold WNS at FF (ps)
+     - Slew over 120 / 90 ps (pins)
+     - Overflow
+     - Cells
+   * - tree, flow's two-corner session
+     - -268.9 / -7,768
+     - -31.1
+     - 38 / 1,391
+     - 
+     - 31,508
+   * - global route, flow's two-corner session
+     - -762.5 / -531,285
+     - -268.5
+     - 654 / 3,455
+     - 2,861
+     - 31,508
+
 Open
 ----
+
+- The spine's middle cut needs relief before the top can route: long vertical
+  top nets moved to M7, which is half empty at the cut, and the health copy and
+  queue selects placed away from the cut.
+- The health lookup and the grant answers into the north ingress miss setup by
+  about 200 ps.
+- The top's trunks keep the default rule, because global routing drops a rule
+  per round while overflow remains (GRT-0273), which took about ten minutes a
+  round with 34 trunk nets.
+- The earlier items below stand.
+
 
 - The overflowing scan-enable net needs a repeater in the spine or a load
   split at its ten registers, and the port buffers and hold buffers of that
