@@ -262,3 +262,13 @@ something is linked in the last column.
      - not run
      - 31,508 (cells)
      - `Clock tree and routing of the top <top_route.rst>`_
+   * - ingress
+     - flow of 1be961b, signed off at 68efd93
+     - routed once from the tree, whole ``signoff run``, recorded in ``runs/signoff.csv``
+     - -316.0
+     - -238,200 (1,613 endpoints)
+     - -63.2 (FF)
+     - 3 (allowed into detailed routing)
+     - 11 (router)
+     - 6,728 (cells)
+     - `Routing <routing.rst>`_

@@ -423,6 +423,51 @@ One run of that step was lost because it read the platform's layer
 adjustments after the partition's own, which left M4 and M6 at the platform's
 25% and 32% derates.
 
+Ingress: routed
+---------------
+
+Routed once from the tree (commit 1be961b flow, eight threads), the ingress
+went through all 64 rounds of detailed routing in 2 h 17 min and kept 11
+markers, all on M4 where wires meet the regfiles' edge pins and supply shapes
+(5 shorts, 5 spacing, 1 end of line)::
+
+    Number of violations = 12576   (round 0)
+    Number of violations = 2747    (round 1)
+    Number of violations = 191     (round 3)
+    Number of violations = 11      (round 63)
+
+Its timing after routing is far from the tree's. The flow's final report at
+SS gives -316.0 ps of setup (TNS -238 ns) and -53.3 ps of hold, -63.2 ps at
+FF. The worst paths end at the write data of the regfiles in the middle of
+the south row::
+
+    g_vc[1].u_vc.g_word[2].u_rf.u_rf/wdata_in[0] (fakeregfile_64x64) 1263.11 1579.10 -315.99 (VIOLATED)
+
+The tree's estimate for the same placement was -34.5 ps, and the global
+route's -339 ps, so the loss is in the wires that detour around the regfile
+rows to reach their pins, which no repair after the tree saw. The write-data
+registers and their routes to the rows are the next ingress work. Other
+figures: 29,822 cells (6,728 um²), 2,222 hold buffers (2.4% of cell area),
+1,314 SLVT cells (4.4%). The placement of this run predates the scan-output
+buffers.
+
+``signoff run signoff/ingress.toml --record`` on this layout (commit 68efd93)
+failed on slack, electrical, routing, clocks, ir and structure, with LVS,
+equivalence, crossings, power, bench and gate simulation passing::
+
+    fail setup/func/SS: -0.31599 ns (at least 0), g_vc[0].u_vc.d_cutpt[8][0]$_DFFE_PP_/QN to g_vc[1].u_vc.g_word[2].u_rf.u_rf/wdata_in[0]; 1613 of 8176 endpoints miss, by 238.2 ns in all
+    fail hold/func/FF: -0.063171 ns (at least 0), g_vc[0].u_vc.d_cutpt[30][3]$_DFFE_PP_/QN to g_vc[0].u_vc.d_cutpt[24][3]$_DFFE_PP_/SI; 162 of 8176 endpoints miss, by 1.739 ns in all
+    fail slew/func/SS: 708 pins over; worst _35945_/A 0.5602 ns (at most 0.12)
+    fail port_skew/func/SS/clk: 0.056457 ns (at most 0.05555); 1 of 2326 port registers over
+    fail slew/func/TT: 179.12 ps (at most 60), g_vc[0].u_vc.d_cutpt[24][4]$_DFFE_PP_/CLK; 7 of 3607 pins over
+    fail drop/VDD: 2.1591 % (at most 1), 15.1 mV at g_vc[1].u_vc.g_word[4].u_rf.u_rf (76.54, 14.496)
+    fail constant_output: 2 constant outputs not listed under [[allow]] what = "constant_output": evt_ecc_corr[1], evt_ecc_uncorr[1]
+
+The two constant bits are the high bits of the per-cycle correction counts,
+which cannot reach 2 with one shared read path; they are now allowed with
+that reason, and ``signoff run --only structure`` passes. The others stand
+in the pending list.
+
 Not run or not checked
 ----------------------
 

@@ -13,3 +13,17 @@ crossbar,setup_slack_ns,-0.016197
 crossbar,synth_cells,8335
 crossbar,timed_endpoints,8888
 crossbar,wire_length_um,72033
+ingress,bench_gbps_per_port,230.42
+ingress,bench_head_latency_cycles,8
+ingress,cell_area_um2,4035.95
+ingress,core_area_um2,9347
+ingress,die_area_um2,9561.21
+ingress,excepted_endpoints,0
+ingress,exceptions,2
+ingress,hold_slack_ns,-0.063171
+ingress,period_ns,1.111
+ingress,power_mw,76.7348
+ingress,setup_slack_ns,-0.31599
+ingress,synth_cells,22846
+ingress,timed_endpoints,16982
+ingress,wire_length_um,246887

@@ -25,6 +25,11 @@ model = ["tb/models/fakeregfile_64x64.sv"]
 name = "fakeram7_256x32"
 model = ["tb/models/fakeram7_256x32.sv"]
 
+[[allow]]
+what = "constant_output"
+names = ["evt_ecc_corr[1]", "evt_ecc_uncorr[1]"]
+reason = "the events count the corrections of both VCs in a cycle, and with one shared read path (READ_PATHS = 1) only one VC reads a cycle, so the count never reaches 2"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
