@@ -85,8 +85,13 @@ if {$mode eq "shift"} {
   set_output_delay {*}$outside -min 0 $health_out
 
   # Resets, test and axi_phase
-  set_input_delay {*}$outside -max 560 [concat $reset_in $test_in]
-  set_input_delay {*}$outside -min 0 [concat $reset_in $test_in]
+  # The resets are asserted asynchronously, so their delay counts from the clock
+  # edge at the port and not from the registers' mean arrival, and the bound on
+  # their wire below leaves out the tree's insertion delay.
+  set_input_delay -clock clk -max 560 $reset_in
+  set_input_delay -clock clk -min 0 $reset_in
+  set_input_delay {*}$outside -max 560 $test_in
+  set_input_delay {*}$outside -min 0 $test_in
   set_output_delay {*}$outside -max 610 $other_out
   set_output_delay {*}$outside -min 0 $other_out
 

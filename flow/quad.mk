@@ -88,8 +88,12 @@ quad-cts: quad-place
 	  cp $(QUAD_RESULTS)/3_6_place_repair_timing.odb $(QUAD_RESULTS)/3_place.odb; fi
 	$(QUAD_FLOW) DONT_USE_CELLS="$(QUAD_DONT_USE)" cts
 
+# The stock step's reroutes stop on any overflow left for detailed routing (GRT-0232,
+# GRT-0116), so the route is made once by flow/common/global_route.tcl.
 quad-grt: quad-cts
-	$(QUAD_FLOW) DONT_USE_CELLS="$(QUAD_DONT_USE)" grt
+	if [ ! -e $(QUAD_RESULTS)/5_1_grt.odb ] || [ $(QUAD_RESULTS)/4_cts.odb -nt $(QUAD_RESULTS)/5_1_grt.odb ]; then \
+	  $(QUAD_FLOW) DONT_USE_CELLS="$(QUAD_DONT_USE)" run RUN_SCRIPT=flow/common/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt; \
+	fi
 
 quad-route: quad-grt
 	$(QUAD_FLOW) DONT_USE_CELLS="$(QUAD_DONT_USE)" route
@@ -123,9 +127,8 @@ $(QUAD_TREE_VIEWS)/%.lib: $(QUAD_VIEWS)/%.lib
 .PHONY: quad-tree-views
 quad-tree-views: $(foreach block,ingress crossbar,$(foreach corner,slow fast,$(QUAD_TREE_VIEWS)/$(block)_$(corner).lib))
 
-# GLOBAL ROUTE WITH OVERFLOW
-# Routes the tree's database once with the overflow allowed and saves it as
-# the stock step would, so that detailed routing can start from it.
+# GLOBAL ROUTE ALONE
+# The same route as quad-grt, without the steps before it.
 .PHONY: quad-grt-once
 quad-grt-once:
 	$(QUAD_FLOW) DONT_USE_CELLS="$(QUAD_DONT_USE)" run RUN_SCRIPT=flow/common/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt

@@ -6,11 +6,15 @@
 # among them, are late for the same reason: each gate moves to the main tree's
 # net whose arrival brings its registers' mean nearest the main tree's.
 #
-# The partitions' clock pins move to the net that clocks their registers 30 ps
-# ahead of the top's, counting the partition's own tree from its slow timing
-# view. Their inputs come straight from ports, whose hold budget counts from
-# the top's mean arrival, and a partition clocked at a leaf of the tree takes a
-# hold buffer on every link input, which the 3.5 um west strip cannot hold.
+# The partitions' clock pins move to the net that clocks their registers at a
+# set offset from the top's, counting the partition's own tree from its slow
+# timing view. An ingress is clocked 30 ps ahead: its inputs come straight from
+# ports, whose hold budget counts from the top's mean arrival, and an ingress
+# clocked at a leaf of the tree takes a hold buffer on every link input, which
+# the 3.5 um west strip cannot hold. The crossbar is clocked with the top's
+# registers, because its outputs feed the east column's plane stage registers
+# across the channel with little wire, and a crossbar clocked 65 ps ahead of
+# them took 5,233 hold buffers in the channel and the east column.
 
 # Late clock tree path of a partition's timing view, in ps.
 proc partition_latency {master} {
@@ -176,14 +180,19 @@ proc clock_balance {} {
     }
   }
   # With the partitions' tree latency counted, the main tree can end well after the east
-  # column's. Each link then moves to the main-tree net that brings the column to the
-  # main mean.
+  # column's. Each link then moves to the main-tree net that brings the column to 45 ps
+  # ahead of the main mean. The plane stage registers capture the crossbar's output
+  # registers across the 4 um channel with almost no wire between them, and the link's
+  # long wire is slower against the partitions' cells at the fast corner than at the slow
+  # one: with the column on the main mean, the 1,100 plane stage inputs missed hold by up
+  # to 16 ps at the fast corner and took 2,967 hold buffers.
+  set east_lead 45.0
   set east_mean [sink_mean $east]
   if {$west_mean - $east_mean > 25.0} {
     foreach link $links {
       set input [[sta::sta_to_db_inst $link] findITerm A]
       set delay [expr {$east_mean - [get_property [sta::find_pin [$input getName]] arrival_max_rise]}]
-      set tap [best_tap $input [expr {$west_mean - $delay}] $taps]
+      set tap [best_tap $input [expr {$west_mean - $east_lead - $delay}] $taps]
       if {$tap ne [$input getNet]} {
         $input disconnect
         $input connect $tap
@@ -227,7 +236,8 @@ proc clock_balance {} {
     set pin [$inst findITerm clk]
     if {$pin eq "NULL" || [$pin getNet] eq "NULL"} continue
     set latency [partition_latency [[$inst getMaster] getName]]
-    set best [best_tap $pin [expr {$main_mean - $latency - 30.0}] $taps]
+    set lead [dict get {ingress 30.0 crossbar 0.0} [[$inst getMaster] getName]]
+    set best [best_tap $pin [expr {$main_mean - $latency - $lead}] $taps]
     if {$best ne [$pin getNet]} {
       $pin disconnect
       $pin connect $best
