@@ -247,6 +247,127 @@ started, so the top has no routed database, no GDS and no whole sign-off run.
      - 2,861
      - 31,508
 
+Plane stage hold, resets and the middle cut
+-------------------------------------------
+
+The tree and global route above were taken again on the same placement, with
+routed crossbar views and the tree-stage ingress views, after three findings
+in the reports of commit 2eca0bb.
+
+Hold repair after the tree had put 5,233 buffers in the top, 4,278 of them in
+the 4 um channel and the east column, on the plane stage registers'
+inputs. The crossbar's registers were clocked 65 ps ahead of the east column,
+whose registers capture the crossbar's output registers across the channel
+with almost no wire between them. With the crossbar on the main mean the
+repair still took 2,967 buffers, because the column's link wire is slower
+against the partitions' cells at the fast corner than at the slow one. A
+one-corner session at FF on that tree shows the margin::
+
+    285.9 ^ u_crossbar/clk (crossbar)
+    476.7 v u_crossbar/out_data[845] (crossbar)          190.8 clock to output
+    502.6 ^ u_planes.pln_data[845]$_DFF_P_/CLK           capture clock
+
+``flow/quad/clock_balance.tcl`` now puts the crossbar's registers on the main
+mean and the east column 45 ps ahead of it. Hold repair then inserts 527
+buffers.
+
+The resets' input delay counted from the registers' mean arrival, so the
+bound on their wire to the synchronizers (one period, ``-ignore_clock_latency``)
+also carried the tree's 854 ps insertion delay, and the synchronizers'
+recovery checks missed by 314 ps. The resets now count from the clock edge at
+the port, with the reason in the SDC.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Hold buffers
+     - Setup WNS / TNS at SS (ps)
+     - Hold WNS at FF (ps)
+     - Slew over 120 / 90 ps (pins)
+     - Cells
+   * - crossbar 65 ps ahead of the column (commit 2eca0bb)
+     - 5,233
+     - -268.9 / -7,768
+     - -31.1
+     - 38 / 1,391
+     - 31,508
+   * - crossbar on the main mean
+     - 2,967
+     - -201.2 / -2,023
+     - +10.0
+     - 75 / 1,448
+     - 29,235
+   * - and the east column 45 ps ahead (commit 452ecba)
+     - 527
+     - -169.8 / -1,647
+     - +10.0
+     - 74 / 1,440
+     - 26,789
+
+All setup misses left after the tree are at ingress input pins
+(``xb_grant``, ``xb_reject``, ``xb_take`` and ``hl_up``). The worst, at
+``u_ingress0/xb_grant``, arrives 263 ps after the mean, inside the ingress's
+300 ps budget, but the routed ingress's timing view wants it 93 ps after the
+mean: the ingress's own grant path misses its budget, as part of its routed
+setup miss.
+
+The global route of this tree kept 2,676 units of overflow, against 2,861::
+
+    Total          3291037        710753           21.60%             3 /  7 / 2676
+    middle cut total: 1251 nets on 1887 tracks (66.3%), spine 29.376 um wide at y 186.975 um
+    over u_crossbar, horizontal                1955
+    spine, vertical                             536
+
+The congestion report gives the spine 26 vertical tracks in each 0.57 um
+gcell after the power grid, about 1,340 across its width. The overflow over
+the crossbar strip is on vertical nets of the spine (repair buffer pairs 70
+to 100 um apart) that the router pushed sideways onto the strip, where the
+top has no horizontal track. Counting the nets whose pins span each height
+of the spine shows where the load comes from. The health table, its copy
+and the selects behind the queue checks and the lookups are about 7,700
+cells (725 um2 of logic) spread from y = 130 to 215 um, and their own nets
+add about 400 crossings there:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Height in the spine (um)
+     - 80
+     - 140
+     - 165
+     - 190
+     - 220
+     - 260
+     - 300
+   * - Nets across, all
+     - 919
+     - 1,142
+     - 1,309
+     - 1,231
+     - 794
+     - 580
+     - 439
+   * - of them health table nets
+     - 6
+     - 240
+     - 408
+     - 428
+     - 41
+     - 19
+     - 18
+
+We tried to hold the health cells in a 70 um region at the spine's north
+end, where fewer nets cross. The placer's own regions diverged (GPL-0302,
+GPL-0304: it counts every fixed instance of the core against the region's
+area). Held fixed in the box, the rest of the top did not converge in global
+placement (overflow 0.6 after 3,000 iterations, and again 0.7 after 1,600 in a
+second placement around the legalized table). Moved there after global
+placement and legalized, the cells left their table update logic and
+neighbours behind, and the nets across the spine rose to 1,569 at y = 300 um
+and 1,319 at y = 220 um. The region was not kept.
+
+
 Open
 ----
 

@@ -129,9 +129,10 @@ export GLOBAL_ROUTE_ARGS     = -congestion_iterations 20 -congestion_report_iter
 # top is not repaired on global-route parasitics.
 export SKIP_INCREMENTAL_REPAIR = 1
 
-# Detailed routing stops after 20 rounds. The violations left then are read
+# Detailed routing stops after 12 rounds. With the middle cut's overflow left by
+# global routing it does not converge, and the violations left then are read
 # from the route report rather than waited for.
-export DETAILED_ROUTE_END_ITERATION = 20
+export DETAILED_ROUTE_END_ITERATION = 12
 export PRE_GLOBAL_ROUTE_TCL  = flow/quad/route_setup.tcl
 export POST_GLOBAL_ROUTE_TCL = flow/quad/route_report.tcl
 
