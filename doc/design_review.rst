@@ -176,7 +176,12 @@ result so far.
        tree built on routed crossbar views, the cut carries 1,270 nets (67%,
        M3 at 76% and M7 at 48%), and global routing leaves 2,861 units of
        overflow, most of it pushed over the crossbar strip (commit cceebac).
-       Open.
+       The spine has about 1,340 vertical tracks at global routing after the
+       power grid, and the health table's 7,700 cells around the middle add
+       about 400 nets to the 880 that cross there; with the plane stage hold
+       buffers gone, 2,676 units of overflow are left (commit 946a540).
+       Holding those cells at the spine's north end was tried and not kept
+       (the clock tree and routing record). Open.
    * - DR-12
      - A 260 um M7 run from a strong buffer at SS has a far-end slew of 125
        to 160 ps, above 120 ps (base) and 90 ps (ECO), and the ECO could not
@@ -190,7 +195,8 @@ result so far.
        of the pins over 90 ps, 264 are on scan-enable buffers, 60 at ingress
        pins and 25 at crossbar pins. At the global route of commit cceebac,
        with 2,861 units of overflow: 654 pins over 120 ps and 3,455 over
-       90 ps. Not yet clean.
+       90 ps; at that of commit 946a540, with 2,676, 605 and 3,370. Not yet
+       clean.
    * - DR-13
      - No top layer crosses the crossbar strip from east to west, so the
        depth registers reach ingress 0 only around the south end (470 to
@@ -202,8 +208,12 @@ result so far.
        (commit 749bbcd): the depth registers reach the crossbar with 724 ps
        of slack and the load figure reaches the ingresses with 700 ps, and
        inside the partitions the load logic and the plane decision meet
-       (crossbar 0.0 ps, ingress -2.1 ps). Flat timing across the netlists
-       after routing: not yet run.
+       (crossbar 0.0 ps, ingress -2.1 ps). Flat timing across the routed
+       netlists (``make flat-timing``, top of commit 946a540): the depth
+       registers reach the crossbar's load registers with 672.9 ps of slack
+       at SS; the lookup answers into the ingresses' flow-table RAM miss by
+       120.5 ps, and the whole design by 622.8 ps, on the top's unrepaired
+       route.
    * - DR-14
      - With the platform's 2 um row halo, a 4 um gap between regfiles keeps
        no rows, so hold and ECO cells have no sites and short rows miss taps.

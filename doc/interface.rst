@@ -462,7 +462,8 @@ AXI4-Lite registers
 -------------------
 
 The slave handles one access at a time. When a read and a write are both
-waiting, the order is free. A write with ``wstrb`` other than ``4'hF`` returns
+waiting, the order is free. Every register is a 32-bit word, and address bits
+1:0 are ignored. A write with ``wstrb`` other than ``4'hF`` returns
 SLVERR and has no effect. An address outside the map returns DECERR; a read
 of it returns 0. A write to a read-only register returns OKAY and has no
 effect. Every register below is in the core domain.

@@ -162,12 +162,14 @@ FLAT_QUAD_DIR     ?= $(VIEWS_DIR)/quad
 
 .PHONY: flat-timing
 flat-timing:
+	mkdir -p $(CHECKS)
+	failed=""; \
 	for corner in slow fast; do \
 	  FLAT_CORNER=$$corner FLAT_MODE=func FLAT_OUT=$(CHECKS)/flat FLAT_SDC=constraints/quad.sdc \
 	  FLAT_INGRESS=$(FLAT_INGRESS_DIR)/ingress.v FLAT_INGRESS_SPEF=$(FLAT_INGRESS_DIR)/ingress.spef \
 	  FLAT_CROSSBAR=$(FLAT_CROSSBAR_DIR)/crossbar.v FLAT_CROSSBAR_SPEF=$(FLAT_CROSSBAR_DIR)/crossbar.spef \
 	  FLAT_QUAD=$(FLAT_QUAD_DIR)/quad.v FLAT_QUAD_SPEF=$(FLAT_QUAD_DIR)/quad.spef \
-	  sta -no_init -exit scripts/flat_timing.tcl > $(CHECKS)/flat_$$corner.log 2>&1 || \
-	  { tail -3 $(CHECKS)/flat_$$corner.log; exit 1; }; \
-	  grep "^FLAT " $(CHECKS)/flat_$$corner.log; \
-	done
+	  sta -no_init -exit scripts/flat_timing.tcl > $(CHECKS)/flat_$$corner.log 2>&1 || failed="$$failed $$corner"; \
+	  grep "^FLAT " $(CHECKS)/flat_$$corner.log || tail -3 $(CHECKS)/flat_$$corner.log; \
+	done; \
+	if [ -n "$$failed" ]; then echo "flat timing failed at:$$failed"; exit 1; fi

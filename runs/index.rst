@@ -272,3 +272,13 @@ something is linked in the last column.
      - 11 (router)
      - 6,728 (cells)
      - `Routing <routing.rst>`_
+   * - quad, 183.6 um
+     - flow of 946a540
+     - routed (12 rounds from 2,676 units of overflow), filled, GDS; whole ``signoff run``, recorded in ``runs/signoff.csv``
+     - -581.1
+     - -197,400 (1,103 endpoints)
+     - -512.1 (shift, SS)
+     - 2,676 (allowed into detailed routing)
+     - 597 (router)
+     - 26,789 (cells)
+     - `Clock tree and routing of the top <top_route.rst>`_

@@ -368,30 +368,83 @@ neighbours behind, and the nets across the spine rose to 1,569 at y = 300 um
 and 1,319 at y = 220 um. The region was not kept.
 
 
+Detailed routing, fill and GDS of the top
+-----------------------------------------
+
+Detailed routing started from the global route with 2,676 units of overflow,
+on eight threads and bounded at 12 rounds (commit 946a540). It took 1 hour
+44 minutes. The violations after each round::
+
+    round        0       1      2      3      4      5      6      7      8    9    10   11   12
+    violations   24,683  8,285  7,735  2,518  1,681  1,269  1,077  1,035  988  926  790  695  597
+
+The 597 markers left are 357 over the crossbar strip, 224 in the spine, 10
+in the channel and 6 over the ingress column. By kind: 263 shorts on M6
+(top nets that global routing had sent sideways over the strip, where the
+strip's abstract blocks M1 to M6), 151 end-of-line keep-outs on M3 to M6, 123
+other shorts on M2 to M5, 24 spacing and 8 via cut spacing markers. The
+route was filled and written to GDS with the partitions' layouts merged. The
+kit's memories have no layout and stay empty cells, as in the ingress.
+
+The flow's own two-corner report of the filled database::
+
+    final  func setup slow worst   -581.1 ps  total  -325800.4 ps
+    final  func hold  fast worst   -216.0 ps  total  -210712.6 ps
+    final  slew over 120 ps: 911 pins
+    final  slew over 90 ps: 4705 pins
+    final  cells 26789
+
+The worst setup paths are the configuration bus from the registers in the
+south strip to the north ingress (``cfg_hash_seed`` into ``u_ingress0``,
+-581 ps on a 300 ps budget) and the status counters in ``u_regs`` (-243 ps),
+both on nets that detour around the middle cut. The worst hold misses are
+scan shift paths into the counters and lookup answers at the fast corner.
+Routed repair was not run.
+
+
+Whole sign-off of the routed top
+--------------------------------
+
+``signoff run signoff/quad.toml --record`` on this database (figures in
+``runs/signoff.csv``). Bench, gate simulation, equivalence, coverage,
+mutants, the RTL check, power, the SDC and exception checks pass. The misses::
+
+    FAIL  structure    unread_input: s_axi_araddr[1:0], s_axi_awaddr[1:0]
+    FAIL  crossings    268 crossings with no [[crossing]] entry (scan_in into the partitions; the
+                       ingresses' constant correction-count bit into u_regs)
+    FAIL  macros       lef/ingress: 12 differences from the LEF that the layout was made with
+    FAIL  electrical   slew/func/SS: 911 pins over; worst u_ingress1/inj_skip[1] 2.152 ns
+    FAIL  slack        setup/func/SS: -0.58111 ns, u_regs.cfg_hash_seed[12] to u_ingress0/cfg_hash_seed[12]
+                       hold/shift/SS: -0.51211 ns, s_axi_awaddr[10] to u_axi.req_word[8]
+                       output_hold/func/FF: -0.03196 ns, u_planes.pln_data[162] to pln0_data[162]
+    FAIL  clocks       port_skew/func/SS/clk: 0.14079 ns (at most 0.05555), 1132 of 1144 port registers over
+    FAIL  routing      router markers (cut shorts, end-of-line, spacing) in the spine and over the strip
+    FAIL  ir           drop/VDD 2.4733 %, drop/VSS 4.0956 % (at most 2), at u_ingress2
+    FAIL  lvs          5 shorts, one of them VDD to VSS to two clock nets
+
+The byte offset bits of the AXI addresses are now allowed with their reason
+(every register is a 32-bit word, which the specification now says), and the
+two crossing groups are listed with theirs; both were added after this run.
+The ingress view mismatch comes from the placement, which was made on the
+placed ingress's abstract. The east column's early clock, chosen above for
+the plane stage hold, costs the output hold and the port skew, so the next
+balance keeps the column on the mean and moves the crossbar later instead.
+
+The project's own checks on the routed databases: the scan shift passes on
+all 24 chains (ingress 901 or 902 flops, crossbar 390 or 391, top 812, 813,
+568 and 568), the four-state reset simulation passes, SLVT is 0.7% of the
+top's cells, and ``make flat-timing`` reports -622.8 ps of setup at SS and
+-337.7 ps of hold at FF, with the queue depth paths (DR-13) meeting by
+672.9 ps.
+
 Open
 ----
 
-- The spine's middle cut needs relief before the top can route: long vertical
-  top nets moved to M7, which is half empty at the cut, and the health copy and
-  queue selects placed away from the cut.
-- The health lookup and the grant answers into the north ingress miss setup by
-  about 200 ps.
-- The top's trunks keep the default rule, because global routing drops a rule
-  per round while overflow remains (GRT-0273), which took about ten minutes a
-  round with 34 trunk nets.
-- The earlier items below stand.
-
-
-- The overflowing scan-enable net needs a repeater in the spine or a load
-  split at its ten registers, and the port buffers and hold buffers of that
-  tree need repair on global-route parasitics once no overflow is left.
-- Detailed routing was started from this global route and stopped after
-  its first round, which took 17.6 minutes on four threads and left 10,637
-  violations, most of them on M2 and M3 (end-of-line keep-out, spacing and
-  shorts). Where they lie was not examined. Fill, GDS, the M8 and M9 report
-  and the hand-off views were not reached.
-- Hold is judged here in the flow's two-corner session. It was not taken in
-  one session a corner, as sign-off does, so the link and AXI figures are
-  unchecked.
-- The partitions' clock latency is not balanced yet: the views are from
-  placed partitions.
+- The middle cut needs more vertical tracks than the 29.4 um spine gives
+  with the health table beside it: a wider spine, or the table where vertical
+  tracks are free (the south strip or an ingress channel), then a route with
+  no overflow.
+- Clock balance: east column on the mean, crossbar later; hold repair on
+  axi_clk paths in one session a corner; a routed repair step.
+- Place the top again on the routed partition views.
+- The top's trunks keep the default rule (GRT-0273).

@@ -37,9 +37,10 @@ file mkdir $out
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set corner_code [dict get {slow SS fast FF} $corner]
 set libs {}
-foreach group {AO INVBUF OA SEQ SIMPLE} {
+# The platform's releases of each group; SIMPLE has a later FF file that the flow does not read.
+foreach {group release} {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120} {
   foreach flavour {RVT LVT SLVT} {
-    lappend libs {*}[glob -nocomplain $lib_dir/asap7sc7p5t_${group}_${flavour}_${corner_code}_nldm_*.lib*]
+    lappend libs {*}[glob -nocomplain $lib_dir/asap7sc7p5t_${group}_${flavour}_${corner_code}_nldm_${release}.lib*]
   }
 }
 if {[llength $libs] != 15} {
@@ -82,10 +83,17 @@ if {$corner eq "slow"} {
 report_checks -path_delay $delay -group_path_count 20 -format end > $out/endpoints_${corner}_${mode}.rpt
 report_checks -path_delay $delay -group_path_count 5 -fields {fanout cap slew} -digits 1 > $out/paths_${corner}_${mode}.rpt
 
-# Queue depths to the plane decision (DR-13) and the decision itself
-report_checks -path_delay $delay -through [get_pins -hierarchical u_planes/*qdepth*] \
+# Queue depths to the plane decision (DR-13) and the decision itself. The final
+# netlists are flat, so register names keep their module path with dots.
+set depth_registers [get_cells {u_planes.qdepth*}]
+set decision_registers [get_cells {u_ingress*/u_head.*}]
+if {![llength $depth_registers] || ![llength $decision_registers]} {
+  puts "FLAT ERROR: no queue depth or decision registers found"
+  exit 2
+}
+report_checks -path_delay $delay -from $depth_registers \
   -group_path_count 3 -digits 1 > $out/qdepth_${corner}_${mode}.rpt
-report_checks -path_delay $delay -to [get_pins -hierarchical u_ingress*/u_head/*] \
+report_checks -path_delay $delay -to $decision_registers \
   -group_path_count 3 -digits 1 > $out/decision_${corner}_${mode}.rpt
 
 set worst [sta::worst_slack_cmd $delay]

@@ -48,3 +48,21 @@ scheme = "reset"
 from = ["rst_n", "axi_rst_n"]
 modes = ["func"]
 reason = "outside reset pins, asserted asynchronously and released through two-stage synchronizers"
+
+[[crossing]]
+scheme = "static"
+from = ["u_ingress*.evt_ecc_corr", "u_ingress*.evt_ecc_uncorr"]
+to = ["u_regs.port_count"]
+reason = "bit 1 of each ingress's correction counts is constant with one shared read path, so its timing view gives it no clock"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_crossbar.scan_in", "u_ingress*.scan_in"]
+modes = ["func"]
+reason = "scan data, which matters only while scan_en is high; functional mode holds scan_en low and the chains are timed in shift mode"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
+reason = "every register is a 32-bit word at a word address, so the byte offset bits are ignored (specification, AXI4-Lite registers)"

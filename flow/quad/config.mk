@@ -33,6 +33,8 @@ else
 QUAD_VIEWS = build/views
 export ADDITIONAL_LEFS = $(QUAD_VIEWS)/ingress/ingress.lef $(QUAD_VIEWS)/crossbar/crossbar.lef
 export ADDITIONAL_GDS  = $(QUAD_VIEWS)/ingress/ingress.gds $(QUAD_VIEWS)/crossbar/crossbar.gds
+# The kit's memories have an abstract and no layout, as in the ingress.
+export GDS_ALLOW_EMPTY = fake.*
 PARTITION_LIBS = $(QUAD_VIEWS)/ingress/ingress_CORNER.lib $(QUAD_VIEWS)/crossbar/crossbar_CORNER.lib
 QUAD_VIEW_LATENCY ?= 1
 endif
