@@ -27,3 +27,18 @@ ingress,setup_slack_ns,-0.31599
 ingress,synth_cells,22846
 ingress,timed_endpoints,16982
 ingress,wire_length_um,246887
+quad,bench_gbps_per_port,230.42
+quad,bench_head_latency_cycles,8
+quad,cell_area_um2,3179.49
+quad,core_area_um2,65825.1
+quad,die_area_um2,66079.5
+quad,excepted_endpoints,72
+quad,exceptions,6
+quad,hold_slack_ns,-0.512106
+quad,max_delays_ns,11.111
+quad,period_ns,1.111
+quad,power_mw,320.852
+quad,setup_slack_ns,-0.581107
+quad,synth_cells,19200
+quad,timed_endpoints,19039
+quad,wire_length_um,404113

@@ -421,10 +421,14 @@ mutants, the RTL check, power, the SDC and exception checks pass. The misses::
     FAIL  routing      router markers (cut shorts, end-of-line, spacing) in the spine and over the strip
     FAIL  ir           drop/VDD 2.4733 %, drop/VSS 4.0956 % (at most 2), at u_ingress2
     FAIL  lvs          5 shorts, one of them VDD to VSS to two clock nets
+    FAIL  drc          26 markers in 6 rules that stock blocks do not break (137 of 684 windows)
+    FAIL  levels       the ingress and crossbar runs fail
+    SIGNOFF FAIL quad (not signed off): 18 passed; failed: structure, crossings, macros, routing, ir, drc, lvs, slack, clocks, electrical, levels
 
 The byte offset bits of the AXI addresses are now allowed with their reason
 (every register is a 32-bit word, which the specification now says), and the
-two crossing groups are listed with theirs; both were added after this run.
+two crossing groups are listed with theirs; both were added after this run,
+and ``signoff run --only structure,crossings`` then passes.
 The ingress view mismatch comes from the placement, which was made on the
 placed ingress's abstract. The east column's early clock, chosen above for
 the plane stage hold, costs the output hold and the port skew, so the next
@@ -435,7 +439,10 @@ all 24 chains (ingress 901 or 902 flops, crossbar 390 or 391, top 812, 813,
 568 and 568), the four-state reset simulation passes, SLVT is 0.7% of the
 top's cells, and ``make flat-timing`` reports -622.8 ps of setup at SS and
 -337.7 ps of hold at FF, with the queue depth paths (DR-13) meeting by
-672.9 ps.
+672.9 ps. ``make check-ir-split`` fails: the top's 4.10% against its 2%
+peaks inside an ingress, and with the ingress's own 2.17% the stacked drop
+is 6.27% against 3%. The script read the drop as a bare number, and the
+report now gives it as a record with its value; both are read.
 
 Open
 ----

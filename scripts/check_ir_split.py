@@ -21,6 +21,9 @@ def ir_drop(level, path):
         raise ValueError(f"{level}: the ir check was not run in {path}")
     check = report.get("checks", {}).get("ir")
     figure = check.get("figures", {}).get("ir_drop_pct") if isinstance(check, dict) else None
+    # Later reports give each figure as a record with its value.
+    if isinstance(figure, dict):
+        figure = figure.get("value")
     if isinstance(figure, bool) or not isinstance(figure, (int, float)):
         raise ValueError(f"{level}: {path} has no ir_drop_pct figure")
     return float(figure)
