@@ -181,7 +181,9 @@ result so far.
        about 400 nets to the 880 that cross there; with the plane stage hold
        buffers gone, 2,676 units of overflow are left (commit 946a540).
        Holding those cells at the spine's north end was tried and not kept
-       (the clock tree and routing record). Open.
+       (the clock tree and routing record). Detailed routing from that
+       global route, bounded at 12 rounds, left 597 markers, most of them
+       shorts on M6 over the crossbar strip. Open.
    * - DR-12
      - A 260 um M7 run from a strong buffer at SS has a far-end slew of 125
        to 160 ps, above 120 ps (base) and 90 ps (ECO), and the ECO could not
@@ -195,8 +197,9 @@ result so far.
        of the pins over 90 ps, 264 are on scan-enable buffers, 60 at ingress
        pins and 25 at crossbar pins. At the global route of commit cceebac,
        with 2,861 units of overflow: 654 pins over 120 ps and 3,455 over
-       90 ps; at that of commit 946a540, with 2,676, 605 and 3,370. Not yet
-       clean.
+       90 ps; at that of commit 946a540, with 2,676, 605 and 3,370, and on
+       its routed database 911 and 4,705, the worst 2.15 ns on configuration
+       nets pushed over the strip. Not yet clean.
    * - DR-13
      - No top layer crosses the crossbar strip from east to west, so the
        depth registers reach ingress 0 only around the south end (470 to
