@@ -16,6 +16,11 @@ source $::env(BLOCK_SDC)
 estimate_parasitics -placement
 
 # REPAIR
+# Slew and capacitance are repaired here only where the level sets CTS_REPAIR_DESIGN, so that
+# the crossbar and the top keep the results they were signed off with.
+if {[env_var_equals CTS_REPAIR_DESIGN 1]} {
+  repair_design_helper
+}
 repair_timing_helper
 detailed_placement
 check_placement -verbose

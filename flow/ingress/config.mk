@@ -69,6 +69,7 @@ export TNS_END_PERCENT               = 100
 
 # ROUTING
 export ROUTE_LAYERS_TCL = flow/ingress/route_layers.tcl
+export POST_GLOBAL_ROUTE_TCL = flow/ingress/route_report.tcl
 
 # Global routing ends with one clock leaf net over a gcell at a regfile's edge, where the
 # macro leaves M4 no track (3 units of overflow in all). The route goes on, and detailed
@@ -77,3 +78,13 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 
 # CLOCK TREE, ROUTING AND FINISHING
 include flow/common/partition.mk
+
+# The ingress is routed once with no repair at global routing, so the tree's repair also
+# takes slew and capacitance, and setup is repaired again after the hold buffers are legal.
+export CTS_REPAIR_DESIGN = 1
+export POST_CTS_TCL      = flow/ingress/cts_repair.tcl
+
+# The clock trunks keep the default rule, as at the top. While overflow remains, global routing
+# drops the rule from one net per round of 30 iterations (GRT-0273), and the ingress has 61
+# trunk nets, so only the layer adjustments are made before the route.
+export PRE_GLOBAL_ROUTE_TCL = $(ROUTE_LAYERS_TCL)

@@ -72,3 +72,42 @@ for {set word 0} {$word < 5} {incr word} {
   put_macro [dict get $regfiles 0 $word] $x $north_y
   put_macro [dict get $regfiles 1 $word] $x $south_y
 }
+
+# PIN-SIDE GAPS
+# Under an M6 band no horizontal layer crosses a macro, so a net from a gap to a neighbouring
+# gap or to the east logic has to leave the row and come back. The part of each gap that lies
+# under a band gets a soft placement blockage: global placement puts no logic there, while
+# pin buffers, hold cells and the tree can still be legalized into it. Blocking whole gaps
+# packed the corners and overflowed global routing.
+source flow/common/m6_bands.tcl
+
+proc block_gap {left right bottom top} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  foreach span [m6_band_spans] {
+    lassign $span band_bottom band_top
+    set low [expr {max($bottom, $band_bottom)}]
+    set high [expr {min($top, $band_top)}]
+    if {$high <= $low} continue
+    set blockage [odb::dbBlockage_create $block [expr {round($left * $dbu)}] [expr {round($low * $dbu)}] \
+      [expr {round($right * $dbu)}] [expr {round($high * $dbu)}]]
+    $blockage setSoft
+    puts [format "gap blockage %8.3f %8.3f %8.3f %8.3f" $left $low $right $high]
+  }
+}
+
+set north_row [list $ram]
+set south_row {}
+for {set word 0} {$word < 5} {incr word} {
+  lappend north_row [dict get $regfiles 0 $word]
+  lappend south_row [dict get $regfiles 1 $word]
+}
+foreach row [list $north_row $south_row] {
+  for {set index 1} {$index < [llength $row]} {incr index} {
+    set west [[lindex $row [expr {$index - 1}]] getBBox]
+    set east [[lindex $row $index] getBBox]
+    block_gap [expr {double([$west xMax]) / $dbu}] [expr {double([$east xMin]) / $dbu}] \
+      [expr {double(max([$west yMin], [$east yMin])) / $dbu}] \
+      [expr {double(min([$west yMax], [$east yMax])) / $dbu}]
+  }
+}
