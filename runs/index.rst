@@ -272,3 +272,13 @@ something is linked in the last column.
      - 11 (router)
      - 6,728 (cells)
      - `Routing <routing.rst>`_
+   * - ingress
+     - e0b685c and the routing limit of the next commit, six threads
+     - global route (detailed routing started with the overflow)
+     - -385.1 at global route
+     - -73,396 at global route
+     - -21.8 at global route
+     - 482
+     - 317 after round 13 (router)
+     - 6,441 (placed design)
+     - `Routing <routing.rst>`_

@@ -468,6 +468,141 @@ which cannot reach 2 with one shared read path; they are now allowed with
 that reason, and ``signoff run --only structure`` passes. The others stand
 in the pending list.
 
+Ingress: gaps under the M6 bands
+--------------------------------
+
+The routed setup miss of commit 68efd93 came from cells that global placement
+had put in the pin-side gaps of the regfile rows, not from the regfile pins.
+An M6 band lies across each row (10.9 to 25.2 um over the south row, 54.1 to
+68.4 um over the north row), and under a band no horizontal layer crosses a
+regfile, since M2 to M4 are the macro's obstruction and M6 is reserved. A net
+from a gap to the next gap or to the east logic therefore leaves the row and
+comes back. The worst path of that run starts at ``d_cutpt[8][0]``, placed in
+the gap east of VC 0 word 3 at y = 63.3 um. Its 3-pin net spans 12.6 um, but it
+was extracted at 25.6 fF, so the scan flop's output took 258 ps with a 444 ps
+slew, and its clock came 210 ps after the regfile's::
+
+    446.9  446.9   clock network delay (propagated)
+    2   27.0  444.1  257.8  704.7 ^ g_vc[0].u_vc.d_cutpt[8][0]$_DFFE_PP_/QN (SDFHx1_ASAP7_75t_R)
+    237.1 1348.1   clock network delay (propagated)    (capture, regfile wclk)
+    -316.0   slack (VIOLATED)
+
+In that placement the eight gaps held 3,968 cells (473 um2) and 146 flops,
+among them 19 ``d_cutpt`` registers between VC 0 words 3 and 4. The clock
+slew and hold misses of that run were on the same registers.
+
+We now give each gap a soft placement blockage where it lies under a band
+(``flow/ingress/macros.tcl``), so that global placement puts no logic there
+while legalization can still use the rows for tree, repair and hold cells.
+Blocking the whole gaps, the first try, raised the utilization that global
+placement sees from 56.4% to 69.9%, and global routing kept about 5,900 units
+of overflow at its 15th round, packed into the north-east and south-west
+corners. With the band parts blocked it sees 62.7%, and the gaps hold 2,068
+cells (229 um2), of which 228 small cells (14 um2) stand under a band.
+
+The tree's repair now also repairs slew and capacitance (``CTS_REPAIR_DESIGN``,
+set only by the ingress, so the crossbar and the top are unchanged) and
+repairs setup once more after the hold buffers are legal. Legalizing 3,013
+hold buffers had moved cells by up to 41 um and cost 47 ps in the first try.
+The second pass took the tree's setup from -11.8 ps to +2.7 ps with hold at
++17.1 ps.
+
+The supply grid has M5 pairs every 2.7 um instead of 5.4 um, and one more M6
+pair at each edge of the free span of every band period, which halves the M5
+run into the middle of a band. The flow's static drop on the placed design
+went from 2.06% to 0.85% (VDD) and 0.83% (VSS).
+
+The clock trunks keep the default rule. While overflow remained, global
+routing dropped the rule from one of the 61 trunk nets per round of 30
+iterations (GRT-0273), and a round took about 10 minutes.
+
+Global routing still ends with overflow and far from the tree's timing::
+
+    M4              201321        102319           50.82%             2 /  1 / 243
+    M5              187293         66212           35.35%             1 /  2 / 98
+    Total           895640        465103           51.93%             6 /  5 / 482
+    worst slack max -385.1
+    worst slack min -21.8
+
+The worst paths now run from the read data of VC 1 word 2 through the
+correction logic to the launch registers, and the long nets are again ones
+that cross a regfile, now outside the bands. A syndrome gate in the lower part
+of the gap east of VC 1 word 3, at (69.5, 3.5) um, drives two gates east of
+word 4 at (85.3, 7.6) um, and its net had 33.3 fF at global routing. Over the
+rows M6 is the only horizontal layer, the free spans are 10.3 um (south, low),
+3.3 um and 2.4 um wide at the band edges and 11.2 um (north, high), and the
+new edge pairs take part of them. The overflow sits over the west end of the
+south row (x = 10 to 30 um) and over VC 1 word 4 (x = 70 to 80 um).
+
+Detailed routing was started on that global route with its overflow,
+because no other database of the new floorplan could be finished in the
+session, and it was stopped after 16 rounds (``DETAILED_ROUTE_END_ITERATION``)::
+
+    Number of violations = 22875   (round 0)
+    Number of violations = 1992    (round 3)
+    Number of violations = 348     (round 12)
+
+.. list-table:: Ingress before and after, figures at SS unless noted
+   :header-rows: 1
+
+   * - Figure
+     - Flow of 1be961b, signed off at 68efd93
+     - Commit e0b685c and later, six threads
+   * - Row utilization seen by global placement
+     - 56.4%
+     - 62.7%
+   * - Cells in the pin-side gaps
+     - 3,968 (473 um2), 146 flops
+     - 2,068 (229 um2), 228 small cells under a band
+   * - Static drop, flow's analysis of the placed design
+     - 2.06% (VDD)
+     - 0.85% (VDD), 0.83% (VSS)
+   * - Setup and hold after the tree's repair
+     - -34.5 ps, +10.0 ps
+     - +2.7 ps, +17.1 ps
+   * - Global route overflow
+     - 3
+     - 482
+   * - Setup and hold at global route
+     - -339 ps (repair log), not reported
+     - -385.1 ps, -21.8 ps
+   * - Router markers
+     - 11 after 64 rounds
+     - 317 after round 13 (route running)
+   * - Setup, routed
+     - -316.0 ps (1,613 endpoints)
+     - not measured
+   * - Hold at FF, routed
+     - -63.2 ps
+     - not measured
+   * - Slews over 120 ps
+     - 708, up to 560 ps
+     - not measured
+   * - Static drop, sign-off
+     - 2.16%
+     - not run
+
+What was not run or is open:
+
+- Detailed routing, fill, the final report, the views and ``signoff run`` of
+  this floorplan had not finished when this record was written.
+- The next placement has to keep every net that crosses a regfile off the
+  narrow M6 spans over the rows. Blocking whole gaps does that, but the rows
+  then need the area back elsewhere (fewer hold buffers, or a lower
+  utilization), and the M6 edge pairs may have to give way to M5 alone.
+- The ``rtl`` check's miss was read from the points list of the 68efd93 run.
+  About 600 registers have no partner because the synthesized netlist names
+  them differently from the RTL: each unpacked array ``s_data[2]`` of 256 bits
+  became one 512-bit register ``s_data[0][0]`` to ``s_data[0][511]``, so the
+  RTL's ``s_data[1][k]`` is ``s_data[0][256 + k]`` in the netlist, and
+  ``s_sb[2]`` likewise. Some scalar registers (``fp``, ``fk``, ``occ``, the
+  pointers and ``u_credit.pending``) are unpaired too, for reasons not traced
+  yet. Every
+  next state, macro input and output that reads an unpaired register is then
+  reported as differing (1,326 registers, 694 macro inputs, 3 outputs), while
+  equivalence with the synthesized netlist and gate simulation pass. Keeping
+  the element names in synthesis is the fix; nothing in the RTL changes.
+
 Not run or not checked
 ----------------------
 

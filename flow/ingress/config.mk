@@ -71,10 +71,14 @@ export TNS_END_PERCENT               = 100
 export ROUTE_LAYERS_TCL = flow/ingress/route_layers.tcl
 export POST_GLOBAL_ROUTE_TCL = flow/ingress/route_report.tcl
 
-# Global routing ends with one clock leaf net over a gcell at a regfile's edge, where the
-# macro leaves M4 no track (3 units of overflow in all). The route goes on, and detailed
-# routing, which sees the pin's real shape, is left to clear it.
+# Global routing ends with overflow over the regfile rows, where M6 is the only horizontal
+# layer (482 units with the band parts of the gaps blocked). The route goes on, and detailed
+# routing is left to clear it.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
+
+# Detailed routing stops after 16 rounds. The first routed run took 64 rounds and 2 h 17 min,
+# and only went from 25 to 11 markers after round 18.
+export DETAILED_ROUTE_END_ITERATION = 16
 
 # CLOCK TREE, ROUTING AND FINISHING
 include flow/common/partition.mk
