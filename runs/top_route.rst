@@ -250,9 +250,9 @@ started, so the top has no routed database, no GDS and no whole sign-off run.
 Plane stage hold, resets and the middle cut
 -------------------------------------------
 
-The tree and global route above were taken again on the same placement, with
-routed crossbar views and the tree-stage ingress views, after three findings
-in the reports of commit 2eca0bb.
+The tree and global route above were taken again on the same placement, now
+with the views of the routed crossbar and the routed ingress (late clock tree
+path 453.6 ps at SS), after three findings in the reports of commit 2eca0bb.
 
 Hold repair after the tree had put 5,233 buffers in the top, 4,278 of them in
 the 4 um channel and the east column, on the plane stage registers'
