@@ -541,6 +541,7 @@ session, and it was stopped after 16 rounds (``DETAILED_ROUTE_END_ITERATION``)::
     Number of violations = 22875   (round 0)
     Number of violations = 1992    (round 3)
     Number of violations = 348     (round 12)
+    Number of violations = 311     (round 14)
 
 .. list-table:: Ingress before and after, figures at SS unless noted
    :header-rows: 1
@@ -568,7 +569,7 @@ session, and it was stopped after 16 rounds (``DETAILED_ROUTE_END_ITERATION``)::
      - -385.1 ps, -21.8 ps
    * - Router markers
      - 11 after 64 rounds
-     - 317 after round 13 (route running)
+     - 311 after round 14 (route running)
    * - Setup, routed
      - -316.0 ps (1,613 endpoints)
      - not measured
@@ -597,9 +598,9 @@ What was not run or is open:
   RTL's ``s_data[1][k]`` is ``s_data[0][256 + k]`` in the netlist, and
   ``s_sb[2]`` likewise. Some scalar registers (``fp``, ``fk``, ``occ``, the
   pointers and ``u_credit.pending``) are unpaired too, for reasons not traced
-  yet. Every
-  next state, macro input and output that reads an unpaired register is then
-  reported as differing (1,326 registers, 694 macro inputs, 3 outputs), while
+  yet. Every next state, macro input and output that reads an unpaired
+  register is then reported as differing (1,326 registers, 694 macro inputs,
+  3 outputs), while
   equivalence with the synthesized netlist and gate simulation pass. Keeping
   the element names in synthesis is the fix; nothing in the RTL changes.
 
