@@ -279,6 +279,6 @@ something is linked in the last column.
      - -73,396 at global route
      - -21.8 at global route
      - 482
-     - 311 after round 14 (router)
+     - 287 after 16 rounds (router)
      - 6,441 (placed design)
      - `Routing <routing.rst>`_

@@ -541,7 +541,7 @@ session, and it was stopped after 16 rounds (``DETAILED_ROUTE_END_ITERATION``)::
     Number of violations = 22875   (round 0)
     Number of violations = 1992    (round 3)
     Number of violations = 348     (round 12)
-    Number of violations = 311     (round 14)
+    Number of violations = 287     (round 15, the last)
 
 .. list-table:: Ingress before and after, figures at SS unless noted
    :header-rows: 1
@@ -569,7 +569,7 @@ session, and it was stopped after 16 rounds (``DETAILED_ROUTE_END_ITERATION``)::
      - -385.1 ps, -21.8 ps
    * - Router markers
      - 11 after 64 rounds
-     - 311 after round 14 (route running)
+     - 287 after the 16th and last round
    * - Setup, routed
      - -316.0 ps (1,613 endpoints)
      - not measured
@@ -585,8 +585,10 @@ session, and it was stopped after 16 rounds (``DETAILED_ROUTE_END_ITERATION``)::
 
 What was not run or is open:
 
-- Detailed routing, fill, the final report, the views and ``signoff run`` of
-  this floorplan had not finished when this record was written.
+- Fill, the final report, the views and ``signoff run`` of this floorplan had
+  not finished when this record was written, so no routed timing, slew, clock
+  or sign-off drop figure is given, and the ``ingress:`` rows of
+  ``signoff/pending`` still hold the figures of 68efd93.
 - The next placement has to keep every net that crosses a regfile off the
   narrow M6 spans over the rows. Blocking whole gaps does that, but the rows
   then need the area back elsewhere (fewer hold buffers, or a lower
