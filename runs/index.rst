@@ -274,7 +274,7 @@ something is linked in the last column.
      - `Routing <routing.rst>`_
    * - ingress
      - e0b685c and the routing limit of the next commit, six threads
-     - global route (detailed routing started with the overflow)
+     - detailed routing, 16 rounds, started on the overflow; no final report
      - -385.1 at global route
      - -73,396 at global route
      - -21.8 at global route
