@@ -51,22 +51,46 @@ ci: cases-check ci-bench ci-mutants ci-early ci-floorplan
 views: ingress-views crossbar-views quad-views
 
 # SIGN-OFF OUTSIDE CI
-# Every level is rebuilt to GDS and judged whole, the partitions first, since the top's
-# levels check reads their runs. The project's own checks then run on the final
-# databases. Each step runs even when one before it failed, and the target fails at
-# the end if any did.
+# Every level is rebuilt to GDS and judged whole. The partitions are built side by side
+# (make -j3 signoff), and each partition's run starts once its own views are written, while
+# the top is built; the top's run comes last, since its levels check reads theirs. The
+# project's own checks then run on the final databases. Each run and check records pass or
+# fail in build/signoff-make and the target fails at the end if any failed. The flow's own
+# steps run one at a time (-j1 in the flow commands) whatever make's job count.
 SIGNOFF_FLAGS ?=
+SIGNOFF_STATE  = build/signoff-make
 FINAL_CHECKS = CHECK_INGRESS_ODB=$(INGRESS_RESULTS)/6_final.odb CHECK_CROSSBAR_ODB=$(CROSSBAR_RESULTS)/6_final.odb \
                CHECK_QUAD_ODB=$(QUAD_RESULTS)/6_final.odb
+OWN_CHECKS   = scan-shift-sim four-state-sim check-utilization check-outline check-hold-buffers \
+               check-slvt flat-timing
 
-signoff: views
+.PHONY: signoff-ingress signoff-crossbar signoff-quad signoff-own-checks
+signoff-ingress: ingress-views
+signoff-crossbar: crossbar-views
+signoff-quad: quad-views signoff-ingress signoff-crossbar
+
+signoff-ingress signoff-crossbar signoff-quad:
+	mkdir -p $(SIGNOFF_STATE)
+	if $(SIGNOFF) run signoff/$(@:signoff-%=%).toml $(SIGNOFF_FLAGS) > $(SIGNOFF_STATE)/$(@:signoff-%=%).log 2>&1; \
+	then echo pass; else echo fail; fi > $(SIGNOFF_STATE)/$(@:signoff-%=%).status
+	tail -3 $(SIGNOFF_STATE)/$(@:signoff-%=%).log
+
+signoff-own-checks: quad-views
+	mkdir -p $(SIGNOFF_STATE)
+	for check in $(OWN_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check $(FINAL_CHECKS) > $(SIGNOFF_STATE)/$$check.log 2>&1; \
+	  then echo pass; else echo fail; fi > $(SIGNOFF_STATE)/$$check.status; \
+	done
+
+# The IR split reads every level's run.
+signoff: signoff-quad signoff-own-checks
+	if $(MAKE) --no-print-directory check-ir-split > $(SIGNOFF_STATE)/check-ir-split.log 2>&1; \
+	then echo pass; else echo fail; fi > $(SIGNOFF_STATE)/check-ir-split.status
 	failed=""; \
-	for level in $(LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml $(SIGNOFF_FLAGS) || failed="$$failed $$level"; \
-	done; \
-	for check in scan-shift-sim four-state-sim check-utilization check-outline check-hold-buffers \
-	             check-slvt check-ir-split flat-timing; do \
-	  $(MAKE) --no-print-directory $$check $(FINAL_CHECKS) || failed="$$failed $$check"; \
+	for step in ingress crossbar quad $(OWN_CHECKS) check-ir-split; do \
+	  status=$$(cat $(SIGNOFF_STATE)/$$step.status 2>/dev/null || echo missing); \
+	  echo "$$step: $$status"; \
+	  [ "$$status" = pass ] || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
 

@@ -12,7 +12,7 @@ CROSSBAR_SYNTH_DONT_USE = *_ASAP7_75t_L *_ASAP7_75t_SL
 # Thread count is pinned, since runs repeat exactly only at a fixed count.
 CROSSBAR_THREADS ?= 8
 
-CROSSBAR_FLOW = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile \
+CROSSBAR_FLOW = $(MAKE) -j1 --no-print-directory --file=$(FLOW_HOME)/Makefile \
                 DESIGN_CONFIG=$(CROSSBAR_CONFIG) FLOW_VARIANT=$(CROSSBAR_VARIANT) NUM_CORES=$(CROSSBAR_THREADS)
 
 .PHONY: crossbar-synth crossbar-place crossbar-cts crossbar-grt crossbar-route crossbar-final crossbar-views

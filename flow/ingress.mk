@@ -10,7 +10,7 @@ INGRESS_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 # Thread count is pinned, since runs repeat exactly only at a fixed count.
 INGRESS_THREADS ?= 8
 
-INGRESS_FLOW = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile \
+INGRESS_FLOW = $(MAKE) -j1 --no-print-directory --file=$(FLOW_HOME)/Makefile \
                DESIGN_CONFIG=$(INGRESS_CONFIG) NUM_CORES=$(INGRESS_THREADS) DONT_USE_CELLS="$(INGRESS_DONT_USE)"
 
 .PHONY: ingress-synth ingress-place ingress-ci ingress-check ingress-check-bad

@@ -14,7 +14,7 @@ QUAD_SYNTH_DONT_USE = *_ASAP7_75t_L *_ASAP7_75t_SL
 # Thread count is pinned, since runs repeat exactly only at a fixed count.
 QUAD_THREADS ?= 8
 
-QUAD_FLOW = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile \
+QUAD_FLOW = $(MAKE) -j1 --no-print-directory --file=$(FLOW_HOME)/Makefile \
             DESIGN_CONFIG=$(QUAD_CONFIG) NUM_CORES=$(QUAD_THREADS) \
             FLOW_VARIANT=$(QUAD_VARIANT) QUAD_PARTITIONS=$(QUAD_PARTITIONS)
 
