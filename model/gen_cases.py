@@ -832,6 +832,42 @@ def link_errors():
     c.drain()
     c.check_credits()
     c.check_counters()
+
+    # CUT POINTS IN EVERY DESCRIPTOR
+    # The cut point is kept with the packet's descriptor, so 64 adaptive packets in a row are cut on
+    # port 0 and every descriptor of the VC holds a cut packet twice. The first 32 are cut after 4 to
+    # 7 or 12 to 14 flits and the next 32 after 15 less that count, so each bit of the count is seen
+    # set and clear in every descriptor. Plane 1 throttles its returns in the second half, so those
+    # packets also wait in the buffer.
+    for plane in (0, 2, 3):
+        c.health(plane, 10, False)
+    c.wait(20)
+    label = unused_label(0)
+    counts = [(4, 5, 6, 7, 12, 13, 14)[j % 7] for j in range(32)]
+    counts += [15 - k for k in counts]
+    for half in range(2):
+        if half:
+            c.plane_cfg(1, "throttle", 3)
+        e = c.event()
+        for j in range(32):
+            k = counts[32 * half + j]
+            length = rng.randint(k + 1, 16)
+            kw = dict(exp_plane=1, sync_event=e if j == 0 else 0)
+            how = j % 3
+            if how == 0:
+                c.pkt(0, 0, length, 10, label, mode=MODE_GAP, mode_arg=k - 1, **kw)
+            elif how == 1:
+                c.pkt(0, 0, length, 10, label, nflits=k, chain=True, **kw)
+                c.pkt(0, 1, 2, 4 * rng.randrange(3, 16) + 2, label64(rng))
+            else:
+                c.pkt(0, 0, length, 10, label, mode=MODE_WRONG_TAIL, mode_arg=k, **kw)
+        c.signal(e)
+        c.drain()
+    c.plane_cfg(1, "throttle", 0)
+    for plane in (0, 2, 3):
+        c.health(plane, 10, True)
+    c.check_credits()
+    c.check_counters()
     return c
 
 
