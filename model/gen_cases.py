@@ -521,6 +521,51 @@ def err_inj():
         c.wait_event(done, 2000)
         c.wait(24)
         c.axi_rd(REG_ERR_INJ, 0, mask=1 << 31)
+
+    # RE-ARMING AROUND THE HIT
+    # ERR_INJ is written again, unchanged, as soon as packet A is released on port 0, so that the
+    # write falls before, on or after the hit as the skip steps from 0 to 7. The specification does
+    # not say what a write with arm set does when it meets the clear that follows a hit, so that
+    # write may corrupt one more flit of A or none, and ERR_INJ may stay armed. The next write, with
+    # the next skip value, may then find it armed and is no new arming either, so it corrupts its
+    # own flit or none. Packets B and C must stay clean, since every arming has fired by their time.
+    # ERR_INJ is then cleared and armed once more, which must corrupt exactly its flit and clear arm.
+    for skip in range(8):
+        word = skip % 4
+        bit_a = rng.randrange(64)
+        bit_b = (bit_a + 1 + rng.randrange(63)) % 64
+        value = err_inj_value(0, 0, word, bit_a, bit_b, True, skip)
+        group = rng.randrange(64)
+
+        go = c.event()
+        c.axi_wr(REG_ERR_INJ, value)
+        first = c.pkt(0, 0, 16, group, label64(rng), sync_event=go)
+        first.poison_maybe = 0xFFFF & ~((1 << skip) - 1)
+        first.maybe_min, first.maybe_max = 1, 2
+        c.pkt(0, 0, 16, group, label64(rng))
+        c.pkt(0, 0, 16, group, label64(rng))
+        c.signal(go)
+        c.axi_wr(REG_ERR_INJ, value)
+        c.wait(80)
+        c.axi_rd(REG_ERR_INJ)
+
+        go = c.event()
+        c.axi_wr(REG_ERR_INJ, err_inj_value(0, 0, word, bit_a, bit_b, True, skip + 1))
+        later = c.pkt(0, 0, 16, group, label64(rng), sync_event=go)
+        later.poison_maybe = 1 << (skip + 1)
+        later.maybe_max = 1
+        c.signal(go)
+        c.wait(50)
+
+        go = c.event()
+        c.axi_wr(REG_ERR_INJ, 0)
+        c.axi_wr(REG_ERR_INJ, value)
+        p = c.pkt(0, 0, 16, group, label64(rng), sync_event=go)
+        p.injection = (skip, word, bit_a, bit_b, True)
+        c.pkt(0, 0, 16, group, label64(rng))
+        c.signal(go)
+        c.wait(70)
+        c.axi_rd(REG_ERR_INJ, 0, mask=1 << 31)
     c.drain()
     c.check_counters()
     c.check_credits()
@@ -830,6 +875,42 @@ def link_errors():
     for plane in range(1, 4):
         c.health(plane, 9, True)
     c.drain()
+    c.check_credits()
+    c.check_counters()
+
+    # CUT POINTS IN EVERY DESCRIPTOR
+    # The cut point is kept with the packet's descriptor, so 64 adaptive packets in a row are cut on
+    # port 0 and every descriptor of the VC holds a cut packet twice. The first 32 are cut after 4 to
+    # 7 or 12 to 14 flits and the next 32 after 15 less that count, so each bit of the count is seen
+    # set and clear in every descriptor. Plane 1 throttles its returns in the second half, so those
+    # packets also wait in the buffer.
+    for plane in (0, 2, 3):
+        c.health(plane, 10, False)
+    c.wait(20)
+    label = unused_label(0)
+    counts = [(4, 5, 6, 7, 12, 13, 14)[j % 7] for j in range(32)]
+    counts += [15 - k for k in counts]
+    for half in range(2):
+        if half:
+            c.plane_cfg(1, "throttle", 3)
+        e = c.event()
+        for j in range(32):
+            k = counts[32 * half + j]
+            length = rng.randint(k + 1, 16)
+            kw = dict(exp_plane=1, sync_event=e if j == 0 else 0)
+            how = j % 3
+            if how == 0:
+                c.pkt(0, 0, length, 10, label, mode=MODE_GAP, mode_arg=k - 1, **kw)
+            elif how == 1:
+                c.pkt(0, 0, length, 10, label, nflits=k, chain=True, **kw)
+                c.pkt(0, 1, 2, 4 * rng.randrange(3, 16) + 2, label64(rng))
+            else:
+                c.pkt(0, 0, length, 10, label, mode=MODE_WRONG_TAIL, mode_arg=k, **kw)
+        c.signal(e)
+        c.drain()
+    c.plane_cfg(1, "throttle", 0)
+    for plane in (0, 2, 3):
+        c.health(plane, 10, True)
     c.check_credits()
     c.check_counters()
     return c
