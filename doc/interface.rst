@@ -578,6 +578,10 @@ Where requests meet
      - Returns the value before or after the event (order free).
    * - AXI access during a core reset
      - SLVERR, no effect (see `Reset behaviour`_).
+   * - AXI write to ``ERR_INJ`` with arm set, to the same port, in the cycle
+       its shot fires
+     - The write is kept and arm reads back set, but the shot is used up.
+       Nothing more is corrupted until arm is written 0 and then set again.
    * - Two flows on one flow-table entry
      - See Collisions under `Plane choice`_.
    * - A head in the cycle after a head that was cut after one flit
