@@ -23,7 +23,7 @@ specification (Floorplan, Outline):
 
 - The west strip between the quad's link pins and the ingress west edge is
   4 um wide, with one port buffer.
-- The spine, 30 um wide, starts at the ingress east edge. The health lookup
+- The spine, 41.5 um wide, starts at the ingress east edge. The health lookup
   registers of each ingress sit beside it.
 - The crossbar's request queues and grant registers, and the top's register
   file, sit at the middle of the 339 um column, up to 170 um from the

@@ -183,7 +183,9 @@ result so far.
        Holding those cells at the spine's north end was tried and not kept
        (the clock tree and routing record). Detailed routing from that
        global route, bounded at 12 rounds, left 597 markers, most of them
-       shorts on M6 over the crossbar strip. Open.
+       shorts on M6 over the crossbar strip. The spine is now 41.5 um wide
+       (DR-22), and its global route has no overflow; detailed routing of it
+       is open.
    * - DR-12
      - A 260 um M7 run from a strong buffer at SS has a far-end slew of 125
        to 160 ps, above 120 ps (base) and 90 ps (ECO), and the ECO could not
@@ -361,3 +363,18 @@ worked through the plan in the same way as the rows above.
        list.
      - The routing record (global routing of both strips; detailed routing
        and sign-off of the 13.5 um strip), ``make check-utilization``.
+   * - DR-22
+     - The routed top with the 29.4 um spine. The middle cut takes 1,251
+       nets on 1,887 tracks at global routing, and the health table's cells
+       around it leave 2,676 units of overflow. Detailed routing leaves 597
+       markers, and a clock net of the spine's tree is routed 697 um long
+       around the cut, which puts half of the top's registers 265 to 345 ps
+       behind the balance and the east column 141 ps ahead of the mean.
+     - high
+     - The spine is 41.472 um wide and the quad 195.696 x 359.91 um
+       (1.84:1, within 10% of 2:1). The cut then has 2,664 tracks.
+     - Global route of the top with the wider spine on the routed partition
+       views of the previous run: no overflow, 47.2% at the middle cut,
+       setup -239.0 ps against -479.9 ps and hold +2.7 ps against -240.5
+       ps (clock tree and routing record). Detailed routing and sign-off of
+       it are open.

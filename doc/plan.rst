@@ -688,7 +688,7 @@ Floorplan
 Outline
 ~~~~~~~
 
-The outline is 183.6 um wide and 359.91 um tall (1.96:1), 66,079 um². The long
+The outline is 195.696 um wide and 359.91 um tall (1.84:1), 70,433 um². The long
 edges carry the wide interfaces, with 1,108 link pins on the west and 1,132
 plane pins on the east. From west to east:
 
@@ -706,7 +706,7 @@ plane pins on the east. From west to east:
      - ``u_ingress0`` (north) to ``u_ingress3`` (south), 80.19 um tall
        each (297 rows), with plain channels of 6.21 um between them
    * - spine (top)
-     - 29.376 um
+     - 41.472 um
      - health table, lookup ports and queue checks, configuration and
        status registers,
        reset distribution, repeater rows, and the transposition of the
@@ -721,7 +721,7 @@ plane pins on the east. From west to east:
      - 14.004 um
      - plane output stages, credit and queue-depth registers
    * - total
-     - 183.6 um
+     - 195.696 um
      -
 
 The ingress copies are 86.4 um apart, so the column is 3 x 86.4 + 80.19 =
@@ -924,6 +924,12 @@ be too tight. We keep the 30 um spine, which also holds the top's own logic
 and repeater rows (DR-12), and it now carries the cut at 38% of its raw
 tracks. The global route of the top is the check, with overflow reported for
 the spine and the middle cut.
+
+The routed top carried more than this estimate. The health table's selects
+moved into the spine (DR-21), and the cut took about 1,250 nets on the 1,887
+tracks that global routing left after the power grid, with 2,676 units of
+overflow. The spine is therefore 41.472 um wide (DR-22), which gives the cut
+2,664 tracks at global routing and 47% use.
 
 Pins are not the limit. The quad's west edge has 7,041 M4 tracks along the
 ingress column for 1,108 pins, an ingress east edge has 1,666 M4 and 833 free
@@ -1147,9 +1153,11 @@ routing runs: the crossbar's queue health checks select their bits in the
 spine beside the health table (DR-21). From then on an RTL change needs a
 reason from a report, a review or a failing test, and is recorded with it.
 
-The die outline at freeze is 183.6 um wide and 359.91 um tall, 66,079 um²
+The die outline at freeze was 183.6 um wide and 359.91 um tall, 66,079 um²
 (1.96:1). The crossbar strip is 13.5 um wide and each ingress 119.232 by
-80.19 um.
+80.19 um. After freeze the spine was widened from 29.376 to 41.472 um, since
+its middle cut did not route (DR-22), and the outline is now 195.696 x
+359.91 um (1.84:1), 70,433 um². No RTL changed with it.
 
 .. include:: budgets.rst
 

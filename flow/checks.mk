@@ -111,8 +111,8 @@ outline-bad:
 	CASE_SOURCE_ODB=$(CHECK_QUAD_ODB) CASE_ODB=$(CHECK_CASES)/short_die.odb \
 	  openroad -no_init -exit $(CASE_INPUTS)/outline_short_die.tcl > $(CHECK_CASES)/short_die_edit.log 2>&1
 	if python3 scripts/check_outline.py --odb $(CHECK_CASES)/short_die.odb > $(CHECK_CASES)/short_die.log; then \
-	  echo "a 1.67:1 outline passed"; exit 1; fi
-	grep -q "^FAIL outline 183.600 x 300.000 um, 1.63:1" $(CHECK_CASES)/short_die.log
+	  echo "a die cut to 300 um of height passed"; exit 1; fi
+	grep -q "^FAIL outline [0-9.]* x 300.000 um, 1\.[0-6][0-9]:1" $(CHECK_CASES)/short_die.log
 
 hold-buffers-bad:
 	mkdir -p $(CHECK_CASES)

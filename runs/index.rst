@@ -292,3 +292,13 @@ something is linked in the last column.
      - 597 (router)
      - 26,789 (cells)
      - `Clock tree and routing of the top <top_route.rst>`_
+   * - quad, 195.7 um (spine 41.5 um)
+     - flow of the wider spine commit, four threads
+     - global route on routed crossbar and ingress (flow of 1be961b) views
+     - -239.0
+     - -2,903
+     - +2.7 (FF)
+     - 0
+     - not run
+     - 28,046 (cells)
+     - `Clock tree and routing of the top <top_route.rst>`_

@@ -444,13 +444,83 @@ peaks inside an ingress, and with the ingress's own 2.17% the stacked drop
 is 6.27% against 3%. The script read the drop as a bare number, and the
 report now gives it as a record with its value; both are read.
 
+A wider spine
+-------------
+
+The routed top of the run above showed what the middle cut costs beyond its
+markers. On its routed database at SS, the top's main tree ends 171 ps later
+than the placement estimate the balance was made on (1,015 ps against 844
+ps for the registers outside the east column), and the east column 44 ps
+earlier. Sign-off had found the east column's registers up to 141 ps ahead
+of the mean arrival. The whole jump sits on one net of the tree in the spine: ``clknet_1_1_1_clk_regs``,
+whose five pins lie within 16 x 27 um, was routed 697 um long around the
+congested cut, and the leaf buffers behind it arrive 265 to 345 ps later
+than placed::
+
+    clkbuf_1_1_1_clk_regs/Y     684.9 ps placed   714.8 ps routed
+    clkbuf_3_4_0_clk_regs/Y     731.4 ps placed  1026.2 ps routed
+
+The spine is now 41.472 um wide, seven steps of the 1.728 um grid more, and
+the quad 195.696 x 359.91 um (1.84:1, 70,433 um2). The partitions keep their
+origins in y and the crossbar, channel and east column move east by 12.096
+um. We ran the new floorplan through global routing on the same partition
+views as the run above (routed crossbar, routed ingress of the 1be961b flow),
+at four threads::
+
+    Total          3895738        659148           16.92%             0 /  0 /  0
+    middle cut total: 1257 nets on 2664 tracks (47.2%), spine 41.472 um wide at y 186.975 um
+    no overflow
+
+.. list-table:: Global route of the top, SS setup and FF hold from the flow's
+   figures at that stage
+   :header-rows: 1
+
+   * - Figure
+     - Spine 29.376 um (flow of 946a540)
+     - Spine 41.472 um
+   * - Middle cut
+     - 1,251 nets on 1,887 tracks (66.3%)
+     - 1,257 nets on 2,664 tracks (47.2%)
+   * - Overflow
+     - 2,676
+     - 0
+   * - Setup, worst / total (ps)
+     - -479.9 / -381,757
+     - -239.0 / -2,903
+   * - Hold, worst (ps)
+     - -240.5
+     - +2.7
+   * - Pins over 120 ps / 90 ps
+     - 605 / 3,370
+     - 192 / 2,105
+   * - Cells
+     - 26,789
+     - 28,046
+
+The setup misses left at global route are at the partitions' and the east
+column's inputs. A one-corner timing run on the global route's parasitics
+gives, at SS::
+
+    u_ingress0/xb_grant (ingress)         804.60  962.09 -157.49 (VIOLATED)
+    u_ingress0/xb_reject (ingress)        870.41 1002.02 -131.60 (VIOLATED)
+    u_planes.crd[1]$_SDFF_PN0_/D (SDFHx1_ASAP7_75t_R) 1550.15 1645.71  -95.56 (VIOLATED)
+    u_ingress0/hl_up[0] (ingress)         829.70  911.54  -81.83 (VIOLATED)
+
+The grant, reject and take outputs run from the allocator at the middle of
+the strip to the north and south ingresses, and the routed ingress's timing
+view wants them earlier than its budget; the plane credits meet the 560 ps
+input budget only with the credit logic beside the east pins. These are
+timing work on a routable top, not congestion.
+
+Not run on the wider spine: detailed routing, the final report and a sign-off
+run. The partition views are the old ones, so the top has to be built again
+on the routed views of the current ingress flow.
+
 Open
 ----
 
-- The middle cut needs more vertical tracks than the 29.4 um spine gives
-  with the health table beside it: a wider spine, or the table where vertical
-  tracks are free (the south strip or an ingress channel), then a route with
-  no overflow.
+- Detailed routing and sign-off of the 41.5 um spine on the current
+  partition views.
 - Clock balance: east column on the mean, crossbar later; hold repair on
   axi_clk paths in one session a corner; a routed repair step.
 - Place the top again on the routed partition views.

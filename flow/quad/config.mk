@@ -63,11 +63,11 @@ export SCAN_ENABLE_PORT       = scan_en
 export CLOCK_GATE_SKIP_CLOCK  = axi_clk
 
 # FLOORPLAN
-# West strip 3.5, ingress 119.2, spine 29.4, crossbar 13.5, channel 4.0 and east
+# West strip 3.5, ingress 119.2, spine 41.5, crossbar 13.5, channel 4.0 and east
 # column 14.0 um wide. The 339.39 um column stands on the 17.28 um south strip
 # with 3.2 um left at the north edge.
-export DIE_AREA            = 0 0 183.6 359.91
-export CORE_AREA           = 0.216 0.27 183.384 359.64
+export DIE_AREA            = 0 0 195.696 359.91
+export CORE_AREA           = 0.216 0.27 195.48 359.64
 export MIN_ROUTING_LAYER   = M2
 export MAX_ROUTING_LAYER   = M7
 export MACRO_PLACEMENT_TCL = flow/quad/macros.tcl

@@ -20,7 +20,7 @@ set x_step 1.728
 set west_strip 3.456
 set south_strip 17.28
 set ingress_step 86.4
-set spine 29.4
+set spine 41.5
 set east_channel 4.032
 set east_column 14.0
 

@@ -1,4 +1,4 @@
-# Cuts the die to 300 um of height, an outline of 1.63:1.
+# Cuts the die to 300 um of height, an outline well under 1.8:1.
 read_db $::env(CASE_SOURCE_ODB)
 set block [ord::get_db_block]
 set die [$block getDieArea]
