@@ -54,8 +54,8 @@ views: ingress-views crossbar-views quad-views
 # Every level is rebuilt to GDS and judged whole. The partitions are built side by side
 # (make -j3 signoff), and each partition's run starts once its own views are written, while
 # the top is built; the top's run comes last, since its levels check reads theirs. The
-# project's own checks then run on the final databases. Each run and check records pass or
-# fail in build/signoff-make and the target fails at the end if any failed. The flow's own
+# project's own checks then run on the final databases. Each run and check records its
+# outcome in build/signoff-make, and the target fails at the end unless all passed. The flow's own
 # steps run one at a time (-j1 in the flow commands) whatever make's job count.
 SIGNOFF_FLAGS ?=
 SIGNOFF_STATE  = build/signoff-make
@@ -69,10 +69,13 @@ signoff-ingress: ingress-views
 signoff-crossbar: crossbar-views
 signoff-quad: quad-views signoff-ingress signoff-crossbar
 
+# A run whose misses are all listed exits 0 with SIGNOFF OPEN, which is recorded as open.
 signoff-ingress signoff-crossbar signoff-quad:
 	mkdir -p $(SIGNOFF_STATE)
-	if $(SIGNOFF) run signoff/$(@:signoff-%=%).toml $(SIGNOFF_FLAGS) > $(SIGNOFF_STATE)/$(@:signoff-%=%).log 2>&1; \
-	then echo pass; else echo fail; fi > $(SIGNOFF_STATE)/$(@:signoff-%=%).status
+	$(SIGNOFF) run signoff/$(@:signoff-%=%).toml $(SIGNOFF_FLAGS) > $(SIGNOFF_STATE)/$(@:signoff-%=%).log 2>&1 || true
+	case "$$(grep -o '^SIGNOFF [A-Z]*' $(SIGNOFF_STATE)/$(@:signoff-%=%).log | tail -1)" in \
+	  "SIGNOFF PASS") echo pass ;; "SIGNOFF OPEN") echo open ;; *) echo fail ;; \
+	esac > $(SIGNOFF_STATE)/$(@:signoff-%=%).status
 	tail -3 $(SIGNOFF_STATE)/$(@:signoff-%=%).log
 
 signoff-own-checks: quad-views
