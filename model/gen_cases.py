@@ -303,6 +303,39 @@ def fairness():
             c.health(plane, group, True)
     c.check_counters()
     c.check_credits()
+
+    # TURNS ON THE ONLY HEALTHY PLANE
+    # Every group is up on plane p alone while ports p and p + 1 send it packets of 2 to 4 flits, the
+    # even groups from one port and the odd groups from the other. A request that waits behind the
+    # other port's packet has its plane checked against the health table in every cycle, so a bit
+    # that reads down there sends the request back and the other port takes grant after grant. The
+    # window covers all 32 groups of each port, and so every bit of the table once.
+    for plane in range(4):
+        for other in range(4):
+            for word in range(2):
+                c.axi_wr(health_addr(other, word), 0xFFFF_FFFF if other == plane else 0)
+        c.wait(20)
+        ports = (plane, (plane + 1) % 4)
+        events = [c.event() for _ in ports]
+        for side, port in enumerate(ports):
+            groups = list(range(side, 64, 2))
+            labels = [c.flow_label(rng, port) for _ in groups]
+            for i in range(48):
+                k = i % len(groups)
+                c.pkt(port, 0, rng.randint(2, 4), groups[k], labels[k], exp_plane=plane,
+                      sync_event=events[side] if i == 0 else 0)
+        for e in events:
+            c.signal(e)
+        c.wait(16)
+        c.turns_start(plane, 1 << ports[0] | 1 << ports[1])
+        c.wait(240)
+        c.turns_stop(3, 45)
+        c.drain()
+    for plane in range(4):
+        for word in range(2):
+            c.axi_wr(health_addr(plane, word), 0xFFFF_FFFF)
+    c.check_counters()
+    c.check_credits()
     return c
 
 
