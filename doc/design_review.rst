@@ -259,7 +259,10 @@ the others changed both.
      - ``test=plane_fail`` (port 1 spends plane 2's credits, port 0's packet
        then waits for plane 2 with its flow and two other flows behind it,
        and plane 2 goes down for its group; every packet leaves within 150
-       cycles on the expected planes).
+       cycles on the expected planes) and ``test=fairness`` (each plane in
+       turn is the only plane up for every group while two ports take turns
+       on it, so the requests that wait behind the other port are looked
+       up at every bit of the table, and none may lose its turn).
    * - DR-16
      - Flow F last used plane 2 and is idle for a million cycles, while flow
        G on the same port sends to plane 2 every 100 cycles. F's next head
