@@ -111,3 +111,55 @@ foreach row [list $north_row $south_row] {
       [expr {double(min([$west yMax], [$east yMax])) / $dbu}]
   }
 }
+
+# LINK CORNER
+# The link pins' hold buffers (about 800 after the tree) land in the strip west of the escape
+# row, below the RAM. The strip then reached 76% and held most of the global route's overflow.
+# Global placement sees only half of the strip, so that the buffers find room there later.
+set corner_right [expr {[[[dict get $regfiles 1 0] getBBox] xMin] / double($dbu) - 0.5}]
+set corner_top   [expr {[[$ram getBBox] yMin] / double($dbu) - 0.5}]
+set corner [odb::dbBlockage_create $block [expr {round($core_left * $dbu)}] \
+  [expr {round($core_bottom * $dbu)}] [expr {round($corner_right * $dbu)}] [expr {round($corner_top * $dbu)}]]
+$corner setSoft
+$corner setMaxDensity 50
+puts [format "link corner blockage %8.3f %8.3f %8.3f %8.3f, 50%%" $core_left $core_bottom $corner_right $corner_top]
+
+# MASK TIES
+# The floorplan gives each of the 640 wmask pins a tie cell of its own. Global placement spread
+# them as far as the west strip, and their nets crossed the rows on M6. One tie now holds
+# 16 neighbouring mask pins.
+proc mask_tie {net} {
+  set ties {}
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} {
+      lappend ties [$pin getInst]
+    }
+  }
+  if {[llength [$net getITerms]] != 2 || [llength $ties] != 1 \
+      || ![string match TIEHI* [[[lindex $ties 0] getMaster] getName]]} {
+    error "macros.tcl: [$net getName] is not a tie of one mask pin"
+  }
+  return [lindex $ties 0]
+}
+
+set tie_group 16
+dict for {vc words} $regfiles {
+  dict for {word inst} $words {
+    for {set bit 0} {$bit < 64} {incr bit} {
+      set iterm [$inst findITerm "wmask_in\[$bit\]"]
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        error "macros.tcl: [$inst getName] wmask_in\[$bit\] is open"
+      }
+      set tie [mask_tie $net]
+      if {$bit % $tie_group == 0} {
+        set kept $net
+        continue
+      }
+      $iterm disconnect
+      $iterm connect $kept
+      odb::dbInst_destroy $tie
+      odb::dbNet_destroy $net
+    }
+  }
+}
