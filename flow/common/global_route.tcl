@@ -17,6 +17,32 @@ global_route -congestion_report_file $::global_route_congestion_report {*}$::env
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
+
+# REPAIR ON THE GLOBAL ROUTE
+# Only where the level sets GLOBAL_ROUTE_REPAIR, in the stock step's order. The incremental
+# reroutes stopped while overflow remained (GRT-0228, GRT-0232), so a level sets it only once
+# its first route ends without overflow.
+if {[env_var_equals GLOBAL_ROUTE_REPAIR 1]} {
+  set_dont_use $::env(DONT_USE_CELLS)
+  set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+
+  repair_design_helper
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
+
+  estimate_parasitics -global_routing
+  repair_timing_helper
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
+
+  check_placement -verbose
+  global_connect
+  estimate_parasitics -global_routing
+}
+
 write_guides $::env(RESULTS_DIR)/route.guide
 route_hooks POST
 

@@ -71,14 +71,17 @@ export TNS_END_PERCENT               = 100
 export ROUTE_LAYERS_TCL = flow/ingress/route_layers.tcl
 export POST_GLOBAL_ROUTE_TCL = flow/ingress/route_report.tcl
 
-# Global routing ends with overflow over the regfile rows, where M6 is the only horizontal
-# layer (482 units with the band parts of the gaps blocked). The route goes on, and detailed
-# routing is left to clear it.
+# A route that ends with overflow is kept, and detailed routing is left to clear it.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 
-# Detailed routing stops after 16 rounds. The first routed run took 64 rounds and 2 h 17 min,
+# The route ends without overflow since the link corner and mask ties changed, so setup and hold
+# are repaired on its parasitics. Wires that cross the regfile rows on M6 or detour through the
+# gaps cost up to 250 ps that no estimate before the route sees.
+export GLOBAL_ROUTE_REPAIR = 1
+
+# Detailed routing stops after 30 rounds. The first routed run took 64 rounds and 2 h 17 min,
 # and only went from 25 to 11 markers after round 18.
-export DETAILED_ROUTE_END_ITERATION = 16
+export DETAILED_ROUTE_END_ITERATION = 30
 
 # CLOCK TREE, ROUTING AND FINISHING
 include flow/common/partition.mk
