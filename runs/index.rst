@@ -282,6 +282,56 @@ something is linked in the last column.
      - 287 after 16 rounds (router)
      - 6,441 (placed design)
      - `Routing <routing.rst>`_
+   * - ingress
+     - d221c8f
+     - global route of the placed design, no tree
+     - -97.9
+     - -11,983
+     - not run
+     - 0
+     - not run
+     - 6,405 (placed design)
+     - `Routing <routing.rst>`_
+   * - ingress
+     - d221c8f with the non-band parts of the gaps also at 30% (not kept)
+     - global route of the placed design, no tree
+     - -198.1
+     - -22,147
+     - not run
+     - 0
+     - not run
+     - 6,395 (placed design)
+     - `Routing <routing.rst>`_
+   * - ingress
+     - d221c8f with the corner beside the escape row at 25% (not kept)
+     - global route of the placed design, no tree
+     - -118.9
+     - -7,174
+     - not run
+     - 0
+     - not run
+     - 6,395 (placed design)
+     - `Routing <routing.rst>`_
+   * - ingress
+     - d221c8f, six threads
+     - global route after the tree, no repair on it
+     - -250.3
+     - -19,538
+     - -81.5
+     - 0
+     - not run
+     - 6,623 (placed design)
+     - `Routing <routing.rst>`_
+   * - ingress
+     - fa12507, six threads
+     - repaired global route, routed (30 rounds), filled, GDS, views; whole ``signoff run`` without ``--record``
+     - -66.7
+     - -16,530 (756 endpoints)
+     - +9.3 (FF)
+     - 0
+     - 18 (router)
+     - 6,915 (cells)
+     - `Routing <routing.rst>`_
    * - quad, 183.6 um
      - flow of 946a540
      - routed (12 rounds from 2,676 units of overflow), filled, GDS; whole ``signoff run``, recorded in ``runs/signoff.csv``

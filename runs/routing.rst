@@ -606,6 +606,256 @@ What was not run or is open:
   equivalence with the synthesized netlist and gate simulation pass. Keeping
   the element names in synthesis is the fix; nothing in the RTL changes.
 
+Ingress: the link corner, the mask ties and repair on the global route
+----------------------------------------------------------------------
+
+We read the global route of commit e0b685c before changing anything. Of the
+595 units of overflow in its report after 25 rounds, 546 lay in the strip west
+of the escape row, below the flow-table RAM (x < 30 um, y < 40 um), 299 of
+them vertical on link data, the flow-table hash and the bypass data, 247
+horizontal on VC 1 lane 0 read data and write data. Another 47 lay over VC 1
+word 4. Two of the corner's gcells::
+
+    violation type: Vertical congestion
+        srcs: net:_01083_ net:net12606 net:net12029 net:lnk_data[224] net:net748 net:net795 ...
+        comment: capacity:11 usage:12 overflow:1
+        bbox = (0.5700, 28.5000) - (1.1400, 29.0700) on Layer -
+    violation type: Horizontal congestion
+        srcs: net:_08837_ net:g_vc\[1\].u_vc.g_dec\[0\].u_dec.data_in\[49\]
+        comment: capacity:1 usage:2 overflow:1
+        bbox = (15.3900, 1.7100) - (15.9600, 2.2800) on Layer -
+
+That strip is 14 um wide and held cells on 76% of its area after the tree,
+where global placement had aimed at 63%. It took 946 of the 3,615 hold
+buffers, on the link inputs and on scan shift paths, and also 160 ``s_data``
+and 28 ``launch_data`` registers of the launch stage, which is read out at the
+east edge, and 44 of the 64 tie cells of VC 1 word 0's mask pins. That word's
+pins face east into gap 0, so 59 nets (36 read data bits and 23 ties) crossed
+the word on M6 to reach the strip.
+
+Over a regfile row only M6 outside the bands runs horizontally. The tracks
+there and the nets that the route of e0b685c took across the worst word of
+each row are:
+
+.. list-table:: M6 across the regfile rows
+   :header-rows: 1
+
+   * - Span over the row
+     - M6 tracks
+     - Free of supply straps
+     - Nets across, e0b685c
+     - Nets across, fa12507
+   * - South, 0.58 to 10.90 um
+     - 161
+     - 125
+     - 114 (VC 1 word 0), 103 (word 4)
+     - 79 (word 0), 109 (word 4)
+   * - South, 25.23 to 28.58 um
+     - 52
+     - 28
+     - 28 (word 0), 24 (word 4)
+     - 19 (word 0), 27 (word 4)
+   * - North, 51.65 to 54.10 um
+     - 38
+     - 26
+     - 22 (VC 0 word 4)
+     - 21 (word 4)
+   * - North, 68.43 to 79.65 um
+     - 175
+     - 139
+     - 107 (word 4)
+     - 106 (word 4)
+
+The global router derates M6 by 10%, so the south row was full at both ends.
+Each M6 edge pair takes 12 tracks from one of these spans. With the four
+pairs taken out of a copy of the placed database of e0b685c, the flow's static
+drop analysis gave 1.19% (VDD) and 1.16% (VSS), against 0.85% and 0.83% with
+them and the ingress's 1.0%, so the pairs stay.
+
+The worst path of that route crossed the south row three times: read data of
+VC 1 word 2 through syndrome gates in gaps 2 and 3, an XOR east of word 4, and
+back into gap 3 for the correction::
+
+     2   33.3  210.8   89.0  930.8 v _24483_/Y (XNOR2x2_ASAP7_75t_R)       gap 3, (69.0, 3.5)
+     2    2.0   33.8  248.8 1179.6 ^ _24484_/Y (XOR2x2_ASAP7_75t_R)        east of word 4, (85.2, 7.6)
+     1   31.4  263.0   89.1 1392.3 ^ _28920_/Y (AND2x2_ASAP7_75t_R)        east of word 4, (82.6, 11.6)
+     1    5.5   48.8  224.4 1616.7 v _28921_/Y (XNOR2x2_ASAP7_75t_R)       gap 3, (68.4, 10.0)
+                            -385.1   slack (VIOLATED)
+
+Two changes went into the floorplan step (commit d221c8f):
+
+- The strip west of the escape row, below the RAM, gets a soft blockage with
+  a maximum density of 50%. Global placement sees half of the strip, while
+  legalization, the tree and the hold buffers can use all of it.
+- The 640 mask ties that the floorplan makes, one a pin, become 40, each
+  holding 16 neighbouring pins of one regfile.
+
+To judge a placement before the tree we routed the placed database globally
+in a session of its own (ideal clocks, the partition's layer adjustments, 30
+rounds). The strip held 34% instead of 61% of cells by area, and:
+
+.. list-table:: Global route of the placed design, no tree
+   :header-rows: 1
+
+   * - Placement
+     - Overflow
+     - WNS on the route (ps)
+     - WNS on estimates (ps)
+   * - e0b685c
+     - 186
+     - -279.7
+     - -2.8
+   * - d221c8f
+     - 0
+     - -97.9
+     - -12.6
+   * - d221c8f, non-band parts of the gaps also at 30%
+     - 0
+     - -198.1
+     - -4.1
+   * - d221c8f, the strip beside the escape row at 25%
+     - 0
+     - -118.9
+     - -4.8
+
+The last two were not kept. Pushing logic out of the gaps lengthens the
+routes from the regfile pins more than it saves at the crossings.
+
+Through the flow, the placement of d221c8f reached the end of the tree at
+-3.3 ps of setup and +19.8 ps of hold, and its global route ended with no
+overflow at all, but at -250.3 ps. The worst path now began at VC 1 word 4's
+check bits, whose syndrome gates for lane 0 stood in gap 0 and in the link
+corner, and returned to ``s_corr`` at x = 91 um on a 57 um wire over the south
+row.
+
+Since the route has no overflow, the global routing step now repairs
+design rules, setup and hold on its parasitics, in the stock step's order
+with incremental reroutes (``GLOBAL_ROUTE_REPAIR``, set by the ingress only,
+commit fa12507). The reroutes ended without overflow::
+
+    [INFO RSZ-0038] Inserted 267 buffers in 149 nets.
+    [INFO RSZ-0094] Found 1121 endpoints with setup violations.
+    [INFO RSZ-0046] Found 455 endpoints with hold violations.
+    worst slack max -25.7
+    worst slack min 18.5
+    tns max -317.1
+
+Detailed routing of that route took 30 rounds and 1 h 24 min on six threads.
+From round 19 the count stayed at 17 or 18::
+
+    Number of violations = 19687   (round 0)
+    Number of violations = 976     (round 3)
+    Number of violations = 37      (round 11)
+    Number of violations = 18      (round 29, the last)
+
+All 18 markers are on M4 where wires reach the regfiles' pins on their east
+edges (words 1 of both VCs, word 2 and word 4): 12 shorts with the macro's
+obstruction or a supply shape, 5 spacing and 1 end of line, the same kind as
+the 11 of commit 68efd93.
+
+The flow's final report at SS gives -66.7 ps of setup (TNS -16.6 ns) on the
+launch data and on regfile write data, and +42.7 ps of hold; at FF, hold is
++9.3 ps. The global route's estimate for the worst path was -25.7 ps, so
+routing cost about 40 ps::
+
+    g_one_path.u_merge.launch_data[84]$_DFF_P_/D (SDFHx1_ASAP7_75t_R) 1418.40 1485.14  -66.73 (VIOLATED)
+    g_vc[0].u_vc.g_word[4].u_rf.u_rf/wdata_in[3] (fakeregfile_64x64) 1325.20 1378.72  -53.52 (VIOLATED)
+    slow  setup worst slack    -66.7 ps  total negative slack   -16612.7 ps
+    fast  hold worst slack      9.3 ps  total negative slack        0.0 ps
+    max slew violation count 187
+
+The repair on the global route put in 576 more hold buffers. The ingress now
+has 4,560 (332.6 um2), 7.88% of its cell area by ``make check-hold-buffers``
+against the 8% target. Of their 2,706 chains, 1,238 end at a scan input.
+
+``signoff run signoff/ingress.toml`` on that layout (commit fa12507, without
+``--record``) ended in ``SIGNOFF FAIL`` with 21 checks passed. The static drop
+now passes at 0.89% (VDD, at VC 1 word 3) and 0.87% (VSS), and hold passes at
+every corner. Slack, electrical, routing, clocks and ``rtl`` fail on their
+pending rows; LVS fails on two shorts to the supply that come from the router's
+M4 shorts, and ``record`` on figures that differ from those recorded for
+68efd93::
+
+    fail setup/func/SS: -0.066732 ns (at least 0), g_vc[0].u_vc.d_cutpt[15][1]$_DFFE_PP_/QN to g_one_path.u_merge.launch_data[84]$_DFF_P_/D; 756 of 8176 endpoints miss, by 16.53 ns in all
+    fail slew/func/SS: 187 pins over; worst _36115_/A 0.2472 ns (at most 0.12), _28550_/B 0.2471 ns (at most 0.12)
+    fail shorts: 2 shorts: VSS to net10803 to net10832 to net13470, VDD to net10797
+    fail port_skew/func/SS/clk: 0.076275 ns (at most 0.05555), g_vc[0].u_vc.s_data[0][451]$_DFFE_PP_/CLK at 0.3062, mean 0.3825; 1 of 2326 port registers over
+    fail slew/func/TT: 128.62 ps (at most 60), g_vc[0].u_vc.d_group[2][2]$_DFFE_PP_/CLK; 18 of 3607 pins over
+    pass drop/VDD: 0.89443 % (at most 1), 6.26 mV at g_vc[1].u_vc.g_word[3].u_rf.u_rf (62.176, 14.496)
+
+.. list-table:: Ingress before and after, figures at SS unless noted
+   :header-rows: 1
+
+   * - Figure
+     - Commit e0b685c and later, six threads
+     - Commits d221c8f and fa12507, six threads
+   * - Utilization seen by global placement
+     - 62.7%
+     - 65.1%
+   * - Link corner at placement (x < 14.9 um, y < 37.6 um)
+     - 2,258 cells on 61% of its area
+     - 1,375 cells on 34%
+   * - Mask tie cells
+     - 640
+     - 40
+   * - Global route of the placed design, no tree
+     - 186 overflow, -279.7 ps
+     - 0 overflow, -97.9 ps
+   * - Setup and hold after the tree's repair
+     - +2.7 ps, +17.1 ps
+     - -3.3 ps, +19.8 ps
+   * - Global route overflow
+     - 482
+     - 0
+   * - Setup and hold at global route
+     - -385.1 ps, -21.8 ps (TNS -73.4 ns)
+     - -250.3 ps, -81.5 ps before repair; -25.7 ps, +18.5 ps (TNS -0.3 ns) after
+   * - Router markers
+     - 287 after 16 rounds
+     - 18 after 30 rounds (1 h 24 min)
+   * - Wire length
+     - 271,457 um after 16 rounds
+     - 253,119 um
+   * - Setup, routed
+     - not measured
+     - -66.7 ps (756 endpoints, TNS -16.5 ns)
+   * - Hold, routed
+     - not measured
+     - +9.3 ps at FF, +34.2 ps at SS
+   * - Slews over 120 ps
+     - not measured
+     - 187, up to 247 ps
+   * - Hold buffers
+     - 3,615
+     - 4,560 (7.88% of cell area)
+   * - Static drop, sign-off
+     - not run (2.16% for the grid of 1be961b)
+     - 0.89% (VDD), 0.87% (VSS)
+
+The tree step took 11 min 17 s against 41 min, its hold repair 378 s against
+2,031 s.
+
+What failed, was not run or is open:
+
+- The router's 18 markers, and the two LVS shorts that come from them, sit
+  at the regfiles' east-edge pins, as the 11 of 68efd93 did. Their cause at
+  the pins (the macro grid's M4 to M5 vias beside signal pins, or pin access)
+  was not traced.
+- The 187 slews over 120 ps, the 41 ps that routing added to the setup miss,
+  the port skew and the clock slew at TT were not worked on. A design-rule
+  repair after the timing repair on the global route, and a repair after
+  routing, are the next steps for the first two.
+- Hold buffers are at 7.88% of cell area against the 8% target; the repair on
+  the global route added 576 of them.
+- Dropping the M6 edge pairs was judged on the placed database of e0b685c
+  with the flow's static analysis, not with sign-off.
+- The placement comparisons (no tree) were made in sessions of their own and
+  are not part of the flow; their scripts are not committed.
+- The whole run was made without ``--record``, so ``runs/signoff.csv`` still
+  holds the figures of 68efd93 and the ``record`` check fails on four of them.
+- ``make check-hold-buffers`` was run on the routed database; no scan shift
+  simulation, utilization or SLVT check was run on it.
+
 Not run or not checked
 ----------------------
 
