@@ -27,8 +27,8 @@ ingress-place: ingress-synth
 ingress-cts: ingress-place
 	$(INGRESS_FLOW) cts
 
-# Global routing keeps a little overflow for detailed routing to clear, which stops the stock
-# step's reroute after repair, so the route is made once by flow/common/global_route.tcl.
+# The stock step's reroutes stop on any overflow that the first route keeps, so the route is
+# made by flow/common/global_route.tcl, which repairs on it where GLOBAL_ROUTE_REPAIR is set.
 ingress-grt: ingress-cts
 	if [ ! -e $(INGRESS_RESULTS)/5_1_grt.odb ] || [ $(INGRESS_RESULTS)/4_cts.odb -nt $(INGRESS_RESULTS)/5_1_grt.odb ]; then \
 	  $(INGRESS_FLOW) run RUN_SCRIPT=flow/common/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt; \

@@ -2,7 +2,8 @@
 # The stock step reroutes after repair and after power recovery, and either reroute stops on
 # the overflow that the first route was allowed to keep (GRT-0116, GRT-0232). Repair inside
 # an incremental route stopped on the ingress with a usage underflow (GRT-0228). This step
-# routes once and saves the result, so repair ends with the tree.
+# routes once and saves the result, so repair ends with the tree unless the level asks for
+# repair on the route below.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 4_cts.odb 4_cts.sdc
 

@@ -86,8 +86,8 @@ export DETAILED_ROUTE_END_ITERATION = 30
 # CLOCK TREE, ROUTING AND FINISHING
 include flow/common/partition.mk
 
-# The ingress is routed once with no repair at global routing, so the tree's repair also
-# takes slew and capacitance, and setup is repaired again after the hold buffers are legal.
+# The tree's repair also takes slew and capacitance, and setup is repaired again after the
+# hold buffers are legal.
 export CTS_REPAIR_DESIGN = 1
 export POST_CTS_TCL      = flow/ingress/cts_repair.tcl
 
