@@ -610,9 +610,9 @@ Ingress: the link corner, the mask ties and repair on the global route
 ----------------------------------------------------------------------
 
 We read the global route of commit e0b685c before changing anything. Of the
-595 units of overflow in its report after 25 rounds, 546 lay in the strip west
-of the escape row, below the flow-table RAM (x < 30 um, y < 40 um), 299 of
-them vertical on link data, the flow-table hash and the bypass data, 247
+595 units of overflow in its report after 25 rounds, 546 lay at the west end
+of the escape row and in the strip west of it, below the flow-table RAM
+(x < 30 um, y < 40 um), 299 of them vertical on link data, the flow-table hash and the bypass data, 247
 horizontal on VC 1 lane 0 read data and write data. Another 47 lay over VC 1
 word 4. Two of the corner's gcells::
 
@@ -672,14 +672,16 @@ pairs taken out of a copy of the placed database of e0b685c, the flow's static
 drop analysis gave 1.19% (VDD) and 1.16% (VSS), against 0.85% and 0.83% with
 them and the ingress's 1.0%, so the pairs stay.
 
-The worst path of that route crossed the south row three times: read data of
-VC 1 word 2 through syndrome gates in gaps 2 and 3, an XOR east of word 4, and
-back into gap 3 for the correction::
+The worst path of that route crossed the south row three times. Read data of
+VC 1 word 2 runs through syndrome gates in gaps 2 and 3 (``_24483_`` at
+(69.0, 3.5) um), an XOR east of word 4 (``_24484_`` at (85.2, 7.6) um) and an
+AND (``_28920_`` at (82.6, 11.6) um) that drives the correction back in gap 3
+(``_28921_`` at (68.4, 10.0) um)::
 
-     2   33.3  210.8   89.0  930.8 v _24483_/Y (XNOR2x2_ASAP7_75t_R)       gap 3, (69.0, 3.5)
-     2    2.0   33.8  248.8 1179.6 ^ _24484_/Y (XOR2x2_ASAP7_75t_R)        east of word 4, (85.2, 7.6)
-     1   31.4  263.0   89.1 1392.3 ^ _28920_/Y (AND2x2_ASAP7_75t_R)        east of word 4, (82.6, 11.6)
-     1    5.5   48.8  224.4 1616.7 v _28921_/Y (XNOR2x2_ASAP7_75t_R)       gap 3, (68.4, 10.0)
+     2   33.3  210.8   89.0  930.8 v _24483_/Y (XNOR2x2_ASAP7_75t_R)
+     2    2.0   33.8  248.8 1179.6 ^ _24484_/Y (XOR2x2_ASAP7_75t_R)
+     1   31.4  263.0   89.1 1392.3 ^ _28920_/Y (AND2x2_ASAP7_75t_R)
+     1    5.5   48.8  224.4 1616.7 v _28921_/Y (XNOR2x2_ASAP7_75t_R)
                             -385.1   slack (VIOLATED)
 
 Two changes went into the floorplan step (commit d221c8f):
@@ -687,7 +689,7 @@ Two changes went into the floorplan step (commit d221c8f):
 - The strip west of the escape row, below the RAM, gets a soft blockage with
   a maximum density of 50%. Global placement sees half of the strip, while
   legalization, the tree and the hold buffers can use all of it.
-- The 640 mask ties that the floorplan makes, one a pin, become 40, each
+- The 640 mask ties that the floorplan makes, one for each pin, become 40, each
   holding 16 neighbouring pins of one regfile.
 
 To judge a placement before the tree we routed the placed database globally
@@ -718,8 +720,8 @@ rounds). The strip held 34% instead of 61% of cells by area, and:
      - -118.9
      - -4.8
 
-The last two were not kept. Pushing logic out of the gaps lengthens the
-routes from the regfile pins more than it saves at the crossings.
+The last two routed without overflow too, but further from their estimates,
+so they were not kept.
 
 Through the flow, the placement of d221c8f reached the end of the tree at
 -3.3 ps of setup and +19.8 ps of hold, and its global route ended with no
@@ -765,8 +767,8 @@ routing cost about 40 ps::
     max slew violation count 187
 
 The repair on the global route put in 576 more hold buffers. The ingress now
-has 4,560 (332.6 um2), 7.88% of its cell area by ``make check-hold-buffers``
-against the 8% target. Of their 2,706 chains, 1,238 end at a scan input.
+has 4,560 (332.6 um2), 7.88% of its cell area by the hold-buffer check on
+the routed database, against the 8% target. Of their 2,706 chains, 1,238 end at a scan input.
 
 ``signoff run signoff/ingress.toml`` on that layout (commit fa12507, without
 ``--record``) ended in ``SIGNOFF FAIL`` with 21 checks passed. The static drop
@@ -821,7 +823,7 @@ M4 shorts, and ``record`` on figures that differ from those recorded for
      - -66.7 ps (756 endpoints, TNS -16.5 ns)
    * - Hold, routed
      - not measured
-     - +9.3 ps at FF, +34.2 ps at SS
+     - +9.3 ps at FF, +34.2 ps at SS (sign-off)
    * - Slews over 120 ps
      - not measured
      - 187, up to 247 ps
@@ -853,8 +855,9 @@ What failed, was not run or is open:
   are not part of the flow; their scripts are not committed.
 - The whole run was made without ``--record``, so ``runs/signoff.csv`` still
   holds the figures of 68efd93 and the ``record`` check fails on four of them.
-- ``make check-hold-buffers`` was run on the routed database; no scan shift
-  simulation, utilization or SLVT check was run on it.
+- Of the project's own checks only the hold-buffer check was run on the
+  routed database; no scan shift simulation, utilization or SLVT check was
+  run on it.
 
 Not run or not checked
 ----------------------
