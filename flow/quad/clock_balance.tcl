@@ -180,13 +180,15 @@ proc clock_balance {} {
     }
   }
   # With the partitions' tree latency counted, the main tree can end well after the east
-  # column's. Each link then moves to the main-tree net that brings the column to 45 ps
+  # column's. Each link then moves to the main-tree net that brings the column to 20 ps
   # ahead of the main mean. The plane stage registers capture the crossbar's output
   # registers across the 4 um channel with almost no wire between them, and the link's
   # long wire is slower against the partitions' cells at the fast corner than at the slow
   # one: with the column on the main mean, the 1,100 plane stage inputs missed hold by up
-  # to 16 ps at the fast corner and took 2,967 hold buffers.
-  set east_lead 45.0
+  # to 16 ps at the fast corner and took 2,967 hold buffers. At 45 ps ahead the plane
+  # outputs missed their own hold by 32 ps at the fast corner, with the crossbar's
+  # registers trimmed onto the main mean below.
+  set east_lead 20.0
   set east_mean [sink_mean $east]
   if {$west_mean - $east_mean > 25.0} {
     foreach link $links {
@@ -231,19 +233,42 @@ proc clock_balance {} {
 
   # Partition clock pins
   set main_mean [sink_mean $west]
+  set trim_buffer BUFx4_ASAP7_75t_R
+  set trim_step 20.0
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set pin [$inst findITerm clk]
     if {$pin eq "NULL" || [$pin getNet] eq "NULL"} continue
     set latency [partition_latency [[$inst getMaster] getName]]
     set lead [dict get {ingress 30.0 crossbar 0.0} [[$inst getMaster] getName]]
-    set best [best_tap $pin [expr {$main_mean - $latency - $lead}] $taps]
+    set best [best_tap $pin [expr {$main_mean - $latency - $lead - $trim_step}] $taps]
     if {$best ne [$pin getNet]} {
       $pin disconnect
       $pin connect $best
     }
   }
   estimate_parasitics -placement
+
+  # The main tree's taps lie about 30 ps apart, and the nearest one missed a partition's
+  # offset by up to 61 ps. Each pin is hung a little early and trimmed with buffers.
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set pin [$inst findITerm clk]
+    if {$pin eq "NULL" || [$pin getNet] eq "NULL"} continue
+    set latency [partition_latency [[$inst getMaster] getName]]
+    set lead [dict get {ingress 30.0 crossbar 0.0} [[$inst getMaster] getName]]
+    set wanted [expr {$main_mean - $latency - $lead}]
+    set sta_pin [sta::find_pin "[$inst getName]/clk"]
+    for {set count 0} {$count < 8} {incr count} {
+      if {$wanted - [get_property $sta_pin arrival_max_rise] < 0.5 * $trim_step} break
+      lassign [pin_centre $pin] x y
+      insert_buffer -load_pins [get_pins [$inst getName]/clk] -buffer_cell $trim_buffer \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name clock_trim_[$inst getName]_$count -net_name clock_trim_[$inst getName]_$count
+      set pin [$inst findITerm clk]
+      estimate_parasitics -placement
+    }
+  }
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
       set pin [sta::find_pin "[$inst getName]/clk"]
