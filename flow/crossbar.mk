@@ -39,7 +39,12 @@ crossbar-grt: crossbar-cts
 crossbar-route: crossbar-grt
 	$(CROSSBAR_FLOW) DONT_USE_CELLS="$(CROSSBAR_DONT_USE)" route
 
-crossbar-final: crossbar-route
+# Setup, hold and slew are repaired once more on the routed database, with extracted wires.
+include flow/common/routed_repair.mk
+
+$(eval $(call routed_repair,crossbar,$(CROSSBAR_RESULTS),$(CROSSBAR_FLOW) DONT_USE_CELLS="$(CROSSBAR_DONT_USE)"))
+
+crossbar-final: crossbar-route-repair
 	$(CROSSBAR_FLOW) DONT_USE_CELLS="$(CROSSBAR_DONT_USE)" finish
 
 # VIEWS

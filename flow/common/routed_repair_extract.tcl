@@ -1,0 +1,60 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] routed_repair_util.tcl]
+
+# Extraction writes its own data into the database, and the detailed router then took the
+# wires of untouched nets for broken ones (about 356,000 markers in its first round). Each
+# extraction therefore has a session of its own, and no database is written here.
+set step $::env(ROUTED_REPAIR_STEP)
+set layout [dict get {before unrepaired after repaired} $step]
+load_design 5_2_route_$layout.odb 5_1_grt.sdc
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_2_route_$layout.spef
+file delete $::env(DESIGN_NAME).totCap
+read_corner_parasitics $::env(RESULTS_DIR)/5_2_route_$layout.spef
+
+if {$step eq "before"} {
+  file delete $::env(RESULTS_DIR)/5_2_route_repair_state.tcl
+  set report [open $::env(REPORTS_DIR)/5_2_route_repair.rpt w]
+  save_state before [measure before $report]
+  close $report
+  exit
+}
+
+set report [open $::env(REPORTS_DIR)/5_2_route_repair.rpt a]
+set after [measure after $report]
+source $::env(RESULTS_DIR)/5_2_route_repair_state.tcl
+
+# VERDICT
+# The repair is kept only when routing is clean and no figure got worse.
+set reasons {}
+if {$markers > 0} {
+  lappend reasons "$markers router markers"
+}
+if {!$routed} {
+  lappend reasons "unrouted nets"
+}
+foreach corner $::env(CORNERS) {
+  foreach side {max min} {
+    set was [dict get $before $corner $side worst]
+    set now [dict get $after $corner $side worst]
+    if {$now < 0 && $now < $was} {
+      lappend reasons "$corner [expr {$side eq "max" ? "setup" : "hold"}] from $was to $now ps"
+    }
+  }
+}
+foreach figure {setup_endpoints hold_endpoints slew capacitance} {
+  if {[dict get $after $figure] > [dict get $before $figure]} {
+    lappend reasons "$figure from [dict get $before $figure] to [dict get $after $figure]"
+  }
+}
+
+if {[llength $reasons]} {
+  puts $report "repair not kept: [join $reasons {, }]"
+} else {
+  puts $report "repair kept"
+  file copy -force $::env(RESULTS_DIR)/5_2_route_repaired.odb $::env(RESULTS_DIR)/5_2_route.odb
+}
+close $report
+puts [exec cat $::env(REPORTS_DIR)/5_2_route_repair.rpt]

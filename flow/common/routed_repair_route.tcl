@@ -1,0 +1,29 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] routed_repair_util.tcl]
+load_design 5_2_route_repair_grt.odb 5_1_grt.sdc
+set start [clock seconds]
+
+# DETAILED ROUTE
+# Nets that kept their wires count as routed, and the first rounds route only the others.
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_2_route_repair_drc.rpt -verbose 1]
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+log_cmd detailed_route {*}$route_args
+
+set markers 0
+set drc [open $::env(REPORTS_DIR)/5_2_route_repair_drc.rpt]
+foreach line [split [read $drc] "\n"] {
+  if {[string match "violation type:*" [string trim $line]]} {
+    incr markers
+  }
+}
+close $drc
+set routed [design_is_routed]
+check_antennas -report_file $::env(REPORTS_DIR)/5_2_route_repair_antennas.log
+write_db $::env(RESULTS_DIR)/5_2_route_repaired.odb
+
+save_state markers $markers
+save_state routed $routed
+set report [open $::env(REPORTS_DIR)/5_2_route_repair.rpt a]
+puts $report "router markers $markers, every net routed $routed"
+puts $report [format "detailed route %.1f min" [expr {([clock seconds] - $start) / 60.0}]]
+close $report
