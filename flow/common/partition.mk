@@ -25,6 +25,13 @@ export MACRO_CLOCK_BUFFER = BUFx12_ASAP7_75t_R
 export SLEW_MARGIN       = 15
 export HOLD_SLACK_MARGIN = 20
 
+# The repair on the routed database times extracted wires, so its hold margin need not
+# cover routing. The resizer sees no wire on the nets it makes there, and hold buffers
+# placed without a setup margin on the routed crossbar cost up to 16 ps of setup once
+# routed, so they must leave 8 ps.
+export ROUTED_HOLD_SLACK_MARGIN  = 5
+export ROUTED_SETUP_SLACK_MARGIN = 8
+
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = flow/common/route_setup.tcl
 

@@ -48,12 +48,14 @@ remove_fillers
 global_route -start_incremental
 repair_design_helper
 repair_timing_helper -setup
-repair_timing_helper -hold
+
+set hold_args [list -hold -setup_margin $::env(ROUTED_SETUP_SLACK_MARGIN) -repair_tns 100 -verbose]
+repair_timing {*}$hold_args -hold_margin $::env(ROUTED_HOLD_SLACK_MARGIN)
 
 # Registers clocked after the mean arrival can have less setup slack on their input paths
-# than the flow's hold margin asks for, and the first pass leaves them. A second aims at zero.
+# than the hold margin asks for, and the first pass leaves them. A second aims at zero.
 if {[sta::endpoint_violation_count min] > 0} {
-  repair_timing -hold -hold_margin 0 -verbose
+  repair_timing {*}$hold_args -hold_margin 0
 }
 
 # LEGALIZATION

@@ -27,7 +27,9 @@ set after [measure after $report]
 source $::env(RESULTS_DIR)/5_2_route_repair_state.tcl
 
 # VERDICT
-# The repair is kept only when routing is clean and no figure got worse.
+# The repair is kept when routing is clean and it breaks less than it mends: no worst or
+# total negative slack gets worse at any corner, and no slew or capacitance limit is newly
+# broken. Counts of missing endpoints are reported beside.
 set reasons {}
 if {$markers > 0} {
   lappend reasons "$markers router markers"
@@ -37,16 +39,19 @@ if {!$routed} {
 }
 foreach corner $::env(CORNERS) {
   foreach side {max min} {
-    set was [dict get $before $corner $side worst]
-    set now [dict get $after $corner $side worst]
-    if {$now < 0 && $now < $was} {
-      lappend reasons "$corner [expr {$side eq "max" ? "setup" : "hold"}] from $was to $now ps"
+    set check "$corner [expr {$side eq "max" ? "setup" : "hold"}]"
+    foreach figure {worst total} {
+      set was [dict get $before $corner $side $figure]
+      set now [dict get $after $corner $side $figure]
+      if {$now < 0 && $now < $was} {
+        lappend reasons "$check $figure slack from $was to $now ps"
+      }
     }
   }
 }
-foreach figure {setup_endpoints hold_endpoints slew capacitance} {
+foreach figure {slew capacitance} {
   if {[dict get $after $figure] > [dict get $before $figure]} {
-    lappend reasons "$figure from [dict get $before $figure] to [dict get $after $figure]"
+    lappend reasons "$figure violations from [dict get $before $figure] to [dict get $after $figure]"
   }
 }
 
