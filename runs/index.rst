@@ -302,3 +302,13 @@ something is linked in the last column.
      - not run
      - 28,046 (cells)
      - `Clock tree and routing of the top <top_route.rst>`_
+   * - crossbar, 13.5 um
+     - 3026209 (flow of de3b637 and the routed repair)
+     - routed repair, fill, views, whole ``signoff run``
+     - -11.6
+     - -164 (29 endpoints)
+     - +4.8 (FF)
+     - 0
+     - 0 (router and deck)
+     - 1,583 (cells)
+     - `Routing <routing.rst>`_

@@ -606,6 +606,181 @@ What was not run or is open:
   equivalence with the synthesized netlist and gate simulation pass. Keeping
   the element names in synthesis is the fix; nothing in the RTL changes.
 
+Crossbar: repair on the routed database
+---------------------------------------
+
+The crossbar now has a repair stage between detailed routing and fill
+(``make crossbar-route-repair``, which ``crossbar-final`` depends on). It
+keeps the router's database as ``5_2_route_unrepaired.odb``, extracts it, and
+reads the SDC again between two reads of the SPEF at each corner, so that the
+port budgets count from the routed mean clock arrival. Its setup, hold and
+slew figures on the unrepaired layout equal those of the last sign-off
+(-16.2 ps, -11.5 ps at SS and -9.5 ps at FF, 5 slews). Slew, setup and hold
+are then repaired, new and resized cells are legalized with every other cell
+locked, the wires of each net whose pins changed or that reaches a new or
+resized cell are removed, and the incremental global route and a detailed
+route reroute them. A second extraction decides whether the result replaces
+``5_2_route.odb``. The stage runs as four sessions
+(``flow/common/routed_repair.mk``), and a level opts in by calling the
+``routed_repair`` macro in its own makefile.
+
+The first runs of the stage reproduced the crash of the earlier attempt. The
+detailed router's first round ended at 356,332 markers, 1,829 nets that the
+repair had not touched lost the connection to their pins, and the router
+stopped on a segmentation fault::
+
+    Completing 100% with 356332 violations.
+    Error: _04880_ 2 pin not visited #guides = 6
+    Error: checkConnectivity break, net in_data[280]
+
+The cause is the extraction. OpenRCX writes its own data into the database it
+extracts, and the router then reads the wires of the extracted nets wrongly.
+We checked this on one repaired database: routed in a fresh session, it had
+2,615 markers after the first round and 417 after the second. With
+``extract_parasitics`` run first in the same session, it had 143,704 markers
+at 30% of the first round. A reroute of the unrepaired layout with no change
+ended its first round at 0 markers. Each extraction therefore runs in a
+session of its own that writes no database, and so does the detailed route.
+With unchanged cells locked, no cell outside the repair moved.
+
+The resizer has no wire estimate for the nets it makes on a routed database
+(EST-0027), so it times them on pin loads alone. In the first clean run
+(commit 76c630d) with the flow's own margins, hold repair at 20 ps put 324
+buffers on input paths whose setup slack it overrated, and a second pass at
+zero margin put 67 more on the lane-1 inputs. Hold and slew closed, but
+setup was missed at 113 endpoints, the worst by -15.7 ps behind ``hold9733``
+(43 ps at SS on ``in_sb[28]``). The stage's first rule, which also compared counts
+of missing endpoints, did not keep that result. The stage now repairs hold
+with its own margins (``ROUTED_HOLD_SLACK_MARGIN`` of 5 ps and
+``ROUTED_SETUP_SLACK_MARGIN`` of 8 ps in ``flow/common/partition.mk``),
+because extracted wires need no margin for routing. A result is kept when
+routing is clean, no worst or total negative slack gets worse at either
+corner, and no slew or capacitance limit is newly broken.
+
+.. list-table:: Crossbar before and after the repair, stage's own extraction
+   :header-rows: 1
+
+   * - Figure
+     - Routed, unrepaired (flow of de3b637)
+     - First run, margins 20 and 0 ps (76c630d)
+     - Kept run, margins 5 and 8 ps (3026209)
+   * - Setup at SS
+     - -16.2 ps, 80 endpoints, TNS -359.6 ps
+     - -15.7 ps, 113 endpoints, TNS -320.0 ps
+     - -11.5 ps, 28 endpoints, TNS -161.1 ps
+   * - Hold at SS
+     - -11.5 ps
+     - +13.3 ps
+     - +18.4 ps
+   * - Hold at FF
+     - -9.5 ps, 100 endpoints over both corners
+     - +0.7 ps
+     - +4.6 ps
+   * - Setup at FF
+     - +89.0 ps
+     - +92.9 ps
+     - +93.3 ps
+   * - Slews over 120 ps
+     - 5
+     - 0
+     - 0
+   * - Cells added
+     - 
+     - 391 hold and 16 slew buffers
+     - 365 hold and 16 slew buffers (3.1% of 12,196 cells)
+   * - Cells resized
+     - 
+     - 2, and 12 threshold swaps in place
+     - 2, and 12 threshold swaps in place
+   * - Cell area
+     - 1,554.1 um2
+     - 1,584.8 um2
+     - 1,582.9 um2 (+1.9%)
+   * - Largest move of a new or resized cell
+     - 
+     - 4.62 um
+     - 4.62 um
+   * - Nets left to the detailed router
+     - 
+     - 1,111
+     - 808
+   * - Router markers by round
+     - 
+     - 2,601, 440, 418, 21, 1, 1, 0
+     - 2,282, 462, 382, 70, 9, 0
+   * - Stage run time, four threads
+     - 
+     - 23.6 min, of it 17.0 min detailed route
+     - 19.2 min, of it 14.6 min detailed route
+
+``make crossbar-final crossbar-views CROSSBAR_THREADS=4`` then filled the
+repaired layout and wrote its views. A whole ``signoff run`` of it (flow of
+3026209, ``--out build/signoff-crossbar-repair``) passed 25 checks, DRC, LVS
+and ``record`` among them, and ended in ``SIGNOFF FAIL`` only because the
+``crossbar:electrical`` row had nothing left to cover::
+
+    FAIL  electrical   13 of 14 items passed, 76 s
+        fail pending/*: nothing fails under the pending row crossbar:electrical: remove the row
+    OPEN  slack        29 of 30 items passed, 77 s
+        fail setup/func/SS: -0.011635 ns (at least 0), rst_n to g_lane[3].u_lane.out_bits[53]$_DFF_P_/D; 29 of 3124 endpoints miss, by 0.1644 ns in all
+
+With that row removed, ``signoff run --only slack,electrical`` on the same
+layout gave ``PASS electrical`` and ``OPEN slack``. The whole run was not
+repeated.
+
+.. list-table:: Whole crossbar sign-off before and after the repair
+   :header-rows: 1
+
+   * - Figure
+     - Flow of 1be961b, signed off at bc2fbe5
+     - Flow of 3026209
+   * - Setup at SS
+     - -16.2 ps, 75 endpoints
+     - -11.6 ps, 29 endpoints, 164 ps in all
+   * - Output setup at SS
+     - -9.2 ps at ``out_sb`` (5 ports)
+     - +1.7 ps
+   * - Hold at SS, TT and FF
+     - -11.2 ps, 32 to 87 endpoints by corner
+     - +18.1, +10.0 and +4.8 ps
+   * - Slews over 120 ps
+     - 5, up to 125.6 ps
+     - 0, worst 108.7 ps
+   * - Router and deck markers
+     - 0
+     - 0
+   * - Cells, cell area
+     - 12,196, 1,554.1 um2
+     - 12,577, 1,582.9 um2
+   * - Wire length
+     - 72,033 um
+     - 72,601 um
+   * - Clock latency and skew at SS
+     - 250 ps, 31 ps
+     - 250 ps, 30 ps
+   * - Static drop, power on the workload
+     - 0.42%, 4.63 mW
+     - 0.43%, 4.68 mW
+
+The flow's own final report, which keeps the SDC of the tree stage, gives
+-7.1 ps of setup at SS and +2.9 ps of hold at FF for the same layout, and
+1,369 hold buffers (6.3% of cell area). ``runs/signoff.csv`` keeps the figures
+of bc2fbe5, since every figure of this run lies within the ``record`` check's
+2%.
+
+The setup miss left is the reset. ``rst_n`` reaches the lane-3 registers
+through eight buffers and gates, and slew repair put a ``BUFx12f`` into that
+tree whose output net the resizer timed without wire, so the threshold swaps
+that it judged enough (+1.0 ps in its own view) leave -11.5 ps once routed::
+
+    33   21.2   37.8   39.1 1015.5 ^ load_slew9576/Y (BUFx12f_ASAP7_75t_R)
+    35   26.8   74.6   70.0 1085.4 ^ place4998/Y (BUFx5_ASAP7_75t_L)
+                             -11.5   slack (VIOLATED)
+
+A second round of the stage on its own result would time that net on its
+extracted wire. It was not run. The stage ran again after each change of its
+scripts and was skipped by the final run, whose inputs had not changed.
+
 Not run or not checked
 ----------------------
 
@@ -615,5 +790,5 @@ Not run or not checked
 - No scan shift simulation, utilization, hold-buffer or SLVT check was run on
   the routed databases; the figures above come from the flow's final report
   and from ``signoff run``.
-- The repair on the routed database (incremental detailed route) was tried
-  once on the crossbar outside the flow and crashed; it is not in the flow.
+- The repair on the routed database was run on the crossbar only. The ingress
+  and the top do not call it yet, and no second round was run.
