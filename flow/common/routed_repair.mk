@@ -2,7 +2,9 @@
 # $(1) level, $(2) results folder, $(3) the level's flow command. The router's database is
 # kept as 5_2_route_unrepaired.odb. The stage copies its result over 5_2_route.odb only when
 # it keeps the repair, and the finish stage reads whichever stands. It runs again when the
-# router wrote a new database or a script of the stage changed.
+# router wrote a new database or a script of the stage changed. A level opts in by calling
+# the macro, and its configuration must set ROUTED_HOLD_SLACK_MARGIN and
+# ROUTED_SETUP_SLACK_MARGIN (the partitions take theirs from partition.mk).
 ROUTED_REPAIR_SCRIPTS = $(wildcard flow/common/routed_repair*.tcl)
 
 define routed_repair
