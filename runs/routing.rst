@@ -778,8 +778,12 @@ that it judged enough (+1.0 ps in its own view) leave -11.5 ps once routed::
                              -11.5   slack (VIOLATED)
 
 A second round of the stage on its own result would time that net on its
-extracted wire. It was not run. The stage ran again after each change of its
-scripts and was skipped by the final run, whose inputs had not changed.
+extracted wire. It was not run. In a scratch session on the kept result's
+SPEF, swapping every RVT and LVT cell on the failing paths to SLVT (44 swaps,
+no new wires) took setup at SS to +0.1 ps but left four hold misses of up to
+-0.6 ps at FF. That swap was not routed, extracted again or signed off, and
+is not in the flow. The stage ran again after each change of its scripts and
+was skipped by the final run, whose inputs had not changed.
 
 Not run or not checked
 ----------------------
@@ -792,3 +796,6 @@ Not run or not checked
   and from ``signoff run``.
 - The repair on the routed database was run on the crossbar only. The ingress
   and the top do not call it yet, and no second round was run.
+- The stage's figures come from its own extraction with the flow's RC rules.
+  Only the kept run went through fill, views and ``signoff run``; the first
+  clean run was measured by the stage alone.
