@@ -516,11 +516,62 @@ Not run on the wider spine: detailed routing, the final report and a sign-off
 run. The partition views are the old ones, so the top has to be built again
 on the routed views of the current ingress flow.
 
+Top on the routed views with the wider spine
+--------------------------------------------
+
+The top was then placed again on the routed views of the current ingress
+(layout of commit fa12507) and the routed crossbar of the 1be961b flow, with
+the 41.5 um spine, at six threads. A detailed route of the global route in
+the section above, on the old views, was stopped after three rounds (8,559,
+1,795 and 1,442 markers) once the new views were written.
+
+The first tree on the new views showed the balance's coarse taps. The
+nearest main-tree tap put the crossbar's registers 61 ps ahead of the main
+mean, the east column followed its 45 ps lead to 64 ps ahead, and hold at FF
+missed by 42.2 ps, on the plane outputs::
+
+    Partition clock u_crossbar at 583.9 ps, registers at 842.3 ps
+    Clock balance: main mean 903.5 ps, east mean 839.7 ps
+    pln3_data[62] (output)                350.79  319.14  -31.65 (VIOLATED)
+
+The balance now hangs each partition's clock pin one step early and trims it
+with BUFx4 cells until it lies within half a step of its offset, and the
+east column is held 20 ps ahead of the mean instead of 45::
+
+    Partition clock u_crossbar at 618.9 ps, registers at 877.4 ps
+    Clock balance: main mean 876.0 ps, east mean 873.8 ps
+
+.. list-table:: Top on the routed views, flow figures (SS setup, FF hold)
+   :header-rows: 1
+
+   * - Stage
+     - East lead 45 ps, untrimmed taps
+     - East lead 20 ps, trimmed taps (commit 2227a94)
+   * - After the tree
+     - -1.8 ps / -42.2 ps, 365 hold buffers
+     - -49.1 ps / +10.0 ps, 431 hold buffers
+   * - Global route
+     - -43.5 ps / -12.3 ps, no overflow
+     - -67.7 ps / +6.8 ps, no overflow, middle cut 46.9%
+   * - Detailed route, 12 rounds
+     - not run
+     - 5 markers (8,689 in round 0), 57 minutes
+   * - Final report
+     - not run
+     - -90.1 ps (TNS -1.57 ns) / +3.0 ps; 131 slews over 120 ps; drop
+       0.75% VDD, 0.78% VSS
+
+Most of the setup left at global route is on the plane credit, queue depth
+and ready inputs into the east column. At FF the east link's long wire makes
+the column later against the main tree than at SS, so the hold repair put
+up to ten buffers on each of those inputs, which costs them the setup.
+
 Open
 ----
 
-- Detailed routing and sign-off of the 41.5 um spine on the current
-  partition views.
+- The east column's FF-to-SS skew against the main tree: hold buffers on
+  the plane inputs cost their setup.
+- The routed repair stage for the top (needs its own margin settings).
 - Clock balance: east column on the mean, crossbar later; hold repair on
   axi_clk paths in one session a corner; a routed repair step.
 - Place the top again on the routed partition views.
