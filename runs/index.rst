@@ -362,3 +362,13 @@ something is linked in the last column.
      - 0 (router and deck)
      - 1,583 (cells)
      - `Routing <routing.rst>`_
+   * - quad, 195.7 um, routed ingress views of fa12507
+     - 2227a94, six threads
+     - clock tree, global route, 12 rounds of detailed routing, final report
+     - -90.1
+     - -1,571
+     - +3.0 (FF)
+     - 0
+     - 5 (router)
+     - 28,203 (cells)
+     - `Clock tree and routing of the top <top_route.rst>`_
