@@ -372,3 +372,13 @@ something is linked in the last column.
      - 5 (router)
      - 28,203 (cells)
      - `Clock tree and routing of the top <top_route.rst>`_
+   * - all levels, ``make -j3 signoff``
+     - 6d61fc7, fresh clone, eight threads a level
+     - crossbar and ingress to GDS, views and whole runs; top to its global route, then stopped
+     - -427.6 (ingress)
+     - not read
+     - -21.1 (ingress, FF)
+     - 482 (ingress)
+     - 287 (ingress router)
+     - not read
+     - `make signoff from a clean checkout <make_signoff.rst>`_
