@@ -39,6 +39,14 @@ if {[env_var_equals GLOBAL_ROUTE_REPAIR 1]} {
   detailed_placement
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
 
+  # Hold buffers and resized drivers from the timing repair left slews that nothing after this
+  # step repairs (187 over the limit once routed), so design rules are repaired once more last.
+  estimate_parasitics -global_routing
+  repair_design_helper
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_drv.rpt
+
   check_placement -verbose
   global_connect
   estimate_parasitics -global_routing
