@@ -83,6 +83,9 @@ export GLOBAL_ROUTE_REPAIR = 1
 # and only went from 25 to 11 markers after round 18.
 export DETAILED_ROUTE_END_ITERATION = 30
 
+# M5 is blocked over the regfiles' pin strips before detailed routing (see the script).
+export PRE_DETAIL_ROUTE_TCL = flow/ingress/pin_strips.tcl
+
 # CLOCK TREE, ROUTING AND FINISHING
 include flow/common/partition.mk
 
