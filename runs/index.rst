@@ -332,6 +332,16 @@ something is linked in the last column.
      - 18 (router)
      - 6,915 (cells)
      - `Routing <routing.rst>`_
+   * - ingress
+     - 7ab3585 (global route), 36bccb4 (detailed route, finish), six threads
+     - repaired global route ending with a slew pass, M5 blocked over the regfile pin strips, routed (30 rounds), filled, GDS, views
+     - -66.7
+     - -25,541
+     - +8.9 (FF)
+     - 0
+     - 1 (router)
+     - 6,921 (cells)
+     - `Routing <routing.rst>`_
    * - quad, 183.6 um
      - flow of 946a540
      - routed (12 rounds from 2,676 units of overflow), filled, GDS; whole ``signoff run``, recorded in ``runs/signoff.csv``

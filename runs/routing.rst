@@ -859,6 +859,163 @@ What failed, was not run or is open:
   routed database; no scan shift simulation, utilization or SLVT check was
   run on it.
 
+Ingress: the regfile pin strips and a last slew pass
+----------------------------------------------------
+
+We traced the 18 router markers of fa12507 in its DRC report, DEF and route
+guides. All are on M4 at a regfile's east edge and inside an M6 band: 14 at
+word 1 of both VCs (x = 37.53 um), 3 at word 4 and 1 at word 2 of VC 0. The
+regfile's signal pins are 24 nm squares on that edge, and its M4 obstruction
+and M4 supply pins begin 0.100 um and 0.096 um inside it. The marker nets
+that we read in the DEF (net10797, net10803, net13470 and net19231) reach
+their pins from M5 wires over the macro, 0.13 to 0.32 um inside the edge,
+through M4 wires that cross the obstruction and a supply pin of the macro. The two LVS shorts are four of these crossings at word 1 (net10803,
+net13470 and net10797 at VC 1, net10832 at VC 0)::
+
+    violation type: Short
+        srcs: net:VDD net:net10797
+        bbox = (37.4290, 18.2880) - (37.5320, 18.3120) on Layer M4
+
+    - net10797 ( g_vc\[1\].u_vc.g_word\[1\].u_rf.u_rf wdata_in[48] ) ...
+      NEW M5 ( 37452 18300 ) ( * 27088 )
+      NEW M4 ( 37452 18300 ) ( 37740 * )
+
+The route guides show where this comes from. The global router's gcells are
+0.57 um wide from the die's origin, and word 1 ends at x = 37.628 um, 8 nm past
+a gcell boundary, so the gcell that holds its pins (x = 37.05 to 37.62 um) lies
+wholly over the macro. Each of the 11 signal nets named in the markers has an M5
+guide in its pin's gcell column, and at word 1 that column offers the router no M5 track from which an
+M4 wire can reach the pin without crossing the obstruction::
+
+    net10797
+    37050 12540 37620 13110 M4
+    37050 12540 37620 27360 M5
+
+The supply grid is not involved. The nearest M5 strap pairs stand 0.95 um
+(word 1), 0.09 um (word 2), 1.07 um (word 4) and 1.8 to 1.9 um (words 0 and 3)
+east of the pin edges, and every short is with the regfile's own M4 supply
+pins. The grid, the halos and the floorplan are therefore unchanged.
+
+Before detailed routing the flow now places an M5 routing obstruction over
+each regfile's pin strip, from 0.6 um to 0.1 um inside the east edge, stopping
+50 nm short of any supply strap (``flow/ingress/pin_strips.tcl``, commit
+36bccb4). The router then has to leave the pin on M4 and turn up outside the
+macro. We first asked the global router for the same thing with an M5 region
+adjustment of 1.0 over the strip (commit 7ab3585). Its resource table and
+guides came out as without it (M5 187,293 after derates, and the guide of
+net10797 above), because the global router's region adjustment leaves the
+first and last gcells of a region at their capacity, and a 0.5 um strip spans
+no others. It was removed again (commit 907a62e). The route of this record was
+made with it, so its guides still run up M5 over word 1.
+
+The repair on the global route ended with setup and hold, and the global
+route of fa12507 kept 98 slews over 120 ps at SS, up to 208 ps, mostly on the
+scan enable pins of ``d_cutpt`` registers. Design rules are
+now repaired once more after the timing repair, with its own incremental
+reroute (``flow/common/global_route.tcl``, commit 7ab3585)::
+
+    [INFO RSZ-0034] Found 32 slew violations.
+    [INFO RSZ-0039] Resized 3 instances.
+    [INFO RSZ-0038] Inserted 60 buffers in 32 nets.
+    worst slack max -31.7
+    worst slack min 18.5
+    tns max -434.4
+
+The 10 slews left on that route are all on clock nets (``clkbuf_1_0__f__20860_/A``
+at 158 ps, ``macro_clkbuf_10/A`` and the ``d_group`` clock pins), which design
+repair does not touch. Setup at the global route lost 6 ps against the route
+of fa12507, hold was unchanged, and the route again ended without overflow.
+
+Detailed routing of that route, with the strips blocked, took 1 h 57 min on
+six threads while the machine carried other routing and sign-off jobs. It
+came down to one marker by round 21 and kept it to the end::
+
+    Number of violations = 21863   (round 0)
+    Number of violations = 1202    (round 3)
+    Number of violations = 15      (round 14)
+    Number of violations = 1       (round 21 to the last)
+
+    violation type: Metal Spacing
+        srcs: net:_13390_ net:VSS
+        bbox = (73.7850, 32.9230) - (73.8000, 32.9240) on Layer M3
+
+That marker lies between the rows, where a signal wire on M3 passes the M3
+landing of a supply via stack, and no marker is left at a regfile. The
+flow's final report at SS gives the same worst setup slack as before, now on
+VC 0 word 4's write data, with more endpoints behind it::
+
+    g_vc[0].u_vc.g_word[4].u_rf.u_rf/wdata_in[3] (fakeregfile_64x64)
+    slow  setup worst slack    -66.7 ps  total negative slack   -25540.6 ps
+    fast  hold worst slack      8.9 ps  total negative slack        0.0 ps
+    max slew violation count 146
+
+The routed slews are now at most 144.7 ps (``macro_clkbuf_10/A``) against
+247 ps. The repair on the global route aims 15% under the limit, at 102 ps on
+the global route's parasitics, and the routed wires still carry 146 pins over
+120 ps. Closing them, and the setup, is left to the routed repair stage.
+
+.. list-table:: Ingress before and after, figures at SS unless noted
+   :header-rows: 1
+
+   * - Figure
+     - Commit fa12507
+     - Commits 7ab3585 (global route) and 36bccb4 (detailed route, finish)
+   * - Global route overflow
+     - 0
+     - 0
+   * - Setup and hold at global route
+     - -25.7 ps, +18.5 ps (TNS -0.3 ns)
+     - -31.7 ps, +18.5 ps (TNS -0.4 ns)
+   * - Slews over 120 ps at global route
+     - 98, up to 208 ps
+     - 10, up to 158 ps, clock nets only
+   * - Router markers
+     - 18 on M4 at regfile pins after 30 rounds (1 h 24 min)
+     - 1 on M3 between the rows (1 h 57 min, loaded machine)
+   * - Wire length
+     - 253,119 um
+     - 254,770 um
+   * - Setup, routed
+     - -66.7 ps (TNS -16.6 ns)
+     - -66.7 ps (TNS -25.5 ns)
+   * - Hold at FF, routed
+     - +9.3 ps
+     - +8.9 ps
+   * - Slews over 120 ps, routed
+     - 187, up to 247 ps
+     - 146, up to 144.7 ps
+   * - Hold buffers (hold-buffer check)
+     - 4,560, 7.88% of cell area (routed)
+     - 4,560, 7.86% (global route)
+   * - LVS, static drop, clocks (sign-off)
+     - 2 shorts; 0.89% and 0.87%; port skew 76.3 ps, clock slew 128.6 ps
+     - whole run not finished when this was written
+
+What failed, was not run or is open:
+
+- The whole ``signoff run`` of this layout (``--out
+  build/signoff-ingress-route2``) was started at 05:45 UTC and had not
+  finished when this record was committed, so no sign-off figure is given
+  for it, LVS and the static drop included, and the ``ingress:`` rows of
+  ``signoff/pending`` still hold the figures of fa12507.
+- The obstruction acts only in detailed routing. The global route still takes
+  the word 1 pin nets up M5 over the macro, and the router had to leave its
+  guides there. Placing the obstruction before the global route, so that the
+  repair on it sees the detours, is the next step and was not run.
+- The routed setup miss is unchanged at -66.7 ps, and TNS grew from -16.6 ns
+  to -25.5 ns. The last slew pass cost 6 ps of setup at the global route, and
+  how much of the routed TNS comes from it or from the detours at the strips
+  was not traced.
+- 146 routed slews remain over 120 ps, as do the port skew and the clock slew
+  at TT, which were not worked on.
+- After the region adjustment was removed (907a62e), ``make`` took the global
+  route for stale and began to route again. We stopped it before it wrote
+  anything, and set the script's time back, since the removal changes nothing
+  in the route. Fill, the final report and the views then ran on the route
+  above.
+- The hold-buffer check was run on the global route's database, not on the
+  routed one; no scan shift simulation, utilization or SLVT check was run.
+
 Not run or not checked
 ----------------------
 
