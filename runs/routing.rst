@@ -989,15 +989,22 @@ the global route's parasitics, and the routed wires still carry 146 pins over
      - 4,560, 7.86% (global route)
    * - LVS, static drop, clocks (sign-off)
      - 2 shorts; 0.89% and 0.87%; port skew 76.3 ps, clock slew 128.6 ps
-     - whole run not finished when this was written
+     - no short; 0.89% and 0.87%; port skew 74.0 ps, clock slew 124.3 ps
 
 What failed, was not run or is open:
 
-- The whole ``signoff run`` of this layout (``--out
-  build/signoff-ingress-route2``) was started at 05:45 UTC and had not
-  finished when this record was committed, so no sign-off figure is given
-  for it, LVS and the static drop included, and the ``ingress:`` rows of
-  ``signoff/pending`` still hold the figures of fa12507.
+- ``signoff run signoff/ingress.toml`` on this layout (commit 12d63c6,
+  without ``--record``) ended in ``SIGNOFF FAIL`` with 22 checks passed.
+  LVS now finds no short and fails only because its pending row is to be
+  removed, and ``record`` fails on figures that differ from those recorded
+  for 68efd93. Slack, electrical, routing, clocks and ``rtl`` are open on
+  their pending rows::
+
+      fail rules/Metal_Spacing/M3: 1 in .../routing/violations.txt: VSS and _13390_ at 73.792 32.924 um
+      fail setup/func/SS: -0.066736 ns (at least 0), _40152_/QN to g_vc[0].u_vc.g_word[4].u_rf.u_rf/wdata_in[3]; 870 of 8176 endpoints miss, by 25.34 ns in all
+      fail slew/func/SS: 146 pins over; worst macro_clkbuf_10/A 0.1447 ns (at most 0.12)
+      fail port_skew/func/SS/clk: 0.074025 ns (at most 0.05555); 1 of 2326 port registers over
+
 - The obstruction acts only in detailed routing. The global route still takes
   the word 1 pin nets up M5 over the macro, and the router had to leave its
   guides there. Placing the obstruction before the global route, so that the
