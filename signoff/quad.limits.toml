@@ -77,3 +77,7 @@ min = 230.0
 [[goal]]
 figure = "bench_head_latency_cycles"
 max = 9
+
+[[goal]]
+figure = "die_area_um2"
+max = 68600.0
