@@ -97,13 +97,27 @@ signoff: signoff-quad signoff-own-checks
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
 
-# LAYOUT PICTURE
-# Boxes of the die, partitions, macros and cells of a database, drawn for the README.
-PICTURE_ODB ?= $(QUAD_RESULTS)/6_final.odb
-PICTURE_PNG ?= runs/quad_layout.png
+# LAYOUT PICTURES
+# Each level's final GDS as drawn for the README and the run records. The top's GDS
+# holds the partitions' layout, and a partition it leaves empty is read from the views.
+PICTURE_BUILD ?= build
+PICTURES = runs/quad_layout.png runs/ingress_layout.png runs/crossbar_layout.png
 
-.PHONY: picture
-picture:
+.PHONY: pictures picture-boxes
+pictures: $(PICTURES)
+
+runs/quad_layout.png: $(PICTURE_BUILD)/flow/quad/results/asap7/quad/base/6_final.gds
+runs/ingress_layout.png: $(PICTURE_BUILD)/flow/ingress/results/asap7/ingress/base/6_final.gds
+runs/crossbar_layout.png: $(PICTURE_BUILD)/flow/crossbar/results/asap7/crossbar/base/6_final.gds
+
+$(PICTURES): runs/%_layout.png: scripts/layout_picture.py
+	python3 scripts/layout_picture.py $* --build $(PICTURE_BUILD) --png $@
+
+# Boxes of the die, partitions, memories and cells of a database, as in runs/quad_placed.png.
+PICTURE_ODB ?= $(QUAD_RESULTS)/6_final.odb
+PICTURE_PNG ?= build/picture/boxes.png
+
+picture-boxes:
 	mkdir -p build/picture
 	LAYOUT_ODB=$(PICTURE_ODB) LAYOUT_BOXES=build/picture/boxes.txt openroad -no_init -exit scripts/layout_boxes.tcl > build/picture/boxes.log
 	$(PYTHON_EXE) scripts/layout_png.py --boxes build/picture/boxes.txt --png $(PICTURE_PNG) --width 240 --height 470

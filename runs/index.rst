@@ -432,3 +432,28 @@ something is linked in the last column.
      - 2 (router)
      - not read
      - `Routing <routing.rst>`_
+
+Layout pictures
+---------------
+
+The picture in the README and the two below were drawn by ``make pictures``
+(``scripts/layout_picture.py`` in KLayout) from the final GDS of the clean
+``make signoff`` run of commit f758067. The top's GDS already contains the
+partitions' layout, so nothing was merged in. The memories have no layout in
+the kit, and their abstracts' outlines are drawn at each instance.
+
+- Memories are hatched red and the partitions' outlines are black.
+- Placed standard cells are blue, without fill, decap and taps.
+- Each level's own signal wires are orange: M5 to M7 at the top, M6 in the
+  ingress, M5 and M6 in the crossbar. Power straps are left out.
+
+Every cell is drawn at least one pixel wide, so sparse areas, such as the
+crossbar at 35% of its area, look denser than they are. The crossbar
+(13.5 x 339.4 um) is cut into five pieces, set side by side with the south end
+on the left.
+
+.. image:: ingress_layout.png
+   :width: 480
+
+.. image:: crossbar_layout.png
+   :width: 480
