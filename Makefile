@@ -103,7 +103,7 @@ signoff: signoff-quad signoff-own-checks
 PICTURE_BUILD ?= build
 PICTURES = runs/quad_layout.png runs/ingress_layout.png runs/crossbar_layout.png
 
-.PHONY: pictures picture-boxes
+.PHONY: pictures placed-cells picture-boxes
 pictures: $(PICTURES)
 
 runs/quad_layout.png: $(PICTURE_BUILD)/flow/quad/results/asap7/quad/base/6_final.gds
@@ -112,6 +112,14 @@ runs/crossbar_layout.png: $(PICTURE_BUILD)/flow/crossbar/results/asap7/crossbar/
 
 $(PICTURES): runs/%_layout.png: scripts/layout_picture.py
 	python3 scripts/layout_picture.py $* --build $(PICTURE_BUILD) --png $@
+
+# PLACED CELLS
+# Standard cells of every level's final database, with fill, decap and taps counted apart.
+placed-cells:
+	for level in $(LEVELS); do \
+	  CELLS_ODB=$(PICTURE_BUILD)/flow/$$level/results/asap7/$$level/base/6_final.odb \
+	    openroad -no_init -no_splash -threads 1 -exit scripts/placed_cells.tcl | grep "^$$level "; \
+	done
 
 # Boxes of the die, partitions, memories and cells of a database, as in runs/quad_placed.png.
 PICTURE_ODB ?= $(QUAD_RESULTS)/6_final.odb
