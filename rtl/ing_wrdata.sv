@@ -6,6 +6,7 @@ module ing_wrdata
   input  logic                 rst_n,
   input  logic [DATA_W-1:0]    rx_data,
   input  logic [SB_W-1:0]      rx_sb,
+  input  logic                 rx_vc,
   input  logic [NUM_VCS-1:0]   ram_write,
   input  logic                 inj_arm,
   input  logic                 inj_vc,
@@ -23,6 +24,7 @@ module ing_wrdata
   logic [LANE_W-1:0]             check_word;
   logic [3:0]                    skipped;
   logic                          fired;
+  logic                          shot;
   logic                          hit;
   logic [LANE_W-1:0]             flip;
 
@@ -48,7 +50,11 @@ module ing_wrdata
   assign check_word = {10'b0, sb_check, rx_sb, lane_check};
 
   // INJECTION
-  assign hit  = inj_arm && !fired && ram_write[inj_vc] && skipped == inj_skip;
+  // The flip is taken from registers and the flit's VC only, not from the write enable, whose
+  // receive checks would put it on the buffer write path. A flipped word that is not written
+  // does no harm, and the other VC never sees the flip.
+  assign shot = inj_arm && !fired && rx_vc == inj_vc && skipped == inj_skip;
+  assign hit  = shot && ram_write[inj_vc];
   assign flip = (LANE_W'(1) << inj_bit_a) | (LANE_W'(inj_double) << inj_bit_b);
 
   always_ff @(posedge clk) begin
@@ -75,9 +81,9 @@ module ing_wrdata
 
   // WRITE WORDS
   for (genvar w = 0; w < LANES; w++) begin : g_word
-    assign wr_words[w*LANE_W +: LANE_W] = rx_data[w*LANE_W +: LANE_W] ^ (flip & {LANE_W{hit && inj_word == 3'(w)}});
+    assign wr_words[w*LANE_W +: LANE_W] = rx_data[w*LANE_W +: LANE_W] ^ (flip & {LANE_W{shot && inj_word == 3'(w)}});
   end
 
-  assign wr_words[LANES*LANE_W +: LANE_W] = check_word ^ (flip & {LANE_W{hit && inj_word == 3'(LANES)}});
+  assign wr_words[LANES*LANE_W +: LANE_W] = check_word ^ (flip & {LANE_W{shot && inj_word == 3'(LANES)}});
 
 endmodule

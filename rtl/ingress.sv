@@ -181,6 +181,7 @@ module ingress
     .rst_n     (rst_n),
     .rx_data   (rx_data),
     .rx_sb     (rx_sb),
+    .rx_vc     (rx_vc),
     .ram_write (ram_write),
     .inj_arm   (inj_arm_q),
     .inj_vc    (inj_vc_q),
