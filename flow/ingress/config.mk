@@ -83,9 +83,6 @@ export GLOBAL_ROUTE_REPAIR = 1
 # and only went from 25 to 11 markers after round 18.
 export DETAILED_ROUTE_END_ITERATION = 30
 
-# M5 is blocked over the regfiles' pin strips before detailed routing (see the script).
-export PRE_DETAIL_ROUTE_TCL = flow/ingress/pin_strips.tcl
-
 # CLOCK TREE, ROUTING AND FINISHING
 include flow/common/partition.mk
 
@@ -94,7 +91,14 @@ include flow/common/partition.mk
 export CTS_REPAIR_DESIGN = 1
 export POST_CTS_TCL      = flow/ingress/cts_repair.tcl
 
+# Leaf clusters stay within 14 um, less than the 14.4 um pitch of the regfile gaps. With the
+# default 50 um, gated leaf nets joined descriptor registers in three north gaps, and the router
+# took them down M3 at about 4 kOhm (124 ps of clock slew at TT).
+export CTS_ARGS += -sink_clustering_max_diameter 14
+
 # The clock trunks keep the default rule, as at the top. While overflow remains, global routing
 # drops the rule from one net per round of 30 iterations (GRT-0273), and the ingress has 61
-# trunk nets, so only the layer adjustments are made before the route.
-export PRE_GLOBAL_ROUTE_TCL = $(ROUTE_LAYERS_TCL)
+# trunk nets, so only the layer adjustments are made before the route. M5 is blocked over the
+# regfiles' pin strips here too (see the script), so that the route and its repair see the
+# detours that detailed routing takes.
+export PRE_GLOBAL_ROUTE_TCL = flow/ingress/route_setup.tcl
