@@ -54,16 +54,17 @@ if {$mode eq "shift"} {
   set_output_delay {*}$outside -max 2500 [all_outputs]
   set_output_delay {*}$outside -min 0 [all_outputs]
 } else {
-  # Launch data, after the ingress's 500 ps outside budget less 250 ps of spine wiring
+  # Launch data. Each pair of budgets between partitions adds up to a cycle with the top's
+  # wire, as derived in the partition port budgets.
   set_input_delay {*}$outside -max 861 $launch_ports
   set_input_delay {*}$outside -min 0 $launch_ports
 
   # Requests and grants. A pushed request only lands in its queue register, and
-  # its health is looked up from that register a cycle later. The grant
-  # registers also feed the allocator, so their outputs are not free.
-  set_input_delay {*}$outside -max 450 $request_ports
+  # its health is looked up from that register a cycle later. The grant return
+  # registers stand at their pins in each port's band.
+  set_input_delay {*}$outside -max 590 $request_ports
   set_input_delay {*}$outside -min 0 $request_ports
-  set_output_delay {*}$outside -max 850 $grant_ports
+  set_output_delay {*}$outside -max 920 $grant_ports
   set_output_delay {*}$outside -min 0 $grant_ports
 
   # Plane load, registered at the band pins with 100 ps of clock-to-output

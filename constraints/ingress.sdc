@@ -78,25 +78,25 @@ if {$mode eq "shift"} {
   set_output_delay {*}$outside -min 0 $link_out
 
   # Launch into the crossbar
-  set_output_delay {*}$outside -max 500 $launch_out
+  set_output_delay {*}$outside -max 650 $launch_out
   set_output_delay {*}$outside -min 0 $launch_out
 
   # Request and grant
-  set_output_delay {*}$outside -max 400 $request_out
+  set_output_delay {*}$outside -max 780 $request_out
   set_output_delay {*}$outside -min 0 $request_out
-  set_input_delay {*}$outside -max 300 $grant_in
+  set_input_delay {*}$outside -max 240 $grant_in
   set_input_delay {*}$outside -min 0 $grant_in
 
   # Health lookup and plane load
   set_output_delay {*}$outside -max 500 $lookup_out
   set_output_delay {*}$outside -min 0 $lookup_out
-  set_input_delay {*}$outside -max 150 $lookup_in
+  set_input_delay {*}$outside -max 220 $lookup_in
   set_input_delay {*}$outside -min 0 $lookup_in
   set_input_delay {*}$outside -max 500 $load_in
   set_input_delay {*}$outside -min 0 $load_in
 
   # Configuration and events
-  set_input_delay {*}$outside -max 300 $config_in
+  set_input_delay {*}$outside -max 500 $config_in
   set_input_delay {*}$outside -min 0 $config_in
   set_output_delay {*}$outside -max 610 $event_out
   set_output_delay {*}$outside -min 0 $event_out

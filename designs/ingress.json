@@ -43,6 +43,7 @@
       "rtl/xbar_alloc.sv",
       "rtl/xbar_credit.sv",
       "rtl/xbar_lane.sv",
+      "rtl/xbar_return.sv",
       "rtl/xbar_load.sv",
       "rtl/xbar_queue.sv",
       "tb/quad_tb_pkg.sv",

@@ -1,40 +1,106 @@
-Ingress port budgets
-====================
+Partition port budgets
+======================
 
-The ingress is hardened on its own, so every port carries a delay for the part
-of its path that lies outside the block. We derive these delays from the quad's
-port budgets and from the wire lengths of the floorplan. All figures are for
-the slow corner in the functional mode, in ps, and count from the mean clock
-arrival at the registers, as the quad's own budgets do. The clock period is
-1,111 ps, and 35 ps of setup uncertainty and the 5% derates leave about
-1,020 ps of logic and wire per cycle.
+The ingress and the crossbar are hardened on their own, so every partition
+port carries a delay for the part of its path that lies outside the block.
+All figures are for the slow corner in the functional mode, in ps, and count
+from the mean clock arrival at the registers, as the quad's own budgets do.
+Minimum delays are 0 ps throughout.
 
-Every ingress port is driven from a register or captured into one, so each
-figure below is one register's clock-to-output and some wire on one side and
-the receiving logic on the other. Minimum delays are 0 ps throughout.
+Every partition port is driven from a register or captured into one. A path
+between two partitions is therefore the sender's own part (clock-to-output
+and its wire to the pin), the top's wire with its repeaters, and the
+receiver's own part (its logic and setup). The clock period is 1,111 ps and
+35 ps of setup uncertainty is taken once, so the three parts share 1,076 ps.
+With an output delay O at the sender and an input delay I at the receiver,
+each partition's own run allows it 1,076 - O and 1,076 - I, and the pair adds
+up when
+
+    O + I >= 1,076 + W + S
+
+where W is the top's wire at the floorplan's distance and S = 30 ps covers
+the skew between the two partitions' registers and the derate on their
+separate clock paths, which neither partition's own run sees. Both runs set
+their port delays on the registers' mean clock arrival, so a block's own
+insertion delay does not enter the sum.
 
 Wire in the top
 ---------------
 
 The top repeats every long net at most 90 um apart, and one such stage costs
 about 90 ps at the slow corner. A register's clock-to-output with its port
-driver is about 100 ps. The distances are taken from the outline in the
-specification (Floorplan, Outline):
+driver is about 100 ps. The distances come from the floorplan in the
+specification:
 
 - The west strip between the quad's link pins and the ingress west edge is
   4 um wide, with one port buffer.
-- The spine, 41.5 um wide, starts at the ingress east edge. The health lookup
-  registers of each ingress sit beside it.
-- The crossbar's request queues and grant registers, and the top's register
-  file, sit at the middle of the 339 um column, up to 170 um from the
-  east-edge pins of ingress 0 and 3.
-- The crossbar's load-figure registers sit on its west edge beside each
-  ingress, 30 to 45 um away across the spine.
-- A launch word reaches its crossbar lane band through up to 300 um of the
-  spine.
+- The spine, 41.5 um wide, starts at the ingress east edge, and the crossbar
+  strip stands beside it. A wire straight across the spine is about 45 um
+  and takes one stage.
+- The crossbar's request queues sit at the middle of the 339 um column. From
+  the request pins at the north end of ingress 0's east edge that is up to
+  170 um along the column and 41.5 um across the spine, about 211 um and
+  three stages.
+- The crossbar's grant return registers and its load-figure copies stand at
+  the west pins of each port's own lane band, across the spine from that
+  ingress.
+- A launch word reaches its crossbar lane band through up to 320 um of the
+  spine and 41.5 um across it, about 360 um and four stages.
 
-Budgets
--------
+The stage figure is on the safe side. In the routed top of the clean make
+signoff run of f758067 the grant wire from the middle of the crossbar to
+ingress 0, about 170 um with three repeaters, took 110 ps.
+
+Pairs between partitions
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports (sender to receiver)
+     - O
+     - I
+     - W + S allowed
+     - W at the floorplan
+     - Own parts in the run of f758067
+   * - ``launch_data``, ``launch_sb`` (ingress to crossbar lane)
+     - 650
+     - 861
+     - 435
+     - about 360 um, four stages (about 400)
+     - ingress about 390, crossbar about 210
+   * - ``req_*`` (ingress to crossbar queues)
+     - 780
+     - 590
+     - 294
+     - about 211 um, three stages (about 250)
+     - ingress about 250, crossbar about 445
+   * - ``xb_grant``, ``xb_reject``, ``xb_take`` (crossbar band to ingress)
+     - 920
+     - 240
+     - 84
+     - about 45 um across the spine, one stage (50)
+     - ingress about 740; the crossbar's band register is estimated at 120
+   * - ``plane_load`` (crossbar band to ingress)
+     - 700
+     - 500
+     - 124
+     - 30 to 45 um across the spine, one stage (50)
+     - registered on arrival in the ingress
+
+Until commit 746aaaf the request pair had 400 and 450 ps, which add up to
+less than one period, the grant pair 850 and 300 ps with the grant registers
+at the middle of the strip, 170 um from ingress 0 and 3, and the launch pair
+500 and 861 ps, which left 285 ps for about 360 um. Both partitions passed
+their own runs while the paths between them could not, and the grant return
+was the quad's worst path (-80.9 ps). The grant, reject and take registers
+now have a copy for each port in that port's lane band, and each pair is
+split by what its two sides measured. The own parts are those of each block's
+final database in the clean make signoff run of f758067, taken as the budget
+less the worst slack at those ports.
+
+Ingress ports
+-------------
 
 .. list-table::
    :header-rows: 1
@@ -54,19 +120,16 @@ Budgets
      - 610 at the quad pins, as for a plane output, plus the west strip (30)
    * - ``launch_data``, ``launch_sb``
      - out
-     - 500
-     - 600 for launch register to crossbar output register, less the
-       ingress's own 100. The rest covers 300 um of spine (about 360) and the
-       lane select with its setup
+     - 650
+     - launch pair above
    * - ``req_push``, ``req_plane``, ``req_len``, ``req_esc``, ``req_group``
      - out
-     - 400
-     - 170 um to the request queues (two stages, 190), queue write and setup
-       (110), and 100 kept for repeater placement in the spine
+     - 780
+     - request pair above
    * - ``xb_grant``, ``xb_reject``, ``xb_take``
      - in
-     - 300
-     - grant register clock-to-output (100) and 170 um back (190)
+     - 240
+     - grant pair above
    * - ``hl_group``
      - out
      - 500
@@ -74,18 +137,21 @@ Budgets
        the wire into the spine and the 64:1 select with its setup
    * - ``hl_up``
      - in
-     - 150
-     - spine register clock-to-output (100) and up to 45 um of wire (50)
+     - 220
+     - spine register clock-to-output (100) and the wire from the middle of
+       the spine, where the health table stands, to the ingress beside it.
+       The ingress registers the bits a few gates after its pins and used
+       823 ps of the cycle in the run of f758067
    * - ``plane_load``
      - in
      - 500
-     - registered on arrival, so the figure only has to reach a flop; the
-       crossbar keeps 376 ps for its band register and output buffer
+     - load pair above
    * - ``cfg_*``, ``inj_*`` inputs
      - in
-     - 300
-     - register file clock-to-output (100) and 170 um from the middle of the
-       column (190)
+     - 500
+     - register file clock-to-output (100) and up to 211 um from the middle
+       of the column (about 250), with room, since the ingress registers
+       them at its pins
    * - ``port_id``
      - in
      - 300
@@ -96,6 +162,57 @@ Budgets
      - 560
      - the quad's figure for other core ports
    * - ``evt_*``, ``inj_done``, ``scan_out``
+     - out
+     - 610
+     - the quad's figure for other core ports
+
+Crossbar ports
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Dir
+     - Delay
+     - Derivation
+   * - ``in_data``, ``in_sb``
+     - in
+     - 861
+     - launch pair above
+   * - ``req_*``
+     - in
+     - 590
+     - request pair above
+   * - ``xb_grant``, ``xb_reject``, ``xb_take``
+     - out
+     - 920
+     - grant pair above
+   * - ``plane_load``
+     - out
+     - 700
+     - load pair above
+   * - ``hq_plane``, ``hq_group``
+     - out
+     - 700
+     - into the spine's health selects, whose output is registered there
+   * - ``hq_up``
+     - in
+     - 750
+     - from the spine's lookup registers, registered on arrival
+   * - ``pln_crd``, ``pln_qdepth``, ``pln_ready``
+     - in
+     - 200
+     - from the east column's registers across the 12 um channel
+   * - ``out_vld``, ``out_vc``, ``out_data``, ``out_sb``
+     - out
+     - 900
+     - output registers into the east column's plane stage registers
+   * - ``rst_n``, ``scan_en``, ``scan_in``
+     - in
+     - 560
+     - the quad's figure for other core ports
+   * - ``scan_out``
      - out
      - 610
      - the quad's figure for other core ports

@@ -205,7 +205,10 @@ Request, grant and launch
   its VC holds at least its length. An escape head beats an adaptive head on
   the same plane, a head that lost the plane in an earlier cycle beats a fresh
   one, and the rotating wavefront priority picks among the rest. A requester
-  holds at most one grant at a time.
+  holds at most one grant at a time. Only the head is answered, so a
+  requester never sees ``xb_grant`` and ``xb_reject`` in the same cycle, and
+  its successor's health result is only registered for the cycle in which it
+  becomes the head.
 - The grant pops the queue and is registered. ``xb_grant`` is high for one
   cycle and ``xb_take`` is high for ``len`` consecutive cycles starting in
   the same cycle. At the end of each cycle with ``xb_take`` high the crossbar

@@ -91,7 +91,8 @@ latency is 8 cycles against the limit of 9.
    * - E6
      - crossbar
      - grant registers and the output's busy state, one copy of the selects
-       per 64-bit lane
+       per 64-bit lane, and each port's grant, reject and take registers in
+       that port's lane band
    * - E7
      - crossbar
      - output registers, taken from the ingress launch register
@@ -817,7 +818,9 @@ output register are local. The pins of each lane are spread over its band.
 East pins leave in the same lane order, and sideband and control sit in
 the middle band. The allocator, credit counters and load figures sit at the
 middle of the strip. Each band's select copy comes from its own grant
-register.
+register. Each port's grant, reject and take registers stand at their pins
+in that port's band, so the return to the ingress crosses only the spine
+(see Partition port budgets).
 
 Routing layers
 ~~~~~~~~~~~~~~

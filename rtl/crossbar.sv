@@ -45,6 +45,9 @@ module crossbar
   logic [NUM_REQ-1:0]                 pop;
   logic [NUM_PLANES-1:0][NUM_REQ-1:0] sel_d;
   logic [NUM_PLANES-1:0][NUM_REQ-1:0] sel_q;
+  logic [NUM_REQ-1:0]                 grant_next;
+  logic [NUM_REQ-1:0]                 reject_next;
+  logic [NUM_REQ-1:0]                 take_next;
 
   // Chains are stitched by the flow.
   assign scan_out = '0;
@@ -104,12 +107,28 @@ module crossbar
     .pop        (pop),
     .sel_d      (sel_d),
     .sel_q      (sel_q),
-    .xb_grant   (xb_grant),
-    .xb_reject  (xb_reject),
-    .xb_take    (xb_take),
+    .granted    (grant_next),
+    .reject     (reject_next),
+    .take_d     (take_next),
     .out_vld    (out_vld),
     .out_vc     (out_vc)
   );
+
+  // GRANT RETURN
+  // Each port's grant, reject and take leave from registers in the port's own
+  // lane band, beside its ingress, so the return wire only crosses the spine.
+  for (genvar n = 0; n < NUM_PORTS; n++) begin : g_return
+    xbar_return u_return (
+      .clk      (clk),
+      .rst_n    (rst_n),
+      .grant_d  (grant_next[n*READ_PATHS +: READ_PATHS]),
+      .reject_d (reject_next[n*READ_PATHS +: READ_PATHS]),
+      .take_d   (take_next[n*READ_PATHS +: READ_PATHS]),
+      .grant_q  (xb_grant[n*READ_PATHS +: READ_PATHS]),
+      .reject_q (xb_reject[n*READ_PATHS +: READ_PATHS]),
+      .take_q   (xb_take[n*READ_PATHS +: READ_PATHS])
+    );
+  end
 
   // LOAD FIGURE
   xbar_load u_load (
@@ -125,8 +144,8 @@ module crossbar
   );
 
   // DATA LANES
-  // The per-lane select registers and the band copies of the load figure are
-  // duplicates by design. Synthesis must keep them, because a flattened
+  // The per-lane select registers, the band copies of the load figure and the
+  // band reject registers are duplicates by design. Synthesis must keep them, because a flattened
   // netlist otherwise merges each set back into one register.
   for (genvar g = 0; g < LANES; g++) begin : g_lane
     logic [NUM_REQ-1:0][LANE_W-1:0]    lane_in;

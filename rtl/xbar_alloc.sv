@@ -1,4 +1,4 @@
-// Wavefront allocator of the planes to the requesters, with the grant, take and reject registers.
+// Wavefront allocator of the planes to the requesters.
 module xbar_alloc
   import altamaha_pkg::*;
 (
@@ -15,9 +15,9 @@ module xbar_alloc
   output logic [NUM_REQ-1:0]                 pop,
   output logic [NUM_PLANES-1:0][NUM_REQ-1:0] sel_d,   // next select, registered again in every lane
   output logic [NUM_PLANES-1:0][NUM_REQ-1:0] sel_q,
-  output logic [NUM_REQ-1:0]                 xb_grant,
-  output logic [NUM_REQ-1:0]                 xb_reject,
-  output logic [NUM_REQ-1:0]                 xb_take,
+  output logic [NUM_REQ-1:0]                 granted,  // next grant, reject and take, registered in each band
+  output logic [NUM_REQ-1:0]                 reject,
+  output logic [NUM_REQ-1:0]                 take_d,
   output logic [NUM_PLANES-1:0]              out_vld,
   output logic [NUM_PLANES-1:0]              out_vc
 );
@@ -40,12 +40,10 @@ module xbar_alloc
   logic [NUM_PLANES-1:0]                           taken;
   logic [NUM_PLANES-1:0][LEN_W-1:0]                len_pick;
   logic [NUM_PLANES-1:0]                           vc_pick;
-  logic [NUM_REQ-1:0]                              granted;
-  logic [NUM_REQ-1:0]                              reject;
+  logic [NUM_REQ-1:0]                              reject_q;
   logic [NUM_REQ-1:0]                              reject_old; // rejected two cycles ago
   logic [NUM_REQ-1:0]                              flush;
   logic [NUM_REQ-1:0]                              lost;
-  logic [NUM_REQ-1:0]                              take_d;
 
   // PLANE AND REQUESTER STATE
   // A plane in its last take cycle is free, and so is a requester whose grant
@@ -68,7 +66,7 @@ module xbar_alloc
   // For two cycles after a reject, the requester's remaining entry and one
   // pushed before the ingress saw the reject are rejected too, so a younger
   // packet never overtakes a rejected one.
-  assign flush = xb_reject | reject_old;
+  assign flush = reject_q | reject_old;
 
   always_comb begin
     for (int r = 0; r < NUM_REQ; r++) begin
@@ -162,10 +160,8 @@ module xbar_alloc
       sel_q     <= '0;
       diag_q    <= '0;
       age_q     <= '0;
-      xb_grant  <= '0;
-      xb_reject <= '0;
+      reject_q  <= '0;
       reject_old <= '0;
-      xb_take   <= '0;
       out_vld   <= '0;
       out_vc    <= '0;
       abandon_q <= '0;
@@ -197,10 +193,8 @@ module xbar_alloc
           age_q[r] <= age_q[r] + REQ_W'(1);
         end
       end
-      xb_grant  <= granted;
-      xb_reject <= reject;
-      reject_old <= xb_reject;
-      xb_take   <= take_d;
+      reject_q  <= reject;
+      reject_old <= reject_q;
       out_vc    <= vc_q;
     end
   end
@@ -217,6 +211,7 @@ module xbar_alloc
     end
     assert property (@(posedge clk) disable iff (!rst_n) (held & (held - 1'b1)) == '0);
     assert property (@(posedge clk) disable iff (!rst_n) !(granted[r] && busy_q[r]));
+    assert property (@(posedge clk) disable iff (!rst_n) !(granted[r] && reject[r]));
   end
 
 endmodule

@@ -57,12 +57,12 @@ input_ns = [0.0, 0.861]
 [[timing.port]]
 name = "req_*"
 modes = ["func"]
-input_ns = [0.0, 0.45]
+input_ns = [0.0, 0.59]
 
 [[timing.port]]
 name = "xb_*"
 modes = ["func"]
-output_ns = [0.0, 0.85]
+output_ns = [0.0, 0.92]
 
 [[timing.port]]
 name = "plane_load*"

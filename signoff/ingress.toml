@@ -87,17 +87,17 @@ output_ns = [0.0, 0.64]
 [[timing.port]]
 name = "launch_*"
 modes = ["func"]
-output_ns = [0.0, 0.5]
+output_ns = [0.0, 0.65]
 
 [[timing.port]]
 name = "req_*"
 modes = ["func"]
-output_ns = [0.0, 0.4]
+output_ns = [0.0, 0.78]
 
 [[timing.port]]
 name = "xb_*"
 modes = ["func"]
-input_ns = [0.0, 0.3]
+input_ns = [0.0, 0.24]
 
 [[timing.port]]
 name = "hl_group*"
@@ -107,7 +107,7 @@ output_ns = [0.0, 0.5]
 [[timing.port]]
 name = "hl_up*"
 modes = ["func"]
-input_ns = [0.0, 0.15]
+input_ns = [0.0, 0.22]
 
 [[timing.port]]
 name = "plane_load*"
@@ -117,42 +117,42 @@ input_ns = [0.0, 0.5]
 [[timing.port]]
 name = "cfg_*"
 modes = ["func"]
-input_ns = [0.0, 0.3]
+input_ns = [0.0, 0.5]
 
 [[timing.port]]
 name = "inj_arm"
 modes = ["func"]
-input_ns = [0.0, 0.3]
+input_ns = [0.0, 0.5]
 
 [[timing.port]]
 name = "inj_vc"
 modes = ["func"]
-input_ns = [0.0, 0.3]
+input_ns = [0.0, 0.5]
 
 [[timing.port]]
 name = "inj_word*"
 modes = ["func"]
-input_ns = [0.0, 0.3]
+input_ns = [0.0, 0.5]
 
 [[timing.port]]
 name = "inj_bit_a*"
 modes = ["func"]
-input_ns = [0.0, 0.3]
+input_ns = [0.0, 0.5]
 
 [[timing.port]]
 name = "inj_bit_b*"
 modes = ["func"]
-input_ns = [0.0, 0.3]
+input_ns = [0.0, 0.5]
 
 [[timing.port]]
 name = "inj_double"
 modes = ["func"]
-input_ns = [0.0, 0.3]
+input_ns = [0.0, 0.5]
 
 [[timing.port]]
 name = "inj_skip*"
 modes = ["func"]
-input_ns = [0.0, 0.3]
+input_ns = [0.0, 0.5]
 
 [[timing.port]]
 name = "rst_n"

@@ -12,6 +12,7 @@ export VERILOG_FILES = rtl/altamaha_pkg.sv \
                        rtl/xbar_alloc.sv \
                        rtl/xbar_load.sv \
                        rtl/xbar_lane.sv \
+                       rtl/xbar_return.sv \
                        rtl/crossbar.sv
 export SDC_FILE      = constraints/crossbar.sdc
 

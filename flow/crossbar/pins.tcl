@@ -68,7 +68,6 @@ for {set r 0} {$r < $requesters} {incr r} {
       lappend middle_pins "$port\[[expr {$r * $width + $i}]\]"
     }
   }
-  lappend middle_pins "xb_grant\[$r\]" "xb_reject\[$r\]" "xb_take\[$r\]"
   for {set e 0} {$e < 2} {incr e} {
     set q [expr {2 * $r + $e}]
     foreach {port width} {hq_plane 2 hq_group 6} {
@@ -93,10 +92,16 @@ place_column $middle_pins $west_x $middle_top $pin_pitch
 # Bit k of all requesters sits side by side, so each select and
 # its output register stay next to their inputs. The outer lanes are centred
 # on their bands, the inner lanes between their band edge and the control group.
+# Each band starts with the grant return of its own port's requesters and its
+# copy of the load figure, which the ingress beside it takes.
+set paths [expr {$requesters / $lanes}]
 set data_tops {}
 set lane_pitches {}
 for {set g 0} {$g < $lanes} {incr g} {
   set names {}
+  for {set r [expr {$g * $paths}]} {$r < ($g + 1) * $paths} {incr r} {
+    lappend names "xb_grant\[$r\]" "xb_reject\[$r\]" "xb_take\[$r\]"
+  }
   for {set i 0} {$i < $planes * $load_width} {incr i} {
     lappend names "plane_load\[[expr {$g * $planes * $load_width + $i}]\]"
   }
@@ -128,7 +133,8 @@ for {set g 0} {$g < $lanes} {incr g} {
 
   set top [expr {$band_top - ($band_top - $band_bottom - $span) / 2.0}]
   place_column $names $west_x $top $lane_pitch
-  lappend data_tops [expr {[on_m4_track $top] - $planes * $load_width * $lane_pitch}]
+  set head_pins [expr {3 * $paths + $planes * $load_width}]
+  lappend data_tops [expr {[on_m4_track $top] - $head_pins * $lane_pitch}]
   lappend lane_pitches $lane_pitch
 }
 

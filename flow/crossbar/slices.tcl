@@ -142,4 +142,25 @@ for {set g 0} {$g < 4} {incr g} {
   }
 }
 
+# GRANT RETURN
+# The grant, reject and take registers of each requester stand at their pins
+# in their port's band, for the same reason.
+foreach port [$block getBTerms] {
+  if {![string match {xb_reject*} [$port getName]]} continue
+  set index [string range [$port getName] [string length "xb_reject\["] end-1]
+  set insts {}
+  foreach name [list "xb_grant\[$index\]" "xb_reject\[$index\]" "xb_take\[$index\]"] {
+    set driver [driver_of [[$block findBTerm $name] getNet]]
+    while {$driver ne "NULL" && [regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+      set driver [driver_of [[$driver findITerm A] getNet]]
+    }
+    if {$driver eq "NULL" || ![[$driver getMaster] isSequential]} {
+      error "slices.tcl: $name has no register of its own"
+    }
+    lappend insts $driver
+  }
+  fix_in_row $insts [row_of [pin_y "xb_reject\[$index\]"]] $west_start east
+  incr fixed [llength $insts]
+}
+
 puts "Fixed registers: $fixed"
