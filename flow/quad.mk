@@ -87,6 +87,12 @@ quad-cts: quad-place
 	if [ $(QUAD_RESULTS)/3_6_place_repair_timing.odb -nt $(QUAD_RESULTS)/3_place.odb ]; then \
 	  cp $(QUAD_RESULTS)/3_6_place_repair_timing.odb $(QUAD_RESULTS)/3_place.odb; fi
 	$(QUAD_FLOW) DONT_USE_CELLS="$(QUAD_DONT_USE)" cts
+	if [ ! -e $(QUAD_RESULTS)/4_2_axi_hold.done ] || [ $(QUAD_RESULTS)/4_1_cts.odb -nt $(QUAD_RESULTS)/4_2_axi_hold.done ] || \
+	   [ flow/quad/axi_hold.tcl -nt $(QUAD_RESULTS)/4_2_axi_hold.done ]; then \
+	  cp -p $(QUAD_RESULTS)/4_1_cts.odb $(QUAD_RESULTS)/4_cts.odb; \
+	  $(QUAD_FLOW) DONT_USE_CELLS="$(QUAD_DONT_USE)" CORNERS=fast \
+	    run RUN_SCRIPT=flow/quad/axi_hold.tcl RUN_LOG_NAME_STEM=4_2_axi_hold || exit 1; \
+	  touch $(QUAD_RESULTS)/4_2_axi_hold.done; fi
 
 # The stock step's reroutes stop on any overflow left for detailed routing (GRT-0232,
 # GRT-0116), so the route is made once by flow/common/global_route.tcl.
@@ -98,11 +104,13 @@ quad-grt: quad-cts
 quad-route: quad-grt
 	$(QUAD_FLOW) DONT_USE_CELLS="$(QUAD_DONT_USE)" route
 
-# Setup, hold and slew are repaired again on the routed database, with extracted wires. One
-# round, since each takes the top's detailed router about a quarter of an hour.
+# Setup, hold and slew are repaired again on the routed database, with extracted wires. Two
+# rounds of about a quarter of an hour each: the first round of the clean run of f758067 took
+# the slews from 228 to 11 and added one router marker, which the second round's route can
+# clear.
 include flow/common/routed_repair.mk
 
-$(eval $(call routed_repair,quad,$(QUAD_RESULTS),$(QUAD_FLOW) DONT_USE_CELLS="$(QUAD_DONT_USE)",1))
+$(eval $(call routed_repair,quad,$(QUAD_RESULTS),$(QUAD_FLOW) DONT_USE_CELLS="$(QUAD_DONT_USE)",2))
 
 quad-final: quad-route-repair
 	$(QUAD_FLOW) DONT_USE_CELLS="$(QUAD_DONT_USE)" finish

@@ -24,7 +24,7 @@ $(1)-route-repair: $(1)-route
 	    if [ $$$$round -gt 1 ]; then \
 	      [ -e $(2)/5_2_route_repair.kept ] || break; \
 	      input=5_2_route_round$$$$round; cp -p $(2)/5_2_route.odb $(2)/$$$$input.odb; fi; \
-	    rounds="ROUTED_REPAIR_INPUT=$$$$input ROUTED_REPAIR_ROUND=$$$$round"; \
+	    rounds="ROUTED_REPAIR_INPUT=$$$$input ROUTED_REPAIR_ROUND=$$$$round ROUTED_REPAIR_ROUNDS=$(or $(4),1)"; \
 	    $(3) run RUN_SCRIPT=flow/common/routed_repair_extract.tcl RUN_LOG_NAME_STEM=5_2_route_repair_before_$$$$round \
 	      ROUTED_REPAIR_STEP=before $$$$rounds && \
 	    $(3) run RUN_SCRIPT=flow/common/routed_repair.tcl RUN_LOG_NAME_STEM=5_2_route_repair_$$$$round $$$$rounds || exit 1; \

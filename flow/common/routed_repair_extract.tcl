@@ -21,10 +21,18 @@ if {$step eq "before"} {
   puts $report "round $round, from $layout.odb"
   save_state before [measure before $report]
 
-  # Markers the input already had, from the router's report of the route it came from
+  # Markers the input already had, from the router's report of the route it came from. The
+  # first round's count is also the count that the last kept round must not exceed.
   set drc_report [expr {$round == 1 ? "5_route_drc.rpt" : "5_2_route_repair_drc.rpt"}]
-  save_state markers_before [count_markers $::env(REPORTS_DIR)/$drc_report]
-  puts $report "before router markers [count_markers $::env(REPORTS_DIR)/$drc_report]"
+  set markers_before [count_markers $::env(REPORTS_DIR)/$drc_report]
+  save_state markers_before $markers_before
+  if {$round == 1} {
+    file delete $::env(RESULTS_DIR)/5_2_route_repair.kept_any
+    set channel [open $::env(RESULTS_DIR)/5_2_route_repair_markers.txt w]
+    puts $channel $markers_before
+    close $channel
+  }
+  puts $report "before router markers $markers_before"
   close $report
   exit
 }
@@ -34,41 +42,76 @@ set after [measure after $report]
 source $::env(RESULTS_DIR)/5_2_route_repair_state.tcl
 
 # VERDICT
-# The repair is kept when the router leaves no more markers than the input had and the
-# repair breaks less than it mends: no worst or total negative slack gets worse at any
-# corner, and no slew or capacitance limit is newly broken. Counts of missing endpoints are
-# reported beside.
+# A round is judged by the sign-off classes: setup and hold at each corner (total negative
+# slack), slew and capacitance counts, and router markers. It is kept when no class gets
+# worse and at least one gets better. A worst slack may lose up to
+# ROUTED_REPAIR_WORST_LOSS ps when the total of its corner and side improves, since a round
+# that clears most of a class can shift its worst endpoint by a few ps; the next round
+# works on what is left. Markers may rise in a round that another round follows, because
+# its route works on them again, but the last kept round must leave no more markers than
+# the router's own route had.
+set rounds [expr {[info exists ::env(ROUTED_REPAIR_ROUNDS)] ? $::env(ROUTED_REPAIR_ROUNDS) : 1}]
+set last [expr {$::env(ROUTED_REPAIR_ROUND) >= $rounds}]
+set channel [open $::env(RESULTS_DIR)/5_2_route_repair_markers.txt]
+set markers_first [string trim [read $channel]]
+close $channel
+set worst_loss [expr {[info exists ::env(ROUTED_REPAIR_WORST_LOSS)] ? $::env(ROUTED_REPAIR_WORST_LOSS) : 0}]
+
 set reasons {}
-if {$markers > $markers_before} {
-  lappend reasons "router markers from $markers_before to $markers"
-}
+set gains {}
 if {!$routed} {
   lappend reasons "unrouted nets"
+}
+if {$last && $markers > min($markers_before, $markers_first)} {
+  lappend reasons "router markers from $markers_before to $markers in the last round, $markers_first unrepaired"
+} elseif {$markers > $markers_before} {
+  puts $report "router markers from $markers_before to $markers, left to the next round"
+} elseif {$markers < $markers_before} {
+  lappend gains "router markers from $markers_before to $markers"
 }
 foreach corner $::env(CORNERS) {
   foreach side {max min} {
     set check "$corner [expr {$side eq "max" ? "setup" : "hold"}]"
-    foreach figure {worst total} {
-      set was [dict get $before $corner $side $figure]
-      set now [dict get $after $corner $side $figure]
-      if {$now < 0 && $now < $was} {
-        lappend reasons "$check $figure slack from $was to $now ps"
-      }
+    set was_total [dict get $before $corner $side total]
+    set now_total [dict get $after $corner $side total]
+    if {$now_total < $was_total} {
+      lappend reasons "$check total slack from $was_total to $now_total ps"
+    } elseif {$now_total > $was_total} {
+      lappend gains "$check total slack from $was_total to $now_total ps"
+    }
+    set was [dict get $before $corner $side worst]
+    set now [dict get $after $corner $side worst]
+    set allowed [expr {$now_total > $was_total ? $worst_loss : 0}]
+    if {$now < 0 && $now < $was - $allowed} {
+      lappend reasons "$check worst slack from $was to $now ps"
     }
   }
 }
 foreach figure {slew capacitance} {
-  if {[dict get $after $figure] > [dict get $before $figure]} {
-    lappend reasons "$figure violations from [dict get $before $figure] to [dict get $after $figure]"
+  set was [dict get $before $figure]
+  set now [dict get $after $figure]
+  if {$now > $was} {
+    lappend reasons "$figure violations from $was to $now"
+  } elseif {$now < $was} {
+    lappend gains "$figure violations from $was to $now"
   }
+}
+if {![llength $gains]} {
+  lappend reasons "no class improved"
 }
 
 if {[llength $reasons]} {
   puts $report "repair not kept: [join $reasons {, }]"
+  # A kept earlier round whose markers the router could not bring back down is undone.
+  if {$last && [file exists $::env(RESULTS_DIR)/5_2_route_repair.kept_any] && $markers_before > $markers_first} {
+    puts $report "earlier rounds undone: router markers $markers_before against $markers_first unrepaired"
+    file copy -force $::env(RESULTS_DIR)/5_2_route_unrepaired.odb $::env(RESULTS_DIR)/5_2_route.odb
+  }
 } else {
-  puts $report "repair kept"
+  puts $report "repair kept: [join $gains {, }]"
   file copy -force $::env(RESULTS_DIR)/5_2_route_repaired.odb $::env(RESULTS_DIR)/5_2_route.odb
   close [open $::env(RESULTS_DIR)/5_2_route_repair.kept w]
+  close [open $::env(RESULTS_DIR)/5_2_route_repair.kept_any w]
 }
 close $report
 puts [exec cat $::env(REPORTS_DIR)/5_2_route_repair.rpt]

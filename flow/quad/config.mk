@@ -129,6 +129,11 @@ export ROUTED_REPAIR_SETUP_TCL   = flow/quad/repair_setup.tcl
 export ROUTED_HOLD_SLACK_MARGIN  = 5
 export ROUTED_SETUP_SLACK_MARGIN = 8
 
+# A round that mends a whole class may cost its corner's worst endpoint a few ps (one round
+# of the clean run of f758067: slews 228 to 11, setup total -1.25 to -0.29 ns, worst
+# -80.9 to -82.7 ps).
+export ROUTED_REPAIR_WORST_LOSS  = 5
+
 # ROUTING
 # One scan-enable net in the spine's east edge keeps 16 gcells of overflow over
 # the crossbar through every extra iteration. The route goes on to detailed

@@ -33,9 +33,11 @@ detailed_placement
 puts "Link buffers spread: $spread"
 
 # CLOCK TRUNKS
-# The top's trunks keep the default rule. While any overflow is left, global routing
-# drops the rule of one clock net a round and routes the whole top again (GRT-0273),
-# and with the 34 trunk nets of the tree that took about ten minutes a round.
+# The trunks take the partitions' rule. While overflow was left in the narrower spine,
+# global routing dropped the rule of one clock net a round and routed the whole top again
+# (GRT-0273), about ten minutes a round, so the rule was off. The 41.5 um spine routes
+# without overflow.
+source flow/common/route_setup.tcl
 
 # CROSSINGS
 # Every net that joins the two sides of the crossbar should run through the
