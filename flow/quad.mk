@@ -90,8 +90,10 @@ quad-cts: quad-place
 	if [ ! -e $(QUAD_RESULTS)/4_2_axi_hold.done ] || [ $(QUAD_RESULTS)/4_1_cts.odb -nt $(QUAD_RESULTS)/4_2_axi_hold.done ] || \
 	   [ flow/quad/axi_hold.tcl -nt $(QUAD_RESULTS)/4_2_axi_hold.done ]; then \
 	  cp -p $(QUAD_RESULTS)/4_1_cts.odb $(QUAD_RESULTS)/4_cts.odb; \
-	  $(QUAD_FLOW) DONT_USE_CELLS="$(QUAD_DONT_USE)" CORNERS=fast \
-	    run RUN_SCRIPT=flow/quad/axi_hold.tcl RUN_LOG_NAME_STEM=4_2_axi_hold || exit 1; \
+	  $(QUAD_FLOW) DONT_USE_CELLS="$(QUAD_DONT_USE)" CORNERS=fast AXI_HOLD_MODE=func \
+	    run RUN_SCRIPT=flow/quad/axi_hold.tcl RUN_LOG_NAME_STEM=4_2_axi_hold_func || exit 1; \
+	  $(QUAD_FLOW) DONT_USE_CELLS="$(QUAD_DONT_USE)" AXI_HOLD_MODE=shift \
+	    run RUN_SCRIPT=flow/quad/axi_hold.tcl RUN_LOG_NAME_STEM=4_2_axi_hold_shift || exit 1; \
 	  touch $(QUAD_RESULTS)/4_2_axi_hold.done; fi
 
 # The stock step's reroutes stop on any overflow left for detailed routing (GRT-0232,
