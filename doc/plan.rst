@@ -1050,15 +1050,17 @@ counted at 1.5 mW per ``fakeregfile_64x64`` and 1.0 mW per
 Bump pitch
 ~~~~~~~~~~
 
-The top mesh has M8 and M9 straps 2.0 um wide with one VDD and one VSS strap
-in every 8 um, so each net holds a quarter of each layer. The platform gives
+The top mesh has M8 and M9 straps 0.96 um wide with one VDD and one VSS
+strap in every 4 um, so each net holds 24% of each layer. The platform gives
 no resistance for M8 and M9, so we take 0.40 ohm/sq, the sheet value of the
 M7 wire figure. Over the 171 x 360 um outline the load is 3.8 uA/um².
 
 We solved the strap network of one bump cell with a uniform load, for a bump
 fed at a single crossing and for a bump fed over a 16 x 16 um patch of
-crossings. The solution was made at 3.5 uA/um² for a 186 um outline, and the
-table scales it to 3.8 uA/um², since the drop is linear in the load.
+crossings. The solution was made at 3.5 uA/um² for a 186 um outline with a
+quarter of each layer to each net, and the table scales it to 3.8 uA/um²,
+since the drop is linear in the load. At 24% of each layer the figures rise
+by 4%.
 
 .. list-table:: Top drop per net (planning estimate)
    :header-rows: 1
@@ -1084,6 +1086,72 @@ a pitch in x and y from the VDD sites. That gives about 15 sites per net on
 the outline and 5 to 11 mV of drop against 14 mV, which leaves room for the
 via stacks down to M6 and for the higher density of the spine and crossbar. The
 sign-off IR run on the routed top replaces these figures.
+
+Partition feed
+~~~~~~~~~~~~~~
+
+Each ingress draws 110 mA from each rail, the 76.7 mW of its own sign-off run
+at 0.70 V. Its VDD and VSS pins are 13 M6 straps each, 0.288 um wide and
+across the whole ingress. Sign-off's drop analysis of the top sees an
+ingress as its pins alone and ties the instance's current to the midpoint of every pin strap,
+so each strap takes about 8.4 mA at one point. These points lie on one column
+down the middle of the ingresses (x = 63.072 um). The top's drop is then set
+by the path from that column up to the M9 straps, which are the sources, and
+above all by the pin strap, at 1.32 ohm per um.
+
+We centre two M7 pairs on the column, in the order VDD, VSS, VDD, VSS, so
+that each net has one strap 0.432 um and another 1.296 um from it. One pair
+belongs to the regular pattern of one pair every 8.64 um, whose offset is
+taken from the ingress pins, and the other is added. M8 and M9 straps are
+0.96 um wide at a 4 um pitch for each net, so no M7 via is more than 1.52 um
+from an M8 crossing of its net, and the M9 straps stand 1.0 um either side of
+the column.
+
+The estimate uses the sign-off resistances: 0.38 ohm/sq on M6, 0.40 ohm/sq
+on M7 to M9, 8.2 ohm per V6 or V7 cut and 6.3 ohm per V8 cut. A V6 between an
+M7 strap and a pin has 28 cuts at the 0.078 um cut pitch (0.29 ohm), a V7 84
+cuts (0.10 ohm) and a V8 72 cuts (0.09 ohm). Of the 8.4 mA, the near leg
+takes 5.9 mA.
+
+.. list-table:: Drop at one pin strap, 8.4 mA (hand estimate)
+   :header-rows: 1
+
+   * - Path
+     - Resistance
+     - Drop
+   * - M6 and V6, the 0.432 um leg (0.86 ohm) beside the 1.296 um leg (2.0 ohm)
+     - 0.60 ohm
+     - 5.1 mV
+   * - M7 from the near via to the M8 crossings, up to 1.52 um either way
+     - 0 to 0.56 ohm
+     - 0 to 3.3 mV
+   * - V7, 0.57 um of M8 to the M9 strap, V8
+     - 0.42 ohm
+     - 2.5 mV
+   * - total
+     -
+     - 7.6 to 10.9 mV
+
+The estimate leaves out the current that neighbouring straps share, so it is
+an upper bound. Against the top's 14 mV it leaves at least 3 mV. The analysis
+of the floorplan with the partitions' currents applied as sign-off applies
+them gave 7.9 mV on VDD and 8.1 mV on VSS (1.13% and 1.16%), as recorded in
+"Top supply grid over the ingresses".
+
+The earlier grid had one M7 pair every 8.64 um with no regard to the column.
+Its nearest VSS strap stood 1.376 um away, so the pin strap alone put 1.82 ohm
+in the near leg and the two legs with their vias 1.74 ohm, or 14.7 mV at each
+strap before any other layer. Sign-off of the routed top read 21.3 mV
+(3.04%) on it.
+
+The added pair blocks 36 more of the 1,863 M7 tracks over each ingress, so
+the M7 straps there take 333 tracks (18%) against 297 before. Each ingress is
+joined by 195 V6 vias on VDD and 182 on VSS.
+
+Inside the ingress the current enters the pins along their whole length. Spread
+over the 182 VSS vias it would drop about 0.2 mV in the vias and 0.9 mV along
+the pin straps between them (estimate), so the grid is sized by the check's
+model and not by the physical load.
 
 Sizing
 ------
