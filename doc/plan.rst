@@ -1093,11 +1093,11 @@ Partition feed
 Each ingress draws 110 mA from each rail, the 76.7 mW of its own sign-off run
 at 0.70 V. Its VDD and VSS pins are 13 M6 straps each, 0.288 um wide and
 across the whole ingress. Sign-off's drop analysis of the top sees an
-ingress as its pins alone and ties the instance's current to the midpoint of every pin strap,
-so each strap takes about 8.4 mA at one point. These points lie on one column
-down the middle of the ingresses (x = 63.072 um). The top's drop is then set
-by the path from that column up to the M9 straps, which are the sources, and
-above all by the pin strap, at 1.32 ohm per um.
+ingress as its pins alone and ties the instance's current to the midpoint of
+every pin strap, so each strap takes about 8.4 mA at one point. These points
+lie on one column down the middle of the ingresses (x = 63.072 um). The top's
+drop is then set by the path from that column up to the M9 straps, which are
+the sources, and above all by the pin strap, at 1.32 ohm per um.
 
 We centre two M7 pairs on the column, in the order VDD, VSS, VDD, VSS, so
 that each net has one strap 0.432 um and another 1.296 um from it. One pair

@@ -432,3 +432,13 @@ something is linked in the last column.
      - 2 (router)
      - not read
      - `Routing <routing.rst>`_
+   * - quad, supply grid over the ingresses
+     - 7412e4a, two threads
+     - floorplan and power grid on the netlist and views of the f758067 clean run; own drop analysis at 1.13% VDD, 1.16% VSS (was 1.88%, 3.04%)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - `Top supply grid over the ingresses <top_grid.rst>`_
