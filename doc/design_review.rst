@@ -355,7 +355,11 @@ worked through the plan in the same way as the rows above.
        routed. Almost all of its wiring runs along the strip on M3 and M5,
        and up to 684 nets cross one height where those layers give 427
        tracks. Global routing stops at about 35,000 units of overflow, and
-       at about 19,000 with the lane pins spread.
+       at about 19,000 with the lane pins spread. A 7.344 um strip at 50.5%,
+       with the health selects in the spine, each bit's pins at its own
+       height and the control pins spread, keeps 30,605 units. Its queues,
+       allocator and credit counters put up to 444 nets across one height
+       of lanes 1 and 2, where M3 and M5 give 283 tracks.
      - high
      - The strip is 13.5 um wide and the quad 183.6 um, and each lane's pins
        are spread over its band. The eight queue health checks select from
@@ -363,9 +367,12 @@ worked through the plan in the same way as the rows above.
        no longer enters the strip (its selects kept 868 units of overflow at
        the control group). The crossbar's starting utilization is then 27%,
        below the specification's 50%, which stays open in the sign-off
-       list.
+       list. The strip's width is set by the control logic's wiring, so
+       50% needs that logic out of the strip or vertical layers above M5.
      - The routing record (global routing of both strips; detailed routing
-       and sign-off of the 13.5 um strip), ``make check-utilization``.
+       and sign-off of the 13.5 um strip), the record of the crossbar at
+       half of its rows (global routing of the 7.344 um strip),
+       ``make check-utilization``.
    * - DR-22
      - The routed top with the 29.4 um spine. The middle cut takes 1,251
        nets on 1,887 tracks at global routing, and the health table's cells

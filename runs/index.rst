@@ -432,3 +432,13 @@ something is linked in the last column.
      - 2 (router)
      - not read
      - `Routing <routing.rst>`_
+   * - crossbar, 7.344 um (50.5% of its rows)
+     - 746aaaf with the trial settings of df184e7, four threads
+     - global route after the tree, not converging; routed once more to save it
+     - +0.18 after the tree
+     - 0 after the tree
+     - not read
+     - 30,605 (17,623 on M3, 12,186 on M5)
+     - not run
+     - 1,549 (placed design)
+     - `Crossbar at half of its rows <crossbar_half.rst>`_

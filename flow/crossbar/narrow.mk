@@ -1,8 +1,8 @@
 include flow/crossbar/config.mk
 
 # NARROW STRIP
-# This is the 7.344 um trial of the crossbar routing record, which did not route. The
-# flow builds the strip of config.mk. Rows of 7.128 um (132 sites) hold the 1,219.6 um2
+# The 7.344 um trial of the record "Crossbar at half of its rows", which did not route.
+# The flow builds the strip of config.mk. Rows of 7.128 um (132 sites) hold the 1,219.6 um2
 # of synthesized cells at 50.5%. The die width is a multiple of the site and of the M3
 # and M5 pitches.
 export DIE_AREA             = 0 0 7.344 339.39

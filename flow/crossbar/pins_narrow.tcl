@@ -120,8 +120,8 @@ for {set k 0} {$k < $sideband_width} {incr k} {
 
 # CONTROL PINS
 # Control pins fill free tracks between the lane pins, outwards from the sideband, one
-# every 0.48 um. Their logic needs about 130 um of the strip at the placement density, so
-# packing the pins at the centre would draw it onto the lanes' rows there.
+# every 0.48 um. Their logic needs far more height than packed pins would take, because
+# it shares every row with the lanes.
 set ::control_step 10
 
 proc spread_pins {side names start direction} {
