@@ -91,11 +91,6 @@ include flow/common/partition.mk
 export CTS_REPAIR_DESIGN = 1
 export POST_CTS_TCL      = flow/ingress/cts_repair.tcl
 
-# Leaf clusters stay within 14 um, less than the 14.4 um pitch of the regfile gaps. With the
-# default 50 um, gated leaf nets joined descriptor registers in three north gaps, and the router
-# took them down M3 at about 4 kOhm (124 ps of clock slew at TT).
-export CTS_ARGS += -sink_clustering_max_diameter 14
-
 # The clock trunks keep the default rule, as at the top. While overflow remains, global routing
 # drops the rule from one net per round of 30 iterations (GRT-0273), and the ingress has 61
 # trunk nets, so only the layer adjustments are made before the route. M5 is blocked over the
