@@ -71,6 +71,8 @@ module top_regs
 
   logic [22:0] err_inj_fields;
   logic        inj_armed;
+  logic        inj_write;
+  logic [1:0]  inj_restart;  // ERR_INJ written one and two cycles ago
 
   logic [31:0] port_count [NUM_PORTS][PORT_COUNTERS];
   logic [1:0]  port_event [NUM_PORTS][PORT_COUNTERS];
@@ -138,21 +140,34 @@ module top_regs
   end
 
   // ERROR INJECTION
-  // A register write beats inj_done in the same cycle to keep a new arm.
+  // Every write holds inj_arm low for one cycle to clear the ingress's fired
+  // state and skip count, which makes each write with arm set a new shot.
+  // inj_done is ignored for two cycles after a write because it may still
+  // come from the old shot.
+  assign inj_write = write_ok && in_low && low_index == REG_ERR_INJ[4:2];
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       err_inj_fields <= '0;
       inj_armed <= 1'b0;
-    end else if (write_ok && in_low && low_index == REG_ERR_INJ[4:2]) begin
+    end else if (inj_write) begin
       err_inj_fields <= req_wdata[22:0];
       inj_armed <= req_wdata[31];
-    end else if (|inj_done) begin
+    end else if (|inj_done && !(|inj_restart)) begin
       inj_armed <= 1'b0;
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      inj_restart <= '0;
+    end else begin
+      inj_restart <= {inj_restart[0], inj_write};
+    end
+  end
+
   for (genvar n = 0; n < NUM_PORTS; n++) begin : g_inj_arm
-    assign inj_arm[n] = inj_armed && err_inj_fields[1:0] == 2'(n);
+    assign inj_arm[n] = inj_armed && !inj_restart[0] && err_inj_fields[1:0] == 2'(n);
   end
 
   assign inj_vc = err_inj_fields[2];
