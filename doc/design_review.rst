@@ -381,3 +381,37 @@ worked through the plan in the same way as the rows above.
        setup -239.0 ps against -479.9 ps and hold +2.7 ps against -240.5
        ps (clock tree and routing record). Detailed routing and sign-off of
        it are open.
+
+Changes after RTL freeze
+------------------------
+
+The RTL changes below were made after RTL freeze, each for a failing bench
+run, and are recorded in the same way as the rows above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix in the design
+     - Run
+   * - DR-23
+     - ``ERR_INJ`` is written with arm set on port 0 as its earlier shot
+       fires (the re-arming shot with skip 3). The write is kept and arm
+       reads back set, but the ingress clears its fired state and skip count
+       only while ``inj_arm`` is low, which it never sees. Nothing more is
+       corrupted until arm is written 0. A write that lands just after the
+       hit is cleared by that hit, and a write to a shot that is still
+       counting does not restart its count.
+     - medium
+     - Every write of ``ERR_INJ`` holds ``inj_arm`` low toward the ingress
+       for one cycle, which clears its fired state and skip count, and the
+       register block ignores ``inj_done`` for two cycles after a write
+       because it can still come from the old shot. Every write with arm set
+       now starts a new shot, counted from the flits that reach the link
+       pins as ``s_axi_bvalid`` rises. The ingress is unchanged.
+     - ``test=err_inj`` of the top bench (ERR_INJ written again as each
+       re-arming shot fires, for skip 0 to 7, then cleared and armed once
+       more).

@@ -421,8 +421,20 @@ counts poisoned flits. A flit that bypasses the buffer carries no error.
 
 ``ERR_INJ`` flips one or two bits of a flit as it is written into one VC
 buffer. While it is armed, that VC bypasses nothing, so the next flits of that
-VC are written to the buffer. The register skips ``skip`` written flits and
-then corrupts the next one, after which ``arm`` clears.
+VC are written to the buffer. Every write with arm set starts a new shot, also
+when the register is already armed. The shot skips ``skip`` written flits of
+the selected port and VC and then corrupts the next one, after which ``arm``
+clears. The flits counted are those that reach the link pins in the cycle in
+which ``s_axi_bvalid`` rises for the write or later.
+
+A write replaces a shot that has not fired. The old shot can still corrupt a
+flit that reaches the link pins two or more cycles before ``s_axi_bvalid``
+rises for the new write, but never a later one, and its hit does not clear
+the arm of the new write. A write with arm clear ends a shot in the same way.
+
+After a write with arm set, a read of ``ERR_INJ`` returns ``arm`` as 1 until
+the shot fires. A read whose ``s_axi_rvalid`` rises 4 or more cycles after the
+corrupted flit reached the link pins returns 0, and an earlier read returns 1.
 
 Reset behaviour
 ---------------
@@ -578,10 +590,12 @@ Where requests meet
      - Returns the value before or after the event (order free).
    * - AXI access during a core reset
      - SLVERR, no effect (see `Reset behaviour`_).
-   * - AXI write to ``ERR_INJ`` with arm set, to the same port, in the cycle
-       its shot fires
-     - The write is kept and arm reads back set, but the shot is used up.
-       Nothing more is corrupted until arm is written 0 and then set again.
+   * - AXI write to ``ERR_INJ`` with arm set in the cycle an earlier shot
+       fires
+     - The write starts a new shot, and the earlier shot's hit does not clear
+       arm, which reads back set until the new shot fires. Whether the
+       earlier shot's flit is corrupted depends on when it reached the link
+       pins (see `Buffer errors and error injection`_).
    * - Two flows on one flow-table entry
      - See Collisions under `Plane choice`_.
    * - A head in the cycle after a head that was cut after one flit
