@@ -555,50 +555,67 @@ def err_inj():
         c.wait(24)
         c.axi_rd(REG_ERR_INJ, 0, mask=1 << 31)
 
+    c.drain()
+    c.check_counters()
+
     # RE-ARMING AROUND THE HIT
     # ERR_INJ is written again, unchanged, as soon as packet A is released on port 0, so that the
-    # write falls before, on or after the hit as the skip steps from 0 to 7. The specification does
-    # not say what a write with arm set does when it meets the clear that follows a hit, so that
-    # write may corrupt one more flit of A or none, and ERR_INJ may stay armed. The next write, with
-    # the next skip value, may then find it armed and is no new arming either, so it corrupts its
-    # own flit or none. Packets B and C must stay clean, since every arming has fired by their time.
-    # ERR_INJ is then cleared and armed once more, which must corrupt exactly its flit and clear arm.
+    # write lands before, on or after the hit as the skip steps from 0 to 7. Every write with arm set
+    # starts a new shot, so the second write corrupts exactly one flit of A to C and arm then reads 0.
+    # Whether the first shot fired before it was replaced depends on the cycle in which the write
+    # lands, which the pins do not show. Both shots therefore flip a single bit, which is corrected,
+    # so every flit arrives clean, and the counters are cleared after the sweep.
     for skip in range(8):
         word = skip % 4
-        bit_a = rng.randrange(64)
-        bit_b = (bit_a + 1 + rng.randrange(63)) % 64
-        value = err_inj_value(0, 0, word, bit_a, bit_b, True, skip)
+        bit = rng.randrange(64)
+        value = err_inj_value(0, 0, word, bit, 0, False, skip)
         group = rng.randrange(64)
 
         go = c.event()
         c.axi_wr(REG_ERR_INJ, value)
-        first = c.pkt(0, 0, 16, group, label64(rng), sync_event=go)
-        first.poison_maybe = 0xFFFF & ~((1 << skip) - 1)
-        first.maybe_min, first.maybe_max = 1, 2
+        c.pkt(0, 0, 16, group, label64(rng), sync_event=go)
         c.pkt(0, 0, 16, group, label64(rng))
         c.pkt(0, 0, 16, group, label64(rng))
         c.signal(go)
         c.axi_wr(REG_ERR_INJ, value)
         c.wait(80)
-        c.axi_rd(REG_ERR_INJ)
+        c.axi_rd(REG_ERR_INJ, 0, mask=1 << 31)
+    c.drain()
+    c.clear_counters()
+
+    # NEW SHOT WHILE ARMED
+    # A shot with skip 15 counts the flits of packet D and is then replaced, with no write of 0
+    # between, by one whose skip counts from its own write and hits packet E. Arm reads 0 after the hit.
+    for skip in range(8):
+        word = skip % 4
+        bit_a = rng.randrange(64)
+        bit_b = (bit_a + 1 + rng.randrange(63)) % 64
+        group = rng.randrange(64)
+
+        go = c.event()
+        c.axi_wr(REG_ERR_INJ, err_inj_value(0, 0, word, bit_a, bit_b, True, 15))
+        c.pkt(0, 0, skip + 2, group, label64(rng), sync_event=go)
+        c.signal(go)
+        c.wait(60)
 
         go = c.event()
         c.axi_wr(REG_ERR_INJ, err_inj_value(0, 0, word, bit_a, bit_b, True, skip + 1))
-        later = c.pkt(0, 0, 16, group, label64(rng), sync_event=go)
-        later.poison_maybe = 1 << (skip + 1)
-        later.maybe_max = 1
-        c.signal(go)
-        c.wait(50)
-
-        go = c.event()
-        c.axi_wr(REG_ERR_INJ, 0)
-        c.axi_wr(REG_ERR_INJ, value)
         p = c.pkt(0, 0, 16, group, label64(rng), sync_event=go)
-        p.injection = (skip, word, bit_a, bit_b, True)
+        p.injection = (skip + 1, word, bit_a, bit_b, True)
         c.pkt(0, 0, 16, group, label64(rng))
         c.signal(go)
         c.wait(70)
         c.axi_rd(REG_ERR_INJ, 0, mask=1 << 31)
+
+    # CLEARED AND ARMED AGAIN
+    go = c.event()
+    c.axi_wr(REG_ERR_INJ, 0)
+    c.axi_wr(REG_ERR_INJ, err_inj_value(0, 0, 4, 20, 21, True, 5))
+    p = c.pkt(0, 0, 16, rng.randrange(64), label64(rng), sync_event=go)
+    p.injection = (5, 4, 20, 21, True)
+    c.signal(go)
+    c.wait(70)
+    c.axi_rd(REG_ERR_INJ, 0, mask=1 << 31)
     c.drain()
     c.check_counters()
     c.check_credits()

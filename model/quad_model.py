@@ -113,8 +113,7 @@ class Packet:
         ("exp_plane", 3), ("fill_from", 5), ("poison_mask", 16), ("accepted", 1), ("link_err", 5),
         ("collision", 1), ("ecc_corr", 5), ("ecc_uncorr", 5), ("flow_id", 10), ("flow_seq", 10),
         ("held_target", 8), ("mode_arg", 5), ("post_event", 8), ("chain", 1), ("reset_cycles", 4),
-        ("max_wait", 12), ("cut_check", 1), ("poison_maybe", 16), ("maybe_min", 2), ("maybe_max", 2),
-        ("spare", 5),
+        ("max_wait", 12), ("cut_check", 1), ("spare", 25),
     ]
 
     def __init__(self, serial, port, vc, length, group, label, user=0, mode=MODE_NORMAL, nflits=None,
@@ -146,9 +145,6 @@ class Packet:
         self.fate = FATE_DELIVER
         self.fill_from = length & 31
         self.poison_mask = 0
-        self.poison_maybe = 0         # flits that may arrive poisoned, between maybe_min and maybe_max of them
-        self.maybe_min = 0
-        self.maybe_max = 0
         self.accepted = 0
         self.link_err = 0
         self.collision = 0
@@ -594,7 +590,7 @@ class Case:
             result[("DROP", p.port)] += int(p.fate == FATE_DROP)
             result[("COLLISION", p.port)] += p.collision
             result[("ECC_CORR", p.port)] += p.ecc_corr
-            result[("ECC_UNCORR", p.port)] += p.ecc_uncorr + p.maybe_min
+            result[("ECC_UNCORR", p.port)] += p.ecc_uncorr
         return result
 
     def write(self, folder, generator):

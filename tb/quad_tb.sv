@@ -362,7 +362,7 @@ module quad_tb;
         2: total += int'(r.fate == FATE_DROP || (r.fate == FATE_EITHER && !delivered[s]));
         3: total += int'(r.collision);
         4: total += int'(r.ecc_corr);
-        5: total += int'(r.ecc_uncorr) + int'(r.maybe_min);
+        5: total += int'(r.ecc_uncorr);
         default: ;
       endcase
     end
@@ -370,15 +370,6 @@ module quad_tb;
   endfunction
 
   int base_count [7][4];
-
-  function automatic int maybe_poisoned(int port);
-    int total;
-    total = 0;
-    for (int s = 0; s < n_pkt; s++)
-      if (sent[s] && !lost_ok[s] && epoch_of[s] == core_epoch && int'(pkt_mem[s].port) == port)
-        total += int'(pkt_mem[s].maybe_max) - int'(pkt_mem[s].maybe_min);
-    return total;
-  endfunction
 
   function automatic int abandoned_on(int plane);
     int total;
@@ -398,7 +389,7 @@ module quad_tb;
       for (int i = 0; i < 4; i++) begin
         axi_read(counter_addr(kind, i), value, resp, ok);
         want = expected_counter(kind, i) - base_count[kind][i];
-        slack = (kind == 6) ? abandoned_on(i) : (kind == 5) ? maybe_poisoned(i) : 0;
+        slack = (kind == 6) ? abandoned_on(i) : 0;
         if (!ok || resp !== RESP_OKAY)
           fail($sformatf("%s[%0d] read returned %s", counter_name(kind), i, resp_name(resp)));
         else if (slack == 0 && value !== want)

@@ -15,10 +15,7 @@ package quad_tb_pkg;
   // PACKET RECORD
   // One line of <test>_pkt.hex, written by model/gen_cases.py with the same layout.
   typedef struct packed {
-    logic [4:0]  spare;
-    logic [1:0]  maybe_max;      // flits of poison_maybe that may be poisoned, at most
-    logic [1:0]  maybe_min;      // and at least
-    logic [15:0] poison_maybe;   // flits that may be poisoned or clean
+    logic [24:0] spare;
     logic        cut_check;      // head must be at the plane pins when the packet is cut
     logic [11:0] max_wait;       // cycles from link pins to plane pins, 0 for no limit
     logic [3:0]  reset_cycles;   // sender reset after the emitted flits
@@ -325,8 +322,7 @@ package quad_tb_pkg;
   endfunction
 
   // PACKET CONTENT CHECK AT THE TAIL
-  // Returns 1 for a flit of poison_maybe that arrived poisoned.
-  function automatic bit check_flit(int plane, int serial, int index, logic [255:0] d, logic [15:0] s);
+  function automatic void check_flit(int plane, int serial, int index, logic [255:0] d, logic [15:0] s);
     pkt_rec_t r;
     logic [15:0] want;
     r = pkt_mem[serial];
@@ -334,10 +330,6 @@ package quad_tb_pkg;
     if (index >= int'(r.fill_from)) begin
       if (d !== '0 || s[13] !== 1'b1 || s[0] !== (index == 0) || s[1] !== (index == int'(r.len_field) - 1))
         fail($sformatf("plane %0d: packet %0d flit %0d should be a poisoned fill flit (sb %h)", plane, serial, index, s));
-    end else if (r.poison_maybe[index] && s[13] === 1'b1) begin
-      if (s[0] !== (index == 0) || s[1] !== (index == int'(r.len_field) - 1))
-        fail($sformatf("plane %0d: packet %0d flit %0d poisoned without its true framing (sb %h)", plane, serial, index, s));
-      return 1;
     end else if (r.poison_mask[index]) begin
       if (s[13] !== 1'b1 || s[0] !== (index == 0) || s[1] !== (index == int'(r.len_field) - 1))
         fail($sformatf("plane %0d: packet %0d flit %0d should be poisoned with true framing (sb %h)", plane, serial, index, s));
@@ -347,7 +339,6 @@ package quad_tb_pkg;
       if (s !== want)
         fail($sformatf("plane %0d: packet %0d flit %0d sideband %h, expected %h", plane, serial, index, s, want));
     end
-    return 0;
   endfunction
 
 endpackage

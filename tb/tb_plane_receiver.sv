@@ -76,17 +76,12 @@ module tb_plane_receiver #(
 
   function automatic void close_packet();
     pkt_rec_t r;
-    int maybe;
     if (pkt_known) begin
       r = pkt_mem[pkt_serial];
       if (pkt_count != int'(r.len_field))
         fail($sformatf("plane %0d: packet %0d left with %0d flits, length is %0d", PLANE, pkt_serial, pkt_count, r.len_field));
-      maybe = 0;
       for (int i = 0; i < pkt_count && i < 32; i++)
-        maybe += int'(check_flit(PLANE, pkt_serial, i, pkt_data[i], pkt_sb[i]));
-      if (maybe < int'(r.maybe_min) || maybe > int'(r.maybe_max))
-        fail($sformatf("plane %0d: packet %0d has %0d poisoned flits of mask %h, expected %0d to %0d", PLANE,
-                       pkt_serial, maybe, r.poison_maybe, r.maybe_min, r.maybe_max));
+        check_flit(PLANE, pkt_serial, i, pkt_data[i], pkt_sb[i]);
     end
     in_pkt = 0;
   endfunction
