@@ -67,7 +67,8 @@
       "+test=link_errors",
       "+test=plane_fail",
       "+test=collisions",
-      "+test=registers"
+      "+test=registers",
+      "+test=flows4 +scan_noise"
     ],
     "timescale": "1ns/1ps"
   },

@@ -65,11 +65,28 @@ module quad_tb;
   always @(posedge clk) cyc <= cyc + 1;
 
   // DESIGN
-  assign scan_en = 1'b0;
-  assign test_mode = 1'b0;
-  assign scan_in = '0;
-
   quad dut (.*);
+
+  // SCAN PINS
+  // With +scan_noise every scan_in pin takes a new random value each cycle, which functional mode
+  // must ignore. +scan_en_at=N raises scan_en for four cycles from cycle N, which must fail the run.
+  bit     scan_noise;
+  longint scan_en_at;
+
+  initial begin
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+    scan_noise = $test$plusargs("scan_noise");
+    if (!$value$plusargs("scan_en_at=%d", scan_en_at))
+      scan_en_at = -1;
+  end
+
+  always @(negedge clk) begin
+    if (scan_noise)
+      scan_in = 24'($urandom);
+    scan_en = (scan_en_at >= 0 && cyc >= scan_en_at && cyc < scan_en_at + 4);
+  end
 
   // LINK SENDERS
   tb_link_sender #(0) u_link0 (.clk, .vld(lnk0_vld), .vc(lnk0_vc), .data(lnk0_data), .sb(lnk0_sb), .crd(lnk0_crd),
@@ -877,6 +894,8 @@ module quad_tb;
         end
     end
     $display("test %s: %0d packets, clock period %0.3f ns", test, n_pkt, period_ns);
+    if (scan_noise)
+      $display("scan_in driven with random values in every cycle");
 
     // power-on reset, both domains
     repeat (4) @(negedge clk);
