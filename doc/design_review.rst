@@ -393,7 +393,10 @@ Changes after RTL freeze
 ------------------------
 
 The RTL changes below were made after RTL freeze, each for a failing bench
-run, and are recorded in the same way as the rows above.
+run, a sign-off report or a review, and are recorded in the same way as the
+rows above. The grant return change (DR-24) was reviewed again as the plan
+was, by a reading of the requirements and the changed specification alone,
+and rows DR-25 to DR-28 are its findings.
 
 .. list-table::
    :header-rows: 1
@@ -422,3 +425,77 @@ run, and are recorded in the same way as the rows above.
      - ``test=err_inj`` of the top bench (ERR_INJ written again as each
        re-arming shot fires, for skip 0 to 7, then cleared and armed once
        more).
+   * - DR-24
+     - The quad's worst setup path in the clean make signoff run of f758067
+       (-80.9 ps at SS) runs from the crossbar's grant registers at the
+       middle of the strip, 170 um from ingress 0 and 3, into the ingress
+       launch stage. The crossbar's 850 ps output budget and the ingress's
+       300 ps input budget left 39 ps for that wire, and the request pair
+       (400 and 450 ps) added up to less than one period, so both partitions
+       passed their own runs while the paths between them failed.
+     - high
+     - Each port's grant, reject and take registers stand at their pins in
+       that port's own lane band, across the spine from the ingress, fed
+       from the allocator's next-state logic in the same cycle. The pipeline
+       keeps its cycles. The partition port budgets are one table of pairs
+       whose two budgets and the top's wire add up to a cycle.
+     - Flat timing across the hierarchy and the quad's setup at SS; the
+       bench's latency and throughput runs (8 cycles, 230.42 Gb/s).
+   * - DR-25
+     - A head is granted and rejected in the same cycle, for example when
+       an escape request is placed ahead of an adaptive one whose plane has
+       just gone down, and both answers reach the VC at the head of the
+       ingress's queue copy, which then waits for ever.
+     - high
+     - Already handled. Only the head is answered, and a head is ready for
+       the allocator only when its registered health check passed and no
+       flush is running, which are the conditions under which it is not
+       rejected. The specification now says so, and the allocator asserts
+       it.
+     - The allocator's assertion (no grant and reject for one requester in
+       one cycle) in every bench run.
+   * - DR-26
+     - The launch pair's 500 and 861 ps leave 285 ps for up to 360 um of
+       spine wiring, which takes four repeater stages, and the request
+       pair's wire leaves out the 41.5 um across the spine.
+     - medium
+     - The pairs are set from the own parts measured in the run of f758067:
+       launch 650 and 861 ps, request 780 and 590 ps, each with room for its
+       wire at the floorplan's distance.
+     - Flat timing across the hierarchy.
+   * - DR-27
+     - Two partitions' registers differ in clock arrival, and each carries
+       5% derate on its own clock path, which neither partition's run sees.
+       A pair that meets the sum exactly fails flat timing.
+     - low
+     - The sum rule keeps 30 ps for skew and clock derate between the two
+       partitions.
+     - Flat timing across the hierarchy.
+   * - DR-28
+     - The health return ``hl_up`` and the configuration inputs were
+       budgeted for 45 um and 170 um of wire, while ingress 0 and 3 stand up
+       to 211 um from the health table and the register file. The health
+       return failed at the top by 21.8 ps in the run of f758067.
+     - low
+     - ``hl_up`` gets 220 ps and the configuration inputs 500 ps, which the
+       ingress meets, since it registers them a few gates after its pins.
+     - The quad's setup at SS.
+   * - DR-29
+     - The rtl check of the ingress finds about 600 registers without a
+       partner, because synthesis merges each two-word unpacked array (the
+       launch stage entries, the credit counters, the request pointers)
+       into one wide register.
+     - low
+     - The arrays are declared packed, so each register keeps its RTL name.
+     - The ingress's rtl check.
+   * - DR-30
+     - The ingress's worst setup path (-66.7 ps at SS in the run of f758067)
+       runs from the receive checks through the buffer write enable into the
+       error injection hit, and from there through a fan-out of 360 bits into
+       the regfile write data.
+     - medium
+     - The flip of the write word depends on registered state and the
+       flit's VC only. The write enable only counts flits and ends the shot.
+       A flipped word that is not written is never read, so the written data
+       does not change.
+     - ``test=err_inj`` of the top bench; the ingress's setup at SS.
