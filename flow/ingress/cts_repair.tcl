@@ -1,3 +1,4 @@
+source flow/ingress/gap_leaves.tcl
 source flow/common/cts_repair.tcl
 
 # SETUP AFTER LEGALIZATION
