@@ -18,9 +18,14 @@ set_timing_derate -late 1.05
 
 # MODE
 # The flow leaves scan_en free, so that repair sees shift and capture paths
-# together. Sign-off holds it in each mode.
+# together. Sign-off holds it in each mode, so the enable's own paths are
+# never timed there, and the flow leaves them out too. Timed at the functional
+# period, they took a hold buffer at the root of the enable's tree in front of
+# every SE pin, which cost 0.8 ns of setup total on the routed crossbar.
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]
+} else {
+  set_false_path -from [get_ports scan_en]
 }
 
 # ELECTRICAL
@@ -64,7 +69,7 @@ if {$mode eq "shift"} {
   # registers stand at their pins in each port's band.
   set_input_delay {*}$outside -max 590 $request_ports
   set_input_delay {*}$outside -min 0 $request_ports
-  set_output_delay {*}$outside -max 920 $grant_ports
+  set_output_delay {*}$outside -max 900 $grant_ports
   set_output_delay {*}$outside -min 0 $grant_ports
 
   # Plane load, registered at the band pins with 100 ps of clock-to-output

@@ -25,6 +25,10 @@ if {$mode eq "func"} {
 } elseif {$mode eq "shift"} {
   # In shift mode the scan enable is held high, so every flop takes SI and every clock gate is open.
   set_case_analysis 1 [get_ports scan_en]
+} else {
+  # Sign-off holds the scan enable in each mode and never times its own paths, so the flow
+  # leaves them out too, to keep repair off the enable's tree.
+  set_false_path -from [get_ports scan_en]
 }
 
 # DERATES
@@ -84,7 +88,7 @@ if {$mode eq "shift"} {
   # Request and grant
   set_output_delay {*}$outside -max 780 $request_out
   set_output_delay {*}$outside -min 0 $request_out
-  set_input_delay {*}$outside -max 240 $grant_in
+  set_input_delay {*}$outside -max 260 $grant_in
   set_input_delay {*}$outside -min 0 $grant_in
 
   # Health lookup and plane load

@@ -76,11 +76,11 @@ Pairs between partitions
      - about 211 um, three stages (about 250)
      - ingress about 250, crossbar about 445
    * - ``xb_grant``, ``xb_reject``, ``xb_take`` (crossbar band to ingress)
-     - 920
-     - 240
+     - 900
+     - 260
      - 84
      - about 45 um across the spine, one stage (50)
-     - ingress about 740; the crossbar's band register is estimated at 120
+     - ingress about 740; the crossbar's band register about 145 in its first routed run
    * - ``plane_load`` (crossbar band to ingress)
      - 700
      - 500
@@ -128,7 +128,7 @@ Ingress ports
      - request pair above
    * - ``xb_grant``, ``xb_reject``, ``xb_take``
      - in
-     - 240
+     - 260
      - grant pair above
    * - ``hl_group``
      - out
@@ -186,7 +186,7 @@ Crossbar ports
      - request pair above
    * - ``xb_grant``, ``xb_reject``, ``xb_take``
      - out
-     - 920
+     - 900
      - grant pair above
    * - ``plane_load``
      - out

@@ -62,7 +62,7 @@ input_ns = [0.0, 0.59]
 [[timing.port]]
 name = "xb_*"
 modes = ["func"]
-output_ns = [0.0, 0.92]
+output_ns = [0.0, 0.9]
 
 [[timing.port]]
 name = "plane_load*"

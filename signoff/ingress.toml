@@ -97,7 +97,7 @@ output_ns = [0.0, 0.78]
 [[timing.port]]
 name = "xb_*"
 modes = ["func"]
-input_ns = [0.0, 0.24]
+input_ns = [0.0, 0.26]
 
 [[timing.port]]
 name = "hl_group*"
