@@ -93,7 +93,10 @@ export POST_CTS_TCL      = flow/ingress/cts_repair.tcl
 
 # The clock trunks keep the default rule, as at the top. While overflow remains, global routing
 # drops the rule from one net per round of 30 iterations (GRT-0273), and the ingress has 61
-# trunk nets, so only the layer adjustments are made before the route. M5 is blocked over the
-# regfiles' pin strips here too (see the script), so that the route and its repair see the
-# detours that detailed routing takes.
-export PRE_GLOBAL_ROUTE_TCL = flow/ingress/route_setup.tcl
+# trunk nets, so only the layer adjustments are made before the route.
+export PRE_GLOBAL_ROUTE_TCL = $(ROUTE_LAYERS_TCL)
+
+# M5 is blocked over the regfiles' pin strips before detailed routing (see the script). Blocked
+# before global routing, the pins' gcells over the macro edge kept 130 units of overflow, and the
+# repair's incremental route on it did not end in 12 minutes.
+export PRE_DETAIL_ROUTE_TCL = flow/ingress/pin_strips.tcl

@@ -1,2 +1,0 @@
-source $::env(ROUTE_LAYERS_TCL)
-source flow/ingress/pin_strips.tcl
