@@ -12,19 +12,19 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$box yMax]]
 }
-set gaps {}
+set ::regfile_gaps {}
 dict for {bottom macros} $rows {
   set macros [lsort -integer -index 0 $macros]
   for {set i 1} {$i < [llength $macros]} {incr i} {
     lassign [lindex $macros [expr {$i - 1}]] -> left_edge top
     set right_edge [lindex $macros $i 0]
-    lappend gaps [list $left_edge $bottom $right_edge $top]
+    lappend ::regfile_gaps [list $left_edge $bottom $right_edge $top]
   }
 }
 
 proc gap_of {x y} {
   set index 0
-  foreach gap $::gaps {
+  foreach gap $::regfile_gaps {
     lassign $gap x0 y0 x1 y1
     if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
       return $index
