@@ -47,7 +47,8 @@ set request_ports [get_ports {req_push[*] req_plane[*] req_len[*] req_esc[*] req
 set query_out [get_ports {hq_plane[*] hq_group[*]}]
 set query_in [get_ports {hq_up[*]}]
 set plane_ports [get_ports {pln_crd[*] pln_qdepth[*] pln_ready[*]}]
-set control_ports [get_ports {rst_n scan_en scan_in[*]}]
+set reset_port [get_ports rst_n]
+set control_ports [get_ports {scan_en scan_in[*]}]
 set output_ports [get_ports {out_vld[*] out_vc[*] out_data[*] out_sb[*]}]
 set grant_ports [get_ports {xb_grant[*] xb_reject[*] xb_take[*]}]
 set load_ports [get_ports {plane_load[*]}]
@@ -61,7 +62,7 @@ if {$mode eq "shift"} {
 } else {
   # Launch data. Each pair of budgets between partitions adds up to a cycle with the top's
   # wire, as derived in the partition port budgets.
-  set_input_delay {*}$outside -max 861 $launch_ports
+  set_input_delay {*}$outside -max 800 $launch_ports
   set_input_delay {*}$outside -min 0 $launch_ports
 
   # Requests and grants. A pushed request only lands in its queue register, and
@@ -93,7 +94,10 @@ if {$mode eq "shift"} {
   set_output_delay {*}$outside -max 900 $output_ports
   set_output_delay {*}$outside -min 0 $output_ports
 
-  # Reset and scan
+  # Reset and scan. The reset comes from the top's synchronizer register in the south strip,
+  # about 170 um from the crossbar's control pins.
+  set_input_delay {*}$outside -max 400 $reset_port
+  set_input_delay {*}$outside -min 0 $reset_port
   set_input_delay {*}$outside -max 560 $control_ports
   set_input_delay {*}$outside -min 0 $control_ports
   set_output_delay {*}$outside -max 610 $scan_out_ports

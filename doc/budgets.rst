@@ -65,10 +65,11 @@ Pairs between partitions
      - Own parts in the run of f758067
    * - ``launch_data``, ``launch_sb`` (ingress to crossbar lane)
      - 650
-     - 861
-     - 435
-     - about 360 um, four stages (about 400)
-     - ingress about 390, crossbar about 210
+     - 800
+     - 374
+     - about 360 um, four stages (about 400 by the stage figure, about 235
+       at the speed measured below)
+     - ingress about 390, crossbar about 210 before its hold buffers
    * - ``req_*`` (ingress to crossbar queues)
      - 780
      - 590
@@ -178,8 +179,10 @@ Crossbar ports
      - Derivation
    * - ``in_data``, ``in_sb``
      - in
-     - 861
-     - launch pair above
+     - 800
+     - launch pair above. The select and output register take about 210 ps,
+       and the rest is room for the hold buffers that these inputs need with
+       no minimum delay
    * - ``req_*``
      - in
      - 590
@@ -208,7 +211,12 @@ Crossbar ports
      - out
      - 900
      - output registers into the east column's plane stage registers
-   * - ``rst_n``, ``scan_en``, ``scan_in``
+   * - ``rst_n``
+     - in
+     - 400
+     - the top's synchronizer register in the south strip (100) and about
+       170 um to the control pins (two stages), with room
+   * - ``scan_en``, ``scan_in``
      - in
      - 560
      - the quad's figure for other core ports

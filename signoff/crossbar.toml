@@ -47,12 +47,12 @@ output_ns = [0.0, 0.0]
 [[timing.port]]
 name = "in_data*"
 modes = ["func"]
-input_ns = [0.0, 0.861]
+input_ns = [0.0, 0.8]
 
 [[timing.port]]
 name = "in_sb*"
 modes = ["func"]
-input_ns = [0.0, 0.861]
+input_ns = [0.0, 0.8]
 
 [[timing.port]]
 name = "req_*"
@@ -102,7 +102,7 @@ input_ns = [0.0, 0.2]
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]
-input_ns = [0.0, 0.56]
+input_ns = [0.0, 0.4]
 
 [[timing.port]]
 name = "scan_en"
