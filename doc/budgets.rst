@@ -98,7 +98,9 @@ was the quad's worst path (-80.9 ps). The grant, reject and take registers
 now have a copy for each port in that port's lane band, and each pair is
 split by what its two sides measured. The own parts are those of each block's
 final database in the clean make signoff run of f758067, taken as the budget
-less the worst slack at those ports.
+less the worst slack at those ports. The crossbar's launch inputs need hold
+buffers, since they have no minimum delay, and at 861 ps its routed repair
+could not add them without losing setup, so its part is 61 ps larger.
 
 Ingress ports
 -------------
