@@ -28,24 +28,31 @@ if {[env_var_equals GLOBAL_ROUTE_REPAIR 1]} {
   set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
     -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 
+  # With GLOBAL_ROUTE_REPAIR_FULL each repair is followed by a whole new route instead of an
+  # incremental one, which did not end on the ingress while a few units of overflow were left.
+  proc reroute {name} {
+    if {[env_var_equals GLOBAL_ROUTE_REPAIR_FULL 1]} {
+      detailed_placement
+      global_route -congestion_report_file $::env(REPORTS_DIR)/$name.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+    } else {
+      global_route -start_incremental
+      detailed_placement
+      global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/$name.rpt
+    }
+  }
+
   repair_design_helper
-  global_route -start_incremental
-  detailed_placement
-  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
+  reroute congestion_post_repair_design
 
   estimate_parasitics -global_routing
   repair_timing_helper
-  global_route -start_incremental
-  detailed_placement
-  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
+  reroute congestion_post_repair_timing
 
   # Hold buffers and resized drivers from the timing repair left slews that nothing after this
   # step repairs (187 over the limit once routed), so design rules are repaired once more last.
   estimate_parasitics -global_routing
   repair_design_helper
-  global_route -start_incremental
-  detailed_placement
-  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_drv.rpt
+  reroute congestion_post_repair_drv
 
   check_placement -verbose
   global_connect
