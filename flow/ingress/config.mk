@@ -79,7 +79,7 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 # gaps cost up to 250 ps that no estimate before the route sees.
 export GLOBAL_ROUTE_REPAIR = 1
 
-# The netlist of 54605dc keeps 150 to 200 units of overflow at the regfiles' east edges and
+# The netlist of 262b8ed keeps 150 to 200 units of overflow at the regfiles' east edges and
 # the south-east corner, and the incremental route after the repair did not end in 12
 # minutes on it, so the repair is followed by whole new routes.
 export GLOBAL_ROUTE_REPAIR_FULL = 1

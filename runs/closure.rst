@@ -1,0 +1,104 @@
+Closure of the base revision after the clean make signoff run
+==============================================================
+
+The clean ``make signoff`` run of f758067 left the crossbar passing with
++0.007 ps of setup, the ingress open and the quad failing. These runs work
+on the causes found in its reports. Every run here is at eight threads for
+the ingress and four for the crossbar, on this session's machine.
+
+Partition budgets that add up
+-----------------------------
+
+The quad's worst path (-80.9 ps) ran from the crossbar's grant registers at
+the middle of the strip to ingress 0, and the two partitions' budgets left
+39 ps for 170 um of top wire. The request pair added up to less than a cycle.
+The grant, reject and take registers now have a copy in each port's lane
+band (DR-24), and the budgets are one table of pairs in the partition port
+budgets. A review of the change by a reading of the requirements and the
+changed specification alone found five more faults in the budgets (DR-25 to
+DR-28), which are fixed. The bench still gives 8 cycles of head latency and
+230.42 Gb/s per port.
+
+The crossbar's first routed runs on the new budgets decided the rest of the
+crossbar's figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Routed, before repair
+     - Routed repair
+     - Cause and fix
+   * - xb1: 920 ps grant out, 590 ps requests in, 861 ps launch in
+     - setup -16.2 ps (-938 ps total), hold -6.9 ps SS, -8.3 ps FF, 28 slews
+     - round 1 not kept: setup total -0.94 to -2.58 ns
+     - a hold buffer at the root of the scan enable's tree, in front of
+       every SE pin; the flow now leaves the enable's paths out, as sign-off
+       never times them. The band registers missed 920 ps by 1 ps, so the
+       grant pair is 900 and 260 ps
+   * - xb2: 900 ps grant out
+     - setup -6.1 ps (-98 ps total), hold -3.5 ps SS, -7.1 ps FF, no slews
+     - round 1 not kept: setup total -0.10 to -1.21 ns, hold cleared
+     - setup misses all from rst_n through the reset gate on the lane
+       selects (54 of the 60 worst), hold misses all on the launch inputs;
+       rst_n gets 400 ps and the launch inputs 800 ps
+   * - xb3: 800 ps launch in, 400 ps reset
+     - stopped after the tree
+     - not reached
+     - the repair after the tree needed more than 2,700 hold buffers on the
+       launch inputs and stopped at its limit (RSZ-0060); those inputs now
+       have a minimum delay of 50 ps
+
+From xb1 the crossbar's routed repair judged a round by the sign-off
+classes: a round is kept when no class gets worse and one improves. Both
+rejected rounds cleared hold and lost setup.
+
+Ingress trials
+--------------
+
+- Leaf clusters limited to 14 um (against 124 ps of clock slew at the north
+  regfile gaps) changed the whole tree: 88 register-tree buffers instead of
+  283. The run was stopped after the tree, and the limit taken out, on a
+  comparison of the hold repair's own counts (2,610 against 1,295) that
+  turned out not to count instances alike: the clean run's tree database
+  holds 3,982 hold buffer instances against 1,295 in its log. The effect of
+  the limit on hold is therefore not known. Gated leaf nets that reach more
+  than one gap now get a copy of their driver in each gap instead
+  (``flow/ingress/gap_leaves.tcl``): 13 nets and 11 copies on the tree of
+  262b8ed.
+- With the regfile pin strips blocked on M5 before global routing, the route
+  kept 130 units of overflow and the repair's incremental route did not end
+  in 12 minutes. The block is back before detailed routing.
+- Without that block the netlist of 262b8ed still kept 195 units (147 with
+  20% instead of 25% layer adjustments on M2, M3 and M5), at the regfiles'
+  east edges and the south-east corner, where the clean run's route ended
+  with none, and the incremental route stalled twice more. The repair is now
+  followed by whole new routes (``GLOBAL_ROUTE_REPAIR_FULL``).
+
+Top: AXI hold
+-------------
+
+The top's hold misses at sign-off were on the AXI registers, which the
+tree's repair leaves out because with both corners in one session axi_clk
+takes the slow corner's latency up to its gate. A step after the tree now
+repairs them in sessions of their own (``flow/quad/axi_hold.tcl``). On the
+tree database of the clean run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Before
+     - After
+   * - functional mode, fast corner alone, clk and axi_clk crossings
+     - -34.9 ps, 64 endpoints
+     - +10.5 ps, 129 hold buffers
+   * - shift mode, both corners, AXI inputs, sequential libraries without
+       the gate's enable condition
+     - -49.2 ps, 49 endpoints
+     - +10.1 ps, 177 hold buffers
+
+In shift mode the kit's clock gate keeps its clock arc under a condition on
+its enables that STA cannot settle, so the AXI registers have no clock in the
+flow's own sessions. The step reads copies of the sequential libraries with
+that condition taken out, made in the build folder at run time.
