@@ -81,7 +81,7 @@ export GLOBAL_ROUTE_REPAIR = 1
 
 # The netlist of 262b8ed keeps 150 to 200 units of overflow at the regfiles' east edges and
 # the south-east corner, and the incremental route after the repair did not end in 12
-# minutes on it, so the repair is followed by whole new routes.
+# minutes on it, so the repaired placement is routed again in a session of its own.
 export GLOBAL_ROUTE_REPAIR_FULL = 1
 
 # Detailed routing stops after 30 rounds. The first routed run took 64 rounds and 2 h 17 min,
