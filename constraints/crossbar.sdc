@@ -94,13 +94,13 @@ if {$mode eq "shift"} {
   set_input_delay {*}$outside -max 200 $plane_ports
   set_input_delay {*}$outside -min 0 $plane_ports
 
-  # Plane flits into the east column output stages
-  set_output_delay {*}$outside -max 900 $output_ports
+  # Plane flits into the east column's stage registers across the 12 um channel
+  set_output_delay {*}$outside -max 850 $output_ports
   set_output_delay {*}$outside -min 0 $output_ports
 
   # Reset and scan. The reset comes from the top's synchronizer register in the south strip,
   # about 170 um from the crossbar's control pins.
-  set_input_delay {*}$outside -max 400 $reset_port
+  set_input_delay {*}$outside -max 350 $reset_port
   set_input_delay {*}$outside -min 0 $reset_port
   set_input_delay {*}$outside -max 560 $control_ports
   set_input_delay {*}$outside -min 0 $control_ports

@@ -210,13 +210,15 @@ Crossbar ports
      - from the east column's registers across the 12 um channel
    * - ``out_vld``, ``out_vc``, ``out_data``, ``out_sb``
      - out
-     - 900
-     - output registers into the east column's plane stage registers
+     - 850
+     - output registers into the east column's plane stage registers across
+       the 12 um channel, which need little more than their setup
    * - ``rst_n``
      - in
-     - 400
+     - 350
      - the top's synchronizer register in the south strip (100) and about
-       170 um to the control pins (two stages), with room
+       170 um to the control pins, which took 110 ps for the grant wire of
+       the same length, with room
    * - ``scan_en``, ``scan_in``
      - in
      - 560

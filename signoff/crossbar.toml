@@ -102,7 +102,7 @@ input_ns = [0.0, 0.2]
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]
-input_ns = [0.0, 0.4]
+input_ns = [0.0, 0.35]
 
 [[timing.port]]
 name = "scan_en"
@@ -117,7 +117,7 @@ input_ns = [0.0, 0.56]
 [[timing.port]]
 name = "out_*"
 modes = ["func"]
-output_ns = [0.0, 0.9]
+output_ns = [0.0, 0.85]
 
 [[timing.port]]
 name = "scan_out*"
