@@ -1,5 +1,6 @@
 # REPAIR ON THE ROUTED DATABASE
-# $(1) level, $(2) results folder, $(3) the level's flow command, $(4) rounds (default 1). The router's database is
+# $(1) level, $(2) results folder, $(3) the level's flow command, $(4) rounds (default 1), $(5) the
+# repair script and the files it reads (default flow/common/routed_repair.tcl). The router's database is
 # kept as 5_2_route_unrepaired.odb. The stage copies its result over 5_2_route.odb only when
 # it keeps the repair, and the finish stage reads whichever stands. A route that stops on a pin
 # without an access point (DRT-1231) is started again, up to six times, once the nets at the
@@ -17,7 +18,7 @@ $(1)-route-repair: $(1)-route
 	if [ ! -e $(2)/5_2_route_unrepaired.odb ] || [ $(2)/5_2_route.odb -nt $(2)/5_2_route_repair.done ]; then \
 	  cp -p $(2)/5_2_route.odb $(2)/5_2_route_unrepaired.odb; fi
 	if [ ! -e $(2)/5_2_route_repair.done ] || \
-	   [ -n "$$$$(find $(2)/5_2_route_unrepaired.odb $(ROUTED_REPAIR_SCRIPTS) -newer $(2)/5_2_route_repair.done)" ]; then \
+	   [ -n "$$$$(find $(2)/5_2_route_unrepaired.odb $(ROUTED_REPAIR_SCRIPTS) $(5) -newer $(2)/5_2_route_repair.done)" ]; then \
 	  rm -f $(2)/5_2_route_repair.done; \
 	  input=5_2_route_unrepaired; \
 	  for round in $$$$(seq 1 $(or $(4),1)); do \
@@ -27,7 +28,7 @@ $(1)-route-repair: $(1)-route
 	    rounds="ROUTED_REPAIR_INPUT=$$$$input ROUTED_REPAIR_ROUND=$$$$round"; \
 	    $(3) run RUN_SCRIPT=flow/common/routed_repair_extract.tcl RUN_LOG_NAME_STEM=5_2_route_repair_before_$$$$round \
 	      ROUTED_REPAIR_STEP=before $$$$rounds && \
-	    $(3) run RUN_SCRIPT=flow/common/routed_repair.tcl RUN_LOG_NAME_STEM=5_2_route_repair_$$$$round $$$$rounds || exit 1; \
+	    $(3) run RUN_SCRIPT=$(or $(firstword $(5)),flow/common/routed_repair.tcl) RUN_LOG_NAME_STEM=5_2_route_repair_$$$$round $$$$rounds || exit 1; \
 	    rm -f $(2)/5_2_route_repair_unreachable.txt; \
 	    for attempt in 1 2 3 4 5 6; do \
 	      log=5_2_route_repair_route_$$$$round.$$$$attempt; \

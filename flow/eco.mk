@@ -1,0 +1,112 @@
+# HOLD AND TRANSITION ECO
+# The revised constraints (constraints/LEVEL_eco.sdc) raise hold uncertainty to 10 ps and
+# limit data slews to 90 ps. Each level's ECO is the variant "eco", started from a copy of
+# the routed base database before fill (5_2_route.odb), so that the free sites are open to
+# new cells and the finish stage fills them again as in the base. The base is not rebuilt
+# here: its routed and final databases must stand.
+ECO_THREADS ?= 4
+ECO_VIEWS    = build/views-eco
+ECO_SCRIPTS  = eco/changes.tcl
+
+CROSSBAR_ECO_FLOW = $(MAKE) -j1 --no-print-directory --file=$(FLOW_HOME)/Makefile \
+                    DESIGN_CONFIG=$(CROSSBAR_CONFIG) NUM_CORES=$(ECO_THREADS) FLOW_VARIANT=eco \
+                    DONT_USE_CELLS="$(CROSSBAR_DONT_USE)" BLOCK_SDC=constraints/crossbar_eco.sdc
+INGRESS_ECO_FLOW  = $(MAKE) -j1 --no-print-directory --file=$(FLOW_HOME)/Makefile \
+                    DESIGN_CONFIG=$(INGRESS_CONFIG) NUM_CORES=$(ECO_THREADS) FLOW_VARIANT=eco \
+                    DONT_USE_CELLS="$(INGRESS_DONT_USE)" BLOCK_SDC=constraints/ingress_eco.sdc
+QUAD_ECO_FLOW     = $(MAKE) -j1 --no-print-directory --file=$(FLOW_HOME)/Makefile \
+                    DESIGN_CONFIG=$(QUAD_CONFIG) NUM_CORES=$(ECO_THREADS) FLOW_VARIANT=eco \
+                    QUAD_PARTITIONS=routed QUAD_VIEWS=$(ECO_VIEWS) \
+                    DONT_USE_CELLS="$(QUAD_DONT_USE)" BLOCK_SDC=constraints/quad_eco.sdc
+
+# START, FINISH AND VIEWS
+# $(1) level, $(2) its ECO flow command. The revision's lines of the ECO SDC are appended to
+# the base's written SDC, which the later stages and 6_final.sdc carry. The router markers of
+# the base's last route are the count that the repair's verdict compares against.
+define level_eco
+$(1)_ECO_BASE    = build/flow/$(1)/results/asap7/$(1)/base
+$(1)_ECO_RESULTS = build/flow/$(1)/results/asap7/$(1)/eco
+$(1)_ECO_REPORTS = build/flow/$(1)/reports/asap7/$(1)
+
+.PHONY: $(1)-eco-route $(1)-eco-final $(1)-eco-views $(1)-eco
+$(1)-eco-route: $$($(1)_ECO_BASE)/5_2_route.odb $$($(1)_ECO_BASE)/6_final.odb constraints/$(1)_eco.sdc
+	mkdir -p $$($(1)_ECO_RESULTS) $$($(1)_ECO_REPORTS)/eco
+	if [ ! -e $$($(1)_ECO_RESULTS)/5_2_route_base.odb ] || \
+	   [ $$($(1)_ECO_BASE)/5_2_route.odb -nt $$($(1)_ECO_RESULTS)/5_2_route_base.odb ] || \
+	   [ constraints/$(1)_eco.sdc -nt $$($(1)_ECO_RESULTS)/5_1_grt.sdc ]; then \
+	  cp -p $$($(1)_ECO_BASE)/5_2_route.odb $$($(1)_ECO_RESULTS)/5_2_route_base.odb; \
+	  cp $$($(1)_ECO_RESULTS)/5_2_route_base.odb $$($(1)_ECO_RESULTS)/5_2_route.odb; \
+	  { cat $$($(1)_ECO_BASE)/5_1_grt.sdc; grep -v '^source ' constraints/$(1)_eco.sdc; } > $$($(1)_ECO_RESULTS)/5_1_grt.sdc; \
+	  drc=5_route_drc.rpt; [ -e $$($(1)_ECO_BASE)/5_2_route_repair.kept ] && drc=5_2_route_repair_drc.rpt; \
+	  cp $$($(1)_ECO_REPORTS)/base/$$$$drc $$($(1)_ECO_REPORTS)/eco/5_route_drc.rpt; fi
+
+$(1)-eco-final: $(1)-eco-route-repair
+	if [ ! -e $$($(1)_ECO_RESULTS)/6_final.odb ] || \
+	   [ $$($(1)_ECO_RESULTS)/5_2_route.odb -nt $$($(1)_ECO_RESULTS)/6_final.odb ]; then \
+	  $(2) do-5_3_fillcell do-5_route do-5_route.sdc do-finish && $(2) do-gds; fi
+
+$(1)-eco: $(1)-eco-final
+endef
+
+$(eval $(call level_eco,crossbar,$$(CROSSBAR_ECO_FLOW)))
+$(eval $(call level_eco,ingress,$$(INGRESS_ECO_FLOW)))
+$(eval $(call level_eco,quad,$$(QUAD_ECO_FLOW)))
+
+# REPAIR
+# One round on each level, with the routed repair's detailed route and its restart on
+# DRT-1231, and its verdict: the ECO's database replaces the copy only if it leaves no more
+# router markers and no worse slack or slew than the base.
+include flow/common/routed_repair.mk
+
+$(eval $(call routed_repair,crossbar-eco,$(crossbar_ECO_RESULTS),$$(CROSSBAR_ECO_FLOW),1,eco/crossbar.tcl $(ECO_SCRIPTS) constraints/crossbar_eco.sdc))
+$(eval $(call routed_repair,ingress-eco,$(ingress_ECO_RESULTS),$$(INGRESS_ECO_FLOW),1,eco/ingress.tcl $(ECO_SCRIPTS) constraints/ingress_eco.sdc))
+$(eval $(call routed_repair,quad-eco,$(quad_ECO_RESULTS),$$(QUAD_ECO_FLOW),1,eco/quad.tcl $(ECO_SCRIPTS) constraints/quad_eco.sdc))
+
+# HAND-OFF VIEWS
+# Written from the ECO's final databases into their own folder, which the top's ECO reads.
+include flow/common/views.mk
+
+VIEWS_DIR = $(ECO_VIEWS)
+$(eval $(call level_views,ingress,$(ingress_ECO_RESULTS),$(VIEW_MACRO_LIBS)))
+$(eval $(call level_views,crossbar,$(crossbar_ECO_RESULTS),))
+$(eval $(call level_views,quad,$(quad_ECO_RESULTS),$(VIEW_MACRO_LIBS) \
+  $(ECO_VIEWS)/ingress/ingress_CORNER.lib $(ECO_VIEWS)/crossbar/crossbar_CORNER.lib))
+VIEWS_DIR = build/views
+
+ingress-eco-views: ingress-eco-final
+	$(MAKE) --no-print-directory $(patsubst $(VIEWS_DIR)/%,$(ECO_VIEWS)/%,$(call level_view_files,ingress))
+crossbar-eco-views: crossbar-eco-final
+	$(MAKE) --no-print-directory $(patsubst $(VIEWS_DIR)/%,$(ECO_VIEWS)/%,$(call level_view_files,crossbar))
+quad-eco-views: quad-eco-final
+	$(MAKE) --no-print-directory $(patsubst $(VIEWS_DIR)/%,$(ECO_VIEWS)/%,$(call level_view_files,quad))
+
+# The top's ECO reads the partitions' ECO views.
+quad-eco-route: ingress-eco-views crossbar-eco-views
+
+# CHANGED CELLS
+# Share of added and resized cells and largest move, the ECO's final database against the base's.
+.PHONY: ingress-eco-share crossbar-eco-share quad-eco-share eco-share-bad
+ingress-eco-share crossbar-eco-share quad-eco-share: %-eco-share:
+	mkdir -p build/checks/eco
+	python3 scripts/eco_share.py --base $($*_ECO_BASE)/6_final.odb --eco $($*_ECO_RESULTS)/6_final.odb \
+	  | tee build/checks/eco/$*.log
+
+# Each bad input must fail the check, a changed database for both limits.
+eco-share-bad:
+	mkdir -p $(CHECK_CASES)
+	CASE_SOURCE_ODB=$(crossbar_ECO_BASE)/6_final.odb CASE_ODB=$(CHECK_CASES)/eco_cells_changed.odb \
+	  openroad -no_init -exit $(CASE_INPUTS)/eco_cells_changed.tcl > $(CHECK_CASES)/eco_cells_changed_edit.log 2>&1
+	if python3 scripts/eco_share.py --base $(crossbar_ECO_BASE)/6_final.odb --eco $(CHECK_CASES)/eco_cells_changed.odb \
+	  > $(CHECK_CASES)/eco_cells_changed.log; then \
+	  echo "a changed crossbar passed"; exit 1; fi
+	grep -q "^FAIL added or resized 3\.[0-9]*% of the cells" $(CHECK_CASES)/eco_cells_changed.log
+	grep -q "^FAIL largest move of an existing cell 2\.500 um" $(CHECK_CASES)/eco_cells_changed.log
+	if python3 scripts/eco_share.py --base $(crossbar_ECO_BASE)/6_final.odb --eco $(CASE_INPUTS)/not_a_database.odb \
+	  > $(CHECK_CASES)/eco_not_a_database.log; then \
+	  echo "a text file passed as a database"; exit 1; fi
+	grep -q "^FAIL openroad could not read .*not an OpenDB Database" $(CHECK_CASES)/eco_not_a_database.log
+	if python3 scripts/eco_share.py --base $(crossbar_ECO_BASE)/6_final.odb --eco $(CHECK_CASES)/missing.odb \
+	  > $(CHECK_CASES)/eco_missing.log; then \
+	  echo "a missing database passed"; exit 1; fi
+	grep -q "^FAIL no database" $(CHECK_CASES)/eco_missing.log
+	@echo "every bad input was caught"

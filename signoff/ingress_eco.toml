@@ -1,0 +1,204 @@
+include = "signoff/ingress.limits.toml"
+name = "ingress-eco"
+design = "designs/ingress.json"
+patience = 2
+
+[files]
+synth = "build/flow/ingress/results/asap7/ingress/base/1_2_yosys.v"
+odb = "build/flow/ingress/results/asap7/ingress/eco/6_final.odb"
+gds = "build/flow/ingress/results/asap7/ingress/eco/6_final.gds"
+
+# FROZEN BASE
+# The ECO adds hold buffers and resizes and buffers data nets on the routed base. The clock tree,
+# logic, pins and outline stay as signed off in the base revision.
+[frozen]
+start = "build/flow/ingress/results/asap7/ingress/base/6_final.odb"
+keep = ["logic", "pins", "outline", "clock_tree"]
+reason = "hold and transition ECO on the routed base, with hold buffers, resizing and buffering only"
+
+# MODES
+# The revision's hold uncertainty of 10 ps and data slew limit of 90 ps are set in the ECO's SDC.
+# The locked limits keep the base's 5 ps and 120 ps, which the SDC meets, and timing is judged
+# with the SDC's own figures.
+[[mode]]
+name = "func"
+sdc = ["constraints/ingress_eco.sdc"]
+vars = { SIGNOFF_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ingress_eco.sdc"]
+vars = { SIGNOFF_MODE = "shift" }
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.sv"]
+
+[[allow]]
+what = "constant_output"
+names = ["evt_ecc_corr[1]", "evt_ecc_uncorr[1]"]
+reason = "the events count the corrections of both VCs in a cycle, and with one shared read path (READ_PATHS = 1) only one VC reads a cycle, so the count never reaches 2"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped and stitched by the flow after synthesis"
+
+# PORT BUDGETS
+# Derived from the top's budgets and the floorplan's wire lengths in the plan's partition port budgets.
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
+
+[[timing.port]]
+name = "lnk_vld"
+modes = ["func"]
+input_ns = [0.0, 0.48]
+
+[[timing.port]]
+name = "lnk_vc"
+modes = ["func"]
+input_ns = [0.0, 0.48]
+
+[[timing.port]]
+name = "lnk_data*"
+modes = ["func"]
+input_ns = [0.0, 0.48]
+
+[[timing.port]]
+name = "lnk_sb*"
+modes = ["func"]
+input_ns = [0.0, 0.48]
+
+[[timing.port]]
+name = "lnk_sender_rdy"
+modes = ["func"]
+input_ns = [0.0, 0.48]
+
+[[timing.port]]
+name = "lnk_crd*"
+modes = ["func"]
+output_ns = [0.0, 0.64]
+
+[[timing.port]]
+name = "lnk_rdy"
+modes = ["func"]
+output_ns = [0.0, 0.64]
+
+[[timing.port]]
+name = "launch_*"
+modes = ["func"]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "req_*"
+modes = ["func"]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "xb_*"
+modes = ["func"]
+input_ns = [0.0, 0.3]
+
+[[timing.port]]
+name = "hl_group*"
+modes = ["func"]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "hl_up*"
+modes = ["func"]
+input_ns = [0.0, 0.15]
+
+[[timing.port]]
+name = "plane_load*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["func"]
+input_ns = [0.0, 0.3]
+
+[[timing.port]]
+name = "inj_arm"
+modes = ["func"]
+input_ns = [0.0, 0.3]
+
+[[timing.port]]
+name = "inj_vc"
+modes = ["func"]
+input_ns = [0.0, 0.3]
+
+[[timing.port]]
+name = "inj_word*"
+modes = ["func"]
+input_ns = [0.0, 0.3]
+
+[[timing.port]]
+name = "inj_bit_a*"
+modes = ["func"]
+input_ns = [0.0, 0.3]
+
+[[timing.port]]
+name = "inj_bit_b*"
+modes = ["func"]
+input_ns = [0.0, 0.3]
+
+[[timing.port]]
+name = "inj_double"
+modes = ["func"]
+input_ns = [0.0, 0.3]
+
+[[timing.port]]
+name = "inj_skip*"
+modes = ["func"]
+input_ns = [0.0, 0.3]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.56]
+
+[[timing.port]]
+name = "scan_en"
+modes = ["func"]
+input_ns = [0.0, 0.56]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.56]
+
+[[timing.port]]
+name = "evt_*"
+modes = ["func"]
+output_ns = [0.0, 0.61]
+
+[[timing.port]]
+name = "inj_done"
+modes = ["func"]
+output_ns = [0.0, 0.61]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.61]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
