@@ -34,6 +34,53 @@ proc eco_snapshot {} {
   }
 }
 
+# Places in the base, against which a later round's moves are measured
+proc eco_origin {path} {
+  global eco_origin eco_origin_master
+  set db [odb::dbDatabase_create]
+  odb::read_db $db $path
+  foreach inst [[[$db getChip] getBlock] getInsts] {
+    set eco_origin([$inst getName]) [$inst getLocation]
+    if {[eco_is_logic $inst]} {
+      set eco_origin_master([$inst getName]) [[$inst getMaster] getName]
+    }
+  }
+  odb::dbDatabase_destroy $db
+}
+
+# Logic cells, as the share of changed cells counts them: no taps, fill or macros
+proc eco_is_logic {inst} {
+  return [expr {[lsearch -exact {CORE CORE_TIEHIGH CORE_TIELOW} [[$inst getMaster] getType]] >= 0}]
+}
+
+# Changes that the share limit leaves, counted against the base
+proc eco_budget {share} {
+  global eco_origin_master
+  set spent 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![eco_is_logic $inst]} continue
+    set name [$inst getName]
+    if {![info exists eco_origin_master($name)] || [[$inst getMaster] getName] ne $eco_origin_master($name)} {
+      incr spent
+    }
+  }
+  set budget [expr {int(floor($share * [array size eco_origin_master])) - $spent}]
+  puts "ECO changes against the base $spent, left within [expr {100.0 * $share}]% $budget"
+  return $budget
+}
+
+proc eco_move {inst} {
+  global eco_origin eco_location
+  set name [$inst getName]
+  if {[info exists eco_origin($name)]} {
+    lassign $eco_origin($name) x0 y0
+  } else {
+    lassign $eco_location($name) x0 y0
+  }
+  lassign [$inst getLocation] x1 y1
+  return [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+}
+
 # CHANGES
 # A cell swapped to another threshold flavour keeps its footprint and its wires, but it
 # counts as resized against the share of changed cells.
@@ -70,8 +117,13 @@ proc eco_changes {} {
 }
 
 # LEGALIZATION
-# Only new and resized cells may move. Swapped and unchanged cells stay locked.
-proc eco_legalize {changes} {
+# Only new and resized cells may move. Swapped and unchanged cells stay locked. A resized cell
+# that the legalizer takes further than the move limit gets its old master back at its old
+# place, locked, and the new cells are legalized around it again.
+proc eco_legalize {changes limit} {
+  global eco_master eco_location
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
   set locked {}
   foreach inst [concat [dict get $changes kept] [dict get $changes swapped]] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -80,13 +132,31 @@ proc eco_legalize {changes} {
     }
   }
   detailed_placement
+
+  set reverted 0
+  foreach inst [dict get $changes resized] {
+    if {[eco_move $inst] > $limit * $dbu} {
+      lassign $eco_location([$inst getName]) x0 y0
+      $inst swapMaster [[ord::get_db] findMaster $eco_master([$inst getName])]
+      $inst setLocation $x0 $y0
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+      incr reverted
+    }
+  }
+  if {$reverted} {
+    puts "Resized cells returned to their old master and place: $reverted"
+    detailed_placement
+  }
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
   check_placement -verbose
+  return $reverted
 }
 
-# Largest move of a cell that was there at the start, in um (Manhattan)
+# Largest move of a cell that was there at the start, in um (Manhattan), from its base place
+# where the base is read
 proc eco_largest_move {} {
   global eco_location
   set block [ord::get_db_block]
@@ -96,9 +166,7 @@ proc eco_largest_move {} {
   foreach name [array names eco_location] {
     set inst [$block findInst $name]
     if {$inst eq "NULL"} continue
-    lassign $eco_location($name) x0 y0
-    lassign [$inst getLocation] x1 y1
-    set move [expr {double(abs($x1 - $x0) + abs($y1 - $y0)) / $dbu}]
+    set move [expr {double([eco_move $inst]) / $dbu}]
     if {$move > $largest} {
       set largest $move
       set worst $name
@@ -140,7 +208,7 @@ proc eco_clear_wires {changes} {
 }
 
 # REPORT
-proc eco_report {changes wires start} {
+proc eco_report {changes reverted wires start} {
   global eco_master
   set cells [array size eco_master]
   set added [llength [dict get $changes added]]
@@ -150,8 +218,97 @@ proc eco_report {changes wires start} {
   puts $report [format "ECO cells added %d, resized %d (%d threshold swaps), removed %d, of %d (%.2f%%)" \
     $added $resized [llength [dict get $changes swapped]] [llength [dict get $changes removed]] $cells \
     [expr {100.0 * ($added + $resized) / $cells}]]
-  puts $report [format "ECO largest move of an existing cell %.2f um (%s)" $move $mover]
+  puts $report [format "ECO largest move of an existing cell %.2f um (%s), resized cells returned %d" \
+    $move $mover $reverted]
   puts $report "ECO wires removed [lindex $wires 0], new nets [lindex $wires 1]"
   puts $report [format "ECO repair and global route %.1f min" [expr {([clock seconds] - $start) / 60.0}]]
   close $report
+}
+
+# The net of a pin or port, by the name that the checks print. Brackets in instance names are
+# literal, while a port's are its bus index.
+proc eco_net_of {name} {
+  if {[string first / $name] < 0} {
+    set port [get_ports -quiet $name]
+    return [expr {$port eq "" ? "NULL" : [[sta::sta_to_db_port $port] getNet]}]
+  }
+  set pin [get_pins -quiet [string map {\[ \\\[ \] \\\]} $name]]
+  return [expr {$pin eq "" ? "NULL" : [[sta::sta_to_db_pin $pin] getNet]}]
+}
+
+# SLEW BUDGET
+# Nets with a slew violation are ranked by their worst slack. All but the worst count are
+# held for the next slew pass, which then repairs only those. Returns the held nets.
+proc eco_hold_slew_nets {count} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  foreach line [split $text "\n"] {
+    if {[llength $line] < 4 || ![string match *VIOLATED* $line]} continue
+    set net [eco_net_of [lindex $line 0]]
+    if {$net eq "NULL" || [$net isDoNotTouch]} continue
+    set name [$net getName]
+    set slack [lindex $line 3]
+    if {![info exists worst($name)] || $slack < $worst($name)} {
+      set worst($name) $slack
+      set object($name) $net
+    }
+  }
+  set ranked [lsort -real -stride 2 -index 1 [array get worst]]
+  set held {}
+  foreach {name slack} [lrange $ranked [expr {2 * $count}] end] {
+    lappend held $object($name)
+  }
+  foreach net $held {
+    $net setDoNotTouch 1
+  }
+  puts "Slew nets [array size worst], repaired at most $count, held [llength $held]"
+  return $held
+}
+
+# DRIVERS OF SLEWS LEFT
+# repair_design leaves output port nets whose slew at the pin is set by the port buffer
+# (hq_group of the crossbar). Each buffer or inverter that drives a pin still over the limit
+# is sized up one step in its own flavour, up to three times.
+set eco_ladders {
+  {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f}
+  {INVx1 INVx2 INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13}
+}
+
+proc eco_size_slew_drivers {} {
+  global eco_ladders
+  set sized 0
+  for {set step 0} {$step < 3} {incr step} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set text [sta::redirect_string_end]
+    array unset drivers
+    foreach line [split $text "\n"] {
+      if {[llength $line] < 4 || ![string match *VIOLATED* $line]} continue
+      set net [eco_net_of [lindex $line 0]]
+      if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [$net isDoNotTouch]} continue
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set drivers([[$iterm getInst] getName]) [$iterm getInst]
+        }
+      }
+    }
+    set changed 0
+    foreach {name inst} [array get drivers] {
+      if {![regexp {^(\w+?)_(ASAP7_75t_\w+)$} [[$inst getMaster] getName] -> cell flavour]} continue
+      foreach ladder $eco_ladders {
+        set index [lsearch -exact $ladder $cell]
+        if {$index < 0 || $index == [llength $ladder] - 1} continue
+        set master [[ord::get_db] findMaster [lindex $ladder [expr {$index + 1}]]_$flavour]
+        if {$master ne "NULL"} {
+          $inst swapMaster $master
+          incr changed
+        }
+      }
+    }
+    incr sized $changed
+    if {!$changed} break
+  }
+  puts "Slew drivers sized up: $sized"
+  return $sized
 }

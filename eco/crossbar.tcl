@@ -6,42 +6,55 @@ set start [clock seconds]
 
 unset_dont_use {*_ASAP7_75t_L *_ASAP7_75t_SL}
 set_dont_use $::env(DONT_USE_CELLS)
-read_corner_parasitics $::env(RESULTS_DIR)/$::env(ROUTED_REPAIR_INPUT).spef
+set spef $::env(RESULTS_DIR)/$::env(ROUTED_REPAIR_INPUT).spef
+read_corner_parasitics $spef
 eco_snapshot
+eco_origin $::env(RESULTS_DIR)/5_2_route_base.odb
+eco_budget 0.03
+
+# WIRES OF NEW NETS
+# The resizer has no estimate for the nets it makes on a routed database (EST-0027), and in a
+# first trial the crossbar lost 34 ps of setup once they were routed. Every net gets the
+# placement estimate and the extraction is read over it again, so that only the nets that the
+# ECO makes or changes are timed on the estimate.
+remove_fillers
+global_route -start_incremental
+estimate_parasitics -placement
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
 
 # SLEW
 # The resizer reads only the design's slew limit, not the SDC's limit on data pins of a clock,
 # so the revised limit is set on the whole design for this pass and the base's is restored
-# after it. The pass leaves clock nets alone. New nets have no wire until they are routed
-# (EST-0027), so it aims 15% under the limit.
-remove_fillers
-global_route -start_incremental
+# after it. The pass leaves clock nets alone.
 set_max_transition 90 [current_design]
-repair_design -slew_margin 15 -verbose
+repair_design -slew_margin 5 -verbose
+eco_size_slew_drivers
 set_max_transition 120 [current_design]
 
 # HOLD
-# Hold buffers leave 8 ps of setup slack, since the crossbar's base setup slack is almost
-# nil and buffers placed on the routed crossbar lost up to 16 ps once routed. The base meets
-# hold at 10 ps by 0.0 ps, and the flow's figure was within 0.1 ps of sign-off's, so a 2 ps
-# margin is enough. At 5 ps the pass took 386 buffers, 2.6% of the cells.
-set hold_args [list -hold -setup_margin 8 -repair_tns 100 -verbose]
-repair_timing {*}$hold_args -hold_margin 2
-if {[sta::endpoint_violation_count min] > 0} {
-  repair_timing {*}$hold_args -hold_margin 0
-}
+# The launch inputs' paths meet setup by a few ps at SS and hold by 0.1 ps at FF at sign-off,
+# so hold buffers may take them down to 3 ps of setup slack. The flow's hold figure was within
+# 0.1 ps of sign-off's, and a 1 ps margin is enough. At 5 ps the pass took 386 buffers.
+set hold_args [list -hold -setup_margin 3 -repair_tns 100 -verbose]
+repair_timing {*}$hold_args -hold_margin 1
 
 # SETUP
 # Sizing and buffering only: the logic is frozen, so no pin swap, clone or buffer removal.
 repair_timing -setup -setup_margin 2 -repair_tns 100 -skip_pin_swap -skip_gate_cloning \
   -skip_buffer_removal -verbose
+if {[sta::endpoint_violation_count min] > 0} {
+  repair_timing {*}$hold_args -hold_margin 0
+}
 
 # LEGALIZATION AND WIRES
+set reverted [eco_legalize [eco_changes] 2.0]
 set changes [eco_changes]
-eco_legalize $changes
 set wires [eco_clear_wires $changes]
 global_connect
 global_route -end_incremental -verbose -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-eco_report $changes $wires $start
+eco_budget 0.03
+eco_report $changes $reverted $wires $start
 write_db $::env(RESULTS_DIR)/5_2_route_repair_grt.odb

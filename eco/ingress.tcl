@@ -6,41 +6,56 @@ set start [clock seconds]
 
 unset_dont_use {*_ASAP7_75t_L *_ASAP7_75t_SL}
 set_dont_use $::env(DONT_USE_CELLS)
-read_corner_parasitics $::env(RESULTS_DIR)/$::env(ROUTED_REPAIR_INPUT).spef
+set spef $::env(RESULTS_DIR)/$::env(ROUTED_REPAIR_INPUT).spef
+read_corner_parasitics $spef
 eco_snapshot
+
+# WIRES OF NEW NETS
+# The resizer has no estimate for the nets it makes on a routed database (EST-0027). Every net
+# gets the placement estimate and the extraction is read over it again, so that only the nets
+# that the ECO makes or changes are timed on the estimate.
+remove_fillers
+global_route -start_incremental
+estimate_parasitics -placement
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
 
 # SLEW
 # The resizer reads only the design's slew limit, not the SDC's limit on data pins of a clock,
 # so the revised limit is set on the whole design for this pass and the base's is restored
-# after it. New nets have no wire until they are routed (EST-0027), so the pass aims 15%
-# under the limit. The pin gaps beside the regfiles take the buffers of the regfile pins.
-remove_fillers
-global_route -start_incremental
+# after it. The 2,220 pins over 90 ps lie on 577 nets, and a trial that repaired them all took
+# 1,163 changes, more than the 3% of cells that the ECO may change with setup repair besides.
+# Only the 450 worst nets, ranked by the SDC's own limits, are repaired. The pin gaps beside the regfiles take the buffers of the regfile pins.
+set held [eco_hold_slew_nets 450]
 set_max_transition 90 [current_design]
-repair_design -slew_margin 15 -verbose
+repair_design -slew_margin 0 -verbose
+eco_size_slew_drivers
+foreach net $held {
+  $net setDoNotTouch 0
+}
 set_max_transition 120 [current_design]
 
 # HOLD
-# The ingress misses setup by 66.7 ps at SS, so hold buffers leave 8 ps of setup slack and
-# stay off the failing paths.
+# Hold buffers leave 8 ps of setup slack and stay off the failing paths.
 set hold_args [list -hold -setup_margin 8 -repair_tns 100 -verbose]
-repair_timing {*}$hold_args -hold_margin 2
+repair_timing {*}$hold_args -hold_margin 1
+
+# SETUP
+# Sizing only. The ingress misses setup in the base, and the ECO must not make it worse. A trial
+# of the routed repair with buffering took the base from -66.7 to -150.1 ps once routed.
+repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_pin_swap -skip_gate_cloning \
+  -skip_buffer_removal -skip_buffering -verbose
 if {[sta::endpoint_violation_count min] > 0} {
   repair_timing {*}$hold_args -hold_margin 0
 }
 
-# SETUP
-# Sizing only. A trial of the routed repair with buffering took the base from -66.7 to
-# -150.1 ps once routed, since new nets are timed without wire until they are routed.
-repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_pin_swap -skip_gate_cloning \
-  -skip_buffer_removal -skip_buffering -verbose
-
 # LEGALIZATION AND WIRES
+set reverted [eco_legalize [eco_changes] 2.0]
 set changes [eco_changes]
-eco_legalize $changes
 set wires [eco_clear_wires $changes]
 global_connect
 global_route -end_incremental -verbose -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-eco_report $changes $wires $start
+eco_report $changes $reverted $wires $start
 write_db $::env(RESULTS_DIR)/5_2_route_repair_grt.odb

@@ -19,26 +19,43 @@ QUAD_ECO_FLOW     = $(MAKE) -j1 --no-print-directory --file=$(FLOW_HOME)/Makefil
                     QUAD_PARTITIONS=routed QUAD_VIEWS=$(ECO_VIEWS) \
                     DONT_USE_CELLS="$(QUAD_DONT_USE)" BLOCK_SDC=constraints/quad_eco.sdc
 
-# START, FINISH AND VIEWS
-# $(1) level, $(2) its ECO flow command. The revision's lines of the ECO SDC are appended to
-# the base's written SDC, which the later stages and 6_final.sdc carry. The router markers of
-# the base's last route are the count that the repair's verdict compares against.
+# START AND FINISH
+# $(1) level, $(2) its ECO flow command, $(3) rounds (1 or 2). The revision's lines of the ECO
+# SDC are appended to the base's written SDC, which the later stages and 6_final.sdc carry.
+# The router markers of the base's last route are the count that the first round's verdict
+# compares against. With two rounds the first is the variant eco1, and the second starts
+# from its routed database whether its verdict kept it or not, since the first round's misses
+# (a few endpoints and slews on nets timed on estimates) are what the second repairs on
+# extracted wires. The base database stays beside each round as 5_2_route_base.odb, from
+# which moves are measured.
 define level_eco
 $(1)_ECO_BASE    = build/flow/$(1)/results/asap7/$(1)/base
+$(1)_ECO_FIRST   = build/flow/$(1)/results/asap7/$(1)/$(if $(filter 2,$(3)),eco1,eco)
 $(1)_ECO_RESULTS = build/flow/$(1)/results/asap7/$(1)/eco
 $(1)_ECO_REPORTS = build/flow/$(1)/reports/asap7/$(1)
 
-.PHONY: $(1)-eco-route $(1)-eco-final $(1)-eco-views $(1)-eco
-$(1)-eco-route: $$($(1)_ECO_BASE)/5_2_route.odb $$($(1)_ECO_BASE)/6_final.odb constraints/$(1)_eco.sdc
-	mkdir -p $$($(1)_ECO_RESULTS) $$($(1)_ECO_REPORTS)/eco
-	if [ ! -e $$($(1)_ECO_RESULTS)/5_2_route_base.odb ] || \
-	   [ $$($(1)_ECO_BASE)/5_2_route.odb -nt $$($(1)_ECO_RESULTS)/5_2_route_base.odb ] || \
-	   [ constraints/$(1)_eco.sdc -nt $$($(1)_ECO_RESULTS)/5_1_grt.sdc ]; then \
-	  cp -p $$($(1)_ECO_BASE)/5_2_route.odb $$($(1)_ECO_RESULTS)/5_2_route_base.odb; \
-	  cp $$($(1)_ECO_RESULTS)/5_2_route_base.odb $$($(1)_ECO_RESULTS)/5_2_route.odb; \
-	  { cat $$($(1)_ECO_BASE)/5_1_grt.sdc; grep -v '^source ' constraints/$(1)_eco.sdc; } > $$($(1)_ECO_RESULTS)/5_1_grt.sdc; \
+.PHONY: $(1)-eco-route $(1)-eco1-route $(1)-eco-final $(1)-eco-views $(1)-eco
+$(1)-$(if $(filter 2,$(3)),eco1,eco)-route: $$($(1)_ECO_BASE)/5_2_route.odb $$($(1)_ECO_BASE)/6_final.odb constraints/$(1)_eco.sdc
+	mkdir -p $$($(1)_ECO_FIRST) $$($(1)_ECO_REPORTS)/$$(notdir $$($(1)_ECO_FIRST))
+	if [ ! -e $$($(1)_ECO_FIRST)/5_2_route_base.odb ] || \
+	   [ $$($(1)_ECO_BASE)/5_2_route.odb -nt $$($(1)_ECO_FIRST)/5_2_route_base.odb ] || \
+	   [ constraints/$(1)_eco.sdc -nt $$($(1)_ECO_FIRST)/5_1_grt.sdc ]; then \
+	  cp -p $$($(1)_ECO_BASE)/5_2_route.odb $$($(1)_ECO_FIRST)/5_2_route_base.odb; \
+	  cp $$($(1)_ECO_FIRST)/5_2_route_base.odb $$($(1)_ECO_FIRST)/5_2_route.odb; \
+	  { cat $$($(1)_ECO_BASE)/5_1_grt.sdc; grep -v '^source ' constraints/$(1)_eco.sdc; } > $$($(1)_ECO_FIRST)/5_1_grt.sdc; \
 	  drc=5_route_drc.rpt; [ -e $$($(1)_ECO_BASE)/5_2_route_repair.kept ] && drc=5_2_route_repair_drc.rpt; \
-	  cp $$($(1)_ECO_REPORTS)/base/$$$$drc $$($(1)_ECO_REPORTS)/eco/5_route_drc.rpt; fi
+	  cp $$($(1)_ECO_REPORTS)/base/$$$$drc $$($(1)_ECO_REPORTS)/$$(notdir $$($(1)_ECO_FIRST))/5_route_drc.rpt; fi
+
+ifeq ($(3),2)
+$(1)-eco-route: $(1)-eco1-route-repair
+	mkdir -p $$($(1)_ECO_RESULTS) $$($(1)_ECO_REPORTS)/eco
+	if [ ! -e $$($(1)_ECO_RESULTS)/5_2_route_first.odb ] || \
+	   [ $$($(1)_ECO_FIRST)/5_2_route_repaired.odb -nt $$($(1)_ECO_RESULTS)/5_2_route_first.odb ]; then \
+	  cp -p $$($(1)_ECO_FIRST)/5_2_route_repaired.odb $$($(1)_ECO_RESULTS)/5_2_route_first.odb; \
+	  cp $$($(1)_ECO_RESULTS)/5_2_route_first.odb $$($(1)_ECO_RESULTS)/5_2_route.odb; \
+	  cp -p $$($(1)_ECO_FIRST)/5_2_route_base.odb $$($(1)_ECO_FIRST)/5_1_grt.sdc $$($(1)_ECO_RESULTS)/; \
+	  cp $$($(1)_ECO_REPORTS)/eco1/5_2_route_repair_drc.rpt $$($(1)_ECO_REPORTS)/eco/5_route_drc.rpt; fi
+endif
 
 $(1)-eco-final: $(1)-eco-route-repair
 	if [ ! -e $$($(1)_ECO_RESULTS)/6_final.odb ] || \
@@ -48,16 +65,18 @@ $(1)-eco-final: $(1)-eco-route-repair
 $(1)-eco: $(1)-eco-final
 endef
 
-$(eval $(call level_eco,crossbar,$$(CROSSBAR_ECO_FLOW)))
-$(eval $(call level_eco,ingress,$$(INGRESS_ECO_FLOW)))
-$(eval $(call level_eco,quad,$$(QUAD_ECO_FLOW)))
+# One round on the ingress, whose detailed route takes the longest.
+$(eval $(call level_eco,crossbar,$$(CROSSBAR_ECO_FLOW),2))
+$(eval $(call level_eco,ingress,$$(INGRESS_ECO_FLOW),1))
+$(eval $(call level_eco,quad,$$(QUAD_ECO_FLOW),1))
 
 # REPAIR
-# One round on each level, with the routed repair's detailed route and its restart on
-# DRT-1231, and its verdict: the ECO's database replaces the copy only if it leaves no more
-# router markers and no worse slack or slew than the base.
+# Each round is the routed repair's stage with the level's ECO script, with its detailed route
+# and restart on DRT-1231, and its verdict: a round's database replaces its input only if it
+# leaves no more router markers and no worse slack or slew.
 include flow/common/routed_repair.mk
 
+$(eval $(call routed_repair,crossbar-eco1,$(crossbar_ECO_FIRST),$$(CROSSBAR_ECO_FLOW) FLOW_VARIANT=eco1,1,eco/crossbar.tcl $(ECO_SCRIPTS) constraints/crossbar_eco.sdc))
 $(eval $(call routed_repair,crossbar-eco,$(crossbar_ECO_RESULTS),$$(CROSSBAR_ECO_FLOW),1,eco/crossbar.tcl $(ECO_SCRIPTS) constraints/crossbar_eco.sdc))
 $(eval $(call routed_repair,ingress-eco,$(ingress_ECO_RESULTS),$$(INGRESS_ECO_FLOW),1,eco/ingress.tcl $(ECO_SCRIPTS) constraints/ingress_eco.sdc))
 $(eval $(call routed_repair,quad-eco,$(quad_ECO_RESULTS),$$(QUAD_ECO_FLOW),1,eco/quad.tcl $(ECO_SCRIPTS) constraints/quad_eco.sdc))
