@@ -6,6 +6,9 @@
 # here: its routed and final databases must stand.
 ECO_THREADS ?= 4
 ECO_VIEWS    = build/views-eco
+
+# The top reads the partitions' ECO views unless told otherwise.
+QUAD_ECO_VIEWS ?= $(ECO_VIEWS)
 ECO_SCRIPTS  = eco/changes.tcl
 
 CROSSBAR_ECO_FLOW = $(MAKE) -j1 --no-print-directory --file=$(FLOW_HOME)/Makefile \
@@ -16,7 +19,7 @@ INGRESS_ECO_FLOW  = $(MAKE) -j1 --no-print-directory --file=$(FLOW_HOME)/Makefil
                     DONT_USE_CELLS="$(INGRESS_DONT_USE)" BLOCK_SDC=constraints/ingress_eco.sdc
 QUAD_ECO_FLOW     = $(MAKE) -j1 --no-print-directory --file=$(FLOW_HOME)/Makefile \
                     DESIGN_CONFIG=$(QUAD_CONFIG) NUM_CORES=$(ECO_THREADS) FLOW_VARIANT=eco \
-                    QUAD_PARTITIONS=routed QUAD_VIEWS=$(ECO_VIEWS) \
+                    QUAD_PARTITIONS=routed QUAD_VIEWS=$(QUAD_ECO_VIEWS) \
                     DONT_USE_CELLS="$(QUAD_DONT_USE)" BLOCK_SDC=constraints/quad_eco.sdc
 
 # START AND FINISH

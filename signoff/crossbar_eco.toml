@@ -3,10 +3,14 @@ name = "crossbar-eco"
 design = "designs/crossbar.json"
 patience = 2
 
+# With -D variant=base, the base is timed under the revised constraints.
+[vars]
+variant = "eco"
+
 [files]
 synth = "build/flow/crossbar/results/asap7/crossbar/base/1_2_yosys.v"
-odb = "build/flow/crossbar/results/asap7/crossbar/eco/6_final.odb"
-gds = "build/flow/crossbar/results/asap7/crossbar/eco/6_final.gds"
+odb = "build/flow/crossbar/results/asap7/crossbar/$variant/6_final.odb"
+gds = "build/flow/crossbar/results/asap7/crossbar/$variant/6_final.gds"
 
 # FROZEN BASE
 # The ECO adds hold buffers and resizes and buffers data nets on the routed base. The clock tree,

@@ -3,10 +3,14 @@ name = "ingress-eco"
 design = "designs/ingress.json"
 patience = 2
 
+# With -D variant=base, the base is timed under the revised constraints.
+[vars]
+variant = "eco"
+
 [files]
 synth = "build/flow/ingress/results/asap7/ingress/base/1_2_yosys.v"
-odb = "build/flow/ingress/results/asap7/ingress/eco/6_final.odb"
-gds = "build/flow/ingress/results/asap7/ingress/eco/6_final.gds"
+odb = "build/flow/ingress/results/asap7/ingress/$variant/6_final.odb"
+gds = "build/flow/ingress/results/asap7/ingress/$variant/6_final.gds"
 
 # FROZEN BASE
 # The ECO adds hold buffers and resizes and buffers data nets on the routed base. The clock tree,

@@ -3,10 +3,15 @@ name = "quad-eco"
 design = "designs/quad.json"
 patience = 4
 
+# With -D variant=base -D views=build/views, the base is timed under the revised constraints.
+[vars]
+variant = "eco"
+views = "build/views-eco"
+
 [files]
 synth = "build/flow/quad/results/asap7/quad/base/1_2_yosys.v"
-odb = "build/flow/quad/results/asap7/quad/eco/6_final.odb"
-gds = "build/flow/quad/results/asap7/quad/eco/6_final.gds"
+odb = "build/flow/quad/results/asap7/quad/$variant/6_final.odb"
+gds = "build/flow/quad/results/asap7/quad/$variant/6_final.gds"
 
 # FROZEN BASE
 # The ECO adds hold buffers and resizes and buffers data nets on the routed base. The clock tree,
@@ -40,17 +45,17 @@ model = ["tb/models/fakeram7_256x32.sv"]
 
 [[macro]]
 name = "ingress"
-lef = "build/views-eco/ingress/ingress.lef"
-gds = "build/views-eco/ingress/ingress.gds"
-lib = { slow = "build/views-eco/ingress/ingress_slow.lib", fast = "build/views-eco/ingress/ingress_fast.lib", typical = "build/views-eco/ingress/ingress_typical.lib" }
-report = "build/so-ingress-eco/report.json"
+lef = "$views/ingress/ingress.lef"
+gds = "$views/ingress/ingress.gds"
+lib = { slow = "$views/ingress/ingress_slow.lib", fast = "$views/ingress/ingress_fast.lib", typical = "$views/ingress/ingress_typical.lib" }
+report = "build/so-ingress-$variant/report.json"
 
 [[macro]]
 name = "crossbar"
-lef = "build/views-eco/crossbar/crossbar.lef"
-gds = "build/views-eco/crossbar/crossbar.gds"
-lib = { slow = "build/views-eco/crossbar/crossbar_slow.lib", fast = "build/views-eco/crossbar/crossbar_fast.lib", typical = "build/views-eco/crossbar/crossbar_typical.lib" }
-report = "build/so-crossbar-eco/report.json"
+lef = "$views/crossbar/crossbar.lef"
+gds = "$views/crossbar/crossbar.gds"
+lib = { slow = "$views/crossbar/crossbar_slow.lib", fast = "$views/crossbar/crossbar_fast.lib", typical = "$views/crossbar/crossbar_typical.lib" }
+report = "build/so-crossbar-$variant/report.json"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
