@@ -13,6 +13,20 @@ crossbar,setup_slack_ns,7e-06
 crossbar,synth_cells,8335
 crossbar,timed_endpoints,8888
 crossbar,wire_length_um,72608.9
+crossbar-eco,bench_gbps_per_port,230.42
+crossbar-eco,bench_head_latency_cycles,8
+crossbar-eco,cell_area_um2,1602.2
+crossbar-eco,core_area_um2,4501.28
+crossbar-eco,die_area_um2,4581.77
+crossbar-eco,excepted_endpoints,0
+crossbar-eco,exceptions,1
+crossbar-eco,hold_slack_ns,0.000913
+crossbar-eco,period_ns,1.111
+crossbar-eco,power_mw,4.69777
+crossbar-eco,setup_slack_ns,0.002028
+crossbar-eco,synth_cells,8335
+crossbar-eco,timed_endpoints,8888
+crossbar-eco,wire_length_um,72899.9
 ingress,bench_gbps_per_port,230.42
 ingress,bench_head_latency_cycles,8
 ingress,cell_area_um2,4229.45
