@@ -1,0 +1,142 @@
+Hold and transition ECO
+=======================
+
+The correlation revision raises hold uncertainty from 5 to 10 ps on every
+clock and mode and lowers the slew limit on data pins from 120 to 90 ps. The
+netlist is frozen, so the revision is met by an ECO on each level's routed
+base database: hold buffers, resizing and buffering only, with at most 3% of
+a level's cells added or resized and no existing cell moved more than 2 um.
+Setup must still close at SS, or where the base already misses it, must get
+no worse.
+
+How the ECO runs
+----------------
+
+The revised constraints are ``constraints/LEVEL_eco.sdc``. Each reads the
+base SDC and then sets ``set_clock_uncertainty -hold 10`` on all clocks and
+``set_max_transition -data_path 90`` on all clocks, so clock pins keep the
+base's 120 ps. The sign-off configurations ``signoff/LEVEL_eco.toml`` name
+that SDC in both modes and freeze logic, pins, outline and the clock tree
+against the base's ``6_final.odb``. The locked limits bind first and keep the
+base's 5 ps and 120 ps, which the revised SDC meets, and sign-off then times
+and judges with the SDC's own figures. We checked that on the base crossbar:
+its electrical check fails at 90 ps with the revised SDC and passes with the
+base one.
+
+``make LEVEL-eco-final`` runs the ECO as a variant of its own (``eco``) with
+the routed repair's stage (``flow/common/routed_repair.mk``) and the level's
+script in ``eco/``. It starts from a copy of the base's ``5_2_route.odb``,
+the routed database before filler cells. The finish stage fills from that
+database anyway, so starting there gives the same cells and wires as
+``6_final.odb`` with every free site open to new cells and nothing for
+``remove_fillers`` to miss. The ECO's detailed route is the routed repair's,
+so a stop on DRT-1231 is handled by clearing the listed pins' nets and
+routing again. Fill, final report, SPEF, netlist and merged GDS are then
+written by the flow's own finish steps, and ``make LEVEL-eco-views`` writes
+hand-off views into ``build/views-eco``.
+
+Each ECO script does the following on the extracted parasitics of its input:
+
+- every net gets the placement estimate and the extraction is read over it
+  again, so only nets that the ECO makes or changes are timed on the estimate
+  (without it the resizer times them with no wire, EST-0027);
+- ``repair_design`` against 90 ps on the whole design, since the resizer does
+  not read a clock's data-path limit, then port buffers whose pin is still
+  over the limit are sized up;
+- hold repair at a 1 ps margin, then setup repair with sizing and buffering
+  only (no pin swap, clone or buffer removal);
+- legalization with every unchanged cell locked. A resized cell that the
+  legalizer takes further than 2 um from its base place gets its old master
+  back at its old place.
+
+On the ingress and the top the slews over 90 ps need more changes than 3% of
+the cells allow, so their scripts repair only the worst nets, ranked by the
+SDC's own limit, within the changes left (``eco_budget`` and
+``eco_hold_slew_nets`` in ``eco/changes.tcl``).
+
+The routed repair keeps a round only if no corner's slack or the slew count
+gets worse. The crossbar takes two rounds: the second (variant ``eco``)
+starts from the first's routed database (variant ``eco1``) whether that was
+kept or not, and repairs on extracted wires what the first left. The
+ingress and the top take one round each.
+
+``scripts/eco_share.py`` compares the ECO's final database with the base's
+(``make LEVEL-eco-share``). It counts logic cells only (no taps, fill or
+macros), so its share is slightly higher than the flow's own count.
+
+Crossbar
+--------
+
+The base signs off with 5 ps of hold uncertainty, and under the revision it
+still meets hold by 0.1 ps but has 220 pins over 90 ps at SS, up to
+108.7 ps. The slews sit on the reset and load fan-out and on the
+``hq_group`` outputs, whose BUFx2 port buffers drive long wires to the pins.
+
+.. list-table:: Crossbar, base and ECO under the revised constraints
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - ECO
+   * - hold WNS at 10 ps (sign-off, FF)
+     - +0.115 ps
+     - +0.913 ps
+   * - pins over 90 ps (sign-off, SS / TT / FF)
+     - 220 / 12 / 11, worst 108.7 ps
+     - 0 / 0 / 0, worst 87.99 ps
+   * - setup WNS / TNS at SS (sign-off)
+     - +0.007 ps / 0
+     - +2.028 ps / 0
+   * - cells added / resized
+     - 
+     - 212 / 23 (1.87% of 12,589)
+   * - largest move of an existing cell
+     - 
+     - 0.81 um (``_06821_``)
+
+The base figures are from ``signoff run signoff/crossbar_eco.toml -D
+variant=base --only slack,electrical`` on the base of the clean run of
+f758067; the ECO's are from the whole run of ``signoff/crossbar_eco.toml``
+on ``build/flow/crossbar/results/asap7/crossbar/eco/6_final.odb``, built with
+the scripts of 6d4ca81. That run ends ``SIGNOFF PASS crossbar-eco: 27
+passed``, with ``frozen`` passing all four items (logic, pins, outline,
+clock tree) and counting 212 cells added, 23 resized, 8 moved and 708 nets
+rerouted. Its first whole run failed only ``record``, since
+``runs/signoff.csv`` had no row for ``crossbar-eco``, and the figures were
+then recorded. ``make crossbar-eco-share`` prints::
+
+    PASS added or resized 1.87% of the cells, limit 3%
+    PASS largest move of an existing cell 0.810 um (Manhattan) at _06821_, limit 2.0 um
+    PASS cells removed 0
+
+From ``5_2_route_repair.rpt`` of the two rounds::
+
+    ECO cells added 204, resized 21 (4 threshold swaps), removed 0, of 15099 (1.49%)
+    after  slow setup worst     1.0 ps  total       0.0 ps
+    after  fast hold  worst    -0.3 ps  total      -0.3 ps
+    repair not kept: fast hold worst slack from 0.00012490009076940623 to -0.28008151465646186 ps, ...
+    ECO cells added 8, resized 2 (1 threshold swaps), removed 0, of 15303 (0.07%)
+    after  slow setup worst     1.9 ps  total       0.0 ps
+    after  fast hold  worst     0.6 ps  total       0.0 ps
+    repair kept
+
+What the crossbar costs, from the trials that led to these settings:
+
+- Hold at 10 ps needs almost nothing: the base meets it. A 5 ps margin took
+  386 hold buffers (2.6% of the cells) for no gain at sign-off, and a 1 ps
+  margin takes 75.
+- The slews take about 130 buffers and a dozen resized cells at a 5% slew
+  margin. At 15% they took 326 buffers and 50 resized cells.
+- Setup is where the ECO can fail. With the new nets timed without wire, a
+  round that buffered the slews at a 15% margin ended at -34.4 ps at SS
+  (46 endpoints), all on reset paths through the new buffers. With the
+  placement estimate on changed nets the first round ended at +1.0 ps, and
+  the second round at +1.9 ps.
+- The last hold endpoint (``in_data`` into ``out_bits``, which meets setup
+  by a few ps) was mended by the second round on extracted wires.
+
+The final report of the flow (``6_corners.rpt``) reads -1.9 ps of setup and
+-1.2 ps of hold for the ECO, as it read -2.8 ps and +3.3 ps (at 5 ps) for the
+base that signs off at +0.007 ps and +5.1 ps. It is off by about the same
+amount on both, the cause was not traced, and it is not used for the verdict
+here.
