@@ -71,7 +71,7 @@ endef
 # One round on the ingress, whose detailed route takes the longest.
 $(eval $(call level_eco,crossbar,$$(CROSSBAR_ECO_FLOW),2))
 $(eval $(call level_eco,ingress,$$(INGRESS_ECO_FLOW),1))
-$(eval $(call level_eco,quad,$$(QUAD_ECO_FLOW),1))
+$(eval $(call level_eco,quad,$$(QUAD_ECO_FLOW),2))
 
 # REPAIR
 # Each round is the routed repair's stage with the level's ECO script, with its detailed route
@@ -82,6 +82,7 @@ include flow/common/routed_repair.mk
 $(eval $(call routed_repair,crossbar-eco1,$(crossbar_ECO_FIRST),$$(CROSSBAR_ECO_FLOW) FLOW_VARIANT=eco1,1,eco/crossbar.tcl $(ECO_SCRIPTS) constraints/crossbar_eco.sdc))
 $(eval $(call routed_repair,crossbar-eco,$(crossbar_ECO_RESULTS),$$(CROSSBAR_ECO_FLOW),1,eco/crossbar.tcl $(ECO_SCRIPTS) constraints/crossbar_eco.sdc))
 $(eval $(call routed_repair,ingress-eco,$(ingress_ECO_RESULTS),$$(INGRESS_ECO_FLOW),1,eco/ingress.tcl $(ECO_SCRIPTS) constraints/ingress_eco.sdc))
+$(eval $(call routed_repair,quad-eco1,$(quad_ECO_FIRST),$$(QUAD_ECO_FLOW) FLOW_VARIANT=eco1,1,eco/quad.tcl $(ECO_SCRIPTS) constraints/quad_eco.sdc))
 $(eval $(call routed_repair,quad-eco,$(quad_ECO_RESULTS),$$(QUAD_ECO_FLOW),1,eco/quad.tcl $(ECO_SCRIPTS) constraints/quad_eco.sdc))
 
 # HAND-OFF VIEWS
@@ -103,7 +104,7 @@ quad-eco-views: quad-eco-final
 	$(MAKE) --no-print-directory $(patsubst $(VIEWS_DIR)/%,$(ECO_VIEWS)/%,$(call level_view_files,quad))
 
 # The top's ECO reads the partitions' ECO views.
-quad-eco-route: ingress-eco-views crossbar-eco-views
+quad-eco1-route: ingress-eco-views crossbar-eco-views
 
 # CHANGED CELLS
 # Share of added and resized cells and largest move, the ECO's final database against the base's.

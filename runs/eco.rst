@@ -15,7 +15,12 @@ How the ECO runs
 The revised constraints are ``constraints/LEVEL_eco.sdc``. Each reads the
 base SDC and then sets ``set_clock_uncertainty -hold 10`` on all clocks and
 ``set_max_transition -data_path 90`` on all clocks, so clock pins keep the
-base's 120 ps. The sign-off configurations ``signoff/LEVEL_eco.toml`` name
+base's 120 ps. A pin that no clock times in a mode also keeps 120 ps there,
+for example the top's scan inputs in functional mode. Those scan paths are
+timed, and held to 90 ps, in shift mode, but we did not check that every
+data pin is timed in some mode.
+
+The sign-off configurations ``signoff/LEVEL_eco.toml`` name
 that SDC in both modes and freeze logic, pins, outline and the clock tree
 against the base's ``6_final.odb``. The locked limits bind first and keep the
 base's 5 ps and 120 ps, which the revised SDC meets, and sign-off then times
@@ -27,9 +32,10 @@ base one.
 the routed repair's stage (``flow/common/routed_repair.mk``) and the level's
 script in ``eco/``. It starts from a copy of the base's ``5_2_route.odb``,
 the routed database before filler cells. The finish stage fills from that
-database anyway, so starting there gives the same cells and wires as
-``6_final.odb`` with every free site open to new cells and nothing for
-``remove_fillers`` to miss. The ECO's detailed route is the routed repair's,
+database anyway: on the base crossbar it holds the same logic cells in the
+same places as ``6_final.odb`` (by ``scripts/eco_share.py``; wires were not
+compared), and every free site is open to new cells without
+``remove_fillers``. The ECO's detailed route is the routed repair's,
 so a stop on DRT-1231 is handled by clearing the listed pins' nets and
 routing again. Fill, final report, SPEF, netlist and merged GDS are then
 written by the flow's own finish steps, and ``make LEVEL-eco-views`` writes
@@ -55,14 +61,28 @@ SDC's own limit, within the changes left (``eco_budget`` and
 ``eco_hold_slew_nets`` in ``eco/changes.tcl``).
 
 The routed repair keeps a round only if no corner's slack or the slew count
-gets worse. The crossbar takes two rounds: the second (variant ``eco``)
-starts from the first's routed database (variant ``eco1``) whether that was
-kept or not, and repairs on extracted wires what the first left. The
-ingress and the top take one round each.
+gets worse. The crossbar and the top take two rounds: the second (variant
+``eco``) starts from the first's routed database (variant ``eco1``) whether
+that was kept or not, and repairs on extracted wires what the first left.
+The ingress takes one round, because its detailed route takes the longest.
 
 ``scripts/eco_share.py`` compares the ECO's final database with the base's
 (``make LEVEL-eco-share``). It counts logic cells only (no taps, fill or
-macros), so its share is slightly higher than the flow's own count.
+macros), so its share is slightly higher than the flow's own count, and it
+measures moves as Manhattan distance, which is never less than the straight
+one. ``make eco-share-bad`` gives it three bad inputs, and each fails: a
+copy of the base crossbar with one RVT cell in 20 swapped to LVT and one
+inverter moved 2.5 um (``tests/cases/checks/eco_cells_changed.tcl``), a text
+file, and a missing file::
+
+    crossbar: 12589 cells in the base, 12589 in the ECO
+    added 0, resized 449 (threshold swaps included), removed 0
+    FAIL added or resized 3.57% of the cells, limit 3%
+    FAIL largest move of an existing cell 2.500 um (Manhattan) at _05895_, limit 2.0 um
+    PASS cells removed 0
+
+    FAIL openroad could not read tests/cases/checks/not_a_database.odb: database file is not an OpenDB Database
+    FAIL no database build/checks/cases/missing.odb
 
 Crossbar
 --------
