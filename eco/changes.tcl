@@ -17,15 +17,17 @@ proc eco_footprint {master_name} {
 }
 
 proc eco_snapshot {} {
-  global eco_master eco_location eco_pins
+  global eco_master eco_location eco_orient eco_pins
   array unset eco_master
   array unset eco_location
+  array unset eco_orient
   array unset eco_pins
   set block [ord::get_db_block]
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
     set eco_master([$inst getName]) [[$inst getMaster] getName]
     set eco_location([$inst getName]) [$inst getLocation]
+    set eco_orient([$inst getName]) [$inst getOrient]
   }
   foreach net [$block getNets] {
     if {![$net isSpecial]} {
@@ -119,9 +121,11 @@ proc eco_changes {} {
 # LEGALIZATION
 # Only new and resized cells may move. Swapped and unchanged cells stay locked. A resized cell
 # that the legalizer takes further than the move limit gets its old master back at its old
-# place, locked, and the new cells are legalized around it again.
+# place and orientation, locked, and the new cells are legalized around it again. The
+# legalizer may have flipped it, and a cell left flipped on its old row has its supply pins
+# on the wrong rails (PSM-0069 in the final report).
 proc eco_legalize {changes limit} {
-  global eco_master eco_location
+  global eco_master eco_location eco_orient
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set locked {}
@@ -138,6 +142,7 @@ proc eco_legalize {changes limit} {
     if {[eco_move $inst] > $limit * $dbu} {
       lassign $eco_location([$inst getName]) x0 y0
       $inst swapMaster [[ord::get_db] findMaster $eco_master([$inst getName])]
+      $inst setOrient $eco_orient([$inst getName])
       $inst setLocation $x0 $y0
       $inst setPlacementStatus LOCKED
       lappend locked $inst

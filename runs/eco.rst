@@ -160,3 +160,118 @@ The final report of the flow (``6_corners.rpt``) reads -1.9 ps of setup and
 base that signs off at +0.007 ps and +5.1 ps. It is off by about the same
 amount on both, the cause was not traced, and it is not used for the verdict
 here.
+
+Ingress
+-------
+
+Under the revision the base ingress still meets hold, by 3.9 ps at FF, but
+2,118 pins are over 90 ps at SS (260 at TT, 219 at FF), up to 144.7 ps, and
+setup misses by 66.7 ps at SS as in the base (870 endpoints, -25.34 ns). The
+2,220 slew misses that the flow counts lie on 577 nets. Repairing them all
+at a 5% margin took 998 buffers and 165 resized cells in a trial session,
+more than the 959 changes (3% of the base's 31,993 cells) that the ECO may
+make, so the script repairs the 450 worst nets.
+
+One round was run with an earlier state of ``eco/ingress.tcl``, before the
+port buffer pass and the orientation fix below were added. Before routing it
+had made these changes, and setup repair by sizing alone had taken the
+ingress to +0.1 ps on the extracted and estimated wires::
+
+    Slew nets 577, repaired at most 450, held 127
+    [INFO RSZ-0038] Inserted 564 buffers in 446 nets.
+    [INFO RSZ-0051] Resized 130 instances: 34 up, 0 up match, 0 down, 96 VT
+    Resized cells returned to their old master and place: 25
+    ECO cells added 564, resized 202 (86 threshold swaps), removed 0, of 34973 (2.19%)
+    ECO largest move of an existing cell 1.67 um (place13879), resized cells returned 25
+
+The detailed route of that round did not finish. It stopped twice on
+DRT-1231, each time on the scan enable pin of a flop
+(``g_vc[0].u_vc.s_sb[0][15]``, ``u_rx.rx_data[17]``), and was started again
+each time after those nets lost their wires, as the routed repair does. The
+third attempt was at its eighth iteration with 1,487 violations after
+57 minutes, nearly two hours into the route, when we stopped it.
+Its result would have been unusable anyway, since the 25 cells returned to
+their old place had kept the legalizer's flip. There is no routed ingress
+ECO, no sign-off run of one and no views of one.
+
+Top
+---
+
+The top's ECO read the crossbar's ECO views and the base ingress views
+(``QUAD_ECO_VIEWS=build/views-mixed``), since the ingress had none. Under
+the revision the base top misses setup by 80.9 ps at SS (21 endpoints) and
+hold by up to 85.6 ps (shift mode, SS), and has 2,595 pins over 90 ps at SS.
+Most of its hold misses are on the AXI logic, which the flow times on
+``axi_clk`` and whose hold it leaves to sign-off
+(``flow/quad/repair_setup.tcl``), so the ECO does not see them.
+3% of its 28,089 cells allows 842 changes.
+
+.. list-table:: Top, flow figures of the two rounds (``5_2_route_repair.rpt``)
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - First round
+     - Second round
+   * - hold WNS at 10 ps (FF)
+     - -4.7 ps, 19 endpoints
+     - -0.5 ps, 1 endpoint
+     - -0.5 ps, 1 endpoint
+   * - slew misses at 90 ps
+     - 2,588
+     - 1,057
+     - 1,069
+   * - setup WNS / TNS at SS
+     - -81.4 / -1,250 ps
+     - -83.7 / -401 ps
+     - -82.8 / -267 ps
+   * - cells added / resized against the base
+     - 
+     - 544 / 145 (2.45%)
+     - 550 / 160
+   * - largest move of an existing cell
+     - 
+     - 1.84 um
+     - 1.84 um
+
+Neither round was kept, the first for its 2.3 ps of WNS and the second for
+12 more slew misses, so the ECO's database is the first round's. The worst
+path (``u_crossbar/xb_grant[0]`` into ``u_ingress0``) has the same three
+buffers, masters and places as in the base, and we did not trace where its
+2.3 ps went. The finish stage then stopped in the final report::
+
+    [WARNING PSM-0039] Unconnected instance place23761/VDD at location (123.471um, 32.670um).
+    [WARNING PSM-0039] Unconnected instance output1798/VDD at location (195.210um, 187.110um).
+    [ERROR PSM-0069] Check connectivity failed on VDD.
+
+Both are the cells that the first round resized, found moved more than 2 um,
+and returned to their old master and place. The legalizer had flipped them
+(R0 in the base, MX after the ECO), and the return kept the flip, so their
+supply pins sit on the wrong rails. ``eco_legalize`` now restores the
+orientation too, but no level was run again with that fix. There is no GDS,
+sign-off run or views of the top's ECO. ``scripts/eco_share.py`` on the
+round's routed database passes (2.45%, 1.84 um).
+
+What failed or went unchecked
+-----------------------------
+
+- Only the crossbar ECO is finished and signed off. The ingress ECO was not
+  routed to the end, and the top's stopped in its final report on two
+  flipped cells. Neither has a sign-off run.
+- The top was run on the base ingress views, not on ingress ECO views.
+- The orientation fix in ``eco/changes.tcl`` has not been run. The crossbar
+  result does not depend on it (no cell was returned in either round).
+- The committed ``eco/ingress.tcl`` adds the port buffer pass and holds
+  nets through the database rather than ``set_dont_touch``. Neither change
+  ran on the ingress.
+- The top's setup WNS got 2.3 ps worse in its ECO round while TNS improved
+  from -1,250 to -401 ps, which breaks the rule that no setup is lost. The
+  cause was not traced.
+- Hold on the top's AXI logic is outside the flow's repair, as in the base,
+  so the ECO leaves the top's largest hold misses as they were.
+- The base figures of the ingress and the top are from ``signoff run
+  signoff/LEVEL_eco.toml -D variant=base --only slack,electrical`` (and
+  ``-D views=build/views`` at the top); only slack and electrical were
+  run on them.
+- Wires of the base's ``5_2_route.odb`` and ``6_final.odb`` were not
+  compared.
