@@ -432,3 +432,23 @@ something is linked in the last column.
      - 2 (router)
      - not read
      - `Routing <routing.rst>`_
+   * - crossbar, hold and transition ECO (10 ps hold uncertainty, 90 ps data slews)
+     - 6d4ca81 scripts on the routed crossbar of the f758067 clean run, two rounds
+     - ECO database to GDS, whole ``signoff run`` of ``signoff/crossbar_eco.toml``: ``SIGNOFF PASS``
+     - +2.0
+     - 0
+     - +0.9 (FF, at 10 ps)
+     - 0
+     - 0 (router)
+     - 1,602.2 (cells)
+     - `Hold and transition ECO <eco.rst>`_
+   * - ingress, hold and transition ECO
+     - scripts between ca7b8fa and 6d4ca81 on the routed ingress of the f758067 clean run
+     - one round repaired; detailed route stopped at its third attempt, unfinished
+     - +0.1 (before routing)
+     - not read
+     - not read
+     - not read
+     - 1,487 (router, eighth iteration)
+     - not read
+     - `Hold and transition ECO <eco.rst>`_
