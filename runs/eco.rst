@@ -118,12 +118,17 @@ The base figures are from ``signoff run signoff/crossbar_eco.toml -D
 variant=base --only slack,electrical`` on the base of the clean run of
 f758067; the ECO's are from the whole run of ``signoff/crossbar_eco.toml``
 on ``build/flow/crossbar/results/asap7/crossbar/eco/6_final.odb``, built with
-the scripts of 6d4ca81. That run ends ``SIGNOFF PASS crossbar-eco: 27
-passed``, with ``frozen`` passing all four items (logic, pins, outline,
-clock tree) and counting 212 cells added, 23 resized, 8 moved and 708 nets
-rerouted. Its first whole run failed only ``record``, since
-``runs/signoff.csv`` had no row for ``crossbar-eco``, and the figures were
-then recorded. ``make crossbar-eco-share`` prints::
+the scripts of 6d4ca81. That run (``build/so-crossbar-eco/report.json``)
+ends ``SIGNOFF PASS crossbar-eco: 27 passed``. These checks pass: lock,
+design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure,
+crossings, frozen, placement, grid, routing, power, ir, drc, lvs, corners,
+parasitics, slack, clocks, electrical, sdc, constrained and exceptions.
+Macros, antenna, rebuilt, levels, goals and faults have nothing to judge,
+and record wrote the figures. ``frozen`` passes all four items (logic, pins,
+outline, clock tree) and counts 212 cells added, 23 resized, 8 moved and 708
+nets rerouted. The first whole run failed only ``record``, since
+``runs/signoff.csv`` had no row for ``crossbar-eco``, and the second was run
+with ``--record``. ``make crossbar-eco-share`` prints::
 
     PASS added or resized 1.87% of the cells, limit 3%
     PASS largest move of an existing cell 0.810 um (Manhattan) at _06821_, limit 2.0 um
@@ -143,13 +148,13 @@ From ``5_2_route_repair.rpt`` of the two rounds::
 What the crossbar costs, from the trials that led to these settings:
 
 - Hold at 10 ps needs almost nothing: the base meets it. A 5 ps margin took
-  386 hold buffers (2.6% of the cells) for no gain at sign-off, and a 1 ps
-  margin takes 75.
+  386 hold buffers (2.6% of the cells) in the first trial, whose routed hold
+  still read -0.2 ps in the flow, and a 1 ps margin takes 75.
 - The slews take about 130 buffers and a dozen resized cells at a 5% slew
   margin. At 15% they took 326 buffers and 50 resized cells.
 - Setup is where the ECO can fail. With the new nets timed without wire, a
   round that buffered the slews at a 15% margin ended at -34.4 ps at SS
-  (46 endpoints), all on reset paths through the new buffers. With the
+  (46 endpoints), the worst on reset paths through the new buffers. With the
   placement estimate on changed nets the first round ended at +1.0 ps, and
   the second round at +1.9 ps.
 - The last hold endpoint (``in_data`` into ``out_bits``, which meets setup
