@@ -53,7 +53,7 @@ Each ECO script does the following on the extracted parasitics of its input:
   only (no pin swap, clone or buffer removal);
 - legalization with every unchanged cell locked. A resized cell that the
   legalizer takes further than 2 um from its base place gets its old master
-  back at its old place.
+  back at its old place and orientation.
 
 On the ingress and the top the slews over 90 ps need more changes than 3% of
 the cells allow, so their scripts repair only the worst nets, ranked by the
