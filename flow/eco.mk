@@ -6,10 +6,10 @@
 # here: its routed and final databases must stand.
 ECO_THREADS ?= 4
 ECO_VIEWS    = build/views-eco
+ECO_SCRIPTS  = eco/changes.tcl
 
 # The top reads the partitions' ECO views unless told otherwise.
 QUAD_ECO_VIEWS ?= $(ECO_VIEWS)
-ECO_SCRIPTS  = eco/changes.tcl
 
 CROSSBAR_ECO_FLOW = $(MAKE) -j1 --no-print-directory --file=$(FLOW_HOME)/Makefile \
                     DESIGN_CONFIG=$(CROSSBAR_CONFIG) NUM_CORES=$(ECO_THREADS) FLOW_VARIANT=eco \
