@@ -243,7 +243,9 @@ Neither round was kept, the first for its 2.3 ps of WNS and the second for
 12 more slew misses, so the ECO's database is the first round's. The worst
 path (``u_crossbar/xb_grant[0]`` into ``u_ingress0``) has the same three
 buffers, masters and places as in the base, and we did not trace where its
-2.3 ps went. The finish stage then stopped in the final report::
+2.3 ps went.
+
+The first run of this ECO stopped in the final report::
 
     [WARNING PSM-0039] Unconnected instance place23761/VDD at location (123.471um, 32.670um).
     [WARNING PSM-0039] Unconnected instance output1798/VDD at location (195.210um, 187.110um).
@@ -252,20 +254,55 @@ buffers, masters and places as in the base, and we did not trace where its
 Both are the cells that the first round resized, found moved more than 2 um,
 and returned to their old master and place. The legalizer had flipped them
 (R0 in the base, MX after the ECO), and the return kept the flip, so their
-supply pins sit on the wrong rails. ``eco_legalize`` now restores the
-orientation too, but no level was run again with that fix. There is no GDS,
-sign-off run or views of the top's ECO. ``scripts/eco_share.py`` on the
-round's routed database passes (2.45%, 1.84 um).
+supply pins sat on the wrong rails. ``eco_legalize`` now restores the
+orientation too (commit e4fe345). A session that resized 20 inverters and
+forced them back found all 6 that had moved in their old place and
+orientation. Both rounds of the top were then run again with the fix, with
+the same figures as above, and the finish stage wrote the final database,
+SPEF, netlist and merged GDS. ``make quad-eco-share`` prints::
+
+    added 544, resized 145 (threshold swaps included), removed 0
+    PASS added or resized 2.45% of the cells, limit 3%
+    PASS largest move of an existing cell 1.836 um (Manhattan) at output2073, limit 2.0 um
+    PASS cells removed 0
+
+``signoff run signoff/quad_eco.toml -D views=build/views-mixed --only
+slack,electrical,frozen`` on the top's ECO (``build/so-quad-eco``) fails
+slack and electrical and passes frozen (logic, pins, outline, clock tree):
+
+.. list-table:: Top, sign-off under the revised constraints
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - ECO
+   * - setup WNS / TNS at SS
+     - -80.9 ps / -0.390 ns, 21 endpoints
+     - -83.7 ps / -0.278 ns, 12 endpoints
+   * - output setup at SS
+     - -11.0 ps, 4 endpoints
+     - met
+   * - hold WNS, func (SS / FF)
+     - -60.8 / -43.8 ps
+     - -53.0 / -39.2 ps
+   * - hold WNS, shift (SS)
+     - -85.6 ps, 71 endpoints
+     - -85.7 ps, 70 endpoints
+   * - pins over 90 ps (SS / TT / FF)
+     - 2,595 / 153 / 116
+     - 1,059 / 0 / 0, worst 110.9 ps
+
+The hold misses left are the AXI ones named above.
 
 What failed or went unchecked
 -----------------------------
 
 - Only the crossbar ECO is finished and signed off. The ingress ECO was not
-  routed to the end, and the top's stopped in its final report on two
-  flipped cells. Neither has a sign-off run.
-- The top was run on the base ingress views, not on ingress ECO views.
-- The orientation fix in ``eco/changes.tcl`` has not been run. The crossbar
-  result does not depend on it (no cell was returned in either round).
+  routed to the end, and the top's has no whole sign-off run.
+- The top was run on the base ingress views, not on ingress ECO views, and
+  no views of the top's ECO were written.
+- The crossbar result does not depend on the orientation fix (no cell was
+  returned in either round); the ingress round ran without it.
 - The committed ``eco/ingress.tcl`` adds the port buffer pass and holds
   nets through the database rather than ``set_dont_touch``. Neither change
   ran on the ingress.

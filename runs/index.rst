@@ -452,3 +452,13 @@ something is linked in the last column.
      - 1,487 (router, eighth iteration)
      - not read
      - `Hold and transition ECO <eco.rst>`_
+   * - quad, hold and transition ECO, on the crossbar's ECO views and the base ingress views
+     - e4fe345 scripts on the routed top of the f758067 clean run, two rounds, neither kept
+     - ECO database to GDS; ``signoff run --only slack,electrical,frozen``: frozen passes
+     - -83.7
+     - -278
+     - -85.7 (shift, SS)
+     - 0
+     - 0 (router)
+     - not read
+     - `Hold and transition ECO <eco.rst>`_
