@@ -306,9 +306,11 @@ What failed or went unchecked
 - The committed ``eco/ingress.tcl`` adds the port buffer pass and holds
   nets through the database rather than ``set_dont_touch``. Neither change
   ran on the ingress.
-- The top's setup WNS got 2.3 ps worse in its ECO round while TNS improved
-  from -1,250 to -401 ps, which breaks the rule that no setup is lost. The
-  cause was not traced.
+- The top's setup WNS got 2.8 ps worse at sign-off (-80.9 to -83.7 ps) while
+  TNS improved (-0.390 to -0.278 ns), which breaks the rule that no setup is
+  lost. The cause was not traced.
+- The top keeps 1,059 pins over 90 ps at SS, since the 3% of cells that the
+  ECO may change run out first.
 - Hold on the top's AXI logic is outside the flow's repair, as in the base,
   so the ECO leaves the top's largest hold misses as they were.
 - The base figures of the ingress and the top are from ``signoff run
