@@ -452,6 +452,36 @@ something is linked in the last column.
      - not run
      - 1,549 (placed design)
      - `Crossbar at half of its rows <crossbar_half.rst>`_
+   * - crossbar, hold and transition ECO (10 ps hold uncertainty, 90 ps data slews)
+     - 6d4ca81 scripts on the routed crossbar of the f758067 clean run, two rounds
+     - ECO database to GDS, whole ``signoff run`` of ``signoff/crossbar_eco.toml``: ``SIGNOFF PASS``
+     - +2.0
+     - 0
+     - +0.9 (FF, at 10 ps)
+     - 0
+     - 0 (router)
+     - 1,602.2 (cells)
+     - `Hold and transition ECO <eco.rst>`_
+   * - ingress, hold and transition ECO
+     - scripts between ca7b8fa and 6d4ca81 on the routed ingress of the f758067 clean run
+     - one round repaired; detailed route stopped at its third attempt, unfinished
+     - +0.1 (before routing)
+     - not read
+     - not read
+     - not read
+     - 1,487 (router, eighth iteration)
+     - not read
+     - `Hold and transition ECO <eco.rst>`_
+   * - quad, hold and transition ECO, on the crossbar's ECO views and the base ingress views
+     - e4fe345 scripts on the routed top of the f758067 clean run, two rounds, neither kept
+     - ECO database to GDS; ``signoff run --only slack,electrical,frozen``: frozen passes
+     - -83.7
+     - -278
+     - -85.7 (shift, SS)
+     - 0
+     - 0 (router)
+     - not read
+     - `Hold and transition ECO <eco.rst>`_
 
 Layout pictures
 ---------------

@@ -1,0 +1,321 @@
+Hold and transition ECO
+=======================
+
+The correlation revision raises hold uncertainty from 5 to 10 ps on every
+clock and mode and lowers the slew limit on data pins from 120 to 90 ps. The
+netlist is frozen, so the revision is met by an ECO on each level's routed
+base database: hold buffers, resizing and buffering only, with at most 3% of
+a level's cells added or resized and no existing cell moved more than 2 um.
+Setup must still close at SS, or where the base already misses it, must get
+no worse.
+
+How the ECO runs
+----------------
+
+The revised constraints are ``constraints/LEVEL_eco.sdc``. Each reads the
+base SDC and then sets ``set_clock_uncertainty -hold 10`` on all clocks and
+``set_max_transition -data_path 90`` on all clocks, so clock pins keep the
+base's 120 ps. A pin that no clock times in a mode also keeps 120 ps there,
+for example the top's scan inputs in functional mode. Those scan paths are
+timed, and held to 90 ps, in shift mode, but we did not check that every
+data pin is timed in some mode.
+
+The sign-off configurations ``signoff/LEVEL_eco.toml`` name
+that SDC in both modes and freeze logic, pins, outline and the clock tree
+against the base's ``6_final.odb``. The locked limits bind first and keep the
+base's 5 ps and 120 ps, which the revised SDC meets, and sign-off then times
+and judges with the SDC's own figures. We checked that on the base crossbar:
+its electrical check fails at 90 ps with the revised SDC and passes with the
+base one.
+
+``make LEVEL-eco-final`` runs the ECO as a variant of its own (``eco``) with
+the routed repair's stage (``flow/common/routed_repair.mk``) and the level's
+script in ``eco/``. It starts from a copy of the base's ``5_2_route.odb``,
+the routed database before filler cells. The finish stage fills from that
+database anyway: on the base crossbar it holds the same logic cells in the
+same places as ``6_final.odb`` (by ``scripts/eco_share.py``; wires were not
+compared), and every free site is open to new cells without
+``remove_fillers``. The ECO's detailed route is the routed repair's,
+so a stop on DRT-1231 is handled by clearing the listed pins' nets and
+routing again. Fill, final report, SPEF, netlist and merged GDS are then
+written by the flow's own finish steps, and ``make LEVEL-eco-views`` writes
+hand-off views into ``build/views-eco``.
+
+Each ECO script does the following on the extracted parasitics of its input:
+
+- every net gets the placement estimate and the extraction is read over it
+  again, so only nets that the ECO makes or changes are timed on the estimate
+  (without it the resizer times them with no wire, EST-0027);
+- ``repair_design`` against 90 ps on the whole design, since the resizer does
+  not read a clock's data-path limit, then port buffers whose pin is still
+  over the limit are sized up;
+- hold repair at a 1 ps margin, then setup repair with sizing and buffering
+  only (no pin swap, clone or buffer removal);
+- legalization with every unchanged cell locked. A resized cell that the
+  legalizer takes further than 2 um from its base place gets its old master
+  back at its old place and orientation.
+
+On the ingress and the top the slews over 90 ps need more changes than 3% of
+the cells allow, so their scripts repair only the worst nets, ranked by the
+SDC's own limit, within the changes left (``eco_budget`` and
+``eco_hold_slew_nets`` in ``eco/changes.tcl``).
+
+The routed repair keeps a round only if no corner's slack or the slew count
+gets worse. The crossbar and the top take two rounds: the second (variant
+``eco``) starts from the first's routed database (variant ``eco1``) whether
+that was kept or not, and repairs on extracted wires what the first left.
+The ingress takes one round, because its detailed route takes the longest.
+
+``scripts/eco_share.py`` compares the ECO's final database with the base's
+(``make LEVEL-eco-share``). It counts logic cells only (no taps, fill or
+macros), so its share is slightly higher than the flow's own count, and it
+measures moves as Manhattan distance, which is never less than the straight
+one. ``make eco-share-bad`` gives it three bad inputs, and each fails: a
+copy of the base crossbar with one RVT cell in 20 swapped to LVT and one
+inverter moved 2.5 um (``tests/cases/checks/eco_cells_changed.tcl``), a text
+file, and a missing file::
+
+    crossbar: 12589 cells in the base, 12589 in the ECO
+    added 0, resized 449 (threshold swaps included), removed 0
+    FAIL added or resized 3.57% of the cells, limit 3%
+    FAIL largest move of an existing cell 2.500 um (Manhattan) at _05895_, limit 2.0 um
+    PASS cells removed 0
+
+    FAIL openroad could not read tests/cases/checks/not_a_database.odb: database file is not an OpenDB Database
+    FAIL no database build/checks/cases/missing.odb
+
+Crossbar
+--------
+
+The base signs off with 5 ps of hold uncertainty, and under the revision it
+still meets hold by 0.1 ps but has 220 pins over 90 ps at SS, up to
+108.7 ps. The slews sit on the reset and load fan-out and on the
+``hq_group`` outputs, whose BUFx2 port buffers drive long wires to the pins.
+
+.. list-table:: Crossbar, base and ECO under the revised constraints
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - ECO
+   * - hold WNS at 10 ps (sign-off, FF)
+     - +0.115 ps
+     - +0.913 ps
+   * - pins over 90 ps (sign-off, SS / TT / FF)
+     - 220 / 12 / 11, worst 108.7 ps
+     - 0 / 0 / 0, worst 87.99 ps
+   * - setup WNS / TNS at SS (sign-off)
+     - +0.007 ps / 0
+     - +2.028 ps / 0
+   * - cells added / resized
+     - 
+     - 212 / 23 (1.87% of 12,589)
+   * - largest move of an existing cell
+     - 
+     - 0.81 um (``_06821_``)
+
+The base figures are from ``signoff run signoff/crossbar_eco.toml -D
+variant=base --only slack,electrical`` on the base of the clean run of
+f758067; the ECO's are from the whole run of ``signoff/crossbar_eco.toml``
+on ``build/flow/crossbar/results/asap7/crossbar/eco/6_final.odb``, built with
+the scripts of 6d4ca81. That run (``build/so-crossbar-eco/report.json``)
+ends ``SIGNOFF PASS crossbar-eco: 27 passed``. These checks pass: lock,
+design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure,
+crossings, frozen, placement, grid, routing, power, ir, drc, lvs, corners,
+parasitics, slack, clocks, electrical, sdc, constrained and exceptions.
+Macros, antenna, rebuilt, levels, goals and faults have nothing to judge,
+and record wrote the figures. ``frozen`` passes all four items (logic, pins,
+outline, clock tree) and counts 212 cells added, 23 resized, 8 moved and 708
+nets rerouted. The first whole run failed only ``record``, since
+``runs/signoff.csv`` had no row for ``crossbar-eco``, and the second was run
+with ``--record``. ``make crossbar-eco-share`` prints::
+
+    PASS added or resized 1.87% of the cells, limit 3%
+    PASS largest move of an existing cell 0.810 um (Manhattan) at _06821_, limit 2.0 um
+    PASS cells removed 0
+
+From ``5_2_route_repair.rpt`` of the two rounds::
+
+    ECO cells added 204, resized 21 (4 threshold swaps), removed 0, of 15099 (1.49%)
+    after  slow setup worst     1.0 ps  total       0.0 ps
+    after  fast hold  worst    -0.3 ps  total      -0.3 ps
+    repair not kept: fast hold worst slack from 0.00012490009076940623 to -0.28008151465646186 ps, ...
+    ECO cells added 8, resized 2 (1 threshold swaps), removed 0, of 15303 (0.07%)
+    after  slow setup worst     1.9 ps  total       0.0 ps
+    after  fast hold  worst     0.6 ps  total       0.0 ps
+    repair kept
+
+What the crossbar costs, from the trials that led to these settings:
+
+- Hold at 10 ps needs almost nothing: the base meets it. A 5 ps margin took
+  386 hold buffers (2.6% of the cells) in the first trial, whose routed hold
+  still read -0.2 ps in the flow, and a 1 ps margin takes 75.
+- The slews take about 130 buffers and a dozen resized cells at a 5% slew
+  margin. At 15% they took 326 buffers and 50 resized cells.
+- Setup is where the ECO can fail. With the new nets timed without wire, a
+  round that buffered the slews at a 15% margin ended at -34.4 ps at SS
+  (46 endpoints), the worst on reset paths through the new buffers. With the
+  placement estimate on changed nets the first round ended at +1.0 ps, and
+  the second round at +1.9 ps.
+- The last hold endpoint (``in_data`` into ``out_bits``, which meets setup
+  by a few ps) was mended by the second round on extracted wires.
+
+The final report of the flow (``6_corners.rpt``) reads -1.9 ps of setup and
+-1.2 ps of hold for the ECO, as it read -2.8 ps and +3.3 ps (at 5 ps) for the
+base that signs off at +0.007 ps and +5.1 ps. It is off by about the same
+amount on both, the cause was not traced, and it is not used for the verdict
+here.
+
+Ingress
+-------
+
+Under the revision the base ingress still meets hold, by 3.9 ps at FF, but
+2,118 pins are over 90 ps at SS (260 at TT, 219 at FF), up to 144.7 ps, and
+setup misses by 66.7 ps at SS as in the base (870 endpoints, -25.34 ns). The
+2,220 slew misses that the flow counts lie on 577 nets. Repairing them all
+at a 5% margin took 998 buffers and 165 resized cells in a trial session,
+more than the 959 changes (3% of the base's 31,993 cells) that the ECO may
+make, so the script repairs the 450 worst nets.
+
+One round was run with an earlier state of ``eco/ingress.tcl``, before the
+port buffer pass and the orientation fix below were added. Before routing it
+had made these changes, and setup repair by sizing alone had taken the
+ingress to +0.1 ps on the extracted and estimated wires::
+
+    Slew nets 577, repaired at most 450, held 127
+    [INFO RSZ-0038] Inserted 564 buffers in 446 nets.
+    [INFO RSZ-0051] Resized 130 instances: 34 up, 0 up match, 0 down, 96 VT
+    Resized cells returned to their old master and place: 25
+    ECO cells added 564, resized 202 (86 threshold swaps), removed 0, of 34973 (2.19%)
+    ECO largest move of an existing cell 1.67 um (place13879), resized cells returned 25
+
+The detailed route of that round did not finish. It stopped twice on
+DRT-1231, each time on the scan enable pin of a flop
+(``g_vc[0].u_vc.s_sb[0][15]``, ``u_rx.rx_data[17]``), and was started again
+each time after those nets lost their wires, as the routed repair does. The
+third attempt was at its eighth iteration with 1,487 violations after
+57 minutes, nearly two hours into the route, when we stopped it.
+Its result would have been unusable anyway, since the 25 cells returned to
+their old place had kept the legalizer's flip. There is no routed ingress
+ECO, no sign-off run of one and no views of one.
+
+Top
+---
+
+The top's ECO read the crossbar's ECO views and the base ingress views
+(``QUAD_ECO_VIEWS=build/views-mixed``), since the ingress had none. Under
+the revision the base top misses setup by 80.9 ps at SS (21 endpoints) and
+hold by up to 85.6 ps (shift mode, SS), and has 2,595 pins over 90 ps at SS.
+Most of its hold misses are on the AXI logic, which the flow times on
+``axi_clk`` and whose hold it leaves to sign-off
+(``flow/quad/repair_setup.tcl``), so the ECO does not see them.
+3% of its 28,089 cells allows 842 changes.
+
+.. list-table:: Top, flow figures of the two rounds (``5_2_route_repair.rpt``)
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - First round
+     - Second round
+   * - hold WNS at 10 ps (FF)
+     - -4.7 ps, 19 endpoints
+     - -0.5 ps, 1 endpoint
+     - -0.5 ps, 1 endpoint
+   * - slew misses at 90 ps
+     - 2,588
+     - 1,057
+     - 1,069
+   * - setup WNS / TNS at SS
+     - -81.4 / -1,250 ps
+     - -83.7 / -401 ps
+     - -82.8 / -267 ps
+   * - cells added / resized against the base
+     - 
+     - 544 / 145 (2.45%)
+     - 550 / 160
+   * - largest move of an existing cell
+     - 
+     - 1.84 um
+     - 1.84 um
+
+Neither round was kept, the first for its 2.3 ps of WNS and the second for
+12 more slew misses, so the ECO's database is the first round's. The worst
+path (``u_crossbar/xb_grant[0]`` into ``u_ingress0``) has the same three
+buffers, masters and places as in the base, and we did not trace where its
+2.3 ps went.
+
+The first run of this ECO stopped in the final report::
+
+    [WARNING PSM-0039] Unconnected instance place23761/VDD at location (123.471um, 32.670um).
+    [WARNING PSM-0039] Unconnected instance output1798/VDD at location (195.210um, 187.110um).
+    [ERROR PSM-0069] Check connectivity failed on VDD.
+
+Both are the cells that the first round resized, found moved more than 2 um,
+and returned to their old master and place. The legalizer had flipped them
+(R0 in the base, MX after the ECO), and the return kept the flip, so their
+supply pins sat on the wrong rails. ``eco_legalize`` now restores the
+orientation too (commit e4fe345). A session that resized 20 inverters and
+forced them back found all 6 that had moved in their old place and
+orientation. Both rounds of the top were then run again with the fix, with
+the same figures as above, and the finish stage wrote the final database,
+SPEF, netlist and merged GDS. ``make quad-eco-share`` prints::
+
+    added 544, resized 145 (threshold swaps included), removed 0
+    PASS added or resized 2.45% of the cells, limit 3%
+    PASS largest move of an existing cell 1.836 um (Manhattan) at output2073, limit 2.0 um
+    PASS cells removed 0
+
+``signoff run signoff/quad_eco.toml -D views=build/views-mixed --only
+slack,electrical,frozen`` on the top's ECO (``build/so-quad-eco``) fails
+slack and electrical and passes frozen (logic, pins, outline, clock tree):
+
+.. list-table:: Top, sign-off under the revised constraints
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - ECO
+   * - setup WNS / TNS at SS
+     - -80.9 ps / -0.390 ns, 21 endpoints
+     - -83.7 ps / -0.278 ns, 12 endpoints
+   * - output setup at SS
+     - -11.0 ps, 4 endpoints
+     - met
+   * - hold WNS, func (SS / FF)
+     - -60.8 / -43.8 ps
+     - -53.0 / -39.2 ps
+   * - hold WNS, shift (SS)
+     - -85.6 ps, 71 endpoints
+     - -85.7 ps, 70 endpoints
+   * - pins over 90 ps (SS / TT / FF)
+     - 2,595 / 153 / 116
+     - 1,059 / 0 / 0, worst 110.9 ps
+
+The hold misses left are the AXI ones named above.
+
+What failed or went unchecked
+-----------------------------
+
+- Only the crossbar ECO is finished and signed off. The ingress ECO was not
+  routed to the end, and the top's has no whole sign-off run.
+- The top was run on the base ingress views, not on ingress ECO views, and
+  no views of the top's ECO were written.
+- The crossbar result does not depend on the orientation fix (no cell was
+  returned in either round); the ingress round ran without it.
+- The committed ``eco/ingress.tcl`` adds the port buffer pass and holds
+  nets through the database rather than ``set_dont_touch``. Neither change
+  ran on the ingress.
+- The top's setup WNS got 2.8 ps worse at sign-off (-80.9 to -83.7 ps) while
+  TNS improved (-0.390 to -0.278 ns), which breaks the rule that no setup is
+  lost. The cause was not traced.
+- The top keeps 1,059 pins over 90 ps at SS, since the 3% of cells that the
+  ECO may change run out first.
+- Hold on the top's AXI logic is outside the flow's repair, as in the base,
+  so the ECO leaves the top's largest hold misses as they were.
+- The base figures of the ingress and the top are from ``signoff run
+  signoff/LEVEL_eco.toml -D variant=base --only slack,electrical`` (and
+  ``-D views=build/views`` at the top); only slack and electrical were
+  run on them.
+- Wires of the base's ``5_2_route.odb`` and ``6_final.odb`` were not
+  compared.
