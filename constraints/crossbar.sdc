@@ -57,6 +57,7 @@ set scan_out_ports [get_ports {scan_out[*]}]
 if {$mode eq "shift"} {
   set_input_delay {*}$outside -max 2500 [all_inputs -no_clocks]
   set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
+  set_input_delay {*}$outside -min 50 $launch_ports
   set_output_delay {*}$outside -max 2500 [all_outputs]
   set_output_delay {*}$outside -min 0 [all_outputs]
 } else {

@@ -48,6 +48,19 @@ crossbar's figures:
      - the repair after the tree needed more than 2,700 hold buffers on the
        launch inputs and stopped at its limit (RSZ-0060); those inputs now
        have a minimum delay of 50 ps
+   * - xb4: launch inputs at least 50 ps
+     - setup -11.5 ps (-80 ps total, 26 endpoints), hold +33.3 ps SS,
+       +15.9 ps FF, 3 slews
+     - round 1 not kept: 18 slew cells, setup total -0.08 to -0.87 ns
+     - the misses were the output registers into the plane outputs (a weak
+       register with its inverter and port buffer, up to -11.8 ps) and the
+       reset through the lane selects of lane 0 (-4.6 ps); the plane outputs
+       get 850 ps, since the east column's registers across the 12 um
+       channel need little more than their setup, and the reset 350 ps
+   * - xb5: plane outputs 850 ps, reset 350 ps (commit 1527b36)
+     - setup +16.5 ps, hold +44.3 ps SS, +14.9 ps FF, 11 slews, no marker
+     - round 1 kept (9 cells, slews 11 to 0); round 2 changed nothing
+     - see the crossbar's sign-off below
 
 From xb1 the crossbar's routed repair judged a round by the sign-off
 classes: a round is kept when no class gets worse and one improves. Both

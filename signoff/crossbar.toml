@@ -129,3 +129,13 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 2.5]
 output_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = "in_data*"
+modes = ["shift"]
+input_ns = [0.05, 2.5]
+
+[[timing.port]]
+name = "in_sb*"
+modes = ["shift"]
+input_ns = [0.05, 2.5]
