@@ -67,6 +67,7 @@
       "+test=err_inj",
       "+test=link_errors",
       "+test=plane_fail",
+      "+test=queued_fail",
       "+test=collisions",
       "+test=registers"
     ],

@@ -264,7 +264,10 @@ the others changed both.
        cycles on the expected planes) and ``test=fairness`` (each plane in
        turn is the only plane up for every group while two ports take turns
        on it, so the requests that wait behind the other port are looked
-       up at every bit of the table, and none may lose its turn).
+       up at every bit of the table, and none may lose its turn), and
+       ``test=queued_fail`` (a request queued behind a 2-flit packet that
+       waits for plane credits, its plane then down for its group alone;
+       it is detoured or dropped, after an even and after an odd wait).
    * - DR-16
      - Flow F last used plane 2 and is idle for a million cycles, while flow
        G on the same port sends to plane 2 every 100 cycles. F's next head

@@ -1255,6 +1255,87 @@ def plane_fail():
     return c
 
 
+# REQUEST QUEUED BEHIND A WAITING HEAD (DR-15)
+
+def queued_fail():
+    rng = random.Random(22)
+    c = Case("queued_fail", 16000)
+    c.wait_ready()
+    c.wait(100)
+    group_drain, group_a = 40, 41
+
+    def only_on(group, plane):
+        for other in range(4):
+            c.health(other, group, other == plane)
+
+    # Port n's 2-flit packet A waits for plane Q, whose credits another port has spent, and the
+    # request of packet B queues behind it for plane P. P then goes down for B's group while the
+    # group that differs in bit 0 stays up. Once Q returns credits, B must be withdrawn and take the
+    # next healthy plane after P, which a load pick would not choose, or be dropped when P was its
+    # only plane. The time B leaves is not fixed, so it is only held to the 150 cycles of plane_fail.
+    # Each round runs twice with the release one cycle apart, so that B has waited both an even
+    # and an odd number of cycles when A is granted.
+    rounds = []
+    for port, outcome in ((0, "detour"), (0, "drop"), (1, "detour"), (2, "detour"), (3, "detour")):
+        for delay in (20, 21):
+            rounds.append((port, outcome, delay))
+    for step, (port, outcome, delay) in enumerate(rounds):
+        stalled = (port + 2) % 4
+        spender = (port + 1) % 4
+        plane = (stalled + 1) % 4
+        detour = (stalled + 2) % 4
+        second = (stalled + 3) % 4
+        group = 42 + 2 * step
+        only_on(group_drain, stalled)
+        only_on(group_a, stalled)
+        if outcome == "drop":
+            only_on(group, plane)
+        c.plane_cfg(stalled, "withhold", 1)
+        c.wait(20)
+
+        # spend the stalled plane's adaptive credits
+        start = c.event()
+        sent = c.event()
+        label = c.flow_label(rng, spender)
+        for i in range(4):
+            c.pkt(spender, 0, 16, group_drain, label, exp_plane=stalled, sync_event=start if i == 0 else 0,
+                  post_event=sent if i == 3 else 0)
+        c.signal(start)
+        c.wait_event(sent, 2000)
+        c.wait(60)
+
+        # A waits with B queued behind it
+        d = [40] * 4
+        d[plane] = 0
+        d[second] = 10
+        c.qdepth(d)
+        c.wait(10)
+        first = len(c.packets)
+        start = c.event()
+        c.pkt(port, 0, 2, group_a, c.flow_label(rng, port), exp_plane=stalled, sync_event=start)
+        if outcome == "drop":
+            c.pkt(port, 0, 2 + step % 3, group, c.flow_label(rng, port), no_plane="drop")
+        else:
+            c.pkt(port, 0, 2 + step % 3, group, c.flow_label(rng, port), exp_plane=detour)
+        c.signal(start)
+        c.wait(40)
+        c.health(plane, group, False)
+        c.wait(delay)
+        c.plane_cfg(stalled, "withhold", 0)
+        c.wait(150)
+        c.check_delivered(first, len(c.packets) - 1)
+
+        c.qdepth([None] * 4)
+        c.drain()
+        for other in range(4):
+            for restored in (group_drain, group_a, group):
+                c.health(other, restored, True)
+        c.wait(20)
+    c.check_counters()
+    c.check_credits()
+    return c
+
+
 # FLOW TABLE: COLLISIONS AND IDLE EXPIRY (DR-04, DR-10)
 
 def collisions():
@@ -1767,7 +1848,7 @@ def registers():
 
 
 CASES = [workload, latency, b2b, fairness, flows4, resets, err_inj, link_errors, plane_fail,
-         collisions, registers]
+         queued_fail, collisions, registers]
 
 
 def main():
