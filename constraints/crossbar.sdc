@@ -57,18 +57,13 @@ set scan_out_ports [get_ports {scan_out[*]}]
 if {$mode eq "shift"} {
   set_input_delay {*}$outside -max 2500 [all_inputs -no_clocks]
   set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
-  set_input_delay {*}$outside -min 50 $launch_ports
   set_output_delay {*}$outside -max 2500 [all_outputs]
   set_output_delay {*}$outside -min 0 [all_outputs]
 } else {
   # Launch data. Each pair of budgets between partitions adds up to a cycle with the top's
   # wire, as derived in the partition port budgets.
   set_input_delay {*}$outside -max 800 $launch_ports
-
-  # The launch word leaves an ingress register and crosses the spine through at least one
-  # repeater, which takes more than 50 ps at FF. With no minimum delay the repair after the
-  # tree needed over 2,700 hold buffers on these inputs and stopped at its buffer limit.
-  set_input_delay {*}$outside -min 50 $launch_ports
+  set_input_delay {*}$outside -min 0 $launch_ports
 
   # Requests and grants. A pushed request only lands in its queue register, and
   # its health is looked up from that register a cycle later. The grant return

@@ -5,7 +5,7 @@ The ingress and the crossbar are hardened on their own, so every partition
 port carries a delay for the part of its path that lies outside the block.
 All figures are for the slow corner in the functional mode, in ps, and count
 from the mean clock arrival at the registers, as the quad's own budgets do.
-Minimum delays are 0 ps except at the crossbar's launch inputs (see below).
+Minimum delays are 0 ps throughout, as the specification's limits require.
 
 Every partition port is driven from a register or captured into one. A path
 between two partitions is therefore the sender's own part (clock-to-output
@@ -181,9 +181,10 @@ Crossbar ports
      - Derivation
    * - ``in_data``, ``in_sb``
      - in
-     - 800, at least 50
-     - launch pair above. The minimum is the ingress launch register's
-       clock-to-output at FF with the spine's first repeater
+     - 800
+     - launch pair above. The select and output register take about 210 ps,
+       and the rest is room for the hold buffers that these inputs need,
+       since the specification's limits hold every minimum delay at 0 ps
    * - ``req_*``
      - in
      - 590

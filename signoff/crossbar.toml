@@ -47,12 +47,12 @@ output_ns = [0.0, 0.0]
 [[timing.port]]
 name = "in_data*"
 modes = ["func"]
-input_ns = [0.05, 0.8]
+input_ns = [0.0, 0.8]
 
 [[timing.port]]
 name = "in_sb*"
 modes = ["func"]
-input_ns = [0.05, 0.8]
+input_ns = [0.0, 0.8]
 
 [[timing.port]]
 name = "req_*"
@@ -129,13 +129,3 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 2.5]
 output_ns = [0.0, 2.5]
-
-[[timing.port]]
-name = "in_data*"
-modes = ["shift"]
-input_ns = [0.05, 2.5]
-
-[[timing.port]]
-name = "in_sb*"
-modes = ["shift"]
-input_ns = [0.05, 2.5]

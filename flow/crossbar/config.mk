@@ -73,3 +73,7 @@ export ROUTE_LAYERS_TCL = flow/crossbar/route_layers.tcl
 
 # CLOCK TREE, ROUTING AND FINISHING
 include flow/common/partition.mk
+
+# The launch inputs' hold is repaired on the routed database only (see the scripts).
+export POST_CTS_TCL            = flow/crossbar/cts_repair.tcl
+export ROUTED_REPAIR_SETUP_TCL = flow/crossbar/routed_repair_setup.tcl
