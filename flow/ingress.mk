@@ -29,13 +29,9 @@ ingress-cts: ingress-place
 
 # The stock step's reroutes stop on any overflow that the first route keeps, so the route is
 # made by flow/common/global_route.tcl, which repairs on it where GLOBAL_ROUTE_REPAIR is set.
-# The ingress repairs on its first route and is routed again from the repaired placement in a
-# session of its own (GLOBAL_ROUTE_REPAIR_FULL in its configuration).
 ingress-grt: ingress-cts
 	if [ ! -e $(INGRESS_RESULTS)/5_1_grt.odb ] || [ $(INGRESS_RESULTS)/4_cts.odb -nt $(INGRESS_RESULTS)/5_1_grt.odb ]; then \
-	  $(INGRESS_FLOW) run RUN_SCRIPT=flow/common/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt_repair && \
-	  $(INGRESS_FLOW) run RUN_SCRIPT=flow/common/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt \
-	    GLOBAL_ROUTE_INPUT=5_1_grt_repaired GLOBAL_ROUTE_REPAIR=0; \
+	  $(INGRESS_FLOW) run RUN_SCRIPT=flow/common/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt; \
 	fi
 
 ingress-route: ingress-grt
