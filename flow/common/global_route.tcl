@@ -5,8 +5,7 @@
 # routes once and saves the result, so repair ends with the tree unless the level asks for
 # repair on the route below.
 source $::env(SCRIPTS_DIR)/load.tcl
-set input [expr {[info exists ::env(GLOBAL_ROUTE_INPUT)] ? $::env(GLOBAL_ROUTE_INPUT) : "4_cts"}]
-load_design $input.odb $input.sdc
+load_design 4_cts.odb 4_cts.sdc
 
 proc route_hooks {stage} {
   source_step_tcl $stage GLOBAL_ROUTE
@@ -24,29 +23,6 @@ estimate_parasitics -global_routing
 # Only where the level sets GLOBAL_ROUTE_REPAIR, in the stock step's order. The incremental
 # reroutes stopped while overflow remained (GRT-0228, GRT-0232), so a level sets it only once
 # its first route ends without overflow.
-# With GLOBAL_ROUTE_REPAIR_FULL the repairs all time the first route, the repaired placement is
-# saved without a route, and a session of its own routes it again (GLOBAL_ROUTE_INPUT). The
-# incremental route did not end on the ingress while a few units of overflow were left, and a
-# second whole route in the same session counted the first one's usage again (1,869 units).
-if {[env_var_equals GLOBAL_ROUTE_REPAIR 1] && [env_var_equals GLOBAL_ROUTE_REPAIR_FULL 1]} {
-  set_dont_use $::env(DONT_USE_CELLS)
-  set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-  repair_design_helper
-  detailed_placement
-  estimate_parasitics -global_routing
-  repair_timing_helper
-  detailed_placement
-  estimate_parasitics -global_routing
-  repair_design_helper
-  detailed_placement
-  check_placement -verbose
-  global_connect
-  orfs_write_db $::env(RESULTS_DIR)/5_1_grt_repaired.odb
-  orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt_repaired.sdc
-  exit
-}
-
 if {[env_var_equals GLOBAL_ROUTE_REPAIR 1]} {
   set_dont_use $::env(DONT_USE_CELLS)
   set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
