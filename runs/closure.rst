@@ -60,7 +60,16 @@ crossbar's figures:
    * - xb5: plane outputs 850 ps, reset 350 ps (commit 1527b36)
      - setup +16.5 ps, hold +44.3 ps SS, +14.9 ps FF, 11 slews, no marker
      - round 1 kept (9 cells, slews 11 to 0); round 2 changed nothing
-     - see the crossbar's sign-off below
+     - its whole sign-off run failed hold in shift mode on 79 launch inputs
+       (-5.2 ps at FF), timed from 0 ps there; with a 50 ps minimum in both
+       modes slack passed (+16.4 ps, +14.9 ps), but the sdc check failed it,
+       since the specification's limits hold every minimum at 0 ps
+   * - xb6: launch inputs' hold left to the routed repair (commit 13f3300)
+     - setup +16.5 ps, hold -5.3 ps FF (84 endpoints), 11 slews, no marker
+     - round 1 kept (666 cells, hold and slews cleared): setup +16.4 ps, hold
+       +4.2 ps at FF; round 2 stopped at one marker in its route
+     - the hold buffers' share of the crossbar's area was not measured
+       before this record
 
 From xb1 the crossbar's routed repair judged a round by the sign-off
 classes: a round is kept when no class gets worse and one improves. Both
@@ -85,8 +94,18 @@ Ingress trials
 - Without that block the netlist of 262b8ed still kept 195 units (147 with
   20% instead of 25% layer adjustments on M2, M3 and M5), at the regfiles'
   east edges and the south-east corner, where the clean run's route ended
-  with none, and the incremental route stalled twice more. The repair is now
-  followed by whole new routes (``GLOBAL_ROUTE_REPAIR_FULL``).
+  with none, and the incremental route stalled twice more. Its wire length
+  rose from 300,573 to 330,228 um, while placement's HPWL rose only from
+  180,496 to 183,592 um and the synthesized area is the same; the cause was
+  not found.
+- Repairing on the first route and routing the repaired placement anew in a
+  session of its own left 8,329 units of overflow: the repair on the
+  congested route's parasitics (-290.8 ps at its start, against -214.6 ps
+  in the clean run) added about 8,000 buffers, and detailed routing started
+  from 80,303 violations, so the run was stopped. A second whole route in
+  the same session counted the first one's usage again (1,869 units).
+- The ingress now routes without repair on the global route. That run was in
+  detailed routing when this record was written.
 
 Top: AXI hold
 -------------
@@ -115,3 +134,83 @@ In shift mode the kit's clock gate keeps its clock arc under a condition on
 its enables that STA cannot settle, so the AXI registers have no clock in the
 flow's own sessions. The step reads copies of the sequential libraries with
 that condition taken out, made in the build folder at run time.
+
+Top trial on the grant return
+-----------------------------
+
+The top was rebuilt at commit c23543b on the clean run's ingress views, which
+the ingress changes leave pin for pin as they were, and on the crossbar views
+of xb4, whose ports are those of the final crossbar. It ran with the AXI hold
+step, the trunk rule and the new supply grid, and with two rounds of the
+routed repair judged by class.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup at SS
+     - Hold at FF
+     - Slews
+     - Markers
+   * - after the tree and the AXI hold step
+     - +1.0 ps
+     - +10.1 ps
+     - 
+     - 
+   * - global route (no overflow, 101 trunk nets with the rule)
+     - -42.7 ps (-673 ps)
+     - +7.6 ps
+     - 
+     - 
+   * - routed, before repair
+     - -77.2 ps (-1,048 ps)
+     - +8.4 ps
+     - 55
+     - 2
+   * - repair round 1, kept
+     - -19.3 ps (-93 ps)
+     - +6.5 ps
+     - 11
+     - 2
+   * - repair round 2, kept
+     - -19.4 ps (-77 ps)
+     - +6.2 ps
+     - 2
+     - 2
+
+The grant return is no longer among the misses. Before the repair the worst
+paths ran from the core reset synchronizer in the south strip to the east
+column's credit and event registers (-77.2 ps), then from the plane queue
+depth inputs (-23.1 ps), and the ingress's reset and health return inputs
+(-6.7 and -5.2 ps). The AXI hold step took the functional crossings from
+-13.1 to +10.8 ps with 32 buffers and the shift-mode AXI inputs from -71.6 to
++10.6 ps with 156 buffers.
+
+The trial's whole ``signoff run`` (the project's pending list of this record's
+commit, in the trial's own build folder)::
+
+    FAIL  routing      5 of 6 items passed
+            fail rules/Short/M6: 2 ... net17862 and obstruction: at 128.904 76.880 um,
+            net19609 and obstruction: at 142.810 78.800 um
+    OPEN  slack        32 of 36 items passed
+            fail output_setup/func/SS: -0.01935 ns ... u_health.hlth_rdy$_SDFF_PN0_/QN to pln0_rdy
+            fail hold/shift/SS: -0.067061 ns ... scan_in[20] to u_regs.plane_count[1][27]$_SDFF_PN0_/SI
+    OPEN  electrical   9 of 13 items passed
+            fail slew/func/SS: 2 pins over; worst scan_out[11] 0.1546 ns
+    OPEN  clocks       10 of 13 items passed
+            fail port_skew/func/SS/clk: 0.070453 ns (at most 0.05555), u_clocks.axi_phase
+    PASS  drc, lvs, equiv, bench, coverage, mutants, gatesim, sdc, crossings
+    SIGNOFF FAIL quad (not signed off): 22 passed; failed: routing, ir, record;
+    open: slack, clocks, electrical, levels, goals
+
+The IR check failed only on the pending row it no longer needed: it read
+0.46% on VDD and 0.44% on VSS. The trial had no runs of the partitions beside
+it, so the check counted each partition at the power its Liberty states and
+not at its own run's 76.7 mW, and the figure leaves the partitions' currents
+out. The grid's estimate with those currents is in the top grid record. The
+record check failed on its power and setup figures, which the pending list's
+runs recorded from the clean run, and the levels check on GDS files that no
+partition run of this trial judged.
+
+Not run in this trial: flat timing across the hierarchy, the project's own
+checks, the partitions' own runs of the GDS files it read, and the ECO.

@@ -482,6 +482,86 @@ something is linked in the last column.
      - 0 (router)
      - not read
      - `Hold and transition ECO <eco.rst>`_
+   * - crossbar, xb1 on the budget pairs
+     - 6d07a9d, four threads
+     - routed repair, round 1 not kept
+     - -16.2
+     - -938
+     - -8.3 (FF)
+     - 0
+     - 0
+     - 
+     - `Closure <closure.rst>`_
+   * - crossbar, xb2
+     - 8086ab9, four threads
+     - routed repair, round 1 not kept
+     - -6.1
+     - -98
+     - -7.1 (FF)
+     - 0
+     - 0
+     - 
+     - `Closure <closure.rst>`_
+   * - crossbar, xb3
+     - 54605dc, four threads
+     - clock tree, stopped at the hold repair's buffer limit
+     - 
+     - 
+     - 
+     - not run
+     - not run
+     - 
+     - `Closure <closure.rst>`_
+   * - crossbar, xb4
+     - 1fe9707, four threads
+     - routed repair, round 1 not kept
+     - -11.5
+     - -80
+     - +15.9 (FF)
+     - 0
+     - 0
+     - 
+     - `Closure <closure.rst>`_
+   * - crossbar, xb5
+     - 1527b36, four threads
+     - final; whole sign-off run
+     - +16.4
+     - 0
+     - +14.9 (FF)
+     - 0
+     - 0
+     - 1,498.6 (cells)
+     - `Closure <closure.rst>`_
+   * - crossbar, xb6
+     - 13f3300, four threads
+     - routed repair, round 1 kept
+     - +16.4
+     - 0
+     - +4.2 (FF)
+     - 0
+     - 0
+     - 
+     - `Closure <closure.rst>`_
+   * - ingress, trials of the tree and the route
+     - c20eae1 to 0d69e13, eight threads
+     - global route, 130 to 195 units of overflow; stopped
+     - -37.7 after the tree
+     - -1,578
+     - +19.7
+     - 130 to 8,329
+     - not run
+     - 6,553 (after the tree)
+     - `Closure <closure.rst>`_
+   * - quad, trial on the grant return
+     - c23543b, eight threads, clean run's ingress views
+     - final; whole sign-off run
+     - -19.4 (outputs)
+     - -77
+     - +6.2 (FF); -67.1 shift (SS)
+     - 0
+     - 2 (M6 shorts)
+     - 
+     - `Closure <closure.rst>`_
 
 Layout pictures
 ---------------
