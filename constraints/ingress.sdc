@@ -25,10 +25,6 @@ if {$mode eq "func"} {
 } elseif {$mode eq "shift"} {
   # In shift mode the scan enable is held high, so every flop takes SI and every clock gate is open.
   set_case_analysis 1 [get_ports scan_en]
-} else {
-  # Sign-off holds the scan enable in each mode and never times its own paths, so the flow
-  # leaves them out too, to keep repair off the enable's tree.
-  set_false_path -from [get_ports scan_en]
 }
 
 # DERATES
