@@ -33,8 +33,9 @@ crossbar's figures:
      - setup -16.2 ps (-938 ps total), hold -6.9 ps SS, -8.3 ps FF, 28 slews
      - round 1 not kept: setup total -0.94 to -2.58 ns
      - a hold buffer at the root of the scan enable's tree, in front of
-       every SE pin; the flow now leaves the enable's paths out, as sign-off
-       never times them. The band registers missed 920 ps by 1 ps, so the
+       every SE pin; the crossbar's flow now leaves the enable's paths out,
+       as sign-off never times them (the ingress keeps them, since its
+       floorplan check in CI fails on the unconstrained SE pins). The band registers missed 920 ps by 1 ps, so the
        grant pair is 900 and 260 ps
    * - xb2: 900 ps grant out
      - setup -6.1 ps (-98 ps total), hold -3.5 ps SS, -7.1 ps FF, no slews
