@@ -489,7 +489,9 @@ and rows DR-25 to DR-28 are its findings.
        launch stage entries, the credit counters, the request pointers)
        into one wide register.
      - low
-     - The arrays are declared packed, so each register keeps its RTL name.
+     - The RTL is unchanged. Synthesis maps each array to one register a
+       word before coarse synthesis, so each register keeps its RTL name.
+       Packed arrays were tried first and left 1,861 next states unmatched.
      - The ingress's rtl check.
    * - DR-30
      - The ingress's worst setup path (-66.7 ps at SS in the run of f758067)

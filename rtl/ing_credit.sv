@@ -12,7 +12,7 @@ module ing_credit
   output logic [NUM_VCS-1:0] lnk_crd
 );
 
-  logic [NUM_VCS-1:0][BUF_AW:0] pending;
+  logic [BUF_AW:0]      pending [NUM_VCS];
   logic [NUM_VCS-1:0]   emit;
 
   // The initial credits sit in the counters from reset and leave once ready is up.

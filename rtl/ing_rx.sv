@@ -29,7 +29,7 @@ module ing_rx
 
   logic                 rx_vld;
   logic [NUM_VCS-1:0]   crd_late;
-  logic [NUM_VCS-1:0][BUF_AW:0] mirror;
+  logic [BUF_AW:0]      mirror [NUM_VCS];
   logic                 in_pkt;
   logic                 pkt_vc;
   logic [LEN_W-1:0]     remain;

@@ -111,8 +111,8 @@ module ing_vc
 
   // LAUNCH STAGE
   logic [1:0]          s_vld;
-  logic [1:0][DATA_W-1:0] s_data;
-  logic [1:0][SB_W-1:0]   s_sb;
+  logic [DATA_W-1:0]   s_data [2];
+  logic [SB_W-1:0]     s_sb   [2];
   logic [1:0]          s_cred;
   logic [1:0]          s_corr;
   logic [1:0]          s_unc;
@@ -166,7 +166,7 @@ module ing_vc
   logic                normal_want;
   logic                flush;
   logic [1:0]          ug;            // requests neither granted nor rejected
-  logic [1:0][PTR_W-1:0] ug_ptr;
+  logic [PTR_W-1:0]    ug_ptr   [2];
   logic [1:0]          ug_short;
   logic                resolved;
   logic [1:0]          ug_after;

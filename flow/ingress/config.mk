@@ -28,6 +28,7 @@ export ASAP7_USE_VT   = RVT LVT SLVT
 
 # SYNTHESIS
 export SYNTH_HDL_FRONTEND     = slang
+export SYNTH_CANONICALIZE_TCL = flow/ingress/canonicalize.tcl
 export SYNTH_SCRIPT           = flow/common/synth.tcl
 export ABC_CLOCK_PERIOD_IN_PS = 1111
 export ADDER_MAP_FILE         =
