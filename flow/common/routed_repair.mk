@@ -2,7 +2,8 @@
 # $(1) level, $(2) results folder, $(3) the level's flow command, $(4) rounds (default 1), $(5) the
 # repair script and the files it reads (default flow/common/routed_repair.tcl). The router's database is
 # kept as 5_2_route_unrepaired.odb. The stage copies its result over 5_2_route.odb only when
-# it keeps the repair, and the finish stage reads whichever stands. A route that stops on a pin
+# it keeps the repair, and the finish stage reads whichever stands. A round whose input
+# meets every class and has no router marker is skipped. A route that stops on a pin
 # without an access point (DRT-1231) is started again, up to six times, once the nets at the
 # listed pins have lost their wires. It runs again when the
 # router wrote a new database or a script of the stage changed. A level opts in by calling
@@ -27,7 +28,8 @@ $(1)-route-repair: $(1)-route
 	      input=5_2_route_round$$$$round; cp -p $(2)/5_2_route.odb $(2)/$$$$input.odb; fi; \
 	    rounds="ROUTED_REPAIR_INPUT=$$$$input ROUTED_REPAIR_ROUND=$$$$round ROUTED_REPAIR_ROUNDS=$(or $(4),1)"; \
 	    $(3) run RUN_SCRIPT=flow/common/routed_repair_extract.tcl RUN_LOG_NAME_STEM=5_2_route_repair_before_$$$$round \
-	      ROUTED_REPAIR_STEP=before $$$$rounds && \
+	      ROUTED_REPAIR_STEP=before $$$$rounds || exit 1; \
+	    [ -e $(2)/5_2_route_repair.clean ] && break; \
 	    $(3) run RUN_SCRIPT=$(or $(firstword $(5)),flow/common/routed_repair.tcl) RUN_LOG_NAME_STEM=5_2_route_repair_$$$$round $$$$rounds || exit 1; \
 	    rm -f $(2)/5_2_route_repair_unreachable.txt; \
 	    for attempt in 1 2 3 4 5 6; do \

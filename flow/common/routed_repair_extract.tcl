@@ -19,7 +19,8 @@ if {$step eq "before"} {
   set round $::env(ROUTED_REPAIR_ROUND)
   set report [open $::env(REPORTS_DIR)/5_2_route_repair.rpt [expr {$round == 1 ? "w" : "a"}]]
   puts $report "round $round, from $layout.odb"
-  save_state before [measure before $report]
+  set before [measure before $report]
+  save_state before $before
 
   # Markers the input already had, from the router's report of the route it came from. The
   # first round's count is also the count that the last kept round must not exceed.
@@ -33,6 +34,19 @@ if {$step eq "before"} {
     close $channel
   }
   puts $report "before router markers $markers_before"
+
+  # A layout that meets every class has nothing to repair, and a repair costs it a reroute.
+  file delete $::env(RESULTS_DIR)/5_2_route_repair.clean
+  set clean [expr {$markers_before == 0}]
+  foreach figure {setup_endpoints hold_endpoints slew capacitance} {
+    if {[dict get $before $figure] > 0} {
+      set clean 0
+    }
+  }
+  if {$clean} {
+    puts $report "nothing to repair, the round is skipped"
+    close [open $::env(RESULTS_DIR)/5_2_route_repair.clean w]
+  }
   close $report
   exit
 }
