@@ -20,24 +20,31 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 
 # REPAIR ON THE GLOBAL ROUTE
-# Only where the level sets GLOBAL_ROUTE_REPAIR, in the stock step's order. The incremental
-# reroutes stopped while overflow remained (GRT-0228, GRT-0232), so a level sets it only once
-# its first route ends without overflow.
+# Only where the level sets GLOBAL_ROUTE_REPAIR, in the stock step's order.
 if {[env_var_equals GLOBAL_ROUTE_REPAIR 1]} {
   set_dont_use $::env(DONT_USE_CELLS)
   set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
     -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 
+  # The reroutes after repair keep the first route's allowance for overflow, with ten rounds
+  # each. Held to no overflow, they did not end in 20 minutes.
+  set reroute_args {}
+  if {[lsearch -exact $::env(GLOBAL_ROUTE_ARGS) -allow_congestion] >= 0} {
+    set reroute_args {-allow_congestion -congestion_iterations 10}
+  }
+
   repair_design_helper
   global_route -start_incremental
   detailed_placement
-  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
+  global_route -end_incremental {*}$reroute_args \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
 
   estimate_parasitics -global_routing
   repair_timing_helper
   global_route -start_incremental
   detailed_placement
-  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
+  global_route -end_incremental {*}$reroute_args \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
 
   # Hold buffers and resized drivers from the timing repair left slews that nothing after this
   # step repairs (187 over the limit once routed), so design rules are repaired once more last.
@@ -45,7 +52,8 @@ if {[env_var_equals GLOBAL_ROUTE_REPAIR 1]} {
   repair_design_helper
   global_route -start_incremental
   detailed_placement
-  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_drv.rpt
+  global_route -end_incremental {*}$reroute_args \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_drv.rpt
 
   check_placement -verbose
   global_connect

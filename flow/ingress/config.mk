@@ -62,6 +62,7 @@ export SCAN_SYNC_FIRST_STAGE =
 # PLACEMENT
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/common/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL          = flow/ingress/pins.tcl
+export PRE_GLOBAL_PLACE_TCL          = flow/ingress/east_block.tcl
 export POST_GLOBAL_PLACE_TCL         = flow/common/connect_supplies.tcl
 export POST_RESIZE_TCL               = flow/common/place_repair.tcl
 export POST_DETAIL_PLACE_TCL         = flow/common/connect_supplies.tcl
@@ -75,13 +76,9 @@ export POST_GLOBAL_ROUTE_TCL = flow/ingress/route_report.tcl
 # A route that ends with overflow is kept, and detailed routing is left to clear it.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 
-# Setup and hold were repaired on the route's parasitics while it ended without overflow: wires
-# that cross the regfile rows on M6 or detour through the gaps cost up to 250 ps that no estimate
-# before the route sees. The netlist of 262b8ed keeps 150 to 200 units of overflow at the
-# regfiles' east edges and the south-east corner, the incremental route after that repair did
-# not end in three runs, and routing the repaired placement anew in a session of its own
-# (GLOBAL_ROUTE_REPAIR_FULL) left 8,329 units, so the repair is off until the overflow is gone.
-export GLOBAL_ROUTE_REPAIR = 0
+# Setup and hold are repaired on the route's parasitics: wires that cross the regfile rows on
+# M6 or detour through the gaps cost up to 250 ps that no estimate before the route sees.
+export GLOBAL_ROUTE_REPAIR = 1
 
 # Detailed routing stops after 30 rounds. The first routed run took 64 rounds and 2 h 17 min,
 # and only went from 25 to 11 markers after round 18.
