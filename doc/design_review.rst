@@ -504,3 +504,15 @@ and rows DR-25 to DR-28 are its findings.
        A flipped word that is not written is never read, so the written data
        does not change.
      - ``test=err_inj`` of the top bench; the ingress's setup at SS.
+   * - DR-31
+     - The quad's four plane ready outputs and the health ready output take
+       the same input, so synthesis folded their registers into one. That
+       register stood at the south edge beside ``hlth_rdy`` and drove the
+       plane ready pins on the east edge, and the top trial on the grant
+       return missed the output budget at ``pln0_rdy`` by 19.4 ps at SS.
+     - low
+     - Each plane's ready output has a register of its own, beside that
+       plane's pins, and synthesis keeps the five registers apart. The
+       outputs keep their cycle and value.
+     - The top bench, whose plane receivers follow each ready output; the
+       quad's output setup at SS.

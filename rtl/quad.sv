@@ -164,7 +164,7 @@ module quad
   // READY
   logic [NUM_PORTS-1:0] lnk_rdy;
   logic                 ready_all;
-  logic                 pln_rdy;
+  logic [NUM_PLANES-1:0] pln_rdy;
 
   // REQUESTS AND LAUNCH
   logic [NUM_REQ-1:0]         req_push;
@@ -556,24 +556,24 @@ module quad
   assign pln0_vc = pln_vc[0];
   assign pln0_data = pln_data[0 +: DATA_W];
   assign pln0_sb = pln_sb[0 +: SB_W];
-  assign pln0_rdy = pln_rdy;
+  assign pln0_rdy = pln_rdy[0];
 
   assign pln1_vld = pln_vld[1];
   assign pln1_vc = pln_vc[1];
   assign pln1_data = pln_data[DATA_W +: DATA_W];
   assign pln1_sb = pln_sb[SB_W +: SB_W];
-  assign pln1_rdy = pln_rdy;
+  assign pln1_rdy = pln_rdy[1];
 
   assign pln2_vld = pln_vld[2];
   assign pln2_vc = pln_vc[2];
   assign pln2_data = pln_data[2*DATA_W +: DATA_W];
   assign pln2_sb = pln_sb[2*SB_W +: SB_W];
-  assign pln2_rdy = pln_rdy;
+  assign pln2_rdy = pln_rdy[2];
 
   assign pln3_vld = pln_vld[3];
   assign pln3_vc = pln_vc[3];
   assign pln3_data = pln_data[3*DATA_W +: DATA_W];
   assign pln3_sb = pln_sb[3*SB_W +: SB_W];
-  assign pln3_rdy = pln_rdy;
+  assign pln3_rdy = pln_rdy[3];
 
 endmodule

@@ -6,7 +6,7 @@ module top_plane_io
   input  logic rst_n,
 
   input  logic ready_all,  // AND of the ingress lnk_rdy
-  output logic pln_rdy,
+  output logic [NUM_PLANES-1:0] pln_rdy,  // one register per plane, beside its pins
 
   // FROM THE PLANES
   input  logic [NUM_PLANES*2-1:0]        pln_crd_in,
@@ -32,18 +32,27 @@ module top_plane_io
   output logic [NUM_PLANES-1:0]        evt_pkt_out  // head flit entered the stage
 );
 
-  // READY AND CREDIT INPUTS
+  // READY
+  for (genvar p = 0; p < NUM_PLANES; p++) begin : g_ready
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        pln_rdy[p] <= 1'b0;
+      end else begin
+        pln_rdy[p] <= ready_all;
+      end
+    end
+  end
+
+  // CREDIT INPUTS
   // A plane's credits count only while both ends are out of reset.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pln_rdy <= 1'b0;
       plane_ready <= '0;
       crd <= '0;
     end else begin
-      pln_rdy <= ready_all;
       plane_ready <= pln_receiver_rdy;
       for (int p = 0; p < NUM_PLANES; p++) begin
-        crd[2*p +: 2] <= pln_crd_in[2*p +: 2] & {2{pln_rdy && pln_receiver_rdy[p]}};
+        crd[2*p +: 2] <= pln_crd_in[2*p +: 2] & {2{pln_rdy[p] && pln_receiver_rdy[p]}};
       end
     end
   end

@@ -50,7 +50,7 @@ export ASAP7_USE_VT   = RVT LVT SLVT
 # SYNTHESIS
 export SYNTH_HDL_FRONTEND     = slang
 export SYNTH_SCRIPT           = flow/common/synth.tcl
-export SYNTH_CANONICALIZE_TCL = flow/quad/blackboxes.tcl
+export SYNTH_CANONICALIZE_TCL = flow/quad/canonicalize.tcl
 export ABC_CLOCK_PERIOD_IN_PS = 1111
 export ADDER_MAP_FILE         =
 export CLOCK_GATE_CELL        = ICGx1_ASAP7_75t_R

@@ -9,3 +9,11 @@ foreach partition {ingress crossbar} {
     setparam -unset $name t:$partition
   }
 }
+
+# READY COPIES
+# Each plane's ready output has a register of its own beside the plane's pins,
+# and the health port another at the south edge. All take the same input, and
+# opt_merge would fold them into one register that drives pins on two edges.
+select -assert-count 4 {top_plane_io*/c:$driver$pln_rdy*}
+select -assert-count 1 {top_health*/c:$driver$hlth_rdy}
+setattr -set keep 1 {top_plane_io*/c:$driver$pln_rdy*} {top_health*/c:$driver$hlth_rdy}
