@@ -5,10 +5,11 @@
 #   where a chain passes from one domain to the other. With both corners in one session
 #   axi_clk takes the slow corner's latency up to its gate at the fast corner as well, so
 #   this session loads the fast corner alone.
-# - shift: the AXI inputs, which test_mode puts on clk itself. The kit's gate holds its clock
-#   arc only under a condition on its enables, which STA cannot settle, so the AXI registers
-#   lose their clock. The session reads copies of the sequential libraries without that
-#   condition, at both corners.
+# - shift: the AXI inputs, which test_mode puts on clk itself, and the scan inputs, which the
+#   functional constraints leave out. The kit's gate holds its clock arc only under a
+#   condition on its enables, which STA cannot settle, so the AXI registers lose their clock.
+#   The session reads copies of the sequential libraries without that condition, at both
+#   corners.
 # Every other path is left out, since the tree's repair has already seen it.
 source $::env(SCRIPTS_DIR)/load.tcl
 
@@ -52,7 +53,8 @@ if {$mode eq "func"} {
 } else {
   set others {}
   foreach port [all_inputs] {
-    if {![string match s_axi_* [get_full_name $port]]} {
+    set name [get_full_name $port]
+    if {![string match s_axi_* $name] && ![string match scan_in* $name]} {
       lappend others $port
     }
   }
