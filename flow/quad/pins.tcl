@@ -78,31 +78,32 @@ for {set p 0} {$p < 4} {incr p} {
 }
 
 # SOUTH EDGE
-# The clock enters at the middle. Test ports lie west of it, health and AXI east.
+# The clock enters at the middle. The test ports, then health and AXI, lie east
+# of the ingress column, under the spine: a scan net from a partition's east
+# edge then runs down the spine's repeater rows and not over the ingress below.
 set south_y [expr {$die_bottom + 0.048}]
 set middle [expr {($die_left + $die_right) / 2.0}]
 set pitch 0.192
 place_south_pin clk $middle $south_y
 
-set west_group {rst_n axi_rst_n scan_en test_mode}
-for {set i 0} {$i < 24} {incr i} {
-  lappend west_group "scan_in\[$i\]" "scan_out\[$i\]"
-}
-set x [expr {$middle - 4 * $pitch}]
-foreach name $west_group {
-  place_south_pin $name $x $south_y
-  set x [expr {$x - $pitch}]
+set spine_left 0.0
+for {set n 0} {$n < 4} {incr n} {
+  set spine_left [expr {max($spine_left, [ord::dbu_to_microns [[[$block findInst u_ingress$n] getBBox] xMax]])}]
 }
 
-set east_group {axi_phase hlth_vld hlth_up hlth_rdy}
+set south_group {rst_n axi_rst_n scan_en test_mode}
+for {set i 0} {$i < 24} {incr i} {
+  lappend south_group "scan_in\[$i\]" "scan_out\[$i\]"
+}
+lappend south_group axi_phase hlth_vld hlth_up hlth_rdy
 foreach {port width} {hlth_plane 2 hlth_group 6} {
   for {set i 0} {$i < $width} {incr i} {
-    lappend east_group "$port\[$i\]"
+    lappend south_group "$port\[$i\]"
   }
 }
-lappend east_group {*}[lsort -dictionary [lmap port [get_ports s_axi_*] {get_full_name $port}]]
-set x [expr {$middle + 4 * $pitch}]
-foreach name $east_group {
+lappend south_group {*}[lsort -dictionary [lmap port [get_ports s_axi_*] {get_full_name $port}]]
+set x [expr {$spine_left + 1.0}]
+foreach name $south_group {
   place_south_pin $name $x $south_y
   set x [expr {$x + $pitch}]
 }
