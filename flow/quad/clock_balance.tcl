@@ -112,6 +112,53 @@ proc best_tap {pin wanted taps} {
   return $best
 }
 
+# Registers that launch to an output port or capture an input port at D, through
+# combinational cells only.
+proc port_registers {} {
+  set block [ord::get_db_block]
+  set found {}
+  set seen {}
+  set queue {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ne "SIGNAL" || [$bterm getName] eq "clk" || [$bterm getNet] eq "NULL"} continue
+    lappend queue [list [$bterm getNet] [$bterm getIoType]]
+  }
+  for {set head 0} {$head < [llength $queue]} {incr head} {
+    lassign [lindex $queue $head] net direction
+    if {[dict exists $seen "[$net getName] $direction"]} continue
+    dict set seen "[$net getName] $direction" 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock] || [string match ICG* [$master getName]]} continue
+      if {$direction eq "INPUT" && [$iterm isInputSignal]} {
+        if {[$master isSequential]} {
+          if {[[$iterm getMTerm] getName] eq "D"} {
+            dict set found [$inst getName] $inst
+          }
+        } else {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend queue [list [$output getNet] INPUT]
+            }
+          }
+        }
+      } elseif {$direction eq "OUTPUT" && [$iterm isOutputSignal]} {
+        if {[$master isSequential]} {
+          dict set found [$inst getName] $inst
+        } else {
+          foreach input [$inst getITerms] {
+            if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+              lappend queue [list [$input getNet] OUTPUT]
+            }
+          }
+        }
+      }
+    }
+  }
+  return [dict values $found]
+}
+
 proc clock_balance {} {
   set block [ord::get_db_block]
   set links [get_cells -quiet clock_link_*]
@@ -291,6 +338,43 @@ proc clock_balance {} {
       [[$input getNet] getName] [expr {[sink_mean $sinks] - [sink_mean $others]}]]
   }
   estimate_parasitics -placement
+
+  # Port registers
+  # Sign-off holds every register on a port path within 5% of the period of their mean
+  # arrival. The main tree's registers hang where the tree builder put them, and the
+  # divider's phase register, at a late leaf in the south strip, was clocked 70 ps after
+  # that mean. A register of the main tree, not behind a gate, that is more than 35 ps off
+  # moves to the tap nearest the mean.
+  set port_pins {}
+  foreach inst [port_registers] {
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin ne "NULL" && [$clock_pin getNet] ne "NULL"} {
+      dict set port_pins [$clock_pin getName] [sta::find_pin [$clock_pin getName]]
+    }
+  }
+  set port_pins [dict values $port_pins]
+  set port_mean [sink_mean $port_pins]
+  set taps [main_taps $port_net $east_nets]
+  set main_nets {}
+  foreach tap $taps {
+    dict set main_nets [[lindex $tap 0] getName] 1
+  }
+  set moved 0
+  foreach pin $port_pins {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {![dict exists $main_nets [$net getName]]} continue
+    if {abs([get_property $pin arrival_max_rise] - $port_mean) < 35.0} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    set tap [best_tap $iterm $port_mean $taps]
+    if {$tap ne [$iterm getNet]} {
+      $iterm disconnect
+      $iterm connect $tap
+      incr moved
+    }
+  }
+  estimate_parasitics -placement
+  puts [format "Clock balance: %d of %d port registers moved, their mean %.1f ps" $moved \
+    [llength $port_pins] [sink_mean $port_pins]]
 
   puts [format "Clock balance: main mean %.1f ps, east mean %.1f ps" [sink_mean $west] [sink_mean $east]]
 }
