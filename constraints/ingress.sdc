@@ -92,7 +92,7 @@ if {$mode eq "shift"} {
   set_output_delay {*}$outside -min 0 $lookup_out
   set_input_delay {*}$outside -max 220 $lookup_in
   set_input_delay {*}$outside -min 0 $lookup_in
-  set_input_delay {*}$outside -max 500 $load_in
+  set_input_delay {*}$outside -max 520 $load_in
   set_input_delay {*}$outside -min 0 $load_in
 
   # Configuration and events

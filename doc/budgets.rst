@@ -62,6 +62,7 @@ Pairs between partitions
      - I
      - W + S allowed
      - W at the floorplan
+     - W measured
      - Own parts in the run of f758067
    * - ``launch_data``, ``launch_sb`` (ingress to crossbar lane)
      - 650
@@ -69,25 +70,37 @@ Pairs between partitions
      - 374
      - about 360 um, four stages (about 400 by the stage figure, about 235
        at the speed measured below)
+     - 336
      - ingress about 390, crossbar about 210 before its hold buffers
    * - ``req_*`` (ingress to crossbar queues)
      - 780
      - 590
      - 294
      - about 211 um, three stages (about 250)
+     - 176
      - ingress about 250, crossbar about 445
    * - ``xb_grant``, ``xb_reject``, ``xb_take`` (crossbar band to ingress)
      - 900
      - 260
      - 84
      - about 45 um across the spine, one stage (50)
+     - 46
      - ingress about 740; the crossbar's band register about 145 in its first routed run
    * - ``plane_load`` (crossbar band to ingress)
      - 700
-     - 500
-     - 124
+     - 520
+     - 144
      - 30 to 45 um across the spine, one stage (50)
+     - 113
      - registered on arrival in the ingress
+
+The measured W is the worst wire of each pair in the routed top trial of
+c23543b (the clean run's ingress views and the crossbar views of its own
+flow), from the sending partition's pin to the receiving one's, with its
+repeaters, at SS. The load pair was 19 ps short of the sum by that figure,
+and its input budget went from 500 to 520 ps, which the ingress meets, since
+it registers the load figure on arrival. The launch pair keeps 8 ps over its
+measured wire and the skew allowance.
 
 Until commit 746aaaf the request pair had 400 and 450 ps, which add up to
 less than one period, the grant pair 850 and 300 ps with the grant registers
@@ -147,7 +160,7 @@ Ingress ports
        823 ps of the cycle in the run of f758067
    * - ``plane_load``
      - in
-     - 500
+     - 520
      - load pair above
    * - ``cfg_*``, ``inj_*`` inputs
      - in

@@ -112,7 +112,7 @@ input_ns = [0.0, 0.22]
 [[timing.port]]
 name = "plane_load*"
 modes = ["func"]
-input_ns = [0.0, 0.5]
+input_ns = [0.0, 0.52]
 
 [[timing.port]]
 name = "cfg_*"
