@@ -108,6 +108,125 @@ Ingress trials
 - The ingress now routes without repair on the global route. That run was in
   detailed routing when this record was written.
 
+Ingress congestion
+------------------
+
+With the netlist of 262b8ed the ingress's global route kept 195 units of
+overflow, where the clean run's ended with none, and its detailed route stood
+at 6,445 violations after nine rounds. Runs that changed one input at a time,
+from synthesis to the global route without repair, showed how far the result
+moves with small changes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Netlist
+     - Port budgets
+     - Placement
+     - Threads
+     - Overflow
+     - Wire length (um)
+     - Setup before repair (ps)
+   * - clean run of f758067
+     - f758067
+     - f758067
+     - as then
+     - 8
+     - 0
+     - 300,573
+     - -214.6
+   * - 262b8ed
+     - arrays packed
+     - pairs
+     - as then
+     - 8
+     - 195
+     - 330,228
+     - -315.9
+   * - A1
+     - arrays packed
+     - f758067
+     - as then
+     - 4
+     - 9
+     - 318,683
+     - -324.1
+   * - A2
+     - f758067 RTL
+     - pairs
+     - as then
+     - 4
+     - 72
+     - 316,398
+     - -249.5
+   * - A3
+     - arrays packed
+     - pairs
+     - no gap leaf copies
+     - 4
+     - 756
+     - 347,130
+     - -294.2
+   * - B1
+     - arrays packed
+     - request 700, load 520
+     - as then
+     - 8
+     - 786
+     - 347,216
+     - -239.0
+   * - B2
+     - arrays packed
+     - B1 and launch 500
+     - as then
+     - 8
+     - 967
+     - 347,503
+     - -232.6
+   * - C1
+     - arrays mapped in synthesis
+     - pairs
+     - east block at 70%
+     - 8
+     - 55
+     - 304,602
+     - -183.3
+   * - C2
+     - arrays mapped in synthesis
+     - pairs
+     - east block at 80%
+     - 8
+     - 98
+     - 302,465
+     - -190.1
+
+The budgets were not the cause (B1 and B2 loosened them and got worse). The
+cell area in 4 um bins after the tree was: the block east of the regfile rows
+(x 81 to 119 um) at 85 to 100% of its area in most bins, in the clean run as
+well as in these, and the south-east corner (x over 96 um, y under 20 um) at
+92 to 96%, holding the escape VC's descriptor registers (d_group, d_len,
+d_cutpt), their muxes, clock and hold buffers. From A3 on, that corner held
+most of the overflow (530 of 786 units in B1), and the word-4 regfile column
+(x 70 to 80 um) the rest. The clean run routed on the edge of this.
+
+Global placement now sees 70% of the east block (a soft blockage made just
+before global placement, since the macro step counts a soft blockage as full
+and stopped with MPL-0065). C1's route keeps 55 units, at the north row's
+bottom edge over the regfiles, one unit in each of about 20 gcells, and its
+wire length is back to that of the clean run. C2 (80%) kept 98. The reroutes
+after the repair on the route now keep the first route's allowance for
+overflow, with ten rounds each, and ended. The repair took C1's worst setup
+from -183.3 to +0.04 ps on the first route and to -63.7 ps (TNS -886 ps) after
+the hold and slew passes and their reroutes. The worst paths end at the VC 0
+descriptor plane fields (d_plane[k][0]), whose capture clock is 70 ps ahead of
+the launch on the route's parasitics and 8.8 ps ahead on placement's.
+
+The rtl check needed the two-word arrays back as they were. Declared packed,
+they left 1,861 of 3,541 register next states unmatched. Mapped to one
+register a word in the canonicalize step, the check passes on the synthesized
+netlist (7 of 7 items, 1,323 of 12,539 points on 20,000 random cycles).
+
 Top: AXI hold
 -------------
 
