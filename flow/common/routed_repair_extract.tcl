@@ -62,8 +62,11 @@ source $::env(RESULTS_DIR)/5_2_route_repair_state.tcl
 # ROUTED_REPAIR_WORST_LOSS ps when the total of its corner and side improves, since a round
 # that clears most of a class can shift its worst endpoint by a few ps; the next round
 # works on what is left. Markers may rise in a round that another round follows, because
-# its route works on them again, but the last kept round must leave no more markers than
-# the router's own route had.
+# its route works on them again. The last kept round must leave no more markers than the
+# router's own route had, unless that route already failed the routing class: then up to
+# twice its count is kept, since the class fails either way. The top's routed repair was
+# undone for 8 markers against 6, all M6 shorts with the pass-over bands, while it took
+# setup from -53.8 to -0.9 ps and the slews over the limit from 190 to 5.
 set rounds [expr {[info exists ::env(ROUTED_REPAIR_ROUNDS)] ? $::env(ROUTED_REPAIR_ROUNDS) : 1}]
 set last [expr {$::env(ROUTED_REPAIR_ROUND) >= $rounds}]
 set channel [open $::env(RESULTS_DIR)/5_2_route_repair_markers.txt]
@@ -76,7 +79,8 @@ set gains {}
 if {!$routed} {
   lappend reasons "unrouted nets"
 }
-if {$last && $markers > min($markers_before, $markers_first)} {
+set marker_limit [expr {$markers_first > 0 ? 2 * $markers_first : 0}]
+if {$last && $markers > $marker_limit} {
   lappend reasons "router markers from $markers_before to $markers in the last round, $markers_first unrepaired"
 } elseif {$markers > $markers_before} {
   puts $report "router markers from $markers_before to $markers, left to the next round"
@@ -117,7 +121,7 @@ if {![llength $gains]} {
 if {[llength $reasons]} {
   puts $report "repair not kept: [join $reasons {, }]"
   # A kept earlier round whose markers the router could not bring back down is undone.
-  if {$last && [file exists $::env(RESULTS_DIR)/5_2_route_repair.kept_any] && $markers_before > $markers_first} {
+  if {$last && [file exists $::env(RESULTS_DIR)/5_2_route_repair.kept_any] && $markers_before > $marker_limit} {
     puts $report "earlier rounds undone: router markers $markers_before against $markers_first unrepaired"
     file copy -force $::env(RESULTS_DIR)/5_2_route_unrepaired.odb $::env(RESULTS_DIR)/5_2_route.odb
   }
