@@ -155,7 +155,8 @@ ir-split-bad:
 	grep -q "^FAIL quad: the ir check was not run" $(CHECK_CASES)/ir_not_run.log
 
 # FLAT TIMING
-# Every level's final netlist and SPEF, at the slow and the fast corner, under the top's SDC.
+# Every level's final netlist and SPEF, at the slow and the fast corner in both modes, under the
+# top's SDC.
 FLAT_INGRESS_DIR  ?= $(VIEWS_DIR)/ingress
 FLAT_CROSSBAR_DIR ?= $(VIEWS_DIR)/crossbar
 FLAT_QUAD_DIR     ?= $(VIEWS_DIR)/quad
@@ -164,12 +165,12 @@ FLAT_QUAD_DIR     ?= $(VIEWS_DIR)/quad
 flat-timing:
 	mkdir -p $(CHECKS)
 	failed=""; \
-	for corner in slow fast; do \
-	  FLAT_CORNER=$$corner FLAT_MODE=func FLAT_OUT=$(CHECKS)/flat FLAT_SDC=constraints/quad.sdc \
+	for mode in func shift; do for corner in slow fast; do \
+	  FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_OUT=$(CHECKS)/flat FLAT_SDC=constraints/quad.sdc \
 	  FLAT_INGRESS=$(FLAT_INGRESS_DIR)/ingress.v FLAT_INGRESS_SPEF=$(FLAT_INGRESS_DIR)/ingress.spef \
 	  FLAT_CROSSBAR=$(FLAT_CROSSBAR_DIR)/crossbar.v FLAT_CROSSBAR_SPEF=$(FLAT_CROSSBAR_DIR)/crossbar.spef \
 	  FLAT_QUAD=$(FLAT_QUAD_DIR)/quad.v FLAT_QUAD_SPEF=$(FLAT_QUAD_DIR)/quad.spef \
-	  sta -no_init -exit scripts/flat_timing.tcl > $(CHECKS)/flat_$$corner.log 2>&1 || failed="$$failed $$corner"; \
-	  grep "^FLAT " $(CHECKS)/flat_$$corner.log || tail -3 $(CHECKS)/flat_$$corner.log; \
-	done; \
+	  sta -no_init -exit scripts/flat_timing.tcl > $(CHECKS)/flat_$${corner}_$$mode.log 2>&1 || failed="$$failed $$corner/$$mode"; \
+	  grep "^FLAT " $(CHECKS)/flat_$${corner}_$$mode.log || tail -3 $(CHECKS)/flat_$${corner}_$$mode.log; \
+	done; done; \
 	if [ -n "$$failed" ]; then echo "flat timing failed at:$$failed"; exit 1; fi
