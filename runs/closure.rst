@@ -76,6 +76,33 @@ From xb1 the crossbar's routed repair judged a round by the sign-off
 classes: a round is kept when no class gets worse and one improves. Both
 rejected rounds cleared hold and lost setup.
 
+The whole ``signoff run`` of xb6's routed database (its first round kept,
+finished again with the flow of a2a4aa1, whose routed repair skips a round
+whose input meets every class) passed 26 checks, among them slack (setup
++16.5 ps at SS, hold +4.5 ps), clocks, electrical, routing, DRC, LVS, IR,
+rtl, equivalence, bench, coverage and mutants. It failed only the record
+check, whose cell area had moved from the recorded 1,583.8 to 1,546.5 um²
+(the recorded figures are those of the clean run of f758067). The project's
+checks on the same database: hold buffers 4.62% of the cell area (978 of
+12,140 cells), SLVT 0.2% of the cells. A second round of the routed repair
+on it, toward the 5 ps hold margin, held its route at one marker for over 40
+rounds and was stopped; that is why a clean input is now left alone.
+
+::
+
+    PASS  slack        30 of 30 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  clocks       10 of 10 items passed
+    FAIL  record       15 of 16 items passed
+            fail cell_area_um2: 1546.5, recorded as 1583.8 (within 31.7)
+    SIGNOFF FAIL crossbar (not signed off): 26 passed; failed: record
+
+The ECO on this database (hold uncertainty 10 ps, slews to 90 ps) found hold
+met (+7.6 ps at FF) and 3 slews over 90 ps, added 4 cells and resized 1
+(0.04%), and its detailed route then held one marker from the 2nd to the
+50th round; it was stopped, so the ECO revision of this crossbar is not
+built.
+
 Ingress trials
 --------------
 
