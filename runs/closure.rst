@@ -135,6 +135,119 @@ Ingress trials
 - The ingress now routes without repair on the global route. That run was in
   detailed routing when this record was written.
 
+Top trial on the top fixes
+--------------------------
+
+The top was built again at the commits of the top's fixes (4e314d2 and the
+verdict of 4737e82), on the same partition views as the trial above (the
+clean run's ingress, the crossbar of xb4), with four threads. The changes:
+each plane's ready output has its own register (DR-31); the shift-mode hold
+session takes the scan inputs too; the south pins stand under the spine, east
+of the ingress column; and main-tree port registers more than 35 ps off their
+mean would move to a nearer tap (none was that far at the tree).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup at SS
+     - Hold
+     - Slews
+     - Markers
+   * - global route
+     - -61.4 ps (-597 ps)
+     - -4.3 ps FF
+     - 202
+     - 
+   * - routed, before repair
+     - -53.8 ps (-369 ps)
+     - -9.1 ps SS, -4.2 ps FF
+     - 190
+     - 6
+   * - repair round 1, kept
+     - -19.1 ps (-48 ps)
+     - +5.1 ps FF
+     - 5
+     - 8
+   * - repair round 2, kept
+     - -0.9 ps (-0.9 ps)
+     - +5.1 ps FF
+     - 5
+     - 8
+
+Both rounds were first undone, since the last kept round left 8 markers
+against the route's own 6, although every other class improved. A route that
+already fails the routing class may now keep up to twice its markers
+(4737e82), and the rounds were run again with that verdict. The 190 slews
+before repair were mostly scan enable pins in the east column (up to
+217.8 ps at ``u_planes.pln_data[654]`` SE).
+
+Its whole ``signoff run`` (in the trial's own build folder, with the clean
+run's ingress run copied beside it)::
+
+    OPEN  slack        33 of 36 items passed
+      fail setup/func/SS: -0.000864 ns, u_ingress0/lnk_rdy to u_planes.pln_rdy[2]$_DFF_P_/D
+      fail hold/func/FF: -0.002282 ns, u_clocks.axi_phase$_SDFF_PP0_/QN to u_axi.req_word[2]$_DFFE_PP_/SI
+      fail hold/shift/FF: -0.006527 ns, s_axi_rready to u_axi.s_axi_rvalid$_SDFFE_PN0P_/D; 13 of 8370 endpoints
+    OPEN  electrical   9 of 13 items passed
+      fail slew/func/SS: 5 pins over; worst clock_trim_u_ingress1_025110/A 0.1318 ns, s_axi_rdata[23] 0.131 ns
+    OPEN  clocks       12 of 13 items passed
+      fail port_skew/func/SS/clk: 0.065088 ns (at most 0.05555), u_planes.pln_data[706]$_DFF_P_/CLK
+           at 0.6529, mean 0.7179; 593 of 1148 port registers over
+    OPEN  routing      5 of 7 items passed
+      fail rules/Short/M6: 7 ... net19519 and obstruction: at 142.871 118.480 um ...
+      fail rules/Metal_Spacing/M5: 1 ... VDD and net20208 at 141.192 162.655 um
+    FAIL  record       14 of 17 items passed (setup, hold and power moved from the recorded run)
+    SIGNOFF FAIL quad (not signed off): 23 passed; failed: record;
+    open: routing, slack, clocks, electrical, levels, goals
+
+Closed by the fixes: the plane ready output budget (-19.4 ps before), the
+scan input's shift-mode hold (-67.1 ps), the slews at ``scan_out[10]`` and
+``scan_out[11]`` (154.6 ps) and the ``axi_phase`` register's skew (70.5 ps).
+Left open:
+
+- Setup misses by 0.9 ps at one plane ready register, on the AND of the four
+  ingresses' ``lnk_rdy`` carried across the top to the east column.
+- Hold misses by 2.3 ps at FF in func mode on one AXI scan input, and by
+  6.5 ps in shift mode on 13 AXI inputs (``s_axi_rready`` and others) that
+  the shift session had repaired at the tree; the routed repair times
+  functional mode only.
+- The east column's registers are clocked 65 ps ahead of the port registers'
+  mean at SS (653 against 718 ps), so 593 of the 1,148 port registers are
+  outside 5% of the period. The column was balanced 20 ps ahead at the tree;
+  the gap opened after routing and was not traced.
+- 5 slews up to 131.8 ps, one on a partition clock trim buffer's input.
+- 7 M6 shorts with the pass-over bands and 1 M5 spacing, all in the spine: a
+  net that comes down on M7 to a cell inside a band has to cross M6 there.
+
+The IR check passed at 0.40% (VDD) and 0.37% (VSS), but its note says the
+partitions counted only at what their Liberty states, since the copied
+ingress run was not taken as their own, so it is not evidence for the
+partitions' currents.
+
+Flat timing on the same views (the project's check, both modes):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner and mode
+     - Worst
+     - Where
+   * - SS, func, setup
+     - -64.2 ps (-92.1 ns)
+     - inside each ingress, the regfile write data of VC 0 (the clean run's
+       own -66.7 ps, four times)
+   * - FF, func, hold
+     - -5.9 ps (-106 ps)
+     - link inputs into ``u_ingress1`` receive registers, and one AXI scan
+       input
+   * - SS, shift, setup
+     - +6,681.6 ps
+     - 
+   * - FF, shift, hold
+     - +0.2 ps
+     - 
+
 Ingress congestion
 ------------------
 
