@@ -562,6 +562,46 @@ something is linked in the last column.
      - 2 (M6 shorts)
      - 
      - `Closure <closure.rst>`_
+   * - crossbar, xb6 finished
+     - a2a4aa1 flow, four threads
+     - final; whole sign-off run (all but record pass)
+     - +16.5
+     - 0
+     - +4.5
+     - 0
+     - 0
+     - 1,546.5 (cells)
+     - `Closure <closure.rst>`_
+   * - ingress, congestion runs A1 to C2
+     - 262b8ed to 30694dd, four and eight threads
+     - global route without repair
+     - -324.1 to -183.3 before repair
+     - 
+     - 
+     - 9 to 967
+     - not run
+     - 
+     - `Closure <closure.rst>`_
+   * - ingress, C1 with the repair on the route
+     - 30694dd flow, eight threads
+     - detailed route, 528 violations after 16 of 30 rounds when recorded
+     - -63.7 (global route)
+     - -886
+     - +14.1
+     - 55 before repair
+     - not finished
+     - 
+     - `Closure <closure.rst>`_
+   * - quad, trial on the top fixes
+     - 4737e82 flow, four threads, clean run's ingress views
+     - final; whole sign-off run
+     - -0.9
+     - -0.9
+     - -2.3 (FF); -6.5 shift (FF)
+     - 0
+     - 8 (7 M6 shorts, 1 M5 spacing)
+     - 3,326.0 (cells)
+     - `Closure <closure.rst>`_
 
 Layout pictures
 ---------------
