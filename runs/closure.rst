@@ -362,6 +362,21 @@ the hold and slew passes and their reroutes. The worst paths end at the VC 0
 descriptor plane fields (d_plane[k][0]), whose capture clock is 70 ps ahead of
 the launch on the route's parasitics and 8.8 ps ahead on placement's.
 
+C1's detailed route went down more slowly than the clean run's (24,121,
+9,130, 8,250, then 1,169 after nine rounds and 528 after sixteen, against
+1,202 after four in the clean run). Its 528 markers after round 15 lie in
+two places: 336 at the east end of the band between the rows (x 70 to 90 um,
+y 30 to 60 um), where every read word crosses past the word-4 regfiles into
+the east block, and 40 in the link corner. They are end-of-line keep-outs,
+shorts and spacing on M2 to M4 (218 on M2, 144 on M4, 102 on M3). Cell area
+in 4 um bins on C1's routed placement: the band between the rows at 70 to
+100% from x 48 to 84 um, the east block at 55 to 85%, the non-band parts of
+the gaps at 40 to 85%. The logic that the blockage kept out of the east
+block went into the band, so the crossing grew denser. With cells at about
+65% of all rows after the tree and little room in the gaps, no region is
+left to take that logic, and we have not found a placement that leaves the
+crossing open.
+
 The rtl check needed the two-word arrays back as they were. Declared packed,
 they left 1,861 of 3,541 register next states unmatched. Mapped to one
 register a word in the canonicalize step, the check passes on the synthesized
