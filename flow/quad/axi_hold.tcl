@@ -68,7 +68,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
 
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(AXI_HOLD_[string toupper $mode]_MARGIN) -verbose
 detailed_placement
 check_placement -verbose
 global_connect

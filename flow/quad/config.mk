@@ -121,6 +121,13 @@ export POST_CTS_TCL = flow/quad/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export QUAD_SDC               = $(SDC_FILE)
 
+# The AXI hold step's sessions (flow/quad/axi_hold.tcl) aim above the tree's margin by what
+# routing took from their paths in the top trial on the top fixes: func +10.2 ps after the
+# step and -2.3 ps routed, shift +10.7 and -6.5 ps. The routed repair times func mode only
+# and leaves the AXI paths out, so nothing later repairs them.
+export AXI_HOLD_FUNC_MARGIN  = 25
+export AXI_HOLD_SHIFT_MARGIN = 30
+
 # REPAIR ON THE ROUTED DATABASE
 # Margins as in the partitions. The stage reads the SDC under the name it shares with them,
 # and applies the same false paths and held link nets as the repair after the tree.
