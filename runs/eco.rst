@@ -294,11 +294,33 @@ slack and electrical and passes frozen (logic, pins, outline, clock tree):
 
 The hold misses left are the AXI ones named above.
 
+Crossbar ECO on the rebuilt crossbar
+------------------------------------
+
+The crossbar was rebuilt on the partition budget pairs (xb6, finished with
+the flow of a2a4aa1; see the closure record), and the ECO ran on its routed
+database with four threads. Its input already met hold under the revised
+constraints and had three slews over 90 ps::
+
+    before fast hold  worst     7.6 ps  total       0.0 ps
+    before slew violations 3, capacitance violations 0
+    ECO cells added 4, resized 1 (0 threshold swaps), removed 0, of 14134 (0.04%)
+    ECO largest move of an existing cell 1.78 um (_10534_), resized cells returned 0
+
+The detailed route after those five changes started from 443 to 758
+violations in its first round, came down to one marker by its tenth, and
+kept that marker from there to the 50th round, where the run was stopped.
+The ECO revision of this crossbar is therefore not built. Why five changed
+cells cost a route several hundred violations in its first round, and what
+the last marker is, were not traced.
+
 What failed or went unchecked
 -----------------------------
 
-- Only the crossbar ECO is finished and signed off. The ingress ECO was not
-  routed to the end, and the top's has no whole sign-off run.
+- Only the crossbar ECO on the clean run's crossbar is finished and signed
+  off. The ECO on the rebuilt crossbar stopped at one marker (above), the
+  ingress ECO was not routed to the end, and the top's has no whole sign-off
+  run.
 - The top was run on the base ingress views, not on ingress ECO views, and
   no views of the top's ECO were written.
 - The crossbar result does not depend on the orientation fix (no cell was
