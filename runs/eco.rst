@@ -307,9 +307,9 @@ constraints and had three slews over 90 ps::
     ECO cells added 4, resized 1 (0 threshold swaps), removed 0, of 14134 (0.04%)
     ECO largest move of an existing cell 1.78 um (_10534_), resized cells returned 0
 
-The detailed route after those five changes started from 443 to 758
-violations in its first round, came down to one marker by its tenth, and
-kept that marker from there to the 50th round, where the run was stopped.
+The detailed route after those five changes ended its first round with
+1,509 violations, came down to 3 by its 13th round and to 1 by its 32nd,
+and kept that marker to its 47th round, where the run was stopped.
 The ECO revision of this crossbar is therefore not built. Why five changed
 cells cost a route several hundred violations in its first round, and what
 the last marker is, were not traced.
