@@ -99,9 +99,9 @@ rounds and was stopped; that is why a clean input is now left alone.
 
 The ECO on this database (hold uncertainty 10 ps, slews to 90 ps) found hold
 met (+7.6 ps at FF) and 3 slews over 90 ps, added 4 cells and resized 1
-(0.04%), and its detailed route then held one marker from the 2nd to the
-50th round; it was stopped, so the ECO revision of this crossbar is not
-built.
+(0.04%), and its detailed route came down to one marker by its 32nd round
+and kept it to its 47th; it was stopped, so the ECO revision of this
+crossbar is not built.
 
 Ingress trials
 --------------
