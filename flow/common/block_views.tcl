@@ -33,3 +33,46 @@ write_timing_model -library_name ${design}_$corner -cell_name $design $out_dir/$
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $out_dir/$design.lef
 }
+
+# PASS-OVER BANDS
+# The bloated abstract blocks M6 over the whole outline. A level that keeps M6 bands free
+# for the buses of neighbouring quads holds them as full-width M6 obstructions of its own,
+# and the abstract leaves those bands open, so that a chip's router can use them.
+if {$corner eq "slow"} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set bands {}
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] ne "M6"} continue
+    if {[$box xMin] > [$die xMin] || [$box xMax] < [$die xMax]} continue
+    lappend bands [list [$box yMin] [$box yMax]]
+  }
+  if {[llength $bands]} {
+    set channel [open $out_dir/$design.lef]
+    set text [read $channel]
+    close $channel
+    if {![regexp {(\n\s*LAYER M6 ;\n)\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;\n} $text match head x0 y0 x1 y1]} {
+      error "block_views.tcl: no M6 obstruction in $out_dir/$design.lef"
+    }
+    set rects {}
+    set low [expr {round($y0 * $dbu)}]
+    foreach band [lsort -integer -index 0 $bands] {
+      lassign $band band_low band_high
+      if {$band_low > $low} {
+        lappend rects [format "     RECT  %s %.3f %s %.3f ;" $x0 [expr {double($low) / $dbu}] $x1 [expr {double($band_low) / $dbu}]]
+      }
+      set low [expr {max($low, $band_high)}]
+    }
+    set top [expr {round($y1 * $dbu)}]
+    if {$top > $low} {
+      lappend rects [format "     RECT  %s %.3f %s %.3f ;" $x0 [expr {double($low) / $dbu}] $x1 [expr {double($top) / $dbu}]]
+    }
+    set text [string map [list $match "$head[join $rects \n]\n"] $text]
+    set channel [open $out_dir/$design.lef w]
+    puts -nonewline $channel $text
+    close $channel
+    puts "Abstract: [llength $bands] M6 bands left open"
+  }
+}
