@@ -423,12 +423,10 @@ over the bands.
 
 Two points need care:
 
-- The abstract that the flow writes (``write_abstract_lef
-  -bloat_occupied_layers``) obstructs every layer from M1 to M9 over the whole
-  outline, M6 included (``quad.lef`` of the clean make signoff run of
-  f758067). A chip router that reads it cannot see the bands, so integration
-  needs an abstract with the bands cut out of the M6 obstruction. The flow
-  does not write one yet.
+- The abstract obstructs every layer from M1 to M9 over the whole outline
+  except the bands, which are cut out of the M6 obstruction (commit d1e4816).
+  The views of the clean make signoff run of f758067 predate that change and
+  block M6 everywhere.
 - No run has put wires in the bands, so their coupling to the quad's nets is
   not measured.
 
@@ -649,7 +647,8 @@ revision's go into ``build/views-eco`` under the same names.
        cells in it.
    * - LEF
      - ``quad.lef``
-     - ``write_abstract_lef -bloat_occupied_layers`` on the final database
+     - ``write_abstract_lef -bloat_occupied_layers`` on the final database,
+       with the M6 bands cut out of the M6 obstruction
    * - Liberty
      - ``quad_slow.lib``, ``quad_fast.lib``, ``quad_typical.lib``
      - ``write_timing_model`` on the final database and SPEF with the SS, FF
@@ -799,12 +798,9 @@ The rows after it are open items that the list does not carry.
    * - all
      - ECO revision
      - ingress ECO not routed, top ECO fails on mixed views, no ECO views of
-       the ingress or the top, no ECO of the rebuilt crossbar
+       the ingress or the top, the ECO of the rebuilt crossbar stopped at one
+       router marker
      - see "Hold and transition ECO"
-   * - ``quad``
-     - abstract
-     - the LEF obstructs the M6 bands
-     - views of the clean run of f758067
    * - partitions
      - scan ports in ``func``
      - treated as false paths because ``scan_en`` is held low. Shown in
