@@ -46,6 +46,13 @@ foreach net [$block getNets] {
 # they are timed without wire load until they are routed and extracted.
 remove_fillers
 global_route -start_incremental
+
+# A level may move clock pins on the extracted wires before the first round's repair. The
+# nets it changes lose their wires below with those of the repair.
+if {[info exists ::env(ROUTED_REPAIR_CLOCK_TCL)] && $::env(ROUTED_REPAIR_ROUND) == 1} {
+  source $::env(ROUTED_REPAIR_CLOCK_TCL)
+}
+
 repair_design_helper
 repair_timing_helper -setup
 
