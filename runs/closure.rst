@@ -248,6 +248,65 @@ Flat timing on the same views (the project's check, both modes):
      - +0.2 ps
      - 
 
+The east column's lead was traced on that trial's extracted wires: its
+registers' clock mean was 706.3 ps against the main tree's 805.1 ps at SS,
+where the tree step had left 17 ps (823.2 against 840.0 ps on placement's
+estimate). The east link buffer hangs on the main tree's delay chain (here
+after its sixth buffer) and the main tree's registers lie about seven more
+chain buffers and the spine's long trunks further on, which the estimate
+made too fast. The routed repair now moves the link's input along the chain
+on the extracted wires before its first round (``delaynet_40_clk`` to
+``delaynet_43_clk``), and the round reroutes the two nets. The routed repair
+ran again on the same route with that step, at eight threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup at SS
+     - Hold at FF
+     - Slews
+     - Markers
+   * - routed, before repair
+     - -53.8 ps (-369 ps)
+     - -4.2 ps
+     - 190
+     - 6
+   * - round 1 with the clock move, kept
+     - -10.7 ps (-27 ps)
+     - +0.1 ps
+     - 5
+     - 8
+   * - round 2, kept
+     - +2.2 ps
+     - +5.5 ps
+     - 5
+     - 8
+
+Its whole ``signoff run``, where setup passes at every corner and mode::
+
+    OPEN  slack        34 of 36 items passed
+      fail hold/func/FF: -0.00282 ns (at least 0), u_clocks.axi_phase$_SDFF_PP0_/QN to
+           u_axi.req_word[2]$_DFFE_PP_/SI; 2 of 8347 endpoints miss
+      fail hold/shift/FF: -0.00282 ns (at least 0), the same path; 2 of 8370 endpoints miss
+    FAIL  clocks       13 of 14 items passed
+      fail pending/*: nothing fails under the pending row quad:clocks: remove the row
+
+Electrical and routing fail as in the run before, on the same 5 slews and
+the same 8 markers. The verdict::
+
+    SIGNOFF FAIL quad (not signed off): 23 passed; failed: clocks, record;
+    open: routing, slack, electrical, levels, goals
+
+The clocks check passes on its own items (port skew within 5% of the period
+at every corner), and its row is off the pending list. The shift-mode misses
+on the AXI inputs are gone with the column moved, and the two hold misses
+left are on AXI scan inputs, which no repair after the AXI hold step sees; its
+margins are now 25 ps (func) and 30 ps (shift), not yet run. Flat timing on
+these views: setup -64.2 ps at SS in func mode (inside the ingress, as
+before), hold -3.8 ps at FF on link inputs into ``u_ingress1`` and -2.8 ps on
+the same AXI scan input, shift mode passes (+3.0 ps hold at FF).
+
 Ingress congestion
 ------------------
 

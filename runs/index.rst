@@ -602,6 +602,16 @@ something is linked in the last column.
      - 8 (7 M6 shorts, 1 M5 spacing)
      - 3,326.0 (cells)
      - `Closure <closure.rst>`_
+   * - quad, the same with the routed clock balance
+     - 20daea3 flow, eight threads, same views
+     - final; whole sign-off run (clocks pass)
+     - +2.2
+     - 0
+     - -2.8 (FF, func and shift)
+     - 0
+     - 8 (7 M6 shorts, 1 M5 spacing)
+     - 3,325.9 (cells)
+     - `Closure <closure.rst>`_
 
 Layout pictures
 ---------------
