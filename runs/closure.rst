@@ -423,7 +423,10 @@ the launch on the route's parasitics and 8.8 ps ahead on placement's.
 
 C1's detailed route went down more slowly than the clean run's (24,121,
 9,130, 8,250, then 1,169 after nine rounds and 528 after sixteen, against
-1,202 after four in the clean run). Its 528 markers after round 15 lie in
+1,202 after four in the clean run), rose to 1,856 in the 18th round, and
+stood at 748 in rounds 20 to 22, where it was stopped as not converging
+(748 markers in round 20's report: 652 at x 70 to 90 um, y 20 to 60 um, 18
+in the link corner; 280 on M2, 176 on M4, 155 on M3). Its 528 markers after round 15 already lay in
 two places: 336 at the east end of the band between the rows (x 70 to 90 um,
 y 30 to 60 um), where every read word crosses past the word-4 regfiles into
 the east block, and 40 in the link corner. They are end-of-line keep-outs,

@@ -584,12 +584,12 @@ something is linked in the last column.
      - `Closure <closure.rst>`_
    * - ingress, C1 with the repair on the route
      - 30694dd flow, eight threads
-     - detailed route, 528 violations after 16 of 30 rounds when recorded
+     - detailed route, stopped at 748 violations in rounds 20 to 22
      - -63.7 (global route)
      - -886
      - +14.1
      - 55 before repair
-     - not finished
+     - 748 (stopped)
      - 
      - `Closure <closure.rst>`_
    * - quad, trial on the top fixes
