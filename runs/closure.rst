@@ -307,6 +307,32 @@ these views: setup -64.2 ps at SS in func mode (inside the ingress, as
 before), hold -3.8 ps at FF on link inputs into ``u_ingress1`` and -2.8 ps on
 the same AXI scan input, shift mode passes (+3.0 ps hold at FF).
 
+A last run took the same top from the AXI hold step with its new margins
+(25 ps func, 30 ps shift; the step ended at +25.0 and +30.9 ps with 267 and
+127 buffers), through the route and both rounds of the routed repair, at
+six threads. Routed, before repair: setup -47.7 ps, hold -2.2 ps at FF, 190
+slews, 4 markers. After the two kept rounds: setup +1.3 ps, hold +6.3 ps at
+FF, 1 slew, 3 markers. Only the slack, clocks, electrical and routing
+checks ran on it (``signoff run --only``), with the pending list of the
+trial's checkout::
+
+    FAIL  slack        36 of 37 items passed
+            fail pending/*: nothing fails under the pending row quad:slack: remove the row
+    FAIL  clocks       13 of 14 items passed
+            fail pending/*: nothing fails under the pending row quad:clocks: remove the row
+    OPEN  electrical   7 of 13 items passed
+            fail slew/func/SS: 1 pins over; worst clock_trim_u_ingress3_025112/A 0.1394 ns (at most 0.12)
+    OPEN  routing      5 of 6 items passed
+            fail rules/Short/M6: 3 ... net18983 and obstruction: at 123.912 34.832 um, net19408 and
+            obstruction: at 142.344 120.016 um, net20076 and obstruction: at 138.504 161.360 um
+    figures: setup_slack_ns=0.002991 hold_slack_ns=0.009763
+
+Setup and hold pass at every corner and mode (+3.0 ps and +9.8 ps), and
+the clocks check passes, so the quad:slack row is off the pending list. The
+slew left is on a partition clock pin's trim buffer, and the three markers
+are M6 shorts with the bands. The other checks, flat timing and the
+project's checks were not run on this layout.
+
 Ingress congestion
 ------------------
 

@@ -612,6 +612,16 @@ something is linked in the last column.
      - 8 (7 M6 shorts, 1 M5 spacing)
      - 3,325.9 (cells)
      - `Closure <closure.rst>`_
+   * - quad, the same with the AXI hold margins
+     - bcd3d06 flow, six threads, same views
+     - final; sign-off run of slack, clocks, electrical and routing only
+     - +3.0
+     - 0
+     - +9.8
+     - 0
+     - 3 (M6 shorts)
+     - 
+     - `Closure <closure.rst>`_
 
 Layout pictures
 ---------------
