@@ -613,7 +613,7 @@ something is linked in the last column.
      - 3,325.9 (cells)
      - `Closure <closure.rst>`_
    * - quad, the same with the AXI hold margins
-     - bcd3d06 flow, six threads, same views
+     - 20daea3 flow (with bcd3d06), six threads, same views
      - final; sign-off run of slack, clocks, electrical and routing only
      - +3.0
      - 0
