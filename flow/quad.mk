@@ -112,7 +112,7 @@ quad-route: quad-grt
 # clear.
 include flow/common/routed_repair.mk
 
-$(eval $(call routed_repair,quad,$(QUAD_RESULTS),$(QUAD_FLOW) DONT_USE_CELLS="$(QUAD_DONT_USE)",2))
+$(eval $(call routed_repair,quad,$(QUAD_RESULTS),$(QUAD_FLOW) DONT_USE_CELLS="$(QUAD_DONT_USE)",2,flow/common/routed_repair.tcl flow/quad/routed_clock_balance.tcl flow/quad/band_drops.tcl))
 
 quad-final: quad-route-repair
 	$(QUAD_FLOW) DONT_USE_CELLS="$(QUAD_DONT_USE)" finish

@@ -21,7 +21,8 @@ estimate_parasitics -placement
 if {[env_var_equals CTS_REPAIR_DESIGN 1]} {
   repair_design_helper
 }
-repair_timing_helper
+source flow/common/hold_cells.tcl
+repair_setup_and_hold
 detailed_placement
 check_placement -verbose
 global_connect

@@ -5,6 +5,7 @@
 # routes once and saves the result, so repair ends with the tree unless the level asks for
 # repair on the route below.
 source $::env(SCRIPTS_DIR)/load.tcl
+source flow/common/hold_cells.tcl
 load_design 4_cts.odb 4_cts.sdc
 
 proc route_hooks {stage} {
@@ -40,7 +41,7 @@ if {[env_var_equals GLOBAL_ROUTE_REPAIR 1]} {
     -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
 
   estimate_parasitics -global_routing
-  repair_timing_helper
+  repair_setup_and_hold
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental {*}$reroute_args \

@@ -1,5 +1,6 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] routed_repair_util.tcl]
+source [file join [file dirname [info script]] hold_cells.tcl]
 load_design $::env(ROUTED_REPAIR_INPUT).odb 5_1_grt.sdc
 
 set block [ord::get_db_block]
@@ -53,16 +54,21 @@ if {[info exists ::env(ROUTED_REPAIR_CLOCK_TCL)] && $::env(ROUTED_REPAIR_ROUND) 
   source $::env(ROUTED_REPAIR_CLOCK_TCL)
 }
 
+# A level may edit the netlist where the router left markers, in every round.
+if {[info exists ::env(ROUTED_REPAIR_EDIT_TCL)]} {
+  source $::env(ROUTED_REPAIR_EDIT_TCL)
+}
+
 repair_design_helper
 repair_timing_helper -setup
 
 set hold_args [list -hold -setup_margin $::env(ROUTED_SETUP_SLACK_MARGIN) -repair_tns 100 -verbose]
-repair_timing {*}$hold_args -hold_margin $::env(ROUTED_HOLD_SLACK_MARGIN)
+with_hold_cells repair_timing {*}$hold_args -hold_margin $::env(ROUTED_HOLD_SLACK_MARGIN)
 
 # Registers clocked after the mean arrival can have less setup slack on their input paths
 # than the hold margin asks for, and the first pass leaves them. A second aims at zero.
 if {[sta::endpoint_violation_count min] > 0} {
-  repair_timing {*}$hold_args -hold_margin 0
+  with_hold_cells repair_timing {*}$hold_args -hold_margin 0
 }
 
 # LEGALIZATION

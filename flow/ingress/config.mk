@@ -87,6 +87,12 @@ export DETAILED_ROUTE_END_ITERATION = 30
 # CLOCK TREE, ROUTING AND FINISHING
 include flow/common/partition.mk
 
+# HOLD CELLS
+# Two thirds of the hold misses after the tree are scan paths from one register to the next,
+# each short by 10 to 40 ps. Hold repair uses the kit's HB delay cells: on the tree of run C1
+# they took 2,107 cells and 184 um2 where BUFx2 chains took 3,540 and 258 um2.
+export HOLD_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R
+
 # The tree's repair also takes slew and capacitance, and setup is repaired again after the
 # hold buffers are legal.
 export CTS_REPAIR_DESIGN = 1

@@ -112,6 +112,37 @@ proc best_tap {pin wanted taps} {
   return $best
 }
 
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# Manhattan distance in um from a net's driver to a pin.
+proc driver_distance {net pin} {
+  set driver [net_driver $net]
+  if {$driver eq ""} {
+    return 0.0
+  }
+  lassign [pin_centre $driver] x y
+  lassign [pin_centre $pin] pin_x pin_y
+  return [ord::dbu_to_microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
+}
+
+# Point halfway along a run that goes first along y at the driver's x, then along x.
+proc run_midpoint {driver_x driver_y pin_x pin_y} {
+  set vertical [expr {abs($pin_y - $driver_y)}]
+  set half [expr {($vertical + abs($pin_x - $driver_x)) / 2}]
+  if {$half <= $vertical} {
+    return [list $driver_x [expr {$driver_y + ($pin_y > $driver_y ? $half : -$half)}]]
+  }
+  set rest [expr {$half - $vertical}]
+  return [list [expr {$driver_x + ($pin_x > $driver_x ? $rest : -$rest)}] $pin_y]
+}
+
 # Registers that launch to an output port or capture an input port at D, through
 # combinational cells only.
 proc port_registers {} {
@@ -259,16 +290,25 @@ proc clock_balance {} {
   }
 
   # Partition clock pins
+  # A tap whose driver is more than 60 um from the pin gets a BUFx12 halfway (see the trim
+  # below), which adds about 15 ps, so such a pin looks for a tap that much earlier.
   set main_mean [sink_mean $west]
   set trim_buffer BUFx4_ASAP7_75t_R
   set trim_step 20.0
+  set split_distance 60.0
+  set split_delay 15.0
+  set split_buffer BUFx12_ASAP7_75t_R
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set pin [$inst findITerm clk]
     if {$pin eq "NULL" || [$pin getNet] eq "NULL"} continue
     set latency [partition_latency [[$inst getMaster] getName]]
     set lead [dict get {ingress 30.0 crossbar 0.0} [[$inst getMaster] getName]]
-    set best [best_tap $pin [expr {$main_mean - $latency - $lead - $trim_step}] $taps]
+    set target [expr {$main_mean - $latency - $lead - $trim_step}]
+    set best [best_tap $pin $target $taps]
+    if {[driver_distance $best $pin] > $split_distance} {
+      set best [best_tap $pin [expr {$target - $split_delay}] $taps]
+    }
     if {$best ne [$pin getNet]} {
       $pin disconnect
       $pin connect $best
@@ -278,6 +318,11 @@ proc clock_balance {} {
 
   # The main tree's taps lie about 30 ps apart, and the nearest one missed a partition's
   # offset by up to 61 ps. Each pin is hung a little early and trimmed with buffers.
+  # Where the tap's driver is more than 60 um away, a BUFx12 is put in first, even when no
+  # trim is due, halfway along the run down the spine and along the channel to the pin:
+  # one BUFx12 tap drove ingress 1 and 3 over about 120 um each, and the far trim buffer's
+  # input slew was 139 ps at SS once routed. Halfway on the straight line would lie inside
+  # an ingress, and a BUFx4 there drove the rest of the run 95 ps late.
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set pin [$inst findITerm clk]
@@ -286,14 +331,44 @@ proc clock_balance {} {
     set lead [dict get {ingress 30.0 crossbar 0.0} [[$inst getMaster] getName]]
     set wanted [expr {$main_mean - $latency - $lead}]
     set sta_pin [sta::find_pin "[$inst getName]/clk"]
+    lassign [pin_centre $pin] pin_x pin_y
+    set split [expr {[driver_distance [$pin getNet] $pin] > $split_distance}]
+    if {$split} {
+      lassign [pin_centre [net_driver [$pin getNet]]] driver_x driver_y
+    }
     for {set count 0} {$count < 8} {incr count} {
-      if {$wanted - [get_property $sta_pin arrival_max_rise] < 0.5 * $trim_step} break
+      if {!($split && $count == 0) && $wanted - [get_property $sta_pin arrival_max_rise] < 0.5 * $trim_step} break
       lassign [pin_centre $pin] x y
-      insert_buffer -load_pins [get_pins [$inst getName]/clk] -buffer_cell $trim_buffer \
+      set cell $trim_buffer
+      if {$split && $count == 0} {
+        lassign [run_midpoint $driver_x $driver_y $pin_x $pin_y] x y
+        set cell $split_buffer
+      }
+      insert_buffer -load_pins [get_pins [$inst getName]/clk] -buffer_cell $cell \
         -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
         -buffer_name clock_trim_[$inst getName]_$count -net_name clock_trim_[$inst getName]_$count
       set pin [$inst findITerm clk]
       estimate_parasitics -placement
+
+      # The halfway buffer's own input moves to an earlier tap within reach when it leaves
+      # the pin late.
+      set late [expr {[get_property $sta_pin arrival_max_rise] - $wanted}]
+      if {$split && $count == 0 && $late > 0.5 * $trim_step} {
+        set input [[[net_driver [$pin getNet]] getInst] findITerm A]
+        set arrival [get_property [sta::find_pin [$input getName]] arrival_max_rise]
+        set near {}
+        foreach tap $taps {
+          if {[driver_distance [lindex $tap 0] $input] <= $split_distance} {
+            lappend near $tap
+          }
+        }
+        set tap [best_tap $input [expr {$arrival - $late - $trim_step}] $near]
+        if {$tap ne [$input getNet]} {
+          $input disconnect
+          $input connect $tap
+          estimate_parasitics -placement
+        }
+      }
     }
   }
   foreach inst [$block getInsts] {

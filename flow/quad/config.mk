@@ -134,6 +134,7 @@ export AXI_HOLD_SHIFT_MARGIN = 30
 export BLOCK_SDC                 = $(SDC_FILE)
 export ROUTED_REPAIR_SETUP_TCL   = flow/quad/repair_setup.tcl
 export ROUTED_REPAIR_CLOCK_TCL   = flow/quad/routed_clock_balance.tcl
+export ROUTED_REPAIR_EDIT_TCL    = flow/quad/band_drops.tcl
 export ROUTED_HOLD_SLACK_MARGIN  = 5
 export ROUTED_SETUP_SLACK_MARGIN = 8
 
