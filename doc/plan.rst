@@ -994,6 +994,11 @@ before the register edge (50 ps offset and 50 ps macro setup). Hold buffers
 must stay under 8% of each partition's cell area, and the early clock is what
 keeps the macro inputs within that.
 
+Most of the ingress's remaining hold misses are scan paths between neighbouring
+registers, each short by 10 to 40 ps. Its hold repair uses the kit's HB delay
+cells (HB1xp67 to HB3xp67), which give two to three times the delay of a BUFx2
+for at most 1.2 times its area. They are used for hold repair only.
+
 Cell flavours:
 
 - RVT for flops, clock tree cells and port drivers,

@@ -3,7 +3,8 @@
 # band, which the band's obstruction bars. Every top run kept three or four such shorts
 # through all of its rounds, at repeaters and partition pins in the spine. Each pin at such
 # a short gets a buffer just outside the band on the side of the net's other pins, so that
-# the M7 run ends there and the last few microns stay below M6.
+# the M7 run ends there and the last few microns stay below M6. Nothing here estimates
+# parasitics, since that would replace the extracted ones that the repair times.
 source flow/common/m6_bands.tcl
 source flow/quad/south_links.tcl
 
@@ -106,4 +107,3 @@ foreach short $shorts {
   incr count
 }
 puts "Band drops: $count buffers for [llength $shorts] M6 shorts"
-estimate_parasitics -placement
