@@ -470,6 +470,99 @@ they left 1,861 of 3,541 register next states unmatched. Mapped to one
 register a word in the canonicalize step, the check passes on the synthesized
 netlist (7 of 7 items, 1,323 of 12,539 points on 20,000 random cycles).
 
+Ingress hold cells (run H1)
+---------------------------
+
+Two thirds of the ingress's hold buffers after the tree stood on scan paths
+from one register to the next (1,430 single buffers and 816 in chains, of
+3,540 on C1's tree), each 10 to 40 ps short, and they were all BUFx2 chains
+because the platform bars every ``*xp*`` cell. The hold repair was run again
+on C1's tree with its hold buffers taken out (worst -56.7 ps, 2,151
+endpoints), once for each set of cells it could use:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells allowed for hold
+     - Hold cells
+     - Area (um2)
+   * - BUFx2 (as in C1)
+     - 3,540
+     - 258
+   * - HB4xp67
+     - 1,991
+     - 203
+   * - HB2xp67
+     - 2,517
+     - 184
+   * - HB1xp67 to HB3xp67
+     - 2,107
+     - 184
+
+Each run ended at +20.0 ps of hold and +0.9 ps of setup. The flow now lets
+hold repair, and only hold repair, use HB1xp67 to HB3xp67 where a level sets
+``HOLD_CELLS`` (the ingress). Run H1 is the flow of a314e80 from synthesis at
+8 threads, and the clean run of this commit reproduced its global route
+exactly:
+
+.. list-table::
+   :header-rows: 1
+
+   * - At the global route
+     - C1
+     - H1
+   * - hold cells
+     - 4,102 (300 um2)
+     - 2,221 (194 um2)
+   * - cells in the rows
+     - 68.2%
+     - 66.4%
+   * - overflow, wire length
+     - 55, 304,602 um
+     - 26, 298,670 um
+   * - setup after the repair on the route
+     - -63.7 ps
+     - -84.3 ps (-1.77 ns)
+
+H1's detailed route converged where C1's did not (21,229, 6,771, 6,115,
+1,661 and 279 after eight rounds, 52 after thirteen) and ended its 30 rounds
+with 16 markers in 34 minutes. All 16 are M4 shorts and one spacing at the
+regfiles' edges, between a signal wire that reaches into the macro's
+outline and the macro's obstruction or a supply wire::
+
+    violation type: Short
+        srcs: inst:g_vc\[0\].u_vc.g_word\[4\].u_rf.u_rf net:net18480
+        bbox = (72.4600, 60.9600) - (72.6110, 60.9840) on Layer M4
+
+Extracted, H1's route has setup -104.1 ps (264 endpoints, -4.72 ns), hold
++10.6 ps at FF and 109 slews over 120 ps. The worst paths run from the
+flow-table RAM's read data through the plane decision to the VC 0 descriptor
+plane fields (``d_plane[k][0]``): the decision logic sits beside the RAM in
+the north-west corner, one gate of its cone was placed at x = 90 um
+beside the launch logic, and the result comes back west to the descriptor
+registers through about 290 ps of wire buffers.
+
+Two attempts at those 16 markers, on H1's database:
+
+- Their 9 signal nets lost their wires and kept their guides, and the
+  router took them again in a session of its own: 188 violations in its
+  first round, 13 after four and 11 after thirty.
+- M5 was blocked over the whole of every regfile, between its supply
+  straps, before detailed routing (from the 0.6 um strip at the pin edge):
+  the router stood at 36,353, 11,865 and 8,095 violations and still at 1,537
+  after eight rounds (H1: 279), and was stopped. The pin nets' guides run
+  on M5 over the macros, and the global route did not see the block.
+
+The routed repair stage was tried once on H1's database at 4 threads: 190
+cells added and 56 resized, but the router's incremental route met a
+regfile write-data pin without an access point (DRT-1231) after eight
+rounds at 1,933 violations, and the trial was stopped.
+
+A run without the east block's blockage (H2) kept 833 units of overflow
+(339,421 um of wire) and stopped in legalization (DPL-0036). A run with M2
+and M3 held to 55% and 65% of their tracks for the global route (H3) kept
+210 units and was stopped before detailed routing.
+
 Top: AXI hold
 -------------
 
