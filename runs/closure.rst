@@ -670,3 +670,52 @@ partition run of this trial judged.
 
 Not run in this trial: flat timing across the hierarchy, the project's own
 checks, the partitions' own runs of the GDS files it read, and the ECO.
+
+Top trial T1: split partition clock runs and band drops
+-------------------------------------------------------
+
+The top was built on the flow of a314e80 and 3df449a, on the clean run's
+ingress views and the crossbar views of xb4, with four threads. Two changes
+were judged in it:
+
+- A partition clock pin whose tap driver stood more than 60 um away gets a
+  BUFx12 halfway along the run (the spine at the driver's x, then the
+  channel), and its tap is sought 15 ps earlier to cover the buffer. The
+  trim buffers' inputs, which had reached 139.4 ps, stay at 69 ps or less
+  after routing.
+- Each round of the routed repair buffers outside the M6 band at every pin
+  that the router left with an M6 short against the band obstruction.
+
+The partition clock pins came out at 418.8, 416.4, 411.4 and 428.0 ps
+(ingress 0 to 3) and 617.1 ps (crossbar) at SS. The flow's figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Routed
+     - Repair round 1 (kept)
+     - Repair round 2 (kept)
+   * - setup WNS at SS
+     - -63.3 ps
+     - -0.5 ps
+     - +3.2 ps
+   * - hold WNS, SS / FF
+     - -10.8 / -5.8 ps
+     - 
+     - +25.0 / +7.9 ps
+   * - slews over 120 ps
+     - 177
+     - 2
+     - 2
+   * - router markers
+     - 2 (M6 band shorts)
+     - 0
+     - 0
+
+The two slews left are output ports, ``s_axi_rdata[15]`` at 134.6 ps and
+``scan_out[10]`` at 123.1 ps. The first version of the band drops called
+the placement estimate for the whole design after its edits, which replaced
+the extracted parasitics; the repair then over-repaired hold and the round
+was rejected. The drops now time on the extracted wires (3df449a). No
+``signoff run`` was made on T1, and its figures are the flow's own.

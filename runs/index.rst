@@ -622,6 +622,36 @@ something is linked in the last column.
      - 3 (M6 shorts)
      - 
      - `Closure <closure.rst>`_
+   * - ingress, H1 with hold on HB delay cells
+     - a314e80 flow, eight threads
+     - final (detailed route 30 rounds)
+     - -104.1
+     - -4,720
+     - +10.6 (FF)
+     - 26
+     - 16 (M4 shorts at the regfiles' west edges)
+     - 
+     - `Closure <closure.rst>`_
+   * - quad, T1 with split partition clock runs and band drops
+     - a314e80 and 3df449a flow, four threads, clean run's ingress views, crossbar of xb4
+     - routed repair, two rounds kept; no sign-off run
+     - +3.2
+     - 0
+     - +7.9 (FF)
+     - 0
+     - 0
+     - 
+     - `Closure <closure.rst>`_
+   * - all levels, clean ``make signoff``
+     - a314e80 (top 3df449a)
+     - cut short by a machine restart in the top's detailed route; crossbar ``SIGNOFF PASS``, ingress ``SIGNOFF FAIL``
+     - ingress -103.8
+     - ingress -4,337
+     - ingress +10.6 (FF)
+     - top 0
+     - ingress 18, top 97 at round 10
+     - ingress 4,072.2 (cells)
+     - `Make signoff <make_signoff.rst>`_
 
 Layout pictures
 ---------------

@@ -222,3 +222,27 @@ What this run shows and does not show:
   own checks on the final databases, were not reached. At the current flow
   the ingress takes about 2 h 45 min to its views and the top about 2 h to
   its views, so a whole ``make signoff`` needs about six hours.
+
+The run of commit a314e80 (cut short)
+-------------------------------------
+
+``make -j3 signoff SIGNOFF_FLAGS=--record`` was started on a fresh clone of
+commit a314e80 beside the project's checkout. About an hour in, before the
+top's flow had passed synthesis, the clone was fast-forwarded to 3df449a,
+which changed only the top's band drops and a document, so the partitions
+are a314e80's and the top 3df449a's. The machine was restarted while the
+top's detailed route stood at 97 markers after 10 of its 12 rounds, so the
+top, the project's checks and the IR split have no result. Figures of the
+partitions' whole runs:
+
+- Crossbar: ``SIGNOFF PASS``.
+- Ingress: ``SIGNOFF FAIL``. Setup -103.84 ps at SS (240 of 8,116
+  endpoints, -4.337 ns, worst ``port_id[1]`` to ``d_plane[5][0]``), 109
+  slews at SS (worst 211.6 ps), 13 at TT and 12 at FF, 18 router markers
+  (16 M4 shorts, 1 M3 short, 1 M4 spacing) and 2 LVS shorts from them,
+  clock slew 76.4 ps at TT at 2 pins. Port skew passed, and 23 checks
+  passed. Cell area 4,072.2 um2, power 76.6 mW, hold +10.6 ps.
+
+The top's global route had -23.7 ps of setup, +2.5 ps of hold and 127 slews
+before its detailed route. The ingress is the same as run H1 (the closure
+record), whose global route it reproduced exactly.
