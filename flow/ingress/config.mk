@@ -103,7 +103,7 @@ export POST_CTS_TCL      = flow/ingress/cts_repair.tcl
 # trunk nets, so only the layer adjustments are made before the route.
 export PRE_GLOBAL_ROUTE_TCL = $(ROUTE_LAYERS_TCL)
 
-# M5 is blocked over the regfiles' pin strips and west edges before detailed routing (see the script). Blocked
+# M5 is blocked over the regfiles' pin strips before detailed routing (see the script). Blocked
 # before global routing, the pins' gcells over the macro edge kept 130 units of overflow, and the
 # repair's incremental route on it did not end in 12 minutes.
 export PRE_DETAIL_ROUTE_TCL = flow/ingress/pin_strips.tcl

@@ -6,12 +6,6 @@
 # supply pins. M5 is blocked over the last 0.6 um of each regfile, up to 0.1 um from the edge,
 # so the pin nets leave on M4 and turn up outside the macro. The block stops 50 nm short of any
 # supply strap.
-#
-# WEST EDGES
-# At the west edge, which has no pins, the router dropped nets of the neighbouring gap from M5
-# to M4 on the first M5 tracks inside the outline, and each via's M4 landing reached into the
-# obstruction (run H1: 16 shorts that 30 rounds left). M5 is blocked over the first 0.4 um
-# inside the west edge too, where no via to M4 can serve a net.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set m5 [[ord::get_db_tech] findLayer M5]
@@ -31,24 +25,21 @@ set count 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "fakeregfile_64x64"} continue
   set box [$inst getBBox]
-  set spans [list \
-    pin  [expr {[$box xMax] - round(0.6 * $dbu)}] [expr {[$box xMax] - round(0.1 * $dbu)}] \
-    west [$box xMin] [expr {[$box xMin] + round(0.4 * $dbu)}]]
-  foreach {edge left right} $spans {
-    foreach strap $straps {
-      lassign $strap strap_left strap_right
-      if {$strap_right + $margin <= $left || $strap_left - $margin >= $right} continue
-      if {$strap_right < $right} {
-        set left [expr {max($left, $strap_right + $margin)}]
-      } else {
-        set right [expr {min($right, $strap_left - $margin)}]
-      }
+  set left  [expr {[$box xMax] - round(0.6 * $dbu)}]
+  set right [expr {[$box xMax] - round(0.1 * $dbu)}]
+  foreach strap $straps {
+    lassign $strap strap_left strap_right
+    if {$strap_right + $margin <= $left || $strap_left - $margin >= $right} continue
+    if {$strap_right < $right} {
+      set left [expr {max($left, $strap_right + $margin)}]
+    } else {
+      set right [expr {min($right, $strap_left - $margin)}]
     }
-    if {$right - $left < round(0.1 * $dbu)} continue
-    odb::dbObstruction_create $block $m5 $left [$box yMin] $right [$box yMax]
-    incr count
-    puts [format "M5 %-4s strip %-40s %8.3f %8.3f" $edge [$inst getName] \
-      [expr {double($left) / $dbu}] [expr {double($right) / $dbu}]]
   }
+  if {$right - $left < round(0.1 * $dbu)} continue
+  odb::dbObstruction_create $block $m5 $left [$box yMin] $right [$box yMax]
+  incr count
+  puts [format "M5 pin strip %-40s %8.3f %8.3f" [$inst getName] \
+    [expr {double($left) / $dbu}] [expr {double($right) / $dbu}]]
 }
-puts "Regfile strips blocked on M5: $count"
+puts "Regfile pin strips blocked on M5: $count"
