@@ -719,3 +719,46 @@ the placement estimate for the whole design after its edits, which replaced
 the extracted parasitics; the repair then over-repaired hold and the round
 was rejected. The drops now time on the extracted wires (3df449a). No
 ``signoff run`` was made on T1, and its figures are the flow's own.
+
+Ingress west edges and descriptor placement
+-------------------------------------------
+
+West-edge block. Commit ff75972 blocked M5 over the first 0.4 um inside
+each regfile's west edge before detailed routing, since H1's west-edge
+shorts were vias from M5 to M4 whose M4 landing reached into the macro's
+obstruction. In the clean run of that commit the ingress ended with 19
+markers against H1's 16. The shorts at VC 0 words 3 and 4 stayed (the one
+at word 4, 72.456 um, on ``net18480`` as in H1), and new shorts came up
+just west of pin strips that the M5 straps trim (word 3's strip is cut to
+65.942 to 66.256 um, with shorts at 64.8 um, and word 1's at 36.7 to
+36.9 um). The M4 supply rails start 0.096 um from the macro's edge, so a
+landing there has no room whichever M5 track it comes from. The block was
+taken out again.
+
+Descriptor placement. The worst setup paths run from the flow-table RAM's
+read data to the VC 0 descriptor plane fields, and read on the placed
+database of the clean run they cross the block twice. The decision logic
+sits beside the RAM at x = 10 to 16 um, y = 47 to 52 um. The gate that
+merges in the plane pick (an OR3 at x = 90 to 97 um) is pulled east by its
+other inputs, ``plane_load``, ``port_id`` and the configuration, whose pins
+are at the south end of the east edge. The result then comes back west
+through wire buffers to 128 descriptor flag registers spread over the north
+gaps (x = 9.6 to 84.6 um, y = 71 to 79 um), while the VC's length and
+group fields sit in the north-east corner. ``port_id`` is tied to a
+constant at each instance in the top but is timed as an input with 300 ps of
+delay, and it reaches 7 of these endpoints.
+
+Two trials at 4 threads, neither kept:
+
+- E1 moved the 128 flag registers after global placement onto the
+  descriptor's group field. Placement setup went from -14 to -80 ps,
+  because the per-entry gates stayed in the gaps, and the run was stopped
+  in its global route.
+- E2 fenced the same registers into an exclusive region (x = 70.2 to
+  80.2 um, y = 41.5 to 51 um). The timing-driven global placement stopped
+  with ``RSZ-2008`` (wire step options empty) and gave no result.
+
+The cause stands: the plane pick's inputs arrive at the far end of the
+block from the RAM that the decision reads. It is the next ingress setup
+work (pin placement of the pick inputs, or the pick registered beside the
+pins).

@@ -652,6 +652,16 @@ something is linked in the last column.
      - ingress 18, top 97 at round 10
      - ingress 4,072.2 (cells)
      - `Make signoff <make_signoff.rst>`_
+   * - all levels, clean ``make signoff``
+     - ff75972
+     - own checks (machine replaced while they ran); crossbar ``SIGNOFF PASS``, ingress and quad ``SIGNOFF FAIL``
+     - ingress -101.3, top -138.4
+     - ingress -4,092, top -1,354
+     - ingress +10.5 (FF), top -8.1 (SS)
+     - ingress 26, top 0
+     - ingress 19, top 4
+     - ingress 4,072.2, crossbar 1,546.5 (cells)
+     - `Make signoff <make_signoff.rst>`_
 
 Layout pictures
 ---------------

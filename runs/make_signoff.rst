@@ -246,3 +246,71 @@ partitions' whole runs:
 The top's global route had -23.7 ps of setup, +2.5 ps of hold and 127 slews
 before its detailed route. The ingress is the same as run H1 (the closure
 record), whose global route it reproduced exactly.
+
+The run of commit ff75972
+-------------------------
+
+``make -j3 signoff SIGNOFF_FLAGS=--record`` ran on a fresh clone of commit
+ff75972 beside the project's checkout, with its build folder under
+/var/cache. It reached the project's own checks after about 3 h 20 min, and
+the machine was replaced while they ran, so the checks, flat timing and the
+IR split have no result, and the run's reports and logs were lost with it.
+The figures below were read off the three whole ``signoff run`` summaries
+and the flow logs while the run went on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Setup at SS
+     - Hold
+     - Other misses
+   * - crossbar
+     - ``SIGNOFF PASS``, 26 checks pass
+     - +16.5 ps
+     - +4.5 ps
+     - none (cell area 1,546.5 um2, 4.63 mW)
+   * - ingress
+     - ``SIGNOFF FAIL``, 23 checks pass
+     - -101.34 ps (232 of 8,116 endpoints, -4.092 ns)
+     - +10.5 ps
+     - LVS (two supply shorts), routing (19 markers), clock slew 76.9 ps at TT at 2 pins, 117 slews at SS (worst 216.5 ps), 33 at TT, 30 at FF
+   * - quad
+     - ``SIGNOFF FAIL``, 21 checks pass
+     - -138.4 ps (22 endpoints, -1.354 ns)
+     - -8.1 ps at SS, -5.2 ps at FF
+     - DRC (140 M6 rule hits), LVS (one supply short), port skew 64.6 ps, 135 slews at SS (worst 162.6 ps), 4 router markers, levels, die area
+
+The crossbar's routed repair kept its first round (666 hold cells, no
+marker, 21 minutes of detailed route) and skipped the second. Its run gives
+the figures of xb6 exactly.
+
+The ingress's global route is run H1's (26 units of overflow, 298,670 um of
+wire, -84.3 ps after the repair on the route). Its worst setup path runs
+from the flow-table RAM's read data (``rd_out[16]``) to
+``g_vc[0].u_vc.d_plane[21][0]``, as in H1. The detailed route took 55
+minutes and left 19 markers, M4 shorts but for two M3 spacings and one M4
+spacing. Two of the shorts are supply shorts in LVS: VSS with ``wr_data[21]`` and two
+internal nets, and VDD with three internal nets. The west-edge M5 block of
+this commit did not clear the shorts it was aimed at (closure record,
+"Ingress west edges and descriptor placement") and was taken out again.
+
+The top read these partitions' views and did much worse than trial T1,
+which read the crossbar of xb4. Its setup misses run from the core reset
+synchronizer to ``u_planes.crd[1]``, hold misses from ``hlth_plane[1]`` to
+``u_health.update_index[7]``, and port skew is 64.6 ps at 700 of 1,148 port
+registers (``u_planes.pln_data[440]``). The DRC misses are M6 shapes (125
+"M6 may not bend", 4 spacing, 11 width) at the bottom of the north ingress
+copies, for example at (19.71, 154.69) and (45.36, 69.69) um, and the LVS
+short is a VDD to VSS short on M6 at (63.072, 68.528) um. The top's routed
+repair round took setup from -138.4 to -128.0 ps but TNS from -1.35 to
+-2.97 ns and FF hold from -4.1 to -67.7 ps, so it was not kept. The cause of
+the difference from T1 was not traced before the machine was replaced.
+
+What this run shows and does not show:
+
+- Every level is built from committed files alone to GDS and views, and the
+  crossbar signs off from a clean checkout.
+- The project's checks, flat timing and the IR split of this commit were
+  not seen to end.
