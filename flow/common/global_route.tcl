@@ -51,10 +51,23 @@ if {[env_var_equals GLOBAL_ROUTE_REPAIR 1]} {
   # step repairs (187 over the limit once routed), so design rules are repaired once more last.
   estimate_parasitics -global_routing
   repair_design_helper
+
+  # That pass buffers without regard to timing, which cost the ingress 55 ps of setup and
+  # its reroute another 21, so setup is repaired after it and again after the reroute.
+  # Without buffer removal these passes ended 10.4 ps short with fewer slews over the limit
+  # (64 against 104 on the global route), but setup is the harder class to close after routing.
+  repair_timing_helper -setup
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental {*}$reroute_args \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_drv.rpt
+
+  estimate_parasitics -global_routing
+  repair_timing_helper -setup
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental {*}$reroute_args \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_final.rpt
 
   check_placement -verbose
   global_connect
