@@ -85,12 +85,68 @@ signoff-own-checks: quad-views
 	  then echo pass; else echo fail; fi > $(SIGNOFF_STATE)/$$check.status; \
 	done
 
+# ECO REVISION
+# Each level's ECO starts once its base database is final, beside the later base steps, and the
+# top's once the partitions' ECO views are written. A failed ECO step is recorded like a failed
+# run, and what the base built still stands. The revision's runs write to build/so-LEVEL-eco,
+# where the top's run reads the partitions' reports.
+ECO_CHECKS_DIR = build/checks-eco
+ECO_CHECKS   = CHECKS=$(ECO_CHECKS_DIR) \
+               CHECK_INGRESS_ODB=$(ingress_ECO_RESULTS)/6_final.odb \
+               CHECK_CROSSBAR_ODB=$(crossbar_ECO_RESULTS)/6_final.odb \
+               CHECK_QUAD_ODB=$(quad_ECO_RESULTS)/6_final.odb \
+               FLAT_INGRESS_DIR=$(ECO_VIEWS)/ingress FLAT_CROSSBAR_DIR=$(ECO_VIEWS)/crossbar \
+               FLAT_QUAD_DIR=$(ECO_VIEWS)/quad \
+               IR_INGRESS_REPORT=build/so-ingress-eco/report.json \
+               IR_CROSSBAR_REPORT=build/so-crossbar-eco/report.json \
+               IR_QUAD_REPORT=build/so-quad-eco/report.json
+ECO_OWN_CHECKS = ingress-eco-share crossbar-eco-share quad-eco-share check-hold-buffers check-slvt \
+                 flat-timing
+
+.PHONY: eco-flow-ingress eco-flow-crossbar eco-flow-quad signoff-ingress-eco signoff-crossbar-eco \
+        signoff-quad-eco signoff-eco-checks
+eco-flow-ingress: ingress-views
+eco-flow-crossbar: crossbar-views
+eco-flow-quad: quad-views eco-flow-ingress eco-flow-crossbar
+
+# The top's ECO reads the partitions' ECO views, so it is not started where one of them failed,
+# which would only build that partition's ECO again.
+eco-flow-ingress eco-flow-crossbar eco-flow-quad:
+	mkdir -p $(SIGNOFF_STATE)
+	if [ $@ = eco-flow-quad ]; then for level in ingress crossbar; do \
+	  grep -qx pass $(SIGNOFF_STATE)/$$level-eco-flow.status 2>/dev/null && continue; \
+	  echo "the $$level ECO failed" > $(SIGNOFF_STATE)/quad-eco-flow.log; echo fail > $(SIGNOFF_STATE)/quad-eco-flow.status; exit 0; \
+	done; fi
+	if $(MAKE) --no-print-directory $(@:eco-flow-%=%)-eco-views > $(SIGNOFF_STATE)/$(@:eco-flow-%=%)-eco-flow.log 2>&1; \
+	then echo pass; else echo fail; fi > $(SIGNOFF_STATE)/$(@:eco-flow-%=%)-eco-flow.status
+
+signoff-ingress-eco: eco-flow-ingress signoff-ingress
+signoff-crossbar-eco: eco-flow-crossbar signoff-crossbar
+signoff-quad-eco: eco-flow-quad signoff-quad signoff-ingress-eco signoff-crossbar-eco
+
+signoff-ingress-eco signoff-crossbar-eco signoff-quad-eco:
+	mkdir -p $(SIGNOFF_STATE)
+	$(SIGNOFF) run signoff/$(@:signoff-%-eco=%)_eco.toml $(SIGNOFF_FLAGS) --out build/so-$(@:signoff-%=%) \
+	  > $(SIGNOFF_STATE)/$(@:signoff-%=%).log 2>&1 || true
+	case "$$(grep -o '^SIGNOFF [A-Z]*' $(SIGNOFF_STATE)/$(@:signoff-%=%).log | tail -1)" in \
+	  "SIGNOFF PASS") echo pass ;; "SIGNOFF OPEN") echo open ;; *) echo fail ;; \
+	esac > $(SIGNOFF_STATE)/$(@:signoff-%=%).status
+	tail -3 $(SIGNOFF_STATE)/$(@:signoff-%=%).log
+
+signoff-eco-checks: signoff-quad-eco
+	for check in $(ECO_OWN_CHECKS) check-ir-split; do \
+	  if $(MAKE) --no-print-directory $$check $(ECO_CHECKS) > $(SIGNOFF_STATE)/$$check-eco.log 2>&1; \
+	  then echo pass; else echo fail; fi > $(SIGNOFF_STATE)/$$check-eco.status; \
+	done
+
 # The IR split reads every level's run.
-signoff: signoff-quad signoff-own-checks
+signoff: signoff-quad signoff-own-checks signoff-eco-checks
 	if $(MAKE) --no-print-directory check-ir-split > $(SIGNOFF_STATE)/check-ir-split.log 2>&1; \
 	then echo pass; else echo fail; fi > $(SIGNOFF_STATE)/check-ir-split.status
 	failed=""; \
-	for step in ingress crossbar quad $(OWN_CHECKS) check-ir-split; do \
+	for step in ingress crossbar quad $(OWN_CHECKS) check-ir-split \
+	    $(addsuffix -eco-flow,ingress crossbar quad) ingress-eco crossbar-eco quad-eco \
+	    $(addsuffix -eco,$(ECO_OWN_CHECKS) check-ir-split); do \
 	  status=$$(cat $(SIGNOFF_STATE)/$$step.status 2>/dev/null || echo missing); \
 	  echo "$$step: $$status"; \
 	  [ "$$status" = pass ] || failed="$$failed $$step"; \

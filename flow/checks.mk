@@ -1,6 +1,6 @@
 # PROJECT CHECKS
 # Databases default to the placed ones. Point CHECK_*_ODB at later stages as they come.
-CHECKS      = build/checks
+CHECKS     ?= build/checks
 CHECK_CASES = build/checks/cases
 CASE_INPUTS = tests/cases/checks
 
@@ -55,9 +55,13 @@ check-slvt:
 	python3 scripts/check_slvt.py --level crossbar --odb $(CHECK_CROSSBAR_ODB)
 	python3 scripts/check_slvt.py --level quad --odb $(CHECK_QUAD_ODB)
 
+IR_INGRESS_REPORT  ?= $(IR_REPORTS)/ingress/report.json
+IR_CROSSBAR_REPORT ?= $(IR_REPORTS)/crossbar/report.json
+IR_QUAD_REPORT     ?= $(IR_REPORTS)/quad/report.json
+
 check-ir-split:
-	python3 scripts/check_ir_split.py --ingress $(IR_REPORTS)/ingress/report.json \
-	  --crossbar $(IR_REPORTS)/crossbar/report.json --quad $(IR_REPORTS)/quad/report.json
+	python3 scripts/check_ir_split.py --ingress $(IR_INGRESS_REPORT) \
+	  --crossbar $(IR_CROSSBAR_REPORT) --quad $(IR_QUAD_REPORT)
 
 # BAD INPUTS
 # Each bad input must fail its check, for its own reason.

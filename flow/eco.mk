@@ -14,9 +14,12 @@ QUAD_ECO_VIEWS ?= $(ECO_VIEWS)
 CROSSBAR_ECO_FLOW = $(MAKE) -j1 --no-print-directory --file=$(FLOW_HOME)/Makefile \
                     DESIGN_CONFIG=$(CROSSBAR_CONFIG) NUM_CORES=$(ECO_THREADS) FLOW_VARIANT=eco \
                     DONT_USE_CELLS="$(CROSSBAR_DONT_USE)" BLOCK_SDC=constraints/crossbar_eco.sdc
+# The ingress's router did not settle around the ECO's cells on the routed base, so every
+# signal net is routed again from its guides.
 INGRESS_ECO_FLOW  = $(MAKE) -j1 --no-print-directory --file=$(FLOW_HOME)/Makefile \
                     DESIGN_CONFIG=$(INGRESS_CONFIG) NUM_CORES=$(ECO_THREADS) FLOW_VARIANT=eco \
-                    DONT_USE_CELLS="$(INGRESS_DONT_USE)" BLOCK_SDC=constraints/ingress_eco.sdc
+                    DONT_USE_CELLS="$(INGRESS_DONT_USE)" BLOCK_SDC=constraints/ingress_eco.sdc \
+                    ROUTED_REPAIR_REROUTE_ALL=1
 QUAD_ECO_FLOW     = $(MAKE) -j1 --no-print-directory --file=$(FLOW_HOME)/Makefile \
                     DESIGN_CONFIG=$(QUAD_CONFIG) NUM_CORES=$(ECO_THREADS) FLOW_VARIANT=eco \
                     QUAD_PARTITIONS=routed QUAD_VIEWS=$(QUAD_ECO_VIEWS) \

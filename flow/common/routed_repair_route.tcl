@@ -3,6 +3,22 @@ source [file join [file dirname [info script]] routed_repair_util.tcl]
 load_design 5_2_route_repair_grt.odb 5_1_grt.sdc
 set start [clock seconds]
 
+# A level whose router does not settle around new cells on a partly routed database (the
+# ingress: 1,487 and 1,933 violations after eight rounds in two trials) routes every signal net
+# again from its guides, as its first route did. Clock nets keep their wires.
+if {[env_var_equals ROUTED_REPAIR_REROUTE_ALL 1]} {
+  set cleared 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] eq "CLOCK" || [$net getWire] eq "NULL"} continue
+    if {[llength [$net getGuides]] == 0} {
+      error "routed_repair_route.tcl: [$net getName] has no guides to route again from"
+    }
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
+  }
+  puts "Wires removed from $cleared signal nets"
+}
+
 # DETAILED ROUTE
 # Nets that kept their wires count as routed, and the first rounds route only the others.
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_2_route_repair_drc.rpt -verbose 1]
