@@ -53,8 +53,15 @@ if {$corner eq "slow"} {
     set channel [open $out_dir/$design.lef]
     set text [read $channel]
     close $channel
-    if {![regexp {(\n\s*LAYER M6 ;\n)\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;\n} $text match head x0 y0 x1 y1]} {
+    # Only the OBS section is searched: the supply pins also have M6 rectangles, and the first
+    # of them had been taken for the obstruction (a VSS strap widened over two VDD straps).
+    set obs [string first "\n  OBS\n" $text]
+    if {$obs < 0 || ![regexp -start $obs -indices {(\n\s*LAYER M6 ;\n)\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;\n} \
+        $text match head x0 y0 x1 y1]} {
       error "block_views.tcl: no M6 obstruction in $out_dir/$design.lef"
+    }
+    foreach name {head x0 y0 x1 y1} {
+      set $name [string range $text {*}[set $name]]
     }
     set rects {}
     set low [expr {round($y0 * $dbu)}]
@@ -69,7 +76,7 @@ if {$corner eq "slow"} {
     if {$top > $low} {
       lappend rects [format "     RECT  %s %.3f %s %.3f ;" $x0 [expr {double($low) / $dbu}] $x1 [expr {double($top) / $dbu}]]
     }
-    set text [string map [list $match "$head[join $rects \n]\n"] $text]
+    set text [string replace $text {*}$match "$head[join $rects \n]\n"]
     set channel [open $out_dir/$design.lef w]
     puts -nonewline $channel $text
     close $channel
