@@ -123,8 +123,10 @@ proc eco_changes {} {
 # that the legalizer takes further than the move limit gets its old master back at its old
 # place and orientation, locked, and the new cells are legalized around it again. The
 # legalizer may have flipped it, and a cell left flipped on its old row has its supply pins
-# on the wrong rails (PSM-0069 in the final report).
-proc eco_legalize {changes limit} {
+# on the wrong rails (PSM-0069 in the final report). Each keep-out box (in database units) is
+# a placement blockage while the cells are legalized, and is gone before the placement check,
+# which would fail the unchanged cells under it.
+proc eco_legalize {changes limit {keepouts {}}} {
   global eco_master eco_location eco_orient
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -134,6 +136,10 @@ proc eco_legalize {changes limit} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
+  }
+  set blockages {}
+  foreach box $keepouts {
+    lappend blockages [odb::dbBlockage_create $block {*}$box]
   }
   detailed_placement
 
@@ -152,6 +158,9 @@ proc eco_legalize {changes limit} {
   if {$reverted} {
     puts "Resized cells returned to their old master and place: $reverted"
     detailed_placement
+  }
+  foreach blockage $blockages {
+    odb::dbBlockage_destroy $blockage
   }
   foreach inst $locked {
     $inst setPlacementStatus PLACED

@@ -49,7 +49,14 @@ if {[sta::endpoint_violation_count min] > 0} {
 }
 
 # LEGALIZATION AND WIRES
-set reverted [eco_legalize [eco_changes] 2.0]
+# New and resized cells stay 1.5 um off the west edge. A hold buffer legalized at the edge
+# took its net along the pins' supply via stacks on M3, and three spacing markers stayed
+# there (run ecox).
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set west_keepout [list [$core xMin] [$core yMin] \
+  [expr {[$core xMin] + round(1.5 * [$block getDbUnitsPerMicron])}] [$core yMax]]
+set reverted [eco_legalize [eco_changes] 2.0 [list $west_keepout]]
 set changes [eco_changes]
 set wires [eco_clear_wires $changes]
 global_connect

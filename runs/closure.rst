@@ -762,3 +762,119 @@ The cause stands: the plane pick's inputs arrive at the far end of the
 block from the RAM that the decision reads. It is the next ingress setup
 work (pin placement of the pick inputs, or the pick registered beside the
 pins).
+
+Ingress: setup lost at the end of the global-route step
+-------------------------------------------------------
+
+The ingress of commit cab59cf (H1's flow) was rebuilt at 8 threads, and its
+global route reproduced H1's exactly (26 units of overflow, 298,670 um of
+wire, -84.3 ps and -1.77 ns after the step). Its routed database ends at
+-100.5 ps (-4.39 ns) at SS, with hold +10.6 ps at FF and 16 router markers.
+Read on that database, the worst paths at the global route were no longer
+only the plane decision: the VC 1 syndrome trees into ``s_unc``,
+``s_corr`` and ``launch_sb`` came first, one of them through an 81 ps
+HB3 hold cell put in at the register's input by the step's own hold pass.
+
+To find where the step lost its setup, run gx repeated it on the same tree
+with the worst slack and total read after each stage (global-route
+parasitics throughout):
+
+.. list-table::
+   :header-rows: 1
+
+   * - After
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+   * - first route
+     - -227.0
+     - -86,068
+     - +9.1
+   * - slew repair and reroute
+     - -265.9
+     - -86,263
+     - +9.1
+   * - setup repair
+     - +0.2
+     - 0
+     - -0.9
+   * - hold repair (93 cells)
+     - +0.2
+     - 0
+     - +20.0
+   * - reroute
+     - -8.4
+     - -31
+     - +20.0
+   * - last slew pass (86 buffers, 9 resized)
+     - -63.3
+     - -1,337
+     - +12.7
+   * - final reroute
+     - -84.3
+     - -1,771
+     - +12.3
+
+The last slew pass buffers without regard to timing and cost 55 ps, and its
+reroute 21 ps more. Two further runs on the same tree added a setup pass
+after the slew pass and after each of two reroutes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Setup passes
+     - WNS, TNS at the end (ps)
+     - Slews over 120 ps at the end
+   * - gx2
+     - with buffer removal
+     - +0.2, 0
+     - 104 (worst 308 ps)
+   * - gx3
+     - without buffer removal
+     - -10.4, -36
+     - 64 (worst 220 ps)
+
+The slew pass itself left no slew over the limit. The slews come back with
+the reroutes, on nets of the VC 0 descriptor flags (``d_plane``,
+``d_drop``) whose routes detour, and in gx2 also where setup repair took
+out buffers. The flow now repairs setup as in gx2 (commit cba76ae). The
+slews are left for the repair after routing, and are the next cost to
+bring down.
+
+The routed result of the change (the ingress of commit 197191e, rebuilt at
+eight threads from the tree of cab59cf) and its own whole ``signoff run``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ingress
+     - cab59cf (H1's flow)
+     - with the setup passes
+   * - setup at SS after the global route
+     - -84.3 ps, -1.77 ns
+     - +0.2 ps, 0
+   * - setup at SS after routing
+     - -100.5 ps, -4.39 ns
+     - -19.0 ps, -0.33 ns (52 endpoints)
+   * - hold at FF
+     - +10.6 ps
+     - +10.6 ps
+   * - slews over 120 ps at SS
+     - 117 (worst 216.5 ps, run of ff75972)
+     - 156 (worst 338.3 ps)
+   * - router markers
+     - 16
+     - 15 (sign-off counts 17)
+
+The worst path is now the VC 1 read correction into the launch register
+(``g_vc[1].u_vc.fp[2]`` to ``launch_data[25]``); the plane decision no
+longer leads. Detailed routing still costs about 19 ps, and the slews that
+the reroutes leave on the VC 0 descriptor nets grew. Both are for a repair
+after routing, which the ingress does not run yet::
+
+    OPEN  slack        35 of 36 items passed
+            fail setup/func/SS: -0.019046 ns ... g_vc[1].u_vc.fp[2]$_SDFFE_PN0P_/QN to
+            g_one_path.u_merge.launch_data[25]$_DFF_P_/D; 52 of 8116 endpoints miss
+    OPEN  electrical   7 of 13 items passed
+            fail slew/func/SS: 156 pins over; worst g_vc[0].u_vc.d_drop[28]$_DFFE_PP_/SI 0.3383 ns

@@ -314,6 +314,77 @@ The ECO revision of this crossbar is therefore not built. Why five changed
 cells cost a route several hundred violations in its first round, and what
 the last marker is, were not traced.
 
+Crossbar ECO inside make signoff
+--------------------------------
+
+``make signoff`` now runs each level's ECO after its base, and the
+crossbar's was run alone (``make eco-flow-crossbar``, four threads) on the
+crossbar of commit cab59cf, rebuilt at eight threads with the figures of the
+clean run of ff75972 (setup +16.5 ps, routed repair round 1 kept). Under the
+revised constraints its input missed hold at 14 endpoints and had 263 slews
+over 90 ps::
+
+    before slow setup worst    16.4 ps  total       0.0 ps
+    before fast hold  worst    -0.8 ps  total      -2.5 ps
+    before slew violations 263, capacitance violations 0
+    ECO cells added 253, resized 12 (0 threshold swaps), removed 0, of 14650 (1.81%)
+    ECO largest move of an existing cell 1.78 um (_10534_), resized cells returned 0
+
+The detailed route came down to one marker and held it from about its 30th
+round. The stubborn-tile rounds then took up to 18 minutes each, and the run
+was stopped in its 53rd round after 78 minutes, so the step recorded no
+result. This is the behaviour of the xb6 trial above, now with 253 cells.
+
+The same route started again from the round's global route with 12 rounds
+(run ecox, 18.4 minutes) ended with 3 markers, all M3 spacing between a new
+net and a supply via stack at the crossbar's west edge, in the middle of the
+strip::
+
+    Metal Spacing  net:VSS net:net5187  (0.4530, 177.3730) - (0.4680, 177.3740) on Layer M3
+    Metal Spacing  net:VDD net:net4586  (0.6450, 177.1030) - (0.6480, 177.1370) on Layer M3
+    Metal Spacing  net:VDD net:net1066  (0.6450, 177.6430) - (0.6480, 177.6770) on Layer M3
+
+These are nets of the ECO's buffers beside the west pins, where the M2 to
+M5 supply stacks leave little room on M3. Keeping the ECO's buffers off the
+first micron at that edge, or giving them sites away from the stacks, is
+the next attempt.
+
+The crossbar's ECO script now keeps new and resized cells 1.5 um off the
+west edge while they are legalized (a placement blockage that is removed
+before the placement check). With it the ECO step ran to its end in both
+rounds, each kept by its verdict, and wrote the ECO views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossbar, revised constraints
+     - Base
+     - ECO round 1
+     - ECO round 2
+   * - setup at SS
+     - +16.4 ps
+     - +16.3 ps
+     - +16.3 ps
+   * - hold at FF (10 ps uncertainty)
+     - -0.8 ps (14 endpoints)
+     - +0.7 ps
+     - +1.0 ps
+   * - slews over 90 ps
+     - 263
+     - 5
+     - 2
+   * - cells added, resized
+     - 
+     - 253, 11 (1.80%)
+     - 6, 1
+   * - router markers, route time
+     - 0
+     - 0, 14.2 min
+     - 0, 6.1 min
+
+The largest move of an existing cell was 1.89 um (``output1241``), and one
+resized cell went back to its old master and place.
+
 What failed or went unchecked
 -----------------------------
 

@@ -662,6 +662,56 @@ something is linked in the last column.
      - ingress 19, top 4
      - ingress 4,072.2, crossbar 1,546.5 (cells)
      - `Make signoff <make_signoff.rst>`_
+   * - ingress, rebuilt at cab59cf
+     - cab59cf, eight threads
+     - final; flow reports only
+     - -100.5
+     - -4,391
+     - +10.6 (FF)
+     - 26
+     - 16 (M4 shorts at the north regfiles)
+     - 6,764.1 (cells)
+     - `Closure <closure.rst>`_
+   * - ingress, gx: global-route step with probes
+     - cab59cf flow on the same tree, four threads
+     - global route (probes after each stage)
+     - -84.3
+     - -1,771
+     - +12.3
+     - 26
+     - not run
+     - 
+     - `Closure <closure.rst>`_
+   * - ingress, gx2: setup passes after the last slew pass and each reroute
+     - the same, four threads
+     - global route
+     - +0.2
+     - 0
+     - +12.7
+     - 26
+     - not run
+     - 
+     - `Closure <closure.rst>`_
+   * - ingress, gx3: the same without buffer removal
+     - the same, four threads
+     - global route
+     - -10.4
+     - -36
+     - +12.4
+     - 26
+     - not run
+     - 
+     - `Closure <closure.rst>`_
+   * - crossbar ECO, ecox: the ECO round's route with 12 rounds
+     - cab59cf flow, four threads
+     - detailed route of the ECO round
+     - 
+     - 
+     - 
+     - 
+     - 3 (M3 spacing at the west edge)
+     - 
+     - `ECO <eco.rst>`_
 
 Layout pictures
 ---------------
