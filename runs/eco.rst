@@ -385,6 +385,24 @@ rounds, each kept by its verdict, and wrote the ECO views:
 The largest move of an existing cell was 1.89 um (``output1241``), and one
 resized cell went back to its old master and place.
 
+The revision's whole ``signoff run`` (``signoff/crossbar_eco.toml``, without
+``--record``) passes 26 checks, slack among them (setup +16.1 ps, hold
++1.2 ps), and fails on two slews and the recorded figures::
+
+    FAIL  electrical   11 of 13 items passed
+            fail slew/func/SS: 2 pins over; worst hq_group[0] 0.0942 ns (at most 0.09),
+            output1199/Y 0.09056 ns (at most 0.09)
+    FAIL  record       15 of 16 items passed
+            fail cell_area_um2: 1569.3, recorded as 1602.2 (within 32)
+
+The project's own share check on the two final databases passes (259 cells
+added and 12 resized, 2.23% of the cells, largest move 1.890 um). The two
+slews are port nets that the ECO estimated under 90 ps. A trial that sized
+port drivers against 85 ps instead made the first round's route hold 4
+markers from its 16th round to its 38th, where it was stopped, so that
+change was not kept. The base crossbar's run of the same build fails only
+its recorded figures (cell area 1,546.5 against the 1,583.8 um2 recorded).
+
 What failed or went unchecked
 -----------------------------
 
