@@ -878,3 +878,77 @@ after routing, which the ingress does not run yet::
             g_one_path.u_merge.launch_data[25]$_DFF_P_/D; 52 of 8116 endpoints miss
     OPEN  electrical   7 of 13 items passed
             fail slew/func/SS: 156 pins over; worst g_vc[0].u_vc.d_drop[28]$_DFFE_PP_/SI 0.3383 ns
+
+Top on the corrected abstracts (run Q1)
+---------------------------------------
+
+In the clean run of ff75972 the top failed DRC with 140 M6 rule hits over
+the ingress copies and LVS with a VDD to VSS short on M6 at
+(63.072, 68.528) um. Both came from the abstracts. The step that opens the
+pass-over bands in each partition's LEF took the first M6 rectangle of the
+file for the M6 obstruction, and that was a VSS pin strap: the ingress's
+strap at 50.72 um became 50.72 to 54.096 um, over two VDD straps, and the
+crossbar's at 309.92 um became 309.92 to 313.296 um. The top's grid then
+dropped a V6 array onto the whole widened shape::
+
+    near 63.072 68.528: VSS via via6_7_544_3376_43_7_78_78 62.368 68.000 62.912 71.376
+
+At the same time the obstruction kept M6 closed over the whole outline of
+each partition, so the bands were never open in the abstracts. The step now
+searches only the OBS section (commit 197191e), and the abstracts have
+their supply straps at 0.288 um and their bands open (2 in the ingress, 8
+in the crossbar).
+
+Q1 is the top of commit 7bde5d8 on the ingress rebuilt with the global-route
+setup passes and the crossbar of this build, both with the corrected
+abstracts, at eight threads. Its routed repair kept both rounds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top
+     - Clean run of ff75972
+     - Q1
+   * - setup at SS
+     - -138.4 ps (22 endpoints)
+     - +5.55 ps
+   * - hold
+     - -8.1 ps (SS), -5.2 ps (FF)
+     - +8.55 ps
+   * - port skew
+     - 64.6 ps (fail)
+     - passes
+   * - slews over 120 ps at SS
+     - 135 (worst 162.6 ps)
+     - 2 (``scan_out[11]`` 141.6 ps, ``scan_out[9]`` 125.7 ps)
+   * - router markers
+     - 4
+     - 0
+   * - DRC
+     - 140 M6 hits
+     - 2 M4.S.1 hits, inside ``u_ingress1``
+   * - LVS
+     - one supply short
+     - passes
+
+The routed repair's first round took the markers from 6 to 0, the setup
+total from -113.2 to -10.0 ps and the slews from 104 to 2, and its second
+took setup to +3.0 ps in the flow's own figures. The two DRC hits lie at
+(77.39, 250.25) um, which is the ingress's own router short at VC 0 word 4
+in the copy ``u_ingress1``. Which of the changes brought setup, hold and
+port skew back (the abstracts' bands and straps, or the new ingress) was
+not separated. The top's whole run::
+
+    OPEN  electrical   11 of 13 items passed
+            fail slew/func/SS: 2 pins over; worst scan_out[11] 0.1416 ns (at most 0.12)
+    OPEN  drc          3 of 4 items passed
+            fail rule/M4.S.1: 2 of 'Min. vertical spacing between M4 : 24nm' at (77.39, 250.25) in quad
+    OPEN  levels       0 of 2 items passed
+    OPEN  goals        2 of 3 items passed
+            fail die_area_um2: 70433 (at most 68600)
+    SIGNOFF FAIL quad (not signed off): 21 passed; failed: routing, lvs, slack, clocks, record;
+    open: drc, electrical, levels, goals
+
+Slack, routing, clocks and LVS failed only on their pending rows, which
+nothing failed under any more; the rows are removed. The record check
+compares with the figures recorded in the clean run of f758067.

@@ -712,6 +712,36 @@ something is linked in the last column.
      - 3 (M3 spacing at the west edge)
      - 
      - `ECO <eco.rst>`_
+   * - ingress, with the global-route setup passes
+     - 197191e (global route of cba76ae), eight threads
+     - final; whole sign-off run (``SIGNOFF FAIL``)
+     - -19.0
+     - -330
+     - +10.6 (FF)
+     - 26
+     - 17 (M4 at the north regfiles)
+     - 4,071.2 (cells)
+     - `Closure <closure.rst>`_
+   * - quad, Q1 on the corrected abstracts
+     - 7bde5d8, eight threads, this build's ingress and crossbar
+     - final; whole sign-off run (``SIGNOFF FAIL``, misses listed but for retired rows)
+     - +5.6
+     - 0
+     - +8.6
+     - 0
+     - 0 markers; DRC 2 (inside an ingress copy)
+     - 
+     - `Closure <closure.rst>`_
+   * - crossbar ECO with the west-edge keep-out
+     - 7bde5d8, four threads
+     - ECO views; whole sign-off run of the revision (``SIGNOFF FAIL``, 2 slews over 90 ps)
+     - +16.1
+     - 0
+     - +1.2 (FF, 10 ps uncertainty)
+     - 
+     - 0
+     - 1,569.3 (cells)
+     - `ECO <eco.rst>`_
 
 Layout pictures
 ---------------
