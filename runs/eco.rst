@@ -403,6 +403,24 @@ markers from its 16th round to its 38th, where it was stopped, so that
 change was not kept. The base crossbar's run of the same build fails only
 its recorded figures (cell area 1,546.5 against the 1,583.8 um2 recorded).
 
+Ingress ECO with the whole-net reroute
+--------------------------------------
+
+The ingress's ECO ran once on the rebuilt ingress (global route of cba76ae)
+with four threads. Under the revised constraints its input had 1,595 slews
+over 90 ps, setup -19.0 ps at SS and hold +5.6 ps at FF::
+
+    ECO cells added 452, resized 160 (16 threshold swaps), removed 0, of 32553 (1.88%)
+    ECO largest move of an existing cell 3.94 um (_36056_), resized cells returned 26
+
+The largest move breaks the 2 um limit even after 26 resized cells went
+back to their old place; why the legalizer moved an unchanged cell that
+far was not traced. With every signal net routed again from its guides, the
+detailed route stood at 3,115 violations after 11 rounds (34,169, 8,720,
+6,258 and 4,764 in the first four), where the base's route at eight threads
+had come down to 177 by its ninth, and it was stopped. The ingress has no
+ECO database.
+
 What failed or went unchecked
 -----------------------------
 
