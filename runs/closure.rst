@@ -952,3 +952,12 @@ not separated. The top's whole run::
 Slack, routing, clocks and LVS failed only on their pending rows, which
 nothing failed under any more; the rows are removed. The record check
 compares with the figures recorded in the clean run of f758067.
+
+The project's own checks on Q1's levels: flat timing misses setup by
+19.5 ps at SS in func mode (-1.23 ns in all), which is the ingress's own
+miss, and meets hold (+8.0 ps at FF) and shift mode. The IR split passes
+(ingress 0.89%, crossbar 0.42%, top 0.45%, 1.35% stacked); the top's run
+counted the partitions at their Liberty power, so its own figure is an
+estimate. The hold-buffer share is 4.77% in the ingress and 4.62% in the
+crossbar, and SLVT is at most 2.8% of a level's cells. Scan shift and the
+four-state run were not run on these levels.
