@@ -961,3 +961,102 @@ counted the partitions at their Liberty power, so its own figure is an
 estimate. The hold-buffer share is 4.77% in the ingress and 4.62% in the
 crossbar, and SLVT is at most 2.8% of a level's cells. Scan shift and the
 four-state run were not run on these levels.
+
+Ingress probes on the routed database of 197191e
+------------------------------------------------
+
+Each probe below started from the ingress of commit 197191e (its own sign-off
+run is in the pending list: setup -19.0 ps, 156 slews, 15 router markers,
+clock slew 76.3 ps at TT) and was judged at the global route or on the
+router's progress. None was kept unless it says so.
+
+Detours round the north regfiles. The worst slews are on nets between the
+regfile gaps and the logic east of them. The net from
+``g_vc[0].u_vc.d_plane[24][0]`` (in the gap west of VC 0 word 4, at
+y = 73 um) to ``g_vc[0].u_vc.d_drop[28]/SI`` (east of word 4) spans 15 um,
+but its global route and its wires run down the gap, under the macro at
+y = 45 um and back up: 18.9 fF of wire and 338 ps of slew. M6 is the only
+layer that crosses a macro sideways, and above the band it carries the VC 0
+write data, so the global router took the long way. 324 of the 463 cells in
+that gap, and 143 to 306 in each other north gap, have a net wider than
+the gap.
+
+- x1 and x2 gave the parts of every gap outside the M6 bands a soft
+  placement blockage with a maximum density of 30% and 10%
+  (``INGRESS_GAP_MAX_DENSITY``), at 8 and 6 threads. Placement took most
+  cells out of the gaps (the north gap west of word 4 went from 415 cells to
+  110 and 37), but the logic that used the gaps then sat further from its
+  pins: the first global route had 450 and 1,059 units of overflow (26 in
+  the base), 311,878 and 322,569 um of wire (298,670), and the step ended at
+  -12.8 ps (TNS -23.5 ps) and -362.9 ps (TNS -24.6 ns) against the base's
+  +0.2 ps. Neither was kept, and the option was taken out again.
+
+Clock slew of the VC 1 slot registers. The two pins over 60 ps at TT,
+``g_vc[1].u_vc.s_data[1][52]/CLK`` (x = 12 um) and ``g_vc[1].u_vc.s_unc[1]/CLK``
+(x = 92 um), are the only registers of one leaf net of 94 um, driven by a
+BUFx8 between them. c1 extended the gap leaf split of the tree step: a
+register more than 30 um from its leaf driver got a copy of the driver of its
+own. At the global route (7 threads) the leaf net shrank to 48 um, but the
+copy's input now ran 52 um on the upper net, which read 93.6 ps at SS at the
+copy's input against 84.7 ps at the registers before, and the far copies
+of another gate's tree lengthened that gate's root net from 60 to 119 um. The
+slew moved rather than went, so the change was not kept. In the same
+route the macro clock nets ``delaynet_5_clk`` and ``delaynet_7_clk`` (108
+and 132 um, BUFx12) read up to 142 ps at SS against 89 ps in the base with
+the same drivers and places: their global routes differ between runs, and
+they are the next clock-slew risk.
+
+Routed repair on the ingress (rr). The routed repair stage of the crossbar
+and the top was run once on this database at 7 threads. Its repair added
+192 buffers and resized 44 cells (0.72%), largest move 6.84 um, for 156
+slews and 74 endpoints missing setup. Its detailed route stood at 16,816,
+4,225, 3,611, 2,723, 2,463 and 2,231 violations after its first six rounds
+and was stopped. The route re-assigns every net's tracks, as the other
+levels' repair routes do (their logs show the whole design's wires in track
+assignment), so a repair route on the ingress costs about a whole detailed
+route and has not yet converged; the same holds for its ECO (ECO record). The
+base's own ``5_2_route.log`` of this database holds two detailed routes
+written into it at once (a make of the top rebuilt the ingress beside a
+make of the ingress), so its per-round counts are not a reference.
+
+Setup margin on the global route (m1, m2). The last two setup passes of the
+global-route step were given a margin (``GLOBAL_ROUTE_SETUP_MARGIN``) on the
+same tree, since detailed routing took about 20 ps from the global route's
+slack in every ingress run. The passes themselves found little to do (the
+worst endpoint, the flow-table RAM's ``wd_in[30]``, could not be moved past
++1.8 ps), but the step's end changed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global route of the 197191e tree
+     - Setup at SS (flow)
+     - Hold at FF (flow)
+     - Pins over 120 ps
+   * - base, no margin (8 threads)
+     - +0.2 ps
+     - +12.7 ps
+     - 52
+   * - m1, 20 ps (8 threads)
+     - +1.8 ps
+     - +13.1 ps
+     - 6
+   * - m2, 10 ps (6 threads)
+     - +1.8 ps
+     - +12.1 ps
+     - 25
+
+The ingress now takes the 20 ps margin. Whether the routed database keeps
+the gain was not seen before the whole ``make signoff`` below; the six pins
+left include the detour net above (189.5 ps).
+
+Top port slews. Both rounds of the top's routed repair in run Q1 left
+``scan_out[11]`` at 141.6 ps and ``scan_out[9]`` at 125.7 ps, while they
+repaired every other slew: ``repair_design`` does not repair a miss at an
+output port's own pin. Each is a 90 um net from its port buffer (BUFx4, at
+y = 89 um) down the spine to the south edge. Read on Q1's final database,
+BUFx6f took ``scan_out[11]`` to 120.3 ps and BUFx12 under the limit, and
+BUFx8 took the pair to 114.6 and 101.4 ps. The routed repair now sizes the
+driver of an output port that misses its slew limit less the flow's slew
+margin, one step of the buffer ladder at a time, at most six, after
+``repair_design``.

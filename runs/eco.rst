@@ -421,6 +421,23 @@ detailed route stood at 3,115 violations after 11 rounds (34,169, 8,720,
 had come down to 177 by its ninth, and it was stopped. The ingress has no
 ECO database.
 
+Ingress ECO bounded for make signoff
+------------------------------------
+
+The ECO on the ingress keeps the base's wires again, as the other levels do,
+and its detailed route stops after ten rounds
+(``DETAILED_ROUTE_END_ITERATION`` for the ECO flow only). Neither way has
+routed the ingress's ECO clean: 1,487 and 1,933 violations after eight
+rounds with the wires kept, 3,115 after eleven with every signal net routed
+again, at about ten minutes a round on four threads, and a route at the
+thirty rounds of the base would have held ``make signoff`` for about five
+hours. A round that ends with more markers than the base is not kept, and
+the revision's sign-off then reads the base database (closure record,
+"Ingress probes on the routed database of 197191e", for the routed
+repair's route on the same database). The base's ``5_2_route.log``, from
+which "177 by its ninth" above was read, holds two detailed routes written
+at once, so that figure is not a reference.
+
 What failed or went unchecked
 -----------------------------
 

@@ -56,6 +56,14 @@ if {[env_var_equals GLOBAL_ROUTE_REPAIR 1]} {
   # its reroute another 21, so setup is repaired after it and again after the reroute.
   # Without buffer removal these passes ended 10.4 ps short with fewer slews over the limit
   # (64 against 104 on the global route), but setup is the harder class to close after routing.
+  #
+  # Detailed routing has cost the ingress about 20 ps of setup over its global route in every
+  # run (+0.2 ps on the route of commit cba76ae, -19.0 ps routed), so a level may ask these two
+  # passes for a margin (GLOBAL_ROUTE_SETUP_MARGIN, in ps) that the routed database keeps.
+  set setup_margin_kept [env_var_or_empty SETUP_SLACK_MARGIN]
+  if {[env_var_exists_and_non_empty GLOBAL_ROUTE_SETUP_MARGIN]} {
+    set ::env(SETUP_SLACK_MARGIN) $::env(GLOBAL_ROUTE_SETUP_MARGIN)
+  }
   repair_timing_helper -setup
   global_route -start_incremental
   detailed_placement
@@ -64,6 +72,11 @@ if {[env_var_equals GLOBAL_ROUTE_REPAIR 1]} {
 
   estimate_parasitics -global_routing
   repair_timing_helper -setup
+  if {$setup_margin_kept eq ""} {
+    unset -nocomplain ::env(SETUP_SLACK_MARGIN)
+  } else {
+    set ::env(SETUP_SLACK_MARGIN) $setup_margin_kept
+  }
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental {*}$reroute_args \

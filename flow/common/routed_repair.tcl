@@ -60,6 +60,7 @@ if {[info exists ::env(ROUTED_REPAIR_EDIT_TCL)]} {
 }
 
 repair_design_helper
+size_port_slew_drivers $::env(SLEW_MARGIN)
 repair_timing_helper -setup
 
 set hold_args [list -hold -setup_margin $::env(ROUTED_SETUP_SLACK_MARGIN) -repair_tns 100 -verbose]

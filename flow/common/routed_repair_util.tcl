@@ -61,3 +61,55 @@ proc count_markers {report} {
   close $channel
   return $markers
 }
+
+# OUTPUT PORTS
+# repair_design leaves a slew miss at an output port's own pin: in the top of commit 7bde5d8
+# both rounds kept scan_out[11] at 141.6 ps and scan_out[9] at 125.7 ps, each a 90 um net
+# from its port buffer down the spine, while they repaired every other slew. The buffer that
+# drives such a port is sized up one step at a time, at most six, until the port meets its
+# limit less the margin. Returns the number of steps taken.
+proc port_slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set found {}
+  foreach line [split $text "\n"] {
+    if {[llength $line] < 4 || ![string match *VIOLATED* $line]} continue
+    set port [get_ports -quiet [lindex $line 0]]
+    if {$port eq "" || [get_property $port direction] ne "output"} continue
+    dict set found [get_full_name $port] [lindex $line 1]
+  }
+  return $found
+}
+
+proc port_slew {port} {
+  return [expr {max([get_property $port slew_max_rise], [get_property $port slew_max_fall])}]
+}
+
+proc size_port_slew_drivers {margin_percent} {
+  set ladder {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f}
+  set sized 0
+  dict for {name limit} [port_slew_violators] {
+    set port [get_ports $name]
+    set target [expr {$limit * (1.0 - $margin_percent / 100.0)}]
+    set net [[sta::sta_to_db_port $port] getNet]
+    if {$net eq "NULL" || [$net isDoNotTouch]} continue
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "NULL"} continue
+    set slew [port_slew $port]
+    for {set step 0} {$step < 6 && $slew > $target} {incr step} {
+      if {![regexp {^(\w+?)_(ASAP7_75t_\w+)$} [[$driver getMaster] getName] -> cell flavour]} break
+      set index [lsearch -exact $ladder $cell]
+      if {$index < 0 || $index == [llength $ladder] - 1} break
+      replace_cell [get_cells [$driver getName]] [lindex $ladder [expr {$index + 1}]]_$flavour
+      incr sized
+      set slew [port_slew $port]
+    }
+    puts [format "Port %s: driver %s now %s, slew %.1f against %.1f" $name [$driver getName] \
+      [[$driver getMaster] getName] $slew $target]
+  }
+  return $sized
+}

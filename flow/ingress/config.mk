@@ -80,6 +80,12 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 # M6 or detour through the gaps cost up to 250 ps that no estimate before the route sees.
 export GLOBAL_ROUTE_REPAIR = 1
 
+# The last two setup passes on the route aim 20 ps above zero, since detailed routing took about
+# 20 ps from the global route's slack. On the tree of commit 197191e the step then ended at
+# +1.8 ps with 6 slew lines over the limit, against +0.2 ps and 52 without it (probe m1; 10 ps
+# gave +1.8 ps and 25).
+export GLOBAL_ROUTE_SETUP_MARGIN = 20
+
 # Detailed routing stops after 30 rounds. The first routed run took 64 rounds and 2 h 17 min,
 # and only went from 25 to 11 markers after round 18.
 export DETAILED_ROUTE_END_ITERATION = 30
