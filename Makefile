@@ -46,9 +46,12 @@ ci-floorplan: ingress-ci
 ci: cases-check ci-bench ci-mutants ci-early ci-floorplan
 
 # HAND-OFF VIEWS
-# GDS, LEF, Liberty at each corner, netlist, SPEF and SDC of every level, in build/views.
-.PHONY: views signoff signoff-levels signoff-checks
-views: ingress-views crossbar-views quad-views
+# GDS, LEF, Liberty at each corner, netlist, SPEF and SDC of every level and both revisions:
+# the base in build/views/LEVEL, the ECO revision in build/views-eco/LEVEL.
+.PHONY: views views-base views-eco signoff signoff-levels signoff-checks
+views: views-base views-eco
+views-base: ingress-views crossbar-views quad-views
+views-eco: ingress-eco-views crossbar-eco-views quad-eco-views
 
 # SIGN-OFF OUTSIDE CI
 # Every level is rebuilt to GDS and judged whole. The partitions are built side by side

@@ -742,6 +742,46 @@ something is linked in the last column.
      - 0
      - 1,569.3 (cells)
      - `ECO <eco.rst>`_
+   * - ingress, x1 and x2: gaps outside the M6 bands at 30% and 10% maximum density
+     - 0dca62d and a local option, eight and six threads, from synthesis
+     - global route
+     - -12.8 and -362.9
+     - -23.5 and -24,556
+     - +18.5 and +3.2
+     - 450 and 1,059 (first route)
+     - not run
+     - 
+     - `Closure <closure.rst>`_
+   * - ingress, c1: far leaf registers with driver copies
+     - 0dca62d and a local change, seven threads, from the tree
+     - global route
+     - +0.2
+     - 0
+     - +19.2
+     - 64 (first route)
+     - not run
+     - 
+     - `Closure <closure.rst>`_
+   * - ingress, rr: routed repair on the 197191e database
+     - 0dca62d, seven threads
+     - detailed route of the repair, stopped after six rounds
+     - 
+     - 
+     - 
+     - 
+     - 2,231 violations
+     - 
+     - `Closure <closure.rst>`_
+   * - ingress, m1 and m2: 20 and 10 ps setup margin on the global route
+     - 0dca62d and the margin of 80ce33d, eight and six threads, from the tree of 197191e
+     - global route
+     - +1.8 and +1.8
+     - 0
+     - +13.1 and +12.1
+     - 
+     - not run
+     - 
+     - `Closure <closure.rst>`_
 
 Layout pictures
 ---------------
