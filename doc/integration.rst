@@ -604,28 +604,29 @@ differ from the base in their cells, routing, fill, GDS, netlist, SPEF and
 Liberty, and the LEF pins and outline are the same. The top's ECO reads the
 partitions' ECO views.
 
-.. list-table:: State of each revision
+.. list-table:: State of each revision (clean make signoff run of 80ce33d)
    :header-rows: 1
 
    * - Level
      - Base
      - ECO
    * - ``crossbar``
-     - ``SIGNOFF PASS`` in the clean make signoff run of f758067, setup
-       +0.007 ps at SS, hold +5.1 ps at FF
-     - ``SIGNOFF PASS`` on that base, hold +0.9 ps at 10 ps, setup +2.0 ps,
-       1.87% of cells added or resized, largest move 0.81 um. Not run on the
-       rebuilt crossbar.
+     - ``SIGNOFF PASS``, setup +16.5 ps at SS, hold +4.5 ps at FF
+     - built and viewed; ``SIGNOFF OPEN`` on two port slews over 90 ps
+       (94.2 and 90.6 ps), setup +16.1 ps, hold +1.2 ps at 10 ps, 2.23% of
+       cells added or resized, largest move 1.890 um
    * - ``ingress``
-     - ``SIGNOFF OPEN`` in the same run
-     - detailed route not finished, no sign-off run, no views
+     - ``SIGNOFF FAIL``: setup +2.95 ps and hold +9.5 ps met; slews, router
+       markers, LVS shorts and clock slew open
+     - not built: its detailed route did not converge and was stopped
    * - ``quad``
-     - ``SIGNOFF FAIL`` in the same run
-     - Run on the crossbar's ECO views and the base ingress views. Slack and
-       electrical fail (setup -83.7 ps at SS, hold -85.7 ps in ``shift`` at
-       SS, 1,059 pins over 90 ps). No views.
+     - ``SIGNOFF FAIL``: setup +11.7 ps, hold +8.7 ps, routing, LVS, IR
+       drop and slews met; DRC inside an ingress copy, levels and the
+       outline goal open
+     - not built, since it reads the ingress's ECO views
 
-The ECO figures come from the record "Hold and transition ECO".
+The ECO figures come from the records "Hold and transition ECO" and "make
+signoff from a clean checkout".
 
 Hand-off views
 --------------
@@ -695,17 +696,9 @@ Open items
 
 The design is not signed off at the quad and the ingress as of this writing.
 The recorded sign-off figures (``runs/signoff.csv``) are those of the clean
-make signoff run of f758067 and of the crossbar's ECO.
-
-The crossbar, rebuilt on the partition budget pairs, had a whole sign-off run
-on its base database built with the flow of commit a2a4aa1. It passed
-every check but its record check, whose figures drifted from the recorded
-run (cell area 1,546.5 um² against 1,583.8 um²). Setup was +16.5 ps at SS and
-hold +4.5 ps at FF. That run has not yet been recorded with ``--record``.
-
-The rows down to flat timing carry the twelve rows of ``signoff/pending``,
-with its quad slack row split in two and the figures as each row gives them.
-The rows after it are open items that the list does not carry.
+make signoff run of 80ce33d. The rows down to the ECO revision carry the
+rows of ``signoff/pending`` with the figures as each row gives them; the
+rows after them are open items that the list does not carry.
 
 .. list-table::
    :header-rows: 1
@@ -718,89 +711,48 @@ The rows after it are open items that the list does not carry.
      - starting utilization
      - 27.1% of its rows against the specification's 50%. Three attempts at
        that width did not route, so the strip stays 13.5 um wide (DR-21).
-     - floorplan of the clean run of f758067
+     - clean make signoff run of 80ce33d
    * - ``quad``
      - outline goal
      - 70,433 um² (195.696 x 359.91 um) against 68,600 um², for the same reason
      - the same run
    * - ``ingress``
-     - setup
-     - -66.7 ps at SS (870 of 8,176 endpoints, 25.3 ns in all). Hold passes
-       at every corner, +8.9 ps at FF.
-     - the same run
-   * - ``ingress``
      - slew
-     - up to 144.7 ps at 146 pins at SS (23 at TT, 34 at FF) against 120 ps
+     - up to 233.5 ps at 97 pins at SS (13 at TT, 7 at FF) against 120 ps
      - the same run
    * - ``ingress``
-     - routing
-     - 1 router marker, M3 spacing at (73.79, 32.92) um between the regfile
-       rows
+     - routing and LVS
+     - 23 router markers at the north regfiles' edges (21 M4 shorts, one M4
+       spacing, one M2 short) and three LVS shorts from them
      - the same run
    * - ``ingress``
-     - clocks
-     - port skew 74.0 ps at one of 2,326 port registers against 55.5 ps, and
-       clock slew 124.3 ps at TT at 18 pins against 60 ps
+     - clock slew
+     - 73.4 ps at TT at two registers of one 94 um leaf net against 60 ps
      - the same run
    * - ``quad``
-     - output setup
-     - -19.4 ps at SS at 4 plane ready outputs (``hlth_rdy`` to ``pln0_rdy``)
-     - top trial of c23543b
-   * - ``quad``
-     - hold in ``shift``
-     - -67.1 ps at SS from ``scan_in[20]`` into the top's own chain
-     - the same trial
-   * - ``quad``
-     - slew
-     - 154.6 ps at ``scan_out[11]`` and 129.4 ps at ``scan_out[10]`` at SS
-     - the same trial
-   * - ``quad``
-     - clocks
-     - port skew 70.5 ps at SS at the ``axi_phase`` register against 55.6 ps,
-       and clock slew 62.1 ps at TT at one pin against 60 ps
-     - the same trial
-   * - ``quad``
-     - routing
-     - 2 M6 shorts between top nets and the band obstruction at
-       (128.904, 76.880) and (142.810, 78.800) um, in band 2
-     - the same trial
+     - DRC
+     - 4 M4.AUX.3 hits at (77.14, 254.11) um, the ingress's own router
+       markers inside ``u_ingress1``
+     - the same run
    * - ``quad``
      - levels
-     - the ingress run of the layout that the top reads ends
-       ``SIGNOFF OPEN``
-     - clean run of f758067
+     - the ingress run of the layout that the top reads ends ``SIGNOFF FAIL``
+     - the same run
    * - all
      - flat timing
-     - setup -112.4 ps at SS and hold -38.8 ps at FF across the hierarchy
+     - setup -29.9 ps at SS from the top's health lookup registers into the
+       ingress's clock-gate enables, hold -4.1 ps at FF at one link input
+       register; both meet the levels' port budgets
      - the same run
-   * - ``quad``
-     - IR drop
-     - not measured by the check with the partitions' currents on the
-       current grid (estimate 1.13%, 1.16%), and the IR split not run since
-       the clean run
-     - top trial of c23543b and the grid analysis
-   * - ``quad``
-     - changes after the trial
-     - a ready register for each plane (DR-31), the scan inputs in the hold
-       step for ``shift``, the south pins under the spine, and a balance step
-       that moves a port register more than 35 ps off the mean to a nearer
-       clock tap. Not yet routed or measured.
-     - none
-   * - ``ingress``
-     - whole run
-     - no whole sign-off run since the clean run of f758067, and the current
-       netlist and placement not routed to sign-off
-     - none
    * - ``crossbar``
-     - record
-     - the run of the a2a4aa1 flow above, not recorded
-     - that run
-   * - all
+     - ECO slews
+     - two port slews over 90 ps (94.2 and 90.6 ps)
+     - the same run
+   * - ``ingress``, ``quad``
      - ECO revision
-     - ingress ECO not routed, top ECO fails on mixed views, no ECO views of
-       the ingress or the top, the ECO of the rebuilt crossbar stopped at one
-       router marker
-     - see "Hold and transition ECO"
+     - the ingress's ECO route did not converge in three trials (the last
+       stopped at 5,911 violations), so neither has an ECO database or views
+     - the same run
    * - partitions
      - scan ports in ``func``
      - treated as false paths because ``scan_en`` is held low. Shown in

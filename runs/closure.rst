@@ -1046,9 +1046,11 @@ worst endpoint, the flow-table RAM's ``wd_in[30]``, could not be moved past
      - +12.1 ps
      - 25
 
-The ingress now takes the 20 ps margin. Whether the routed database keeps
-the gain was not seen before the whole ``make signoff`` below; the six pins
-left include the detour net above (189.5 ps).
+The ingress now takes the 20 ps margin. Routed, in the whole ``make
+signoff`` run of commit 80ce33d, the ingress met setup at +2.95 ps at SS
+(from -19.0 ps) with 97 slews at SS against 156 (make signoff record, "The
+run of commit 80ce33d"); the detour net above is still the worst
+(233.5 ps).
 
 Top port slews. Both rounds of the top's routed repair in run Q1 left
 ``scan_out[11]`` at 141.6 ps and ``scan_out[9]`` at 125.7 ps, while they

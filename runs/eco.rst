@@ -438,6 +438,47 @@ repair's route on the same database). The base's ``5_2_route.log``, from
 which "177 by its ninth" above was read, holds two detailed routes written
 at once, so that figure is not a reference.
 
+ECO revision in the make signoff run of 80ce33d
+-----------------------------------------------
+
+The crossbar's ECO gave the figures above again (both rounds kept, setup
++16.1 ps, hold +1.2 ps at 10 ps of uncertainty, 2.23% of the cells changed,
+largest move 1.890 um, ``SIGNOFF OPEN`` on the two port slews). The
+ingress's ECO route on the new base (setup +2.95 ps) stopped on DRT-1231
+after two rounds, started again, and stood at 5,911 violations after six
+rounds of the second attempt; it was stopped by process id, so the ingress
+and the top have no ECO database in that run (make signoff record, "The run
+of commit 80ce33d"). The router's failure to settle on the ingress is the
+open cause, shared with the routed repair (closure record).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Hold WNS at 10 ps
+     - Slews over 90 ps
+     - Setup WNS (base, ECO)
+     - Added and resized
+     - Largest move
+   * - crossbar
+     - +1.2 ps
+     - 2 (94.2 ps)
+     - +16.5 ps, +16.1 ps
+     - 2.23%
+     - 1.890 um
+   * - ingress
+     - not built
+     - not built
+     - +2.95 ps, not built
+     - not built
+     - not built
+   * - quad
+     - not built
+     - not built
+     - +11.7 ps, not built
+     - not built
+     - not built
+
 What failed or went unchecked
 -----------------------------
 

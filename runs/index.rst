@@ -782,6 +782,36 @@ something is linked in the last column.
      - not run
      - 
      - `Closure <closure.rst>`_
+   * - crossbar, make signoff
+     - 80ce33d, eight threads, clean clone
+     - final; whole sign-off run with ``--record`` (``SIGNOFF PASS``)
+     - +16.5
+     - 0
+     - +4.5
+     - 0
+     - 0
+     - 1,546.5 (cells)
+     - `make signoff <make_signoff.rst>`_
+   * - ingress, make signoff with the 20 ps margin on the global route
+     - 80ce33d, eight threads, clean clone
+     - final; whole sign-off run with ``--record`` (``SIGNOFF FAIL``)
+     - +2.95
+     - 0
+     - +9.5 (FF)
+     - 
+     - 23 (M4 at the north regfiles, one M2)
+     - 4,074.7 (cells)
+     - `make signoff <make_signoff.rst>`_
+   * - quad, make signoff
+     - 80ce33d, eight threads, clean clone
+     - final; whole sign-off run with ``--record`` (``SIGNOFF FAIL``)
+     - +11.7
+     - 0
+     - +8.7
+     - 0
+     - 0 markers; DRC 4 (inside an ingress copy)
+     - 3,344.2 (cells)
+     - `make signoff <make_signoff.rst>`_
 
 Layout pictures
 ---------------

@@ -314,3 +314,135 @@ What this run shows and does not show:
   crossbar signs off from a clean checkout.
 - The project's checks, flat timing and the IR split of this commit were
   not seen to end.
+
+The run of commit 80ce33d
+-------------------------
+
+``make -j3 signoff SIGNOFF_FLAGS=--record`` ran on a fresh clone of commit
+80ce33d beside the project's checkout, with an empty build folder under
+/var/cache, at eight flow threads a level and four for each ECO. It started
+at 23:05 and ended at 01:53 (2 h 48 min), with the summary below. The
+figures that ``--record`` wrote to ``runs/signoff.csv`` in the clone are
+committed. Nothing in the clone was edited while it ran; three processes
+of its ingress ECO were stopped by process id (below).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Setup at SS
+     - Hold
+     - Other misses
+   * - crossbar
+     - ``SIGNOFF PASS``, 26 checks pass
+     - +16.5 ps
+     - +4.5 ps
+     - none (cell area 1,546.5 um2, 4.63 mW)
+   * - ingress
+     - ``SIGNOFF FAIL``, 23 checks pass
+     - +2.95 ps (every corner and mode met)
+     - +9.5 ps (FF)
+     - slack fails only on its pending row, which nothing fails under any
+       more; electrical (97 slews at SS, worst 233.5 ps), routing (23
+       markers), LVS (three shorts), clock slew 73.4 ps at TT at two pins
+   * - quad
+     - ``SIGNOFF FAIL``, 25 checks pass
+     - +11.7 ps
+     - +8.7 ps
+     - electrical fails only on its pending row (no slew is over the
+       limit); DRC (4 M4.AUX.3 hits inside ``u_ingress1``), levels (the
+       ingress fails), die area (70,433 against 68,600 um2)
+
+The ingress's global route ended as probe m1 (+1.8 ps, 6 pins over the slew
+limit; closure record, "Ingress probes on the routed database of
+197191e"), and its detailed route took 46 minutes and left 19 markers after
+its 30th round (signoff counts 23). The 20 ps margin kept setup after
+routing: +2.95 ps at SS, where the ingress of 197191e missed by 19.0 ps.
+The worst path is ``g_vc[0].u_vc.cp[2]`` to ``g_vc[0].u_vc.cp[5]``. Slews
+fell from 156 to 97 pins at SS (worst 338.3 to 233.5 ps, still the detour
+net of ``g_vc[0].u_vc.d_plane[24][0]``).
+
+The top's routed repair kept its first round: setup from -63.6 ps (10
+endpoints, -417.4 ps in all) to +1.5 ps, slews from 119 to none, no
+router marker, 140 cells added and 8 resized (0.40%), largest move 1.30 um,
+10.9 minutes of detailed route; the second round found nothing to repair.
+The new port-driver pass sized ``scan_out[9]``'s port buffer to BUFx10
+(97.9 ps against the margin's 102 ps). No slew is over the limit in the
+top's sign-off run, so the two ``scan_out`` slews of run Q1 are gone and the
+pending row is removed. The DRC hits are M4 bends at (77.14, 254.11) um and
+beside it, inside the copy ``u_ingress1`` at the ingress's own router
+markers of VC 0 word 4.
+
+The project's own checks on the base: scan shift (24 chains), four-state
+reset, outline, hold buffers (ingress 4.76%, crossbar 4.62%), SLVT (ingress
+3.6%, crossbar 0.2%, top 0.6%) and the IR split (0.89%, 0.42%, 1.16%, 2.05%
+stacked) pass. Utilization fails on the crossbar's 27.1% (pending). Flat
+timing fails: setup -29.9 ps at SS in func mode (-151.8 ps in all) from the
+top's ``u_health.lookup_up[0]``, clocked at 801 ps, into clock-gate enables
+of ``u_ingress0`` clocked at 592 ps, and hold -4.1 ps at FF at
+``u_ingress3/u_rx.rx_sb[11]``; shift mode passes. The ingress-internal miss
+of run Q1 (-19.5 ps) is gone; these are paths between the top and the
+ingress that meet both levels' port budgets, so the budgets of the health
+lookup return and the link inputs do not cover the top's clock latency as
+built.
+
+ECO revision:
+
+- Crossbar: both rounds kept, its views written; its whole run is
+  ``SIGNOFF OPEN`` with 26 checks passing and two slews over 90 ps
+  (``hq_group[0]`` 94.2 ps, ``output1199/Y`` 90.6 ps), setup +16.1 ps,
+  hold +1.2 ps at 10 ps of uncertainty. Its share check passes (2.23%,
+  largest move 1.890 um).
+- Ingress: the ECO's route stopped on DRT-1231 after two rounds (37,327 and
+  11,041 violations), cleared the listed nets and started again: 37,351,
+  11,170, 8,251, 6,865, 6,357 and 5,911 violations after six rounds, at
+  about eight minutes a round beside the top's route. At 01:39 it was
+  stopped by process id, since its ten rounds could not have reached the
+  base's marker count and would have held the top's ECO past the time left.
+  The stage's retry loop then read the first attempt's DRT-1231 list and
+  started a third attempt, which was stopped too, with its make. A make of
+  the top's ECO then started the ingress's ECO stage again through its own
+  prerequisites and was stopped as well; why the top's ECO started although
+  its step checks the ingress ECO's status was not traced. The ingress and
+  top ECO steps are recorded as failed, their sign-off runs fail on missing
+  databases, and the ECO checks that read them (share of the ingress and
+  the top, hold buffers, SLVT, flat timing and the IR split on the ECO
+  revision) fail for the same reason.
+
+The target's own summary::
+
+    ingress: fail
+    crossbar: pass
+    quad: fail
+    scan-shift-sim: pass
+    four-state-sim: pass
+    check-utilization: fail
+    check-outline: pass
+    check-hold-buffers: pass
+    check-slvt: pass
+    flat-timing: fail
+    check-ir-split: pass
+    ingress-eco-flow: fail
+    crossbar-eco-flow: pass
+    quad-eco-flow: fail
+    ingress-eco: fail
+    crossbar-eco: open
+    quad-eco: fail
+    ingress-eco-share-eco: fail
+    crossbar-eco-share-eco: pass
+    quad-eco-share-eco: fail
+    check-hold-buffers-eco: fail
+    check-slvt-eco: fail
+    flat-timing-eco: fail
+    check-ir-split-eco: fail
+
+What this run shows and does not show:
+
+- Every base level is built from committed files alone to GDS and views,
+  and judged whole with ``--record``; the crossbar signs off, and the ingress
+  and the top meet setup and hold at every corner and mode in their own runs.
+- The pending rows ``ingress:slack`` and ``quad:electrical`` failed only
+  because nothing failed under them any more. They were removed after the
+  run, which was not repeated.
+- The ECO revisions of the ingress and the top were not built.
