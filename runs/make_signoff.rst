@@ -444,5 +444,8 @@ What this run shows and does not show:
   and the top meet setup and hold at every corner and mode in their own runs.
 - The pending rows ``ingress:slack`` and ``quad:electrical`` failed only
   because nothing failed under them any more. They were removed after the
-  run, which was not repeated.
+  run, which was not repeated. On the run's databases, ``signoff run
+  signoff/ingress.toml --only slack`` and ``signoff run signoff/quad.toml
+  --only electrical`` at commit 5f2c23c (each with its own ``--out``) then
+  pass.
 - The ECO revisions of the ingress and the top were not built.
