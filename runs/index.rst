@@ -818,7 +818,7 @@ Layout pictures
 
 The picture in the README and the two below were drawn by ``make pictures``
 (``scripts/layout_picture.py`` in KLayout) from the final GDS of the clean
-``make signoff`` run of commit f758067. The top's GDS already contains the
+``make signoff`` run of commit 80ce33d. The top's GDS already contains the
 partitions' layout, so nothing was merged in. The memories have no layout in
 the kit, and their abstracts' outlines are drawn at each instance.
 
