@@ -417,7 +417,8 @@ or their check bits is corrected. A double-bit error sets the poison bit of
 that flit only. Framing never depends on buffer contents, so packet lengths,
 head and tail bits and the plane choice are unaffected. ``ECC_CORR`` counts
 flits with a corrected error and no uncorrectable one, and ``ECC_UNCORR``
-counts poisoned flits. A flit that bypasses the buffer carries no error.
+counts flits poisoned by an uncorrectable buffer error. A flit that bypasses
+the buffer carries no error.
 
 ``ERR_INJ`` flips one or two bits of a flit as it is written into one VC
 buffer. While it is armed, that VC bypasses nothing, so the next flits of that
@@ -548,7 +549,7 @@ effect. Every register below is in the core domain.
      - ``ECC_UNCORR``
      - RW
      - 0
-     - poisoned flits on port n
+     - flits poisoned by an uncorrectable buffer error on port n
    * - 0x200 + 0x10 p
      - ``PKT_OUT``
      - RW
@@ -579,7 +580,7 @@ Where requests meet
        that rotates once per granting cycle breaks ties. Requesters that
        contend at every packet boundary therefore take turns, whatever the
        packet lengths and the grants on other planes. An eligible request
-       of a VC is granted before three further grants of its plane go to
+       of a VC is granted after at most three further grants of its plane to
        other requests of that VC.
    * - AXI write to ``HEALTH`` and a health update on a bit of that word in
        the same cycle
