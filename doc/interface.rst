@@ -205,10 +205,11 @@ flit's data bits [63:0] are the flow label. The sideband is:
      - user
      - carried unchanged
 
-On the plane side the quad forwards data and sideband unchanged, except that
-the head and tail bits always give the packet's real framing and the poison
-bit is set on a flit that the quad could not correct or did not receive (see
-`Link errors`_ and `Buffer errors and error injection`_).
+On the plane side the quad forwards data and sideband unchanged, with two
+exceptions. The head and tail bits always give the packet's real framing. A
+flit that the quad could not correct or did not receive has the poison bit set
+and may carry other data and user bits (see `Link errors`_ and
+`Buffer errors and error injection`_).
 
 Link credit protocol
 --------------------
@@ -357,7 +358,9 @@ result:
 - If every packet leaves the adaptive VC within ``H`` ticks of its arrival,
   an entry has expired at most ``2 x (IDLE_GAP + H) + 2`` ticks after its
   last-seen time. A dropped write-back (see `Where requests meet`_) restarts
-  this time for every entry of the port.
+  this time for every entry of the port. The bound holds while
+  ``IDLE_GAP + H`` is below 4,096 ticks. With a larger ``IDLE_GAP + H``,
+  entries may never expire.
 
 An empty or expired
 entry is given the healthy plane of lowest load. The load ranks first the
@@ -403,10 +406,11 @@ flow-table clear, and updates are then ignored. The health source replays its
 table when ``hlth_rdy`` rises. The table is also readable and writable through
 the ``HEALTH`` registers.
 
-An update in cycle t is used by every plane decision and front check whose
-head or packet reaches the quad's link pins at cycle t + 4 or later. A packet
-whose request was granted before the update still leaves on its plane, and a
-packet decided between cycle t and t + 4 may use either value.
+An update in cycle t is used by the plane decision of every head that
+reaches the link pins in cycle t + 4 or later. A packet whose head reaches the
+plane pins after cycle t + 11 leaves only on a plane that the update left up
+for its group, also when it was decided before the update. An earlier packet
+may still leave on a plane that the update took down.
 
 Buffer errors and error injection
 ---------------------------------
@@ -418,7 +422,8 @@ that flit only. Framing never depends on buffer contents, so packet lengths,
 head and tail bits and the plane choice are unaffected. ``ECC_CORR`` counts
 flits with a corrected error and no uncorrectable one, and ``ECC_UNCORR``
 counts flits poisoned by an uncorrectable buffer error. A flit that bypasses
-the buffer carries no error.
+the buffer carries no error. The data and user bits of a poisoned flit may be
+wrong, but its framing, length and group are kept.
 
 ``ERR_INJ`` flips one or two bits of a flit as it is written into one VC
 buffer. While it is armed, that VC bypasses nothing, so the next flits of that
