@@ -203,7 +203,7 @@ flit's data bits [63:0] are the flow label. The sideband is:
      - the flit's data is not to be trusted
    * - 15:14
      - user
-     - carried unchanged
+     - carried unchanged unless the flit is poisoned
 
 On the plane side the quad forwards data and sideband unchanged, with two
 exceptions. The head and tail bits always give the packet's real framing. A
@@ -286,9 +286,10 @@ in earlier cycles, whether they were stored or discarded.
 
 A cut packet still leaves the quad at its full length, because its head may
 already have been granted to a plane under cut-through. Flits after the cut
-are replaced by fill flits with zero data, the poison bit set and correct head
-and tail bits. The counter ``LINK_ERR`` of the port counts one for each
-discarded flit and one for each cut packet. A credit is returned for every
+are replaced by fill flits, which have zero data and a sideband of zeros
+apart from the poison bit and the tail bit of the last flit. The counter
+``LINK_ERR`` of the port counts one for each discarded flit and one for each
+cut packet. A credit is returned for every
 flit that arrived with a credit, whether it was stored or discarded, and none
 for a flit without credit. A fill flit uses no slot and no credit.
 
@@ -317,7 +318,11 @@ Plane outputs
   abandoned. Its flits are still read from the buffer and their link credits
   returned, but from the third cycle after the fall ``pln{p}_vld`` stays low
   for the rest of that packet, even if the ready rises again before its end.
+  Before the third cycle after the fall its flits may or may not be driven.
   Flits driven before then reach a plane in reset, which discards them.
+- A packet granted on plane p in the cycle after ``pln{p}_receiver_rdy``
+  falls is abandoned whole. None of its flits is driven, its link credits are
+  returned, and it is counted in neither ``DROP`` nor ``PKT_OUT``.
 - ``pln{p}_qdepth`` is ranked in plane choice only (see below).
 
 Plane choice
@@ -332,7 +337,8 @@ of a label ``L`` with seed ``S`` (register ``HASH_SEED``) is:
 - index ``= y[7:0] ^ y[15:8] ^ y[23:16] ^ y[31:24]``, tag ``= y[31:16]``
 
 The carries of the sum make the seed change which flows share an entry, not
-only where they land.
+only where they land. A write to ``HASH_SEED`` moves flows to other entries,
+so the flow-order rule does not hold across it.
 
 Time is counted in ticks of ``TIMER_DIV`` + 1 cycles on a 13-bit timer.
 Every adaptive head that finds a valid, unexpired entry writes the current
@@ -362,11 +368,12 @@ result:
   ``IDLE_GAP + H`` is below 4,096 ticks. With a larger ``IDLE_GAP + H``,
   entries may never expire.
 
-An empty or expired
-entry is given the healthy plane of lowest load. The load ranks first the
-number of the quad's read paths that hold or queue the plane and then the
-plane's reported ``pln{p}_qdepth``. Ties are broken in an order that differs
-by port and rotates. Ages are taken modulo the 13-bit timer, so an entry idle
+An empty or expired entry is given the healthy plane of lowest load. The load
+ranks first the number of the quad's read paths that hold or queue the plane
+and then the plane's reported ``pln{p}_qdepth``. Ties go to the first tied
+plane at or after plane (n + c) mod 4 in the order 0, 1, 2, 3, where c is a
+2-bit count that is 0 after a core reset and advances with each lowest-load
+pick of port n. Ages are taken modulo the 13-bit timer, so an entry idle
 for more than 8,192 ticks can look recent and keep its plane.
 
 The following rules are observable at the pins:
@@ -374,7 +381,8 @@ The following rules are observable at the pins:
 - Flow order. Packets of one flow (same port, label and VC) leave in the
   order they arrived. A flow's first departure on a new plane comes at least
   ``IDLE_GAP`` ticks after its last departure on the old plane, unless the
-  health of the flow's group changed on one of the two planes in between.
+  health of the flow's group changed on one of the two planes after that last
+  packet on the old plane arrived.
 - Health. A packet leaves only on a plane marked up for its group, apart from
   the window given under `Health table`_.
 - Collisions. A head whose entry is valid, unexpired and holds another tag
@@ -402,9 +410,9 @@ The health table holds one bit for each of 4 planes and 64 groups, 1 for up.
 Core reset sets every bit to 1. While ``hlth_rdy`` is high, a cycle with
 ``hlth_vld`` high writes ``hlth_up`` into the bit of ``hlth_plane`` and
 ``hlth_group``. ``hlth_rdy`` is low while the core is in reset and during the
-flow-table clear, and updates are then ignored. The health source replays its
-table when ``hlth_rdy`` rises. The table is also readable and writable through
-the ``HEALTH`` registers.
+flow-table clear, and updates are then ignored. It rises within 2 cycles of
+``lnk{n}_rdy``. The health source replays its table when ``hlth_rdy`` rises.
+The table is also readable and writable through the ``HEALTH`` registers.
 
 An update in cycle t is used by the plane decision of every head that
 reaches the link pins in cycle t + 4 or later. A packet whose head reaches the
@@ -433,6 +441,10 @@ the selected port and VC and then corrupts the next one, after which ``arm``
 clears. The flits counted are those that reach the link pins in the cycle in
 which ``s_axi_bvalid`` rises for the write or later.
 
+With double set and equal bit numbers, one bit is flipped. Word values 5 to 7
+and check-word bits 63:54 change nothing, and the shot still fires and clears
+``arm``.
+
 A write replaces a shot that has not fired. The old shot can still corrupt a
 flit that reaches the link pins two or more cycles before ``s_axi_bvalid``
 rises for the new write, but never a later one, and its hit does not clear
@@ -459,8 +471,10 @@ Reset behaviour
    * - ``rst_n`` high again
      - The flow tables are cleared (256 cycles). Then the ready outputs rise
        and the initial link credits follow.
+   * - AXI access in flight when ``rst_n`` falls
+     - Completes with OKAY or SLVERR. The reset undoes any write in it.
    * - AXI access while the core is in reset
-     - Completes with SLVERR and has no effect.
+     - Completes with SLVERR and has no effect, also outside the map.
    * - AXI access in the first cycles after ``rst_n`` rises
      - An access whose address arrives within 4 ``clk`` cycles of ``rst_n``
        rising either completes with SLVERR and no effect, or completes
@@ -481,10 +495,12 @@ AXI4-Lite registers
 
 The slave handles one access at a time. When a read and a write are both
 waiting, the order is free. Every register is a 32-bit word, and address bits
-1:0 are ignored. A write with ``wstrb`` other than ``4'hF`` returns
-SLVERR and has no effect. An address outside the map returns DECERR; a read
-of it returns 0. A write to a read-only register returns OKAY and has no
-effect. Every register below is in the core domain.
+1:0 are ignored. A write with ``wstrb`` other than ``4'hF`` returns SLVERR
+and has no effect, also outside the map. Any other access outside the map
+returns DECERR, and a read of it returns 0. A write to a read-only register
+returns OKAY and has no effect. Every register below is in the core domain. A
+write is in effect for every head that reaches the link pins in the cycle in
+which ``s_axi_bvalid`` rises for it or later.
 
 .. list-table::
    :header-rows: 1
@@ -559,16 +575,17 @@ effect. Every register below is in the core domain.
      - ``PKT_OUT``
      - RW
      - 0
-     - packets sent on plane p
+     - packets whose head flit was driven on plane p
    * - 0x300 + 8 p + 4 w
      - ``HEALTH``
      - RW
      - 0xFFFFFFFF
      - bit i is group 32 w + i of plane p (w = 0, 1)
 
-Counters are 32 bits and wrap. Any write to a counter clears it. Data bits of
-the check word in ``ERR_INJ`` are laid out as lane check bits 8 l + 7 : 8 l
-for lane l, sideband 47:32 and sideband check bits 53:48.
+Bits outside the listed fields read 0 and ignore writes. Counters are 32
+bits and wrap. Any write to a counter clears it. Data bits of the check word
+in ``ERR_INJ`` are laid out as lane check bits 8 l + 7 : 8 l for lane l,
+sideband 47:32 and sideband check bits 53:48.
 
 Where requests meet
 -------------------
