@@ -336,6 +336,8 @@ def fairness():
             c.axi_wr(health_addr(plane, word), 0xFFFF_FFFF)
     c.check_counters()
     c.check_credits()
+
+    escape_past_two_waits(c)
     return c
 
 
@@ -1253,6 +1255,56 @@ def plane_fail():
     c.check_counters()
     c.check_credits()
     return c
+
+
+# WAITING REQUESTS AND LOST PLANES
+
+def set_groups(c, groups):
+    """Mark each group up on its listed planes and down on the others."""
+    for group, planes in groups.items():
+        for plane in range(4):
+            c.health(plane, group, plane in planes)
+
+
+def stall_plane(c, rng, plane, vc, spender, group):
+    """Spend the 64 credits of one VC of a plane that returns none from then on."""
+    c.plane_cfg(plane, "withhold", 1)
+    c.wait(20)
+    start = c.event()
+    sent = c.event()
+    label = c.flow_label(rng, spender) if vc == 0 else label64(rng)
+    for i in range(4):
+        c.pkt(spender, vc, 16, group, label, exp_plane=plane, sync_event=start if i == 0 else 0,
+              post_event=sent if i == 3 else 0)
+    c.signal(start)
+    c.wait_event(sent, 2000)
+    c.wait(60)
+
+
+def escape_past_two_waits(c):
+    rng = random.Random(31)
+    port, spender, stalled, group = 1, 2, 0, 20
+    set_groups(c, {group: [stalled]})
+    stall_plane(c, rng, stalled, 0, spender, group)
+
+    # The two 2-flit packets fill both entries of the port's request queue while they wait, and the
+    # escape packets behind them must still leave at the zero-load latency.
+    first = len(c.packets)
+    start = c.event()
+    label = c.flow_label(rng, port)
+    c.pkt(port, 0, 2, group, label, exp_plane=stalled, sync_event=start)
+    c.pkt(port, 0, 2, group, label, exp_plane=stalled)
+    for wait, length in ((30, 2), (20, 9), (30, 16)):
+        c.pkt(port, 1, length, 2, label64(rng), wait_cycles=wait, max_wait=9)
+    c.signal(start)
+    c.wait(200)
+    c.check_delivered(first + 2, len(c.packets) - 1)
+
+    c.plane_cfg(stalled, "withhold", 0)
+    c.drain()
+    set_groups(c, {group: range(4)})
+    c.check_counters()
+    c.check_credits()
 
 
 # REQUEST QUEUED BEHIND A WAITING HEAD (DR-15)
