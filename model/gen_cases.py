@@ -965,6 +965,8 @@ def link_errors():
         c.health(plane, 10, True)
     c.check_credits()
     c.check_counters()
+
+    front_check_after_drop(c)
     return c
 
 
@@ -1258,6 +1260,8 @@ def plane_fail():
 
 
 # WAITING REQUESTS AND LOST PLANES
+# Escape packets of groups 9 and 12 have the planes that the health table leaves to the
+# adaptive packets of those groups, so each script runs on both VCs.
 
 def set_groups(c, groups):
     """Mark each group up on its listed planes and down on the others."""
@@ -1303,6 +1307,60 @@ def escape_past_two_waits(c):
     c.plane_cfg(stalled, "withhold", 0)
     c.drain()
     set_groups(c, {group: range(4)})
+    c.check_counters()
+    c.check_credits()
+
+
+def front_check_after_drop(c):
+    rng = random.Random(32)
+    port, spender = 2, 3
+    c.qdepth([0, 40, 40, 40])
+
+    # A waits for plane 1, B is dropped at its head, C loses plane 0 behind A
+    for vc in (0, 1):
+        set_groups(c, {9: [1], 12: []})
+        stall_plane(c, rng, 1, vc, spender, 9)
+        first = len(c.packets)
+        start = c.event()
+        labels = [c.flow_label(rng, port) if vc == 0 else label64(rng) for _ in range(3)]
+        c.pkt(port, vc, 8, 9, labels[0], exp_plane=1, sync_event=start)
+        c.pkt(port, vc, 5, 12, labels[1], no_plane="drop")
+        if vc == 0:
+            c.pkt(port, vc, 6, 22, labels[2], exp_plane=3)
+        else:
+            c.pkt(port, vc, 6, 14, labels[2], no_plane="drop")
+        c.signal(start)
+        c.wait(121)
+        if vc == 0:
+            for plane in range(3):
+                c.health(plane, 22, False)
+        else:
+            c.health(2, 14, False)
+        c.wait(213)
+        c.plane_cfg(1, "withhold", 0)
+        c.wait(100)
+        c.check_delivered(first, len(c.packets) - 1)
+        c.drain()
+        set_groups(c, {9: range(4), 12: range(4), 14: range(4), 22: range(4)})
+
+    # short A on plane 2 and no B, C at cycle 12
+    for length in (2, 3, 4):
+        set_groups(c, {9: [2]})
+        stall_plane(c, rng, 2, 0, spender, 9)
+        first = len(c.packets)
+        start = c.event()
+        c.pkt(port, 0, length, 9, c.flow_label(rng, port), exp_plane=2, sync_event=start)
+        c.pkt(port, 0, 6, 22, c.flow_label(rng, port), exp_plane=1, wait_cycles=12 - length)
+        c.signal(start)
+        c.wait(60)
+        c.health(0, 22, False)
+        c.wait(50)
+        c.plane_cfg(2, "withhold", 0)
+        c.wait(100)
+        c.check_delivered(first, len(c.packets) - 1)
+        c.drain()
+        set_groups(c, {9: range(4), 22: range(4)})
+    c.qdepth([None] * 4)
     c.check_counters()
     c.check_credits()
 
