@@ -967,6 +967,7 @@ def link_errors():
     c.check_counters()
 
     front_check_after_drop(c)
+    last_plane_lost_while_waiting(c)
     return c
 
 
@@ -1260,7 +1261,7 @@ def plane_fail():
 
 
 # WAITING REQUESTS AND LOST PLANES
-# Escape packets of groups 9 and 12 have the planes that the health table leaves to the
+# Escape packets of groups 9, 12, 17, 27 and 44 have the planes that the health table leaves to the
 # adaptive packets of those groups, so each script runs on both VCs.
 
 def set_groups(c, groups):
@@ -1361,6 +1362,34 @@ def front_check_after_drop(c):
         c.drain()
         set_groups(c, {9: range(4), 22: range(4)})
     c.qdepth([None] * 4)
+    c.check_counters()
+    c.check_credits()
+
+
+def last_plane_lost_while_waiting(c):
+    rng = random.Random(33)
+    port, spender = 0, 1
+
+    # A waits for plane 1, W loses its only plane behind it, D has none from the start
+    for vc in (0, 1):
+        set_groups(c, {17: [1], 27: [3], 44: []})
+        stall_plane(c, rng, 1, vc, spender, 17)
+        first = len(c.packets)
+        start = c.event()
+        labels = [c.flow_label(rng, port) if vc == 0 else label64(rng) for _ in range(3)]
+        c.pkt(port, vc, 4, 17, labels[0], exp_plane=1, sync_event=start)
+        c.pkt(port, vc, 6, 27, labels[1], no_plane="drop")
+        c.pkt(port, vc, 12, 44, labels[2], no_plane="drop")
+        c.signal(start)
+        c.wait(53)
+        for plane in range(4):
+            c.health(plane, 27, False)
+        c.wait(43)
+        c.plane_cfg(1, "withhold", 0)
+        c.wait(100)
+        c.check_delivered(first, len(c.packets) - 1)
+        c.drain()
+        set_groups(c, {17: range(4), 27: range(4), 44: range(4)})
     c.check_counters()
     c.check_credits()
 
