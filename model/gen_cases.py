@@ -336,6 +336,8 @@ def fairness():
             c.axi_wr(health_addr(plane, word), 0xFFFF_FFFF)
     c.check_counters()
     c.check_credits()
+
+    escape_past_two_waits(c)
     return c
 
 
@@ -963,6 +965,9 @@ def link_errors():
         c.health(plane, 10, True)
     c.check_credits()
     c.check_counters()
+
+    front_check_after_drop(c)
+    last_plane_lost_while_waiting(c)
     return c
 
 
@@ -1253,6 +1258,140 @@ def plane_fail():
     c.check_counters()
     c.check_credits()
     return c
+
+
+# WAITING REQUESTS AND LOST PLANES
+# Escape packets of groups 9, 12, 17, 27 and 44 have the planes that the health table leaves to the
+# adaptive packets of those groups, so each script runs on both VCs.
+
+def set_groups(c, groups):
+    """Mark each group up on its listed planes and down on the others."""
+    for group, planes in groups.items():
+        for plane in range(4):
+            c.health(plane, group, plane in planes)
+
+
+def stall_plane(c, rng, plane, vc, spender, group):
+    """Spend the 64 credits of one VC of a plane that returns none from then on."""
+    c.plane_cfg(plane, "withhold", 1)
+    c.wait(20)
+    start = c.event()
+    sent = c.event()
+    label = c.flow_label(rng, spender) if vc == 0 else label64(rng)
+    for i in range(4):
+        c.pkt(spender, vc, 16, group, label, exp_plane=plane, sync_event=start if i == 0 else 0,
+              post_event=sent if i == 3 else 0)
+    c.signal(start)
+    c.wait_event(sent, 2000)
+    c.wait(60)
+
+
+def escape_past_two_waits(c):
+    rng = random.Random(31)
+    port, spender, stalled, group = 1, 2, 0, 20
+    set_groups(c, {group: [stalled]})
+    stall_plane(c, rng, stalled, 0, spender, group)
+
+    # The two 2-flit packets fill both entries of the port's request queue while they wait, and the
+    # escape packets behind them must still leave at the zero-load latency.
+    first = len(c.packets)
+    start = c.event()
+    label = c.flow_label(rng, port)
+    c.pkt(port, 0, 2, group, label, exp_plane=stalled, sync_event=start)
+    c.pkt(port, 0, 2, group, label, exp_plane=stalled)
+    for wait, length in ((30, 2), (20, 9), (30, 16)):
+        c.pkt(port, 1, length, 2, label64(rng), wait_cycles=wait, max_wait=9)
+    c.signal(start)
+    c.wait(200)
+    c.check_delivered(first + 2, len(c.packets) - 1)
+
+    c.plane_cfg(stalled, "withhold", 0)
+    c.drain()
+    set_groups(c, {group: range(4)})
+    c.check_counters()
+    c.check_credits()
+
+
+def front_check_after_drop(c):
+    rng = random.Random(32)
+    port, spender = 2, 3
+    c.qdepth([0, 40, 40, 40])
+
+    # A waits for plane 1, B is dropped at its head, C loses plane 0 behind A
+    for vc in (0, 1):
+        set_groups(c, {9: [1], 12: []})
+        stall_plane(c, rng, 1, vc, spender, 9)
+        first = len(c.packets)
+        start = c.event()
+        labels = [c.flow_label(rng, port) if vc == 0 else label64(rng) for _ in range(3)]
+        c.pkt(port, vc, 8, 9, labels[0], exp_plane=1, sync_event=start)
+        c.pkt(port, vc, 5, 12, labels[1], no_plane="drop")
+        if vc == 0:
+            c.pkt(port, vc, 6, 22, labels[2], exp_plane=3)
+        else:
+            c.pkt(port, vc, 6, 14, labels[2], no_plane="drop")
+        c.signal(start)
+        c.wait(121)
+        if vc == 0:
+            for plane in range(3):
+                c.health(plane, 22, False)
+        else:
+            c.health(2, 14, False)
+        c.wait(213)
+        c.plane_cfg(1, "withhold", 0)
+        c.wait(100)
+        c.check_delivered(first, len(c.packets) - 1)
+        c.drain()
+        set_groups(c, {9: range(4), 12: range(4), 14: range(4), 22: range(4)})
+
+    # short A on plane 2 and no B, C at cycle 12
+    for length in (2, 3, 4):
+        set_groups(c, {9: [2]})
+        stall_plane(c, rng, 2, 0, spender, 9)
+        first = len(c.packets)
+        start = c.event()
+        c.pkt(port, 0, length, 9, c.flow_label(rng, port), exp_plane=2, sync_event=start)
+        c.pkt(port, 0, 6, 22, c.flow_label(rng, port), exp_plane=1, wait_cycles=12 - length)
+        c.signal(start)
+        c.wait(60)
+        c.health(0, 22, False)
+        c.wait(50)
+        c.plane_cfg(2, "withhold", 0)
+        c.wait(100)
+        c.check_delivered(first, len(c.packets) - 1)
+        c.drain()
+        set_groups(c, {9: range(4), 22: range(4)})
+    c.qdepth([None] * 4)
+    c.check_counters()
+    c.check_credits()
+
+
+def last_plane_lost_while_waiting(c):
+    rng = random.Random(33)
+    port, spender = 0, 1
+
+    # A waits for plane 1, W loses its only plane behind it, D has none from the start
+    for vc in (0, 1):
+        set_groups(c, {17: [1], 27: [3], 44: []})
+        stall_plane(c, rng, 1, vc, spender, 17)
+        first = len(c.packets)
+        start = c.event()
+        labels = [c.flow_label(rng, port) if vc == 0 else label64(rng) for _ in range(3)]
+        c.pkt(port, vc, 4, 17, labels[0], exp_plane=1, sync_event=start)
+        c.pkt(port, vc, 6, 27, labels[1], no_plane="drop")
+        c.pkt(port, vc, 12, 44, labels[2], no_plane="drop")
+        c.signal(start)
+        c.wait(53)
+        for plane in range(4):
+            c.health(plane, 27, False)
+        c.wait(43)
+        c.plane_cfg(1, "withhold", 0)
+        c.wait(100)
+        c.check_delivered(first, len(c.packets) - 1)
+        c.drain()
+        set_groups(c, {17: range(4), 27: range(4), 44: range(4)})
+    c.check_counters()
+    c.check_credits()
 
 
 # REQUEST QUEUED BEHIND A WAITING HEAD (DR-15)
