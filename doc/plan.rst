@@ -377,23 +377,33 @@ Each requester is the shared read path of one ingress and has a two-entry
 request queue in the crossbar. The ingress pushes the request of the packet
 at the front after its front check, and may push the next packet's request
 while the first waits or leaves. A request is popped when it is granted or
-rejected. An ingress never has more than two requests that are neither
-granted nor rejected, so the queue never overflows. A second request of the
-same VC needs a two-flit packet ahead of it, while a request of the other VC
-may always be the second. Without the queue, the request for packet B would
-go out only after A's grant came back, and back-to-back two-flit packets
-would leave the plane idle one cycle in three (DR-01).
+rejected. Each VC has at most two open requests, and a second one of the same
+VC needs a two-flit packet ahead of it. Without the queue, the request for
+packet B would go out only after A's grant came back, and back-to-back
+two-flit packets would leave the plane idle one cycle in three (DR-01).
 
-An escape request that arrives while the queue head is an adaptive request
-not granted in that cycle is placed ahead of it. An adaptive packet that
-waits for plane credits therefore never holds up the escape VC, which the
-bubble rule needs. The order within each VC is kept.
+An escape request is placed ahead of the adaptive request that would be the
+queue head after this cycle's pop. An adaptive request is pushed only when
+the queue then holds at most two requests. An escape request may also be
+pushed while two adaptive requests are open and the escape VC has none. If it
+finds both of them still in the queue, it takes the head, the first adaptive
+request becomes the successor and the second is dropped. The ingress keeps a
+copy of the queue, sees the same drop, and takes that packet back to its
+front check (a withdrawal, which is neither a grant nor a reject). An
+adaptive packet that waits for plane credits therefore never holds up the
+escape VC, which the bubble rule needs. The order within each VC is kept.
 
 Each queue's head and queued successor are checked against the health table
 in every cycle. The crossbar sends their plane and group to the spine, which
 selects the bit from its copy of the table, and the answer returns in the
 same cycle. The selects stand in the spine beside the table, so only 72 wires
 cross the crossbar edge instead of the whole table.
+A request that becomes the head straight from a push is trusted in its first
+cycle, because that lookup behind the partition pins would not fit the
+cycle. The ingress therefore pushes a request only while its own front check
+is at most two cycles old, and checks an older one again from the request
+pointer. A packet that waits behind another one is checked again every few
+cycles, so a stale result is never trusted.
 A queued request whose plane has gone down for its group is popped and
 answered with ``xb_reject``. In the cycle in which ``xb_reject`` is high and
 in the next one, the allocator rejects every head of that requester. This

@@ -30,6 +30,7 @@ module ing_merge
   input  logic                         xb_take,
   output logic [NUM_VCS-1:0]           vc_grant,
   output logic [NUM_VCS-1:0]           vc_reject,
+  output logic [NUM_VCS-1:0]           vc_withdraw,
   output logic [NUM_VCS-1:0]           vc_take,
   input  logic [NUM_VCS*DATA_W-1:0]    vc_stage_data,
   input  logic [NUM_VCS*SB_W-1:0]      vc_stage_sb,
@@ -47,22 +48,18 @@ module ing_merge
   logic [1:0] xq_left;
   logic [1:0] xq_vc_left;
   logic       jump;
+  logic       withdraw;      // an escape push displaces the second adaptive request
   logic [1:0] xq_count_d;
   logic [1:0] xq_vc_d;
 
   // OPEN REQUESTS
-  logic [1:0] open_count;    // requests neither granted nor rejected
-  logic [1:0] open_vc;
-  logic [1:0] open_short;
-  logic       drop_second;
-  logic       first_vc;
-  logic       first_short;
-  logic [1:0] open_left;
-  logic [1:0] open_after;
+  logic [1:0] open_count [NUM_VCS];  // requests neither granted, rejected nor withdrawn
+  logic [1:0] open_short [NUM_VCS];  // two-flit packets, oldest first
+  logic [1:0] open_left  [NUM_VCS];
+  logic [1:0] open_after [NUM_VCS];
+  logic [1:0] short_after [NUM_VCS];
+  logic [2:0] open_total;
   logic       push_short;
-  logic       rem_vc;
-  logic       rem_short;
-  logic       same_ok;
   logic [1:0] vc_ok;
 
   // LAUNCH
@@ -108,11 +105,12 @@ module ing_merge
   assign res_vc     = xq_vc[0];
   assign xq_left    = xq_count - 2'(resolved);
   assign xq_vc_left = resolved ? {1'b0, xq_vc[1]} : xq_vc;
-  assign jump       = push_d && esc_d && !resolved && xq_count != 2'd0 && !xq_vc[0];
+  assign jump       = push_d && esc_d && xq_left != 2'd0 && !xq_vc_left[0];
+  assign withdraw   = jump && xq_left == 2'd2;
 
   always_comb begin
     xq_vc_d    = xq_vc_left;
-    xq_count_d = xq_left + 2'(push_d);
+    xq_count_d = xq_left + 2'(push_d) - 2'(withdraw);
     if (push_d) begin
       if (jump) begin
         xq_vc_d = {xq_vc_left[0], 1'b1};
@@ -137,47 +135,57 @@ module ing_merge
   end
 
   // OPEN REQUESTS
-  // At most two requests are open. A second one of the same VC needs a
-  // two-flit packet ahead of it, as in a path of its own. One of the other VC
-  // may always join, so an escape packet can pass an adaptive one that waits
-  // for plane credits.
-  assign drop_second = resolved && open_count == 2'd2 && open_vc[0] != res_vc;
-  assign first_vc    = resolved && !drop_second ? open_vc[1] : open_vc[0];
-  assign first_short = resolved && !drop_second ? open_short[1] : open_short[0];
-  assign open_left   = open_count - 2'(resolved);
-  assign open_after  = open_left + 2'(req_push);
-  assign push_short  = req_len == LEN_W'(MIN_LEN);
-  assign rem_vc      = open_left == 2'd1 ? first_vc : req_esc;
-  assign rem_short   = open_left == 2'd1 ? first_short : push_short;
+  // Each VC keeps at most two open requests, and a second one needs a
+  // two-flit packet ahead of it, as in a path of its own. An adaptive request
+  // never takes a place that would leave no room in the queue. An escape
+  // request may always join while the escape VC has none open: if it then
+  // finds two adaptive requests waiting in the crossbar queue, it takes the
+  // head and the second adaptive request is withdrawn and requested again
+  // later. An adaptive packet that waits for plane credits therefore never
+  // holds up the escape VC.
+  assign push_short = req_len == LEN_W'(MIN_LEN);
 
-  assign same_ok  = open_after == 2'd0 || (open_after == 2'd1 && rem_short);
-  assign vc_ok[0] = same_ok || (open_after == 2'd1 && rem_vc);
-  assign vc_ok[1] = same_ok || (open_after == 2'd1 && !rem_vc);
+  for (genvar v = 0; v < NUM_VCS; v++) begin : g_open
+    logic res_here;
+    logic push_here;
+
+    assign res_here  = resolved && res_vc == 1'(v);
+    assign push_here = req_push && req_esc == 1'(v);
+    assign open_left[v]  = open_count[v] - 2'(res_here) - 2'(v == 0 && withdraw);
+    assign open_after[v] = open_left[v] + 2'(push_here);
+
+    always_comb begin
+      short_after[v] = open_short[v];
+      if (res_here) begin
+        short_after[v][0] = open_short[v][1];
+      end
+      if (push_here) begin
+        short_after[v][open_left[v][0]] = push_short;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        open_count[v] <= '0;
+      end else begin
+        open_count[v] <= open_after[v];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      open_short[v] <= short_after[v];
+    end
+  end
+
+  assign open_total = 3'(open_after[0]) + 3'(open_after[1]);
+  assign vc_ok[0] = open_total == 3'd0 || (open_total == 3'd1 && (open_after[0] == 2'd0 || short_after[0][0]));
+  assign vc_ok[1] = (open_total <= 3'd1 && (open_after[1] == 2'd0 || short_after[1][0]))
+                 || (open_after[0] == 2'd2 && open_after[1] == 2'd0);
 
   assign push_ok[1] = vc_ok[1];
   assign push_ok[0] = vc_ok[0] && !(esc_push_want && vc_ok[1]);
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      open_count <= '0;
-    end else begin
-      open_count <= open_after;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (open_left == 2'd0) begin
-      open_vc[0]    <= req_esc;
-      open_short[0] <= push_short;
-    end else begin
-      open_vc[0]    <= first_vc;
-      open_short[0] <= first_short;
-    end
-    if (open_left != 2'd2) begin
-      open_vc[1]    <= req_esc;
-      open_short[1] <= push_short;
-    end
-  end
+  assign vc_withdraw = {1'b0, withdraw};
 
   // GRANT ROUTING
   assign vc_grant  = {xb_grant && res_vc, xb_grant && !res_vc};
@@ -209,9 +217,10 @@ module ing_merge
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!(resolved && xq_count == 2'd0));
-      assert (!(resolved && open_count == 2'd0));
-      assert (!(req_push && open_left == 2'd2));
-      assert (!(push_d && xq_left == 2'd2));
+      assert (!(resolved && open_count[res_vc] == 2'd0));
+      assert (!(withdraw && open_count[0] != 2'd2));
+      assert (open_after[0] <= 2'd2 && open_after[1] <= 2'd2);
+      assert (!(push_d && !jump && xq_left == 2'd2));
       assert (!(&vc_push));
     end
   end

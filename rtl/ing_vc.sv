@@ -51,6 +51,7 @@ module ing_vc
   output logic [GROUP_W-1:0]           push_group,
   input  logic                         xb_grant,
   input  logic                         xb_reject,
+  input  logic                         xb_withdraw,  // second open request displaced by an escape push
   input  logic                         xb_take,
   output logic [DATA_W-1:0]            launch_data,
   output logic [SB_W-1:0]              launch_sb,
@@ -68,6 +69,7 @@ module ing_vc
   localparam int DESC_AW = 5;
   localparam int PTR_W   = DESC_AW + 1;
   localparam int WORDS   = LANES + 1;
+  localparam int CHECK_LIFE = 3;  // cycles a front check result may wait for its push
 
   // DESCRIPTORS
   logic [LEN_W-1:0]    d_len   [DESC_N];
@@ -173,7 +175,11 @@ module ing_vc
   logic                rem_short;
   logic                allowed;
   logic                hold;
-  logic [1:0]          checks_in_flight;
+  logic                c1_rq;
+  logic                c2_rq;
+  logic [2:0]          chk_age [4];   // cycles since the check of each descriptor slot modulo 4
+  logic                r_stale;
+  logic                recheck;
 
   // DESCRIPTOR WRITES
   always_ff @(posedge clk) begin
@@ -394,7 +400,7 @@ module ing_vc
   // Checks run up to three packets ahead of the request pointer. The health
   // bits come back two edges after the start, and the result is written into
   // the descriptor before the packet may be requested.
-  assign flush   = xb_reject;
+  assign flush   = xb_reject || xb_withdraw;
   assign ahead   = cp - rq;
   assign c_ready = cp != wp && d_decided[cp[DESC_AW-1:0]] && ahead < PTR_W'(3) && !hold && !flush;
   assign c_skip  = c_ready && d_drop[cp[DESC_AW-1:0]];
@@ -407,8 +413,8 @@ module ing_vc
       c1_vld <= 1'b0;
       c2_vld <= 1'b0;
     end else begin
-      c1_vld <= chk_start;
-      c2_vld <= c1_vld && !flush;
+      c1_vld <= chk_start && !recheck;
+      c2_vld <= c1_vld && !flush && !recheck;
     end
   end
 
@@ -422,7 +428,22 @@ module ing_vc
   end
 
   assign s_plane  = d_plane[c2_index];
-  assign chk_done = c2_vld && !flush;
+  assign chk_done = c2_vld && !flush && !recheck;
+
+  // CHECK AGE
+  // The crossbar trusts a request that reaches an empty queue for its first
+  // cycle, so a check result may be pushed only while it is at most
+  // CHECK_LIFE cycles old. An older one is checked again from the request
+  // pointer. The window of checked packets never spans more than four slots.
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 4; i++) begin
+      if (chk_done && c2_index[1:0] == 2'(i)) begin
+        chk_age[i] <= '0;
+      end else if (chk_age[i] != '1) begin
+        chk_age[i] <= chk_age[i] + 3'd1;
+      end
+    end
+  end
 
   if (ESCAPE) begin : g_escape
     assign chk_plane = s_plane;
@@ -529,21 +550,25 @@ module ing_vc
   // first is a two-flit packet, the one case where waiting for its grant
   // would leave a gap on the plane.
   assign resolved  = xb_grant || xb_reject;
-  assign ug_after  = ug - 2'(resolved);
+  assign ug_after  = ug - 2'(resolved) - 2'(xb_withdraw);
   assign rem_short = ug == 2'd2 && resolved ? ug_short[1] : ug_short[0];
   assign allowed   = !hold && !flush && (ug_after == 2'd0 || (ug_after == 2'd1 && rem_short));
 
-  assign checks_in_flight = 2'(c1_vld) + 2'(c2_vld);
-  assign r_checked   = rq != cp && ahead > PTR_W'(checks_in_flight);
+  // A packet counts as checked once no check of its own is in flight.
+  assign c1_rq       = c1_vld && c1_index == rq[DESC_AW-1:0];
+  assign c2_rq       = c2_vld && c2_index == rq[DESC_AW-1:0];
+  assign r_checked   = rq != cp && !c1_rq && !c2_rq;
   assign r_gone      = (wp - lp) < (wp - rq);
   assign r_skip      = r_checked && d_drop[rq[DESC_AW-1:0]] && r_gone && !hold && !flush;
-  assign normal_want = r_checked && !d_drop[rq[DESC_AW-1:0]] && allowed;
+  assign r_stale     = chk_age[rq[1:0]] >= 3'(CHECK_LIFE);
+  assign normal_want = r_checked && !d_drop[rq[DESC_AW-1:0]] && !r_stale && allowed;
   assign direct_want = dec_vld && !dec_drop && rq == cp && rq[DESC_AW-1:0] == dec_index && !c1_vld && !c2_vld && allowed;
   assign push_want   = normal_want || direct_want;
   assign push        = push_want && push_ok;
   assign push_plane  = direct_want ? dec_plane : d_plane[rq[DESC_AW-1:0]];
   assign push_len    = d_len[rq[DESC_AW-1:0]];
   assign push_group  = d_group[rq[DESC_AW-1:0]];
+  assign recheck     = r_checked && !d_drop[rq[DESC_AW-1:0]] && r_stale && !hold && !flush;
 
   // OUTSTANDING REQUESTS
   always_ff @(posedge clk) begin
@@ -569,7 +594,8 @@ module ing_vc
 
   // CHECK AND REQUEST POINTERS
   // A rejected packet goes back to the front check. Any younger request still
-  // queued in the crossbar must be rejected as well before checks resume.
+  // queued in the crossbar must be rejected as well before checks resume. A
+  // withdrawn request and a stale check go back to the front check alone.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cp <= '0;
@@ -579,6 +605,11 @@ module ing_vc
         cp <= ug_ptr[0];
         rq <= ug_ptr[0];
       end
+    end else if (xb_withdraw) begin
+      cp <= ug_ptr[1];
+      rq <= ug_ptr[1];
+    end else if (recheck) begin
+      cp <= rq;
     end else begin
       cp <= cp + PTR_W'(chk_start || c_skip || (push && direct_want));
       rq <= rq + PTR_W'(push || r_skip);
@@ -595,6 +626,7 @@ module ing_vc
       assert (held <= (BUF_AW+1)'(BUF_DEPTH));
       assert (!(alloc && desc_full));
       assert (!(resolved && ug == 2'd0));
+      assert (!(xb_withdraw && (ug != 2'd2 || resolved || ESCAPE)));
       assert (!(xb_grant && hold));
     end
   end

@@ -123,6 +123,7 @@ module ingress
   logic [NUM_VCS*GROUP_W-1:0]    vc_group;
   logic [NUM_VCS-1:0]            vc_grant;
   logic [NUM_VCS-1:0]            vc_reject;
+  logic [NUM_VCS-1:0]            vc_withdraw;
   logic [NUM_VCS-1:0]            vc_take;
   logic [NUM_VCS*DATA_W-1:0]     vc_launch_data;
   logic [NUM_VCS*SB_W-1:0]       vc_launch_sb;
@@ -277,6 +278,7 @@ module ingress
       .push_group (vc_group[v*GROUP_W +: GROUP_W]),
       .xb_grant   (vc_grant[v]),
       .xb_reject  (vc_reject[v]),
+      .xb_withdraw(vc_withdraw[v]),
       .xb_take    (vc_take[v]),
       .launch_data(vc_launch_data[v*DATA_W +: DATA_W]),
       .launch_sb  (vc_launch_sb[v*SB_W +: SB_W]),
@@ -311,6 +313,7 @@ module ingress
     assign req_esc     = 2'b10;
     assign vc_grant    = xb_grant;
     assign vc_reject   = xb_reject;
+    assign vc_withdraw = '0;
     assign vc_take     = xb_take;
     assign launch_data = vc_launch_data;
     assign launch_sb   = vc_launch_sb;
@@ -366,6 +369,7 @@ module ingress
       .xb_take      (xb_take[0]),
       .vc_grant     (vc_grant),
       .vc_reject    (vc_reject),
+      .vc_withdraw  (vc_withdraw),
       .vc_take      (vc_take),
       .vc_stage_data(vc_stage_data),
       .vc_stage_sb  (vc_stage_sb),
