@@ -438,13 +438,20 @@ module ing_vc
     logic [PLANE_W-1:0] next_plane;
     logic [PTR_W-1:0]   probe_ptr;   // first packet allocated after the probe started
     logic [TS_W-1:0]    probe_time;
+    logic [TS_W-1:0]    probe_end;   // tick at which the probe completed
+    logic [TS_W-1:0]    probe_age;
     logic               wait_vld;
     logic [TS_W-1:0]    wait_start;
     logic [TS_W-1:0]    wait_end;
+    logic [TS_W-1:0]    wait_age;
     logic [TS_W-1:0]    ck_time;
     logic               probe_done;
     logic               probe_seen;  // launch pointer has reached the probe
+    logic               probe_old;
+    logic               wait_old;
     logic               promote;
+    logic               slot_free;
+    logic               store;
 
     // NEXT HEALTHY PLANE
     // A packet whose plane went down takes the next healthy plane after it,
@@ -464,24 +471,36 @@ module ing_vc
 
     // DRAIN CHECKPOINT
     // A probe completes once every packet allocated before it has left the
-    // launch register. A completed probe waits one gap and then becomes the
-    // checkpoint: every head decided before the probe started has been gone
-    // for at least a gap. A checkpoint is dropped at half the timer range,
-    // before its age could wrap. The launch pointer steps by one, so it meets
-    // the probe pointer exactly, and the meeting is kept until the probe is
-    // taken.
+    // launch register. A completed probe waits until its completion tick is
+    // one gap old and then becomes the checkpoint: every head decided before
+    // the probe started has been gone for at least a gap. The launch pointer
+    // steps by one, so it meets the probe pointer exactly, and the meeting is
+    // kept until the probe is taken.
+    //
+    // Ages are 13-bit differences. A probe is discarded, and a running one
+    // restarted, once its start is 4,096 ticks old. The checkpoint is kept
+    // until its age reaches 8,191 ticks, because the next promotion can take
+    // up to twice the gap plus a packet's stay. It is dropped there before
+    // its age wraps.
     //
     // A head whose write-back was dropped is in no entry's last-seen time, so
     // the checkpoint and the waiting probe are discarded and a probe is
     // started that covers it. No entry expires until that probe has aged.
+    assign probe_age  = now - probe_time;
+    assign wait_age   = now - wait_start;
+    assign probe_old  = probe_age[TS_W-1];
+    assign wait_old   = wait_age[TS_W-1];
     assign probe_done = probe_seen || lp == probe_ptr;
-    assign promote    = wait_vld && TS_W'(now - wait_end) >= TS_W'(idle_gap);
+    assign promote    = wait_vld && !wait_old && TS_W'(now - wait_end) >= TS_W'(idle_gap);
+    assign slot_free  = !wait_vld || promote || wait_old;
+    assign store      = probe_done && slot_free && !probe_old;
     assign ck_age     = now - ck_time;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         probe_ptr  <= '0;
         probe_time <= '0;
+        probe_end  <= '0;
         probe_seen <= 1'b0;
         wait_vld   <= 1'b0;
         wait_start <= '0;
@@ -498,20 +517,26 @@ module ing_vc
         if (promote) begin
           ck_valid <= 1'b1;
           ck_time  <= wait_start;
-        end else if (ck_age[TS_W-1]) begin
+        end else if (&ck_age) begin
           ck_valid <= 1'b0;
         end
-        if (probe_done && (!wait_vld || promote)) begin
+
+        if (store) begin
           wait_vld   <= 1'b1;
           wait_start <= probe_time;
-          wait_end   <= now;
+          wait_end   <= probe_seen ? probe_end : now;
+        end else if (slot_free) begin
+          wait_vld <= 1'b0;
+        end
+
+        if (store || probe_old) begin
           probe_ptr  <= wp;
           probe_time <= now;
           probe_seen <= 1'b0;
         end else begin
           probe_seen <= probe_done;
-          if (promote) begin
-            wait_vld <= 1'b0;
+          if (!probe_seen) begin
+            probe_end <= now;
           end
         end
       end
