@@ -23,7 +23,7 @@ module ing_head
   output logic [PLANE_W-1:0]           dec_plane,
   output logic                         dec_drop,
   output logic                         collision,
-  output logic                         wb_lost,      // an adaptive head's write-back gave way to a read
+  output logic                         wb_lost,      // a write-back was dropped for want of a port cycle
   output logic [TS_W-1:0]              now,
   output logic                         ready
 );
@@ -55,7 +55,20 @@ module ing_head
   logic                 rd_req;
   logic                 wb_req;
   logic                 wb_need;
+  logic                 pick_used;
+  logic                 wb_write;
   logic [31:0]          wb_word;
+  logic                 pending_vld;
+  logic                 pending_pick;   // pending word records a new plane
+  logic [FT_AW-1:0]     pending_addr;
+  logic [31:0]          pending_word;
+  logic                 pending_write;
+  logic                 pending_load;
+  logic                 read_is_wb;
+  logic                 read_is_pending;
+  logic                 wb_is_pending;
+  logic                 forward;
+  logic [31:0]          entry_word;
 
   // FLOW HASH
   // The seed enters ahead of a sum, so its carries change which labels share an entry.
@@ -115,17 +128,33 @@ module ing_head
   end
 
   // FLOW TABLE PORT
-  // A head accepted right after another head (the first one cut after one
-  // flit) reads in the cycle of the first one's write-back. The read wins and
-  // the write-back is skipped, so the port never sees two operations.
+  // The read always takes the port. A write-back that meets a read waits in
+  // the pending register and is written in the next cycle without a read,
+  // ahead of any newer write-back, which then waits in its place.
   assign rd_req = h2_vld && !h2_vc;
-  assign wb_req = h3_vld && !h3_vc && wb_need && !rd_req;
-  assign wb_lost = h3_vld && !h3_vc && rd_req;
+  assign wb_req = h3_vld && !h3_vc && wb_need;
 
-  assign ram_en    = !ready || rd_req || wb_req;
-  assign ram_wr    = !ready || wb_req;
-  assign ram_addr  = !ready ? walk_addr : (rd_req ? h2_ft : h3_ft);
-  assign ram_wdata = wb_word & {32{ready}};
+  assign read_is_wb      = h2_ft == h3_ft;
+  assign read_is_pending = h2_ft == pending_addr;
+  assign wb_is_pending   = h3_ft == pending_addr;
+
+  assign pending_write = ready && !rd_req && pending_vld;
+  assign wb_write      = ready && !rd_req && !pending_vld && wb_req;
+
+  // A second one-flit cut that comes before two cycles without an adaptive
+  // head finds the pending register taken, and one write-back is dropped. A
+  // new plane is kept over a time refresh. Of two new planes the newer is
+  // kept, unless the read in that cycle is of the older one's entry. The flag
+  // does not wait for wb_need, which keeps the decision out of the checkpoint
+  // logic, so a head without a write-back can restart the checkpoint too.
+  assign wb_lost      = rd_req && pending_vld && h3_vld && !h3_vc && !wb_is_pending;
+  assign pending_load = wb_req && (rd_req ? !wb_lost || !pending_pick || (pick_used && !read_is_pending)
+                                          : pending_vld);
+
+  assign ram_en    = !ready || rd_req || pending_write || wb_write;
+  assign ram_wr    = !ready || pending_write || wb_write;
+  assign ram_addr  = !ready ? walk_addr : (rd_req ? h2_ft : (pending_vld ? pending_addr : h3_ft));
+  assign ram_wdata = (!ready || pending_vld) ? (pending_word & {32{ready}}) : wb_word;
 
   flow_ram u_flow_ram (
     .clk  (clk),
@@ -135,6 +164,28 @@ module ing_head
     .wdata(ram_wdata),
     .rdata(ram_rdata)
   );
+
+  // PENDING WRITE-BACK
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending_vld <= 1'b0;
+      forward     <= 1'b0;
+    end else begin
+      pending_vld <= pending_load || (pending_vld && rd_req);
+      forward     <= rd_req && (pending_load ? read_is_wb : pending_vld && read_is_pending);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pending_load) begin
+      pending_pick <= pick_used;
+      pending_addr <= h3_ft;
+      pending_word <= wb_word;
+    end
+  end
+
+  // The compare is made in the read cycle, so the decision sees one select.
+  assign entry_word = forward ? pending_word : ram_rdata;
 
   // PLANE DECISION
   logic                 e_valid;
@@ -149,14 +200,13 @@ module ing_head
   logic                 pick_found;
   logic [PLANE_W-1:0]   next_plane;
   logic                 next_found;
-  logic                 pick_used;
   logic [PLANE_W-1:0]   esc_plane;
   logic [PLANE_W-1:0]   pick_offset;
 
-  assign e_valid = ram_rdata[31];
-  assign e_plane = ram_rdata[30:29];
-  assign e_time  = ram_rdata[28:16];
-  assign e_tag   = ram_rdata[15:0];
+  assign e_valid = entry_word[31];
+  assign e_plane = entry_word[30:29];
+  assign e_time  = entry_word[28:16];
+  assign e_tag   = entry_word[15:0];
 
   // EXPIRY
   // The entry was last seen before the checkpoint's probe started, so every
@@ -240,7 +290,7 @@ module ing_head
   // CHECKS
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(rd_req && wb_req));
+      assert (!(rd_req && ram_wr));
       assert (!(head_vld && !ready));
     end
   end
