@@ -757,7 +757,8 @@ def link_errors():
     c.check_counters()
 
     # HEAD AFTER ONE FLIT
-    # X is cut by Y's head one cycle later. Y reads the table and X's write-back is dropped.
+    # X is cut by Y's head one cycle later. Y reads the table in the cycle of X's write-back, which
+    # waits a cycle and is forwarded to Y's read of the same entry, so Y collides with X's new entry.
     c.axi_wr(REG_TIMER_DIV, 0)
     c.axi_wr(REG_IDLE_GAP, 64)
     table = FlowTable(0, 64, 0)
@@ -793,12 +794,12 @@ def link_errors():
     ly = colliding_label(lx, 0, label64(rng))
     used.add(flow_hash(ly, 0)[0])
     e = c.event()
-    head(lx, 1, ranking, 0, write_back=False, nflits=1, chain=True, sync_event=e)
+    head(lx, 1, ranking, 0, nflits=1, chain=True, sync_event=e)
     head(ly, 2, ranking, 1)
     c.signal(e)
     wait(30)
 
-    # An escape head reads no table, so the cut head keeps its write-back and a collider finds it.
+    # An escape head reads no table, so the cut head's write-back meets no read.
     lx2 = fresh_label()
     lz = colliding_label(lx2, 0, label64(rng))
     e = c.event()
@@ -815,13 +816,13 @@ def link_errors():
     c.signal(e)
     wait(33)
 
-    # X now collides with Y's entry, past the gap since its own packet left
+    # X finds its own entry, which Y's collisions refreshed without moving it
     e = c.event()
     head(lx, 1, ranking, 0, sync_event=e)
     c.signal(e)
     wait(30)
-    assert [p.exp_plane for p in c.packets[-7:]] == [0, 2, 0, 4, 2, 0, 2]
-    assert [p.collision for p in c.packets[-7:]] == [0, 0, 0, 0, 0, 1, 1]
+    assert [p.exp_plane for p in c.packets[-7:]] == [0, 2, 0, 4, 2, 0, 0]
+    assert [p.collision for p in c.packets[-7:]] == [0, 1, 0, 0, 1, 1, 0]
     for plane in (0, 1, 3):
         c.health(plane, 2, True)
     c.axi_wr(REG_TIMER_DIV, 255)
