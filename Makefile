@@ -43,7 +43,29 @@ ci-early: ingress-ci crossbar-synth quad-synth
 ci-floorplan: ingress-ci
 	$(MAKE) --no-print-directory ingress-check-bad INGRESS_ODB=$(INGRESS_RESULTS)/3_3_place_gp.odb
 
-ci: cases-check ci-bench ci-mutants ci-early ci-floorplan
+# RESET DOMAINS
+# Each flop that a reset pin sets or clears asynchronously, and the state its output reaches in
+# the flattened RTL. The bad inputs are a load and a memory write enabled under such a reset, and
+# a design description that does not exist.
+RESET_DOMAIN_CASE = $(CASE_INPUTS)/reset_domain_load
+
+.PHONY: check-reset-domains reset-domains-bad
+check-reset-domains:
+	python3 scripts/check_reset_domains.py --design designs/quad.json --out $(CHECKS)/reset_domains
+
+reset-domains-bad:
+	mkdir -p $(CHECK_CASES)
+	if python3 scripts/check_reset_domains.py --design $(RESET_DOMAIN_CASE)/design.json \
+	  --out $(CHECK_CASES)/reset_domain_load > $(CHECK_CASES)/reset_domain_load.log; then \
+	  echo "a load enabled under an asynchronously asserted reset passed"; exit 1; fi
+	grep -qP "^cfg_rst_sync_n\tregister\tsetting\\[7:0\\]\t" $(CHECK_CASES)/reset_domain_load/report.txt
+	grep -qP "^cfg_rst_sync_n\tmacro input\tu_ram\\.we_in\t" $(CHECK_CASES)/reset_domain_load/report.txt
+	if python3 scripts/check_reset_domains.py --design $(RESET_DOMAIN_CASE)/missing.json \
+	  --out $(CHECK_CASES)/reset_domain_missing > $(CHECK_CASES)/reset_domain_missing.log; then \
+	  echo "a missing design description passed"; exit 1; fi
+	grep -q "^FAIL no design description" $(CHECK_CASES)/reset_domain_missing.log
+
+ci: cases-check ci-bench ci-mutants ci-early ci-floorplan check-reset-domains reset-domains-bad
 
 # HAND-OFF VIEWS
 # GDS, LEF, Liberty at each corner, netlist, SPEF and SDC of every level and both revisions:
@@ -65,7 +87,7 @@ SIGNOFF_STATE  = build/signoff-make
 FINAL_CHECKS = CHECK_INGRESS_ODB=$(INGRESS_RESULTS)/6_final.odb CHECK_CROSSBAR_ODB=$(CROSSBAR_RESULTS)/6_final.odb \
                CHECK_QUAD_ODB=$(QUAD_RESULTS)/6_final.odb
 OWN_CHECKS   = scan-shift-sim four-state-sim check-utilization check-outline check-hold-buffers \
-               check-slvt flat-timing
+               check-slvt flat-timing check-reset-domains
 
 .PHONY: signoff-ingress signoff-crossbar signoff-quad signoff-own-checks
 signoff-ingress: ingress-views
