@@ -117,8 +117,10 @@ module quad
   // CLOCKS AND RESETS
   logic axi_clk;
   logic core_rst_n;
+  logic core_rst_sync_n;
   logic axi_rst_axi_n;
   logic axi_rst_core_n;
+  logic axi_channel_clear;
 
   // AXI ACCESS
   logic        axi_req_toggle;
@@ -197,16 +199,18 @@ module quad
 
   // CLOCKS AND RESETS
   top_clocks u_clocks (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .axi_rst_n      (axi_rst_n),
-    .scan_en        (scan_en),
-    .test_mode      (test_mode),
-    .axi_clk        (axi_clk),
-    .core_rst_n     (core_rst_n),
-    .axi_rst_axi_n  (axi_rst_axi_n),
-    .axi_rst_core_n (axi_rst_core_n),
-    .axi_phase      (axi_phase)
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .axi_rst_n         (axi_rst_n),
+    .scan_en           (scan_en),
+    .test_mode         (test_mode),
+    .axi_channel_clear (axi_channel_clear),
+    .axi_clk           (axi_clk),
+    .core_rst_n        (core_rst_n),
+    .core_rst_sync_n   (core_rst_sync_n),
+    .axi_rst_axi_n     (axi_rst_axi_n),
+    .axi_rst_core_n    (axi_rst_core_n),
+    .axi_phase         (axi_phase)
   );
 
   // SCAN
@@ -217,6 +221,8 @@ module quad
   top_axi_slave u_axi (
     .axi_clk         (axi_clk),
     .axi_rst_n       (axi_rst_axi_n),
+    .axi_rst_core_n  (axi_rst_core_n),
+    .channel_clear   (axi_channel_clear),
     .s_axi_awvalid   (s_axi_awvalid),
     .s_axi_awready   (s_axi_awready),
     .s_axi_awaddr    (s_axi_awaddr),
@@ -248,6 +254,7 @@ module quad
   top_regs u_regs (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .rst_sync_n      (core_rst_sync_n),
     .axi_rst_n       (axi_rst_core_n),
     .req_toggle      (axi_req_toggle),
     .req_write       (axi_req_write),

@@ -1,4 +1,4 @@
-// Reset synchronizer: asynchronous assertion, release after two clock edges.
+// Reset synchronizers: release, and for reset_sync_plain also assertion, after two clock edges.
 module reset_sync (
   input  logic clk,
   input  logic async_rst_n,
@@ -24,6 +24,31 @@ module reset_sync (
     .RESETN (1'b1),
     .SETN   (async_rst_n),
     .QN     (sync_rst_n)
+  );
+
+endmodule
+
+module reset_sync_plain (
+  input  logic clk,
+  input  logic async_rst_n,
+  output logic sync_rst_n
+);
+
+  logic stage1_qn;  // inverse of the first stage
+
+  // STAGES
+  // Plain flops, so the output never changes between clock edges. The two
+  // inverting outputs cancel.
+  DFFHQNx1_ASAP7_75t_R u_sync_stage1 (
+    .CLK (clk),
+    .D   (async_rst_n),
+    .QN  (stage1_qn)
+  );
+
+  DFFHQNx1_ASAP7_75t_R u_sync_stage2 (
+    .CLK (clk),
+    .D   (stage1_qn),
+    .QN  (sync_rst_n)
   );
 
 endmodule

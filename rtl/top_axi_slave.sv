@@ -1,7 +1,9 @@
 // AXI4-Lite slave front end on axi_clk, one access at a time.
 module top_axi_slave (
   input  logic        axi_clk,
-  input  logic        axi_rst_n,  // released on axi_clk
+  input  logic        axi_rst_n,       // released on axi_clk
+  input  logic        axi_rst_core_n,  // asserted and released on clk
+  output logic        channel_clear,   // channel state at its reset value
 
   // AXI4-LITE SLAVE
   input  logic        s_axi_awvalid,
@@ -66,7 +68,6 @@ module top_axi_slave (
       write_accept <= 1'b0;
       read_accept <= 1'b0;
       busy <= 1'b0;
-      req_toggle <= 1'b0;
       read_turn <= 1'b0;
       s_axi_bvalid <= 1'b0;
       s_axi_rvalid <= 1'b0;
@@ -87,7 +88,6 @@ module top_axi_slave (
 
       if (write_handshake || read_handshake) begin
         busy <= 1'b1;
-        req_toggle <= !req_toggle;
       end else if (done) begin
         busy <= 1'b0;
       end
@@ -105,6 +105,20 @@ module top_axi_slave (
       end
     end
   end
+
+  // REQUEST TOGGLE
+  // The toggle is cleared by the same copy of the AXI reset that clears
+  // ack_toggle in the register file, so a reset never shows as a request.
+  always_ff @(posedge axi_clk) begin
+    if (!axi_rst_core_n) begin
+      req_toggle <= 1'b0;
+    end else if (write_handshake || read_handshake) begin
+      req_toggle <= !req_toggle;
+    end
+  end
+
+  assign channel_clear = !write_accept && !read_accept && !busy && !req_toggle && !read_turn
+                         && !s_axi_bvalid && !s_axi_rvalid;
 
   // REQUEST CAPTURE
   always_ff @(posedge axi_clk) begin

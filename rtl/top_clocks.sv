@@ -5,10 +5,12 @@ module top_clocks (
   input  logic axi_rst_n,
   input  logic scan_en,
   input  logic test_mode,
+  input  logic axi_channel_clear,  // AXI channel state at its reset value
   output logic axi_clk,
-  output logic core_rst_n,      // rst_n released on clk
-  output logic axi_rst_axi_n,   // axi_rst_n released on axi_clk
-  output logic axi_rst_core_n,  // axi_rst_n released on clk
+  output logic core_rst_n,         // rst_n released on clk
+  output logic core_rst_sync_n,    // core_rst_n asserted and released on clk
+  output logic axi_rst_axi_n,      // axi_rst_n released on axi_clk
+  output logic axi_rst_core_n,     // axi_rst_n asserted and released on clk
   output logic axi_phase
 );
 
@@ -23,7 +25,15 @@ module top_clocks (
     .sync_rst_n  (core_rst_n)
   );
 
-  reset_sync u_axi_rst_core_sync (
+  // The synchronous copy of the core reset follows core_rst_n rather than the
+  // pin. It is then never released before the registers that a write loads.
+  reset_sync_plain u_core_rst_clean_sync (
+    .clk         (clk),
+    .async_rst_n (core_rst_n),
+    .sync_rst_n  (core_rst_sync_n)
+  );
+
+  reset_sync_plain u_axi_rst_core_sync (
     .clk         (clk),
     .async_rst_n (axi_rst_n),
     .sync_rst_n  (axi_rst_core_n)
@@ -36,11 +46,11 @@ module top_clocks (
   );
 
   // DIVIDER
-  // The hold takes effect one edge late on purpose. Whatever the phase, at
-  // least one axi_clk edge then reaches the AXI logic while its reset is
-  // asserted, so its outputs are cleared before the clock stops.
+  // Neither the hold nor the phase has a reset, and both may power up in any
+  // state. The divider therefore stops only once the AXI channel state has
+  // reached its reset value, and until then axi_clk edges clear it.
   always_ff @(posedge clk) begin
-    divider_hold <= !core_rst_n && !axi_rst_core_n;
+    divider_hold <= !core_rst_sync_n && !axi_rst_core_n && axi_channel_clear;
   end
 
   always_ff @(posedge clk) begin

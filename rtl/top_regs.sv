@@ -3,8 +3,9 @@ module top_regs
   import altamaha_pkg::*;
 (
   input  logic clk,
-  input  logic rst_n,      // core reset
-  input  logic axi_rst_n,  // AXI reset released on clk
+  input  logic rst_n,       // core reset
+  input  logic rst_sync_n,  // core reset asserted and released on clk
+  input  logic axi_rst_n,   // AXI reset asserted and released on clk
 
   // REQUEST FROM THE AXI FRONT END
   input  logic        req_toggle,
@@ -98,9 +99,11 @@ module top_regs
 
   // HANDSHAKE
   // A request is served at the first clk edge that sees the toggle differ.
-  // Copying the toggle at that edge stops a second execution.
+  // Copying the toggle at that edge stops a second execution. The loads and
+  // the response are gated only by reset copies that change at clk edges, so
+  // a reset pin falling inside a cycle cannot load part of a word.
   assign pending = axi_rst_n && (req_toggle != ack_toggle);
-  assign write_ok = pending && rst_n && req_write && req_strobe_full && hit;
+  assign write_ok = pending && rst_sync_n && req_write && req_strobe_full && hit;
 
   always_ff @(posedge clk) begin
     if (!axi_rst_n) begin
@@ -108,7 +111,7 @@ module top_regs
       ack_resp <= RESP_OKAY;
     end else if (pending) begin
       ack_toggle <= req_toggle;
-      if (!rst_n) begin
+      if (!rst_sync_n) begin
         ack_resp <= RESP_SLVERR;
       end else if (req_write && !req_strobe_full) begin
         ack_resp <= RESP_SLVERR;
