@@ -47,7 +47,7 @@ reason = "scan flops are swapped and stitched by the flow after synthesis"
 scheme = "reset"
 from = ["rst_n", "axi_rst_n"]
 modes = ["func"]
-reason = "outside reset pins, asserted asynchronously and released through two-stage synchronizers"
+reason = "outside reset pins, asserted asynchronously; each reaches only two-stage synchronizers, and axi_rst_n also feeds a plain one on clk for the register file"
 
 [[crossing]]
 scheme = "static"
