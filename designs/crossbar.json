@@ -38,6 +38,7 @@
       "rtl/ingress.sv",
       "rtl/quad.sv",
       "rtl/reset_sync.sv",
+      "rtl/reset_sync_plain.sv",
       "rtl/secded_dec.sv",
       "rtl/secded_enc.sv",
       "rtl/top_axi_slave.sv",

@@ -35,6 +35,7 @@
       "rtl/crossbar.sv",
       "rtl/quad.sv",
       "rtl/reset_sync.sv",
+      "rtl/reset_sync_plain.sv",
       "rtl/top_axi_slave.sv",
       "rtl/top_clocks.sv",
       "rtl/top_health.sv",

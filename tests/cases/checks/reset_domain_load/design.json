@@ -2,6 +2,7 @@
   "top": "reset_domain_load",
   "files": [
     "rtl/reset_sync.sv",
+    "rtl/reset_sync_plain.sv",
     "tests/cases/checks/reset_domain_load/reset_domain_load.sv"
   ],
   "reset": {
