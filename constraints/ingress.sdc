@@ -33,10 +33,9 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The regfiles and the flow-table RAM have only a typical view, so they take twice the derate.
-set macro_cells [get_lib_cells {*/fakeregfile_64x64 */fakeram7_256x32}]
-set_timing_derate -early 0.90 -cell_delay $macro_cells
-set_timing_derate -late 1.10 -cell_delay $macro_cells
+# The flow reads copies of this file from its results folders, so the macro derates are
+# sourced from the project root and not from beside this file.
+source constraints/macro_derate.sdc
 
 # ELECTRICAL
 set_max_transition 120 [current_design]

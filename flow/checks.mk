@@ -160,17 +160,19 @@ ir-split-bad:
 
 # FLAT TIMING
 # Every level's final netlist and SPEF, at the slow and the fast corner in both modes, under the
-# top's SDC.
+# top's SDC and the ingress's macro derates.
 FLAT_INGRESS_DIR  ?= $(VIEWS_DIR)/ingress
 FLAT_CROSSBAR_DIR ?= $(VIEWS_DIR)/crossbar
 FLAT_QUAD_DIR     ?= $(VIEWS_DIR)/quad
+FLAT_SDC           = constraints/quad.sdc
+FLAT_MACRO_SDC     = constraints/macro_derate.sdc
 
 .PHONY: flat-timing
 flat-timing:
 	mkdir -p $(CHECKS)
 	failed=""; \
 	for mode in func shift; do for corner in slow fast; do \
-	  FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_OUT=$(CHECKS)/flat FLAT_SDC=constraints/quad.sdc \
+	  FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_OUT=$(CHECKS)/flat FLAT_SDC=$(FLAT_SDC) FLAT_MACRO_SDC=$(FLAT_MACRO_SDC) \
 	  FLAT_INGRESS=$(FLAT_INGRESS_DIR)/ingress.v FLAT_INGRESS_SPEF=$(FLAT_INGRESS_DIR)/ingress.spef \
 	  FLAT_CROSSBAR=$(FLAT_CROSSBAR_DIR)/crossbar.v FLAT_CROSSBAR_SPEF=$(FLAT_CROSSBAR_DIR)/crossbar.spef \
 	  FLAT_QUAD=$(FLAT_QUAD_DIR)/quad.v FLAT_QUAD_SPEF=$(FLAT_QUAD_DIR)/quad.spef \

@@ -7,6 +7,7 @@
 #   FLAT_QUAD     FLAT_INGRESS     FLAT_CROSSBAR       final netlists
 #   FLAT_QUAD_SPEF FLAT_INGRESS_SPEF FLAT_CROSSBAR_SPEF  parasitics of the corner
 #   FLAT_SDC      the top's SDC
+#   FLAT_MACRO_SDC the derates of the memory macros, which the top's SDC leaves at 5%
 #   FLAT_OUT      report folder
 # The script stops with an error on any missing input, so a run that cannot
 # be made never reads as a pass.
@@ -72,6 +73,7 @@ read_spef -path u_crossbar [need_file FLAT_CROSSBAR_SPEF]
 set ::env(SIGNOFF_MODE) $mode
 set ::clock_tree_built 1
 read_sdc [need_file FLAT_SDC]
+read_sdc [need_file FLAT_MACRO_SDC]
 set_propagated_clock [all_clocks]
 
 # CHECKS
