@@ -7,12 +7,6 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
-name = "*"
-modes = ["func"]
-input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
-
-[[timing.port]]
 name = "in_data*"
 modes = ["func"]
 input_ns = [0.0, 0.8]
@@ -91,6 +85,14 @@ output_ns = [0.0, 0.85]
 name = "scan_out*"
 modes = ["func"]
 output_ns = [0.0, 0.61]
+
+# Other functional ports. The first entry that matches a port binds, so this one must follow
+# the named budgets above, or none of them is judged.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
 
 [[timing.port]]
 name = "*"
