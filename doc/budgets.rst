@@ -5,7 +5,9 @@ The ingress and the crossbar are hardened on their own, so every partition
 port carries a delay for the part of its path that lies outside the block.
 All figures are for the slow corner in the functional mode, in ps, and count
 from the mean clock arrival at the registers, as the quad's own budgets do.
-Minimum delays are 0 ps throughout, as the specification's limits require.
+Minimum delays are 0 ps except at the ingress's link inputs, which are
+derived under Ingress ports. The ECO revision of each partition is signed
+off against the same budgets as its base.
 
 Every partition port is driven from a register or captured into one. A path
 between two partitions is therefore the sender's own part (clock-to-output
