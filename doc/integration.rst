@@ -147,8 +147,8 @@ falls half a ``clk`` period later (``-edges {1 2 5}`` in the SDC).
 cycle that ends with a rising edge of ``axi_clk``. The chip's AXI master runs
 on ``clk``. It samples ``axi_phase`` before a ``clk`` edge, treats that edge
 as an AXI edge when the sample is 1, and drives and samples ``s_axi_*`` only
-at AXI edges. While both resets are asserted the divider is held, so
-``axi_phase`` stays low and no AXI edge occurs. In ``shift`` the gate is held
+at AXI edges. Once both resets are asserted and the AXI channel has been
+cleared, the divider is held, and ``axi_phase`` stays low with no AXI edge. In ``shift`` the gate is held
 open by ``test_mode`` and the AXI logic runs on ``clk``.
 
 The quad builds its own clock tree and balances it against the partitions'
@@ -189,8 +189,9 @@ Resets and ready outputs
      - the AXI4-Lite channel logic only
 
 Both resets are asserted asynchronously and released through two-stage
-synchronizers: ``rst_n`` on ``clk``, ``axi_rst_n`` on ``axi_clk``, and
-``axi_rst_n`` on ``clk`` for the divider. Each must be held low for at least
+synchronizers: ``rst_n`` on ``clk`` and ``axi_rst_n`` on ``axi_clk`` from the
+kit's asynchronous set/reset flop, and ``axi_rst_n`` and the core reset on
+``clk`` from plain flops, for the divider and the register handshake. Each must be held low for at least
 four ``clk`` cycles. Their input delay of 560 ps counts from the clock edge at
 the ``clk`` pin and not from the mean register arrival. They have no hold or
 removal check, and the wire to the synchronizers is bounded to one ``clk``

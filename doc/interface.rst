@@ -49,7 +49,9 @@ and samples ``s_axi_*`` only at AXI edges.
 
 Both resets are asserted asynchronously and released through two-stage
 synchronizers, so a reset must be held low for at least four ``clk`` cycles.
-The ``axi_clk`` divider keeps running unless both resets are low together.
+The ``axi_clk`` divider stops only while both resets are low and the AXI
+channel logic has been cleared, so ``axi_phase`` can still pulse for a few
+cycles after both resets fall.
 
 Modes: ``func`` has ``test_mode`` = 0 and ``scan_en`` = 0. ``shift`` has
 ``test_mode`` = 1 and ``scan_en`` = 1, at 100 MHz, and shifts the 24 scan
@@ -356,8 +358,9 @@ next probe starts at once, or when the waiting probe has been taken, since
 only one completed probe waits at a time. A waiting probe that completed at
 least ``IDLE_GAP`` ticks ago becomes the checkpoint, and an entry has expired
 when its last-seen tick is earlier than the tick at which the checkpoint's
-probe started. A checkpoint older than 4,096 ticks is discarded. As a
-result:
+probe started. A probe whose start is 4,096 ticks old is discarded, and a
+running one starts again. A checkpoint is discarded when its age reaches
+8,191 ticks. As a result:
 
 - An entry never expires within ``IDLE_GAP`` ticks of the departure of a
   packet that was counted in it.
@@ -474,7 +477,9 @@ Reset behaviour
    * - AXI access in flight when ``rst_n`` falls
      - Completes with OKAY or SLVERR. The reset undoes any write in it.
    * - AXI access while the core is in reset
-     - Completes with SLVERR and has no effect, also outside the map.
+     - Completes with SLVERR and has no effect, also outside the map. An
+       access that the core serves within 2 cycles of ``rst_n`` falling can
+       complete with OKAY instead, and the reset undoes its write.
    * - AXI access in the first cycles after ``rst_n`` rises
      - An access whose address arrives within 4 ``clk`` cycles of ``rst_n``
        rising either completes with SLVERR and no effect, or completes
@@ -623,12 +628,13 @@ Where requests meet
      - See Collisions under `Plane choice`_.
    * - A head in the cycle after a head that was cut after one flit
      - The second head is accepted. If it is adaptive, it reads the flow
-       table in that cycle and the first head's write-back is dropped, so the
-       first flow's entry keeps its old value. The port's expiry checkpoint
-       is then discarded and a new probe starts, so no entry of the port
-       expires until every packet held at that moment has been gone for a
-       gap. An escape head does not read the table, so the write-back is
-       kept.
+       table in that cycle and the first head's write-back is written in the
+       next cycle without a read, so both heads see the first head's entry.
+       If a second such cut follows before two cycles pass without an
+       adaptive head, one write-back is dropped (a new plane is kept over a
+       time refresh). The port's expiry checkpoint is then discarded and a
+       new probe starts, so no entry of the port expires until every packet
+       held at that moment has been gone for a gap.
 
 Performance
 -----------

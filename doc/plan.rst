@@ -199,17 +199,19 @@ A head needs one read and one write. The read is at E3 and the write-back at
 E4. Packets are at least two flits long, so the next head of the port
 normally reads at E5 at the earliest and a later head of the same flow reads
 the entry after it was written. The exception is a head cut after its first
-flit by a head in the next cycle. The second head is accepted and reads at
-the edge of the first head's write-back. The read takes the port and the
-write-back is dropped, so the first flow's entry keeps its old value. An
-escape head reads no table, so after it the write-back is kept. An assertion
-in the head pipeline fires on a read and a write-back in the same cycle.
+flit by a head in the next cycle. The second head reads in the cycle of the
+first head's write-back. The read takes the port, and the write-back waits in
+a one-entry pending register until the next cycle without a read. A read of
+the waiting entry is given the pending word, and a later write-back of the
+same entry replaces it. An assertion in the head pipeline fires on a read and
+a write in the same cycle.
 
-The dropped write-back has a cost. When the cut head was given a new plane,
-its packet leaves on that plane but no entry records it, so the next head of
-its flow can take another plane within the idle gap. The flow-order rule in
-"Altamaha-XBAR quad: ports and registers" does not list this case, and the
-flow-table model under "Protocol models" shows it.
+A write-back is still dropped when a second such cut comes before two cycles
+without an adaptive head, and a new plane is then kept over a time refresh.
+When both waiting write-backs give a new plane, the flow whose plane is
+dropped can take another plane within the idle gap. This breaks the
+flow-order rule of "Altamaha-XBAR quad: ports and registers" and is an open
+defect of the design.
 
 An adaptive head is decided at E4 from the entry, the four health bits of its
 group and the plane load figures:
@@ -258,10 +260,12 @@ departures with a drain checkpoint on the adaptive VC:
   checkpoint's start tick, which is compared as ages (``now - last_seen``
   greater than ``now - start``). Its packets were then allocated before the
   probe started and have been gone for at least a gap.
-- A checkpoint whose age reaches 4,096 ticks is dropped, so that the age
-  compare never wraps. Until the next one arrives no entry expires.
-- When an adaptive head's write-back gives way to the read of a head that
-  follows a one-flit cut, that head is in no entry's last-seen time. The
+- A running or waiting probe whose start is 4,096 ticks old is discarded, and
+  a running one starts again. A checkpoint is dropped when its age reaches
+  8,191 ticks, so that the age compare never wraps. While ``IDLE_GAP`` + H is
+  below 4,096 ticks the next checkpoint always arrives first.
+- When a write-back is dropped because the pending register is taken, its
+  head is in no entry's last-seen time. The
   checkpoint and the waiting probe are discarded, including a probe promoted
   in the same cycle, and a probe starts that covers it, so no entry expires
   while its packet could still be queued.
@@ -274,7 +278,7 @@ covers every packet that used it. The bounds that follow are given in "Plane
 choice" of "Altamaha-XBAR quad: ports and registers". An entry expires at the
 earliest one gap after its last packet left, and at the latest about two gaps
 plus twice the time a packet spends in the VC after its last-seen time. The
-mechanism costs three time registers, two pointers and a compare, against
+mechanism costs five time registers, two pointers and a few compares, against
 four queue counters, five time registers and a detour mark per descriptor in
 the earlier version.
 
@@ -591,10 +595,14 @@ Resets
      - the AXI4-Lite channel logic only
 
 Both resets are asserted asynchronously at the pin and released through
-two-stage synchronizers built from the kit's asynchronous set/reset flop.
-There are three: ``rst_n`` on ``clk``, ``axi_rst_n`` on ``axi_clk``, and
-``axi_rst_n`` on ``clk`` for the divider. ASAP7 scan flops have no reset pin,
-so every other register has a synchronous reset from a synchronizer output.
+two-stage synchronizers. There are four. ``rst_n`` on ``clk`` and
+``axi_rst_n`` on ``axi_clk`` use the kit's asynchronous set/reset flop.
+``axi_rst_n`` on ``clk`` and a second copy of the core reset on ``clk`` use
+plain flops, so they are asserted and released at ``clk`` edges. They drive
+the divider and the register handshake, whose write enables load state that
+the AXI reset does not clear, so they must never change inside a cycle. ASAP7
+scan flops have no reset pin, so every other register has a synchronous reset
+from a synchronizer output.
 
 A core reset alone does the following:
 
@@ -638,10 +646,11 @@ No port accepts a transfer while the logic behind it is in reset:
      - register file (core)
      - SLVERR from the front end, nothing passed to the core
 
-The divider runs whenever ``clk`` runs and is held only while both resets are
-asserted. The hold takes effect one edge late, so that the AXI logic sees at
-least one ``axi_clk`` edge in reset and clears its outputs before its clock
-stops.
+The divider is held only while both resets are asserted and the AXI channel
+state is at its reset value. Until then ``axi_clk`` runs, and its edges clear
+the channel whatever state it powered up in. The AXI side's request toggle is
+cleared by the clocked copy of the AXI reset, so an AXI reset never looks
+like a new request to the register file.
 
 The cycle counts at the pins (ready low within 3 cycles, ready up within 300
 cycles of release, the SLVERR window of 4 cycles after release) are given
