@@ -68,7 +68,7 @@
       "+test=link_errors",
       "+test=plane_fail",
       "+test=collisions",
-      "+test=registers",
+      "+test=registers +verilator+rand+reset+2 +verilator+seed+19",
       "+test=flows4 +scan_noise"
     ],
     "timescale": "1ns/1ps"

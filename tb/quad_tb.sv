@@ -206,6 +206,53 @@ module quad_tb;
     end
   end
 
+  // AXI RESPONSES
+  // Sampled a quarter cycle after the drive point of every AXI edge, from power-up on. A reset may
+  // take two AXI edges to clear the slave, and it abandons every transfer in flight.
+  int aw_accepted, w_accepted, ar_accepted;
+  int b_taken, r_taken;
+  int axi_reset_edges;
+
+  initial begin
+    aw_accepted = 0;
+    w_accepted = 0;
+    ar_accepted = 0;
+    b_taken = 0;
+    r_taken = 0;
+    axi_reset_edges = 0;
+    forever begin
+      int writes_due, reads_due;
+      @(negedge clk);
+      #(period_ns / 4.0);
+      if (axi_phase === 1'b1) begin
+        writes_due = (aw_accepted < w_accepted ? aw_accepted : w_accepted) - b_taken;
+        reads_due = ar_accepted - r_taken;
+        if (axi_rst_n !== 1'b1) begin
+          axi_reset_edges++;
+          if (axi_reset_edges > 2 && {s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid} !== 5'b0)
+            fail($sformatf("AXI edge %0d of axi_rst_n: awready %b wready %b arready %b bvalid %b rvalid %b",
+                           axi_reset_edges, s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid));
+          aw_accepted = 0;
+          w_accepted = 0;
+          ar_accepted = 0;
+          b_taken = 0;
+          r_taken = 0;
+        end else begin
+          axi_reset_edges = 0;
+          if (s_axi_bvalid !== 1'b0 && writes_due <= 0)
+            fail($sformatf("s_axi_bvalid is %b at an AXI edge with no write response due", s_axi_bvalid));
+          if (s_axi_rvalid !== 1'b0 && reads_due <= 0)
+            fail($sformatf("s_axi_rvalid is %b at an AXI edge with no read response due", s_axi_rvalid));
+          if (s_axi_awvalid && s_axi_awready === 1'b1) aw_accepted++;
+          if (s_axi_wvalid && s_axi_wready === 1'b1) w_accepted++;
+          if (s_axi_arvalid && s_axi_arready === 1'b1) ar_accepted++;
+          if (s_axi_bvalid === 1'b1 && s_axi_bready) b_taken++;
+          if (s_axi_rvalid === 1'b1 && s_axi_rready) r_taken++;
+        end
+      end
+    end
+  end
+
   // AXI4-LITE MASTER
   localparam logic [1:0] RESP_OKAY = 2'b00, RESP_SLVERR = 2'b10, RESP_DECERR = 2'b11;
   localparam int AXI_TIMEOUT = 400;
@@ -811,6 +858,7 @@ module quad_tb;
     axi_rst_n = 0;
     cyc = 0;
     errors = 0;
+    finished = 0;
     armed = 0;
     n_pkt = 0;
     core_epoch = 0;
@@ -900,9 +948,10 @@ module quad_tb;
     // power-on reset, both domains
     repeat (4) @(negedge clk);
     armed = 1;
-    repeat (6) @(negedge clk);
-    rst_n = 1;
+    repeat (2) @(negedge clk);
     axi_rst_n = 1;
+    @(negedge clk);
+    rst_n = 1;
     core_in_reset = 0;
     core_release_at = cyc;
 
