@@ -963,6 +963,8 @@ def link_errors():
         c.health(plane, 10, True)
     c.check_credits()
     c.check_counters()
+
+    lost_pick(c, rng)
     return c
 
 
@@ -1749,7 +1751,191 @@ def collisions():
     c.drain()
     c.check_counters()
     c.check_credits()
+
+    expiry_late(c, rng)
+    expiry_early(c, rng)
     return c
+
+
+# FLOW TABLE: EXPIRY BOUNDS AND A PICK LOST TO A ONE-FLIT CUT (DR-04)
+
+def unused_labels(c, rng, port, count):
+    used = {flow_hash(p.label, 0)[0] for p in c.packets if p.port == port}
+    labels = []
+    for _ in range(count):
+        labels.append(label_with_new_index(0, used, label64(rng)))
+        used.add(flow_hash(labels[-1], 0)[0])
+    return labels
+
+
+def least_loaded(plane):
+    depths = [40] * 4
+    depths[plane] = 0
+    return depths, [plane] + [p for p in range(4) if p != plane]
+
+
+def all_up(plane, group):
+    return True
+
+
+def expiry_late(c, rng):
+    # X leaves plane 0 from an idle port, its head at the plane pins 8 cycles after the link pins.
+    # Y shares X's entry with another tag and arrives past 2 x (IDLE_GAP + 8) + 2 ticks, with plane 2
+    # least loaded, so it must find the entry expired and pick plane 2 without a collision. The
+    # rounds step X through the phases of the port's probes.
+    port = 2
+    c.axi_wr(REG_HASH_SEED, 0)
+    c.axi_wr(REG_TIMER_DIV, 0)
+    for idle_gap, pause, span, rounds in ((50, 136, 207, 8), (300, 850, 961, 6)):
+        c.axi_wr(REG_IDLE_GAP, idle_gap)
+        c.qdepth(least_loaded(0)[0])
+        c.wait(4 * idle_gap)
+        start = c.event()
+        c.signal(start)
+        clock = 0
+        free = 0
+        for step in range(rounds):
+            table = FlowTable(0, idle_gap, 0)
+            table.SLACK = 0           # head times are exact on an idle port
+            lx, = unused_labels(c, rng, port, 1)
+            ly = colliding_label(lx, 0, label64(rng))
+            at = step * span
+            plane, _, _ = table.decide(lx, 1, at, all_up, least_loaded(0)[1], leave=8)
+            c.pkt(port, 0, 2, 1, lx, exp_plane=plane, wait_cycles=at - free,
+                  sync_event=start if step == 0 else 0).directed = True
+            plane, collided, _ = table.decide(ly, 2, at + pause, all_up, least_loaded(2)[1], leave=8)
+            p = c.pkt(port, 0, 2, 2, ly, exp_plane=plane, wait_cycles=pause - 2)
+            p.collision = int(collided)
+            p.directed = True
+            assert (plane, collided) == (2, False)
+            free = at + pause + 2
+
+            c.wait(at + pause - 30 - clock)
+            c.qdepth(least_loaded(2)[0])
+            c.wait(60)
+            c.qdepth(least_loaded(0)[0])
+            clock = at + pause + 30
+        c.wait(rounds * span - clock)
+    c.qdepth([None] * 4)
+    c.drain()
+    c.check_counters()
+    c.check_credits()
+
+
+def expiry_early(c, rng):
+    # Port 2 spends the adaptive credits of planes 1 and 2, which then return none. Port 3's packet A
+    # waits on plane 1 for 8,300 cycles, so the probe that covers it starts more than 8,192 ticks
+    # before it can be promoted. F arrives behind A for plane 2 and is still held when F's next head
+    # arrives a gap and 100 cycles after A left, with plane 3 least loaded. F has a packet in the VC,
+    # so its entry must not expire and the next head must follow it to plane 2. Plane 0 is left out
+    # because the cut-head rounds gave it only 17 credits.
+    port, spender = 3, 2
+    idle_gap = 4095
+    hold = 8300
+    late = 5000
+    c.axi_wr(REG_HASH_SEED, 0)
+    c.axi_wr(REG_TIMER_DIV, 0)
+    c.axi_wr(REG_IDLE_GAP, idle_gap)
+    c.wait(100)
+    first = len(c.packets)
+
+    # stall planes 1 and 2
+    for plane in (1, 2):
+        c.plane_cfg(plane, "withhold", 1)
+        c.qdepth(least_loaded(plane)[0])
+        c.wait(10)
+        label, = unused_labels(c, rng, spender, 1)
+        start = c.event()
+        sent = c.event()
+        for i in range(4):
+            c.pkt(spender, 0, 16, 30, label, exp_plane=plane, sync_event=start if i == 0 else 0,
+                  post_event=sent if i == 3 else 0).directed = True
+        c.signal(start)
+        c.wait_event(sent, 2000)
+        c.wait(60)
+
+    # A waits on plane 1, F behind it for plane 2
+    table = FlowTable(0, idle_gap, 0)
+    la, lf = unused_labels(c, rng, port, 2)
+    heads = []
+    clock = -10
+    for at, label, length, group, plane in ((0, la, 16, 31, 1), (late, lf, 4, 32, 2)):
+        c.wait(at - 10 - clock)
+        depths, ranking = least_loaded(plane)
+        c.qdepth(depths)
+        c.wait(10)
+        clock = at
+        e = c.event()
+        decided, _, _ = table.decide(label, group, at, all_up, ranking, leave=None)
+        heads.append(table.last)
+        c.pkt(port, 0, length, group, label, exp_plane=decided, sync_event=e).directed = True
+        c.signal(e)
+    c.wait(hold - late)
+    c.plane_cfg(1, "withhold", 0)
+    FlowTable.leave(heads[0], hold + 20)
+
+    # F's next head, a gap and 100 cycles after A left
+    again = hold + idle_gap + 100
+    depths, ranking = least_loaded(3)
+    c.wait(again - hold - 10)
+    c.qdepth(depths)
+    c.wait(10)
+    e = c.event()
+    plane, _, _ = table.decide(lf, 32, again, all_up, ranking)
+    c.pkt(port, 0, 4, 32, lf, exp_plane=plane, sync_event=e).directed = True
+    c.signal(e)
+    assert plane == 2
+    c.wait(100)
+    c.plane_cfg(2, "withhold", 0)
+    c.wait(200)
+    c.check_delivered(first, len(c.packets) - 1)
+    c.qdepth([None] * 4)
+    c.drain()
+    c.check_counters()
+    c.check_credits()
+
+
+def lost_pick(c, rng):
+    # A's head is cut after one flit by B's head in the next cycle, so B's read takes the table port
+    # and A's pick of the least loaded plane is never written. A's next packet follows about 60
+    # cycles after A left, with another plane least loaded, and must leave on A's plane.
+    port = 1
+    idle_gap = 400
+    c.axi_wr(REG_HASH_SEED, 0)
+    c.axi_wr(REG_TIMER_DIV, 0)
+    c.axi_wr(REG_IDLE_GAP, idle_gap)
+    table = FlowTable(0, idle_gap, 0)
+    now = 0
+    for length, plane, other in ((2, 1, 3), (16, 3, 0)):
+        la, lb = unused_labels(c, rng, port, 2)
+        depths, ranking = least_loaded(plane)
+        c.qdepth(depths)
+        c.wait(10)
+        now += 10
+        e = c.event()
+        cut, _, _ = table.decide(la, 1, now, all_up, ranking, write_back=False)
+        c.pkt(port, 0, length, 1, la, nflits=1, chain=True, exp_plane=cut, sync_event=e).directed = True
+        table.decide(lb, 2, now + 1, all_up, ranking)
+        c.pkt(port, 0, 2, 2, lb).directed = True
+        c.signal(e)
+        c.wait(58)
+
+        depths, ranking = least_loaded(other)
+        c.qdepth(depths)
+        c.wait(10)
+        now += 68
+        e = c.event()
+        later, _, _ = table.decide(la, 1, now, all_up, ranking)
+        c.pkt(port, 0, 2, 1, la, exp_plane=later, sync_event=e).directed = True
+        c.signal(e)
+        c.wait(60)
+        now += 60
+        assert cut == later == plane
+    c.axi_wr(REG_TIMER_DIV, 255)
+    c.qdepth([None] * 4)
+    c.drain()
+    c.check_credits()
+    c.check_counters()
 
 
 # REGISTERS

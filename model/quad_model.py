@@ -280,7 +280,9 @@ class FlowTable:
 
     A head whose write-back gives way to the next head's read discards the port's checkpoint. No
     entry then expires until every packet held at that read has been gone for IDLE_GAP ticks, and
-    the upper bound above runs from the read rather than from the last-seen time.
+    the upper bound above runs from the read rather than from the last-seen time. The cut head's own
+    pick is written nowhere, but the flow order at the pins still holds its flow on that plane, so
+    the table keeps the pick for the flow until it would have expired.
     """
 
     SLACK = 8           # cycles of doubt on a head or departure time
@@ -294,6 +296,7 @@ class FlowTable:
         self.last = None
         self.dropped = False        # the last head's write-back gives way to the next head's read
         self.holds = []             # (cycle of that read, packets held then) for each dropped write-back
+        self.lost = {}              # (index, tag): plane and stay of a pick whose write-back was dropped
 
     def tick(self, cycle):
         return cycle // (self.timer_div + 1)
@@ -385,9 +388,17 @@ class FlowTable:
                 raise
             return pick, False, False
         if stale:
-            plane = [p for p in ranking if healthy(p, group)][0]
+            # A flow whose pick was not written keeps that plane at the pins for a gap after it left.
+            lost = self.lost.get((index, tag))
+            if lost is not None and not self.expired({"seen": lost[1][0], "users": [lost[1]]}, now):
+                plane = lost[0]
+            else:
+                plane = [p for p in ranking if healthy(p, group)][0]
             if write_back:
                 self.entries[index] = {"plane": plane, "tag": tag, "seen": now, "users": [record]}
+                self.lost.pop((index, tag), None)
+            else:
+                self.lost[(index, tag)] = (plane, record)
             return plane, False, False
         collided = entry["tag"] != tag
 
