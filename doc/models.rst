@@ -530,3 +530,31 @@ Cut head around a checkpoint promotion (``flow_table_lost_refresh``)
    Expected: every packet of X takes plane 0. If a checkpoint expired the
    entry while the second packet waited, the third head would take plane 1
    and could leave ahead of it.
+
+Pick lost to a one-flit cut (``flow_table_lost_pick``)
+   Stimulus: part of the link_errors run, on port 1 with ``IDLE_GAP`` of 400. An adaptive head of a
+   fresh flow A, of length 2 and then 16, finds its entry empty with plane y the least loaded. It is
+   cut after one flit by a head of another entry in the next cycle. Another plane is then made the
+   least loaded, and A's next packet arrives 68 cycles after the first.
+
+   Expected: both packets of A leave plane y, the first with its fill flits. The flow-order rule
+   has no exception for a pick that was not written.
+
+Expiry bound on an idle port
+   Stimulus: part of the collisions run, on port 2. X leaves plane 0 from an idle port, and Y, on
+   X's entry with another tag, arrives 136 cycles later with plane 2 the least loaded, past the
+   bound of 2 x (50 + 8) + 2 ticks for an ``IDLE_GAP`` of 50. Eight rounds step X by 7 cycles
+   through the phase of the port's probes. Six more rounds use an ``IDLE_GAP`` of 300, with Y 850
+   cycles after X.
+
+   Expected: every Y finds the entry expired, takes plane 2 and is not counted in ``COLLISION``.
+
+Probe older than the timer
+   Stimulus: part of the collisions run, with ``IDLE_GAP`` of 4,095. Planes 1 and 2 return no
+   credits. Packet A of port 3 waits on plane 1 for 8,300 cycles, so the probe that covers it
+   starts more than 8,192 ticks before it can become the checkpoint. Flow F arrives behind A for
+   plane 2 and is still held when its next head arrives, a gap and 100 cycles after A left, with
+   plane 3 the least loaded.
+
+   Expected: F still has a packet in the VC, so its entry has not expired and the next head takes
+   plane 2. A checkpoint whose age wrapped would expire the entry and send the head to plane 3.
