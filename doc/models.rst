@@ -413,24 +413,21 @@ registers*:
 - Plane choice, flow order. The exception is a change in the health of the
   flow's group on one of the two planes in between.
 - Where requests meet. A head in the cycle after a head cut after one flit is
-  accepted. If it is adaptive, it reads the table in that cycle and the first
-  head's write-back is dropped, so the first flow's entry keeps its old
-  value. The port's checkpoint is then discarded and a new probe starts. An
-  escape head reads no table, so the write-back is kept.
+  accepted. If it is adaptive, it reads the table in that cycle.
 
-The last row differs from what the model first proposed, which was to
-discard the second head. The design keeps the head and gives the table port
-to its read, and the model now follows the design. The restart closes the
-case of a refresh that was not written. Three points remain open:
+The model first proposed to discard the second head. The design keeps the
+head and gives the table port to its read. The model was written when the
+first head's write-back was then dropped, and that is still what it checks.
+The design now keeps that write-back in a pending register, writes it in
+the next free cycle and forwards it to a read of its entry, so the lost pick
+of variant ``flow_table_lost_pick`` is mended, and is tested on the bench
+(below). The design also now measures the waiting probe's age from its
+completion, not from its entry into the wait slot. The model has not been
+changed for either point and was not run against the mended design.
 
-- The flow order rule has no exception for a flow whose pick was not
-  written (variant ``flow_table_lost_pick``).
-- The row on a head after a one-flit cut should say that a checkpoint
-  promoted in the cycle of the dropped write-back is discarded as well
-  (variant ``flow_table_restart_wins``).
-- The words "in between" should say whether a health change seen by a
-  waiting packet before the last departure on the old plane counts, which
-  the design needs.
+The words "in between" of the flow order rule now say that a health change
+counts from the arrival of the flow's last packet that left on the old
+plane, which the design needs.
 
 Bench tests
 -----------

@@ -9,7 +9,7 @@ package quad_tb_pkg;
   localparam int MAX_EVENT = 256;
   localparam int LINK_ADAPTIVE_CREDITS = 64;
   localparam int LINK_ESCAPE_CREDITS = 48;
-  localparam int HEALTH_WINDOW = 16;   // cycles after an update in which a granted packet may still leave
+  localparam int HEALTH_WINDOW = 12;   // cycles after an update in which a granted packet may still leave
   localparam int RESET_WINDOW = 3;
 
   // PACKET RECORD

@@ -1,0 +1,135 @@
+Defects found at the quad's pins
+================================
+
+Simulation at the quad's pins against "Altamaha-XBAR quad: ports and
+registers" and the specification, and a reading of the reset paths, found
+seven defects in the RTL of commit d6b1945. Every input was legal. We mended
+each one at its cause and added a bench test from the specification that
+fails on d6b1945 and passes on the mended RTL. The test and the failing line
+are below. The layout of the mended RTL is in "The run of the mended RTL" of
+the ``make signoff`` record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Defect
+     - Cause
+     - Mend
+     - Test (run) and its line before the mend
+   * - An escape packet behind two waiting two-flit adaptive packets did not
+       leave until plane 0 returned adaptive credits
+     - the two adaptive requests filled the port's two open requests, and the
+       escape push would have been a third
+     - an escape request may join two open adaptive ones, takes the queue
+       head and displaces the second, which the ingress withdraws and
+       requests again later
+     - fairness: ``ERROR packet 4190 (port 1) still waiting 12 cycles after
+       its head arrived, limit 9``
+   * - A packet checked while another waited left on a plane marked down 250
+       cycles before, or left on the escape VC instead of being dropped
+     - the front check ran ahead with no bound on the age of its result, and
+       the crossbar trusts a pushed head for its first cycle
+     - a check result older than three cycles is checked again from the
+       request pointer (``CHECK_LIFE``)
+     - link_errors: ``ERROR plane 0: packet 510 expected on plane 3`` and
+       ``ERROR plane 2: packet 517 should have been dropped``
+   * - A packet that lost its last plane while waiting was requested in the
+       cycle its check dropped it
+     - ``r_checked`` counted the checks in flight and assumed they belonged to
+       the packets just below the check pointer
+     - the packet under check is matched by descriptor index
+     - link_errors: ``Assertion failed in quad_tb.dut.u_ingress0.g_vc[0].u_vc``
+       (launch register take while its packet is dropped)
+   * - Entries of an idle port expired late (136 ticks after the head at
+       ``IDLE_GAP`` 50, against 118), and on a busy port with a large gap
+       flows moved well inside the gap
+     - the wait slot took the tick of its entry, not of the probe's
+       completion, and a probe start 8,192 ticks old wrapped to a small age
+     - the completion tick is kept, a probe whose start is 4,096 ticks old is
+       discarded, and the checkpoint is kept until its age reaches 8,191
+       ticks
+     - collisions: ``ERROR plane 0: packet 713 expected on plane 2`` and
+       ``ERROR plane 3: flow 258 moved from plane 2 after 4 cycles, idle gap
+       is 4094 cycles``
+   * - At power-up the AXI slave could leave reset with ``bvalid`` or
+       ``rvalid`` high
+     - the divider's hold and phase had no reset, and from power-up the hold
+       could start closed, so no AXI edge cleared the slave
+     - the divider is held only while the slave's channel state is at its
+       reset value
+     - registers (random initial values, seed 19): ``ERROR s_axi_bvalid is 1
+       at an AXI edge with no write response due``
+   * - An AXI reset falling inside a register write could leave a mixed
+       value
+     - the core's copy of the AXI reset was asserted straight from the pin and
+       gated the write enables of registers that it does not clear
+     - the core's copies of both resets for the handshake are asserted and
+       released at ``clk`` edges, and the AXI side's request toggle is cleared
+       by the same copy
+     - ``make check-reset-domains``: ``FAIL 23 reset-domain paths`` (21 from
+       ``axi_rst_core_n``, 2 from ``core_rst_n``)
+   * - A flow cut after one flit by the next head moved within the gap
+     - the next head's read took the table port and the cut head's
+       write-back was dropped
+     - the write-back waits in a pending register, is written in the next
+       free cycle and is forwarded to a read of its entry
+     - link_errors: ``ERROR plane 3: flow 403 moved from plane 1 after 68
+       cycles, idle gap is 399 cycles``, and in the head-after-one-flit case
+       ``ERROR plane 2: packet 74 expected on plane 0``
+
+After the mends the bench passes all 15 items on the RTL of commit e2b788d
+(``signoff run signoff/quad.toml --only bench``), with 230.42 Gb/s per port
+and a head latency of 8 cycles.
+
+The check life
+--------------
+
+The life of a front check result trades the health window against the
+back-to-back rate of two-flit packets, which must wait for their push a few
+cycles after their check. We ran the bench at three values:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``CHECK_LIFE``
+     - b2b run, lowest port rate
+   * - 1
+     - 131.80 Gb/s (fails)
+   * - 2
+     - 167.52 Gb/s (fails)
+   * - 3
+     - 230.42 Gb/s
+   * - 4
+     - 230.42 Gb/s
+
+We kept 3. A result is then pushed at most two cycles after the cycle in
+which it could first be pushed. By our count of the pipeline a departure
+after cycle t + 10 has then seen an update of cycle t. The interface
+document gives t + 11. The bench checks the health window at 12 cycles
+after an update, but none of its runs sends a packet close to that edge: it
+also passed with a window of 6 and 9 cycles. The figure therefore rests on
+the count and is not tested at its edge.
+
+The checkpoint's own age
+------------------------
+
+With the completion tick kept and old probes discarded, a variant that
+still dropped the checkpoint at 4,096 ticks failed a scratch sweep of the
+late-expiry input at gaps of 2,500 ticks and more (``ERROR plane 1: packet
+53 expected on plane 3``), because the next promotion can come up to
+2 x (``IDLE_GAP`` + H) ticks after the last one. The drop moved to 8,191
+ticks, below the wrap of the 13-bit age.
+
+Open
+----
+
+- The pending write-back holds one entry. When a second one-flit cut comes
+  before two cycles without an adaptive head, one write-back is still
+  dropped and the checkpoint restarts. A flow whose new plane is dropped
+  that way can move within the gap. No bench test covers it. The
+  specification lists it as an open defect.
+- The flow-table Murphi model still follows the earlier table port rule and
+  checkpoint wait. It was not updated or run against the mended RTL.
+- The reset-domain check runs on the RTL. The sign-off's crossing check of
+  the new plain synchronizers runs only on the layout netlists, in the
+  ``make signoff`` run.
