@@ -397,7 +397,8 @@ Changes after RTL freeze
 
 The RTL changes below were made after RTL freeze, each for a failing bench
 run, a sign-off report or a review, and are recorded in the same way as the
-rows above. The grant return change (DR-24) was reviewed again as the plan
+rows above. Rows DR-32 to DR-38 came from simulation at the quad's pins and a
+reading of the reset paths. The grant return change (DR-24) was reviewed again as the plan
 was, by a reading of the requirements and the changed specification alone,
 and rows DR-25 to DR-28 are its findings.
 
@@ -516,3 +517,66 @@ and rows DR-25 to DR-28 are its findings.
        outputs keep their cycle and value.
      - The top bench, whose plane receivers follow each ready output; the
        quad's output setup at SS.
+   * - DR-32
+     - Port 1 has two waiting two-flit adaptive requests for plane 0, which
+       returns no credits, and then an escape packet for plane 2. The two
+       adaptive requests fill the port's two open requests, so the escape
+       packet waits until plane 0 returns credits.
+     - high
+     - An escape request may join two open adaptive ones. It takes the
+       queue head, and the second adaptive request is dropped from the
+       queue and withdrawn by the ingress, whose copy of the queue sees the
+       same drop.
+     - ``test=fairness``
+   * - DR-33
+     - A packet is checked while the packet ahead of it waits 300 cycles for
+       credits, and its plane goes down meanwhile. When it reaches an empty
+       crossbar queue it is trusted for its first cycle and granted on the
+       down plane.
+     - high
+     - A front check result is pushed only while it is at most two cycles
+       old and is checked again otherwise (``CHECK_LIFE``).
+     - ``test=link_errors``
+   * - DR-34
+     - After a reject the check pointer steps past a dropped packet while
+       the rejected packet's own check is still in flight. The rejected
+       packet counts as checked and is requested in the cycle its check
+       drops it.
+     - high
+     - The packet under check is matched by descriptor index.
+     - ``test=link_errors``
+   * - DR-35
+     - On an idle port the wait slot takes the tick of a probe's entry, not
+       of its completion, so entries expire up to three gaps late. A probe
+       start 8,192 ticks old wraps to a small age and every entry expires at
+       once.
+     - medium
+     - The completion tick is kept, a probe whose start is 4,096 ticks old
+       is discarded, and the checkpoint is dropped at 8,191 ticks.
+     - ``test=collisions``
+   * - DR-36
+     - At power-up the divider's hold starts closed with the phase at 0, so
+       no AXI edge reaches the slave in reset, and it leaves reset with
+       ``bvalid`` or ``rvalid`` high.
+     - medium
+     - The divider is held only while the AXI channel state is at its
+       reset value.
+     - ``test=registers`` from random initial values
+   * - DR-37
+     - ``axi_rst_n`` falls inside a register write. The core's copy of the
+       AXI reset is asserted straight from the pin and gates the write
+       enable, so the register can take a mixed value.
+     - high
+     - The core's copies of both resets for the handshake are asserted and
+       released at ``clk`` edges, and the AXI side's request toggle is
+       cleared by the same copy.
+     - ``make check-reset-domains``
+   * - DR-38
+     - A head is cut after one flit by the next head, whose read takes the
+       table port. The cut head's new plane is written nowhere, and its
+       flow moves within the gap.
+     - medium
+     - The write-back waits in a one-entry pending register and is
+       forwarded to a read of its entry. A second cut within two cycles
+       still drops a write-back (open).
+     - ``test=link_errors``
