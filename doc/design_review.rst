@@ -398,7 +398,9 @@ Changes after RTL freeze
 The RTL changes below were made after RTL freeze, each for a failing bench
 run, a sign-off report or a review, and are recorded in the same way as the
 rows above. Rows DR-32 to DR-38 came from simulation at the quad's pins and a
-reading of the reset paths. The grant return change (DR-24) was reviewed again as the plan
+reading of the reset paths. Their changed specification was reviewed again by
+a reading of the requirements and the changed text alone, and rows DR-39 to
+DR-46 are its findings. The grant return change (DR-24) was reviewed again as the plan
 was, by a reading of the requirements and the changed specification alone,
 and rows DR-25 to DR-28 are its findings.
 
@@ -580,3 +582,65 @@ and rows DR-25 to DR-28 are its findings.
        forwarded to a read of its entry. A second cut within two cycles
        still drops a write-back (open).
      - ``test=link_errors``
+   * - DR-39
+     - A packet's front check answer is two cycles old when it is pushed,
+       and the text did not say from which cycle the age counts. Counted from
+       the table read, a trusted head could leave on a plane that an update
+       in cycle t took down after cycle t + 11.
+     - medium
+     - Text: the age counts from the cycle after the answer, and the table
+       holds an update from cycle t + 2. By that count a departure after
+       cycle t + 10 has seen the update. No design change.
+     - The bench's health window of 12 cycles (not exercised at its edge).
+   * - DR-40
+     - A probe that completed while another waits seemed to survive the
+       restart after a dropped write-back and could expire an entry whose
+       refresh was dropped.
+     - medium
+     - Text: the restart also starts the running probe again, as the design
+       does.
+     - ``test=link_errors`` (head after one flit), by reading.
+   * - DR-41
+     - Three adaptive heads in cycles 0, 1 and 2, each cutting the one
+       before, lose one new-plane write-back, and that flow can take another
+       plane within the gap.
+     - medium
+     - None yet. The pending register holds one write-back. The case is an
+       open defect against the flow-order rule (DR-38).
+     - none
+   * - DR-42
+     - Two plain synchronizers of ``rst_n`` could resolve on different edges,
+       so the handshake's copy could release before the register file and a
+       write get OKAY and be lost.
+     - medium
+     - The divider's copy is taken from the core reset's synchronized output,
+       so it never releases first, and the handshake uses that output itself.
+     - ``make check-reset-domains``, by reading
+   * - DR-43
+     - A write served in the first two or three cycles of a core reset got
+       OKAY and had no effect, while the logic behind the port was in reset.
+     - medium
+     - The core reset gates the handshake as soon as it is asserted, since it
+       clears every register a write loads, and it holds the response at
+       SLVERR.
+     - ``make check-reset-domains``; no bench run places an access in the
+       first cycles of a core reset
+   * - DR-44
+     - The AXI ready outputs stay high until the first AXI edge of an AXI
+       reset, against the specification's table of ports in reset.
+     - low
+     - Text: the table now says from the second AXI edge, as the interface
+       document does (within 2 AXI cycles).
+     - ``test=registers`` (AXI outputs at every AXI edge)
+   * - DR-45
+     - The detour rule said that the entry is not written, while the expiry
+       rule needs the detoured head to refresh the last-seen time.
+     - low
+     - Text: the detoured head refreshes only the last-seen time.
+     - ``test=plane_fail``
+   * - DR-46
+     - A power-up with ``rst_n`` alone leaves the AXI channel in a random
+       state.
+     - low
+     - Text: both resets must be asserted at power-up.
+     - ``test=registers`` from random initial values

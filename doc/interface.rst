@@ -49,6 +49,7 @@ and samples ``s_axi_*`` only at AXI edges.
 
 Both resets are asserted asynchronously and released through two-stage
 synchronizers, so a reset must be held low for at least four ``clk`` cycles.
+At power-up both resets must be asserted.
 The ``axi_clk`` divider stops only while both resets are low and the AXI
 channel logic has been cleared, so ``axi_phase`` can still pulse for a few
 cycles after both resets fall.
@@ -477,9 +478,7 @@ Reset behaviour
    * - AXI access in flight when ``rst_n`` falls
      - Completes with OKAY or SLVERR. The reset undoes any write in it.
    * - AXI access while the core is in reset
-     - Completes with SLVERR and has no effect, also outside the map. An
-       access that the core serves within 2 cycles of ``rst_n`` falling can
-       complete with OKAY instead, and the reset undoes its write.
+     - Completes with SLVERR and has no effect, also outside the map.
    * - AXI access in the first cycles after ``rst_n`` rises
      - An access whose address arrives within 4 ``clk`` cycles of ``rst_n``
        rising either completes with SLVERR and no effect, or completes

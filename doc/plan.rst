@@ -225,8 +225,9 @@ group and the plane load figures:
   stored tag. Collisions are counted.
 - A head whose valid, unexpired entry holds a plane that is down for the
   head's group is detoured to the next healthy plane after the stored one in
-  the order 0, 1, 2, 3, 0. The entry is not written, whether the head owns it
-  or collides with it, and the packet is marked as detoured.
+  the order 0, 1, 2, 3, 0. The entry keeps its plane and tag and only its
+  last-seen time is refreshed, whether the head owns it or collides with it,
+  and the packet is marked as detoured.
 - A head with no healthy plane for its group is dropped and counted.
 
 Escape heads skip the table. Their plane is the destination group modulo 4,
@@ -267,7 +268,8 @@ departures with a drain checkpoint on the adaptive VC:
 - When a write-back is dropped because the pending register is taken, its
   head is in no entry's last-seen time. The
   checkpoint and the waiting probe are discarded, including a probe promoted
-  in the same cycle, and a probe starts that covers it, so no entry expires
+  in the same cycle, and the running probe starts again over every packet
+  held, so no entry expires
   while its packet could still be queued.
   Without this the flow-table model finds a flow that moves within the gap
   (variant ``flow_table_lost_refresh``).
@@ -404,9 +406,12 @@ same cycle. The selects stand in the spine beside the table, so only 72 wires
 cross the crossbar edge instead of the whole table.
 A request that becomes the head straight from a push is trusted in its first
 cycle, because that lookup behind the partition pins would not fit the
-cycle. The ingress therefore pushes a request only while its own front check
-is at most two cycles old, and checks an older one again from the request
-pointer. A packet that waits behind another one is checked again every few
+cycle. The ingress therefore pushes a request at most two cycles later than
+it could push it in the cycle after its front check's answer, and checks an
+older one again from the request pointer. A health update in cycle t is in
+the table from cycle t + 2, and by this count a packet that leaves after
+cycle t + 10 has been checked against it, one cycle inside the window that
+"Altamaha-XBAR quad: ports and registers" gives. A packet that waits behind another one is checked again every few
 cycles, so a stale result is never trusted.
 A queued request whose plane has gone down for its group is popped and
 answered with ``xb_reject``. In the cycle in which ``xb_reject`` is high and
@@ -597,10 +602,13 @@ Resets
 Both resets are asserted asynchronously at the pin and released through
 two-stage synchronizers. There are four. ``rst_n`` on ``clk`` and
 ``axi_rst_n`` on ``axi_clk`` use the kit's asynchronous set/reset flop.
-``axi_rst_n`` on ``clk`` and a second copy of the core reset on ``clk`` use
-plain flops, so they are asserted and released at ``clk`` edges. They drive
-the divider and the register handshake, whose write enables load state that
-the AXI reset does not clear, so they must never change inside a cycle. ASAP7
+``axi_rst_n`` on ``clk`` and a copy of the core reset's synchronized output
+on ``clk`` use plain flops, so they are asserted and released at ``clk``
+edges. The first gates the register handshake, whose write enables load
+state that the AXI reset does not clear, so it must never change inside a
+cycle. The second takes the core reset to the divider's hold. The core reset
+itself may gate the handshake as soon as it is asserted, because it clears
+every register that a write loads and holds the response at SLVERR. ASAP7
 scan flops have no reset pin, so every other register has a synchronous reset
 from a synchronizer output.
 
@@ -642,6 +650,7 @@ No port accepts a transfer while the logic behind it is in reset:
    * - ``s_axi_*``
      - AXI front end (AXI)
      - ``awready``, ``wready``, ``arready``, ``bvalid`` and ``rvalid`` low
+       from the second AXI edge of the reset
    * - ``s_axi_*`` to a core register
      - register file (core)
      - SLVERR from the front end, nothing passed to the core

@@ -117,7 +117,6 @@ module quad
   // CLOCKS AND RESETS
   logic axi_clk;
   logic core_rst_n;
-  logic core_rst_sync_n;
   logic axi_rst_axi_n;
   logic axi_rst_core_n;
   logic axi_channel_clear;
@@ -207,7 +206,6 @@ module quad
     .axi_channel_clear (axi_channel_clear),
     .axi_clk           (axi_clk),
     .core_rst_n        (core_rst_n),
-    .core_rst_sync_n   (core_rst_sync_n),
     .axi_rst_axi_n     (axi_rst_axi_n),
     .axi_rst_core_n    (axi_rst_core_n),
     .axi_phase         (axi_phase)
@@ -254,7 +252,6 @@ module quad
   top_regs u_regs (
     .clk             (clk),
     .rst_n           (core_rst_n),
-    .rst_sync_n      (core_rst_sync_n),
     .axi_rst_n       (axi_rst_core_n),
     .req_toggle      (axi_req_toggle),
     .req_write       (axi_req_write),

@@ -8,12 +8,12 @@ module top_clocks (
   input  logic axi_channel_clear,  // AXI channel state at its reset value
   output logic axi_clk,
   output logic core_rst_n,         // rst_n released on clk
-  output logic core_rst_sync_n,    // core_rst_n asserted and released on clk
   output logic axi_rst_axi_n,      // axi_rst_n released on axi_clk
   output logic axi_rst_core_n,     // axi_rst_n asserted and released on clk
   output logic axi_phase
 );
 
+  logic core_rst_sync_n;  // core_rst_n asserted and released on clk
   logic divider_hold;
   logic phase;
   logic gate_enable;
@@ -25,8 +25,8 @@ module top_clocks (
     .sync_rst_n  (core_rst_n)
   );
 
-  // The synchronous copy of the core reset follows core_rst_n rather than the
-  // pin. It is then never released before the registers that a write loads.
+  // The divider's hold has no reset, so it takes the core reset through a
+  // copy that changes only at clk edges.
   reset_sync_plain u_core_rst_clean_sync (
     .clk         (clk),
     .async_rst_n (core_rst_n),

@@ -3,9 +3,8 @@ module top_regs
   import altamaha_pkg::*;
 (
   input  logic clk,
-  input  logic rst_n,       // core reset
-  input  logic rst_sync_n,  // core reset asserted and released on clk
-  input  logic axi_rst_n,   // AXI reset asserted and released on clk
+  input  logic rst_n,      // core reset
+  input  logic axi_rst_n,  // AXI reset asserted and released on clk
 
   // REQUEST FROM THE AXI FRONT END
   input  logic        req_toggle,
@@ -99,21 +98,29 @@ module top_regs
 
   // HANDSHAKE
   // A request is served at the first clk edge that sees the toggle differ.
-  // Copying the toggle at that edge stops a second execution. The loads and
-  // the response are gated only by reset copies that change at clk edges, so
-  // a reset pin falling inside a cycle cannot load part of a word.
+  // Copying the toggle at that edge stops a second execution. The AXI reset
+  // reaches the handshake only through its copy that changes at clk edges,
+  // because the loads it gates are not cleared by it. The core reset clears
+  // everything a write loads and holds the response at SLVERR, so it may act
+  // as soon as it is asserted.
   assign pending = axi_rst_n && (req_toggle != ack_toggle);
-  assign write_ok = pending && rst_sync_n && req_write && req_strobe_full && hit;
+  assign write_ok = pending && rst_n && req_write && req_strobe_full && hit;
 
   always_ff @(posedge clk) begin
     if (!axi_rst_n) begin
       ack_toggle <= 1'b0;
-      ack_resp <= RESP_OKAY;
     end else if (pending) begin
       ack_toggle <= req_toggle;
-      if (!rst_sync_n) begin
-        ack_resp <= RESP_SLVERR;
-      end else if (req_write && !req_strobe_full) begin
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ack_resp <= RESP_SLVERR;
+    end else if (!axi_rst_n) begin
+      ack_resp <= RESP_OKAY;
+    end else if (pending) begin
+      if (req_write && !req_strobe_full) begin
         ack_resp <= RESP_SLVERR;
       end else if (!hit) begin
         ack_resp <= RESP_DECERR;
