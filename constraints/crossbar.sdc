@@ -1,3 +1,8 @@
+# TARGETS
+# The flow reads copies of this file from its results folders, so the shared targets are
+# sourced from the project root and not from beside this file.
+source constraints/targets.sdc
+
 set mode func
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set mode $::env(SIGNOFF_MODE)
@@ -5,16 +10,16 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 
 # CORE CLOCK
 if {$mode eq "shift"} {
-  create_clock -name clk -period 10000 [get_ports clk]
+  create_clock -name clk -period $shift_period [get_ports clk]
 } else {
-  create_clock -name clk -period 1111 [get_ports clk]
+  create_clock -name clk -period $core_period [get_ports clk]
 }
-set_clock_uncertainty -setup 35 [get_clocks clk]
-set_clock_uncertainty -hold 5 [get_clocks clk]
+set_clock_uncertainty -setup $setup_uncertainty [get_clocks clk]
+set_clock_uncertainty -hold $hold_uncertainty [get_clocks clk]
 
 # DERATES
-set_timing_derate -early 0.95
-set_timing_derate -late 1.05
+set_timing_derate -early $derate_early
+set_timing_derate -late $derate_late
 
 # MODE
 # The flow leaves scan_en free, so that repair sees shift and capture paths
@@ -29,7 +34,7 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 }
 
 # ELECTRICAL
-set_max_transition 120 [current_design]
+set_max_transition $data_transition [current_design]
 
 # Timing views are written without the port drivers, because
 # write_timing_model would fold the clock driver into every arc.
@@ -55,9 +60,9 @@ set load_ports [get_ports {plane_load[*]}]
 set scan_out_ports [get_ports {scan_out[*]}]
 
 if {$mode eq "shift"} {
-  set_input_delay {*}$outside -max 2500 [all_inputs -no_clocks]
+  set_input_delay {*}$outside -max $shift_port_delay [all_inputs -no_clocks]
   set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
-  set_output_delay {*}$outside -max 2500 [all_outputs]
+  set_output_delay {*}$outside -max $shift_port_delay [all_outputs]
   set_output_delay {*}$outside -min 0 [all_outputs]
 } else {
   # Launch data. Each pair of budgets between partitions adds up to a cycle with the top's

@@ -1,3 +1,7 @@
+# TARGETS
+# Sourced from the project root, as the macro derates below are.
+source constraints/targets.sdc
+
 # MODE
 # Without SIGNOFF_MODE the flow gets the functional period with scan_en left free, so that repair
 # also sees the shift paths.
@@ -10,13 +14,13 @@ if {$mode ni {flow func shift}} {
 }
 
 # CLOCK
-set period 1111
+set period $core_period
 if {$mode eq "shift"} {
-  set period 10000
+  set period $shift_period
 }
 create_clock -name clk -period $period [get_ports clk]
-set_clock_uncertainty -setup 35 [get_clocks clk]
-set_clock_uncertainty -hold 5 [get_clocks clk]
+set_clock_uncertainty -setup $setup_uncertainty [get_clocks clk]
+set_clock_uncertainty -hold $hold_uncertainty [get_clocks clk]
 
 # CASE ANALYSIS
 if {$mode eq "func"} {
@@ -28,17 +32,17 @@ if {$mode eq "func"} {
 }
 
 # DERATES
-set_timing_derate -early 0.95 -cell_delay
-set_timing_derate -late 1.05 -cell_delay
-set_timing_derate -early 0.95 -net_delay
-set_timing_derate -late 1.05 -net_delay
+set_timing_derate -early $derate_early -cell_delay
+set_timing_derate -late $derate_late -cell_delay
+set_timing_derate -early $derate_early -net_delay
+set_timing_derate -late $derate_late -net_delay
 
 # The flow reads copies of this file from its results folders, so the macro derates are
 # sourced from the project root and not from beside this file.
 source constraints/macro_derate.sdc
 
 # ELECTRICAL
-set_max_transition 120 [current_design]
+set_max_transition $data_transition [current_design]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
@@ -65,9 +69,9 @@ set outside [at_mean_arrival clk]
 if {$mode eq "shift"} {
   set inputs [concat $link_in $grant_in $lookup_in $load_in $port_id $config_in $control_in]
   set outputs [concat $link_out $launch_out $request_out $lookup_out $event_out $scan_out]
-  set_input_delay {*}$outside -max 2500 $inputs
+  set_input_delay {*}$outside -max $shift_port_delay $inputs
   set_input_delay {*}$outside -min 0 $inputs
-  set_output_delay {*}$outside -max 2500 $outputs
+  set_output_delay {*}$outside -max $shift_port_delay $outputs
   set_output_delay {*}$outside -min 0 $outputs
 } else {
   # Link

@@ -1,3 +1,8 @@
+# TARGETS
+# The flow reads copies of this file from its results folders, so the shared targets are
+# sourced from the project root and not from beside this file.
+source constraints/targets.sdc
+
 set mode func
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set mode $::env(SIGNOFF_MODE)
@@ -5,12 +10,12 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 
 # CORE CLOCK
 if {$mode eq "shift"} {
-  create_clock -name clk -period 10000 [get_ports clk]
+  create_clock -name clk -period $shift_period [get_ports clk]
 } else {
-  create_clock -name clk -period 1111 [get_ports clk]
+  create_clock -name clk -period $core_period [get_ports clk]
 }
-set_clock_uncertainty -setup 35 [get_clocks clk]
-set_clock_uncertainty -hold 5 [get_clocks clk]
+set_clock_uncertainty -setup $setup_uncertainty [get_clocks clk]
+set_clock_uncertainty -hold $hold_uncertainty [get_clocks clk]
 
 # AXI CLOCK
 # The gate passes every second high phase of clk, so axi_clk rises on clk
@@ -19,13 +24,13 @@ set_clock_uncertainty -hold 5 [get_clocks clk]
 if {$mode ne "shift"} {
   create_generated_clock -name axi_clk -source [get_ports clk] -edges {1 2 5} \
     [get_pins u_clocks.u_axi_gate.u_icg/GCLK]
-  set_clock_uncertainty -setup 35 [get_clocks axi_clk]
-  set_clock_uncertainty -hold 5 [get_clocks axi_clk]
+  set_clock_uncertainty -setup $setup_uncertainty [get_clocks axi_clk]
+  set_clock_uncertainty -hold $hold_uncertainty [get_clocks axi_clk]
 }
 
 # DERATES
-set_timing_derate -early 0.95
-set_timing_derate -late 1.05
+set_timing_derate -early $derate_early
+set_timing_derate -late $derate_late
 
 # MODE
 # The flow leaves scan_en and test_mode free, so that repair sees shift and
@@ -37,7 +42,7 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 }
 
 # ELECTRICAL
-set_max_transition 120 [current_design]
+set_max_transition $data_transition [current_design]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
@@ -61,9 +66,9 @@ set outside [at_mean_arrival clk]
 if {$mode eq "shift"} {
   set inputs [all_inputs -no_clocks]
   set outputs [all_outputs]
-  set_input_delay {*}$outside -max 2500 $inputs
+  set_input_delay {*}$outside -max $shift_port_delay $inputs
   set_input_delay {*}$outside -min 0 $inputs
-  set_output_delay {*}$outside -max 2500 $outputs
+  set_output_delay {*}$outside -max $shift_port_delay $outputs
   set_output_delay {*}$outside -min 0 $outputs
 } else {
   # Links

@@ -1,6 +1,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source flow/common/routed_repair_util.tcl
 source eco/changes.tcl
+source constraints/targets.sdc
 load_design $::env(ROUTED_REPAIR_INPUT).odb 5_1_grt.sdc
 set start [clock seconds]
 
@@ -28,10 +29,10 @@ foreach corner $::env(CORNERS) {
 # The resizer reads only the design's slew limit, not the SDC's limit on data pins of a clock,
 # so the revised limit is set on the whole design for this pass and the base's is restored
 # after it. The pass leaves clock nets alone.
-set_max_transition 90 [current_design]
+set_max_transition $eco_data_transition [current_design]
 repair_design -slew_margin 5 -verbose
 eco_size_slew_drivers
-set_max_transition 120 [current_design]
+set_max_transition $data_transition [current_design]
 
 # HOLD
 # The launch inputs' paths meet setup by a few ps at SS and hold by 0.1 ps at FF at sign-off,
@@ -61,9 +62,9 @@ set reverted [eco_legalize [eco_changes] 2.0 [list $west_keepout]]
 # An output port whose driver could not be sized in place gets a buffer beside its pin. In the
 # ECO of commit 80ce33d, hq_group[0] kept 94.2 ps against 90 ps, its BUFx2 driver 32 um away
 # having been returned to its size and place by legalization.
-set_max_transition 90 [current_design]
+set_max_transition $eco_data_transition [current_design]
 set port_buffers [buffer_port_slews BUFx4_ASAP7_75t_L 2.0]
-set_max_transition 120 [current_design]
+set_max_transition $data_transition [current_design]
 if {$port_buffers} {
   eco_legalize [eco_changes] 2.0 [list $west_keepout]
 }

@@ -1,6 +1,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source flow/common/routed_repair_util.tcl
 source eco/changes.tcl
+source constraints/targets.sdc
 load_design $::env(ROUTED_REPAIR_INPUT).odb 5_1_grt.sdc
 set start [clock seconds]
 
@@ -28,13 +29,13 @@ foreach corner $::env(CORNERS) {
 # 1,163 changes, more than the 3% of cells that the ECO may change with setup repair besides.
 # Only the 450 worst nets, ranked by the SDC's own limits, are repaired. The pin gaps beside the regfiles take the buffers of the regfile pins.
 set held [eco_hold_slew_nets 450]
-set_max_transition 90 [current_design]
+set_max_transition $eco_data_transition [current_design]
 repair_design -slew_margin 0 -verbose
 eco_size_slew_drivers
 foreach net $held {
   $net setDoNotTouch 0
 }
-set_max_transition 120 [current_design]
+set_max_transition $data_transition [current_design]
 
 # HOLD
 # Hold buffers leave 8 ps of setup slack and stay off the failing paths.

@@ -1,6 +1,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source flow/common/routed_repair_util.tcl
 source eco/changes.tcl
+source constraints/targets.sdc
 load_design $::env(ROUTED_REPAIR_INPUT).odb 5_1_grt.sdc
 set start [clock seconds]
 
@@ -32,13 +33,13 @@ foreach corner $::env(CORNERS) {
 # change can repair, so 300 changes are kept for hold and setup and the worst nets are
 # repaired with the rest, at about 1.6 changes a net as on the ingress.
 set held [eco_hold_slew_nets [expr {max(0, int(([eco_budget 0.03] - 300) / 1.6))}]]
-set_max_transition 90 [current_design]
+set_max_transition $eco_data_transition [current_design]
 repair_design -slew_margin 0 -verbose
 eco_size_slew_drivers
 foreach net $held {
   $net setDoNotTouch 0
 }
-set_max_transition 120 [current_design]
+set_max_transition $data_transition [current_design]
 
 # HOLD
 # The top misses setup by 80.9 ps at SS, so hold buffers leave 3 ps of setup slack, as on the

@@ -54,7 +54,7 @@ $(1)-$(if $(filter 2,$(3)),eco1,eco)-route: $$($(1)_ECO_BASE)/5_2_route.odb $$($
 	   [ constraints/$(1)_eco.sdc -nt $$($(1)_ECO_FIRST)/5_1_grt.sdc ]; then \
 	  cp -p $$($(1)_ECO_BASE)/5_2_route.odb $$($(1)_ECO_FIRST)/5_2_route_base.odb; \
 	  cp $$($(1)_ECO_FIRST)/5_2_route_base.odb $$($(1)_ECO_FIRST)/5_2_route.odb; \
-	  { cat $$($(1)_ECO_BASE)/5_1_grt.sdc; grep -v '^source ' constraints/$(1)_eco.sdc; } > $$($(1)_ECO_FIRST)/5_1_grt.sdc; \
+	  { cat $$($(1)_ECO_BASE)/5_1_grt.sdc; grep -v '^source \[file join' constraints/$(1)_eco.sdc; } > $$($(1)_ECO_FIRST)/5_1_grt.sdc; \
 	  drc=5_route_drc.rpt; [ -e $$($(1)_ECO_BASE)/5_2_route_repair.kept ] && drc=5_2_route_repair_drc.rpt; \
 	  cp $$($(1)_ECO_REPORTS)/base/$$$$drc $$($(1)_ECO_REPORTS)/$$(notdir $$($(1)_ECO_FIRST))/5_route_drc.rpt; fi
 

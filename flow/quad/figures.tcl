@@ -1,6 +1,9 @@
+source constraints/targets.sdc
+
 # Slack in functional mode, where sign-off holds scan_en and test_mode low, and
-# slew counts against the 120 ps limit and the 90 ps limit of the ECO (DR-12).
+# slew counts against the base and ECO limits (DR-12).
 proc quad_figures {stage} {
+  global data_transition eco_data_transition
   set test_ports [get_ports {scan_en test_mode}]
   set_case_analysis 0 $test_ports
   set lines {}
@@ -12,16 +15,16 @@ proc quad_figures {stage} {
   }
   unset_case_analysis $test_ports
 
-  foreach limit {120 90} {
+  foreach limit [list $data_transition $eco_data_transition] {
     set_max_transition $limit [current_design]
     lappend lines [format "%-6s slew over %d ps: %d pins" $stage $limit [sta::max_slew_violation_count]]
-    if {$limit == 90} {
+    if {$limit == $eco_data_transition} {
       sta::redirect_file_begin $::env(REPORTS_DIR)/${stage}_slew90.rpt
       report_check_types -max_slew -violators
       sta::redirect_file_end
     }
   }
-  set_max_transition 120 [current_design]
+  set_max_transition $data_transition [current_design]
 
   set cells 0
   foreach inst [[ord::get_db_block] getInsts] {
