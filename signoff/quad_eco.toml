@@ -22,9 +22,9 @@ keep = ["logic", "pins", "outline", "clock_tree"]
 reason = "hold and transition ECO on the routed base, with hold buffers, resizing and buffering only"
 
 # MODES
-# The revision's hold uncertainty of 10 ps and data slew limit of 90 ps are set in the ECO's SDC.
-# The locked limits keep the base's 5 ps and 120 ps, which the SDC meets, and timing is judged
-# with the SDC's own figures.
+# The revision's hold uncertainty and data slew limit are set in the ECO's SDC, from
+# constraints/targets.sdc. The locked limits keep the base's figures, which the SDC meets, and
+# timing is judged with the SDC's own figures.
 [[mode]]
 name = "func"
 sdc = ["constraints/quad_eco.sdc"]
