@@ -338,6 +338,7 @@ def fairness():
     c.check_credits()
 
     escape_past_two_waits(c)
+    escape_at_grant(c, range(24, 44))
     return c
 
 
@@ -1310,6 +1311,48 @@ def escape_past_two_waits(c):
     c.plane_cfg(stalled, "withhold", 0)
     c.drain()
     set_groups(c, {group: range(4)})
+    c.check_counters()
+    c.check_credits()
+
+
+def escape_at_grant(c, offsets):
+    rng = random.Random(34)
+    port, spender, stalled, second = 0, 1, 2, 3
+    group_wait, group_next = 36, 37
+    set_groups(c, {group_wait: [stalled], group_next: [second]})
+    stall_plane(c, rng, stalled, 0, spender, group_wait)
+
+    # The stalled plane is left 2 credits short of a grant, so that each window of 2 returns below
+    # grants one waiting 2-flit packet and leaves the count where it was.
+    c.plane_cfg(stalled, "withhold", 0)
+    c.wait(14)
+    c.plane_cfg(stalled, "withhold", 1)
+    c.wait(20)
+
+    # W waits for the stalled plane with N queued behind it, and the escape packet's request
+    # reaches the queue at a cycle that steps across W's grant. It must go ahead of N, and N must
+    # stay queued and leave once on its own plane.
+    label_wait = c.flow_label(rng, port)
+    label_next = c.flow_label(rng, port)
+    first = len(c.packets)
+    for step, wait in enumerate(offsets):
+        start = c.event()
+        c.pkt(port, 0, 2, group_wait, label_wait, exp_plane=stalled, sync_event=start)
+        c.pkt(port, 0, 3 + step % 2, group_next, label_next, exp_plane=second)
+        escape_plane = (1, 0, second)[step % 3]
+        c.pkt(port, 1, 2, 4 * rng.randrange(8) + escape_plane, label64(rng), wait_cycles=wait - step % 2)
+        c.signal(start)
+        c.wait(40)
+        c.plane_cfg(stalled, "withhold", 0)
+        c.wait(2)
+        c.plane_cfg(stalled, "withhold", 1)
+        c.wait(40)
+        c.check_delivered(len(c.packets) - 3, len(c.packets) - 1)
+    c.check_delivered(first, len(c.packets) - 1)
+
+    c.plane_cfg(stalled, "withhold", 0)
+    c.drain()
+    set_groups(c, {group_wait: range(4), group_next: range(4)})
     c.check_counters()
     c.check_credits()
 
