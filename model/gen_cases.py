@@ -629,7 +629,7 @@ def err_inj():
 
 def link_errors():
     rng = random.Random(18)
-    c = Case("link_errors", 20000)
+    c = Case("link_errors", 40000)
     c.wait_ready()
     phase_a = c.event()
 
@@ -971,6 +971,16 @@ def link_errors():
     front_check_after_drop(c)
     last_plane_lost_while_waiting(c)
     lost_pick(c, rng)
+    rejects = [(length, order, offset) for length, order in ((4, ("other", "flow", "other")),
+                                                              (3, ("flow", "other", "other")))
+               for offset in range(8)]
+    reject_during_front_checks(c, 3, rejects)
+    reject_during_front_checks(c, 2, rejects)
+    withdrawals = [(length, (wait,), shift, 5, False) for length, shift in ((2, 0), (4, 1))
+                   for wait in range(0, 24, 2)]
+    withdrawals += [(length, (), shift, change_at, True) for length, shift in ((2, 2), (3, 0))
+                    for change_at in range(20, 28)]
+    withdraw_during_front_checks(c, 2, withdrawals)
     return c
 
 
@@ -1435,6 +1445,105 @@ def last_plane_lost_while_waiting(c):
         c.check_delivered(first, len(c.packets) - 1)
         c.drain()
         set_groups(c, {17: range(4), 27: range(4), 44: range(4)})
+    c.check_counters()
+    c.check_credits()
+
+
+def reject_during_front_checks(c, port, rounds):
+    rng = random.Random(35 + port)
+    spender, stalled = (port + 1) % 4, (port + 2) % 4
+    detour = (stalled + 1) % 4
+    others = [plane for plane in range(4) if plane != stalled]
+    group_a = 50
+    set_groups(c, {group_a: [stalled]})
+    set_groups(c, {52 + plane: [plane] for plane in others})
+    stall_plane(c, rng, stalled, 0, spender, group_a)
+
+    # A is longer than two flits and waits for the stalled plane, with later packets of its own
+    # flow and of flows held to single planes behind it, so the front check of the next packet
+    # repeats while A is open. The stalled plane then goes down for A's group at a cycle that steps
+    # by one, and the crossbar rejects A. Every packet must leave once, in flow order, with A's flow
+    # on the detour plane.
+    label_a, *held = unused_labels(c, rng, port, 4)
+    labels = dict(zip(others, held))
+    for length, order, offset in rounds:
+        first = len(c.packets)
+        start = c.event()
+        c.pkt(port, 0, length, group_a, label_a, exp_plane=detour, sync_event=start)
+        for k, kind in enumerate(order):
+            if kind == "flow":
+                c.pkt(port, 0, rng.randint(2, 4), group_a, label_a, exp_plane=detour)
+            else:
+                plane = others[(k + offset) % 3]
+                c.pkt(port, 0, rng.randint(2, 5), 52 + plane, labels[plane], exp_plane=plane)
+        c.signal(start)
+        c.wait(40)
+        c.health(detour, group_a, True)
+        c.wait(10 + offset)
+        c.health(stalled, group_a, False)
+        c.wait(120 - offset)
+        c.check_delivered(first, len(c.packets) - 1)
+        set_groups(c, {group_a: [stalled]})
+        c.wait(10)
+
+    c.plane_cfg(stalled, "withhold", 0)
+    c.drain()
+    set_groups(c, {group: range(4) for group in [group_a] + [52 + plane for plane in others]})
+    c.check_counters()
+    c.check_credits()
+
+
+def withdraw_during_front_checks(c, port, rounds):
+    rng = random.Random(45 + port)
+    spender, stalled = (port + 1) % 4, (port + 2) % 4
+    detour = (stalled + 1) % 4
+    others = [plane for plane in range(4) if plane != stalled]
+    group_a, group_moved = 50, 51
+    set_groups(c, {group_a: [stalled]})
+    set_groups(c, {52 + plane: [plane] for plane in others})
+    stall_plane(c, rng, stalled, 0, spender, group_a)
+    label_a, label_moved, *held = unused_labels(c, rng, port, 5)
+    labels = dict(zip(others, held))
+    escape_labels = [label64(rng) for _ in others]
+
+    # A is two flits long and waits for the stalled plane, so the request of B is queued behind it
+    # and the front checks of C and D repeat. One flow moves from its plane to another while it
+    # waits. When C's flow moves, an escape packet withdraws B at a cycle that steps by two. When B's
+    # flow moves, the crossbar rejects B as the queued successor at a cycle that steps by one. A is
+    # rejected last, and every packet must leave once, in flow order, on its flow's plane.
+    for length_b, escapes, shift, change_at, second_moves in rounds:
+        kept, moved_from, moved_to = [others[(k + shift) % 3] for k in range(3)]
+        set_groups(c, {group_moved: [moved_from]})
+        c.wait(10)
+        flows = [(52 + kept, labels[kept], kept), (group_moved, label_moved, moved_to)]
+        if second_moves:
+            flows.reverse()
+        first = len(c.packets)
+        start = c.event()
+        c.pkt(port, 0, 2, group_a, label_a, exp_plane=detour, sync_event=start)
+        for length in (length_b, 3, 2, 3):
+            group, label, plane = flows[0]
+            c.pkt(port, 0, length, group, label, exp_plane=plane)
+            flows.reverse()
+        for i, wait in enumerate(escapes):
+            c.pkt(port, 1, 2, 4 * rng.randrange(8) + others[i % 3], escape_labels[i % 3], wait_cycles=wait)
+        c.signal(start)
+        c.wait(change_at)
+        c.health(moved_to, group_moved, True)
+        c.wait(5)
+        c.health(moved_from, group_moved, False)
+        c.wait(100 - change_at)
+        c.health(detour, group_a, True)
+        c.wait(10)
+        c.health(stalled, group_a, False)
+        c.wait(100)
+        c.check_delivered(first, len(c.packets) - 1)
+        set_groups(c, {group_a: [stalled]})
+        c.wait(10)
+
+    c.plane_cfg(stalled, "withhold", 0)
+    c.drain()
+    set_groups(c, {group: range(4) for group in [group_a, group_moved] + [52 + plane for plane in others]})
     c.check_counters()
     c.check_credits()
 
