@@ -61,7 +61,7 @@ module ing_head
   logic                 pending_vld;
   logic                 pending_pick;   // pending word records a new plane
   logic [FT_AW-1:0]     pending_addr;
-  logic [31:0]          pending_word;
+  logic [30:0]          pending_word;   // valid bit of the word is always set
   logic                 pending_write;
   logic                 pending_load;
   logic                 read_is_wb;
@@ -154,7 +154,7 @@ module ing_head
   assign ram_en    = !ready || rd_req || pending_write || wb_write;
   assign ram_wr    = !ready || pending_write || wb_write;
   assign ram_addr  = !ready ? walk_addr : (rd_req ? h2_ft : (pending_vld ? pending_addr : h3_ft));
-  assign ram_wdata = (!ready || pending_vld) ? (pending_word & {32{ready}}) : wb_word;
+  assign ram_wdata = (!ready || pending_vld) ? ({1'b1, pending_word} & {32{ready}}) : wb_word;
 
   flow_ram u_flow_ram (
     .clk  (clk),
@@ -180,12 +180,12 @@ module ing_head
     if (pending_load) begin
       pending_pick <= pick_used;
       pending_addr <= h3_ft;
-      pending_word <= wb_word;
+      pending_word <= wb_word[30:0];
     end
   end
 
   // The compare is made in the read cycle, so the decision sees one select.
-  assign entry_word = forward ? pending_word : ram_rdata;
+  assign entry_word = forward ? {1'b1, pending_word} : ram_rdata;
 
   // PLANE DECISION
   logic                 e_valid;
