@@ -516,6 +516,20 @@ def resets():
             c.health(plane, group, True)
     c.check_counters()
     c.check_credits()
+
+    # BOTH RESETS TOGETHER
+    # The axi_clk divider may stop only while both resets are low, so each release order is tried
+    # and the slave must answer again once both are high.
+    for first, second in (({"axi": True}, {"core": True}), ({"core": True}, {"axi": True})):
+        c.reset_assert(core=True, axi=True)
+        c.wait(24)
+        c.reset_release(**first)
+        c.wait(12)
+        c.reset_release(**second)
+        c.wait_ready()
+        c.axi_rd(REG_ID, ID_VALUE)
+        c.axi_wr(REG_IDLE_GAP, 40)
+        c.axi_rd(REG_IDLE_GAP, 40, mask=0xFFF)
     return c
 
 

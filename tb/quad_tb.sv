@@ -195,14 +195,45 @@ module quad_tb;
       end else if (axi_settle_left > 0) begin
         axi_settle_left--;
       end else begin
-        if (axi_phase !== ~phase_prev)
-          fail($sformatf("axi_phase is %b in two clk cycles in a row", axi_phase));
         if (phase_prev === 1'b0 && axi_out_now !== axi_out_prev)
           fail($sformatf("AXI outputs changed on a clk edge that axi_phase did not mark (%h to %h)",
                          axi_out_prev, axi_out_now));
       end
       axi_out_prev = axi_out_now;
       phase_prev = axi_phase;
+    end
+  end
+
+  // AXI CLOCK DIVIDER
+  // The divider may stop only while both resets are low, and then within a few cycles. It takes up
+  // to five cycles to restart after either reset rises, so the bench allows eight both ways.
+  localparam int DIVIDER_SETTLE = 8;
+  int  both_low_cycles, divider_settle_left;
+  logic divider_phase_prev;
+
+  initial begin
+    both_low_cycles = 0;
+    divider_settle_left = DIVIDER_SETTLE;
+    divider_phase_prev = 1'bx;
+    forever begin
+      @(posedge clk);
+      #(period_ns / 4.0);
+      if (!armed) begin
+        divider_settle_left = DIVIDER_SETTLE;
+      end else if (rst_n !== 1'b1 && axi_rst_n !== 1'b1) begin
+        both_low_cycles++;
+        divider_settle_left = DIVIDER_SETTLE;
+        if (both_low_cycles > DIVIDER_SETTLE && axi_phase !== 1'b0)
+          fail($sformatf("axi_phase is %b %0d cycles into a reset of both domains", axi_phase, both_low_cycles));
+      end else begin
+        both_low_cycles = 0;
+        if (divider_settle_left > 0)
+          divider_settle_left--;
+        else if (axi_phase !== ~divider_phase_prev)
+          fail($sformatf("axi_phase is %b in two clk cycles in a row (rst_n %b, axi_rst_n %b)",
+                         axi_phase, rst_n, axi_rst_n));
+      end
+      divider_phase_prev = axi_phase;
     end
   end
 
