@@ -643,7 +643,7 @@ def err_inj():
 
 def link_errors():
     rng = random.Random(18)
-    c = Case("link_errors", 40000)
+    c = Case("link_errors", 45000)
     c.wait_ready()
     phase_a = c.event()
 
@@ -995,6 +995,7 @@ def link_errors():
     withdrawals += [(length, (), shift, change_at, True) for length, shift in ((2, 2), (3, 0))
                     for change_at in range(20, 28)]
     withdraw_during_front_checks(c, 2, withdrawals)
+    dropped_refresh(c, rng)
     return c
 
 
@@ -2239,6 +2240,84 @@ def lost_pick(c, rng):
     c.axi_wr(REG_TIMER_DIV, 255)
     c.qdepth([None] * 4)
     c.drain()
+    c.check_credits()
+    c.check_counters()
+
+
+def dropped_refresh(c, rng):
+    # X's first packet leaves plane 1, whose credits port 2 then spends. X's next head is cut after
+    # one flit by A's head, and A's by B's, so X's time refresh is the write-back that is dropped
+    # while the three packets wait on plane 1. The port's waiting probe must go with it, so X's
+    # head a gap and 20 cycles later must still find plane 1 although plane 3 is least loaded. The
+    # drop steps through the gap in which a probe that started after X's first packet waits.
+    port, spender, plane, other = 0, 2, 1, 3
+    idle_gap = 128
+    flow_group, held_group, spender_group = 40, 41, 42
+    c.axi_wr(REG_TIMER_DIV, 0)
+    c.axi_wr(REG_IDLE_GAP, idle_gap)
+    set_groups(c, {held_group: [plane]})
+
+    def healthy(candidate, group):
+        return group != held_group or candidate == plane
+
+    first = len(c.packets)
+    for drop in range(120, 281, 40):
+        depths, ranking = least_loaded(plane)
+        c.qdepth(depths)
+        c.wait(10)
+
+        # X leaves, then plane 1 stalls
+        table = FlowTable(0, idle_gap, 0)
+        label_x, label_a, label_b = unused_labels(c, rng, port, 3)
+        start = c.event()
+        planes = [table.decide(label_x, flow_group, 0, healthy, ranking)[0]]
+        c.pkt(port, 0, 2, flow_group, label_x, exp_plane=planes[0], sync_event=start).directed = True
+        c.signal(start)
+        c.wait(20)
+        c.plane_cfg(plane, "withhold", 1)
+        label, = unused_labels(c, rng, spender, 1)
+        start = c.event()
+        for i in range(4):
+            c.pkt(spender, 0, 16, spender_group, label, exp_plane=plane,
+                  sync_event=start if i == 0 else 0).directed = True
+        c.signal(start)
+        c.wait(drop - 20)
+
+        # chain of cut heads
+        start = c.event()
+        held = []
+        for offset, label, group in ((0, label_x, flow_group), (1, label_a, held_group), (2, label_b, held_group)):
+            decided, _, _ = table.decide(label, group, drop + offset, healthy, ranking, write_back=offset > 0,
+                                         leave=None, either=True)
+            planes.append(decided)
+            held.append(table.last)
+            c.pkt(port, 0, 2, group, label, nflits=1 if offset < 2 else None, chain=offset < 2, exp_plane=decided,
+                  sync_event=start if offset == 0 else 0).directed = True
+        c.signal(start)
+
+        # X again with plane 3 least loaded
+        later = drop + idle_gap + 20
+        depths, ranking = least_loaded(other)
+        c.wait(later - drop - 10)
+        c.qdepth(depths)
+        c.wait(10)
+        start = c.event()
+        planes.append(table.decide(label_x, flow_group, later, healthy, ranking, leave=None)[0])
+        held.append(table.last)
+        c.pkt(port, 0, 2, flow_group, label_x, exp_plane=planes[-1], sync_event=start).directed = True
+        c.signal(start)
+        assert planes == [plane] * 5
+        c.wait(20)
+        c.plane_cfg(plane, "withhold", 0)
+        for i, record in enumerate(held):
+            FlowTable.leave(record, later + 20 + 10 + 4 * i)
+        c.wait(2 * idle_gap + 60)
+
+    set_groups(c, {held_group: range(4)})
+    c.axi_wr(REG_TIMER_DIV, 255)
+    c.qdepth([None] * 4)
+    c.drain()
+    c.check_delivered(first, len(c.packets) - 1)
     c.check_credits()
     c.check_counters()
 

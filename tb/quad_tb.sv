@@ -205,8 +205,8 @@ module quad_tb;
   end
 
   // AXI CLOCK DIVIDER
-  // The divider may stop only while both resets are low, and then within a few cycles. It takes up
-  // to five cycles to restart after either reset rises, so the bench allows eight both ways.
+  // The divider may stop only while both resets are low. It is given eight cycles to stop once both
+  // are low, and as many to restart after either rises, since both pass through synchronizers.
   localparam int DIVIDER_SETTLE = 8;
   int  both_low_cycles, divider_settle_left;
   logic divider_phase_prev;
