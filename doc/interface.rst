@@ -51,8 +51,9 @@ Both resets are asserted asynchronously and released through two-stage
 synchronizers, so a reset must be held low for at least four ``clk`` cycles.
 At power-up both resets must be asserted.
 The ``axi_clk`` divider stops only while both resets are low and the AXI
-channel logic has been cleared, so ``axi_phase`` can still pulse for a few
-cycles after both resets fall.
+channel logic has been cleared, so ``axi_phase`` can still pulse in the first
+8 cycles after both resets are low. During a reset of one domain alone it
+keeps running.
 
 Modes: ``func`` has ``test_mode`` = 0 and ``scan_en`` = 0. ``shift`` has
 ``test_mode`` = 1 and ``scan_en`` = 1, at 100 MHz, and shifts the 24 scan
