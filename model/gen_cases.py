@@ -109,7 +109,7 @@ def b2b():
 
 def fairness():
     rng = random.Random(14)
-    c = Case("fairness", 40000)
+    c = Case("fairness", 60000)
     c.wait_ready()
     half = LINE_RATE_GBPS / 2
 
@@ -259,7 +259,7 @@ def fairness():
         c.wait(100)
         c.turns_start(0, 0b0011)
         c.wait(500)
-        c.turns_stop(3, 45)
+        c.turns_stop(1, 45, 1, strict=True)
         c.drain()
     for group in range(40, 45):
         for plane in range(4):
@@ -339,6 +339,9 @@ def fairness():
 
     escape_past_two_waits(c)
     escape_at_grant(c, range(24, 44))
+    turns_of_pairs(c)
+    ties_after_long_packet(c)
+    turns_of_many(c)
     return c
 
 
@@ -1297,6 +1300,120 @@ def stall_plane(c, rng, plane, vc, spender, group):
     c.signal(start)
     c.wait_event(sent, 2000)
     c.wait(60)
+
+
+PAIRS = ((0, 2), (1, 3), (0, 1), (1, 2), (2, 3), (3, 0))
+
+
+def diagonal_traffic(c, rng, ports, plane, count, start):
+    """Short packets of other ports to the other planes, whose grants move the priority at irregular cycles."""
+    planes = [other for other in range(4) if other != plane]
+    for port in ports:
+        labels = [c.flow_label(rng, port) for _ in planes]
+        for i in range(count):
+            k = rng.randrange(3)
+            c.pkt(port, 0, rng.randint(2, 8), 42 + k, labels[k], exp_plane=planes[k],
+                  wait_cycles=rng.choice((0, 0, 0, 1, 3)), sync_event=start if i == 0 else 0)
+
+
+def streams(c, rng, ports, plane, count, start, shortest=2):
+    """Back-to-back packets of random length from each port to one plane."""
+    for port in ports:
+        label = c.flow_label(rng, port)
+        for i in range(count):
+            c.pkt(port, 0, rng.randint(shortest, 16), 52 + port, label, exp_plane=plane,
+                  sync_event=start if i == 0 else 0)
+
+
+def hold_to_plane(c, ports, plane):
+    """Groups 52 + port up on the plane alone, and groups 42 to 44 up on the other planes, one each."""
+    groups = {52 + port: [plane] for port in ports}
+    for k, other in enumerate(q for q in range(4) if q != plane):
+        groups[42 + k] = [other]
+    set_groups(c, groups)
+    c.wait(60)
+
+
+def turns_of_pairs(c):
+    # TWO PORTS TAKE TURNS ON EVERY PLANE
+    # Each pair streams to one plane while the other two ports keep the other planes granting. A port
+    # whose packet waited queues its next request some cycles after the grant, so the pair's packets
+    # are at least 8 flits long to keep both ports contending at every boundary. The grants must then
+    # alternate exactly.
+    rng = random.Random(41)
+    for plane in range(4):
+        for pair in PAIRS:
+            others = [port for port in range(4) if port not in pair]
+            hold_to_plane(c, pair, plane)
+            start = c.event()
+            diagonal_traffic(c, rng, others, plane, 40, start)
+            streams(c, rng, pair, plane, 16, start, shortest=8)
+            c.signal(start)
+            c.wait(40)
+            c.turns_start(plane, 1 << pair[0] | 1 << pair[1])
+            c.wait(200)
+            c.turns_stop(1, 45, 1, strict=True)
+            c.drain()
+    set_groups(c, {group: range(4) for group in (42, 43, 44, 52, 53, 54, 55)})
+    c.check_counters()
+    c.check_credits()
+
+
+def ties_after_long_packet(c):
+    # EQUAL AGES ON EVERY PLANE
+    # Two ports send a 4-flit packet each while a third port holds the plane with a 16-flit packet.
+    # Neither request can lose while the plane is busy, so both are fresh when it frees and the
+    # rotating priority alone must pick exactly one of them. Grants of the fourth port on other
+    # planes move the priority between repeats.
+    rng = random.Random(42)
+    period = 40
+    for plane in range(4):
+        for pair in PAIRS:
+            holder, mover = [port for port in range(4) if port not in pair]
+            hold_to_plane(c, (holder,) + pair, plane)
+            holder_start = c.event()
+            pair_start = c.event()
+            diagonal_traffic(c, rng, [mover], plane, 20, holder_start)
+            label = c.flow_label(rng, holder)
+            for i in range(3):
+                c.pkt(holder, 0, 16, 52 + holder, label, exp_plane=plane, wait_cycles=0 if i == 0 else period - 16,
+                      sync_event=holder_start if i == 0 else 0)
+            for port in pair:
+                label = c.flow_label(rng, port)
+                for i in range(3):
+                    c.pkt(port, 0, 4, 52 + port, label, exp_plane=plane, wait_cycles=0 if i == 0 else period - 4,
+                          sync_event=pair_start if i == 0 else 0)
+            c.signal(holder_start)
+            c.wait(6)
+            c.signal(pair_start)
+            c.drain()
+    set_groups(c, {group: range(4) for group in (42, 43, 44, 52, 53, 54, 55)})
+    c.check_counters()
+    c.check_credits()
+
+
+def turns_of_many(c):
+    # THREE AND FOUR PORTS ON ONE PLANE
+    # A waiting request must be granted before three more grants go to the others. With three ports,
+    # the fourth keeps the other planes granting.
+    rng = random.Random(43)
+    for plane in range(4):
+        for left_out in (None, plane, (plane + 2) % 4):
+            ports = [port for port in range(4) if port != left_out]
+            hold_to_plane(c, ports, plane)
+            start = c.event()
+            if left_out is not None:
+                diagonal_traffic(c, rng, [left_out], plane, 80, start)
+            streams(c, rng, ports, plane, 12, start, shortest=4)
+            c.signal(start)
+            c.wait(40)
+            c.turns_start(plane, sum(1 << port for port in ports))
+            c.wait(300)
+            c.turns_stop(3, 100 // len(ports) - 10, 3)
+            c.drain()
+    set_groups(c, {group: range(4) for group in (42, 43, 44, 52, 53, 54, 55)})
+    c.check_counters()
+    c.check_credits()
 
 
 def escape_past_two_waits(c):

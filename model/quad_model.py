@@ -548,8 +548,8 @@ class Case:
     def turns_start(self, plane, ports):
         self.cmd(0x1B, 1 | plane << 4 | ports << 8)
 
-    def turns_stop(self, max_run, min_share_pct):
-        self.cmd(0x1B, 0, max_run | min_share_pct << 8)
+    def turns_stop(self, max_run, min_share_pct, max_further=0, strict=False):
+        self.cmd(0x1B, 0, max_run | min_share_pct << 8 | max_further << 16 | int(strict) << 24)
 
     # predictions
     def predict(self):

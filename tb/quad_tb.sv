@@ -818,19 +818,47 @@ module quad_tb;
           turn_ports = a[11:8];
           turn_order.delete();
         end else begin
-          int run, longest, total;
+          int run, longest, total, further, most_further, passer, passed;
           int count [4];
+          int since [4][4];   // grants of each other port since a port's own last grant
+          bit seen [4];
           string order;
           turn_active = 0;
           run = 0;
           longest = 0;
+          most_further = 0;
+          passer = -1;
+          passed = -1;
           order = "";
-          for (int n = 0; n < 4; n++) count[n] = 0;
+          for (int n = 0; n < 4; n++) begin
+            count[n] = 0;
+            seen[n] = 0;
+            for (int m = 0; m < 4; m++) since[n][m] = 0;
+          end
           for (int i = 0; i < turn_order.size(); i++) begin
-            count[turn_order[i]]++;
-            run = (i > 0 && turn_order[i] == turn_order[i-1]) ? run + 1 : 1;
+            int n;
+            n = turn_order[i];
+            count[n]++;
+            run = (i > 0 && n == turn_order[i-1]) ? run + 1 : 1;
             if (run > longest) longest = run;
-            if (i < 48) order = {order, $sformatf("%0d", turn_order[i])};
+            if (i < 48) order = {order, $sformatf("%0d", n)};
+
+            // grants to others while this port waited
+            if (seen[n]) begin
+              further = 0;
+              for (int m = 0; m < 4; m++) begin
+                further += since[n][m];
+                if (since[n][m] > 1 && passer < 0) begin
+                  passer = m;
+                  passed = n;
+                end
+              end
+              if (further > most_further) most_further = further;
+            end
+            seen[n] = 1;
+            for (int m = 0; m < 4; m++) since[n][m] = 0;
+            for (int k = 0; k < 4; k++)
+              if (k != n && seen[k]) since[k][n]++;
           end
           total = turn_order.size();
           note($sformatf("plane %0d grants by port: %s%s", turn_plane, order, total > 48 ? " ..." : ""));
@@ -838,6 +866,11 @@ module quad_tb;
             fail($sformatf("plane %0d: only %0d packets of the watched ports", turn_plane, total));
           if (longest > int'(b[7:0]))
             fail($sformatf("plane %0d: one port took %0d grants in a row, limit %0d", turn_plane, longest, b[7:0]));
+          if (b[23:16] != 0 && most_further > int'(b[23:16]))
+            fail($sformatf("plane %0d: a port waited through %0d grants to the others, limit %0d", turn_plane,
+                           most_further, b[23:16]));
+          if (b[24] && passer >= 0)
+            fail($sformatf("plane %0d: port %0d took two grants while port %0d waited", turn_plane, passer, passed));
           for (int n = 0; n < 4; n++)
             if (turn_ports[n] && count[n] * 100 < total * int'(b[15:8]))
               fail($sformatf("plane %0d: port %0d took %0d of %0d grants, below %0d%%", turn_plane, n, count[n],

@@ -3,7 +3,7 @@
 package quad_tb_pkg;
 
   // SIZES
-  localparam int MAX_PKT = 8192;
+  localparam int MAX_PKT = 16384;
   localparam int MAX_CMD = 4096;
   localparam int MAX_FLOW = 1024;
   localparam int MAX_EVENT = 256;
