@@ -334,8 +334,9 @@ the others changed both.
        ranks ahead of fresh ones at the next allocation, so the two
        alternate whatever the diagonal does.
      - ``test=fairness`` (ports 0 and 1 streaming 4-flit packets to
-       plane 0 while the other planes grant in four staggered patterns, no
-       port taking more than three grants of plane 0 in a row).
+       plane 0 while the other planes grant in four staggered patterns, the
+       two taking turns exactly; every port pair on every plane with 8- to
+       16-flit packets, also taking turns exactly).
 
 
 Layout findings
