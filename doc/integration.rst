@@ -616,28 +616,27 @@ differ from the base in their cells, routing, fill, GDS, netlist, SPEF and
 Liberty, and the LEF pins and outline are the same. The top's ECO reads the
 partitions' ECO views.
 
-.. list-table:: State of each revision (make signoff run of 19f8ae8)
+.. list-table:: State of each revision (make signoff run of 3b1587d)
    :header-rows: 1
 
    * - Level
      - Base
      - ECO
    * - ``crossbar``
-     - ``SIGNOFF PASS``, setup +16.3 ps at SS, hold +4.5 ps at FF
-     - not finished: its first round's route still held 2 violations after
-       53 rounds and was stopped (in the run of 80ce33d it was built, with
-       two port slews over 90 ps open)
+     - every layout check met: setup +9.9 ps at SS, hold +5.2 ps at FF; the
+       run failed its mutant bar with the bench of that commit, which the
+       present bench meets
+     - not finished: the run was stopped in its first round's route (in the
+       run of 80ce33d it was built, with two port slews over 90 ps open)
    * - ``ingress``
-     - ``SIGNOFF FAIL``: setup +6.0 ps and hold +14.4 ps met; 4 slews up to
-       124.3 ps, one router marker with its LVS short, and port skew 66.3 ps
-       open
-     - its round routed clean but lost 112 ps of setup and was not kept, so
-       the revision is the base
+     - ``SIGNOFF FAIL``: setup +0.4 ps met; hold -5.5 ps at one link input
+       register, 2 slews up to 125.2 ps, two router markers and port skew
+       55.65 ps open
+     - its round lost setup and was not kept, so the revision is the base
    * - ``quad``
-     - ``SIGNOFF FAIL``: setup +6.7 ps, hold +7.4 ps, DRC, LVS, routing and
-       IR drop met; two slews (221.8 ps at ``u_ingress1/port_id[1]``),
-       levels and the outline goal open
-     - not built, since it reads the ingress's ECO views
+     - setup +18.4 ps, hold +10.7 ps, DRC, LVS, routing, slew and IR drop
+       met; levels and the outline goal open
+     - not built, since it reads the partitions' ECO views
 
 The ECO figures come from the records "Hold and transition ECO" and "make
 signoff from a clean checkout".
@@ -710,7 +709,7 @@ Open items
 
 The design is not signed off at the quad and the ingress as of this writing.
 The recorded sign-off figures (``runs/signoff.csv``) are those of the make
-signoff run of 19f8ae8 for the partitions. The rows down to the ECO revision
+signoff run of 3b1587d. The rows down to the ECO revision
 carry the rows of ``signoff/pending`` with the figures as each row gives
 them; the rows after them are open items that the list does not carry.
 
@@ -723,43 +722,44 @@ them; the rows after them are open items that the list does not carry.
      - Run
    * - ``crossbar``
      - starting utilization
-     - 27.1% of its rows against the specification's 50%. Three attempts at
+     - 27.0% of its rows against the specification's 50%. Three attempts at
        that width did not route, so the strip stays 13.5 um wide (DR-21).
-     - make signoff run of 19f8ae8
+     - make signoff run of 3b1587d
    * - ``quad``
      - outline goal
      - 70,433 um² (195.696 x 359.91 um) against 68,600 um², for the same reason
      - the same run
    * - ``ingress``
      - slew
-     - up to 124.3 ps at 4 pins at SS against 120 ps
+     - up to 125.2 ps at 2 pins at SS against 120 ps
      - the same run
    * - ``ingress``
-     - routing and LVS
-     - one M6 short over the south regfile of VC 1 word 0, just above the
-       band, and the LVS short from it
+     - routing
+     - two M4 markers at the pins of the south regfile of VC 1 word 0
+     - the same run
+   * - ``ingress``
+     - hold
+     - -5.5 ps at FF at ``u_rx.rx_data[125]`` from the link input
      - the same run
    * - ``ingress``
      - port skew
-     - 66.3 ps against 55.6 ps at 12 port registers, behind buffers that
-       the cut of long clock wires put on a trunk net
+     - 55.65 ps against 55.55 ps at one port register
      - the same run
    * - ``quad``
-     - slew and levels
-     - 221.8 ps at ``u_ingress1/port_id[1]`` and 145.4 ps at one repeater;
-       the ingress run of the layout that the top reads fails
+     - levels
+     - the ingress run of the layout that the top reads fails
      - the same run
    * - all
      - flat timing
-     - setup -29.8 ps at SS on the ingress's own paths into its launch
-       registers in two copies, hold -21.8 ps at FF at two of the top's
-       registers
+     - setup -29.0 ps at SS on the ingress's own paths into its launch
+       registers in ``u_ingress2``, with the memory macros at their 10%
+       derate; hold passes
      - the same run
    * - ``ingress``, ``quad``
      - ECO revision
-     - the ingress's ECO round routes clean but loses 112 ps of setup on the
-       incremental global routes of its changed nets, so neither level has an
-       ECO database of its own
+     - the ingress's ECO round loses setup on the incremental global routes
+       of its changed nets and is not kept, so neither level has an ECO
+       database of its own
      - the same run
    * - partitions
      - scan ports in ``func``
@@ -769,8 +769,8 @@ them; the rows after them are open items that the list does not carry.
      - see "Scan inputs in functional mode"
    * - ``ingress``
      - flow order
-     - a head accepted right after a one-flit cut drops the first head's
-       flow-table write-back, so that flow can change plane within the idle
-       gap. It occurs only after a link protocol error and is recorded in the
-       specification.
-     - flow-table model
+     - a second one-flit cut within two cycles of the first drops one
+       flow-table write-back, so a flow whose new plane is dropped can change
+       plane within the idle gap. It occurs only after link protocol errors
+       and is recorded in the specification as an open defect.
+     - reading (DR-41); no bench test

@@ -862,13 +862,23 @@ something is linked in the last column.
      - 10 (router)
      - not read
      - `Hold and transition ECO <eco.rst>`_
+   * - all levels, mended RTL
+     - 3b1587d
+     - every level to GDS and whole sign-off runs: ingress, crossbar and top ``SIGNOFF FAIL`` (crossbar on its mutant bar only, top on a stale pending row only); ingress repair and ECO rounds not kept; run stopped in the crossbar's ECO route
+     - +0.4 (ingress), +9.9 (crossbar), +18.4 (top)
+     - 0, 0, 0
+     - -5.5 (ingress, FF), +5.2 (crossbar), +10.7 (top)
+     - 0 (ingress), not read (top)
+     - 2 (ingress router), 0 (crossbar), 0 (top, 9 before its repair); DRC passes at every level
+     - 4,144.5, 1,560.8, 3,353.5 (cells)
+     - `make signoff <make_signoff.rst>`_, `Defects found at the quad's pins <pin_defects.rst>`_
 
 Layout pictures
 ---------------
 
 The picture in the README and the two below were drawn by ``make pictures``
 (``scripts/layout_picture.py`` in KLayout) from the final GDS of the
-``make signoff`` run of commit 19f8ae8, with the M6 bands over the
+``make signoff`` run of commit 3b1587d, with the M6 bands over the
 ingress's cell rows, which show as the strip without M6 wires between its
 regfile rows. The top's GDS already contains the partitions' layout, so
 nothing was merged in. The memories have no layout in

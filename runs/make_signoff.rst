@@ -579,3 +579,108 @@ What this run shows and does not show:
   in the ingress's own run, and the cause was not traced.
 - No ECO revision was built.
 
+The run of commit 3b1587d
+-------------------------
+
+This run lays out the seven changes found at the quad's pins (record
+"Defects found at the quad's pins"). ``make -j3 signoff SIGNOFF_FLAGS=--record``
+started at 18:12 on a fresh clone of commit 3c16dc4, with an empty build
+folder under /var/cache, at eight flow threads a level and four for each
+ECO. While the partitions were routing and before the top's placement, the
+clone was moved forward to 3b1587d, which changes only the top's register
+handshake and documents, so the top was synthesized again from it and the
+partitions were built from RTL identical to 3b1587d's. Every level was signed
+off and the project's checks had run by about 22:05. The run was then
+stopped in the crossbar's ECO route (detailed route round 9 of 20, 898
+violations), so the ECO checks did not run. The figures that ``--record``
+wrote to ``runs/signoff.csv`` in the clone are committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Setup at SS
+     - Hold
+     - Other misses
+   * - crossbar
+     - ``SIGNOFF FAIL``, 25 checks pass
+     - +9.9 ps
+     - +5.2 ps
+     - mutants only (24 of 30 with the bench of 3b1587d); every layout check
+       passes (IR drop 0.58%, clock slew 38.3 ps)
+   * - ingress
+     - ``SIGNOFF FAIL``, 22 checks pass
+     - +0.4 ps
+     - -5.5 ps at FF (``lnk_data[125]`` to ``u_rx.rx_data[125]``)
+     - 2 slews (125.2 ps at ``launch_data[96]``), two M4 router markers at
+       the pins of the south regfile of VC 1 word 0, port skew 55.65 ps
+       against 55.55 ps, the rtl check (below), and the stale pending row of
+       the LVS short, which no longer occurs
+   * - quad
+     - ``SIGNOFF FAIL``, 26 checks pass
+     - +18.4 ps
+     - +10.7 ps
+     - only the stale pending row of its slews, which no longer occur;
+       levels and the outline goal open; DRC, LVS, routing, clocks, rtl and
+       IR drop (1.13%) pass
+
+The ingress's rtl check found 1,875 of 3,645 registers unmatched. Its points
+list began with flow-table write data and with RTL registers missing from the
+netlist, among them ``u_head.pending_word[31]``. That bit is the entry's
+valid bit, which every write-back sets, and the register has no reset, so
+synthesis removed it as a constant. The check starts both designs from
+matching states, could not match a netlist constant with a free RTL
+register, and lost every decision that the forwarded word feeds. Storing 31
+bits (commit 5e3e510) changes no logic, and the same final netlist then
+passes the rtl check (``signoff run --only rtl`` on the run's database,
+6 of 6, 1,401 of 12,779 points resting on random cycles as before).
+
+The crossbar's mutant sample, drawn again because the request queue
+changed, held six survivors in the allocator's priority, which the fairness
+run's turn checks allowed. Its turns are now checked exactly for every port
+pair on every plane, and the crossbar's sample then catches 28 of 30 and 20
+of 20 (commit 55ddb55).
+
+The ingress's routed repair round was not kept: it took router markers from
+2 to 2 and slews from 2 to 159 and lost 91.7 ps of setup on the nets whose
+incremental global routes detour round the band, as in the run of 19f8ae8.
+The top's routed repair kept both rounds (markers 9 to 1 to 0, setup total
+-798.8 ps to 0).
+
+Own checks: scan shift (24 chains), four-state reset, reset domains,
+outline, hold buffers (ingress 6.12%, crossbar 4.98%), SLVT (2.3%, 0.3%,
+0.8%) and the IR split (0.82%, 0.58%, 1.13%, 1.96% stacked) pass.
+Utilization (crossbar 27.0%) and flat timing fail. With the memory macros at
+their 10% derate in the flat session, flat setup is -29.0 ps at SS (20
+endpoints, all ``u_ingress2/g_one_path.u_merge.launch_data``), against
+-29.8 ps at 5% in the run of 19f8ae8. Flat hold now passes (+6.5 ps at FF).
+
+Against the run of 19f8ae8:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 19f8ae8
+     - 3b1587d
+   * - ingress setup / hold
+     - +6.0 / +14.4 ps
+     - +0.4 / -5.5 ps
+   * - ingress slews, router markers, port skew
+     - 4, 1, 66.3 ps
+     - 2, 2, 55.65 ps
+   * - crossbar setup / hold
+     - +16.3 / +4.5 ps
+     - +9.9 / +5.2 ps
+   * - top setup / hold, slews
+     - +6.7 / +7.4 ps, 2
+     - +18.4 / +10.7 ps, 0
+   * - flat setup / hold
+     - -29.8 / -21.8 ps
+     - -29.0 / +6.5 ps
+
+Not run in this run: the ECO checks of every level (the run was stopped),
+and the ingress ECO's sign-off ran only on the base copy, which fails as the
+base does.
+

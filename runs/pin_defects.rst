@@ -6,7 +6,7 @@ registers" and the specification, and a reading of the reset paths, found
 seven defects in the RTL of commit d6b1945. Every input was legal. We mended
 each one at its cause and added a bench test from the specification that
 fails on d6b1945 and passes on the mended RTL. The test and the failing line
-are below. The layout of the mended RTL is in "The run of the mended RTL" of
+are below. The layout of the mended RTL is in "The run of commit 3b1587d" of
 the ``make signoff`` record.
 
 .. list-table::
