@@ -560,7 +560,8 @@ which ``s_axi_bvalid`` rises for it or later.
      - ``DROP``
      - RW
      - 0
-     - packets dropped for no healthy plane on port n
+     - packets dropped on port n for no healthy plane, or for a new plane
+       that the flow table had no cycle to write (see `Where requests meet`_)
    * - 0x10C + 0x20 n
      - ``COLLISION``
      - RW
@@ -631,10 +632,14 @@ Where requests meet
        table in that cycle and the first head's write-back is written in the
        next cycle without a read, so both heads see the first head's entry.
        If a second such cut follows before two cycles pass without an
-       adaptive head, one write-back is dropped (a new plane is kept over a
-       time refresh). The port's expiry checkpoint is then discarded and a
-       new probe starts, so no entry of the port expires until every packet
-       held at that moment has been gone for a gap.
+       adaptive head, the table has no cycle for one of the two waiting
+       write-backs, and one is dropped. A new plane is kept over a time
+       refresh. When both give a new plane, the earlier one is kept and the
+       later head's packet, itself cut after one flit, is dropped and counted
+       in ``DROP`` (its lowest-load pick still advances c). In every case the
+       port's expiry checkpoint is then discarded and a new probe starts, so
+       no entry of the port expires until every packet held at that moment
+       has been gone for a gap.
 
 Performance
 -----------

@@ -64,6 +64,7 @@ module ing_head
   logic [30:0]          pending_word;   // valid bit of the word is always set
   logic                 pending_write;
   logic                 pending_load;
+  logic                 pick_lost;      // a new plane meets a waiting one
   logic                 read_is_wb;
   logic                 read_is_pending;
   logic                 wb_is_pending;
@@ -143,13 +144,15 @@ module ing_head
 
   // A second one-flit cut that comes before two cycles without an adaptive
   // head finds the pending register taken, and one write-back is dropped. A
-  // new plane is kept over a time refresh. Of two new planes the newer is
-  // kept, unless the read in that cycle is of the older one's entry. The flag
-  // does not wait for wb_need, which keeps the decision out of the checkpoint
-  // logic, so a head without a write-back can restart the checkpoint too.
+  // new plane is kept over a time refresh. Of two new planes the waiting one
+  // is kept, and the newer head, which is always a one-flit cut, is dropped
+  // with its packet, so no packet leaves on a plane that its entry lacks. The
+  // flag does not wait for wb_need, which keeps the decision out of the
+  // checkpoint logic, so a head without a write-back can restart the
+  // checkpoint too.
   assign wb_lost      = rd_req && pending_vld && h3_vld && !h3_vc && !wb_is_pending;
-  assign pending_load = wb_req && (rd_req ? !wb_lost || !pending_pick || (pick_used && !read_is_pending)
-                                          : pending_vld);
+  assign pick_lost    = wb_lost && pending_pick;
+  assign pending_load = wb_req && (rd_req ? !wb_lost || !pending_pick : pending_vld);
 
   assign ram_en    = !ready || rd_req || pending_write || wb_write;
   assign ram_wr    = !ready || pending_write || wb_write;
@@ -249,7 +252,7 @@ module ing_head
       dec_plane = esc_plane;
       dec_drop  = !hl_up[esc_plane];
     end else if (!hit) begin
-      dec_drop  = !pick_found;
+      dec_drop  = !pick_found || pick_lost;
       wb_need   = pick_found;
       pick_used = pick_found;
     end else if (!stored_up) begin
