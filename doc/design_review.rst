@@ -606,9 +606,11 @@ and rows DR-25 to DR-28 are its findings.
        before, lose one new-plane write-back, and that flow can take another
        plane within the gap.
      - medium
-     - None yet. The pending register holds one write-back. The case is an
-       open defect against the flow-order rule (DR-38).
-     - none
+     - Of two new planes the waiting write-back is kept, and the later head,
+       itself a one-flit cut, is dropped with its packet and counted in
+       ``DROP``. A time refresh still gives way to a new plane, and the
+       checkpoint starts again.
+     - bench run ``link_errors``
    * - DR-42
      - Two plain synchronizers of ``rst_n`` could resolve on different edges,
        so the handshake's copy could release before the register file and a

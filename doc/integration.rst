@@ -768,9 +768,10 @@ them; the rows after them are open items that the list does not carry.
        inside the partitions.
      - see "Scan inputs in functional mode"
    * - ``ingress``
-     - flow order
-     - a second one-flit cut within two cycles of the first drops one
-       flow-table write-back, so a flow whose new plane is dropped can change
-       plane within the idle gap. It occurs only after link protocol errors
-       and is recorded in the specification as an open defect.
-     - reading (DR-41); no bench test
+     - ``DROP``
+     - a second one-flit cut within two cycles of the first, whose head and
+       the waiting head both take a new plane, is dropped and counted in
+       ``DROP`` rather than leaving with fill flits, because the flow table
+       has no cycle to write its plane. It occurs only after link protocol
+       errors.
+     - DR-41; bench run ``link_errors``

@@ -206,12 +206,13 @@ the waiting entry is given the pending word, and a later write-back of the
 same entry replaces it. An assertion in the head pipeline fires on a read and
 a write in the same cycle.
 
-A write-back is still dropped when a second such cut comes before two cycles
-without an adaptive head, and a new plane is then kept over a time refresh.
-When both waiting write-backs give a new plane, the flow whose plane is
-dropped can take another plane within the idle gap. This breaks the
-flow-order rule of "Altamaha-XBAR quad: ports and registers" and is an open
-defect of the design.
+A second such cut before two cycles without an adaptive head leaves two
+write-backs for one free cycle, and one is dropped. A new plane is kept over
+a time refresh, whose loss the drain checkpoint covers by starting again.
+When both give a new plane, the waiting one is kept and the later head is
+dropped with its packet and counted in ``DROP``. That head is itself a
+one-flit cut, so only a packet that broke the link protocol is lost, and no
+packet leaves on a plane that its entry does not hold.
 
 An adaptive head is decided at E4 from the entry, the four health bits of its
 group and the plane load figures:
