@@ -812,7 +812,7 @@ def link_errors():
     ly = colliding_label(lx, 0, label64(rng))
     used.add(flow_hash(ly, 0)[0])
     e = c.event()
-    head(lx, 1, ranking, 0, nflits=1, chain=True, sync_event=e)
+    head(lx, 1, ranking, 0, False, nflits=1, chain=True, sync_event=e)
     head(ly, 2, ranking, 1)
     c.signal(e)
     wait(30)
@@ -2364,11 +2364,13 @@ def lost_pick(c, rng):
 def dropped_refresh(c, rng):
     # X's first packet leaves plane 1, whose credits port 2 then spends. X's next head is cut after
     # one flit by A's head, and A's by B's, so X's time refresh is the write-back that is dropped
-    # while the three packets wait on plane 1. The port's waiting probe must go with it, so X's
-    # head a gap and 20 cycles later must still find plane 1 although plane 3 is least loaded. The
-    # drop steps through the gap in which a probe that started after X's first packet waits.
+    # for A's new plane while the three packets wait on plane 1. The port's waiting probe must go
+    # with it, so X's head a gap and 20 cycles later must still find plane 1 although plane 3 is
+    # least loaded. The drop steps through the gap in which a probe that started after X's first
+    # packet waits. It stays within a gap of X's first departure, since an entry that had expired
+    # would give X a new plane, which is kept over A's, and A's packet would be dropped instead.
     port, spender, plane, other = 0, 2, 1, 3
-    idle_gap = 128
+    idle_gap = 400
     flow_group, held_group, spender_group = 40, 41, 42
     c.axi_wr(REG_TIMER_DIV, 0)
     c.axi_wr(REG_IDLE_GAP, idle_gap)
@@ -2378,7 +2380,7 @@ def dropped_refresh(c, rng):
         return group != held_group or candidate == plane
 
     first = len(c.packets)
-    for drop in range(120, 281, 40):
+    for drop in range(120, 361, 60):
         depths, ranking = least_loaded(plane)
         c.qdepth(depths)
         c.wait(10)
@@ -2404,8 +2406,8 @@ def dropped_refresh(c, rng):
         start = c.event()
         held = []
         for offset, label, group in ((0, label_x, flow_group), (1, label_a, held_group), (2, label_b, held_group)):
-            decided, _, _ = table.decide(label, group, drop + offset, healthy, ranking, write_back=offset > 0,
-                                         leave=None, either=True)
+            decided, _, _ = table.decide(label, group, drop + offset, healthy, ranking, write_back=offset == 2,
+                                         leave=None)
             planes.append(decided)
             held.append(table.last)
             c.pkt(port, 0, 2, group, label, nflits=1 if offset < 2 else None, chain=offset < 2, exp_plane=decided,

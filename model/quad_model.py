@@ -278,11 +278,14 @@ class FlowTable:
     packet of the port meanwhile. A head inside the window raises, so every adaptive packet of the
     port must be entered here with its departure.
 
-    A head whose write-back gives way to the next head's read discards the port's checkpoint. No
-    entry then expires until every packet held at that read has been gone for IDLE_GAP ticks, and
-    the upper bound above runs from the read rather than from the last-seen time. The cut head's own
-    pick is written nowhere, but the flow order at the pins still holds its flow on that plane, so
-    the table keeps the pick for the flow until it would have expired.
+    A head cut after one flit by an adaptive head in the next cycle is entered with write_back=False.
+    Its write-back waits for a cycle without a read and is forwarded to the next head's read. When
+    that head is cut in the same way, the table drops one of the two waiting write-backs. A new plane
+    is kept over a time refresh, and of two new planes the earlier is kept and the later head's
+    packet is dropped. A dropped write-back discards the port's checkpoint, so no entry then expires
+    until every packet held at that read has been gone for IDLE_GAP ticks, and the upper bound above
+    runs from the read rather than from the last-seen time. Head timings for which the interface
+    document leaves the outcome open raise.
     """
 
     SLACK = 8           # cycles of doubt on a head or departure time
@@ -294,9 +297,11 @@ class FlowTable:
         self.entries = {}
         self.stays = []             # [arrival, departure or None] of each adaptive packet
         self.last = None
-        self.dropped = False        # the last head's write-back gives way to the next head's read
         self.holds = []             # (cycle of that read, packets held then) for each dropped write-back
-        self.lost = {}              # (index, tag): plane and stay of a pick whose write-back was dropped
+        self.waiting = []           # write-backs that wait for a cycle without a read, oldest first
+        self.previous = None        # cycle of the last head and whether it was entered as cut
+        self.flushed = None         # cycle of the head whose write-back follows the waiting ones
+        self.restart = False        # a write-back was dropped at the next head's read
 
     def tick(self, cycle):
         return cycle // (self.timer_div + 1)
@@ -360,25 +365,85 @@ class FlowTable:
                 return candidate
         raise ValueError("no healthy plane for group %d" % group)
 
+    # WRITE-BACKS
+
+    def follow(self, now):
+        """Check a head's cycle against the heads before it."""
+        if self.previous is not None:
+            before, cut = self.previous
+            if cut and now != before + 1:
+                raise ValueError("head at cycle %d is entered as cut, but the next head comes at %d" % (before, now))
+            if not cut and now == before + 1:
+                raise ValueError("head at cycle %d cuts the head at %d, which must be entered with write_back=False"
+                                 % (now, before))
+        # The interface document counts cycles without an adaptive head, so a head two cycles after a
+        # write-back that followed waiting ones may or may not find the table port free.
+        if self.flushed is not None and now < self.flushed + 3:
+            raise ValueError("head at cycle %d: waiting write-backs of the head at %d may not be written yet"
+                             % (now, self.flushed))
+        self.flushed = None
+
+    def lookup(self, index):
+        """Entry that a read sees, a waiting write-back of the same entry included."""
+        for word in reversed(self.waiting):
+            if word["index"] == index:
+                return word["entry"]
+        return self.entries.get(index)
+
+    def write(self, word, now, cut):
+        """Enter a head's write-back, True when its packet is dropped."""
+        if cut:
+            self.waiting.append(word)
+            if len(self.waiting) == 2:
+                return self.resolve(now)
+            return False
+        for waiting in self.waiting + [word]:
+            self.entries[waiting["index"]] = waiting["entry"]
+        if self.waiting:
+            self.flushed = now
+        self.waiting = []
+        return False
+
+    def resolve(self, now):
+        """Two write-backs wait and the next head's read takes the table port: one is dropped."""
+        earlier, later = self.waiting
+        if earlier["index"] == later["index"]:
+            raise ValueError("head at cycle %d: two waiting write-backs of entry %d" % (now, later["index"]))
+        kinds = (earlier["kind"], later["kind"])
+        if "either" in kinds:
+            raise ValueError("head at cycle %d: a waiting write-back inside the expiry window meets another" % now)
+        if kinds == ("refresh", "new"):
+            self.waiting = [later]
+        elif kinds == ("refresh", "refresh"):
+            # either refresh may be kept, and the restart covers both packets
+            self.waiting = []
+        else:
+            self.waiting = [earlier]
+        self.restart = True
+        return kinds == ("new", "new")
+
     def decide(self, label, group, now, healthy, ranking, write_back=True, leave=12, either=False):
         """Plane, collision flag and detour flag of an adaptive head at cycle now.
 
-        The packet is entered as a stay that ends leave cycles later, or stays open for leave=None
-        until the case closes it with FlowTable.leave(table.last, cycle). With either=True, a head
-        whose write-back is dropped may fall inside the expiry window when a hit and a pick give it
-        the same plane.
+        A head cut after one flit by an adaptive head in the next cycle is entered with write_back=False.
+        The plane is None for a packet that the table drops. The packet is entered as a stay that ends
+        leave cycles later, or stays open for leave=None until the case closes it with
+        FlowTable.leave(table.last, cycle). With either=True, a head may fall inside the expiry window
+        when a hit and a pick give it the same plane.
         """
         index, tag = flow_hash(label, self.seed)
+        self.follow(now)
+        self.previous = (now, not write_back)
         record = self.stay(now, leave)
-        if self.dropped:
+        if self.restart:
             held = [r for r in self.stays if r[0] <= now and (r[1] is None or r[1] > now)]
             self.holds.append((now, held))
-        self.dropped = not write_back
-        entry = self.entries.get(index)
+            self.restart = False
+        entry = self.lookup(index)
         try:
             stale = entry is None or self.expired(entry, now)
         except ValueError:
-            if not either or write_back:
+            if not either:
                 raise
             pick = [p for p in ranking if healthy(p, group)][0]
             hit = entry["plane"]
@@ -386,26 +451,20 @@ class FlowTable:
                 hit = self.next_healthy(hit, group, healthy)
             if pick != hit or entry["tag"] != tag:
                 raise
+            word = {"plane": pick, "tag": tag, "seen": now, "users": entry["users"] + [record]}
+            self.write({"index": index, "kind": "either", "entry": word}, now, not write_back)
             return pick, False, False
         if stale:
-            # A flow whose pick was not written keeps that plane at the pins for a gap after it left.
-            lost = self.lost.get((index, tag))
-            if lost is not None and not self.expired({"seen": lost[1][0], "users": [lost[1]]}, now):
-                plane = lost[0]
-            else:
-                plane = [p for p in ranking if healthy(p, group)][0]
-            if write_back:
-                self.entries[index] = {"plane": plane, "tag": tag, "seen": now, "users": [record]}
-                self.lost.pop((index, tag), None)
-            else:
-                self.lost[(index, tag)] = (plane, record)
+            plane = [p for p in ranking if healthy(p, group)][0]
+            word = {"plane": plane, "tag": tag, "seen": now, "users": [record]}
+            if self.write({"index": index, "kind": "new", "entry": word}, now, not write_back):
+                return None, False, False
             return plane, False, False
         collided = entry["tag"] != tag
 
         # Every head that finds the entry refreshes its last-seen time, a detoured one too.
-        if write_back:
-            entry["seen"] = now
-            entry["users"].append(record)
+        word = dict(entry, seen=now, users=entry["users"] + [record])
+        self.write({"index": index, "kind": "refresh", "entry": word}, now, not write_back)
         if not healthy(entry["plane"], group):
             return self.next_healthy(entry["plane"], group, healthy), collided, True
         return entry["plane"], collided, False
