@@ -421,9 +421,13 @@ first head's write-back was then dropped, and that is still what it checks.
 The design now keeps that write-back in a pending register, writes it in
 the next free cycle and forwards it to a read of its entry, so the lost pick
 of variant ``flow_table_lost_pick`` is mended, and is tested on the bench
-(below). The design also now measures the waiting probe's age from its
+(below). A second one-flit cut that follows before the pending write-back is
+written still drops one of the two. A new plane is kept over a time refresh,
+and of two new planes the earlier is kept and the later head's packet is
+dropped and counted in ``DROP``, so no flow leaves on a plane that its entry
+lacks. The design also now measures the waiting probe's age from its
 completion, not from its entry into the wait slot. The model has not been
-changed for either point and was not run against the mended design.
+changed for these points and was not run against the mended design.
 
 The words "in between" of the flow order rule now say that a health change
 counts from the arrival of the flow's last packet that left on the old
@@ -536,6 +540,21 @@ Pick lost to a one-flit cut (``flow_table_lost_pick``)
 
    Expected: both packets of A leave plane y, the first with its fill flits. The flow-order rule
    has no exception for a pick that was not written.
+
+Second cut in a row
+   Stimulus: part of the link_errors run, on port 3 with ``IDLE_GAP`` of 300. Adaptive heads of
+   fresh flows A and B and of a flow C whose group is up on plane 2 alone arrive in cycles 0, 1 and
+   2 with plane 0 the least loaded, and A and B are cut after one flit. Plane 1 is then made the
+   least loaded, and the next packets of A and B arrive 40 and 60 cycles after A's head. Two more
+   rounds first send A, and then B, alone to plane 3, so that its head in the chain only refreshes
+   its entry. A last round cuts C as well, by a head in cycle 3.
+
+   Expected: B's packet is dropped and counted in ``DROP``, A's leaves plane 0 with its fill flit,
+   and A's next packet follows it to plane 0 while B's takes plane 1. A new plane is kept over a
+   time refresh, so when A or B refreshes, both packets of the chain leave, the refreshing flow on
+   plane 3 and the other on plane 0, and their next packets follow them. In the last round C's new
+   plane meets A's, so C's packet is dropped too. A design that keeps the later of two new planes
+   moves A within the gap and delivers the packets that should be dropped.
 
 Expiry bound on an idle port
    Stimulus: part of the collisions run, on port 2. X leaves plane 0 from an idle port, and Y, on

@@ -999,6 +999,7 @@ def link_errors():
                     for change_at in range(20, 28)]
     withdraw_during_front_checks(c, 2, withdrawals)
     dropped_refresh(c, rng)
+    second_cut(c, rng)
     return c
 
 
@@ -2431,6 +2432,93 @@ def dropped_refresh(c, rng):
         for i, record in enumerate(held):
             FlowTable.leave(record, later + 20 + 10 + 4 * i)
         c.wait(2 * idle_gap + 60)
+
+    set_groups(c, {held_group: range(4)})
+    c.axi_wr(REG_TIMER_DIV, 255)
+    c.qdepth([None] * 4)
+    c.drain()
+    c.check_delivered(first, len(c.packets) - 1)
+    c.check_credits()
+    c.check_counters()
+
+
+def second_cut(c, rng):
+    # Heads of A, B and C arrive in cycles 0, 1 and 2, and A and B are each cut after one flit by
+    # the next, so both their write-backs wait when C reads the table. A and B are fresh flows, and
+    # of their two new planes A's is kept and B's packet is dropped. With another plane least loaded,
+    # A's next packet must follow A's first plane and B's next one finds its entry empty. In the
+    # next rounds A or B first leaves plane 3 and then only refreshes its entry, which gives way to
+    # the other's new plane, and in the last one C is cut by D in cycle 3, so C's new plane meets
+    # A's and C's packet is dropped too. C's or D's group is up on plane 2 alone, since the load
+    # pick would see the chain's own requests.
+    port = 3
+    idle_gap = 300
+    held_group, free_group = 43, 44
+    c.axi_wr(REG_TIMER_DIV, 0)
+    c.axi_wr(REG_IDLE_GAP, idle_gap)
+    set_groups(c, {held_group: [2]})
+    table = FlowTable(0, idle_gap, 0)
+    now = [0]
+
+    def healthy(candidate, group):
+        return group != held_group or candidate == 2
+
+    def wait(cycles):
+        c.wait(cycles)
+        now[0] += cycles
+
+    def steer(plane):
+        depths, ranking = least_loaded(plane)
+        c.qdepth(depths)
+        wait(10)
+        return ranking
+
+    def head(label, group, ranking, offset=0, cut=False, **kw):
+        plane, collided, _ = table.decide(label, group, now[0] + offset, healthy, ranking, write_back=not cut)
+        fate = dict(exp_plane=plane) if plane is not None else dict(no_plane="drop")
+        p = c.pkt(port, 0, 2, group, label, nflits=1 if cut else None, chain=cut, **fate, **kw)
+        p.collision = int(collided)
+        p.directed = True
+        return plane
+
+    def alone(label, group, ranking):
+        e = c.event()
+        plane = head(label, group, ranking, sync_event=e)
+        c.signal(e)
+        wait(20)
+        return plane
+
+    rounds = [
+        ("new", "new", False, [0, None, 2], [0, 1]),
+        ("refresh", "new", False, [3, 0, 2], [3, 0]),
+        ("new", "refresh", False, [0, 3, 2], [0, 3]),
+        ("new", "new", True, [0, None, None, 2], [0, 1, 1]),
+    ]
+    first = len(c.packets)
+    for earlier, later, third, chain_planes, next_planes in rounds:
+        labels = unused_labels(c, rng, port, 4)
+        for kind, label in ((earlier, labels[0]), (later, labels[1])):
+            if kind == "refresh":
+                assert alone(label, free_group, steer(3)) == 3
+
+        # chain of cut heads
+        ranking = steer(0)
+        flows = [(labels[0], free_group), (labels[1], free_group)]
+        if third:
+            flows.append((labels[2], free_group))
+        last = (labels[3 if third else 2], held_group)
+        start = c.event()
+        planes = [head(label, group, ranking, offset, True, sync_event=start if offset == 0 else 0)
+                  for offset, (label, group) in enumerate(flows)]
+        planes.append(head(*last, ranking, len(flows)))
+        c.signal(start)
+        wait(30)
+        assert planes == chain_planes
+
+        # the cut flows again, within the gap
+        ranking = steer(1)
+        assert [alone(label, group, ranking) for label, group in flows] == next_planes
+        wait(20)
 
     set_groups(c, {held_group: range(4)})
     c.axi_wr(REG_TIMER_DIV, 255)
