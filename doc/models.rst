@@ -556,6 +556,18 @@ Second cut in a row
    plane meets A's, so C's packet is dropped too. A design that keeps the later of two new planes
    moves A within the gap and delivers the packets that should be dropped.
 
+Health window at its edge
+   Stimulus: part of the link_errors run, on port 1. Flow S holds plane 2, and its next packet
+   arrives alone, then behind a 2-flit packet whose request waits while a 16-flit packet of port 0
+   holds plane 2, and then behind a 3-flit packet that waits in the same way. Plane 2 goes down for
+   S's group in a cycle t that steps one cycle at a time from before S's head to after its grant
+   (51 steps). The steps run twice, with S's group up on every plane and on plane 2 alone.
+
+   Expected: every S leaves plane 2 with its head at the plane pins by cycle t + 11 and from a head
+   that reached the link pins before cycle t + 4, or else moves to plane 3, or is dropped and
+   counted in ``DROP`` when plane 2 is its group's only plane. The design's latest departure on
+   plane 2 comes at cycle t + 10, behind the 3-flit packet.
+
 Expiry bound on an idle port
    Stimulus: part of the collisions run, on port 2. X leaves plane 0 from an idle port, and Y, on
    X's entry with another tag, arrives 136 cycles later with plane 2 the least loaded, past the

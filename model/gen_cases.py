@@ -646,7 +646,7 @@ def err_inj():
 
 def link_errors():
     rng = random.Random(18)
-    c = Case("link_errors", 45000)
+    c = Case("link_errors", 55000)
     c.wait_ready()
     phase_a = c.event()
 
@@ -1000,6 +1000,7 @@ def link_errors():
     withdraw_during_front_checks(c, 2, withdrawals)
     dropped_refresh(c, rng)
     second_cut(c, rng)
+    health_window_edge(c, rng)
     return c
 
 
@@ -2527,6 +2528,74 @@ def second_cut(c, rng):
     c.check_delivered(first, len(c.packets) - 1)
     c.check_credits()
     c.check_counters()
+
+
+
+def health_window_edge(c, rng):
+    # S's flow holds plane 2, and plane 2 goes down for S's group in a cycle t that steps one cycle
+    # at a time over S's path. S comes alone, then behind a 2-flit packet whose request waits while
+    # a 16-flit packet of port 0 holds plane 2, so that S's request queues behind it, and then
+    # behind a 3-flit packet that waits in the same way, so that S is pushed and granted straight
+    # after its front check. Each S must leave plane 2 with its head at the plane pins by cycle
+    # t + 11 or move to plane 3, or be dropped when plane 2 is the only plane of its group.
+    port, blocker, plane, detour = 1, 0, 2, 3
+    only_here, moved, lone = 60, 61, 62
+    lead_at = -30
+
+    # length and delay of the packet ahead of S, and the update's cycles from S's head
+    paths = [(0, 2, range(-3, 9)), (2, 0, range(-4, 21)), (3, 1, range(4, 18))]
+    set_groups(c, {only_here: [plane], lone: [plane]})
+    c.wait(20)
+    first = len(c.packets)
+    label_s, label_ahead = unused_labels(c, rng, port, 2)
+    label_b, = unused_labels(c, rng, blocker, 1)
+    for group in (moved, lone):
+        lead = c.event()
+        block = c.event()
+        free = {port: lead_at + 2, blocker: None}
+        steps = [(lead_at, "lead")]
+
+        def send(at, on, length, packet_group, label, **kw):
+            if free[on] is None:
+                steps.append((at, "block"))
+                kw["sync_event"] = block
+            else:
+                kw["wait_cycles"] = at - free[on]
+            free[on] = at + length
+            c.pkt(on, 0, length, packet_group, label, exp_plane=plane, **kw).directed = True
+
+        c.pkt(port, 0, 2, only_here, label_s, exp_plane=plane, sync_event=lead).directed = True
+        clock = 0
+        for ahead, delay, offsets in paths:
+            span = 60 if ahead else 40
+            for step in offsets:
+                arrival = clock + 2 + delay + ahead
+                if ahead:
+                    send(clock, blocker, 16, only_here, label_b)
+                    send(clock + 2 + delay, port, ahead, only_here, label_ahead)
+                if group == moved:
+                    send(arrival, port, 2, group, label_s, also_on=[detour])
+                else:
+                    send(arrival, port, 2, group, label_s, no_plane="either")
+                steps += [(arrival + step, "down"), (clock + span - 15, "up")]
+                clock += span
+
+        now = lead_at
+        for at, what in sorted(steps):
+            c.wait(at - now)
+            now = at
+            if what == "lead":
+                c.signal(lead)
+            elif what == "block":
+                c.signal(block)
+            else:
+                c.health(plane, group, what == "up")
+        c.wait(30)
+    c.check_delivered(first, len(c.packets) - 1)
+    set_groups(c, {only_here: range(4), lone: range(4)})
+    c.drain()
+    c.check_counters()
+    c.check_credits()
 
 
 # REGISTERS

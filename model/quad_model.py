@@ -113,12 +113,13 @@ class Packet:
         ("exp_plane", 3), ("fill_from", 5), ("poison_mask", 16), ("accepted", 1), ("link_err", 5),
         ("collision", 1), ("ecc_corr", 5), ("ecc_uncorr", 5), ("flow_id", 10), ("flow_seq", 10),
         ("held_target", 8), ("mode_arg", 5), ("post_event", 8), ("chain", 1), ("reset_cycles", 4),
-        ("max_wait", 12), ("cut_check", 1), ("spare", 25),
+        ("max_wait", 12), ("cut_check", 1), ("also_on", 4), ("spare", 21),
     ]
 
     def __init__(self, serial, port, vc, length, group, label, user=0, mode=MODE_NORMAL, nflits=None,
                  wait_cycles=0, sync_event=0, post_event=0, chain=False, held_target=255, mode_arg=0,
-                 exp_plane=ANY_PLANE, no_plane=None, reset_cycles=0, max_wait=0, cut_check=False):
+                 exp_plane=ANY_PLANE, no_plane=None, reset_cycles=0, max_wait=0, cut_check=False,
+                 also_on=()):
         self.serial = serial
         self.port = port
         self.vc = vc
@@ -139,6 +140,7 @@ class Packet:
         self.reset_cycles = reset_cycles
         self.max_wait = max_wait
         self.cut_check = int(cut_check)
+        self.also_on = sum(1 << plane for plane in also_on)   # planes a health update may move it to
         self.injection = None         # (flit, word, bit_a, bit_b, double)
         self.directed = False         # plane and collision set by the case itself
         # predictions

@@ -15,7 +15,8 @@ package quad_tb_pkg;
   // PACKET RECORD
   // One line of <test>_pkt.hex, written by model/gen_cases.py with the same layout.
   typedef struct packed {
-    logic [24:0] spare;
+    logic [20:0] spare;
+    logic [3:0]  also_on;        // planes that a health update may move the packet to
     logic        cut_check;      // head must be at the plane pins when the packet is cut
     logic [11:0] max_wait;       // cycles from link pins to plane pins, 0 for no limit
     logic [3:0]  reset_cycles;   // sender reset after the emitted flits
@@ -271,7 +272,7 @@ package quad_tb_pkg;
       fail($sformatf("plane %0d: packet %0d on VC %0d, sent on VC %0d", plane, serial, vc, r.vc));
     if (r.vc && plane != int'(r.group) % 4)
       fail($sformatf("plane %0d: escape packet %0d for group %0d left on the wrong plane", plane, serial, r.group));
-    if (r.exp_plane < 4 && plane != int'(r.exp_plane))
+    if (r.exp_plane < 4 && plane != int'(r.exp_plane) && !r.also_on[plane])
       fail($sformatf("plane %0d: packet %0d expected on plane %0d", plane, serial, r.exp_plane));
     if (r.max_wait != 0 && at - head_in[serial] > longint'(r.max_wait) && !late[serial]) begin
       fail($sformatf("plane %0d: packet %0d (port %0d) left %0d cycles after its head arrived, limit %0d",

@@ -46,6 +46,8 @@ module tb_health_source (
         plane = u[7:6];
         group = u[5:0];
         health_set(int'(u[7:6]), int'(u[5:0]), u[8], cyc);
+        if (trace && !finished)
+          $display("[%0d] TRACE health plane %0d group %0d %s", cyc, u[7:6], u[5:0], u[8] ? "up" : "down");
       end
     end
   end
