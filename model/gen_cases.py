@@ -646,7 +646,7 @@ def err_inj():
 
 def link_errors():
     rng = random.Random(18)
-    c = Case("link_errors", 45000)
+    c = Case("link_errors", 55000)
     c.wait_ready()
     phase_a = c.event()
 
@@ -812,7 +812,7 @@ def link_errors():
     ly = colliding_label(lx, 0, label64(rng))
     used.add(flow_hash(ly, 0)[0])
     e = c.event()
-    head(lx, 1, ranking, 0, nflits=1, chain=True, sync_event=e)
+    head(lx, 1, ranking, 0, False, nflits=1, chain=True, sync_event=e)
     head(ly, 2, ranking, 1)
     c.signal(e)
     wait(30)
@@ -999,6 +999,8 @@ def link_errors():
                     for change_at in range(20, 28)]
     withdraw_during_front_checks(c, 2, withdrawals)
     dropped_refresh(c, rng)
+    second_cut(c, rng)
+    health_window_edge(c, rng)
     return c
 
 
@@ -2364,11 +2366,13 @@ def lost_pick(c, rng):
 def dropped_refresh(c, rng):
     # X's first packet leaves plane 1, whose credits port 2 then spends. X's next head is cut after
     # one flit by A's head, and A's by B's, so X's time refresh is the write-back that is dropped
-    # while the three packets wait on plane 1. The port's waiting probe must go with it, so X's
-    # head a gap and 20 cycles later must still find plane 1 although plane 3 is least loaded. The
-    # drop steps through the gap in which a probe that started after X's first packet waits.
+    # for A's new plane while the three packets wait on plane 1. The port's waiting probe must go
+    # with it, so X's head a gap and 20 cycles later must still find plane 1 although plane 3 is
+    # least loaded. The drop steps through the gap in which a probe that started after X's first
+    # packet waits. It stays within a gap of X's first departure, since an entry that had expired
+    # would give X a new plane, which is kept over A's, and A's packet would be dropped instead.
     port, spender, plane, other = 0, 2, 1, 3
-    idle_gap = 128
+    idle_gap = 400
     flow_group, held_group, spender_group = 40, 41, 42
     c.axi_wr(REG_TIMER_DIV, 0)
     c.axi_wr(REG_IDLE_GAP, idle_gap)
@@ -2378,7 +2382,7 @@ def dropped_refresh(c, rng):
         return group != held_group or candidate == plane
 
     first = len(c.packets)
-    for drop in range(120, 281, 40):
+    for drop in range(120, 361, 60):
         depths, ranking = least_loaded(plane)
         c.qdepth(depths)
         c.wait(10)
@@ -2404,8 +2408,8 @@ def dropped_refresh(c, rng):
         start = c.event()
         held = []
         for offset, label, group in ((0, label_x, flow_group), (1, label_a, held_group), (2, label_b, held_group)):
-            decided, _, _ = table.decide(label, group, drop + offset, healthy, ranking, write_back=offset > 0,
-                                         leave=None, either=True)
+            decided, _, _ = table.decide(label, group, drop + offset, healthy, ranking, write_back=offset == 2,
+                                         leave=None)
             planes.append(decided)
             held.append(table.last)
             c.pkt(port, 0, 2, group, label, nflits=1 if offset < 2 else None, chain=offset < 2, exp_plane=decided,
@@ -2437,6 +2441,161 @@ def dropped_refresh(c, rng):
     c.check_delivered(first, len(c.packets) - 1)
     c.check_credits()
     c.check_counters()
+
+
+def second_cut(c, rng):
+    # Heads of A, B and C arrive in cycles 0, 1 and 2, and A and B are each cut after one flit by
+    # the next, so both their write-backs wait when C reads the table. A and B are fresh flows, and
+    # of their two new planes A's is kept and B's packet is dropped. With another plane least loaded,
+    # A's next packet must follow A's first plane and B's next one finds its entry empty. In the
+    # next rounds A or B first leaves plane 3 and then only refreshes its entry, which gives way to
+    # the other's new plane, and in the last one C is cut by D in cycle 3, so C's new plane meets
+    # A's and C's packet is dropped too. C's or D's group is up on plane 2 alone, since the load
+    # pick would see the chain's own requests.
+    port = 3
+    idle_gap = 300
+    held_group, free_group = 43, 44
+    c.axi_wr(REG_TIMER_DIV, 0)
+    c.axi_wr(REG_IDLE_GAP, idle_gap)
+    set_groups(c, {held_group: [2]})
+    table = FlowTable(0, idle_gap, 0)
+    now = [0]
+
+    def healthy(candidate, group):
+        return group != held_group or candidate == 2
+
+    def wait(cycles):
+        c.wait(cycles)
+        now[0] += cycles
+
+    def steer(plane):
+        depths, ranking = least_loaded(plane)
+        c.qdepth(depths)
+        wait(10)
+        return ranking
+
+    def head(label, group, ranking, offset=0, cut=False, **kw):
+        plane, collided, _ = table.decide(label, group, now[0] + offset, healthy, ranking, write_back=not cut)
+        fate = dict(exp_plane=plane) if plane is not None else dict(no_plane="drop")
+        p = c.pkt(port, 0, 2, group, label, nflits=1 if cut else None, chain=cut, **fate, **kw)
+        p.collision = int(collided)
+        p.directed = True
+        return plane
+
+    def alone(label, group, ranking):
+        e = c.event()
+        plane = head(label, group, ranking, sync_event=e)
+        c.signal(e)
+        wait(20)
+        return plane
+
+    rounds = [
+        ("new", "new", False, [0, None, 2], [0, 1]),
+        ("refresh", "new", False, [3, 0, 2], [3, 0]),
+        ("new", "refresh", False, [0, 3, 2], [0, 3]),
+        ("new", "new", True, [0, None, None, 2], [0, 1, 1]),
+    ]
+    first = len(c.packets)
+    for earlier, later, third, chain_planes, next_planes in rounds:
+        labels = unused_labels(c, rng, port, 4)
+        for kind, label in ((earlier, labels[0]), (later, labels[1])):
+            if kind == "refresh":
+                assert alone(label, free_group, steer(3)) == 3
+
+        # chain of cut heads
+        ranking = steer(0)
+        flows = [(labels[0], free_group), (labels[1], free_group)]
+        if third:
+            flows.append((labels[2], free_group))
+        last = (labels[3 if third else 2], held_group)
+        start = c.event()
+        planes = [head(label, group, ranking, offset, True, sync_event=start if offset == 0 else 0)
+                  for offset, (label, group) in enumerate(flows)]
+        planes.append(head(*last, ranking, len(flows)))
+        c.signal(start)
+        wait(30)
+        assert planes == chain_planes
+
+        # the cut flows again, within the gap
+        ranking = steer(1)
+        assert [alone(label, group, ranking) for label, group in flows] == next_planes
+        wait(20)
+
+    set_groups(c, {held_group: range(4)})
+    c.axi_wr(REG_TIMER_DIV, 255)
+    c.qdepth([None] * 4)
+    c.drain()
+    c.check_delivered(first, len(c.packets) - 1)
+    c.check_credits()
+    c.check_counters()
+
+
+
+def health_window_edge(c, rng):
+    # S's flow holds plane 2, and plane 2 goes down for S's group in a cycle t that steps one cycle
+    # at a time over S's path. S comes alone, then behind a 2-flit packet whose request waits while
+    # a 16-flit packet of port 0 holds plane 2, so that S's request queues behind it, and then
+    # behind a 3-flit packet that waits in the same way, so that S is pushed and granted straight
+    # after its front check. Each S must leave plane 2 with its head at the plane pins by cycle
+    # t + 11 or move to plane 3, or be dropped when plane 2 is the only plane of its group.
+    port, blocker, plane, detour = 1, 0, 2, 3
+    only_here, moved, lone = 60, 61, 62
+    lead_at = -30
+
+    # length and delay of the packet ahead of S, and the update's cycles from S's head
+    paths = [(0, 2, range(-3, 9)), (2, 0, range(-4, 21)), (3, 1, range(4, 18))]
+    set_groups(c, {only_here: [plane], lone: [plane]})
+    c.wait(20)
+    first = len(c.packets)
+    label_s, label_ahead = unused_labels(c, rng, port, 2)
+    label_b, = unused_labels(c, rng, blocker, 1)
+    for group in (moved, lone):
+        lead = c.event()
+        block = c.event()
+        free = {port: lead_at + 2, blocker: None}
+        steps = [(lead_at, "lead")]
+
+        def send(at, on, length, packet_group, label, **kw):
+            if free[on] is None:
+                steps.append((at, "block"))
+                kw["sync_event"] = block
+            else:
+                kw["wait_cycles"] = at - free[on]
+            free[on] = at + length
+            c.pkt(on, 0, length, packet_group, label, exp_plane=plane, **kw).directed = True
+
+        c.pkt(port, 0, 2, only_here, label_s, exp_plane=plane, sync_event=lead).directed = True
+        clock = 0
+        for ahead, delay, offsets in paths:
+            span = 60 if ahead else 40
+            for step in offsets:
+                arrival = clock + 2 + delay + ahead
+                if ahead:
+                    send(clock, blocker, 16, only_here, label_b)
+                    send(clock + 2 + delay, port, ahead, only_here, label_ahead)
+                if group == moved:
+                    send(arrival, port, 2, group, label_s, also_on=[detour])
+                else:
+                    send(arrival, port, 2, group, label_s, no_plane="either")
+                steps += [(arrival + step, "down"), (clock + span - 15, "up")]
+                clock += span
+
+        now = lead_at
+        for at, what in sorted(steps):
+            c.wait(at - now)
+            now = at
+            if what == "lead":
+                c.signal(lead)
+            elif what == "block":
+                c.signal(block)
+            else:
+                c.health(plane, group, what == "up")
+        c.wait(30)
+    c.check_delivered(first, len(c.packets) - 1)
+    set_groups(c, {only_here: range(4), lone: range(4)})
+    c.drain()
+    c.check_counters()
+    c.check_credits()
 
 
 # REGISTERS
