@@ -479,11 +479,13 @@ Head after one flit (``flow_table_wb``)
    Z that collides with X2. After the gap, send X again.
 
    Expected: X leaves plane 0 as its head and one fill flit with the tail
-   set, and ``LINK_ERR`` counts one for the cut. Y is accepted, reads the
-   empty entry and takes plane 2, and X's write-back is dropped, so the entry
-   holds Y. After the escape head X2's write-back is kept, and Z collides and
-   follows plane 0. The last X collides with Y's entry and follows plane 2,
-   so ``COLLISION`` counts 2. A credit comes back for every flit sent, and the
+   set, and ``LINK_ERR`` counts one for the cut. Y is accepted and reads the
+   entry in the cycle of X's write-back, which waits and is forwarded to the
+   read, so Y collides with X's entry and, with plane 0 down for group 2,
+   follows plane 2 without writing it. After the escape head X2's write-back
+   is kept, and Z collides and follows plane 0. A second head of Y collides
+   again, and the last X finds its own entry and follows plane 0, so
+   ``COLLISION`` counts 3. A credit comes back for every flit sent, and the
    flow-table port assertion never sees a read and a write-back in one
    cycle.
 
