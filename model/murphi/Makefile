@@ -7,23 +7,40 @@ CC      := gcc
 CFLAGS  := -std=gnu11 -O2 -mcx16
 LIMIT   := 300
 
-MODELS  := link_credit flow_table
+# flow_table_cuts gives each flow its own entry, so that two one-flit cuts in
+# a row drop a write-back, and flow_table_chain holds a fourth packet for a
+# third cut.
+MODELS  := link_credit flow_table flow_table_cuts flow_table_chain
 
-# Each broken variant drops one rule of the design, adds one deliberate error
-# or removes the excuse for a known break of the flow order. Every one of
-# them must fail.
+# Each broken variant drops one rule of the design or adds one deliberate
+# error. Every one of them must fail.
 BROKEN  := link_credit_gap link_credit_refund \
-           flow_table_wb flow_table_detour flow_table_owner \
-           flow_table_early_promote flow_table_completion_tick \
-           flow_table_lost_pick flow_table_lost_refresh \
-           flow_table_restart_wins
+           flow_table_wb flow_table_lost_pick flow_table_detour \
+           flow_table_owner flow_table_early_promote \
+           flow_table_completion_tick flow_table_lost_refresh \
+           flow_table_restart_wins flow_table_newer_pick
+
+# The newer pick also breaks the check of a packet's entry at its first
+# departure, so that check is off and the run must end on the flow order.
+EXPECT_flow_table_newer_pick := flow changed plane within the idle gap
+
+off  = sed -E 's/^(  $(1) +): true;/\1: false;/'
+held = sed -E 's/^(  HELD +): 2;/\1: $(1);/'
 
 .PHONY: all broken clean
 .SECONDARY:
+.DELETE_ON_ERROR:
 
 all: $(MODELS:%=$(BUILD)/%.pass)
 
 broken: $(BROKEN:%=$(BUILD)/%.fail)
+
+# CONFIGURATIONS
+$(BUILD)/flow_table_cuts.m: flow_table.m | $(BUILD)
+	$(call off,SHARED) $< | $(call held,3) > $@
+
+$(BUILD)/flow_table_chain.m: flow_table.m | $(BUILD)
+	$(call off,SHARED) $< | $(call held,4) > $@
 
 # VARIANTS
 $(BUILD)/link_credit_gap.m: link_credit.m | $(BUILD)
@@ -33,28 +50,31 @@ $(BUILD)/link_credit_refund.m: link_credit.m | $(BUILD)
 	sed 's/^  if has_credit then$$/  if has_credit \& stored then/' $< > $@
 
 $(BUILD)/flow_table_wb.m: flow_table.m | $(BUILD)
-	sed 's/^  READ_DROPS_WB        : true;/  READ_DROPS_WB        : false;/' $< > $@
-
-$(BUILD)/flow_table_detour.m: flow_table.m | $(BUILD)
-	sed 's/^  DETOUR_REFRESHES     : true;/  DETOUR_REFRESHES     : false;/' $< > $@
-
-$(BUILD)/flow_table_owner.m: flow_table.m | $(BUILD)
-	sed 's/^  OWNER_DETOURS        : true;/  OWNER_DETOURS        : false;/' $< > $@
-
-$(BUILD)/flow_table_early_promote.m: flow_table.m | $(BUILD)
-	sed 's/^  PROMOTE_AFTER_GAP    : true;/  PROMOTE_AFTER_GAP    : false;/' $< > $@
-
-$(BUILD)/flow_table_completion_tick.m: flow_table.m | $(BUILD)
-	sed 's/^  CHECKPOINT_AT_START  : true;/  CHECKPOINT_AT_START  : false;/' $< > $@
+	$(call off,WB_WAITS) $< > $@
 
 $(BUILD)/flow_table_lost_pick.m: flow_table.m | $(BUILD)
-	sed 's/^  EXCUSE_LOST_PICK     : true;/  EXCUSE_LOST_PICK     : false;/' $< > $@
+	$(call off,FORWARD_PENDING) $< > $@
 
-$(BUILD)/flow_table_lost_refresh.m: flow_table.m | $(BUILD)
-	sed 's/^  DROPPED_WB_RESTARTS  : true;/  DROPPED_WB_RESTARTS  : false;/' $< > $@
+$(BUILD)/flow_table_detour.m: flow_table.m | $(BUILD)
+	$(call off,DETOUR_REFRESHES) $< > $@
 
-$(BUILD)/flow_table_restart_wins.m: flow_table.m | $(BUILD)
-	sed 's/^  RESTART_WINS         : true;/  RESTART_WINS         : false;/' $< > $@
+$(BUILD)/flow_table_owner.m: flow_table.m | $(BUILD)
+	$(call off,OWNER_DETOURS) $< > $@
+
+$(BUILD)/flow_table_early_promote.m: flow_table.m | $(BUILD)
+	$(call off,PROMOTE_AFTER_GAP) $< > $@
+
+$(BUILD)/flow_table_completion_tick.m: flow_table.m | $(BUILD)
+	$(call off,CHECKPOINT_AT_START) $< > $@
+
+$(BUILD)/flow_table_lost_refresh.m: $(BUILD)/flow_table_cuts.m
+	$(call off,DROPPED_WB_RESTARTS) $< > $@
+
+$(BUILD)/flow_table_restart_wins.m: $(BUILD)/flow_table_cuts.m
+	$(call off,RESTART_WINS) $< > $@
+
+$(BUILD)/flow_table_newer_pick.m: $(BUILD)/flow_table_cuts.m
+	$(call off,WAITING_PICK_KEPT) $< | $(call off,CHECK_ENTRY_PLANE) > $@
 
 $(BUILD)/%.m: %.m | $(BUILD)
 	cp $< $@
@@ -75,6 +95,7 @@ $(BUILD)/%.fail: $(BUILD)/%.bin
 	if timeout $(LIMIT) $< > $(BUILD)/$*.log 2>&1; then echo "$* was not caught"; exit 1; fi
 	grep -A2 'error trace for' $(BUILD)/$*.log | tail -1 | tee $@
 	test -s $@
+	grep -q '$(EXPECT_$*)' $@
 
 $(BUILD):
 	mkdir -p $@

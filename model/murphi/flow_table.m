@@ -1,17 +1,26 @@
 -- SIZES
--- Flows 0 and 1 hash to entry 0 and collide, a third flow would take entry 1.
--- Groups alternate by flow, so the two colliding flows see different health.
+-- Flows 0 and 1 hash to entry 0 and collide. Groups alternate by flow, so
+-- the two colliding flows see different health. With SHARED false the flows
+-- take entries of their own instead and the health table is fixed, and the
+-- port holds enough packets for one-flit cuts in a row.
 const
-  FLOWS    : 2;
-  ENTRIES  : (FLOWS + 1) / 2;
-  PLANES   : 3;
-  GROUPS   : 2;
-  GAP      : 1;                         -- IDLE_GAP in ticks, ages saturate here
-  QUEUE    : 2;                         -- adaptive packets the buffer can hold
+  SHARED           : true;
+  HELD             : 2;                 -- packets the port holds, receive register included
+  FLOWS            : 2;
+  SHARING          : SHARED ? 2 : 1;    -- flows per entry
+  ENTRIES          : (FLOWS + SHARING - 1) / SHARING;
+  PLANES           : 3;
+  GROUPS           : 2;
+  CHANGING         : SHARED ? GROUPS : 0;  -- groups whose health changes
+  GAP              : 1;                 -- IDLE_GAP in ticks, at its largest value
+  PROBE_LIMIT      : GAP + 1;           -- 4,096 ticks, one more than the largest IDLE_GAP
+  CHECKPOINT_LIMIT : 2 * PROBE_LIMIT - 1;  -- 8,191 ticks
 
   -- Rules of the table port, the plane decision and the drain checkpoint.
   -- Each one set to false gives a counterexample.
-  READ_DROPS_WB        : true;          -- a read in the write-back cycle drops the write-back
+  WB_WAITS             : true;          -- a write-back that meets a read waits in the pending register
+  FORWARD_PENDING      : true;          -- a read of the waiting entry is given the pending word
+  WAITING_PICK_KEPT    : true;          -- of two new planes the waiting one is kept
   OWNER_DETOURS        : true;          -- an owner whose plane is down detours without a plane write
   DETOUR_REFRESHES     : true;          -- a detoured head writes back the last-seen tick
   PROMOTE_AFTER_GAP    : true;          -- a completed probe waits a gap before promotion
@@ -19,26 +28,28 @@ const
   DROPPED_WB_RESTARTS  : true;          -- a dropped write-back discards the checkpoint and restarts the probe
   RESTART_WINS         : true;          -- the discard includes a checkpoint promoted in the same cycle
 
-  -- The design still breaks the flow order rule when a pick is not written.
-  -- Set to false for that counterexample.
-  EXCUSE_LOST_PICK     : true;
+  -- The variant that keeps the later of two new planes breaks this check at
+  -- its first departure. It turns the check off to show the flow order.
+  CHECK_ENTRY_PLANE    : true;
 
 type
-  flow_t  : 0..FLOWS - 1;
-  entry_t : 0..ENTRIES - 1;
-  plane_t : 0..PLANES - 1;
-  group_t : 0..GROUPS - 1;
-  age_t   : 0..GAP;
-  depth_t : 0..QUEUE;
-  held_t  : 0..QUEUE + 3;
-  kind_t  : enum { NO_HEAD, FOLLOW, DETOUR, PICK, DROP };
-  mark_t  : enum { CURRENT_TICK, PROBE_START, WAIT_START, CHECKPOINT_START };
-  mask_t  : array [plane_t] of boolean;
+  flow_t           : 0..FLOWS - 1;
+  entry_t          : 0..ENTRIES - 1;
+  plane_t          : 0..PLANES - 1;
+  group_t          : 0..GROUPS - 1;
+  count_t          : 0..HELD;
+  gap_age_t        : 0..GAP;
+  probe_age_t      : 0..PROBE_LIMIT;
+  checkpoint_age_t : 0..CHECKPOINT_LIMIT;
+  kind_t           : enum { NO_HEAD, FOLLOW, DETOUR, PICK, DROP };
+  status_t         : enum { ON_ENTRY_PLANE, DETOURED, DROPPED };
+  mark_t           : enum { CURRENT_TICK, PROBE_START, WAIT_START, CHECKPOINT_START };
+  mask_t           : array [plane_t] of boolean;
 
-  -- The model holds no tick values. Expiry only compares an entry's
-  -- last-seen tick with probe start ticks, so each entry keeps whether its
-  -- tick is earlier than the current tick and than each held start tick.
-  table_entry_t : record
+  -- The model holds no tick values. Expiry only compares a word's last-seen
+  -- tick with probe start ticks, so each word keeps whether its tick is
+  -- earlier than the current tick and than each held start tick.
+  word_t : record
     valid  : boolean;
     tag    : flow_t;
     plane  : plane_t;
@@ -48,38 +59,52 @@ type
   stage_t : record
     valid   : boolean;
     flow    : flow_t;
-    entry   : table_entry_t;            -- read data, E3 onward
+    entry   : word_t;                   -- read data, E3 onward
     expired : boolean;
   end;
 
+  pending_t : record
+    valid     : boolean;
+    index     : entry_t;
+    new_plane : boolean;                -- a pick rather than a time refresh
+    word      : word_t;
+  end;
+
   packet_t : record
-    flow    : flow_t;
-    plane   : plane_t;
-    dropped : boolean;
+    flow   : flow_t;
+    plane  : plane_t;
+    status : status_t;
   end;
 
 var
-  stage       : array [1..3] of stage_t;
-  table       : array [entry_t] of table_entry_t;
-  health      : array [group_t] of mask_t;
-  queue       : array [0..QUEUE - 1] of packet_t;
-  queued      : depth_t;
+  stage          : array [1..3] of stage_t;
+  table          : array [entry_t] of word_t;
+  pending        : pending_t;
+  health         : array [group_t] of mask_t;
+  queue          : array [0..HELD - 1] of packet_t;
+  queued         : count_t;
+  upcoming       : kind_t;              -- decision at the coming edge, for the guard
+  refreshes      : boolean;             -- two time refreshes meet at the coming edge
 
   -- drain checkpoint
-  probe_left  : depth_t;                -- packets allocated before the probe, still held
-  waiting     : boolean;                -- a completed probe waits
-  wait_age    : age_t;                  -- ticks since it completed
-  checkpoint  : boolean;
+  probe_left     : count_t;             -- packets held at the probe's start, still held
+  probe_age      : probe_age_t;         -- ticks since the running probe started
+  done_age       : gap_age_t;           -- ticks since it completed
+  waiting        : boolean;
+  wait_age       : gap_age_t;           -- ticks since the waiting probe completed
+  wait_start_age : probe_age_t;
+  checkpoint     : boolean;
+  checkpoint_age : checkpoint_age_t;
 
   -- reference state for the order check
-  last_plane  : array [flow_t] of plane_t;  -- kept for a gap after a departure
-  left_age    : array [flow_t] of age_t;
-  excused     : array [flow_t] of boolean;  -- health changed or a write-back was lost while active
+  last_plane     : array [flow_t] of plane_t;  -- kept for a gap after a departure
+  left_age       : array [flow_t] of gap_age_t;
+  excused        : array [flow_t] of boolean;  -- health changed while active
 
 -- FUNCTIONS
 function entry_of(f : flow_t) : entry_t;
 begin
-  return f / 2;
+  return f / SHARING;
 end;
 
 function group_of(f : flow_t) : group_t;
@@ -102,9 +127,9 @@ begin
   error "next_up called with no plane up";
 end;
 
-function expired(e : table_entry_t) : boolean;
+function expired(w : word_t) : boolean;
 begin
-  return e.valid & checkpoint & e.before[CHECKPOINT_START];
+  return w.valid & checkpoint & w.before[CHECKPOINT_START];
 end;
 
 function hit(s : stage_t) : boolean;
@@ -112,10 +137,19 @@ begin
   return s.entry.valid & !s.expired;
 end;
 
+-- The entry as the port holds it, the waiting write-back included.
+function held_word(e : entry_t) : word_t;
+begin
+  if pending.valid & pending.index = e then
+    return pending.word;
+  endif;
+  return table[e];
+end;
+
 -- PLANE DECISION AT E4
 function decision() : kind_t;
 var
-  e : table_entry_t;
+  e : word_t;
   h : mask_t;
 begin
   if !stage[3].valid then
@@ -138,15 +172,27 @@ begin
   return DETOUR;
 end;
 
+-- GUARD INPUTS
+-- The decision at the coming edge, and whether two time refreshes of
+-- different entries meet a read there. The documents leave open which
+-- refresh is kept, so either may be.
+procedure settle();
+begin
+  upcoming := decision();
+  refreshes := WB_WAITS & stage[2].valid & pending.valid & !pending.new_plane
+               & (upcoming = FOLLOW | (upcoming = DETOUR & DETOUR_REFRESHES))
+               & pending.index != entry_of(stage[3].flow);
+end;
+
 function in_flight(f : flow_t) : boolean;
 begin
   return (exists s : 1..3 do stage[s].valid & stage[s].flow = f endexists)
-         | (exists i : 0..QUEUE - 1 do i < queued & queue[i].flow = f endexists);
+         | (exists i : 0..HELD - 1 do i < queued & queue[i].flow = f endexists);
 end;
 
-function occupancy() : held_t;
+function occupancy() : count_t;
 var
-  n : held_t;
+  n : count_t;
 begin
   n := queued;
   for s : 1..3 do
@@ -163,6 +209,14 @@ begin
   undefine s.expired;
 end;
 
+procedure clear_pending();
+begin
+  pending.valid := false;
+  undefine pending.index;
+  undefine pending.new_plane;
+  undefine pending.word;
+end;
+
 procedure depart(f : flow_t; p : plane_t);
 begin
   if left_age[f] < GAP & last_plane[f] != p then
@@ -172,12 +226,58 @@ begin
   left_age[f] := 0;
 end;
 
-procedure refresh_seen(var t : table_entry_t);
+-- MARKS
+-- Every stored word, in the table or waiting, moves its marks together.
+procedure seen_now(var w : word_t);
 begin
-  t.before[CURRENT_TICK] := false;
-  t.before[PROBE_START] := false;
-  if waiting then t.before[WAIT_START] := false; endif;
-  if checkpoint then t.before[CHECKPOINT_START] := false; endif;
+  w.before[CURRENT_TICK] := false;
+  w.before[PROBE_START] := false;
+  if waiting then w.before[WAIT_START] := false; endif;
+  if checkpoint then w.before[CHECKPOINT_START] := false; endif;
+end;
+
+procedure copy_mark(var w : word_t; target : mark_t; source : mark_t);
+begin
+  if w.valid then w.before[target] := w.before[source]; endif;
+end;
+
+procedure copy_marks(target : mark_t; source : mark_t);
+begin
+  for i : entry_t do
+    copy_mark(table[i], target, source);
+  endfor;
+  if pending.valid then copy_mark(pending.word, target, source); endif;
+end;
+
+procedure drop_marks(m : mark_t);
+begin
+  for i : entry_t do
+    undefine table[i].before[m];
+  endfor;
+  if pending.valid then undefine pending.word.before[m]; endif;
+end;
+
+procedure start_probe(held : count_t);
+begin
+  probe_left := held;
+  probe_age := 0;
+  if held = 0 then done_age := 0; else undefine done_age; endif;
+  copy_marks(PROBE_START, CURRENT_TICK);
+end;
+
+procedure drop_waiting();
+begin
+  waiting := false;
+  undefine wait_age;
+  undefine wait_start_age;
+  drop_marks(WAIT_START);
+end;
+
+procedure drop_checkpoint();
+begin
+  checkpoint := false;
+  undefine checkpoint_age;
+  drop_marks(CHECKPOINT_START);
 end;
 
 -- START
@@ -192,27 +292,33 @@ begin
     undefine table[i].plane;
     undefine table[i].before;
   endfor;
+  clear_pending();
   for g : group_t do
     for p : plane_t do
       health[g][p] := true;
     endfor;
   endfor;
-  for i : 0..QUEUE - 1 do
+  for i : 0..HELD - 1 do
     undefine queue[i];
   endfor;
   queued := 0;
   probe_left := 0;
+  probe_age := 0;
+  done_age := 0;
   waiting := false;
   undefine wait_age;
+  undefine wait_start_age;
   checkpoint := false;
+  undefine checkpoint_age;
   for f : flow_t do
     undefine last_plane[f];
     left_age[f] := GAP;
     excused[f] := false;
   endfor;
+  settle();
 end;
 
-function flip_allowed(flip : 0..GROUPS * PLANES) : boolean;
+function flip_allowed(flip : 0..CHANGING * PLANES) : boolean;
 var
   g : group_t;
   p : plane_t;
@@ -226,38 +332,56 @@ end;
 -- ONE CLOCK CYCLE
 -- head 0 is an idle link, head f + 1 a head of flow f. flip 0 leaves the
 -- health table alone, flip 1 + PLANES g + p toggles group g on plane p.
--- pick stands for the load ranking of a head decision. At most one bit of
--- the health table is down at a time, to keep the run time down.
-ruleset head : 0..FLOWS; tick : boolean; flip : 0..GROUPS * PLANES; serve : boolean;
-        pick : plane_t do
+-- pick stands for the load ranking of a head decision, and keep_later for
+-- the choice between two time refreshes that meet. At most one bit of the
+-- health table is down at a time, to keep the run time down.
+ruleset head : 0..FLOWS; tick : boolean; flip : 0..CHANGING * PLANES; serve : boolean;
+        pick : plane_t; keep_later : boolean do
 rule "cycle"
-  flip_allowed(flip)
-  & (head > 0 -> occupancy() < QUEUE)
-  & (serve -> queued > 0)
-  & (decision() = PICK -> health[group_of(stage[3].flow)][pick])
-  & (decision() != PICK -> pick = 0)
+  (serve -> queued > 0)
+  & (keep_later -> refreshes)
+  & (upcoming = PICK -> health[group_of(stage[3].flow)][pick])
+  & (upcoming != PICK -> pick = 0)
+  & (head > 0 -> occupancy() < HELD)
+  & flip_allowed(flip)
 ==>
 var
-  kind      : kind_t;
-  ram_ops   : 0..2;
-  write     : boolean;
-  refresh   : boolean;
-  f         : flow_t;
-  e         : entry_t;
-  chosen    : plane_t;
-  old       : table_entry_t;
-  front     : packet_t;
-  result    : packet_t;
-  enqueue   : boolean;
-  allocated : held_t;
-  promote   : boolean;
-  restart   : boolean;
-  g         : group_t;
-  p         : plane_t;
+  kind       : kind_t;
+  ram_ops    : 0..3;
+  read       : boolean;
+  writes     : boolean;
+  f          : flow_t;
+  e          : entry_t;
+  chosen     : plane_t;
+  old        : word_t;
+  now        : word_t;
+  word       : word_t;
+  front      : packet_t;
+  result     : packet_t;
+  enqueue    : boolean;
+  lost       : boolean;
+  allocated  : count_t;
+  promote    : boolean;
+  stale      : boolean;
+  restart    : boolean;
+  g          : group_t;
+  p          : plane_t;
 begin
   ram_ops := 0;
   enqueue := false;
-  restart := false;
+  lost := false;
+  read := stage[2].valid;
+
+  -- departure check
+  -- A packet that leaves on its decided plane finds that plane in its entry.
+  if serve & CHECK_ENTRY_PLANE then
+    front := queue[0];
+    if front.status = ON_ENTRY_PLANE & health[group_of(front.flow)][front.plane] then
+      now := held_word(entry_of(front.flow));
+      assert now.valid & now.plane = front.plane & !expired(now)
+        "packet left on a plane that its entry does not hold";
+    endif;
+  endif;
 
   -- checkpoint inputs before the edge
   -- Heads from E2 onward hold a descriptor, so they count for a new probe.
@@ -266,57 +390,90 @@ begin
     if stage[s].valid then allocated := allocated + 1; endif;
   endfor;
   promote := waiting & (wait_age >= GAP | !PROMOTE_AFTER_GAP);
+  stale := !promote & waiting & wait_start_age = PROBE_LIMIT;
 
-  -- E4 decision and write-back
-  -- A head accepted one cycle after this one (this one cut after one flit)
-  -- reads at this edge, and its read takes the port.
+  -- E4 decision
   kind := decision();
-  write := !(READ_DROPS_WB & stage[2].valid);
+  writes := kind != NO_HEAD & kind != DROP;
   if kind != NO_HEAD then
     f := stage[3].flow;
     e := entry_of(f);
-    old := table[e];
-    refresh := hit(stage[3]) & kind != PICK;
+    old := held_word(e);
+    word := stage[3].entry;
+    undefine word.before;
     switch kind
     case FOLLOW:
       chosen := stage[3].entry.plane;
     case DETOUR:
       chosen := next_up(health[group_of(f)], stage[3].entry.plane);
+      writes := DETOUR_REFRESHES;
     case PICK:
       chosen := pick;
-      if write then
-        table[e].valid := true;
-        table[e].tag := f;
-        table[e].plane := pick;
-        refresh_seen(table[e]);
-        ram_ops := ram_ops + 1;
-      elsif EXCUSE_LOST_PICK then
-        excused[f] := true;
-      endif;
+      word.valid := true;
+      word.tag := f;
+      word.plane := pick;
     else
     endswitch;
-
-    if refresh & write & (kind != DETOUR | DETOUR_REFRESHES) then
-      refresh_seen(table[e]);
-      ram_ops := ram_ops + 1;
-    endif;
-
-    -- Every head that loses its write-back cycle restarts the probe, whether
-    -- or not it has anything to write, so the detour variant has to fail
-    -- without a cut head.
-    restart := DROPPED_WB_RESTARTS & !write;
+    if writes then seen_now(word); endif;
 
     result.flow := f;
-    result.dropped := kind = DROP;
     if kind = DROP then
+      result.status := DROPPED;
       undefine result.plane;
     else
       assert health[group_of(f)][chosen] "packet sent to a plane that is down for its group";
       result.plane := chosen;
+      result.status := kind = DETOUR ? DETOURED : ON_ENTRY_PLANE;
     endif;
     enqueue := true;
+  endif;
+
+  -- table port
+  -- The read takes the port. The waiting write-back goes first in a cycle
+  -- without a read, and a newer one then waits in its place.
+  if read then
+    ram_ops := ram_ops + 1;
+  endif;
+  if writes & read & !WB_WAITS then
+    table[e] := word;
+    ram_ops := ram_ops + 1;
+  elsif !read then
+    if pending.valid then
+      table[pending.index] := pending.word;
+      ram_ops := ram_ops + 1;
+      clear_pending();
+    elsif writes then
+      table[e] := word;
+      ram_ops := ram_ops + 1;
+      writes := false;
+    endif;
+  endif;
+  if writes & WB_WAITS then
+    if !pending.valid | pending.index = e then
+      pending.valid := true;
+      pending.index := e;
+      pending.new_plane := kind = PICK;
+      pending.word := word;
+    else
+      -- No cycle is left for one of two write-backs of different entries.
+      lost := true;
+      if pending.new_plane & kind = PICK & WAITING_PICK_KEPT then
+        result.status := DROPPED;
+        undefine result.plane;
+      elsif kind = PICK | (!pending.new_plane & keep_later) then
+        pending.index := e;
+        pending.new_plane := kind = PICK;
+        pending.word := word;
+      endif;
+    endif;
+  endif;
+
+  -- ownership
+  -- A head that read another flow's unexpired entry leaves its tag and plane.
+  if kind != NO_HEAD then
     if old.valid & old.tag != f & !stage[3].expired then
-      assert table[e].tag = old.tag & table[e].plane = old.plane
+      now := held_word(e);
+      assert now.valid & now.tag = old.tag & now.plane = old.plane
         "colliding head moved the stored flow";
     endif;
   endif;
@@ -327,17 +484,17 @@ begin
   if serve then
     front := queue[0];
     g := group_of(front.flow);
-    if front.dropped then
+    if front.status = DROPPED then
       -- flits discarded at the launch register
     elsif health[g][front.plane] then
       depart(front.flow, front.plane);
     elsif any_up(health[g]) then
       depart(front.flow, next_up(health[g], front.plane));
     endif;
-    for i : 0..QUEUE - 2 do
+    for i : 0..HELD - 2 do
       queue[i] := queue[i + 1];
     endfor;
-    undefine queue[QUEUE - 1];
+    undefine queue[HELD - 1];
     queued := queued - 1;
   endif;
   if enqueue then
@@ -346,69 +503,58 @@ begin
   endif;
 
   -- drain checkpoint
-  -- The waiting probe completed in the cycle in which the current probe
-  -- started, so the two share a tick.
+  if checkpoint & checkpoint_age = CHECKPOINT_LIMIT then
+    drop_checkpoint();
+  endif;
   if promote then
     checkpoint := true;
-    for i : entry_t do
-      if table[i].valid then
-        table[i].before[CHECKPOINT_START] := table[i].before[CHECKPOINT_AT_START ? WAIT_START : PROBE_START];
-      endif;
-    endfor;
+    checkpoint_age := wait_start_age;
+    copy_marks(CHECKPOINT_START, CHECKPOINT_AT_START ? WAIT_START : PROBE_START);
+  endif;
+  if promote | stale then
+    drop_waiting();
   endif;
 
   -- A dropped write-back leaves a held packet out of every last-seen tick.
   -- The checkpoint, even one promoted at this edge, and the waiting probe
   -- are discarded, and a probe over every held packet starts now.
+  restart := lost & DROPPED_WB_RESTARTS;
   if restart then
     if !promote | RESTART_WINS then
-      checkpoint := false;
-      for i : entry_t do
-        undefine table[i].before[CHECKPOINT_START];
-      endfor;
+      if checkpoint then drop_checkpoint(); endif;
     endif;
-    waiting := false;
-    undefine wait_age;
-    probe_left := allocated;
-    for i : entry_t do
-      if table[i].valid then
-        table[i].before[PROBE_START] := table[i].before[CURRENT_TICK];
-      endif;
-      undefine table[i].before[WAIT_START];
-    endfor;
-  elsif probe_left = 0 & (!waiting | promote) then
+    if waiting then drop_waiting(); endif;
+    start_probe(allocated);
+  elsif probe_age = PROBE_LIMIT then
+    start_probe(allocated);
+  elsif probe_left = 0 & !waiting then
     waiting := true;
-    wait_age := 0;
-    probe_left := allocated;
-    for i : entry_t do
-      if table[i].valid then
-        table[i].before[WAIT_START] := table[i].before[PROBE_START];
-        table[i].before[PROBE_START] := table[i].before[CURRENT_TICK];
-      endif;
-    endfor;
-  elsif promote then
-    waiting := false;
-    undefine wait_age;
-    for i : entry_t do
-      undefine table[i].before[WAIT_START];
-    endfor;
+    wait_age := done_age;
+    wait_start_age := probe_age;
+    copy_marks(WAIT_START, PROBE_START);
+    start_probe(allocated);
   endif;
   if serve & probe_left > 0 then
     probe_left := probe_left - 1;
+    if probe_left = 0 then done_age := 0; endif;
   endif;
 
   -- E3 read
   -- Expiry is settled here against the checkpoint that the decision will
   -- see. The read data keeps only what the decision uses.
-  if stage[2].valid then
-    stage[2].entry := table[entry_of(stage[2].flow)];
+  if read then
+    e := entry_of(stage[2].flow);
+    if FORWARD_PENDING then
+      stage[2].entry := held_word(e);
+    else
+      stage[2].entry := table[e];
+    endif;
     stage[2].expired := expired(stage[2].entry);
     undefine stage[2].entry.before;
     if stage[2].expired then
       undefine stage[2].entry.tag;
       undefine stage[2].entry.plane;
     endif;
-    ram_ops := ram_ops + 1;
   endif;
   assert ram_ops <= 1 "two flow-table operations in one cycle";
 
@@ -442,7 +588,16 @@ begin
     for i : entry_t do
       if table[i].valid then table[i].before[CURRENT_TICK] := true; endif;
     endfor;
-    if waiting & wait_age < GAP then wait_age := wait_age + 1; endif;
+    if pending.valid then pending.word.before[CURRENT_TICK] := true; endif;
+    if probe_age < PROBE_LIMIT then probe_age := probe_age + 1; endif;
+    if probe_left = 0 & done_age < GAP then done_age := done_age + 1; endif;
+    if waiting then
+      if wait_age < GAP then wait_age := wait_age + 1; endif;
+      if wait_start_age < PROBE_LIMIT then wait_start_age := wait_start_age + 1; endif;
+    endif;
+    if checkpoint & checkpoint_age < CHECKPOINT_LIMIT then
+      checkpoint_age := checkpoint_age + 1;
+    endif;
     for x : flow_t do
       if left_age[x] < GAP then
         left_age[x] := left_age[x] + 1;
@@ -457,5 +612,7 @@ begin
       excused[x] := false;
     endif;
   endfor;
+  settle();
 end;
 end;
+
