@@ -135,59 +135,138 @@ Flow-table pipeline model
 The model is one port's adaptive VC from the link pins to the plane
 departure, one rule firing per clock cycle. A head accepted in cycle 0 is in
 the receive register at E1, holds a descriptor from E2, reads the flow table
-at E3 and is decided and written back at E4. The plan provides no stall or
-bypass for the table, and the model has none.
+at E3 and is decided and written back at E4. The table has a single port.
+The plan gives it one stall and one bypass, and the model has only those. A
+write-back that meets a read waits in the one-entry pending register, and a
+read of the waiting entry is given the pending word.
 
 What the model contains:
 
-- Two flows on one table entry (a collision), in different destination
-  groups, and a table of that one entry. Entry contents are valid, tag, plane
-  and last-seen time.
+- Table entries with valid, tag, plane and last-seen time, and the pending
+  register with its entry index, its word and whether the word is a new
+  plane or a time refresh.
+- The table port. A read always takes the port. A write-back that meets a
+  read waits, and the waiting word is written in the next cycle without a
+  read, ahead of a newer write-back, which then waits in its place. A later
+  write-back of the same entry replaces the waiting word.
+- Two write-backs of different entries that meet a read. A new plane is kept
+  over a time refresh. Of two new planes the waiting one is kept, and the
+  later head is dropped with its packet. Of two time refreshes either may be
+  kept, because the documents leave that open. In every case the checkpoint
+  and the waiting probe are discarded, a checkpoint promoted at that edge
+  included, and a probe starts over every packet held.
 - Three planes and a health bit per group and plane, changed at any edge.
-- A timer that ticks at any edge, with ``IDLE_GAP`` of one tick.
-- The adaptive buffer as a queue of two packets, each with flow and plane.
-  The front packet leaves whenever its plane serves it, after the front check
-  against the health table. A front check that finds the plane down moves the
-  packet to the next healthy plane. A head's pick of an empty or expired
-  entry may take any healthy plane, which stands for every outcome of the
-  load ranking.
-- The drain checkpoint. The running probe keeps the number of packets
-  allocated before it that the VC still holds, and it completes when that
-  number is zero. One completed probe waits, with its age in ticks, and is
-  promoted to the checkpoint once that age reaches the gap.
+- A timer that ticks at any edge.
+- The adaptive buffer as a queue of packets, each with flow, plane and
+  whether it was detoured or dropped. The front packet leaves whenever its
+  plane serves it, after the front check against the health table. A front
+  check that finds the plane down moves the packet to the next healthy
+  plane. A head's pick of an empty or expired entry may take any healthy
+  plane, which stands for every outcome of the load ranking.
+- The drain checkpoint. The running probe keeps the number of packets held
+  at its start that the VC still holds, and it completes when that number is
+  zero. One completed probe waits. It becomes the checkpoint, with its start
+  tick, once its completion is a gap old. A probe that completes while
+  another waits keeps its completion age until it takes the wait slot. A
+  running or waiting probe whose start reaches the discard age is
+  discarded, and a running one starts again. The checkpoint is dropped when
+  its age reaches the drop age.
 - The expiry rule, the refresh of the last-seen time by every head that hits
-  an unexpired entry, the collision rule, the down-plane rule and the table
-  port rule for a head that follows a head cut after one flit.
-- The restart after a dropped write-back. The checkpoint and the waiting
-  probe are discarded, and a probe starts at that edge over every packet the
-  VC holds, the cut head and the head that reads included.
+  an unexpired entry, the collision rule and the down-plane rule.
 
-The model holds no tick values. Expiry only compares an entry's last-seen
-tick with the start tick of a probe, so the entry keeps one flag for each
-tick it may be compared with: the current tick and the start ticks of the
-running probe, the waiting probe and the checkpoint. The flags move with the
-probes when one starts, waits or is promoted, a restart clears those of the
-waiting probe and the checkpoint, and a tick sets the first one.
-The waiting probe completed in the cycle in which the running probe started,
-so one flag serves for both ticks. The only ages that are counted are those
-of the waiting probe and of a flow's last departure, and they saturate at
-the gap.
+``make model`` runs the model in three configurations. The number of packets
+held counts from the receive register, so it also bounds how many heads can
+follow each other in consecutive cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Flows and entries
+     - Packets held
+     - Health table
+   * - ``flow_table``
+     - two flows of different groups on one entry
+     - 2
+     - any bit changes at any edge, at most one down
+   * - ``flow_table_cuts``
+     - two flows of different groups, each on an entry of its own
+     - 3
+     - fixed, every plane up
+   * - ``flow_table_chain``
+     - as ``flow_table_cuts``
+     - 4
+     - fixed, every plane up
+
+Two write-backs can only be left without a cycle when they are for
+different entries, since a later write-back of the same entry replaces the
+waiting one. The collision configuration therefore never drops a
+write-back. Three packets are the fewest for two one-flit cuts in a row
+(three heads in consecutive cycles), and four are needed for three cuts.
+
+The timer is scaled down with the gap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Quad
+     - Model
+   * - ``IDLE_GAP``
+     - up to 4,095 ticks
+     - 1 tick
+   * - Start age at which a probe is discarded
+     - 4,096 ticks
+     - 2 ticks
+   * - Age at which the checkpoint is dropped
+     - 8,191 ticks
+     - 3 ticks
+
+The model's gap stands for the largest ``IDLE_GAP``. The discard age is one
+tick above it, as in the quad, so a probe that completes within a tick of
+its start can still be promoted, and the drop age is twice the discard age
+less one. Where a waiting probe reaches its promotion and its discard at the
+same edge, the model promotes it. The documents do not order the two, and
+the promotion is the case that can expire an entry. The 13-bit wrap of the
+timer is left out. A wrapped entry age can only look younger, so the entry
+is kept.
+
+The model holds no tick values. Expiry only compares a last-seen tick with
+the start tick of a probe, so every stored word, in the table or in the
+pending register, keeps one flag for each tick it may be compared with: the
+current tick and the start ticks of the running probe, the waiting probe and
+the checkpoint. The flags move with the probes when one starts, waits or is
+promoted, a discard clears those of the probe or checkpoint discarded, and a
+tick sets the first one. The ages that are counted are the start and
+completion ages of both probes, the age of the checkpoint and that of a
+flow's last departure, and each saturates at the largest value compared.
 
 .. list-table::
    :header-rows: 1
 
    * - Check
      - Kind
-   * - The table sees at most one read or write per cycle
+   * - The table port sees at most one read or write per cycle
      - assertion
    * - A decision never takes a plane that is down for the head's group
      - assertion
-   * - A colliding head never changes the tag or plane of an unexpired entry
+   * - A colliding head never changes the tag or plane of an unexpired
+       entry, taken with its waiting word
+     - assertion
+   * - A packet that leaves on the plane of its decision (not detoured and
+       not moved at the front check) finds that plane in its entry, which
+       is valid and unexpired
      - assertion
    * - A flow's first departure on a new plane comes at least ``IDLE_GAP``
        after its last departure on the old plane, unless the health of the
        flow's group changed while the flow was active
      - assertion
+   * - Every reachable state has a rule that leads to another state
+     - rumur's deadlock check
+
+The deadlock check is rumur's default. An idle cycle is always enabled, so
+it mainly shows that the guard of the cycle rule never shuts every choice
+off.
 
 A flow is active from its first head until it holds no packet in the
 pipeline or the buffer and its last departure is a gap old. The interface
@@ -202,60 +281,51 @@ The flow's next head is detoured during the down time, the queued packet
 leaves on the plane that is up again, and the detoured one follows it on the
 next plane.
 
-To stay under five minutes the model leaves out a second table entry with a
-flow of its own, the escape VC (its heads do not use the table), more than
-one down bit in the health table at a time, the four-cycle skew between a
-health update and its use (the decision reads the health of its own cycle,
-one of the values that the specification allows), and the load ranking
-itself. Escape heads are left out because they neither read nor write the
-table, so for the table an escape head after a cut head is an idle cycle.
-The write-back is kept and the probe is not restarted. With one down bit and
-three planes no head is ever dropped, so a dropped packet's place in the
-probe count is not exercised.
+To stay under five minutes a configuration leaves out some of the design:
 
-The model also leaves out the 13-bit wrap of the timer and the drop of a
-checkpoint at 4,096 ticks. A wrapped entry age can only look younger, so
-the entry is kept. The drop exists so that the checkpoint's own age never
-wraps, and it only holds expiry back until the next checkpoint.
+- The collision configuration has one entry and holds two packets, so it
+  has no two cuts in a row and never drops a write-back.
+- The cut configurations have no collision and a fixed health table, so
+  they have no detour and no front-check move.
+- All leave out the escape VC, more than one down bit in the health table
+  at a time, the four-cycle skew between a health update and its use (the
+  decision reads the health of its own cycle, one of the values that the
+  specification allows), and the load ranking itself.
+
+Escape heads are left out because they neither read nor write the table, so
+for the table an escape head after a cut head is an idle cycle. With one
+down bit and three planes no head is dropped for want of a plane. A head
+dropped at a double cut keeps its place in the probe count, and the cut
+configurations exercise that.
 
 Decisions taken while writing it:
 
-- A head in the cycle after a head cut after one flit is accepted and reads
-  the table at the edge where the first head writes back. The read takes the
-  port and the write-back is dropped, as in the design. If the write-back
-  were kept, the table would see two operations in one cycle (variant
-  ``flow_table_wb``).
-- With the write-back dropped, the first head's plane is recorded nowhere.
-  When that head picked a new plane, the next head of its flow finds the old
-  entry and may pick another plane, and the flow changes plane within the gap
-  with no health change. The model excuses a flow whose pick was not written,
-  and variant ``flow_table_lost_pick`` removes the excuse and shows the
-  counterexample after 6 or 7 cycles. The restart below does not help here.
-  The next head finds the same empty entry and picks again, or finds an
-  entry that the discarded checkpoint no longer expires and follows the old
-  plane. The interface document has no such exception, so this case is
-  open.
-- The checkpoint rule makes the dropped write-back matter for a hit as well.
-  The entry then keeps a last-seen tick from before the cut head's
-  descriptor, and a checkpoint whose probe started between that tick and the
-  descriptor expires the entry while the cut head's packet still waits. The
-  design therefore discards the checkpoint and the waiting probe whenever a
-  write-back is dropped, and starts a probe at that edge over every packet
-  held. Without the restart the model fails after 10 or 11 cycles (variant
-  ``flow_table_lost_refresh``).
+- A head in the cycle after a head cut after one flit reads at the edge
+  where the first head writes back. The read takes the port and the
+  write-back waits. If the write-back were written in that cycle, the table
+  would see two operations in one cycle (variant ``flow_table_wb``).
+- A read of the waiting entry is given the pending word, also when the word
+  starts to wait at the edge of the read. Given the table's word instead,
+  the second head finds the entry as it was before the first head's pick,
+  and its own write-back then replaces that pick. With two colliding flows
+  the second flow takes the entry from the first (variant
+  ``flow_table_lost_pick``).
+- Of two new planes left without a cycle, the waiting one is kept and the
+  later head is dropped with its packet. If the later pick is kept instead,
+  which was the rule before the change, the earlier head's packet leaves on
+  a plane that its entry never holds. The flow's next head, which read the
+  entry in that cycle, picks another plane and leaves in the same tick
+  (variant ``flow_table_newer_pick``).
+- A dropped time refresh leaves a held packet out of every last-seen tick,
+  so a checkpoint whose probe started between the entry's last-seen tick
+  and the cut head's descriptor could expire the entry while that packet
+  waits. The checkpoint and the waiting probe are therefore discarded
+  whenever a write-back is dropped, and a probe over every packet held
+  starts at that edge. Without the restart the model fails after 10 or 11
+  cycles (variant ``flow_table_lost_refresh``).
 - The discard includes a checkpoint promoted at the same edge, and the head
-  that reads at that edge sees no checkpoint. The cut head read the entry
-  one cycle earlier and found it unexpired, so only a promotion at this edge
-  can expire it before the next head reads. If that promotion is kept, the
+  that reads at that edge sees no checkpoint. If that promotion is kept, the
   model fails after 10 or 11 cycles (variant ``flow_table_restart_wins``).
-- In the model the head that reads refreshes or rewrites the same entry one
-  cycle later, so the discard of the checkpoint alone is enough and the
-  model also passes without the new probe. The probe is needed when that
-  head writes another entry. The cut head's entry then keeps its old tick,
-  and a waiting probe that started before the cut head's descriptor could
-  expire it after the discard. A run without the new probe, with a third
-  flow on a second entry, did not finish within fifteen minutes, so the need
-  for the probe is not checked.
 - Every head that hits an unexpired entry writes the current tick back,
   including a detoured or colliding head. A probe covers only the packets
   allocated before it started, so the entry must have been seen after every
@@ -267,10 +337,13 @@ Decisions taken while writing it:
   least ``IDLE_GAP`` ticks old. Promoted earlier, the checkpoint expires an
   entry whose last packet has just left, and the flow's next head leaves on
   another plane in the same tick (variant ``flow_table_early_promote``).
-- The checkpoint takes the tick at which its probe started. With the
-  completion tick, an entry last seen after the probe started is taken as
-  expired, although the probe did not cover its packet (variant
-  ``flow_table_completion_tick``).
+- The waiting probe's age counts from its completion, as the design now
+  measures it, also for a probe that completed while another waited.
+  Counting from its entry into the wait slot would only delay expiry.
+- The checkpoint takes the tick at which its probe started. With the start
+  tick of the probe after it, which is at or after its completion, an entry
+  last seen after the probe started is taken as expired, although the probe
+  did not cover its packet (variant ``flow_table_completion_tick``).
 - A probe that completes while another waits is held until the waiting one
   is taken, as the plan describes, so the model keeps a count rather than a
   pointer compare. An equality compare of the launch pointer with the
@@ -281,8 +354,10 @@ Decisions taken while writing it:
 - A head whose stored plane is down for its own group takes the next healthy
   plane after it and writes back only the last-seen time, whether or not it
   owns the entry. The plane is re-picked only when the entry expires. If the
-  owner rewrites the plane instead, a colliding flow of another group
-  follows the new plane within the gap (variant ``flow_table_owner``).
+  owner rewrites the plane instead, a packet that followed the old plane
+  leaves while the entry holds the new one, and a colliding flow of another
+  group can follow the new plane within its gap (variant
+  ``flow_table_owner``).
 - A packet that the front check moves takes the next healthy plane after
   its own, as a detoured head does. With a pick of any healthy plane there,
   a queued packet and the next head of its flow take different planes within
@@ -294,11 +369,47 @@ passed the model's checks, and its fault is that no entry expires on a busy
 port. That is a loss of adaptive choice rather than a broken safety
 property, so none of the model's checks can show it.
 
+Open case: a chain of three cuts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The chain configuration fails after 7 cycles, with no tick in the trace.
+Flow X uses entry 0 and flow Y entry 1.
+
+- Heads of X, X, Y and X reach the link pins in cycles 0 to 3, so each of
+  the first three is cut after one flit.
+- At E4 of the first head (edge 4) the entry is empty, and the head picks
+  plane 0. The second head reads, so the pick waits and the second head is
+  given it.
+- At edge 5 the second head follows plane 0. Its time refresh meets Y's
+  read and replaces the waiting pick, since both are for entry 0. The
+  waiting word now holds the first head's plane but counts as a time
+  refresh.
+- At edge 6 Y picks plane 0 for entry 1 and meets the read of X's third
+  head. A new plane is kept over a time refresh, so Y's pick waits and X's
+  word is dropped. Entry 0 is still empty in the table, and the third head
+  reads it so.
+- At edge 7 X's first packet leaves on plane 0 while entry 0 is empty, and
+  the entry check fires.
+
+With the entry check turned off, the run ends on the flow order after 8
+cycles. The third head picks plane 1 and leaves in the same tick as the
+second X packet on plane 0.
+
+Neither document says whether a write-back that replaces a waiting new plane
+of its entry counts as a new plane or as a time refresh. The model takes the
+later head's own kind, a time refresh. We also ran the chain configuration
+with the replacing word marked as a new plane when either word is one, and
+it passed with 3,033,175 states in 97 s. That reading is not in the
+committed model, because the documents do not state it. Until the documents
+settle the case, ``make model`` stops on ``flow_table_chain``.
+
 Results
 -------
 
-The figures below come from one run of ``make model``. The whole run,
-compilation included, took 3 minutes 15 seconds.
+The flow-table figures below come from one run of ``make model``. The whole
+run, compilation included, took 4 minutes 12 seconds and stopped on the
+chain configuration. The link credit row is from an earlier run, and this
+run gave the same counts in 82 s.
 
 .. list-table::
    :header-rows: 1
@@ -313,27 +424,43 @@ compilation included, took 3 minutes 15 seconds.
      - 9,028,016
      - 104 s
      - no error, liveness proved
-   * - Flow-table pipeline
-     - 600,581
-     - 7,501,718
-     - 81 s
+   * - Flow table, collision
+     - 1,702,051
+     - 21,749,758
+     - 131 s
      - no error
+   * - Flow table, two cuts
+     - 926,407
+     - 6,447,870
+     - 24 s
+     - no error
+   * - Flow table, chain of three cuts
+     - 23,017
+     - 36,333
+     - 1 s
+     - packet left on a plane that its entry does not hold, after 7 cycles
 
-With the earlier expiry rule the flow-table model had 964,715 states and
-took 134 s. It is smaller now mainly because a flow's last plane is
-forgotten once its gap has passed, since the order check never reads it
-again. Before the restart it had 391,079 states and took 55 s. The restart
-adds states in which a checkpoint has been discarded and a probe restarted
-with packets in the VC.
+Before the pending register the flow-table model had 600,581 states. The
+collision configuration has nearly three times as many, mainly from the
+waiting word and the ages of the probes and the checkpoint. A single
+configuration with a third flow on a second entry, three packets held and
+health changes did not finish within ten minutes, which is why the model
+runs in configurations.
 
 Broken variants
 ---------------
 
-Each variant changes one rule. Six of them drop a rule of the design.
-``link_credit_refund``, ``flow_table_early_promote`` and
-``flow_table_completion_tick`` are deliberate errors, in the credit count
-and in the checkpoint. ``flow_table_lost_pick`` removes the model's excuse
-for the open case above. Every one is caught.
+Each variant changes one rule. ``link_credit_refund``,
+``flow_table_early_promote`` and ``flow_table_completion_tick`` are
+deliberate errors, in the credit count and in the checkpoint.
+``flow_table_newer_pick`` restores the double-cut rule from before the
+change, and the others drop a rule of the design. The last three
+flow-table variants run on the two-cut configuration and the other
+flow-table variants on the collision configuration. Every one is caught.
+
+``flow_table_newer_pick`` also turns off the entry check, which it breaks at
+the first departure of the lost pick's packet, and its run must end on the
+flow order.
 
 .. list-table::
    :header-rows: 1
@@ -348,46 +475,52 @@ for the open case above. Every one is caught.
      - a discarded flit with credit is not counted as received
      - sender and receiver disagree on credits, after 5 cycles
    * - ``flow_table_wb``
-     - the first head's write-back is kept when the next head reads
-     - two table operations in one cycle, after 4 or 5 cycles
+     - a write-back that meets a read is written in the same cycle
+     - two table operations in one cycle, after 4 cycles
+   * - ``flow_table_lost_pick``
+     - a read of the waiting entry is given the table's word
+     - colliding head moved the stored flow, after 5 or 6 cycles
    * - ``flow_table_detour``
      - a detoured head does not write back the last-seen time
-     - flow changed plane within the gap, after 10 or 11 cycles
+     - flow changed plane within the gap, after 11 cycles
    * - ``flow_table_owner``
      - the owner rewrites the entry when its plane is down
-     - flow changed plane within the gap, after 12 to 16 cycles
+     - packet left on a plane that its entry does not hold, after
+       6 or 7 cycles
    * - ``flow_table_early_promote``
      - a waiting probe becomes the checkpoint before its completion is a gap
        old
-     - flow changed plane within the gap, after 10 to 12 cycles
+     - flow changed plane within the gap, after 9 or 10 cycles
    * - ``flow_table_completion_tick``
-     - the checkpoint takes the probe's completion tick instead of its start
-       tick
-     - flow changed plane within the gap, after 8 or 9 cycles
-   * - ``flow_table_lost_pick``
-     - a flow whose pick was not written is not excused
-     - flow changed plane within the gap, after 6 or 7 cycles
+     - the checkpoint takes the start tick of the probe after it instead of
+       its own
+     - packet left on a plane that its entry does not hold, after
+       7 or 8 cycles
    * - ``flow_table_lost_refresh``
      - a dropped write-back leaves the checkpoint and the probes alone
-     - flow changed plane within the gap, after 10 or 11 cycles
+     - packet left on a plane that its entry does not hold, after
+       10 or 11 cycles
    * - ``flow_table_restart_wins``
      - a checkpoint promoted at the edge of a dropped write-back is kept
-     - flow changed plane within the gap, after 10 or 11 cycles
+     - packet left on a plane that its entry does not hold, after
+       10 or 11 cycles
+   * - ``flow_table_newer_pick``
+     - of two new planes the later is kept and the waiting one dropped
+     - flow changed plane within the gap, after 7 cycles
 
-The cycle counts are the range seen over six runs. The trace length varies
-between runs because the search is shared by two threads.
+The flow-table cycle counts are the range seen over three runs. The trace
+length varies between runs because the search is shared by two threads.
 
-One trace of ``flow_table_lost_refresh`` runs as follows. Flow X picks plane 0
-at tick 0, and its packet leaves. At tick 1 a probe starts on the empty VC at
-the edge where X's next head is given its descriptor, so it does not cover
-that head. The head is cut after its first flit by a third head of X in the
-next cycle, so it follows plane 0 but its refresh is dropped, and the entry
-keeps last-seen tick 0. The probe has nothing to wait for and becomes the
-checkpoint at tick 3, with start tick 1, at the edge where the write-back is
-dropped and while the second packet still waits for plane 0. The third head
-finds the entry expired, picks plane 1 and leaves in the same tick as the
-second packet. ``flow_table_restart_wins`` fails the same way. With the
-restart the third head sees no checkpoint and follows plane 0.
+One trace of ``flow_table_newer_pick`` runs as follows, all within one
+tick. Heads of flow X, flow Y and X again reach the link pins in cycles 0
+to 2, so the first two are cut after one flit. At edge 4 X's first head
+picks plane 0 for its empty entry and waits, because Y reads. At edge 5 Y
+picks plane 0 for its own entry while X's second head reads. The variant
+keeps Y's pick and drops X's, so the second head is given the empty entry,
+and X's first packet leaves on plane 0. At edge 6 the second head picks
+plane 1, and its packet leaves at edge 7. With the rule of the documents
+Y's head is dropped with its packet, X's pick waits and is written, and the
+second head follows plane 0.
 
 Specification changes
 ---------------------
@@ -416,14 +549,14 @@ registers*:
   accepted. If it is adaptive, it reads the table in that cycle.
 
 The model first proposed to discard the second head. The design keeps the
-head and gives the table port to its read. The model was written when the
-first head's write-back was then dropped, and that is still what it checks.
-The design now keeps that write-back in a pending register, writes it in
-the next free cycle and forwards it to a read of its entry, so the lost pick
-of variant ``flow_table_lost_pick`` is mended, and is tested on the bench
-(below). The design also now measures the waiting probe's age from its
-completion, not from its entry into the wait slot. The model has not been
-changed for either point and was not run against the mended design.
+head and gives the table port to its read. The first head's write-back was
+then dropped, which could lose a pick. The design now keeps that write-back
+in a pending register, writes it in the next cycle without a read and
+forwards it to a read of its entry, and it settles two write-backs that are
+left without a cycle as described above. It also measures the waiting
+probe's age from its completion. The model follows both points, and they
+pass in the collision and two-cut configurations. The chain of three cuts
+is open (see `Open case: a chain of three cuts`_).
 
 The words "in between" of the flow order rule now say that a health change
 counts from the arrival of the flow's last packet that left on the old
