@@ -634,7 +634,8 @@ Where requests meet
        If a second such cut follows before two cycles pass without an
        adaptive head, the table has no cycle for one of the two waiting
        write-backs, and one is dropped. A new plane is kept over a time
-       refresh. When both give a new plane, the earlier one is kept and the
+       refresh, and a write-back that replaced a waiting new plane of its
+       own entry counts as a new plane. When both give a new plane, the earlier one is kept and the
        later head's packet, itself cut after one flit, is dropped and counted
        in ``DROP`` (its lowest-load pick still advances c). In every case the
        port's expiry checkpoint is then discarded and a new probe starts, so

@@ -203,7 +203,9 @@ flit by a head in the next cycle. The second head reads in the cycle of the
 first head's write-back. The read takes the port, and the write-back waits in
 a one-entry pending register until the next cycle without a read. A read of
 the waiting entry is given the pending word, and a later write-back of the
-same entry replaces it. An assertion in the head pipeline fires on a read and
+same entry replaces it. When the word it replaces holds a new plane, the
+replacing word still counts as one, because the table does not hold that
+plane yet. An assertion in the head pipeline fires on a read and
 a write in the same cycle.
 
 A second such cut before two cycles without an adaptive head leaves two
