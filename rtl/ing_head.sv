@@ -65,6 +65,7 @@ module ing_head
   logic                 pending_write;
   logic                 pending_load;
   logic                 pick_lost;      // a new plane meets a waiting one
+  logic                 pick_kept;
   logic                 read_is_wb;
   logic                 read_is_pending;
   logic                 wb_is_pending;
@@ -179,9 +180,13 @@ module ing_head
     end
   end
 
+  // A write-back that replaces a waiting new plane of its own entry carries
+  // that plane, which the table does not hold yet, so it still counts as new.
+  assign pick_kept = rd_req && pending_vld && wb_is_pending && pending_pick;
+
   always_ff @(posedge clk) begin
     if (pending_load) begin
-      pending_pick <= pick_used;
+      pending_pick <= pick_used || pick_kept;
       pending_addr <= h3_ft;
       pending_word <= wb_word[30:0];
     end
