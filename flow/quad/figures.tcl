@@ -1,4 +1,5 @@
-source constraints/targets.sdc
+# The flow sources this file inside a procedure, and the figures are read as globals.
+uplevel #0 {source constraints/targets.sdc}
 
 # Slack in functional mode, where sign-off holds scan_en and test_mode low, and
 # slew counts against the base and ECO limits (DR-12).
