@@ -371,6 +371,33 @@ proc clock_balance {} {
       }
     }
   }
+
+  # Trims again
+  # A halfway buffer takes its long run off the tap net, so the partitions trimmed earlier on
+  # that net arrive sooner. In the run of 3b1587d u_ingress2 was trimmed to 13 ps late and
+  # ended 21 ps early once u_ingress3's halfway buffer went in on their shared net. Every pin
+  # is checked again after the others until none is more than half a trim step early.
+  for {set pass 0} {$pass < 4} {incr pass} {
+    set trimmed 0
+    foreach inst [$block getInsts] {
+      if {![[$inst getMaster] isBlock]} continue
+      set pin [$inst findITerm clk]
+      if {$pin eq "NULL" || [$pin getNet] eq "NULL"} continue
+      set latency [partition_latency [[$inst getMaster] getName]]
+      set lead [dict get {ingress 30.0 crossbar 0.0} [[$inst getMaster] getName]]
+      set wanted [expr {$main_mean - $latency - $lead}]
+      set sta_pin [sta::find_pin "[$inst getName]/clk"]
+      if {$wanted - [get_property $sta_pin arrival_max_rise] < 0.5 * $trim_step} continue
+      lassign [pin_centre $pin] x y
+      set name clock_trim_[$inst getName]_again$pass
+      insert_buffer -load_pins [get_pins [$inst getName]/clk] -buffer_cell $trim_buffer \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name $name -net_name $name
+      estimate_parasitics -placement
+      incr trimmed
+    }
+    if {!$trimmed} break
+  }
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
       set pin [sta::find_pin "[$inst getName]/clk"]
