@@ -30,6 +30,81 @@ report_checks -path_delay max -format end -group_path_count 3
 report_checks -path_delay min -format end -group_path_count 3
 write_timing_model -library_name ${design}_$corner -cell_name $design $out_dir/${design}_$corner.lib
 
+# DERATED CHECKS
+# write_timing_model sets every derate aside, and the top derates a view's delay arcs but
+# never its check arcs. The setup and hold margins at the inputs are therefore measured again
+# with the derates in place and written over the nominal ones. In the run of 3b1587d the
+# nominal setup arc at the ingress's xb_grant was 53 ps short, and the grant return into
+# u_ingress2 passed the top's sign-off by 18.4 ps but missed flat timing by 29.0 ps. A
+# margin whose checks cannot be found again keeps its nominal value and is counted.
+set channel [open $out_dir/${design}_$corner.lib]
+set text [read $channel]
+close $channel
+if {![regexp {time_unit\s*:\s*"1(ps|ns)"} $text -> unit]} {
+  error "block_views.tcl: no time unit in $out_dir/${design}_$corner.lib"
+}
+set scale [dict get {ps 1e12 ns 1e9} $unit]
+
+set margins {}
+foreach port [all_inputs -no_clocks] {
+  set name [get_full_name $port]
+  foreach edge {rise fall} {
+    foreach side {max min} {
+      set ends [find_timing_paths -${edge}_from $port -path_delay $side \
+        -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint]
+      foreach end $ends {
+        if {[$end is_unconstrained] || [$end is_output_delay] || [$end is_path_delay]} continue
+        set path [$end path]
+        set data [expr {[$path arrival] - [[$path start_path] arrival]}]
+        set clock [$end target_clk_delay]
+        if {$side eq "max"} {
+          set margin [expr {($data - $clock + [$end margin]) * $scale}]
+        } else {
+          set margin [expr {($clock - $data + [$end margin]) * $scale}]
+        }
+        set clock_edge [dict get {^ rise v fall} [[$end target_clk_edge] transition]]
+        set key [list $name $clock_edge $side $edge]
+        if {![dict exists $margins $key] || $margin > [dict get $margins $key]} {
+          dict set margins $key $margin
+        }
+      }
+    }
+  }
+}
+
+# Each check arc of the view, by pin, check and input edge
+set lines {}
+set pin ""
+set check ""
+set edge ""
+set written 0
+set kept 0
+set largest 0.0
+foreach line [split $text \n] {
+  regexp {^\s*(rise|fall)_constraint\s*\(} $line -> edge
+  if {[regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)} $line -> pin] || [regexp {^\s*timing\s*\(} $line]} {
+    set check ""
+  } elseif {[regexp {timing_type\s*:\s*(setup|hold)_(rising|falling)\s*;} $line -> type clock_edge]} {
+    set check [list [dict get {rising rise falling fall} $clock_edge] [dict get {setup max hold min} $type]]
+  } elseif {$check ne "" && [regexp {^(\s*values\s*\(\s*")([-0-9.eE]+)("\s*\)\s*;.*)$} $line -> head nominal tail]} {
+    set key [list $pin {*}$check $edge]
+    if {[dict exists $margins $key]} {
+      set margin [dict get $margins $key]
+      set largest [expr {max($largest, $margin - $nominal)}]
+      set line [format "%s%.5f%s" $head $margin $tail]
+      incr written
+    } else {
+      incr kept
+    }
+  }
+  lappend lines $line
+}
+set channel [open $out_dir/${design}_$corner.lib w]
+puts -nonewline $channel [join $lines \n]
+close $channel
+puts [format "Derated checks: %d margins written, %d kept nominal, largest increase %.1f %s" \
+  $written $kept $largest $unit]
+
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $out_dir/$design.lef
 }
