@@ -98,6 +98,36 @@ report_checks -path_delay $delay -from $depth_registers \
 report_checks -path_delay $delay -to $decision_registers \
   -group_path_count 3 -digits 1 > $out/decision_${corner}_${mode}.rpt
 
+# CLOCK ARRIVALS
+# The worst path of each group with its whole clock tree, and each level's register arrivals,
+# so that a path between levels splits into the top's part and each partition's own tree.
+report_checks -path_delay $delay -format full_clock_expanded -digits 1 > $out/clock_path_${corner}_${mode}.rpt
+set arrivals {}
+foreach pin [all_registers -clock_pins] {
+  set level top
+  regexp {^(u_ingress[0-3]|u_crossbar)/} [get_full_name $pin] -> level
+  set late [get_property $pin arrival_max_rise]
+  set early [get_property $pin arrival_min_rise]
+  if {abs($late) > 1e6 || abs($early) > 1e6} continue
+  dict lappend arrivals $level [list $late $early]
+}
+set channel [open $out/clock_arrivals_${corner}_${mode}.rpt w]
+puts $channel [format "%-10s %6s %8s %8s %8s %8s %8s %8s" level regs late_min late_mean late_max early_min early_mean early_max]
+foreach level [lsort [dict keys $arrivals]] {
+  set lates {}
+  set earlies {}
+  foreach pair [dict get $arrivals $level] {
+    lassign $pair late early
+    lappend lates $late
+    lappend earlies $early
+  }
+  set count [llength $lates]
+  puts $channel [format "%-10s %6d %8.1f %8.1f %8.1f %8.1f %8.1f %8.1f" $level $count \
+    [tcl::mathfunc::min {*}$lates] [expr {[tcl::mathop::+ {*}$lates] / $count}] [tcl::mathfunc::max {*}$lates] \
+    [tcl::mathfunc::min {*}$earlies] [expr {[tcl::mathop::+ {*}$earlies] / $count}] [tcl::mathfunc::max {*}$earlies]]
+}
+close $channel
+
 set worst [sta::worst_slack_cmd $delay]
 set total [sta::total_negative_slack_cmd $delay]
 set line [format "FLAT %s %s %s worst %.1f ps total %.1f ps" $corner $mode $delay \
