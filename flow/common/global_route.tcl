@@ -82,6 +82,12 @@ if {[env_var_equals GLOBAL_ROUTE_REPAIR 1]} {
   } else {
     set ::env(SETUP_SLACK_MARGIN) $setup_margin_kept
   }
+
+  # The passes after the hold repair may resize its delay cells. On the ingress of commit
+  # 3b1587d one of them took an HB3xp67 on lnk_data[125] for a BUFx2 (42.6 to 15.1 ps at FF),
+  # and the input that the hold repair had left 20 ps above zero ended at -9.5 ps on this route.
+  # Hold is therefore repaired once more last.
+  with_hold_cells repair_timing_helper -hold
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental {*}$reroute_args \
