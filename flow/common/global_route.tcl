@@ -52,10 +52,24 @@ if {[env_var_equals GLOBAL_ROUTE_REPAIR 1]} {
   # That pass leaves an output port's own pin over the limit (scan_out[0] of the ingress at
   # 137 ps, lnk_crd[0] at 121 ps, both still over once routed), so such ports first get a
   # buffer beside their pins, and the pass then repairs the wire to that buffer.
+  #
+  # Once extracted, long runs in a dense bus carry up to three times the wire capacitance of the
+  # estimates (15.2 against 4.9 fF on launch_data[96] of the ingress), so drivers sized on them
+  # for 55 um nets ended at 125 ps. A level may give this pass a longest wire
+  # (GLOBAL_ROUTE_MAX_WIRE_LENGTH, in um), which it buffers whatever the estimate says.
   estimate_parasitics -global_routing
   source flow/common/routed_repair_util.tcl
   buffer_port_slews BUFx4_ASAP7_75t_R 2.0
-  repair_design_helper
+  set design_args {}
+  append_env_var design_args GLOBAL_ROUTE_MAX_WIRE_LENGTH -max_wire_length 1
+  if {$design_args eq ""} {
+    repair_design_helper
+  } else {
+    append_env_var design_args CAP_MARGIN -cap_margin 1
+    append_env_var design_args SLEW_MARGIN -slew_margin 1
+    append_env_var design_args MATCH_CELL_FOOTPRINT -match_cell_footprint 0
+    log_cmd repair_design -verbose {*}$design_args
+  }
 
   # That pass buffers without regard to timing, which cost the ingress 55 ps of setup and
   # its reroute another 21, so setup is repaired after it and again after the reroute.

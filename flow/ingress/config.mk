@@ -86,6 +86,11 @@ export GLOBAL_ROUTE_REPAIR = 1
 # gave +1.8 ps and 25).
 export GLOBAL_ROUTE_SETUP_MARGIN = 20
 
+# The last design-rule pass on the route buffers wires longer than 40 um. In the run of commit
+# 3b1587d two nets of about 55 um from the launch registers to the east pins passed on the
+# route's estimate and reached 125 ps at SS once extracted.
+export GLOBAL_ROUTE_MAX_WIRE_LENGTH = 40
+
 # The incremental route after a repair on the routed database gives new guides only to the
 # nets that the repair changed. Without -allow_congestion it routed 526 nets where 485 had changed,
 # among them the macro clock net delaynet_1_clk (guide area 177 to 240 um2); the detailed
