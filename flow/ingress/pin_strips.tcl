@@ -29,36 +29,30 @@ foreach net_name {VDD VSS} {
   }
 }
 
-proc block_m5_strip {inst edge left right narrowest} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set box [$inst getBBox]
-  foreach strap $::straps {
-    lassign $strap strap_left strap_right
-    if {$strap_right + $::margin <= $left || $strap_left - $::margin >= $right} continue
-    if {$strap_right < $right} {
-      set left [expr {max($left, $strap_right + $::margin)}]
-    } else {
-      set right [expr {min($right, $strap_left - $::margin)}]
-    }
-  }
-  if {$right - $left < $narrowest} {
-    return 0
-  }
-  odb::dbObstruction_create $block $::m5 $left [$box yMin] $right [$box yMax]
-  puts [format "M5 %s strip %-40s %8.3f %8.3f" $edge [$inst getName] \
-    [expr {double($left) / $dbu}] [expr {double($right) / $dbu}]]
-  return 1
-}
-
 set pin_count 0
 set west_count 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "fakeregfile_64x64"} continue
   set box [$inst getBBox]
-  incr pin_count [block_m5_strip $inst pin [expr {[$box xMax] - round(0.6 * $dbu)}] \
-    [expr {[$box xMax] - round(0.1 * $dbu)}] [expr {round(0.1 * $dbu)}]]
-  incr west_count [block_m5_strip $inst west [expr {[$box xMin] + $m5_spacing}] \
-    [expr {[$box xMin] + round(0.1 * $dbu)}] [$m5 getWidth]]
+  set strips [list \
+    pin [expr {[$box xMax] - round(0.6 * $dbu)}] [expr {[$box xMax] - round(0.1 * $dbu)}] \
+      [expr {round(0.1 * $dbu)}] \
+    west [expr {[$box xMin] + $m5_spacing}] [expr {[$box xMin] + round(0.1 * $dbu)}] [$m5 getWidth]]
+  foreach {edge left right narrowest} $strips {
+    foreach strap $straps {
+      lassign $strap strap_left strap_right
+      if {$strap_right + $margin <= $left || $strap_left - $margin >= $right} continue
+      if {$strap_right < $right} {
+        set left [expr {max($left, $strap_right + $margin)}]
+      } else {
+        set right [expr {min($right, $strap_left - $margin)}]
+      }
+    }
+    if {$right - $left < $narrowest} continue
+    odb::dbObstruction_create $block $m5 $left [$box yMin] $right [$box yMax]
+    incr ${edge}_count
+    puts [format "M5 %s strip %-40s %8.3f %8.3f" $edge [$inst getName] \
+      [expr {double($left) / $dbu}] [expr {double($right) / $dbu}]]
+  }
 }
 puts "Regfile pin strips blocked on M5: $pin_count, west strips: $west_count"
