@@ -281,13 +281,15 @@ class FlowTable:
     port must be entered here with its departure.
 
     A head cut after one flit by an adaptive head in the next cycle is entered with write_back=False.
-    Its write-back waits for a cycle without a read and is forwarded to the next head's read. When
-    that head is cut in the same way, the table drops one of the two waiting write-backs. A new plane
-    is kept over a time refresh, and of two new planes the earlier is kept and the later head's
-    packet is dropped. A dropped write-back discards the port's checkpoint, so no entry then expires
-    until every packet held at that read has been gone for IDLE_GAP ticks, and the upper bound above
-    runs from the read rather than from the last-seen time. Head timings for which the interface
-    document leaves the outcome open raise.
+    Its write-back waits for a cycle without a read and is forwarded to the next head's read. A later
+    write-back of the same entry replaces the waiting one, and still counts as a new plane when the
+    word it replaces held one. When the next head is cut in the same way and the two waiting
+    write-backs are of different entries, the table drops one of them. A new plane is kept over a
+    time refresh, and of two new planes the earlier is kept and the later head's packet is dropped.
+    A dropped write-back discards the port's checkpoint, so no entry then expires until every packet
+    held at that read has been gone for IDLE_GAP ticks, and the upper bound above runs from the read
+    rather than from the last-seen time. Head timings for which the interface document leaves the
+    outcome open raise.
     """
 
     SLACK = 8           # cycles of doubt on a head or departure time
@@ -395,6 +397,10 @@ class FlowTable:
     def write(self, word, now, cut):
         """Enter a head's write-back, True when its packet is dropped."""
         if cut:
+            for position, waiting in enumerate(self.waiting):
+                if waiting["index"] == word["index"]:
+                    self.waiting[position] = dict(word, kind=self.replaced_kind(waiting["kind"], word["kind"]))
+                    return False
             self.waiting.append(word)
             if len(self.waiting) == 2:
                 return self.resolve(now)
@@ -406,11 +412,20 @@ class FlowTable:
         self.waiting = []
         return False
 
+    @staticmethod
+    def replaced_kind(waiting, later):
+        """Kind of a write-back that replaces a waiting one of its entry."""
+        # The table does not hold the waiting plane yet, so a refresh of it is still a new plane.
+        kinds = (waiting, later)
+        if "new" in kinds:
+            return "new"
+        if "either" in kinds:
+            return "either"
+        return "refresh"
+
     def resolve(self, now):
-        """Two write-backs wait and the next head's read takes the table port: one is dropped."""
+        """Two write-backs of different entries wait and the next head's read takes the table port."""
         earlier, later = self.waiting
-        if earlier["index"] == later["index"]:
-            raise ValueError("head at cycle %d: two waiting write-backs of entry %d" % (now, later["index"]))
         kinds = (earlier["kind"], later["kind"])
         if "either" in kinds:
             raise ValueError("head at cycle %d: a waiting write-back inside the expiry window meets another" % now)
