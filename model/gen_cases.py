@@ -1001,6 +1001,7 @@ def link_errors():
     dropped_refresh(c, rng)
     second_cut(c, rng)
     health_window_edge(c, rng)
+    replaced_pick(c)
     return c
 
 
@@ -2529,6 +2530,79 @@ def second_cut(c, rng):
     c.check_credits()
     c.check_counters()
 
+
+
+def replaced_pick(c):
+    # Heads of X, X, Y and a fourth flow arrive in cycles 0 to 3, and the first three are each cut
+    # after one flit. X's second head is given X's waiting pick and its refresh replaces it, which
+    # still counts as a new plane, since the table does not hold X's plane yet. It meets Y's pick of
+    # another entry at the fourth head's read, so Y's packet is dropped and X keeps plane 0. The
+    # fourth head is X, a flow that collides with X's entry, or a flow of a third entry whose group
+    # is up on plane 2 alone. X's next head comes within the gap with plane 1 least loaded.
+    rng = random.Random(47)
+    port = 2
+    idle_gap = 300
+    held_group, free_group, other_group = 45, 46, 47
+    c.axi_wr(REG_TIMER_DIV, 0)
+    c.axi_wr(REG_IDLE_GAP, idle_gap)
+    set_groups(c, {held_group: [2]})
+    table = FlowTable(0, idle_gap, 0)
+    now = [0]
+
+    def healthy(candidate, group):
+        return group != held_group or candidate == 2
+
+    def wait(cycles):
+        c.wait(cycles)
+        now[0] += cycles
+
+    def steer(plane):
+        depths, ranking = least_loaded(plane)
+        c.qdepth(depths)
+        wait(10)
+        return ranking
+
+    def head(label, group, ranking, offset=0, cut=False, **kw):
+        plane, collided, _ = table.decide(label, group, now[0] + offset, healthy, ranking, write_back=not cut)
+        fate = dict(exp_plane=plane) if plane is not None else dict(no_plane="drop")
+        p = c.pkt(port, 0, 2, group, label, nflits=1 if cut else None, chain=cut, **fate, **kw)
+        p.collision = int(collided)
+        p.directed = True
+        return plane, collided
+
+    first = len(c.packets)
+    for fourth in ("same", "colliding", "other"):
+        label_x, label_y, label_w = unused_labels(c, rng, port, 3)
+        last = {
+            "same": (label_x, free_group, (0, False)),
+            "colliding": (colliding_label(label_x, 0, label64(rng)), other_group, (0, True)),
+            "other": (label_w, held_group, (2, False)),
+        }[fourth]
+
+        # chain of cut heads
+        ranking = steer(0)
+        start = c.event()
+        chain = [head(label, free_group, ranking, offset, True, sync_event=start if offset == 0 else 0)
+                 for offset, label in enumerate((label_x, label_x, label_y))]
+        chain.append(head(last[0], last[1], ranking, 3))
+        c.signal(start)
+        wait(30)
+        assert chain == [(0, False), (0, False), (None, False), last[2]]
+
+        # X again, within the gap
+        ranking = steer(1)
+        start = c.event()
+        assert head(label_x, free_group, ranking, sync_event=start) == (0, False)
+        c.signal(start)
+        wait(40)
+
+    set_groups(c, {held_group: range(4)})
+    c.axi_wr(REG_TIMER_DIV, 255)
+    c.qdepth([None] * 4)
+    c.drain()
+    c.check_delivered(first, len(c.packets) - 1)
+    c.check_credits()
+    c.check_counters()
 
 
 def health_window_edge(c, rng):
