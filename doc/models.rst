@@ -684,6 +684,20 @@ Second cut in a row
    plane meets A's, so C's packet is dropped too. A design that keeps the later of two new planes
    moves A within the gap and delivers the packets that should be dropped.
 
+Replaced pick in a chain of cuts (``flow_table_replaced_pick``)
+   Stimulus: part of the link_errors run, on port 2 with ``IDLE_GAP`` of 300. Adaptive heads of a
+   fresh flow X, of X again, of a fresh flow Y on another entry and of a fourth flow arrive in
+   cycles 0 to 3 with plane 0 the least loaded, and the first three are cut after one flit. The
+   fourth head is X, a flow that collides with X's entry, or a flow of a third entry whose group is
+   up on plane 2 alone. Plane 1 is then made the least loaded, and X's next packet arrives 40 cycles after X's
+   first head.
+
+   Expected: Y's packet is dropped and counted in ``DROP``, and every packet of X leaves plane 0.
+   The colliding flow follows plane 0 and is counted in ``COLLISION``, and the flow of the third
+   entry takes plane 2. A design that counts the replaced pick as a time refresh delivers Y's packet
+   instead, and when the fourth head is of the third entry it leaves X's entry empty, so X's next
+   packet moves to plane 1 within the gap.
+
 Health window at its edge
    Stimulus: part of the link_errors run, on port 1. Flow S holds plane 2, and its next packet
    arrives alone, then behind a 2-flit packet whose request waits while a 16-flit packet of port 0
