@@ -54,10 +54,34 @@ if {[sta::endpoint_violation_count min] > 0} {
 # took its net along the pins' supply via stacks on M3, and three spacing markers stayed
 # there (run ecox).
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
-set west_keepout [list [$core xMin] [$core yMin] \
-  [expr {[$core xMin] + round(1.5 * [$block getDbUnitsPerMicron])}] [$core yMax]]
-set reverted [eco_legalize [eco_changes] 2.0 [list $west_keepout]]
+set keepouts [list [list [$core xMin] [$core yMin] [expr {[$core xMin] + round(1.5 * $dbu)}] [$core yMax]]]
+
+# Where an M6 band passes over the west control group, M2 and M4 are the only horizontal
+# layers left beside pins on every other M4 track. New and resized cells stay 3.5 um off the
+# edge there. In the run of 3b1587d the first round's 45 markers all lay in this corner
+# (x 0.2 to 5.9 um, y 171.4 to 181.2 um), on the band from 168.0 to 182.4 um.
+source flow/common/m6_bands.tcl
+set control_bottom [$core yMax]
+set control_top [$core yMin]
+foreach bterm [$block getBTerms] {
+  if {![string match {in_sb*} [$bterm getName]] && ![string match {req_*} [$bterm getName]] &&
+      ![string match {hq_*} [$bterm getName]]} continue
+  set box [$bterm getBBox]
+  set control_bottom [expr {min($control_bottom, [$box yMin])}]
+  set control_top [expr {max($control_top, [$box yMax])}]
+}
+foreach span [m6_band_spans] {
+  set bottom [expr {max(round([lindex $span 0] * $dbu), [$core yMin])}]
+  set top [expr {min(round([lindex $span 1] * $dbu), [$core yMax])}]
+  if {$top > $control_bottom && $bottom < $control_top} {
+    lappend keepouts [list [$core xMin] $bottom [expr {[$core xMin] + round(3.5 * $dbu)}] $top]
+    puts [format "Control group keep-out to 3.5 um from %.3f to %.3f um" \
+      [expr {double($bottom) / $dbu}] [expr {double($top) / $dbu}]]
+  }
+}
+set reverted [eco_legalize [eco_changes] 2.0 $keepouts]
 
 # An output port whose driver could not be sized in place gets a buffer beside its pin. In the
 # ECO of commit 80ce33d, hq_group[0] kept 94.2 ps against 90 ps, its BUFx2 driver 32 um away
@@ -66,13 +90,30 @@ set_max_transition $eco_data_transition [current_design]
 set port_buffers [buffer_port_slews BUFx4_ASAP7_75t_L 2.0]
 set_max_transition $data_transition [current_design]
 if {$port_buffers} {
-  eco_legalize [eco_changes] 2.0 [list $west_keepout]
+  eco_legalize [eco_changes] 2.0 $keepouts
 }
 set changes [eco_changes]
 set wires [eco_clear_wires $changes]
 global_connect
-global_route -end_incremental -verbose -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# Only the changed nets get new guides. The stock incremental route also gave new guides to
+# 520 untouched nets to clear its overflow and removed the wires of 513 of them, 430 in the
+# control group and 16 of them clock nets of the frozen tree. The capture clock of lane 2
+# then arrived later once routed, and fast hold fell from +0.3 to -4.2 ps at 19 endpoints.
+global_route -end_incremental -allow_congestion -verbose \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
 eco_budget 0.03
 eco_report $changes $reverted $wires $start
+
+# Removed and new nets should be all that the router takes again.
+set unrouted 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getTermCount] > 1} {
+    incr unrouted
+  }
+}
+set report [open $::env(REPORTS_DIR)/5_2_route_repair.rpt a]
+puts $report "ECO nets left to the router $unrouted"
+close $report
 write_db $::env(RESULTS_DIR)/5_2_route_repair_grt.odb
