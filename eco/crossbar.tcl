@@ -58,29 +58,6 @@ set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set keepouts [list [list [$core xMin] [$core yMin] [expr {[$core xMin] + round(1.5 * $dbu)}] [$core yMax]]]
 
-# Where an M6 band passes over the west control group, M2 and M4 are the only horizontal
-# layers left beside pins on every other M4 track. New and resized cells stay 3.5 um off the
-# edge there. In the run of 3b1587d the first round's 45 markers all lay in this corner
-# (x 0.2 to 5.9 um, y 171.4 to 181.2 um), on the band from 168.0 to 182.4 um.
-source flow/common/m6_bands.tcl
-set control_bottom [$core yMax]
-set control_top [$core yMin]
-foreach bterm [$block getBTerms] {
-  if {![string match {in_sb*} [$bterm getName]] && ![string match {req_*} [$bterm getName]] &&
-      ![string match {hq_*} [$bterm getName]]} continue
-  set box [$bterm getBBox]
-  set control_bottom [expr {min($control_bottom, [$box yMin])}]
-  set control_top [expr {max($control_top, [$box yMax])}]
-}
-foreach span [m6_band_spans] {
-  set bottom [expr {max(round([lindex $span 0] * $dbu), [$core yMin])}]
-  set top [expr {min(round([lindex $span 1] * $dbu), [$core yMax])}]
-  if {$top > $control_bottom && $bottom < $control_top} {
-    lappend keepouts [list [$core xMin] $bottom [expr {[$core xMin] + round(3.5 * $dbu)}] $top]
-    puts [format "Control group keep-out to 3.5 um from %.3f to %.3f um" \
-      [expr {double($bottom) / $dbu}] [expr {double($top) / $dbu}]]
-  }
-}
 set reverted [eco_legalize [eco_changes] 2.0 $keepouts]
 
 # An output port whose driver could not be sized in place gets a buffer beside its pin. In the
