@@ -73,10 +73,11 @@ set changes [eco_changes]
 set wires [eco_clear_wires $changes]
 global_connect
 
-# Only the changed nets get new guides. The stock incremental route also gave new guides to
-# 520 untouched nets to clear its overflow and removed the wires of 513 of them, 430 in the
-# control group and 16 of them clock nets of the frozen tree. The capture clock of lane 2
-# then arrived later once routed, and fast hold fell from +0.3 to -4.2 ps at 19 endpoints.
+# Only the changed nets get new guides. To clear its overflow, the stock incremental route
+# also routed 520 untouched nets again and removed the wires of 513 of them, 511 crossing the
+# rows at 165 to 185 um beside the west control group and 16 of them clock nets of the frozen
+# tree. In the run of 3b1587d the router then kept 45 markers in that corner after 20 rounds,
+# and lane 2's rerouted capture clock took fast hold from +0.3 to -4.2 ps at 19 endpoints.
 global_route -end_incremental -allow_congestion -verbose \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
