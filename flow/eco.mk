@@ -13,7 +13,11 @@ QUAD_ECO_VIEWS ?= $(ECO_VIEWS)
 
 # The crossbar's ECO route is bounded as well. In the run of commit 19f8ae8 its first round
 # started from 3,564 violations (1,331 in the run of 80ce33d) and still held 2 after 53 rounds
-# and 100 minutes, the last rounds ten minutes each.
+# and 100 minutes, the last rounds ten minutes each. Once only the changed nets got new guides,
+# the first round on the base of 3b1587d routed from 1,985 violations to none in nine rounds
+# (18 minutes). Its second round then stopped at one M3 spacing marker against the VDD via
+# stack at x = 0.65 um, y = 179.8 um, on the port net hq_group[7] whose driver it had sized,
+# and the first round's database stood.
 CROSSBAR_ECO_FLOW = $(MAKE) -j1 --no-print-directory --file=$(FLOW_HOME)/Makefile \
                     DESIGN_CONFIG=$(CROSSBAR_CONFIG) NUM_CORES=$(ECO_THREADS) FLOW_VARIANT=eco \
                     DONT_USE_CELLS="$(CROSSBAR_DONT_USE)" BLOCK_SDC=constraints/crossbar_eco.sdc \
