@@ -54,10 +54,11 @@ if {[sta::endpoint_violation_count min] > 0} {
 # took its net along the pins' supply via stacks on M3, and three spacing markers stayed
 # there (run ecox).
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
-set west_keepout [list [$core xMin] [$core yMin] \
-  [expr {[$core xMin] + round(1.5 * [$block getDbUnitsPerMicron])}] [$core yMax]]
-set reverted [eco_legalize [eco_changes] 2.0 [list $west_keepout]]
+set keepouts [list [list [$core xMin] [$core yMin] [expr {[$core xMin] + round(1.5 * $dbu)}] [$core yMax]]]
+
+set reverted [eco_legalize [eco_changes] 2.0 $keepouts]
 
 # An output port whose driver could not be sized in place gets a buffer beside its pin. In the
 # ECO of commit 80ce33d, hq_group[0] kept 94.2 ps against 90 ps, its BUFx2 driver 32 um away
@@ -66,13 +67,31 @@ set_max_transition $eco_data_transition [current_design]
 set port_buffers [buffer_port_slews BUFx4_ASAP7_75t_L 2.0]
 set_max_transition $data_transition [current_design]
 if {$port_buffers} {
-  eco_legalize [eco_changes] 2.0 [list $west_keepout]
+  eco_legalize [eco_changes] 2.0 $keepouts
 }
 set changes [eco_changes]
 set wires [eco_clear_wires $changes]
 global_connect
-global_route -end_incremental -verbose -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# Only the changed nets get new guides. To clear its overflow, the stock incremental route
+# also routed 520 untouched nets again and removed the wires of 513 of them, 511 crossing the
+# rows at 165 to 185 um beside the west control group and 16 of them clock nets of the frozen
+# tree. In the run of 3b1587d the router then kept 45 markers in that corner after 20 rounds,
+# and lane 2's rerouted capture clock took fast hold from +0.3 to -4.2 ps at 19 endpoints.
+global_route -end_incremental -allow_congestion -verbose \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
 eco_budget 0.03
 eco_report $changes $reverted $wires $start
+
+# Removed and new nets should be all that the router takes again.
+set unrouted 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getTermCount] > 1} {
+    incr unrouted
+  }
+}
+set report [open $::env(REPORTS_DIR)/5_2_route_repair.rpt a]
+puts $report "ECO nets left to the router $unrouted"
+close $report
 write_db $::env(RESULTS_DIR)/5_2_route_repair_grt.odb
