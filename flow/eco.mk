@@ -40,10 +40,11 @@ QUAD_ECO_FLOW     = $(MAKE) -j1 --no-print-directory --file=$(FLOW_HOME)/Makefil
 # SDC are appended to the base's written SDC, which the later stages and 6_final.sdc carry.
 # The router markers of the base's last route are the count that the first round's verdict
 # compares against. With two rounds the first is the variant eco1, and the second starts
-# from its routed database whether its verdict kept it or not, since the first round's misses
-# (a few endpoints and slews on nets timed on estimates) are what the second repairs on
-# extracted wires. The base database stays beside each round as 5_2_route_base.odb, from
-# which moves are measured.
+# from the database that its verdict left: the first round's result when kept, so that its
+# misses on nets timed on estimates are repaired on extracted wires, and otherwise the base.
+# A second round started from a round that was not kept could end on that round's markers
+# (45 on the crossbar of commit 3b1587d). The base database stays beside each round as
+# 5_2_route_base.odb, from which moves are measured.
 define level_eco
 $(1)_ECO_BASE    = build/flow/$(1)/results/asap7/$(1)/base
 $(1)_ECO_FIRST   = build/flow/$(1)/results/asap7/$(1)/$(if $(filter 2,$(3)),eco1,eco)
@@ -66,11 +67,13 @@ ifeq ($(3),2)
 $(1)-eco-route: $(1)-eco1-route-repair
 	mkdir -p $$($(1)_ECO_RESULTS) $$($(1)_ECO_REPORTS)/eco
 	if [ ! -e $$($(1)_ECO_RESULTS)/5_2_route_first.odb ] || \
-	   [ $$($(1)_ECO_FIRST)/5_2_route_repaired.odb -nt $$($(1)_ECO_RESULTS)/5_2_route_first.odb ]; then \
-	  cp -p $$($(1)_ECO_FIRST)/5_2_route_repaired.odb $$($(1)_ECO_RESULTS)/5_2_route_first.odb; \
+	   [ $$($(1)_ECO_FIRST)/5_2_route_repair.done -nt $$($(1)_ECO_RESULTS)/5_2_route_first.odb ]; then \
+	  cp -p $$($(1)_ECO_FIRST)/5_2_route.odb $$($(1)_ECO_RESULTS)/5_2_route_first.odb; \
+	  touch $$($(1)_ECO_RESULTS)/5_2_route_first.odb; \
 	  cp $$($(1)_ECO_RESULTS)/5_2_route_first.odb $$($(1)_ECO_RESULTS)/5_2_route.odb; \
 	  cp -p $$($(1)_ECO_FIRST)/5_2_route_base.odb $$($(1)_ECO_FIRST)/5_1_grt.sdc $$($(1)_ECO_RESULTS)/; \
-	  cp $$($(1)_ECO_REPORTS)/eco1/5_2_route_repair_drc.rpt $$($(1)_ECO_REPORTS)/eco/5_route_drc.rpt; fi
+	  drc=5_route_drc.rpt; [ -e $$($(1)_ECO_FIRST)/5_2_route_repair.kept ] && drc=5_2_route_repair_drc.rpt; \
+	  cp $$($(1)_ECO_REPORTS)/eco1/$$$$drc $$($(1)_ECO_REPORTS)/eco/5_route_drc.rpt; fi
 endif
 
 $(1)-eco-final: $(1)-eco-route-repair

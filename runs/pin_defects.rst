@@ -105,10 +105,41 @@ cycles after their check. We ran the bench at three values:
 We kept 3. A result is then pushed at most two cycles after the cycle in
 which it could first be pushed. By our count of the pipeline a departure
 after cycle t + 10 has then seen an update of cycle t. The interface
-document gives t + 11. The bench checks the health window at 12 cycles
-after an update, but none of its runs sends a packet close to that edge: it
-also passed with a window of 6 and 9 cycles. The figure therefore rests on
-the count and is not tested at its edge.
+document gives t + 11. A later case of the link_errors run steps a health
+update one cycle at a time across the path of a packet (decided, waiting
+behind a two-flit or a three-flit packet, queued, granted). With the bench's
+window at 10 cycles it fails (``ERROR plane 2: packet 1100 for group 61
+left on a plane down since cycle 43097 (head in at 43086)``), and at 11 and
+12 it passes, so the design's edge is t + 10, one cycle inside the
+document's figure.
+
+Two cuts in a row
+-----------------
+
+The pending register holds one write-back. When a second one-flit cut
+follows before a cycle without an adaptive head, two write-backs of
+different entries meet one free cycle and one is dropped. The first mend
+kept the later of two new planes, so the earlier flow's packet left on a
+plane that its entry never held, and the flow's next head could take
+another plane within the gap. Now the waiting new plane is kept and the
+later head, itself a one-flit cut, is dropped with its packet and counted in
+``DROP``. A case of the link_errors run with heads of fresh flows in cycles
+0, 1 and 2 fails on the RTL of commit 4a9d21d (``ERROR plane 1: flow 469
+moved from plane 0 after 40 cycles, idle gap is 299 cycles`` and ``ERROR
+DROP[3] is 23, expected 26``) and passes after the mend (commit cdf2570).
+
+The flow-table Murphi model, brought up to the mended pipeline, then found
+a chain of three cuts (heads X, X, Y, X in cycles 0 to 3) in which the
+second X head's time refresh replaced the waiting pick of its entry and was
+then dropped for Y's pick, since it counted as a time refresh. X's first
+packet left on a plane that its empty entry did not hold. A write-back that
+replaces a waiting new plane now counts as a new plane (commit cc4a1e3), the
+model passes in all three configurations, and a bench case of that chain
+fails on the RTL of commit 872293b (``ERROR plane 0: packet 1251 should
+have been dropped (no healthy plane)``, ``ERROR plane 1: flow 490 moved
+from plane 0 after 38 cycles, idle gap is 299 cycles``, ``ERROR DROP[2] is
+26, expected 29``) and passes on cc4a1e3. The RTL of both changes is laid
+out in the run of commit 0ad7807 (see the ``make signoff`` record).
 
 The checkpoint's own age
 ------------------------
@@ -123,13 +154,6 @@ ticks, below the wrap of the 13-bit age.
 Open
 ----
 
-- The pending write-back holds one entry. When a second one-flit cut comes
-  before two cycles without an adaptive head, one write-back is still
-  dropped and the checkpoint restarts. A flow whose new plane is dropped
-  that way can move within the gap. No bench test covers it. The
-  specification lists it as an open defect.
-- The flow-table Murphi model still follows the earlier table port rule and
-  checkpoint wait. It was not updated or run against the mended RTL.
 - The reset-domain check runs on the RTL. The sign-off's crossing check of
   the new plain synchronizers runs only on the layout netlists, in the
   ``make signoff`` run.
