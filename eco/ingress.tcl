@@ -16,7 +16,6 @@ eco_snapshot
 # gets the placement estimate and the extraction is read over it again, so that only the nets
 # that the ECO makes or changes are timed on the estimate.
 remove_fillers
-global_route -start_incremental
 estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
@@ -56,8 +55,7 @@ set reverted [eco_legalize [eco_changes] 2.0]
 set changes [eco_changes]
 set wires [eco_clear_wires $changes]
 global_connect
-global_route -end_incremental {*}[env_var_or_empty ROUTED_REPAIR_GRT_ARGS] -verbose \
-  -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+reroute_unrouted_nets $::env(REPORTS_DIR)/congestion_eco.rpt
 
 eco_report $changes $reverted $wires $start
 write_db $::env(RESULTS_DIR)/5_2_route_repair_grt.odb

@@ -9,7 +9,8 @@ set start [clock seconds]
 
 unset_dont_use {*_ASAP7_75t_L *_ASAP7_75t_SL}
 set_dont_use $::env(DONT_USE_CELLS)
-read_corner_parasitics $::env(RESULTS_DIR)/$::env(ROUTED_REPAIR_INPUT).spef
+set spef $::env(RESULTS_DIR)/$::env(ROUTED_REPAIR_INPUT).spef
+read_corner_parasitics $spef
 
 # CELLS AND NETS BEFORE REPAIR
 # Each net's pins are kept by name, so that a net whose pins changed can be found later.
@@ -43,10 +44,15 @@ foreach net [$block getNets] {
 }
 
 # REPAIR
-# The resizer has no estimate for the nets it makes on a routed database (EST-0027), so
-# they are timed without wire load until they are routed and extracted.
+# Every net gets the placement estimate and the extraction is read over it again, so that
+# only the nets that the repair makes or changes are timed on the estimate. Without it the
+# resizer timed them with no wire at all (EST-0027), and setup repair missed what its new
+# buffers cost.
 remove_fillers
-global_route -start_incremental
+estimate_parasitics -placement
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
 
 # A level may move clock pins on the extracted wires before the first round's repair. The
 # nets it changes lose their wires below with those of the repair.
@@ -156,10 +162,7 @@ foreach net [$block getNets] {
   }
 }
 global_connect
-# A level may pass -allow_congestion (ROUTED_REPAIR_GRT_ARGS), so that only the changed nets
-# get new guides and no neighbour is routed again around them.
-global_route -end_incremental {*}[env_var_or_empty ROUTED_REPAIR_GRT_ARGS] -verbose \
-  -congestion_report_file $::env(REPORTS_DIR)/congestion_route_repair.rpt
+reroute_unrouted_nets $::env(REPORTS_DIR)/congestion_route_repair.rpt
 
 set unrouted 0
 foreach net [$block getNets] {

@@ -18,6 +18,29 @@ proc read_corner_parasitics {spef} {
   }
 }
 
+# REROUTE
+# The nets without wires get their guides from a full global route of the routed database,
+# which routes only those nets and takes every routed net's wires as obstructions. The
+# incremental route detoured them: in the ingress round of commit 3b1587d its 503 nets took
+# 28,318 um of guides against 11,221 um of half-perimeter, an 18 um two-pin net went 50 um
+# north and back, and setup fell from +0.4 to -91.7 ps once routed. The free tracks between
+# routed wires are real, so the layer adjustments are set to zero for this route and put back
+# after it (15,183 um for the same nets). No routed net can make room, so congestion is
+# allowed and left to the detailed router.
+proc reroute_unrouted_nets {congestion_report} {
+  set adjustments {}
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getRoutingLevel] == 0} continue
+    lappend adjustments $layer [$layer getLayerAdjustment]
+    $layer setLayerAdjustment 0.0
+  }
+  global_route -allow_congestion {*}[env_var_or_empty ROUTED_REPAIR_GRT_ARGS] -verbose \
+    -congestion_report_file $congestion_report
+  foreach {layer adjustment} $adjustments {
+    $layer setLayerAdjustment $adjustment
+  }
+}
+
 proc measure {when report} {
   set figures [dict create]
   foreach corner $::env(CORNERS) {
