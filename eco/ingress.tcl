@@ -16,10 +16,7 @@ eco_snapshot
 # gets the placement estimate and the extraction is read over it again, so that only the nets
 # that the ECO makes or changes are timed on the estimate.
 remove_fillers
-estimate_parasitics -placement
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $spef
-}
+estimate_changed_nets $spef
 
 # SLEW
 # The resizer reads only the design's slew limit, not the SDC's limit on data pins of a clock,

@@ -49,10 +49,7 @@ foreach net [$block getNets] {
 # resizer timed them with no wire at all (EST-0027), and setup repair missed what its new
 # buffers cost.
 remove_fillers
-estimate_parasitics -placement
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $spef
-}
+estimate_changed_nets $spef
 
 # A level may move clock pins on the extracted wires before the first round's repair. The
 # nets it changes lose their wires below with those of the repair.

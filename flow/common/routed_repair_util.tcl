@@ -18,6 +18,20 @@ proc read_corner_parasitics {spef} {
   }
 }
 
+# ESTIMATE FOR CHANGED NETS
+# The nets that a repair makes or changes are timed on the placement estimate, at the
+# resistance and capacitance per micron of routed signal wire. Over the 196 mm of routed signal
+# wire of the ingress in commit 3b1587d the extraction gave 51 ohm/um and 0.194 fF/um, against
+# the platform's 32 ohm/um and 0.173 fF/um, and with the platform's values a repaired scan
+# enable path came out 33 ps slower once routed than the resizer had timed it.
+proc estimate_changed_nets {spef} {
+  set_wire_rc -signal -resistance 0.0510 -capacitance 0.194
+  estimate_parasitics -placement
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+
 # REROUTE
 # The nets without wires get their guides from a full global route of the routed database,
 # which routes only those nets and takes every routed net's wires as obstructions. The
