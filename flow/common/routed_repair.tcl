@@ -64,7 +64,11 @@ if {[info exists ::env(ROUTED_REPAIR_EDIT_TCL)]} {
 
 repair_design_helper
 size_port_slew_drivers $::env(SLEW_MARGIN)
-repair_timing_helper -setup
+
+# Setup repair keeps the margin that hold buffers must leave. The slew buffers on the scan
+# enable tree still came out about 12 ps slower once routed than on the estimate, which left
+# nine clock gate enables up to 9.2 ps short.
+repair_timing_helper -setup -setup_margin $::env(ROUTED_SETUP_SLACK_MARGIN)
 
 set hold_args [list -hold -setup_margin $::env(ROUTED_SETUP_SLACK_MARGIN) -repair_tns 100 -verbose]
 with_hold_cells repair_timing {*}$hold_args -hold_margin $::env(ROUTED_HOLD_SLACK_MARGIN)
