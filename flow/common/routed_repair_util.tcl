@@ -18,6 +18,43 @@ proc read_corner_parasitics {spef} {
   }
 }
 
+# ESTIMATE FOR CHANGED NETS
+# The nets that a repair makes or changes are timed on the placement estimate, at the
+# resistance and capacitance per micron of routed signal wire. Over the 196 mm of routed signal
+# wire of the ingress in commit 3b1587d the extraction gave 51 ohm/um and 0.194 fF/um, against
+# the platform's 32 ohm/um and 0.173 fF/um, and with the platform's values a repaired scan
+# enable path came out 33 ps slower once routed than the resizer had timed it.
+proc estimate_changed_nets {spef} {
+  set_wire_rc -signal -resistance 0.0510 -capacitance 0.194
+  estimate_parasitics -placement
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+
+# REROUTE
+# The nets without wires get their guides from a full global route of the routed database,
+# which routes only those nets and takes every routed net's wires as obstructions. The
+# incremental route detoured them: in the ingress round of commit 3b1587d its 503 nets took
+# 28,318 um of guides against 11,221 um of half-perimeter, an 18 um two-pin net went 50 um
+# north and back, and setup fell from +0.4 to -91.7 ps once routed. The free tracks between
+# routed wires are real, so the layer adjustments are set to zero for this route and put back
+# after it (15,183 um for the same nets). No routed net can make room, so congestion is
+# allowed and left to the detailed router.
+proc reroute_unrouted_nets {congestion_report} {
+  set adjustments {}
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getRoutingLevel] == 0} continue
+    lappend adjustments $layer [$layer getLayerAdjustment]
+    $layer setLayerAdjustment 0.0
+  }
+  global_route -allow_congestion {*}[env_var_or_empty ROUTED_REPAIR_GRT_ARGS] -verbose \
+    -congestion_report_file $congestion_report
+  foreach {layer adjustment} $adjustments {
+    $layer setLayerAdjustment $adjustment
+  }
+}
+
 proc measure {when report} {
   set figures [dict create]
   foreach corner $::env(CORNERS) {
