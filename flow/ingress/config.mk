@@ -91,13 +91,6 @@ export GLOBAL_ROUTE_SETUP_MARGIN = 20
 # route's estimate and reached 125 ps at SS once extracted.
 export GLOBAL_ROUTE_MAX_WIRE_LENGTH = 40
 
-# The incremental route after a repair on the routed database gives new guides only to the
-# nets that the repair changed. Without -allow_congestion it routed 526 nets where 485 had changed,
-# among them the macro clock net delaynet_1_clk (guide area 177 to 240 um2); the detailed
-# route then took that net up along its new guides, its pins' slew rose from 104 to 377 ps at
-# SS, and the ECO round of the clean run of 0cdf90e lost 125 ps of setup and 100 ps of hold.
-export ROUTED_REPAIR_GRT_ARGS = -allow_congestion
-
 # Detailed routing stops after 30 rounds. The first routed run took 64 rounds and 2 h 17 min,
 # and only went from 25 to 11 markers after round 18.
 export DETAILED_ROUTE_END_ITERATION = 30
