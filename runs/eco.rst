@@ -566,3 +566,66 @@ What failed or went unchecked
   run on them.
 - Wires of the base's ``5_2_route.odb`` and ``6_final.odb`` were not
   compared.
+
+Crossbar ECO: new guides for the changed nets only
+--------------------------------------------------
+
+In the run of 3b1587d the crossbar's first ECO round added 247 cells and
+resized 25, and its detailed route ended after 20 iterations and 63 minutes
+with 45 markers. The second round started from that database and stalled at
+418 violations. All 45 markers lay in one corner (x 0.2 to 5.9 um, y 171.4
+to 181.2 um), where the M6 band at 168.0 to 182.4 um passes over the west
+control group's pins, and 27 of their 33 signal nets were nets that the ECO
+did not touch. The stock incremental global route had rerouted 520
+untouched nets to clear its overflow (``rerouting 478 nets``, then ``Routed
+nets: 998``) and removed the wires of 513, of which 511 cross the rows at 165
+to 185 um. Sixteen of them were clock nets of the frozen tree. They were timed
+on their old extraction, and once routed lane 2's capture clock came later,
+so fast hold fell to -4.2 ps at 19 ``in_data`` and ``in_sb`` inputs.
+
+The crossbar's ECO now passes ``-allow_congestion`` to that route, so only
+the changed nets get new guides, and reports the nets left to the router.
+A keep-out for new cells along the band's west end was tried and dropped,
+since the route was clean without it and it returned more resized cells.
+
+.. list-table:: Crossbar ECO on the base of 3b1587d
+   :header-rows: 1
+
+   * - Round
+     - Markers
+     - Setup, SS
+     - Hold, FF
+     - Slews over 90 ps
+     - Route
+     - Verdict
+   * - as run, first
+     - 45
+     - +7.5 ps
+     - -4.2 ps
+     - 48
+     - 62.8 min
+     - not kept
+   * - changed nets only, first
+     - 0
+     - +9.9 ps
+     - +0.1 ps
+     - 4
+     - 18.4 min
+     - kept
+   * - changed nets only, second
+     - 1
+     - +9.9 ps
+     - +1.0 ps
+     - 2
+     - 26.0 min
+     - not kept
+
+The kept round changes 2.21% of the cells with a largest move of 1.944 um
+(``scripts/eco_share.py`` on the trial's databases). The four slews left
+are on ``hq_group[0]``, ``[7]`` and ``hq_plane[3]``, whose nets run about 34 um
+along the edge from their drivers to the pins. Sizing their drivers barely
+moves them (``hq_group[7]`` 99.0 to 98.2 ps), and the port buffer pass did
+not fire because the estimate met the limit. The second round's marker is
+an M3 spacing between VDD and ``hq_group[7]`` at (0.645, 179.8) um, where
+the run of 3b1587d had markers too. The second round of a two-round ECO now
+starts from the first round's result only when that round was kept.
