@@ -86,10 +86,6 @@ export GLOBAL_ROUTE_REPAIR = 1
 # gave +1.8 ps and 25).
 export GLOBAL_ROUTE_SETUP_MARGIN = 20
 
-# The last design-rule pass on the route buffers wires longer than 40 um. In the run of commit
-# 3b1587d two nets of about 55 um from the launch registers to the east pins passed on the
-# route's estimate and reached 125 ps at SS once extracted.
-export GLOBAL_ROUTE_MAX_WIRE_LENGTH = 40
 
 # Detailed routing stops after 30 rounds. The first routed run took 64 rounds and 2 h 17 min,
 # and only went from 25 to 11 markers after round 18.
