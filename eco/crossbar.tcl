@@ -30,8 +30,20 @@ foreach corner $::env(CORNERS) {
 # so the revised limit is set on the whole design for this pass and the base's is restored
 # after it. The pass leaves clock nets alone.
 set_max_transition $eco_data_transition [current_design]
+
+# Output ports over the limit on their extracted wires keep their drivers through this pass
+# and get a buffer beside their pins below. Their BUFx2 drivers stand at the west edge up to
+# 35 um north of the pins. A port whose driver was sized here was timed on the estimate from
+# then on (hq_group[7] at 78 ps against 105 ps extracted), and the port buffer pass missed it.
+set wire_ports [port_slew_violators]
+dict for {name limit} $wire_ports {
+  [[sta::sta_to_db_port [get_ports $name]] getNet] setDoNotTouch 1
+}
 repair_design -slew_margin 5 -verbose
 eco_size_slew_drivers
+dict for {name limit} $wire_ports {
+  [[sta::sta_to_db_port [get_ports $name]] getNet] setDoNotTouch 0
+}
 set_max_transition $data_transition [current_design]
 
 # HOLD
@@ -60,11 +72,12 @@ set keepouts [list [list [$core xMin] [$core yMin] [expr {[$core xMin] + round(1
 
 set reverted [eco_legalize [eco_changes] 2.0 $keepouts]
 
-# An output port whose driver could not be sized in place gets a buffer beside its pin. In the
-# ECO of commit 80ce33d, hq_group[0] kept 94.2 ps against 90 ps, its BUFx2 driver 32 um away
-# having been returned to its size and place by legalization.
+# An output port over the limit, on its extracted wires before the slew pass or on the present
+# estimate, gets a buffer beside its pin. In the ECO of commit 80ce33d, hq_group[0] kept
+# 94.2 ps against 90 ps, its BUFx2 driver 32 um away having been returned to its size and
+# place by legalization.
 set_max_transition $eco_data_transition [current_design]
-set port_buffers [buffer_port_slews BUFx4_ASAP7_75t_L 2.0]
+set port_buffers [buffer_port_slews BUFx4_ASAP7_75t_L 2.0 $wire_ports]
 set_max_transition $data_transition [current_design]
 if {$port_buffers} {
   eco_legalize [eco_changes] 2.0 $keepouts

@@ -155,14 +155,16 @@ proc size_port_slew_drivers {margin_percent} {
 # help (the ingress's scan_out[0] stayed at 126 ps with BUFx12 on its global route, and the
 # crossbar ECO's hq_group[0] is a BUFx2 32 um from its pin). Each output port over its limit
 # gets a new buffer inside the core beside its pin, so that the old driver sees one input pin
-# in place of the port load. Returns the number of buffers added.
-proc buffer_port_slews {buffer_cell inset} {
+# in place of the port load. A caller may also pass ports (name and limit) that it found over
+# their limits on extracted wires, since a port whose driver has changed since is timed on the
+# estimate. Returns the number of buffers added.
+proc buffer_port_slews {buffer_cell inset {ports {}}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set core [$block getCoreArea]
   set inset [expr {round($inset * $dbu)}]
   set added 0
-  dict for {name limit} [port_slew_violators] {
+  dict for {name limit} [dict merge $ports [port_slew_violators]] {
     set bterm [sta::sta_to_db_port [get_ports $name]]
     set net [$bterm getNet]
     if {$net eq "NULL" || [$net isDoNotTouch] || [llength [$net getBTerms]] != 1} continue
