@@ -708,8 +708,12 @@ Open items
 ----------
 
 The design is not signed off at the quad and the ingress as of this writing.
-The recorded sign-off figures (``runs/signoff.csv``) are those of the make
-signoff run of 3b1587d. The rows down to the ECO revision
+The crossbar and its ECO revision are signed off (layout of the make
+signoff run of 3b1587d, sign-off runs at commits 0ad7807 and 3f6121f). The
+other recorded sign-off figures (``runs/signoff.csv``) are those of the make
+signoff run of 3b1587d. The ingress's last routed layout predates the
+flow-table changes of commits cdf2570 and cc4a1e3, and the layout of the
+present RTL missed setup by 188.3 ps. The rows down to the ECO revision
 carry the rows of ``signoff/pending`` with the figures as each row gives
 them; the rows after them are open items that the list does not carry.
 
@@ -745,21 +749,26 @@ them; the rows after them are open items that the list does not carry.
      - port skew
      - 55.65 ps against 55.55 ps at one port register
      - the same run
+   * - ``ingress``
+     - rtl, equivalence
+     - the last routed layout predates the present RTL
+     - the same run
    * - ``quad``
      - levels
      - the ingress run of the layout that the top reads fails
      - the same run
    * - all
      - flat timing
-     - setup -29.0 ps at SS on the ingress's own paths into its launch
-       registers in ``u_ingress2``, with the memory macros at their 10%
-       derate; hold passes
+     - setup -29.0 ps at SS on the grant return from the crossbar into the
+       launch registers of ``u_ingress2``, with the memory macros at their
+       10% derate; hold passes. The partitions' views now carry derated check
+       arcs, so a top rebuilt on them times this crossing as flat timing does.
      - the same run
    * - ``ingress``, ``quad``
      - ECO revision
-     - the ingress's ECO round loses setup on the incremental global routes
-       of its changed nets and is not kept, so neither level has an ECO
-       database of its own
+     - the ingress's ECO round of that run lost setup on the incremental
+       global routes of its changed nets and was not kept, so neither level
+       has an ECO database of its own
      - the same run
    * - partitions
      - scan ports in ``func``

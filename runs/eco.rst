@@ -629,3 +629,29 @@ not fire because the estimate met the limit. The second round's marker is
 an M3 spacing between VDD and ``hq_group[7]`` at (0.645, 179.8) um, where
 the run of 3b1587d had markers too. The second round of a two-round ECO now
 starts from the first round's result only when that round was kept.
+
+The four slews left by the kept round had a second cause. At the start 13
+output ports were over 90 ps on their extracted wires. The slew pass sized
+their ``BUFx2`` drivers at the west edge, up to 35 um from the pins, and
+from then on their nets were timed on the placement estimate
+(``hq_group[7]``: 78 ps estimated, 105 ps extracted), so the port buffer
+pass skipped them. The ECO now lists those ports from the extraction before
+the slew pass, holds their nets out of it, and gives each a buffer beside
+its pin (13 buffers at x = 2.11 um).
+
+The crossbar ECO was then built again inside the layout runs of this
+session, from the crossbar base of the run of 3b1587d, and signed off with
+``signoff run signoff/crossbar_eco.toml --record`` at commit 3f6121f:
+
+::
+
+   ECO cells added 259, resized 14 (0 threshold swaps), removed 0, of 14812 (1.84%)
+   router markers 0, every net routed 1
+   after  slow setup worst     9.5 ps  total       0.0 ps
+   after  fast hold  worst     0.2 ps  total       0.0 ps
+   repair kept: slew violations from 334 to 0
+   (second round) nothing to repair, the round is skipped
+   SIGNOFF PASS crossbar-eco: 27 passed; not applicable: macros, antenna, rebuilt, levels, goals, faults, record
+
+``crossbar-eco-share`` on the final databases: 2.22% of the cells added or
+resized, largest move 1.782 um, no cell removed.

@@ -872,6 +872,26 @@ something is linked in the last column.
      - 2 (ingress router), 0 (crossbar), 0 (top, 9 before its repair); DRC passes at every level
      - 4,144.5, 1,560.8, 3,353.5 (cells)
      - `make signoff <make_signoff.rst>`_, `Defects found at the quad's pins <pin_defects.rst>`_
+   * - crossbar and its ECO (layout of 3b1587d)
+     - 0ad7807, 3f6121f
+     - whole sign-off runs of the base and the ECO revision: both ``SIGNOFF PASS``
+     - +9.9 (base), +9.5 (ECO)
+     - 0, 0
+     - +5.2 (base), +0.4 (ECO, 10 ps uncertainty)
+     - not read
+     - 0, 0
+     - 1,560.8, 1,582.9 (cells)
+     - `make signoff <make_signoff.rst>`_, `Hold and transition ECO <eco.rst>`_
+   * - ingress, RTL of cc4a1e3, three attempts
+     - 9a55c00, 29ac7bc
+     - stopped twice in the global route's repairs (-429 and -658.5 ps on overflowing reroutes); third without them routed, repair not kept
+     - -188.3 (routed), -129.7 (after the repair round)
+     - -87,428 (routed)
+     - -11.3 (FF, routed)
+     - 0 (route without repair)
+     - 2 (router, routed), 8 after the repair round
+     - not read
+     - `make signoff <make_signoff.rst>`_
 
 Layout pictures
 ---------------

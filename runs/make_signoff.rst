@@ -684,3 +684,73 @@ Not run in this run: the ECO checks of every level (the run was stopped),
 and the ingress ECO's sign-off ran only on the base copy, which fails as the
 base does.
 
+
+The layout runs of commits 0ad7807 to 3f6121f
+---------------------------------------------
+
+These runs lay out the two flow-table changes (record "Defects found at the
+quad's pins", Two cuts in a row) and the flow changes made since 3b1587d.
+They ran level by level from a fresh clone under /var/cache, moved forward
+between stages as the scripts changed, at eight flow threads for the
+ingress and four for the crossbar's ECO. No ``make signoff`` ran to the end,
+and the top was not rebuilt.
+
+The crossbar's RTL and base scripts did not change after 3b1587d, so its
+routed and final databases from that run were copied in. Its views were
+written again with the derated check arcs, and ``make signoff-crossbar
+SIGNOFF_FLAGS=--record`` at commit 0ad7807 passed. Its ECO was built from
+that base and passed too (record "ECO", Crossbar ECO: new guides for the
+changed nets only).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Setup at SS
+     - Hold
+     - Notes
+   * - crossbar (layout of 3b1587d)
+     - ``SIGNOFF PASS``, 26 checks pass
+     - +9.9 ps
+     - +5.2 ps
+     - signed off at commit 0ad7807
+   * - crossbar ECO
+     - ``SIGNOFF PASS``, 27 checks pass
+     - +9.5 ps
+     - +0.4 ps (10 ps uncertainty)
+     - no slew over 90 ps, 2.22% of cells changed, 1.782 um largest move;
+       signed off at commit 3f6121f
+   * - ingress (RTL of cc4a1e3)
+     - not signed off
+     - -188.3 ps routed
+     - -11.3 ps at FF
+     - three attempts, below
+
+The ingress was synthesized and placed at commit d8e396d. Its synthesis has
+22,843 cells against 23,307 in the run of 3b1587d, and its global placement
+ended at a weighted routability congestion of 1.53 against 1.42, with a
+first global route of 296,968 um against 280,562 um, both without overflow.
+
+- With the clock gate delay buffers and the 40 um longest wire (commit
+  9a55c00), setup after the tree's hold pass was -59.1 ps (-9.4 ps in the run
+  of 3b1587d), and the longest wire buffered 1,733 cells in 1,129 nets and
+  took the route's estimate to -429 ps. We stopped it and took both changes
+  out.
+- Without them (commit 29ac7bc), the repairs on the global route added 348
+  and then 546 buffers, every incremental reroute after them ended with
+  overflow (``GRT-0115``), and overflowed nets took long detours. The net
+  ``_02410_``, whose three pins lie within 26 um, was guided from x = 56 um
+  west to x = 9 um. The step ended at -658.5 ps on its estimate, and we
+  stopped it.
+- With the repair on the global route left out (``GLOBAL_ROUTE_REPAIR=0`` on
+  the command line, not committed), the route had no overflow and the
+  detailed route converged. Routed and extracted, setup was -188.3 ps at
+  1,044 endpoints, hold -11.3 ps at FF, 252 slews over the limit and 2
+  router markers. The routed repair added 650 cells and resized 270 and
+  reached -129.7 ps at 865 endpoints with 8 markers, so it was not kept.
+
+The layout of the present RTL therefore fails, and the ingress's last
+routed layout is still that of 3b1587d, which predates the two flow-table
+changes. The cause of the denser placement was not traced. The ingress's
+finish stage ran on the unrepaired route, and no sign-off was run on it.

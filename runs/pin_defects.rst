@@ -138,8 +138,10 @@ model passes in all three configurations, and a bench case of that chain
 fails on the RTL of commit 872293b (``ERROR plane 0: packet 1251 should
 have been dropped (no healthy plane)``, ``ERROR plane 1: flow 490 moved
 from plane 0 after 38 cycles, idle gap is 299 cycles``, ``ERROR DROP[2] is
-26, expected 29``) and passes on cc4a1e3. The RTL of both changes is laid
-out in the run of commit 0ad7807 (see the ``make signoff`` record).
+26, expected 29``) and passes on cc4a1e3. The ingress layout of this RTL
+missed setup by 188 ps once routed and is not signed off (``make signoff``
+record, The layout runs of commits 0ad7807 to 3f6121f), so the last routed
+ingress still predates both changes.
 
 The checkpoint's own age
 ------------------------

@@ -15,7 +15,18 @@ crossbar,timed_endpoints,8904
 crossbar,wire_length_um,74131.5
 crossbar-eco,bench_gbps_per_port,230.42
 crossbar-eco,bench_head_latency_cycles,8
-crossbar-eco,synth_cells,8251
+crossbar-eco,cell_area_um2,1582.91
+crossbar-eco,core_area_um2,4501.28
+crossbar-eco,die_area_um2,4581.77
+crossbar-eco,excepted_endpoints,0
+crossbar-eco,exceptions,1
+crossbar-eco,hold_slack_ns,0.000355
+crossbar-eco,period_ns,1.111
+crossbar-eco,power_mw,4.75043
+crossbar-eco,setup_slack_ns,0.009493
+crossbar-eco,synth_cells,8175
+crossbar-eco,timed_endpoints,8904
+crossbar-eco,wire_length_um,74919.3
 ingress,bench_gbps_per_port,230.42
 ingress,bench_head_latency_cycles,8
 ingress,cell_area_um2,4144.54
