@@ -1303,8 +1303,8 @@ def plane_fail():
 
 
 # WAITING REQUESTS AND LOST PLANES
-# Escape packets of groups 9, 12, 17, 27 and 44 have the planes that the health table leaves to the
-# adaptive packets of those groups, so each script runs on both VCs.
+# Escape packets of groups 9, 12, 17, 27, 31 and 44 have the planes that the health table leaves to
+# the adaptive packets of those groups, so each script runs on both VCs.
 
 def set_groups(c, groups):
     """Mark each group up on its listed planes and down on the others."""
@@ -1736,6 +1736,39 @@ def last_plane_lost_while_waiting(c):
     c.check_credits()
 
 
+def last_plane_lost_behind_two_waits(c):
+    rng = random.Random(39)
+    port, spender = 0, 1
+
+    # A waits for plane 1 with B behind it, W loses its only plane behind both
+    for vc in (0, 1):
+        set_groups(c, {17: [1], 27: [3], 31: [3]})
+        stall_plane(c, rng, 1, vc, spender, 17)
+        first = len(c.packets)
+        start = c.event()
+        if vc == 0:
+            labels = [c.flow_label(rng, port) for _ in range(3)]
+        else:
+            # One escape label for A and B makes the bench check that B leaves after A.
+            shared = label64(rng)
+            labels = [shared, shared, label64(rng)]
+        c.pkt(port, vc, 4, 17, labels[0], exp_plane=1, sync_event=start)
+        c.pkt(port, vc, 4, 31, labels[1], exp_plane=3)
+        c.pkt(port, vc, 6, 27, labels[2], no_plane="drop")
+        c.signal(start)
+        c.wait(50)
+        for plane in range(4):
+            c.health(plane, 27, False)
+        c.wait(40)
+        c.plane_cfg(1, "withhold", 0)
+        c.wait(100)
+        c.check_delivered(first, len(c.packets) - 1)
+        c.drain()
+        set_groups(c, {17: range(4), 27: range(4), 31: range(4)})
+    c.check_counters()
+    c.check_credits()
+
+
 def reject_during_front_checks(c, port, rounds):
     rng = random.Random(35 + port)
     spender, stalled = (port + 1) % 4, (port + 2) % 4
@@ -1913,6 +1946,8 @@ def queued_fail():
         c.wait(20)
     c.check_counters()
     c.check_credits()
+
+    last_plane_lost_behind_two_waits(c)
     return c
 
 
