@@ -63,6 +63,11 @@ if {[info exists ::env(ROUTED_REPAIR_EDIT_TCL)]} {
 remove_fillers
 estimate_changed_nets $spef
 
+# A level may aim the routed repair closer to the slew limit than the earlier stages, so
+# that it changes only the nets that the route took over the limit.
+if {[info exists ::env(ROUTED_SLEW_MARGIN)]} {
+  set ::env(SLEW_MARGIN) $::env(ROUTED_SLEW_MARGIN)
+}
 repair_design_helper
 size_port_slew_drivers $::env(SLEW_MARGIN)
 

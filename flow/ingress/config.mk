@@ -94,12 +94,21 @@ export DETAILED_ROUTE_END_ITERATION = 30
 # CLOCK TREE, ROUTING AND FINISHING
 include flow/common/partition.mk
 
-# Repair aims a quarter below the slew limit, at the ECO revision's 90 ps, where the other
-# levels aim 15% below. Nothing repairs the ingress after routing. With 15% the routed base
+# Repair before routing aims a quarter below the slew limit, at the ECO revision's 90 ps, where
+# the other levels aim 15% below. With 15% the routed base
 # of commit 80ce33d had 1,393 pins over 90 ps, more than the ECO's 3% of cells can repair, and
 # the trial with the bands over the cell rows kept 57 pins over 120 ps. With 25% that trial
 # kept three, all at output ports.
 export SLEW_MARGIN = 25
+
+# The routed repair aims only 5% below the base's limit. Aimed at 90 ps on the routed database
+# of commit 250e8f6 it changed 185 nets for 6 pins over 120 ps, and their new routes left 6
+# others over it, up to 160 ps. The ECO revision repairs to 90 ps with its own script.
+export ROUTED_SLEW_MARGIN = 5
+
+# Registers left alone behind the wire buffers of the clock tree move to a leaf net nearby
+# before the routed repair (see the script).
+export ROUTED_REPAIR_CLOCK_TCL = flow/ingress/routed_clock_balance.tcl
 
 # HOLD CELLS
 # Two thirds of the hold misses after the tree are scan paths from one register to the next,
