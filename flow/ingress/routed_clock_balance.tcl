@@ -5,7 +5,8 @@
 # the port skew limit of 55.6 ps, while every other sink stayed within 53 ps. A register that
 # is the only sink of its clock net and arrives more than 40 ps after the mean moves to the
 # nearest leaf net that arrives within 20 ps of it, and the buffers left without a load are
-# removed. The repair's reroute then routes the nets that changed.
+# removed. The leaf net must hang from the same clock gate, or the register would take
+# another enable. The repair's reroute then routes the nets that changed.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -23,6 +24,17 @@ foreach pin [all_registers -clock_pins] {
 }
 set mean [expr {[tcl::mathop::+ 0.0 {*}[dict values $arrivals]] / max(1, [dict size $arrivals])}]
 puts [format "Routed clock balance: %d sinks, mean arrival %.1f ps" [dict size $arrivals] $mean]
+
+# The net above the buffers of a clock net: a clock gate's output or the clock port's net
+proc gate_net {net} {
+  while {1} {
+    set driver [$net getFirstDriverInst]
+    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return [$net getName]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
 
 proc centre {iterms} {
   set x 0.0
@@ -47,7 +59,7 @@ dict for {name iterms} $leaf_sinks {
   }
   set arrival [expr {$total / [llength $iterms]}]
   if {abs($arrival - $mean) <= $leaf_window} {
-    lappend leaves [list $name [centre $iterms] $arrival]
+    lappend leaves [list $name [centre $iterms] $arrival [gate_net [$block findNet $name]]]
   }
 }
 
@@ -58,10 +70,12 @@ dict for {name iterms} $leaf_sinks {
   set arrival [dict get $arrivals $iterm]
   if {$arrival - $mean <= $late_limit} continue
   lassign [[$iterm getInst] getLocation] x y
+  set gate [gate_net [$iterm getNet]]
   set best ""
   set best_distance 0
   foreach leaf $leaves {
-    lassign $leaf leaf_name leaf_centre leaf_arrival
+    lassign $leaf leaf_name leaf_centre leaf_arrival leaf_gate
+    if {$leaf_gate ne $gate} continue
     lassign $leaf_centre cx cy
     set distance [expr {abs($cx - $x) + abs($cy - $y)}]
     if {$best eq "" || $distance < $best_distance} {
@@ -69,8 +83,12 @@ dict for {name iterms} $leaf_sinks {
       set best_distance $distance
     }
   }
-  if {$best eq ""} continue
-  lassign $best leaf_name leaf_centre leaf_arrival
+  if {$best eq ""} {
+    puts [format "Routed clock balance: %s at %.1f ps has no leaf behind %s" \
+      [[$iterm getInst] getName] $arrival $gate]
+    continue
+  }
+  lassign $best leaf_name leaf_centre leaf_arrival leaf_gate
   set old_net [$iterm getNet]
   puts [format "Routed clock balance: %s at %.1f ps moves from %s to %s (%.1f ps, %.1f um away)" \
     [[$iterm getInst] getName] $arrival [$old_net getName] $leaf_name $leaf_arrival \
