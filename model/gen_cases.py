@@ -1740,33 +1740,36 @@ def last_plane_lost_behind_two_waits(c):
     rng = random.Random(39)
     port, spender = 0, 1
 
-    # A waits for plane 1 with B behind it, W loses its only plane behind both
+    # A waits for plane 1 with B behind it, W loses its only plane behind both. The round runs 32
+    # times on each VC from an empty buffer, so that its three packets, a number that shares no
+    # factor with 32, take every slot of a ring of up to 32 packets.
     for vc in (0, 1):
-        set_groups(c, {17: [1], 27: [3], 31: [3]})
-        stall_plane(c, rng, 1, vc, spender, 17)
-        first = len(c.packets)
-        start = c.event()
-        if vc == 0:
-            labels = [c.flow_label(rng, port) for _ in range(3)]
-        else:
-            # One escape label for A and B makes the bench check that B leaves after A.
-            shared = label64(rng)
-            labels = [shared, shared, label64(rng)]
-        c.pkt(port, vc, 4, 17, labels[0], exp_plane=1, sync_event=start)
-        c.pkt(port, vc, 4, 31, labels[1], exp_plane=3)
-        c.pkt(port, vc, 6, 27, labels[2], no_plane="drop")
-        c.signal(start)
-        c.wait(50)
-        for plane in range(4):
-            c.health(plane, 27, False)
-        c.wait(40)
-        c.plane_cfg(1, "withhold", 0)
-        c.wait(100)
-        c.check_delivered(first, len(c.packets) - 1)
-        c.drain()
-        set_groups(c, {17: range(4), 27: range(4), 31: range(4)})
-    c.check_counters()
-    c.check_credits()
+        for _ in range(32):
+            set_groups(c, {17: [1], 27: [3], 31: [3]})
+            stall_plane(c, rng, 1, vc, spender, 17)
+            first = len(c.packets)
+            start = c.event()
+            if vc == 0:
+                labels = [c.flow_label(rng, port) for _ in range(3)]
+            else:
+                # One escape label for A and B makes the bench check that B leaves after A.
+                shared = label64(rng)
+                labels = [shared, shared, label64(rng)]
+            c.pkt(port, vc, 4, 17, labels[0], exp_plane=1, sync_event=start)
+            c.pkt(port, vc, 4, 31, labels[1], exp_plane=3)
+            c.pkt(port, vc, 6, 27, labels[2], no_plane="drop")
+            c.signal(start)
+            c.wait(50)
+            for plane in range(4):
+                c.health(plane, 27, False)
+            c.wait(40)
+            c.plane_cfg(1, "withhold", 0)
+            c.wait(100)
+            c.check_delivered(first, len(c.packets) - 1)
+            c.drain()
+            set_groups(c, {17: range(4), 27: range(4), 31: range(4)})
+        c.check_counters()
+        c.check_credits()
 
 
 def reject_during_front_checks(c, port, rounds):
@@ -1872,7 +1875,7 @@ def withdraw_during_front_checks(c, port, rounds):
 
 def queued_fail():
     rng = random.Random(22)
-    c = Case("queued_fail", 16000)
+    c = Case("queued_fail", 48000)
     c.wait_ready()
     c.wait(100)
     group_drain, group_a = 40, 41
