@@ -922,13 +922,44 @@ something is linked in the last column.
      - 14 (router, routed)
      - not read
      - `make signoff <make_signoff.rst>`_
+   * - ingress, RTL of 250e8f6
+     - d2ec001
+     - routed, routed repair kept, finished; SIGNOFF PASS
+     - +13.8
+     - 0
+     - +17.5 (FF)
+     - none at 281,929 um
+     - 0
+     - 4,254.5 (cells)
+     - `make signoff <make_signoff.rst>`_
+   * - ingress ECO revision on that base
+     - d2ec001
+     - one round kept; SIGNOFF OPEN (40 slews over 90 ps)
+     - +0.5
+     - 0
+     - +4.4 (FF, 10 ps uncertainty)
+     - 
+     - 0
+     - 4,282.2 (cells)
+     - `make signoff <make_signoff.rst>`_
+   * - top on the ingress of d2ec001
+     - d2ec001
+     - routed, two routed repair rounds kept, finished
+     - +3.6 (flow), +10.3 (flat)
+     - 0
+     - +9.0 (FF, flow), -9.9 (FF, flat)
+     - none at 425,996 um
+     - 3 (M6 shorts)
+     - not read
+     - `make signoff <make_signoff.rst>`_
 
 Layout pictures
 ---------------
 
 The picture in the README and the two below were drawn by ``make pictures``
 (``scripts/layout_picture.py`` in KLayout) from the final GDS of the
-``make signoff`` run of commit 3b1587d, with the M6 bands over the
+layout of commit d2ec001 (the crossbar's from the ``make signoff`` run of
+commit 3b1587d), with the M6 bands over the
 ingress's cell rows, which show as the strip without M6 wires between its
 regfile rows. The top's GDS already contains the partitions' layout, so
 nothing was merged in. The memories have no layout in

@@ -827,3 +827,136 @@ return into the ingress, whose enable paths in that ingress ran from
 ``xb_grant`` into every descriptor; commit 65c6753 takes the grant input off
 them. The rehearsal is not a sign-off of the top, since its ingress is not
 that of the present RTL.
+
+The layout of commit d2ec001
+----------------------------
+
+The ingress of the present RTL (front check of 250e8f6) was laid out from a
+fresh clone at eight threads. The placement came out at a weighted
+routability congestion of 1.431, the first global route at 281,929 um with
+no overflow (298,795 um on 99ef9ec), and the tree ended at +0.1 ps. The
+global route's repairs ended at +3.5 ps, and detailed routing finished with
+no marker in 28 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup (SS)
+     - Hold (SS / FF)
+     - Slews over 120 ps
+     - Markers
+   * - routed
+     - +14.1 ps
+     - +24.0 / +17.5 ps
+     - 6, worst 130.8 ps
+     - 0
+   * - routed repair aimed at 90 ps (not kept)
+     - +4.3 ps
+     - +21.8 / +15.3 ps
+     - 6, worst 160.1 ps
+     - 0
+   * - routed repair aimed at 114 ps (kept)
+     - +13.8 ps
+     - +35.8 / +17.5 ps
+     - 0
+     - 0
+
+The routed repair aimed at the ECO revision's 90 ps, as the stages before it
+do. It changed 185 nets for the six pins over the base's limit, and the new
+routes of the changed nets left six other pins over it, up to 160.1 ps at
+``u_rx.rx_data[251]``. The routed repair now has its own margin
+(``ROUTED_SLEW_MARGIN``, 5% on the ingress): it added 12 cells and cleared
+every slew. The ECO revision keeps its own repair to 90 ps.
+
+The first sign-off run, on the layout before the routed repair, failed the six slews and port
+skew at one register:
+
+::
+
+    fail port_skew/func/SS/clk: 0.069336 ns (at most 0.05555), g_vc[1].u_vc.s_sb[1][3]$_DFFE_PP_/CLK
+    at 0.4624, mean 0.3931; 1 of 2354 port registers over
+
+The register was the only sink of a chain of two wire buffers that the tree's
+cut of long clock wires had made, 18 um from the next leaf. The routed
+repair now moves such a register to the nearest leaf net that arrives near
+the mean (``flow/ingress/routed_clock_balance.tcl``). Its first version took
+any leaf net, and the sign-off equivalence and RTL checks failed on the two
+registers it moved:
+
+::
+
+    fail registers: 2 of 3722 registers' next states differ from the synthesised netlist:
+    g_vc[1].u_vc.s_sb[1][3], u_head.pending_pick
+
+Both are enable registers behind clock gates, and the chosen leaves hung from
+other gates. The script now takes only a leaf behind the register's own gate.
+``s_sb[1][3]`` moved 6.4 um to such a leaf, and ``u_head.pending_pick``,
+whose gate has no other leaf, stayed where it was. With that, the ingress's
+whole ``signoff run --record`` gave SIGNOFF PASS: setup +13.8 ps, hold
++17.5 ps, no slew over the limit, no marker, equivalence, LVS, DRC, IR drop,
+bench, coverage and mutants passing.
+
+The ingress's ECO round then started from that base with 563 pins over
+90 ps. It added or resized 1.09% of the cells, moved no cell more than
+1.89 um, and left 40 pins over 90 ps (worst 111.4 ps at ``wire19095/A``),
+setup +0.5 ps and hold +4.4 ps with the revision's 10 ps of hold
+uncertainty. Its run is SIGNOFF OPEN on the slews alone.
+
+The top was built on the ingress views of this run, from synthesis on, at
+eight threads. The routed ingress changed under it: the top's stages up to
+its routed repair read the views of the ingress before its routed repair,
+and the ingress's final views (same LEF, 12 cells more inside) were put in
+before the top's GDS merge and its sign-off run, which timed the top with
+them. The top routed at -28.7 ps with hold -12.1 ps, 126 slews and 5
+markers, and its two repair rounds ended at +3.6 ps, hold +20.2 ps (SS) and
++9.0 ps (FF), no slew over the limit and 3 router markers (-103.4 ps and 14
+markers in the rehearsal on 99ef9ec). The three markers are M6 shorts
+against the partitions' obstructions, which the top's sign-off run fails
+under routing.
+
+Flat timing across the hierarchy on these views passes setup (+10.3 ps at SS,
+against -29.0 ps in the run of 3b1587d) and fails hold at FF by 9.9 ps in
+functional mode and 4.5 ps in shift mode, at 20 of the top's plane queue
+depth registers (``u_planes.qdepth``). Their input delay counts from the
+mean arrival of the registers of the clock, which in the flat netlist lies
+inside an ingress at 361 ps, while the queue depth registers in the east
+column are clocked at 454 ps.
+
+The top's sign-off run on this layout ends SIGNOFF FAIL on routing (the three
+shorts) and levels (the crossbar's run of 0ad7807 judged an older ingress RTL
+through the top's bench and a GDS that the present one does not match); the
+outline goal stays open. Setup (+3.6 ps), hold (+7.4 ps), slews, clocks, DRC,
+LVS, IR drop (1.13%) and mutants (30 of 30, 18 of 20) pass.
+
+Two of the three shorts sit in a band far from their nets' pins, where the
+band drops of the routed repair cannot put a buffer, and the third is at a
+pin of ``u_ingress2`` just outside a band. The band drops now take the wires
+of a net that no buffer can mend, so that the round routes it again from new
+guides. A trial on a copy of the top's routed database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Routed repair
+     - Markers after round 1
+     - Markers after round 2
+     - Setup, hold (SS / FF) after round 2
+   * - band drops only (layout of d2ec001)
+     - 3
+     - 3
+     - +3.6 ps, +20.2 / +9.0 ps
+   * - band drops, then reroute of the nets left
+     - 1
+     - 1
+     - +3.6 ps, +20.2 / +9.0 ps
+
+The short left is ``evt_ecc_uncorr[3]`` against ``u_ingress2`` on M6, at
+the buffer that the first round's band drop put just outside the band, in
+both trials. It has no mend yet. The trial's database was finished but not
+judged by a sign-off run.
+
+The top's ECO revision was built on the layout of d2ec001 with the
+ingress's ECO views. Its two rounds took the base's 1,650 pins over 90 ps to
+24 and ended at setup -15.2 ps, hold +3.5 ps at FF and 2 router markers; no
+sign-off run judged it.

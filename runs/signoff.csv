@@ -29,46 +29,46 @@ crossbar-eco,timed_endpoints,8904
 crossbar-eco,wire_length_um,74919.3
 ingress,bench_gbps_per_port,230.42
 ingress,bench_head_latency_cycles,8
-ingress,cell_area_um2,4144.54
+ingress,cell_area_um2,4254.53
 ingress,core_area_um2,9347
 ingress,die_area_um2,9561.21
 ingress,excepted_endpoints,0
 ingress,exceptions,2
-ingress,hold_slack_ns,-0.005533
+ingress,hold_slack_ns,0.01747
 ingress,period_ns,1.111
-ingress,power_mw,76.6295
-ingress,setup_slack_ns,0.000437
-ingress,synth_cells,23296
-ingress,timed_endpoints,17188
-ingress,wire_length_um,231641
+ingress,power_mw,76.719
+ingress,setup_slack_ns,0.013829
+ingress,synth_cells,23720
+ingress,timed_endpoints,17460
+ingress,wire_length_um,231862
 ingress-eco,bench_gbps_per_port,230.42
 ingress-eco,bench_head_latency_cycles,8
-ingress-eco,cell_area_um2,4144.54
+ingress-eco,cell_area_um2,4282.25
 ingress-eco,core_area_um2,9347
 ingress-eco,die_area_um2,9561.21
 ingress-eco,excepted_endpoints,0
 ingress-eco,exceptions,2
-ingress-eco,hold_slack_ns,-0.010533
+ingress-eco,hold_slack_ns,0.004366
 ingress-eco,period_ns,1.111
-ingress-eco,power_mw,76.6295
-ingress-eco,setup_slack_ns,0.000437
-ingress-eco,synth_cells,23296
-ingress-eco,timed_endpoints,17188
-ingress-eco,wire_length_um,231641
+ingress-eco,power_mw,76.7847
+ingress-eco,setup_slack_ns,0.000548
+ingress-eco,synth_cells,23720
+ingress-eco,timed_endpoints,17460
+ingress-eco,wire_length_um,233819
 quad,bench_gbps_per_port,230.42
 quad,bench_head_latency_cycles,8
-quad,cell_area_um2,3353.49
+quad,cell_area_um2,3359.64
 quad,core_area_um2,70172
 quad,die_area_um2,70432.9
 quad,excepted_endpoints,68
 quad,exceptions,6
-quad,hold_slack_ns,0.010727
+quad,hold_slack_ns,0.007359
 quad,max_delays_ns,11.111
 quad,period_ns,1.111
-quad,power_mw,320.269
-quad,setup_slack_ns,0.018428
+quad,power_mw,315.955
+quad,setup_slack_ns,0.003589
 quad,synth_cells,19199
 quad,timed_endpoints,19073
-quad,wire_length_um,380326
+quad,wire_length_um,377705
 quad-eco,bench_gbps_per_port,230.42
 quad-eco,bench_head_latency_cycles,8

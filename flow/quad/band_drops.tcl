@@ -23,7 +23,7 @@ set net ""
 while {[gets $channel line] >= 0} {
   if {[regexp {violation type:\s*(\S+)} $line -> type]} {
     set net ""
-  } elseif {[regexp {srcs:.*obstruction.*net:(\S+)} $line -> net]} {
+  } elseif {[regexp {srcs:.*(?:obstruction|inst:u_\w+).*net:(\S+)} $line -> net]} {
   } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line \
                -> x0 y0 x1 y1 layer]} {
     if {$type eq "Short" && $net ne "" && $layer eq "M6"} {
@@ -43,13 +43,25 @@ proc band_of {y} {
   return {}
 }
 
+# A short that no buffer can take away costs its net the wires, so that the round's global
+# and detailed route make it again from new guides. In the top run of commit d2ec001 two
+# nets kept an M6 short in a band far from their pins, and a partition pin one on M6, through
+# both rounds.
+proc reroute_net {net_name} {
+  set net [[ord::get_db_block] findNet $net_name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    puts "Band drop: $net_name loses its wires and is routed again"
+  }
+}
+
 set count 0
 foreach short $shorts {
   lassign $short net_name x y
   set net [$block findNet $net_name]
   set span [band_of $y]
   if {$net eq "NULL" || $span eq {}} {
-    puts "Band drop: short of $net_name at ($x, $y) left as it is"
+    reroute_net $net_name
     continue
   }
   lassign $span bottom top
@@ -70,7 +82,8 @@ foreach short $shorts {
   set px [ord::dbu_to_microns $px]
   set py [ord::dbu_to_microns $py]
   if {[band_of $py] ne $span} {
-    puts "Band drop: nearest pin [$nearest getName] of $net_name lies outside the band, left as it is"
+    puts "Band drop: nearest pin [$nearest getName] of $net_name lies outside the band"
+    reroute_net $net_name
     continue
   }
 
