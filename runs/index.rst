@@ -949,7 +949,7 @@ something is linked in the last column.
      - 0
      - +9.0 (FF, flow), -9.9 (FF, flat)
      - none at 425,996 um
-     - 3 (M6 shorts)
+     - 3 (M6 shorts); 1 with the band drops' reroute
      - not read
      - `make signoff <make_signoff.rst>`_
 

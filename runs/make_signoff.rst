@@ -953,10 +953,25 @@ guides. A trial on a copy of the top's routed database:
 
 The short left is ``evt_ecc_uncorr[3]`` against ``u_ingress2`` on M6, at
 the buffer that the first round's band drop put just outside the band, in
-both trials. It has no mend yet. The trial's database was finished but not
-judged by a sign-off run.
+both trials. It has no mend yet. The trial's database was finished and
+judged by the top's whole ``signoff run --record``, with the crossbar's run
+repeated at d2ec001 on the present RTL. It ends SIGNOFF OPEN: routing is
+open on the one short (pending row), the outline goal stays open, levels
+now passes, and the other checks are as in the first run.
 
-The top's ECO revision was built on the layout of d2ec001 with the
-ingress's ECO views. Its two rounds took the base's 1,650 pins over 90 ps to
-24 and ended at setup -15.2 ps, hold +3.5 ps at FF and 2 router markers; no
-sign-off run judged it.
+The top's ECO revision was built on the first layout of d2ec001 (before the
+reroute trial) with the ingress's ECO views. Its two rounds took the base's
+1,650 pins over 90 ps to 24 and ended at setup -15.2 ps, hold +3.5 ps at FF
+and 2 router markers. Its sign-off run fails slack (-15.2 ps at
+``u_ingress1/xb_grant``, 5 endpoints), electrical (24 pins up to 92.2 ps),
+routing (2 M6 shorts) and macros:
+
+::
+
+    fail lef/ingress: 12 differences from the LEF that the layout was made with: the obstructions on
+    LVTN, the obstructions on LVTP, the obstructions on RVTN, the obstructions on RVTP, ...
+
+The top's ECO starts from the top's base database, whose ingress master came
+from the base LEF, while the revision names the ingress ECO's LEF, whose
+threshold-implant obstructions follow the ECO's resized cells. The pins and
+outline are the same. Neither LEF has been made to serve both yet.

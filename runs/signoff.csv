@@ -57,18 +57,30 @@ ingress-eco,timed_endpoints,17460
 ingress-eco,wire_length_um,233819
 quad,bench_gbps_per_port,230.42
 quad,bench_head_latency_cycles,8
-quad,cell_area_um2,3359.64
+quad,cell_area_um2,3359.82
 quad,core_area_um2,70172
 quad,die_area_um2,70432.9
 quad,excepted_endpoints,68
 quad,exceptions,6
-quad,hold_slack_ns,0.007359
+quad,hold_slack_ns,0.007358
 quad,max_delays_ns,11.111
 quad,period_ns,1.111
-quad,power_mw,315.955
-quad,setup_slack_ns,0.003589
+quad,power_mw,320.683
+quad,setup_slack_ns,0.003587
 quad,synth_cells,19199
 quad,timed_endpoints,19073
-quad,wire_length_um,377705
+quad,wire_length_um,377703
 quad-eco,bench_gbps_per_port,230.42
 quad-eco,bench_head_latency_cycles,8
+quad-eco,cell_area_um2,3406.19
+quad-eco,core_area_um2,70172
+quad-eco,die_area_um2,70432.9
+quad-eco,excepted_endpoints,68
+quad-eco,exceptions,6
+quad-eco,hold_slack_ns,0.002719
+quad-eco,max_delays_ns,11.111
+quad-eco,period_ns,1.111
+quad-eco,setup_slack_ns,-0.015212
+quad-eco,synth_cells,19199
+quad-eco,timed_endpoints,19073
+quad-eco,wire_length_um,377940
