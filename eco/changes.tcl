@@ -327,3 +327,39 @@ proc eco_size_slew_drivers {} {
   return $sized
 }
 
+
+# REGISTER DRIVERS OF SLEWS LEFT
+# A register cannot be sized, because the scan flops are barred from the resizer, and
+# repair_design leaves its net over the limit when the wire is short. A net whose register
+# driver is over the given limit gets a buffer beside that register, which then drives the
+# buffer alone.
+proc eco_buffer_register_slews {limit buffer_cell} {
+  set_max_transition $limit [current_design]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set nets {}
+  foreach line [split $text "\n"] {
+    if {[llength $line] < 4 || ![string match *VIOLATED* $line]} continue
+    set net [eco_net_of [lindex $line 0]]
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [$net isDoNotTouch]} continue
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
+        dict set nets [$net getName] $iterm
+      }
+    }
+  }
+
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set added 0
+  dict for {name driver} $nets {
+    lassign [[$driver getInst] getLocation] x y
+    insert_buffer -buffer_cell $buffer_cell -net [get_nets [string map {\[ \\\[ \] \\\]} $name]] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name eco_register_buffer_$added -net_name eco_register_net_$added
+    puts "Register slew: [$driver getName] drives eco_register_buffer_$added"
+    incr added
+  }
+  puts "Register slew buffers: $added"
+  return $added
+}

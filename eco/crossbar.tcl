@@ -41,6 +41,7 @@ dict for {name limit} $wire_ports {
 }
 repair_design -slew_margin 5 -verbose
 eco_size_slew_drivers
+eco_buffer_register_slews [expr {0.95 * $eco_data_transition}] BUFx4_ASAP7_75t_R
 dict for {name limit} $wire_ports {
   [[sta::sta_to_db_port [get_ports $name]] getNet] setDoNotTouch 0
 }
