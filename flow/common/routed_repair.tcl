@@ -43,16 +43,15 @@ foreach net [$block getNets] {
   }
 }
 
+# A level may move clock pins on the extracted wires before the first round's repair. The
+# nets it changes lose their wires below with those of the repair.
+if {[info exists ::env(ROUTED_REPAIR_CLOCK_TCL)] && $::env(ROUTED_REPAIR_ROUND) == 1} {
+  source $::env(ROUTED_REPAIR_CLOCK_TCL)
+}
+
 # A level may edit the netlist where the router left markers, in every round.
 if {[info exists ::env(ROUTED_REPAIR_EDIT_TCL)]} {
   source $::env(ROUTED_REPAIR_EDIT_TCL)
-}
-
-# A level may move clock pins on the extracted wires before the first round's repair. The
-# nets it changes lose their wires below with those of the repair. It comes after the edits,
-# which insert buffers only while the parasitics are all extracted.
-if {[info exists ::env(ROUTED_REPAIR_CLOCK_TCL)] && $::env(ROUTED_REPAIR_ROUND) == 1} {
-  source $::env(ROUTED_REPAIR_CLOCK_TCL)
 }
 
 # REPAIR
