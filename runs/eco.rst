@@ -655,3 +655,51 @@ session, from the crossbar base of the run of 3b1587d, and signed off with
 
 ``crossbar-eco-share`` on the final databases: 2.22% of the cells added or
 resized, largest move 1.782 um, no cell removed.
+
+Crossbar ECO: registers over the slew limit
+-------------------------------------------
+
+In the ``make signoff`` run of commit 430677b the crossbar's ECO revision
+failed electrical on three pins of one net:
+
+::
+
+   crossbar-eco:electrical:slew/func/SS: 3 pins over; worst u_alloc.left_q[13]$_SDFFE_PN0P_/SI 0.09026 ns (at most 0.09),
+   g_lane[1].u_lane.sel_q[15]$_DFF_P_/QN 0.09008 ns (at most 0.09)
+
+The net is driven by the scan flop ``g_lane[1].u_lane.sel_q[15]``
+(``SDFHx1``), which feeds a slew buffer beside it and the scan input of
+``u_alloc.left_q[13]`` 7 um away, 4.95 fF in all. The scan masters are
+barred from the resizer, and ``repair_design`` does not buffer a net this
+short, so both rounds left it at 90.2 ps. The ECO now puts a ``BUFx4``
+beside every register whose net is still over 95% of the revision's limit
+after the slew pass (``eco_buffer_register_slews``).
+
+The ECO was run again with it on a copy of the same run's crossbar base
+(``make crossbar-eco-views``, four threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO
+     - Round 1
+     - Round 2
+     - Slews over 90 ps
+     - Setup, hold
+     - Changed cells, largest move
+   * - as at 430677b
+     - 309 slews to 4, 283 cells added
+     - 8 cells added
+     - 3
+     - +8.2 ps, +1.0 ps
+     - not measured
+   * - with the register buffers
+     - 309 slews to 4, 283 cells added
+     - 8 cells added, one register buffer
+     - 0
+     - +8.3 ps, +1.1 ps (sign-off)
+     - 2.51%, 1.782 um
+
+Its whole ``signoff run signoff/crossbar_eco.toml --record`` ends
+``SIGNOFF PASS crossbar-eco: 26 passed``, with the lock check not applicable
+in that clone.

@@ -952,6 +952,36 @@ something is linked in the last column.
      - 3 (M6 shorts); 1 with the band drops' reroute
      - not read
      - `make signoff <make_signoff.rst>`_
+   * - every level, ``make -j3 signoff`` from a fresh clone
+     - 430677b
+     - every base level and the partitions' ECO revisions to GDS and whole sign-off runs: ingress and crossbar ``SIGNOFF PASS``, ingress ECO ``SIGNOFF OPEN``, crossbar ECO and top ``SIGNOFF FAIL`` (3 slews over 90 ps; one clock pin over 120 ps and a stale routing row)
+     - +13.8 (ingress), +10.3 (crossbar), +0.4 (top)
+     - 0
+     - +17.5 (ingress), +4.9 (crossbar), +1.8 (top)
+     - not read
+     - 0 at every level
+     - 4,254.5, 1,557.2, 3,399.8 (cells)
+     - `make signoff <make_signoff.rst>`_
+   * - crossbar ECO rebuilt on that base
+     - b66a95f
+     - two rounds kept, finished; ``SIGNOFF PASS``
+     - +8.3
+     - 0
+     - +1.1 (10 ps uncertainty)
+     - 
+     - 0
+     - 1,581.7 (cells)
+     - `Hold and transition ECO <eco.rst>`_
+   * - top rebuilt from that run's routed database
+     - 6ade5c1, f04687e
+     - routed repair, finish and sign-off run twice: ``SIGNOFF FAIL`` on setup (-0.54 ps), then ``SIGNOFF OPEN`` on the outline goal alone
+     - -0.54, then +0.4
+     - -0.6, then 0
+     - +0.9 (second)
+     - 
+     - 0
+     - 3,397.2 (cells, second)
+     - `make signoff <make_signoff.rst>`_
 
 Layout pictures
 ---------------

@@ -975,3 +975,140 @@ The top's ECO starts from the top's base database, whose ingress master came
 from the base LEF, while the revision names the ingress ECO's LEF, whose
 threshold-implant obstructions follow the ECO's resized cells. The pins and
 outline are the same. Neither LEF has been made to serve both yet.
+
+The run of commit 430677b
+-------------------------
+
+``make -j3 signoff SIGNOFF_FLAGS=--record`` was run on a fresh clone of
+commit 430677b with an empty build folder, at the pinned thread counts.
+Nothing was edited in the clone while it ran. The partitions reached their
+views in about 50 minutes and the top its final database 2 h 20 min after
+the start. The ingress and its ECO revision repeat the layout of commit d2ec001
+figure for figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level or check
+     - Result
+     - Figures
+   * - ingress
+     - SIGNOFF PASS
+     - setup +13.8 ps, hold +17.5 ps
+   * - ingress ECO revision
+     - SIGNOFF OPEN
+     - 40 pins over 90 ps, worst 111.4 ps (pending row)
+   * - crossbar
+     - SIGNOFF PASS
+     - setup +10.3 ps, hold +4.9 ps, hold buffers 4.75%
+   * - crossbar ECO revision
+     - SIGNOFF FAIL
+     - 3 pins over 90 ps on one net, worst 90.26 ps
+   * - top
+     - SIGNOFF FAIL
+     - one clock pin over 120 ps (123.6 ps); the routing class passed, so
+       its pending row was stale; setup +0.4 ps, hold +1.8 ps
+   * - project checks
+     - utilization and flat timing fail, the rest pass
+     - crossbar 27.0%; flat hold -0.0 ps at FF in functional mode, setup
+       +14.0 ps
+
+The top's routed repair took the router's 5 markers to none in its first
+round, with the band drops' reroute, and its second round was not kept. The
+one slew left is on the clock:
+
+::
+
+   fail slew/func/SS: 1 pins over; worst clock_link_0_E25123/A 0.1236 ns (at most 0.12)
+
+The east column's clock link stands in the south strip at (183.7, 1.9) um,
+and the routed clock balance had moved its input along the delay chain, which
+stands in the spine near (131, 112) um. One ``BUFx12`` drove the 164 um run
+with 40 ps of wire. On the router's first route of that net the slew had
+been 200.8 ps. The balance now puts a ``BUFx12`` halfway along such a run
+(more than 60 um), as the tree step does for the partitions' clock pins.
+
+The crossbar's ECO revision failed on the register ``sel_q[15]`` of lane 1,
+which the ECO could not size (runs/eco.rst, "Crossbar ECO: registers over
+the slew limit").
+
+Rebuilt top
+~~~~~~~~~~~
+
+The top's routed repair, finish and sign-off run were made again with the
+new script on a copy of the run's top, from the router's database
+(``5_2_route_unrepaired.odb``), at the same thread count. The balance first
+moves the link from ``delaynet_39_clk`` to ``delaynet_40_clk``, as in the
+run, and then splits its run:
+
+::
+
+   Routed clock balance: main mean 829.2 ps, east mean 786.6 ps
+   Routed clock balance: clock_link_0_E25123 moves from delaynet_39_clk to delaynet_40_clk
+   Routed clock balance: east_split_0 drives clock_link_0_E25123 from delaynet_40_clk, at 131.9 32.0 um
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top
+     - Slews over 120 ps
+     - Link input slew
+     - Column lead
+     - Markers
+     - Setup, hold (sign-off)
+     - Result
+   * - run of 430677b
+     - 1
+     - 123.6 ps
+     - 43.0 ps
+     - 0
+     - +0.4 ps, +1.8 ps
+     - SIGNOFF FAIL (electrical; stale routing row)
+   * - split, tap chosen again on the estimate (commit 6ade5c1)
+     - 0
+     - 36.3 ps
+     - 43.2 ps
+     - 0
+     - -0.54 ps, not read
+     - SIGNOFF FAIL (slack)
+   * - split, tap kept (commit f04687e)
+     - 0
+     - 35.6 ps
+     - 29.0 ps
+     - 0
+     - +0.4 ps, +0.9 ps
+     - SIGNOFF OPEN (goals only)
+
+The first version chose the split buffer's input again, among chain nets
+near the old driver, on the placement estimate of the new run (40.6 ps for
+the old run against 39.9 ps extracted, 77.1 ps with the buffer). It took a
+parallel chain net, and the main tree, no longer loaded by the long run,
+came 15 ps earlier. Its estimate also missed the link's own delay, which
+falls with its input slew, so the column still led by 43.2 ps. Setup then
+failed by 0.54 ps at ``u_ingress2/xb_grant``: ingress 2's clock pin hangs
+straight on ``delaynet_39_clk``, whose reroute came 2.5 ps earlier, and the
+grant return from the crossbar had only 0.4 ps in the run. The estimate
+also had to follow the band drops, whose buffer insertion stopped on
+``EST-0104`` once estimated and extracted parasitics were mixed. The version
+kept only splits the run and makes no estimate.
+
+With it the first repair round ended with no slew, no marker and no missing
+endpoint, and the second round had nothing to repair. Its sign-off run:
+
+::
+
+   SIGNOFF OPEN quad (not signed off): 27 passed; open: goals; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+Setup +0.37 ps and hold +0.87 ps, IR drop 1.13%, the worst slew 115.8 ps at
+``scan_out[10]``. The flow's own final report reads -3.85 ps at
+``u_ingress2/lnk_vld``, which the sign-off run does not; the difference was
+not examined. ``make flat-timing`` on the run's partition views and this
+top passes setup (+9.5 ps) and misses hold by 0.7 ps at FF in functional
+mode at ``u_health.update_index[2]``, the same cause as before (pending row
+flat-timing). ``make check-slvt`` gives the top 0.6%. Scan shift, four-state
+reset and the other project checks were not run again on the rebuilt top.
+
+The top's ECO revision in the run was built on the top before the split and
+had not finished when these results were taken. It was not built on the
+rebuilt top, so its pending rows keep the figures of the first layout of
+commit d2ec001.
