@@ -954,7 +954,7 @@ something is linked in the last column.
      - `make signoff <make_signoff.rst>`_
    * - every level, ``make -j3 signoff`` from a fresh clone
      - 430677b
-     - every base level and the partitions' ECO revisions to GDS and whole sign-off runs: ingress and crossbar ``SIGNOFF PASS``, ingress ECO ``SIGNOFF OPEN``, crossbar ECO and top ``SIGNOFF FAIL`` (3 slews over 90 ps; one clock pin over 120 ps and a stale routing row)
+     - every level and ECO revision to GDS and whole sign-off runs: ingress and crossbar ``SIGNOFF PASS``, ingress ECO ``SIGNOFF OPEN``, crossbar ECO, top and top ECO ``SIGNOFF FAIL`` (3 slews over 90 ps; one clock pin over 120 ps and a stale routing row; stale power and IR rows)
      - +13.8 (ingress), +10.3 (crossbar), +0.4 (top)
      - 0
      - +17.5 (ingress), +4.9 (crossbar), +1.8 (top)

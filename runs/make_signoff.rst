@@ -1011,7 +1011,7 @@ figure for figure.
    * - project checks
      - utilization and flat timing fail, the rest pass
      - crossbar 27.0%; flat hold -0.0 ps at FF in functional mode, setup
-       +14.0 ps
+       +14.0 ps; IR split 0.82%, 0.58%, 1.13%, 1.96% stacked
 
 The top's routed repair took the router's 5 markers to none in its first
 round, with the band drops' reroute, and its second round was not kept. The
@@ -1108,7 +1108,19 @@ mode at ``u_health.update_index[2]``, the same cause as before (pending row
 flat-timing). ``make check-slvt`` gives the top 0.6%. Scan shift, four-state
 reset and the other project checks were not run again on the rebuilt top.
 
-The top's ECO revision in the run was built on the top before the split and
-had not finished when these results were taken. It was not built on the
-rebuilt top, so its pending rows keep the figures of the first layout of
-commit d2ec001.
+The run itself went on to the top's ECO revision, built on the top before
+the split, and ended after 4 h 32 min:
+
+::
+
+   make signoff: failed: quad check-utilization flat-timing ingress-eco crossbar-eco quad-eco
+
+The revision's run failed on two pending rows that no longer applied, power
+and IR drop, which were written when the ingress ECO's report lay in another
+clone. Both pass here, and the rows are removed. Its other rows now give
+this run's figures: setup -17.9 ps at ``u_ingress2/xb_grant``, 48 slews over
+90 ps (worst the east link's input at 123.9 ps), one M6 short, the LEF
+mismatch, levels and the outline goal. Its changed cells (1.93%, largest move
+0.540 um), hold-buffer and SLVT shares, flat timing (setup +0.5 ps, hold
++5.6 ps) and the IR split (1.96% stacked, the same as the base) pass. The
+revision was not built on the rebuilt top.

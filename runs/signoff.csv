@@ -72,15 +72,16 @@ quad,timed_endpoints,19073
 quad,wire_length_um,377954
 quad-eco,bench_gbps_per_port,230.42
 quad-eco,bench_head_latency_cycles,8
-quad-eco,cell_area_um2,3406.19
+quad-eco,cell_area_um2,3446.7
 quad-eco,core_area_um2,70172
 quad-eco,die_area_um2,70432.9
 quad-eco,excepted_endpoints,68
 quad-eco,exceptions,6
-quad-eco,hold_slack_ns,0.002719
+quad-eco,hold_slack_ns,0.002017
 quad-eco,max_delays_ns,11.111
 quad-eco,period_ns,1.111
-quad-eco,setup_slack_ns,-0.015212
+quad-eco,power_mw,321.101
+quad-eco,setup_slack_ns,-0.017916
 quad-eco,synth_cells,19199
 quad-eco,timed_endpoints,19073
-quad-eco,wire_length_um,377940
+quad-eco,wire_length_um,378330
