@@ -60,7 +60,7 @@ module ing_vc
 
   // CREDITS AND EVENTS
   output logic                         crd_free,
-  output logic                         drop_front,
+  output logic [1:0]                   drop_front,  // packets dropped at the front this cycle
   output logic                         ecc_corr,
   output logic                         ecc_uncorr
 );
@@ -176,6 +176,7 @@ module ing_vc
   logic                chk_first;     // a first check lands
   logic                rf_drop_vld;   // a refresh found no plane last cycle
   logic [DESC_AW-1:0]  rf_drop_index;
+  logic [DESC_AW-1:0]  rf_drop_offset;
   logic                rf_drop_now;
   logic [PLANE_W-1:0]  chk_plane;
   logic                chk_drop;
@@ -498,12 +499,12 @@ module ing_vc
   // waiting, and holds its request meanwhile. The packet may be pushed on
   // its last answer in the cycle the refresh lands, so the enables take no
   // grant or decision input.
-  assign rf_offset   = c2_index - rq[DESC_AW-1:0];
-  assign s_plane     = d_plane[c2_index];
-  assign chk_done    = c2_vld && !flush && (!c2_ref || PTR_W'(rf_offset) < ahead);
-  assign chk_first   = chk_done && !c2_ref;
-  assign rf_drop_now = rf_drop_vld && !flush && !d_drop[rf_drop_index]
-                    && PTR_W'(rf_drop_index - rq[DESC_AW-1:0]) < ahead;
+  assign rf_offset      = c2_index - rq[DESC_AW-1:0];
+  assign rf_drop_offset = rf_drop_index - rq[DESC_AW-1:0];
+  assign s_plane        = d_plane[c2_index];
+  assign chk_done       = c2_vld && !flush && (!c2_ref || PTR_W'(rf_offset) < ahead);
+  assign chk_first      = chk_done && !c2_ref;
+  assign rf_drop_now    = rf_drop_vld && !flush && !d_drop[rf_drop_index] && PTR_W'(rf_drop_offset) < ahead;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -651,7 +652,8 @@ module ing_vc
     end
   end
 
-  assign drop_front = (chk_first && chk_drop) || rf_drop_now;
+  // A first check and a refresh can both find no plane in one cycle, for two packets.
+  assign drop_front = 2'(chk_first && chk_drop) + 2'(rf_drop_now);
 
   // REQUESTS
   // The request pointer passes a dropped packet only after its last flit has

@@ -130,7 +130,7 @@ module ingress
   logic [NUM_VCS*DATA_W-1:0]     vc_stage_data;
   logic [NUM_VCS*SB_W-1:0]       vc_stage_sb;
   logic [NUM_VCS-1:0]            crd_free;
-  logic [NUM_VCS-1:0]            drop_front;
+  logic [NUM_VCS-1:0][1:0]       drop_front;
   logic [NUM_VCS-1:0]            ecc_corr;
   logic [NUM_VCS-1:0]            ecc_uncorr;
 
@@ -384,14 +384,17 @@ module ingress
   end
 
   // EVENTS
-  // Drops can come from the head decision and both front checks in one cycle.
-  // The counter output carries at most two, so the rest waits a cycle.
-  logic [2:0] drop_sum;
-  logic [1:0] drop_left;
+  // Up to five drops can come in one cycle, one from the head decision and two
+  // from each VC's front. The counter output carries at most two, so the rest
+  // waits. A VC drops at its front only among the three packets at its request
+  // pointer until a dropped packet's flits (two or more) are discarded, so drops
+  // come at under two a cycle on average and the rest never fills its four bits.
+  logic [4:0] drop_sum;
+  logic [3:0] drop_left;
   logic [1:0] drop_out;
 
-  assign drop_sum = 3'(dec_vld && dec_drop) + 3'(drop_front[0]) + 3'(drop_front[1]) + 3'(drop_left);
-  assign drop_out = drop_sum > 3'd2 ? 2'd2 : drop_sum[1:0];
+  assign drop_sum = 5'(dec_vld && dec_drop) + 5'(drop_front[0]) + 5'(drop_front[1]) + 5'(drop_left);
+  assign drop_out = drop_sum > 5'd2 ? 2'd2 : drop_sum[1:0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -409,7 +412,14 @@ module ingress
       evt_drop       <= drop_out;
       evt_ecc_corr   <= 2'(ecc_corr[0]) + 2'(ecc_corr[1]);
       evt_ecc_uncorr <= 2'(ecc_uncorr[0]) + 2'(ecc_uncorr[1]);
-      drop_left      <= 2'(drop_sum - 3'(drop_out));
+      drop_left      <= 4'(drop_sum - 5'(drop_out));
+    end
+  end
+
+  // CHECKS
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (drop_sum - 5'(drop_out) < 5'd16);
     end
   end
 
