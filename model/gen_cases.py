@@ -1313,13 +1313,14 @@ def set_groups(c, groups):
             c.health(plane, group, plane in planes)
 
 
-def stall_plane(c, rng, plane, vc, spender, group):
+def stall_plane(c, rng, plane, vc, spender, group, label=None):
     """Spend the 64 credits of one VC of a plane that returns none from then on."""
     c.plane_cfg(plane, "withhold", 1)
     c.wait(20)
     start = c.event()
     sent = c.event()
-    label = c.flow_label(rng, spender) if vc == 0 else label64(rng)
+    if label is None:
+        label = c.flow_label(rng, spender) if vc == 0 else label64(rng)
     for i in range(4):
         c.pkt(spender, vc, 16, group, label, exp_plane=plane, sync_event=start if i == 0 else 0,
               post_event=sent if i == 3 else 0)
@@ -1772,6 +1773,122 @@ def last_plane_lost_behind_two_waits(c):
         c.check_credits()
 
 
+def adaptive_labels(c, rng, port, count):
+    """Labels of flow-table indices that no adaptive packet of the port has used."""
+    used = {flow_hash(p.label, c.seed)[0] for p in c.packets if p.port == port and p.vc == 0}
+    labels = []
+    for _ in range(count):
+        labels.append(label_with_new_index(c.seed, used, label64(rng)))
+        used.add(flow_hash(labels[-1], c.seed)[0])
+    return labels
+
+
+def stall_one_short(c, rng, plane, vc, spender, group):
+    """Leave one VC of a plane with 15 credits, one short of a grant, and returning none."""
+    label = adaptive_labels(c, rng, spender, 1)[0] if vc == 0 else label64(rng)
+    stall_plane(c, rng, plane, vc, spender, group, label)
+    c.plane_cfg(plane, "withhold", 0)
+    c.wait(15)
+    c.plane_cfg(plane, "withhold", 1)
+    c.wait(20)
+
+
+def return_credits(c, plane, count):
+    """One credit a cycle for count cycles, enough for one waiting packet of that length."""
+    c.plane_cfg(plane, "withhold", 0)
+    c.wait(count)
+    c.plane_cfg(plane, "withhold", 1)
+
+
+def round_labels(c, rng, port, vc, count):
+    if vc == 0:
+        return adaptive_labels(c, rng, port, count)
+    return [label64(rng) for _ in range(count)]
+
+
+def followers_lose_last_plane(c):
+    rng = random.Random(61)
+    port, spender, stalled = 0, 1, 1
+    period, down_at, release_at = 260, 33, 83
+
+    # A waits for plane 1, and B and C wait behind it for plane 3, the only plane of their group,
+    # which goes down for the group 33 cycles after A's head. B and C must be dropped and A must
+    # leave. Plane 1 is kept one credit short, and each round returns as many credits as A has
+    # flits. The rounds of a VC are timed from one event, since a case has 255, and the group is up
+    # again at the next A's head. Three packets a round, a number that shares no factor with 32,
+    # take every slot of a ring of up to 32 packets in 32 rounds.
+    set_groups(c, {17: [stalled], 27: [3]})
+    for vc in (0, 1):
+        stall_one_short(c, rng, stalled, vc, spender, 17)
+        first = len(c.packets)
+        start = c.event()
+        label_a, *labels = round_labels(c, rng, port, vc, 65)
+        for k in range(32):
+            c.pkt(port, vc, 8, 17, label_a, exp_plane=stalled, sync_event=start if k == 0 else 0,
+                  wait_cycles=period - 25 if k else 0)
+            c.pkt(port, vc, 8, 27, labels[2 * k], no_plane="drop")
+            c.pkt(port, vc, 9, 27, labels[2 * k + 1], no_plane="drop")
+        c.signal(start)
+        for k in range(32):
+            c.health(3, 27, True)
+            c.wait(down_at)
+            c.health(3, 27, False)
+            c.wait(release_at - down_at)
+            return_credits(c, stalled, 8)
+            c.wait(period - release_at - 8)
+        c.check_delivered(first, len(c.packets) - 1)
+        c.plane_cfg(stalled, "withhold", 0)
+        c.drain()
+        c.check_counters()
+        c.clear_counters()
+        c.check_credits()
+    set_groups(c, {17: range(4), 27: range(4)})
+
+
+def two_drops_together(c):
+    rng = random.Random(62)
+    port, spender, stalled = 0, 1, 1
+    period, x_at, release_at = 280, 52, 137
+
+    # A waits for plane 1 with Y behind it, checked for plane 3, the only plane of its group. X of
+    # that group arrives at cycle 52, and plane 3 goes down for the group in a cycle that steps
+    # from 3 cycles before X's head to 8 after it, so that X's first check and Y's refresh can find
+    # no plane in one cycle. Both must be dropped and counted. Two packets wait in place of Y in the
+    # second sweep of each VC.
+    set_groups(c, {17: [stalled], 27: [3]})
+    c.check_counters()
+    offsets = range(-3, 9)
+    for vc in (0, 1):
+        stall_one_short(c, rng, stalled, vc, spender, 17)
+        for waiting in ((15,), (8, 7)):
+            first = len(c.packets)
+            start = c.event()
+            label_a, *labels = round_labels(c, rng, port, vc, 1 + len(offsets) * (len(waiting) + 1))
+            labels = iter(labels)
+            for k in range(len(offsets)):
+                c.pkt(port, vc, 7, 17, label_a, exp_plane=stalled, sync_event=start if k == 0 else 0,
+                      wait_cycles=period - x_at - 8 if k else 0)
+                for length in waiting:
+                    c.pkt(port, vc, length, 27, next(labels), no_plane="drop")
+                c.pkt(port, vc, 8, 27, next(labels), no_plane="drop", wait_cycles=x_at - 7 - sum(waiting))
+            c.signal(start)
+            for offset in offsets:
+                c.health(3, 27, True)
+                c.wait(x_at + offset)
+                c.health(3, 27, False)
+                c.wait(release_at - x_at - offset)
+                return_credits(c, stalled, 7)
+                c.wait(period - release_at - 7)
+            c.drain()
+            c.check_delivered(first, len(c.packets) - 1)
+            c.check_counters()
+            c.clear_counters()
+        c.plane_cfg(stalled, "withhold", 0)
+        c.drain()
+        c.check_credits()
+    set_groups(c, {17: range(4), 27: range(4)})
+
+
 def reject_during_front_checks(c, port, rounds):
     rng = random.Random(35 + port)
     spender, stalled = (port + 1) % 4, (port + 2) % 4
@@ -1875,7 +1992,7 @@ def withdraw_during_front_checks(c, port, rounds):
 
 def queued_fail():
     rng = random.Random(22)
-    c = Case("queued_fail", 48000)
+    c = Case("queued_fail", 80000)
     c.wait_ready()
     c.wait(100)
     group_drain, group_a = 40, 41
@@ -1951,6 +2068,8 @@ def queued_fail():
     c.check_credits()
 
     last_plane_lost_behind_two_waits(c)
+    followers_lose_last_plane(c)
+    two_drops_together(c)
     return c
 
 
