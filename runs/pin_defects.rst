@@ -228,6 +228,51 @@ late-expiry input at gaps of 2,500 ticks and more (``ERROR plane 1: packet
 2 x (``IDLE_GAP`` + H) ticks after the last one. The drop moved to 8,191
 ticks, below the wrap of the 13-bit age.
 
+Refresh drops of waiting packets
+--------------------------------
+
+Simulation at the quad's pins on commit 7b2f23e found two more defects of
+the refresh of waiting packets (DR-47). Both need a packet that waits for a
+plane with no credits and followers of one group that lose their last plane
+behind it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Defect
+     - Cause
+     - Mend
+     - Test (run) and its line before the mend
+   * - A follower that lost its last plane left on it, 71 cycles after its
+       group went down there, when it sat in descriptor 0 and the follower
+       ahead of it in descriptor 31
+     - a refresh's drop took the packet's offset from the request pointer as
+       the difference of two 5-bit indexes evaluated at 6 bits, which read 33
+       or 34 across the ring's wrap, so the drop was skipped and the packet
+       was pushed with its down plane as freshly checked
+     - the offset is a 5-bit wire, as it already was for the refresh's plane
+     - queued_fail (followers_lose_last_plane, 32 rounds a VC): ``ERROR plane
+       3: packet 592 for group 27 left on a plane down since cycle 37838
+       (head in at 37821)``
+   * - ``DROP`` rose by one for two drops
+     - a first check and a refresh that both found no plane in one cycle gave
+       one pulse to the drop sum
+     - each VC gives a count of up to two, the sum takes five a cycle, and
+       the rest that waits for the two-wide counter output has four bits,
+       with an assertion that it never fills
+     - queued_fail (two_drops_together, the update stepped from 3 cycles
+       before the second packet's head to 8 after it): ``ERROR DROP[0] is
+       21, expected 24``
+
+On the RTL of commit 7b2f23e the queued_fail run gives 12 errors, on
+packets 592 and 644 (one round of each VC), on packet 832 (the escape VC's
+sweep with two packets waiting, the same wrap) and on ``DROP`` after each of
+the four sweeps. On commit f177b3f with the cases of commit 510caa8 all 12
+runs of the ingress list and of the crossbar list pass, and the ingress's
+mutant sample (``signoff run --only bench,mutants`` at 510caa8) catches 28 of
+30 and 17 of 20, the same five survivors as before. The queued_fail run now
+ends at cycle 65,778 and takes about 2 s.
+
 Open
 ----
 
