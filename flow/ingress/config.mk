@@ -62,7 +62,7 @@ export SCAN_SYNC_FIRST_STAGE =
 # PLACEMENT
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/common/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL          = flow/ingress/pins.tcl
-export PRE_GLOBAL_PLACE_TCL          = flow/ingress/east_block.tcl
+export PRE_GLOBAL_PLACE_TCL          = flow/ingress/place_density.tcl
 export POST_GLOBAL_PLACE_TCL         = flow/common/connect_supplies.tcl
 export POST_RESIZE_TCL               = flow/common/place_repair.tcl
 export POST_DETAIL_PLACE_TCL         = flow/common/connect_supplies.tcl
