@@ -60,7 +60,8 @@ module ing_vc
 
   // CREDITS AND EVENTS
   output logic                         crd_free,
-  output logic [1:0]                   drop_front,  // packets dropped at the front this cycle
+  output logic                         drop_first,    // a first check found no plane
+  output logic                         drop_refresh,  // a refresh found no plane
   output logic                         ecc_corr,
   output logic                         ecc_uncorr
 );
@@ -653,7 +654,8 @@ module ing_vc
   end
 
   // A first check and a refresh can both find no plane in one cycle, for two packets.
-  assign drop_front = 2'(chk_first && chk_drop) + 2'(rf_drop_now);
+  assign drop_first   = chk_first && chk_drop;
+  assign drop_refresh = rf_drop_now;
 
   // REQUESTS
   // The request pointer passes a dropped packet only after its last flit has

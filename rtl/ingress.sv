@@ -130,7 +130,8 @@ module ingress
   logic [NUM_VCS*DATA_W-1:0]     vc_stage_data;
   logic [NUM_VCS*SB_W-1:0]       vc_stage_sb;
   logic [NUM_VCS-1:0]            crd_free;
-  logic [NUM_VCS-1:0][1:0]       drop_front;
+  logic [NUM_VCS-1:0]            drop_first;
+  logic [NUM_VCS-1:0]            drop_refresh;
   logic [NUM_VCS-1:0]            ecc_corr;
   logic [NUM_VCS-1:0]            ecc_uncorr;
 
@@ -285,7 +286,8 @@ module ingress
       .stage_data (vc_stage_data[v*DATA_W +: DATA_W]),
       .stage_sb   (vc_stage_sb[v*SB_W +: SB_W]),
       .crd_free   (crd_free[v]),
-      .drop_front (drop_front[v]),
+      .drop_first (drop_first[v]),
+      .drop_refresh(drop_refresh[v]),
       .ecc_corr   (ecc_corr[v]),
       .ecc_uncorr (ecc_uncorr[v])
     );
@@ -393,7 +395,8 @@ module ingress
   logic [3:0] drop_left;
   logic [1:0] drop_out;
 
-  assign drop_sum = 5'(dec_vld && dec_drop) + 5'(drop_front[0]) + 5'(drop_front[1]) + 5'(drop_left);
+  assign drop_sum = 5'(dec_vld && dec_drop) + 5'(drop_first[0]) + 5'(drop_refresh[0]) + 5'(drop_first[1])
+                  + 5'(drop_refresh[1]) + 5'(drop_left);
   assign drop_out = drop_sum > 5'd2 ? 2'd2 : drop_sum[1:0];
 
   always_ff @(posedge clk) begin
