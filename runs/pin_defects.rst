@@ -267,11 +267,21 @@ behind it.
 On the RTL of commit 7b2f23e the queued_fail run gives 12 errors, on
 packets 592 and 644 (one round of each VC), on packet 832 (the escape VC's
 sweep with two packets waiting, the same wrap) and on ``DROP`` after each of
-the four sweeps. On commit f177b3f with the cases of commit 510caa8 all 12
-runs of the ingress list and of the crossbar list pass, and the ingress's
-mutant sample (``signoff run --only bench,mutants`` at 510caa8) catches 28 of
-30 and 17 of 20, the same five survivors as before. The queued_fail run now
-ends at cycle 65,778 and takes about 2 s.
+the four sweeps. With the cases of commit 510caa8 all 12 runs of the ingress
+list and of the crossbar list pass on commit f177b3f, and the ingress list
+passes on commit fb87a6d. The queued_fail run now ends at cycle 65,778 and
+takes about 2 s. The ingress's mutant sample (``signoff run --only mutants``
+at fb87a6d) catches 28 of 30 and 17 of 20, the same five survivors as before.
+
+The first version of the drop count (commit f177b3f) gave each VC a two-bit
+count that the drop sum added again. The ingress then synthesized to
+5,805.6 um2 and started at 55.09% row utilization, outside the floorplan
+check's window of 49 to 55%. Commit fb87a6d gives each VC's two drops as two
+single-bit signals, summed once, and synthesizes to 5,781.9 um2 (54.74%).
+Most of the difference lies in the buffers and AO cells that ABC chose
+(BUFx2 171.3 um2 against 144.9 um2 in the layout of commit 430677b), not in
+the drop logic, so the margin to the window's edge rests on synthesis noise
+of about 0.2 points.
 
 Open
 ----
