@@ -22,14 +22,15 @@ puts [format "east block blockage %.3f %.3f %.3f %.3f, %d%%" [expr {double($east
   [expr {double([$core yMax]) / $dbu}] $density]
 
 # PIN-SIDE GAPS
-# Global placement sees the open parts of each regfile gap, outside the M6 bands, at 45%.
-# Left open, the gaps took a cluster of descriptor registers with their clock gates, the tree
-# and hold repair then filled them to 68%, and the global route overflowed there. Layouts that
-# routed clean had them at 52 to 54% after global placement, and the tree, pin buffers and
-# hold cells need room there later.
+# Global placement sees the open parts of each regfile gap, outside the M6 bands, at 80%. The
+# placer scales this by the placement density (0.6), so the north gaps end at 36 to 47%, against
+# 40 to 54% in earlier layouts that routed clean. Left open, the gaps took a cluster of descriptor
+# registers with their clock gates, the tree and hold repair filled two of them to 68%, and the
+# global route overflowed there. At 45% (about 27%) the logic packed the band between the rows
+# instead, and the global route overflowed at the south row's top edge.
 source flow/common/m6_bands.tcl
 
-set gap_density 45
+set gap_density 80
 set macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
