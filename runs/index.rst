@@ -982,6 +982,46 @@ something is linked in the last column.
      - 0
      - 3,397.2 (cells, second)
      - `make signoff <make_signoff.rst>`_
+   * - ingress, first start of the run of 0dfea57
+     - f177b3f
+     - global route with repair (stopped)
+     - -174 (during repair)
+     - not read
+     - not read
+     - 46, then 1,448
+     - not run
+     - 
+     - `make signoff <make_signoff.rst>`_
+   * - ingress, trials of the gap cap on the same synthesis
+     - f177b3f
+     - global route: at 45% finished, at 35% stopped in the tree step
+     - +7.0 (45%)
+     - 0
+     - +20.0 (45%)
+     - 0 (45%)
+     - not run
+     - 
+     - `make signoff <make_signoff.rst>`_
+   * - ingress, second start, gaps at 45%
+     - fb87a6d
+     - global route with repair (stopped at detailed route)
+     - -61.2
+     - -739.8
+     - +10.2
+     - 67, then 909
+     - not run
+     - 
+     - `make signoff <make_signoff.rst>`_
+   * - ingress, trial of the gaps at 80% on the same synthesis
+     - fb87a6d, 0dfea57
+     - global route with repair
+     - +13.6
+     - 0
+     - +20.0
+     - 0
+     - not run
+     - 
+     - `make signoff <make_signoff.rst>`_
 
 Layout pictures
 ---------------
