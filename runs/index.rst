@@ -1022,6 +1022,16 @@ something is linked in the last column.
      - not run
      - 
      - `make signoff <make_signoff.rst>`_
+   * - every level, ``make -j3 signoff``, third start
+     - 0dfea57
+     - ingress, crossbar and their ECO revisions to GDS and whole sign-off runs: ingress and ingress ECO ``SIGNOFF FAIL`` (setup, slews, port skew; the ECO round not kept), crossbar and crossbar ECO ``SIGNOFF PASS``; the top stopped in its routed repair (``DRT-0206``)
+     - -4.8 (ingress), +10.3 (crossbar), -155.1 (top, before its repair)
+     - -9.5 (ingress), 0 (crossbar)
+     - +12.2 (ingress), +4.9 (crossbar)
+     - 0 (ingress)
+     - 0 (ingress, crossbar), 9 (top router)
+     - 4,268.9, 1,557.2 (cells)
+     - `make signoff <make_signoff.rst>`_
 
 Layout pictures
 ---------------

@@ -29,32 +29,32 @@ crossbar-eco,timed_endpoints,8904
 crossbar-eco,wire_length_um,74425.5
 ingress,bench_gbps_per_port,230.42
 ingress,bench_head_latency_cycles,8
-ingress,cell_area_um2,4254.53
+ingress,cell_area_um2,4268.91
 ingress,core_area_um2,9347
 ingress,die_area_um2,9561.21
 ingress,excepted_endpoints,0
 ingress,exceptions,2
-ingress,hold_slack_ns,0.01747
+ingress,hold_slack_ns,0.012168
 ingress,period_ns,1.111
-ingress,power_mw,76.719
-ingress,setup_slack_ns,0.013829
-ingress,synth_cells,23720
-ingress,timed_endpoints,17460
-ingress,wire_length_um,231862
+ingress,power_mw,76.7289
+ingress,setup_slack_ns,-0.004824
+ingress,synth_cells,23566
+ingress,timed_endpoints,17468
+ingress,wire_length_um,237861
 ingress-eco,bench_gbps_per_port,230.42
 ingress-eco,bench_head_latency_cycles,8
-ingress-eco,cell_area_um2,4282.25
+ingress-eco,cell_area_um2,4268.91
 ingress-eco,core_area_um2,9347
 ingress-eco,die_area_um2,9561.21
 ingress-eco,excepted_endpoints,0
 ingress-eco,exceptions,2
-ingress-eco,hold_slack_ns,0.004366
+ingress-eco,hold_slack_ns,0.007168
 ingress-eco,period_ns,1.111
-ingress-eco,power_mw,76.7847
-ingress-eco,setup_slack_ns,0.000548
-ingress-eco,synth_cells,23720
-ingress-eco,timed_endpoints,17460
-ingress-eco,wire_length_um,233819
+ingress-eco,power_mw,76.7289
+ingress-eco,setup_slack_ns,-0.004824
+ingress-eco,synth_cells,23566
+ingress-eco,timed_endpoints,17468
+ingress-eco,wire_length_um,237861
 quad,bench_gbps_per_port,230.42
 quad,bench_head_latency_cycles,8
 quad,cell_area_um2,3397.23
