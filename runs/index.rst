@@ -1038,8 +1038,9 @@ Layout pictures
 
 The picture in the README and the two below were drawn by ``make pictures``
 (``scripts/layout_picture.py`` in KLayout) from the final GDS of the
-layout of commit d2ec001 (the crossbar's from the ``make signoff`` run of
-commit 3b1587d), with the M6 bands over the
+layout of commit d2ec001, the crossbar's from the ``make signoff`` run of
+commit 3b1587d and the ingress's from the run of commit 0dfea57 (its regfile
+gaps capped at 80% for global placement), with the M6 bands over the
 ingress's cell rows, which show as the strip without M6 wires between its
 regfile rows. The top's GDS already contains the partitions' layout, so
 nothing was merged in. The memories have no layout in
